@@ -1,0 +1,23 @@
+# Bentbill-DSE lane partition: limits from the block specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                      # twice the planned 16,000 cells of one lane
+
+[limits]
+ir_drop_pct = 0.4                  # lane share of 1.6% at peak workload power (2% at 1.25 times peak)
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.333                  # 120 MHz
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0                   # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.25]
