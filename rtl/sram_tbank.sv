@@ -1,0 +1,34 @@
+// Transition bank, one 512x64 single-port SRAM macro.
+module sram_tbank (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  // REN is low on writes so that a write never changes DOUT, which the loop
+  // may still be using.
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
