@@ -1,0 +1,121 @@
+============================
+Bentbill-DSE design review
+============================
+
+The plan was reviewed against the block requirements before design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+below was shown with a failing case, and the plan was fixed before the RTL
+was written. DR-8 to DR-11 came from a second pass over resets, stream starts
+and long runs. The specification holds the fixed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one record per step, four lanes can make two records a cycle
+       against one a cycle on the match stream. Dense matches (TDO=1 in
+       Shift-DR with random TDO) fill the queues, and throughput falls to about
+       2.7 new symbols a cycle.
+     - high
+     - A record covers four steps, so four lanes need at most half the stream.
+       The ``rec_`` interface is credit-based across the registered boundary.
+     - ``dense`` run at 3.75 new symbols a cycle, and the ``workload`` FIGURE
+   * - DR-2
+     - The next state lived only in the register at the transition bank's
+       DOUT. A table read between two steps loads that register with the
+       host's word, and the expression resumes from a wrong state.
+     - high
+     - Each loop keeps its next state in its own 6-bit register. Configuration
+       accesses use the bank on the idle T1 edge, with REN low on writes.
+     - ``table_access`` run, every record checked
+   * - DR-3
+     - ``reg_rst_n`` clears the held fields before the ``clk`` side samples
+       them, and an access nobody asked for is performed. ``rst_n`` clears the
+       returned read data while ``reg_clk`` samples it. A short ``reg_rst_n``
+       lets a stale acknowledge complete the next request.
+     - high
+     - The field and read-data holding registers have no reset. The ``reg_clk``
+       side raises no request until the synchronised acknowledge reads 0. Both
+       minimum reset lengths are derived from the longest access and both
+       synchronisers.
+     - ``reset_core``, ``reset_reg`` and ``reset_both`` at each cycle of a read
+       and a write
+   * - DR-4
+     - A reset of N cycles clears both pass-through stages, so N+2 words of
+       the capture bus are lost. Assertion in mid-cycle moves output ports
+       inside the neighbours' window and can cut an SRAM write.
+     - medium
+     - The pass-through stages have no reset. Registers that drive ports or
+       SRAM enables reset on a clock edge, and tables survive ``rst_n``.
+     - ``reset_core``, with ``pass_out`` checked throughout and tables read back
+   * - DR-5
+     - The reset tests did not cover each reset alone at minimum length, from
+       a random start state, or at each cycle of a transfer between clocks.
+     - medium
+     - The test plan lists every case and the specification gives both
+       minimum lengths.
+     - the reset runs and the run list in the specification
+   * - DR-6
+     - The capture bank was budgeted on the transition bank's figures. Its
+       clock to DOUT is 6.56 to 6.86 ns, which leaves 0.55 ns rather than
+       0.69 ns, and misses setup by up to 0.14 ns under a clock plan built on the larger figure.
+     - medium
+     - Each macro is budgeted on its own figures. The capture bank's clock pin
+       is clocked at least 0.15 ns ahead of its read registers.
+     - slow-corner timing of both read paths in the runs table, and sign-off
+       slack at both levels
+   * - DR-7
+     - Taps alternate north and south and each edge feeds about half the load,
+       so a south tap carries about 39 mA at 1.25 times peak, not 32 mA. Five
+       TopVia2 cuts then run at 78% of the LEF limit and a 2.9 um feed at 84%.
+     - medium
+     - Each landing is sized from the solved current map, the south ones for
+       40 mA (six TopVia2 cuts, 3.6 um of TopMetal2 and 3.9 um of TopMetal1).
+     - current-density check at 1.25 times peak and the IR result of the top
+   * - DR-8
+     - An asynchronous core reset could cut a table write in progress, and
+       could drop ``mem_ready`` in mid-cycle after a word was taken, losing it.
+     - high
+     - Both edges of each reset are synchronised, and every register of a
+       domain resets on the same clock edge.
+     - ``reset_core`` and ``reset_both``, tables read back after the reset
+   * - DR-9
+     - There was no stream start and no realignment. A new stream after a
+       capture, or a core reset in the middle of a segment pair, misframed
+       every later segment.
+     - high
+     - A START command, accepted only when idle. ``mem_ready`` stays low until
+       START, and each stream begins at pair 0.
+     - ``start``, and the restart after each reset run
+   * - DR-10
+     - A core reset in the acknowledge phase let the ``clk`` side perform the
+       access again and acknowledge the next request with the old result.
+     - high
+     - The ``reg_clk`` side drops its request on seeing the acknowledge and
+       holds ``reg_ack`` itself until ``reg_req`` falls.
+     - ``reset_core`` at each cycle of a transfer
+   * - DR-11
+     - The 26-bit segment number wraps every 2^26 x 128 cycles (71.6 s at
+       full rate), so a long quiet period makes it ambiguous to the host.
+     - medium
+     - A heartbeat record for group 0 of every segment whose number has its
+       low 24 bits zero.
+     - ``heartbeat``
+
+Notes that needed no fix
+========================
+
+* Hold into the SRAMs is 0.92 to 1.06 ns at the slow corner and 0.5 to
+  0.64 ns at the fast corner at realistic slews, so about two delay cells are
+  expected on each driven SRAM input. Constant byte masks are tied.
+* The top is expected at 6,000 to 7,000 cells against 10,000 planned. The
+  planned size is corrected from synthesis and never padded.
+* About 330 to 400 nets cross the middle of the 150 um spine against about 700
+  Metal3 and Metal5 tracks. Its congestion map is read at the first global
+  route.

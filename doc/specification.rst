@@ -1,0 +1,617 @@
+==========================
+Bentbill-DSE specification
+==========================
+
+Bentbill-DSE searches captured protocol symbols for four expressions at once.
+The memory controller streams symbols in overlapping segments of 512, four
+lanes step through them two symbols at a time, and match records leave on a
+stream to the host DMA. A request/acknowledge register port loads the
+classification rules and the transition tables. The block also carries the
+acquisition front end's 144-bit capture bus from its north edge to its south
+edge through two register stages.
+
+The block is built in IHP SG13G2 at 120 MHz. The top level ``dse_top`` holds
+four placed copies of one hardened lane partition ``dse_lane`` and 20 SRAMs in
+all. The ports and registers are specified in the interface description, and
+the review findings are kept in the design review table.
+
+Function
+========
+
+Symbols
+-------
+
+A symbol is 16 bits wide.
+
+============  =======  =================================================
+Field         Bits     Contents
+============  =======  =================================================
+state         [15:12]  protocol state from the upstream decoder
+data          [11:4]   eight data bits
+flags         [3:0]    four decoder flags
+============  =======  =================================================
+
+The block does not interpret these fields. Only the rules give them a meaning.
+For JTAG traffic, which is the traffic we test with, the state is the TAP
+controller state in the encoding of the example TAP controller of IEEE Std
+1149.1. Symbol bits [11:8] hold the last four TDI bits shifted in and bits
+[7:4] the last four TDO bits, newest in bits 8 and 4. The flags are TMS [3],
+TRST_N [2], a decoder error [1] and shift valid [0], which is set in Shift-DR
+and Shift-IR.
+
+=====  ================  =====  ================
+Code   TAP state         Code   TAP state
+=====  ================  =====  ================
+0xF    Test-Logic-Reset  0x4    Select-IR-Scan
+0xC    Run-Test/Idle     0xE    Capture-IR
+0x7    Select-DR-Scan    0xA    Shift-IR
+0x6    Capture-DR        0x9    Exit1-IR
+0x2    Shift-DR          0xB    Pause-IR
+0x1    Exit1-DR          0x8    Exit2-IR
+0x3    Pause-DR          0xD    Update-IR
+0x0    Exit2-DR
+0x5    Update-DR
+=====  ================  =====  ================
+
+Rules and classes
+-----------------
+
+Software compiles each search expression to a 64-state DFA over eight symbol
+classes. Each of the four expressions has ``RULES`` rules, each with a 16-bit
+value, a 16-bit mask, an enable bit and a 3-bit class. Rule r of expression e
+hits a symbol when it is enabled and ``((symbol ^ value) & mask) == 0``. The
+lowest-numbered rule that hits gives the symbol's class, and a symbol that no
+rule hits is class 0.
+
+``RULES`` is a parameter of the lane. It is the parameter that moves the size
+most, so it is set from the first synthesis within the accepted range of 8 to
+24. The planned value is 16.
+
+Stride-2 tables
+---------------
+
+Each expression has its own transition table of 512 words of 64 bits, held in
+one transition bank per expression in each lane. A table word is addressed by
+``{state[5:0], first_class[2:0]}``. Byte k of the word is the entry for second
+class k.
+
+======  ===================================================
+Bits    Entry field
+======  ===================================================
+[5:0]   next state after both symbols
+[6]     match after the first symbol
+[7]     match after the second symbol
+======  ===================================================
+
+One step therefore consumes a pair of symbols. Every segment starts in state 0
+for every expression.
+
+Segments, overlap and drop
+--------------------------
+
+A segment holds 512 symbols (256 pairs). It repeats the last 32 symbols of the
+segment before it, because the compiler bounds a match at 32 symbols, so
+every match is seen whole in at least one segment. A match that ends in
+symbols 0 to 31 of a segment (groups 0 to 3) was already reported by the
+segment before and is dropped. The first segment after a START has no
+segment before it, so its head is kept.
+
+A memory word holds pair p of segment s in ``[31:0]`` and pair p of segment
+s+1 in ``[63:32]``, with the earlier symbol of each pair in the low 16 bits of
+its half. A segment pair therefore takes 256 words. After a START the k-th
+segment pair (k = 0, 1, 2, ...) holds segments ``SEG_START + 2k`` and
+``SEG_START + 2k + 1``. Even pairs go to lanes 0 and 1 and odd pairs to lanes 2
+and 3, with the low half to the even lane. A segment numbered s is therefore
+searched by lane ``(s - SEG_START) mod 4``.
+
+Records
+-------
+
+A record covers a group of four steps (eight symbols), so a segment has 64
+groups. Every group with at least one reported flag gives one 64-bit record.
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+[63:38]    segment number (26 bits, wraps)
+[37:32]    group index, 0 to 63
+[31:0]     flags. Flag ``8e + i`` is set when expression e matched at
+           symbol ``8 x group + i`` of the segment.
+=========  ==============================================================
+
+Step j of a group covers symbols 2j and 2j+1. Entry bit [6] gives the flag of
+the first symbol and bit [7] the flag of the second. Flags in groups 0 to 3
+are cleared by the drop before the record is built, so a group whose flags
+were all dropped gives no record, apart from the heartbeat below.
+
+Within a lane, records keep symbol order. Between lanes the order is free.
+
+Heartbeat
+---------
+
+The segment number wraps every 2^26 segments, and the host extends it from the
+records it receives. A long quiet period would make that ambiguous, so a lane
+sends a record for group 0 of every segment whose number has its low 24 bits
+zero, even when all its flags are zero. The host therefore sees at least one
+record every 2^24 segments, a quarter of the wrap. At full rate one segment
+completes every 128 cycles, so the number wraps every 2^26 x 128 cycles
+(71.6 s) and a heartbeat comes every 17.9 s.
+
+Starting a stream
+-----------------
+
+After reset ``mem_ready`` stays low until the host writes START. A START is
+accepted only when the block is idle. It sets the segment number to
+``SEG_START``, the pair index to 0 and the next segment pair to lanes 0 and 1,
+marks the first segment to keep its head, clears the counters and sets
+RUNNING. A START written while the block is not idle is ignored and sets
+START_IGNORED, so the search in progress is never misframed.
+
+The block is idle when no segment pair is partly taken, the memory skid buffer
+is empty, every lane has both slots free, an idle loop and an empty record
+queue, and the record buffers and the match output register are empty. The
+memory controller must deliver whole segment pairs and begin each stream at
+pair 0. A new stream can follow a drained one with another START, without a
+reset.
+
+Architecture
+============
+
+Data flow
+---------
+
+The top takes one memory word per cycle and writes both of its pairs in the
+same cycle, one to each lane of the current lane pair. Each lane's capture
+bank holds two segments in two slots of 256 words. Port A writes one slot
+while port B reads the other, so the two ports never meet on one address. A
+slot is filled in 256 cycles and searched in 256 steps of two cycles. While
+lanes 0 and 1 search for 512 cycles, the stream fills lanes 0 and 1 for 256
+cycles and then lanes 2 and 3 for 256 cycles, so the four lanes together
+consume one 64-bit word a cycle.
+
+Lane pipeline
+-------------
+
+All four expressions of a lane step in lockstep.
+
+=======  ===================================================================
+Stage    Work
+=======  ===================================================================
+C0       capture bank port B reads pair p
+C1       read data is registered at the bank's pins
+C2       both symbols are classified for four expressions and the 24 class
+         bits are registered
+T0       each transition bank is read at ``{state, first class}``
+T1       the 64 read bits are registered at the bank's pins, the second class
+         selects one byte, and its next state forms the next T0 address
+=======  ===================================================================
+
+The next-state loop is two cycles (T0, T1) and sets the step rate. Each loop
+keeps its next state in its own 6-bit register and forms every address from
+it, so a configuration read that passes through the bank's pin register
+cannot change the state. Capture reads and classification run a few steps
+ahead through a short queue of class pairs, so the loop never waits for them.
+A segment start forces state 0. A lane holds only at a step boundary, and only
+when its record queue could not take a record.
+
+Configuration accesses use the transition bank on the loop's idle edge (the
+T1 edge), so the search does not hold for them. The bank wrapper drives REN
+low on writes, so a write leaves DOUT unchanged.
+
+Match records
+-------------
+
+A lane makes at most one record every eight cycles, so four lanes need at
+most half of the match stream, and matches alone never slow the search. Each
+lane queues eight records. The ``rec_`` interface to the top is credit-based
+because both sides of the lane boundary are registered. The top keeps four
+records a lane and merges them round-robin onto the match stream.
+
+Register port
+-------------
+
+The register port runs on its own 40 MHz clock (``reg_clk``), asynchronous to
+``clk``. A request crosses to ``clk`` as a level through a two-flop
+synchroniser while its fields are held stable, and the acknowledge returns the
+same way. The ``reg_clk`` side drops its internal request as soon as it sees
+the acknowledge and then holds ``reg_ack`` itself until ``reg_req`` falls. The
+``clk`` side drives one configuration bus to all four lanes. Rule and table
+writes are broadcast, since every lane holds the same expressions, and reads
+come from the lane that the address selects.
+
+Throughput
+----------
+
+At full rate the stream never waits. Each lane steps every other cycle with
+no gap between segments, so it consumes one symbol a cycle and the four lanes
+four. Of every 512 symbols, 32 repeat the segment before, so the block gives
+
+   4 x 480 / 512 = 3.75 new symbols a cycle
+
+against four expressions. This holds with dense matches, because a record
+covers four steps.
+
+Clocks and resets
+=================
+
+=========  ==========  ============  ========================================
+Clock      Function    Scan shift    Notes
+=========  ==========  ============  ========================================
+clk        8.333 ns    40 ns         core, 120 MHz at the slow corner
+reg_clk    25 ns       40 ns         register port, asynchronous to clk
+=========  ==========  ============  ========================================
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. Setup is
+timed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+(1.32 V, -40 C) corners. In mode func ``scan_en`` and ``test_mode`` are 0, in
+mode shift both are 1. Scan capture runs at the functional clock and is timed
+in func.
+
+Reset structure
+---------------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Both are active low and asynchronous at the ports. Each passes through a
+reset synchroniser in the top that synchronises assertion as well as release,
+and its output drives the reset pin of every register in its domain. Every
+register of a domain therefore enters and leaves reset on the same clock edge,
+the second rising edge after the port changes. The lanes take the top's
+synchronised core reset on their ``rst_n`` port. In test mode the port resets
+pass straight through. Both clocks must run while either reset is asserted.
+
+Because a reset acts on a clock edge, a table write is either done whole or
+not started, no output port changes in mid-cycle, and a memory word is either
+taken or refused cleanly.
+
+A few registers have no reset:
+
+* the two pass-through stages, so the capture bus keeps moving through a core
+  reset
+* the crossing's field holding registers and the read-data holding register.
+  Only the handshake state machines load them, so a reset of the other domain
+  cannot change them in flight.
+
+Table contents survive ``rst_n``. The rule registers are cleared by it, which
+disables every rule.
+
+Core reset alone
+----------------
+
+While the core is in reset, ``mem_ready`` and ``match_valid`` are low, the lanes
+are empty and RUNNING, the counters and ``SEG_START`` are 0. Up to two words
+that the stream transfers between the port edge and the reset taking hold are
+discarded with the rest of the stream. Records that were queued are lost.
+``pass_out`` keeps following ``pass_in`` two cycles later.
+
+A register request that arrives while the core is in reset waits without
+acknowledge and is performed after release. A request that the core had taken
+but not acknowledged is performed again after release. A request already
+acknowledged is never performed again, because the ``reg_clk`` side has dropped
+it and holds ``reg_ack`` itself. After release the block waits for a START.
+
+Register port reset alone
+-------------------------
+
+While the ``reg_clk`` side is in reset, ``reg_ack`` and ``reg_rdata`` are 0 and
+``reg_req`` is ignored. An access that the ``clk`` side had already taken is
+completed (a write is performed, read data is discarded), and its acknowledge
+is then dropped. A request that had not reached the ``clk`` side is not
+performed. The search and both streams carry on unchanged. After release the
+``reg_clk`` side raises no request until the synchronised acknowledge reads 0.
+
+Minimum reset lengths
+---------------------
+
+============  ====================  ====================
+Reset         Minimum low time      As time
+============  ====================  ====================
+rst_n         16 clk cycles         133 ns
+reg_rst_n     12 reg_clk cycles     300 ns
+============  ====================  ====================
+
+The time a domain is held in reset equals the port's low time within one cycle
+of its clock, because assertion and release pass through the same two-flop
+synchroniser.
+
+``reg_rst_n`` must outlast an access that the ``clk`` side took just before the
+reset took hold. That access finishes and its acknowledge rises and falls
+while the ``reg_clk`` side is held. The acknowledge must then have been low for
+the length of the acknowledge synchroniser before the ``reg_clk`` side may
+raise a new request, or a stale acknowledge could complete it.
+
+===============================================  ==========  =========
+Term                                             Cycles      ns
+===============================================  ==========  =========
+request synchroniser, with sampling phase        3 clk       25.0
+longest clk-side access (lane table read)        14 clk      116.7
+acknowledge raised and dropped                   1 clk       8.3
+acknowledge synchroniser                         2 reg_clk   50.0
+reset synchroniser alignment                     1 reg_clk   25.0
+Total                                                        225.0
+===============================================  ==========  =========
+
+225 ns is 9 reg_clk cycles. We specify 12 (300 ns), which leaves 75 ns, nine
+clk cycles, for an access longer than planned.
+
+``rst_n`` must outlast the other direction. The ``clk`` side can raise its
+acknowledge just before the reset takes hold. If the ``reg_clk`` side sees it,
+it drops its request, and that drop must reach the ``clk`` side before the
+``clk`` side leaves reset. Otherwise the ``clk`` side performs the access again
+and its acknowledge can answer the host's next request.
+
+===============================================  ==========  =========
+Term                                             Cycles      ns
+===============================================  ==========  =========
+acknowledge synchroniser, with sampling phase,   3 reg_clk   75.0
+and the reg_clk side dropping its request
+request synchroniser                             2 clk       16.7
+reset synchroniser alignment                     1 clk       8.3
+Total                                                        100.0
+===============================================  ==========  =========
+
+100 ns is 12 clk cycles. We specify 16 (133 ns). One held cycle clears every
+pipeline of the core, since all its registers reset on one edge, and the
+credit counters on both sides of the ``rec_`` interface restart together.
+
+Floorplan
+=========
+
+The outline is a 1.6:1 rectangle with two lanes on each side of a central
+spine that runs east to west. The memory and match streams sit on the west
+end of the spine and the register port, clocks, resets and scan on the east
+end. The capture bus enters at the centre of the north edge and leaves at the
+centre of the south edge. Both pass-through stages sit in the spine at the
+central channel.
+
+::
+
+                north edge: pass_in at the centre, supply taps
+      +------------------+----+------------------+
+      | u_lane0  R0      | ch | u_lane1  MY      |
+      +------------------+----+------------------+
+    W | spine: feed  merge  pass  config  regs     | E
+      +------------------+----+------------------+
+      | u_lane2  MX      | ch | u_lane3  R180    |
+      +------------------+----+------------------+
+                south edge: pass_out at the centre, supply taps
+
+Inside a lane, drawn as R0 with the spine edge south and the channel edge
+east:
+
+* The four transition banks stand in two rows of two. Row one lies against the
+  north edge with its pins facing south. Row two lies about 150 um below,
+  mirrored so that its pins face north, and each loop's logic sits at its
+  bank's pins in the shared channel.
+* The capture bank lies in the south band with its pins facing north, and the
+  rules and classifiers sit between it and row two.
+* Port registers and the record queue run along the south edge, which holds
+  every lane pin.
+* No macro comes within about 300 um of the east edge. That band is the bus
+  corridor.
+
+Partitions route Metal1 to Metal5 with their grid on Metal5 and TopMetal1. The
+top routes to TopMetal1, and TopMetal2 carries power only.
+
+Sizes and margins
+=================
+
+The figures in this section are planning estimates. They are replaced by the
+first synthesis, and the outline is recomputed from the measured area before
+it is frozen.
+
+Lane
+----
+
+==================  ==================  ======================================
+Item                Estimate            Basis
+==================  ==================  ======================================
+lane cells          16,000, 0.37 mm2    3,400 scan flops at 69 um2 and 12,600
+                                        other cells at about 11 um2
+lane macros         0.751 mm2           four 1P 512x64 banks of 784.48 x
+                                        191.34 um and one 2P 512x32 bank of
+                                        685.49 x 219.77 um
+lane core at 52%    2.16 mm2            (0.37 + 0.751) / 0.52
+lane outline        1910 x 1130 um      see below
+lane pins           228                 all on the south edge
+==================  ==================  ======================================
+
+The width is set by two banks side by side (1569 um) and the 300 um bus
+corridor, which leaves about 40 um of margin. The height holds two bank rows
+(383 um), the 150 um loop channel, the capture bank (220 um) and about 380 um
+for the classifiers and the port band. The 228 lane pins (68 ``cap_`` inputs,
+47 ``cfg_`` inputs, 1 ``rec_credit``, 2 ``cap_`` outputs, 33 ``cfg_`` outputs,
+65 ``rec_`` outputs, clock, reset and 10 scan and test pins) get about 7 um
+each along the 1610 um of the south edge outside the corridor.
+
+Die and spine
+-------------
+
+==================  ==================  ======================================
+Item                Estimate            Basis
+==================  ==================  ======================================
+die                 3860 x 2410 um,     two lanes and a 40 um channel wide,
+                    1.60:1, 9.3 mm2     two lanes and the spine tall
+spine               3860 x 150 um,      10,000 top cells planned, 6,000 to
+                    0.58 mm2            7,000 expected
+central channel     40 um               the limit for a plain channel
+==================  ==================  ======================================
+
+The spine's height is set by routing rather than area. At the lane's average
+of 23 um2 a cell, 10,000 cells take 0.23 mm2, 40% of the spine. About 330 to
+400 nets cross its middle, mainly the ``cap_`` and ``rec_`` buses of the two
+eastern lanes and the ``cfg_`` bus to the two western ones. Metal3 and Metal5
+run east to west at a 0.42 um pitch, which gives about 2 x 150 / 0.42 = 714
+tracks, so the crossing uses about half of them. The top's planned size is
+corrected from synthesis and is never padded.
+
+Bus corridor
+------------
+
+The 144 pass-through bits cross each row of lanes, about 1.13 mm. The 40 um
+channel gives 83 Metal2 and 83 Metal4 tracks at a 0.48 um pitch, less
+repeaters and power straps. The corridor bands of the two lanes beside the
+channel add 600 um of TopMetal1 at a 3.28 um pitch, about 180 tracks, less the
+top's power straps.
+
+* About 80 bits run on Metal2 and Metal4 in the channel, with their repeaters
+  in the channel.
+* The other 64 bits run on TopMetal1 over the corridor bands and need about
+  210 um of them.
+* The pins are spread to match along the north and south edges.
+
+Pass-through timing
+-------------------
+
+Both ends of the bus see a distant neighbour with a 4.5 ns budget. The path
+from ``pass_in`` to the first stage, and from the second stage to ``pass_out``,
+each have
+
+   8.333 - 4.5 - 0.25 = 3.58 ns
+
+over about 1.2 mm (half the die height). After the flop's setup or clock to
+output, about 0.3 to 0.4 ns, about 3.2 ns remain for buffered wire. The path
+between the stages lies inside the spine and has the full cycle.
+
+SRAM read paths
+---------------
+
+The SRAM read is the binding path of the lane. Each macro is budgeted on its
+own Liberty figures at the slow corner, with 5% OCV, 0.25 ns uncertainty and a
+scan flop's setup of about 0.33 ns.
+
+============================  ================  ================
+Term                          transition bank   capture bank
+============================  ================  ================
+clock to DOUT (Liberty)       6.42 to 6.73 ns   6.56 to 6.86 ns
+worst with 5% OCV             7.07 ns           7.21 ns
+period less uncertainty       8.08 ns           8.08 ns
+setup of the first register   0.33 ns           0.33 ns
+left for DOUT wire and skew   0.69 ns           0.55 ns
+============================  ================  ================
+
+The first register on every DOUT bit therefore sits at the pins with no logic
+before it, and DOUT drives at most 64 fF. The capture bank's clock pin is
+clocked at least 0.15 ns ahead of its read registers, which brings its margin
+to that of the transition bank. The skew is taken from the address path into
+the bank, which has several ns to spare, as has the T1 select.
+
+Hold into the banks is 0.92 to 1.06 ns at the slow corner and about 0.5 to
+0.64 ns at the fast corner at realistic slews, so we expect about two delay
+cells on each driven SRAM input. Byte masks that are constant are tied rather
+than driven.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must come within 5% of the period (0.42 ns) before the first
+full pass. Long paths are fixed in the RTL.
+
+Power and supply taps
+---------------------
+
+Peak load is a full-rate search with all four expressions active in every
+lane, both capture ports busy and half the pass-through bits toggling each
+cycle. We estimate about 85 mW for the SRAMs from their Liberty energies at
+the peak access rates and about 65 mW for the logic, 150 mW in all. That is
+125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. The estimate is
+replaced by the power result of the workload run.
+
+Supply enters at five taps per rail on TopMetal2, at x = W/10, 3W/10, W/2,
+7W/10 and 9W/10 on the north, south, north, south and north edges. We take
+five taps per rail as five in all, which is the harder case. Each edge feeds
+about half the load, so the two south taps carry about 31 mA each at peak and
+39 mA at 1.25 times, against 32 mA for an even split. We size every south
+landing for 40 mA from the allowances below.
+
+================  ==============  ===============  ==========================
+Layer             LEF limit       70% allowance    40 mA needs
+================  ==============  ===============  ==========================
+TopVia2           10 mA a cut     7 mA a cut       6 cuts
+TopMetal2         16 mA/um        11.2 mA/um       3.6 um in each direction
+TopMetal1         15 mA/um        10.5 mA/um       3.9 um in each direction
+TopVia1           1.4 mA a cut    0.98 mA a cut
+Metal2 to Metal5  2 mA/um         1.4 mA/um
+Via1 to Via4      0.4 mA a cut    0.28 mA a cut
+Metal1            1 mA/um         0.7 mA/um
+================  ==============  ===============  ==========================
+
+Each tap's landing is then checked against the solved current map. North to
+south current needs TopMetal1, since TopMetal2 runs east to west. The top's
+vertical TopMetal1 straps run over the spine and the channel, and over the
+lanes in the tracks that the lane grid leaves free. In the bus corridor the
+top places only what current density needs. TopMetal2 straps wider than 5 um
+keep 5 um from any parallel neighbour over 50 um (TM2.bR).
+
+Static IR drop is linear in current, so the limit of 2% at 1.25 times peak
+power is 1.6% at peak. We give 0.4% to the lane and 1.2% to the top, 4.8 mV
+and 14.4 mV at 1.2 V, because the drops of the two levels add.
+
+Measured sizes
+--------------
+
+This table holds the counts from the first synthesis and the place and route
+runs. Until they are filled in, the estimates above stand.
+
+==========================  ==============  ==============================
+Figure                      Planned         First synthesis
+==========================  ==============  ==============================
+RULES                       16              not yet measured
+lane cells                  16,000          not yet measured
+lane scan flops             3,400           not yet measured
+lane cell area              0.37 mm2        not yet measured
+top cells                   10,000          not yet measured
+lane outline                1910 x 1130 um  not yet measured
+die                         3860 x 2410 um  not yet measured
+==========================  ==============  ==============================
+
+Test
+====
+
+Scan
+----
+
+Every flop is a mux-D scan flop (``sg13g2_sdfrbp_1``). Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable. A
+lane has four chains. The top brings each lane chain to its own scan port and
+adds two chains on ``clk`` and one on ``reg_clk``, so that no chain crosses a
+clock and none ends on a synchroniser's first stage. SRAM BIST pins are tied
+inactive.
+
+Testbench
+---------
+
+The self-checking testbench instantiates ``dse_top`` and talks to it only
+through its ports. A host model drives the register port in ``reg_clk``, a
+memory controller model drives the memory stream, and a scoreboard compares
+every record with the reference model's records for its lane, in order within
+a lane and in any order between lanes. A checker compares ``pass_out`` with
+``pass_in`` two cycles earlier throughout every run. The symbol streams follow
+JTAG TAP traffic. Each run ends with ``BENCH PASS`` or fails.
+
+==============  ==============================================================
+Run             What it shows
+==============  ==============================================================
+workload        peak load: full-rate stream, four active expressions in every
+                lane, ``match_ready`` mostly high, half the ``pass_in`` bits
+                toggling. Prints ``FIGURE new_symbols_per_cycle`` over whole
+                segment periods in steady state, which must be 3.75, and gives
+                the activity for power.
+random          random rules and tables against the reference model
+dense           dense matches at full rate, still 3.75 new symbols a cycle
+table_access    table reads and writes back to back during a running search,
+                every record checked
+reset_core      ``rst_n`` alone at its minimum length in mid-traffic and at each
+                cycle of a register read and of a register write, ``pass_out``
+                checked throughout and the tables read back after
+reset_reg       ``reg_rst_n`` alone likewise
+reset_both      both resets together at minimum length from a random start
+                state reached by random traffic
+backpressure    ``match_ready`` back-pressure, with no record lost
+start           START ignored while not idle, ``SEG_START``, a new stream after
+                a drained one, the first segment keeping its head
+heartbeat       ``SEG_START`` just below a multiple of 2^24, the heartbeat
+                record
+==============  ==============================================================
+
+The reset runs also make a register access and a memory word in the first
+cycle after each reset ends. The reference model covers rules, stride-2
+tables, segments, the drop, the heartbeat and records, and generates the
+test cases.
