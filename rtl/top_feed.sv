@@ -1,0 +1,251 @@
+// Memory stream intake that writes segment pairs into the lanes' capture banks.
+module top_feed (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             mem_valid,
+  output logic             mem_ready,
+  input  logic [63:0]      mem_data,
+
+  input  logic             start_write,    // CTRL write with START set
+  input  logic [25:0]      seg_start,
+  input  logic             merge_empty,
+  output logic             running,
+  output logic             idle,
+  output logic             start_ignored,
+  output logic             start_taken,
+  output logic             word_taken,
+  output logic             hold_cycle,
+
+  output logic [3:0]       cap_valid,
+  output logic [3:0][7:0]  cap_pair,
+  output logic [3:0][31:0] cap_data,
+  output logic [3:0][25:0] cap_seg,
+  output logic [3:0]       cap_keep_head,
+  input  logic [3:0]       cap_ready,
+  input  logic [3:0]       cap_idle
+);
+
+  // LANE STATUS REGISTERS
+
+  logic [3:0] cap_ready_q;
+  logic [3:0] cap_idle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_ready_q <= '0;
+      cap_idle_q <= '0;
+    end else begin
+      cap_ready_q <= cap_ready;
+      cap_idle_q <= cap_idle;
+    end
+  end
+
+  // SEQUENCE STATE
+
+  logic        running_q;
+  logic        start_ignored_q;
+  logic [7:0]  pair_q;          // pair index within the segment pair
+  logic        upper_q;         // 0 writes lanes 0 and 1, 1 writes lanes 2 and 3
+  logic [25:0] seg_q;           // segment written to the lower lane of the pair
+  logic        keep_head_q;
+  logic [3:0]  quiet_q;
+
+  logic head_valid_q;
+  logic skid_valid_q;
+  logic mem_ready_q;
+
+  logic accept;
+  logic target_ready;
+  logic issue;
+  logic last_pair;
+  logic start_accept;
+
+  assign accept = mem_valid & mem_ready_q;
+  assign last_pair = &pair_q;
+
+  // Lane status is read only before pair 0, and a lane pair's next pair 0
+  // comes at least 256 words after its last write, so the registered copy
+  // of cap_ready has long settled by then.
+  assign target_ready = upper_q ? &cap_ready_q[3:2] : &cap_ready_q[1:0];
+  assign issue = head_valid_q & ((pair_q != 8'd0) | target_ready);
+
+  assign idle = (pair_q == 8'd0) & ~head_valid_q & ~skid_valid_q & (&cap_idle_q) & merge_empty & (quiet_q == 4'd0);
+  assign start_accept = start_write & idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      start_ignored_q <= 1'b0;
+    end else if (start_write) begin
+      running_q <= running_q | idle;
+      start_ignored_q <= ~idle;
+    end
+  end
+
+  // The pair index is already 0 whenever a START is accepted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_q <= '0;
+      upper_q <= 1'b0;
+      seg_q <= '0;
+      keep_head_q <= 1'b0;
+    end else if (start_accept) begin
+      upper_q <= 1'b0;
+      seg_q <= seg_start;
+      keep_head_q <= 1'b1;
+    end else if (issue) begin
+      pair_q <= pair_q + 8'd1;
+      if (last_pair) begin
+        upper_q <= ~upper_q;
+        seg_q <= seg_q + 26'd2;
+        keep_head_q <= 1'b0;
+      end
+    end
+  end
+
+  // IDLE stays low for 15 cycles after the last capture write, which gives
+  // the lane time to lower cap_idle before a START is judged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_q <= '0;
+    end else if (issue) begin
+      quiet_q <= '1;
+    end else if (quiet_q != 4'd0) begin
+      quiet_q <= quiet_q - 4'd1;
+    end
+  end
+
+  // SKID BUFFER
+
+  logic [63:0] head_data_q;
+  logic [63:0] skid_data_q;
+  logic        head_valid_d;
+  logic        skid_valid_d;
+  logic        head_from_mem;
+  logic        head_from_skid;
+  logic        skid_from_mem;
+
+  always_comb begin
+    head_valid_d = head_valid_q;
+    skid_valid_d = skid_valid_q;
+    head_from_mem = 1'b0;
+    head_from_skid = 1'b0;
+    skid_from_mem = 1'b0;
+    if (issue) begin
+      if (skid_valid_q) begin
+        head_from_skid = 1'b1;
+        skid_valid_d = 1'b0;
+      end else if (accept) begin
+        head_from_mem = 1'b1;
+      end else begin
+        head_valid_d = 1'b0;
+      end
+    end else if (accept) begin
+      if (head_valid_q) begin
+        skid_from_mem = 1'b1;
+        skid_valid_d = 1'b1;
+      end else begin
+        head_from_mem = 1'b1;
+        head_valid_d = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      mem_ready_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid_d;
+      skid_valid_q <= skid_valid_d;
+      mem_ready_q <= (running_q | start_accept) & ~skid_valid_d;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data_q <= '0;
+      skid_data_q <= '0;
+    end else begin
+      if (head_from_mem) begin
+        head_data_q <= mem_data;
+      end else if (head_from_skid) begin
+        head_data_q <= skid_data_q;
+      end
+      if (skid_from_mem) begin
+        skid_data_q <= mem_data;
+      end
+    end
+  end
+
+  // CAPTURE WRITE REGISTERS
+
+  // Lanes of one pair are written together, so they share valid and index
+  logic [1:0]       write_pair;
+  logic [1:0]       pair_valid_q;
+  logic [1:0][7:0]  pair_index_q;
+  logic [3:0][31:0] cap_data_q;
+  logic [3:0][25:0] cap_seg_q;
+  logic             keep_head_lane0_q;
+
+  assign write_pair = {issue & upper_q, issue & ~upper_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid_q <= '0;
+      pair_index_q <= '0;
+      cap_data_q <= '0;
+      cap_seg_q <= '0;
+      keep_head_lane0_q <= 1'b0;
+    end else begin
+      pair_valid_q <= write_pair;
+      for (int p = 0; p < 2; p++) begin
+        if (write_pair[p]) begin
+          pair_index_q[p] <= pair_q;
+          cap_data_q[2*p] <= head_data_q[31:0];
+          cap_data_q[2*p+1] <= head_data_q[63:32];
+          cap_seg_q[2*p] <= seg_q;
+          cap_seg_q[2*p+1] <= seg_q + 26'd1;
+        end
+      end
+      if (write_pair[0]) begin
+        keep_head_lane0_q <= keep_head_q;
+      end
+    end
+  end
+
+  // The first segment after a START always goes to lane 0
+  assign cap_valid = {pair_valid_q[1], pair_valid_q[1], pair_valid_q[0], pair_valid_q[0]};
+  assign cap_pair = {pair_index_q[1], pair_index_q[1], pair_index_q[0], pair_index_q[0]};
+  assign cap_data = cap_data_q;
+  assign cap_seg = cap_seg_q;
+  assign cap_keep_head = {3'b000, keep_head_lane0_q};
+
+  // STATUS AND COUNT EVENTS
+
+  logic start_taken_q;
+  logic word_taken_q;
+  logic hold_cycle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_taken_q <= 1'b0;
+      word_taken_q <= 1'b0;
+      hold_cycle_q <= 1'b0;
+    end else begin
+      start_taken_q <= start_accept;
+      word_taken_q <= accept;
+      hold_cycle_q <= running_q & mem_valid & ~mem_ready_q;
+    end
+  end
+
+  assign mem_ready = mem_ready_q;
+  assign running = running_q;
+  assign start_ignored = start_ignored_q;
+  assign start_taken = start_taken_q;
+  assign word_taken = word_taken_q;
+  assign hold_cycle = hold_cycle_q;
+
+endmodule

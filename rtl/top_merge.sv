@@ -1,0 +1,140 @@
+// Round-robin merge of the four lanes' match records onto the match stream.
+module top_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       rec_valid,
+  input  logic [3:0][63:0] rec_data,
+  output logic [3:0]       rec_credit,
+
+  output logic             match_valid,
+  input  logic             match_ready,
+  output logic [63:0]      match_data,
+
+  output logic             merge_empty,
+  output logic             record_sent
+);
+
+  // LANE RECORD REGISTERS
+
+  logic [3:0]       rec_valid_q;
+  logic [3:0][63:0] rec_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid_q <= '0;
+      rec_data_q <= '0;
+    end else begin
+      rec_valid_q <= rec_valid;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rec_valid[lane]) begin
+          rec_data_q[lane] <= rec_data[lane];
+        end
+      end
+    end
+  end
+
+  // RECORD BUFFERS
+
+  // Each lane holds at most four records in flight against its credits, so
+  // a buffer never overflows and takes every record that arrives.
+  logic [3:0][3:0][63:0] entry_q;
+  logic [3:0][1:0]       write_ptr_q;
+  logic [3:0][1:0]       read_ptr_q;
+  logic [3:0][2:0]       count_q;
+  logic [3:0]            request;
+  logic [3:0]            pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_q <= '0;
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      count_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rec_valid_q[lane]) begin
+          entry_q[lane][write_ptr_q[lane]] <= rec_data_q[lane];
+          write_ptr_q[lane] <= write_ptr_q[lane] + 2'd1;
+        end
+        if (pop[lane]) begin
+          read_ptr_q[lane] <= read_ptr_q[lane] + 2'd1;
+        end
+        count_q[lane] <= count_q[lane] + {2'b00, rec_valid_q[lane]} - {2'b00, pop[lane]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      request[lane] = count_q[lane] != 3'd0;
+    end
+  end
+
+  // ROUND-ROBIN CHOICE
+
+  logic [1:0]  last_q;
+  logic        grant_any;
+  logic [1:0]  grant_lane;
+  logic        load_output;
+  logic        match_valid_q;
+  logic [63:0] match_data_q;
+
+  // The lane after the last one served comes first
+  always_comb begin
+    grant_any = 1'b0;
+    grant_lane = last_q;
+    for (int offset = 4; offset >= 1; offset--) begin
+      if (request[2'(last_q + 2'(offset))]) begin
+        grant_any = 1'b1;
+        grant_lane = 2'(last_q + 2'(offset));
+      end
+    end
+  end
+
+  assign load_output = ~match_valid_q | match_ready;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      pop[lane] = load_output & grant_any & (grant_lane == 2'(lane));
+    end
+  end
+
+  // MATCH STREAM REGISTER
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid_q <= 1'b0;
+      match_data_q <= '0;
+      last_q <= '0;
+    end else if (load_output) begin
+      match_valid_q <= grant_any;
+      if (grant_any) begin
+        match_data_q <= entry_q[grant_lane][read_ptr_q[grant_lane]];
+        last_q <= grant_lane;
+      end
+    end
+  end
+
+  // CREDITS AND EVENTS
+
+  logic [3:0] rec_credit_q;
+  logic       record_sent_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_credit_q <= '0;
+      record_sent_q <= 1'b0;
+    end else begin
+      rec_credit_q <= pop;
+      record_sent_q <= match_valid_q & match_ready;
+    end
+  end
+
+  assign rec_credit = rec_credit_q;
+  assign record_sent = record_sent_q;
+  assign match_valid = match_valid_q;
+  assign match_data = match_data_q;
+  assign merge_empty = ~(|rec_valid_q) & ~(|request) & ~match_valid_q;
+
+endmodule
