@@ -135,11 +135,7 @@ module top_config #(
       cfg_rdata_q <= '0;
     end else begin
       cfg_ack_q <= cfg_ack;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (cfg_ack[lane]) begin
-          cfg_rdata_q[lane] <= cfg_rdata[lane];
-        end
-      end
+      cfg_rdata_q <= cfg_rdata;
     end
   end
 

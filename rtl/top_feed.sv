@@ -48,6 +48,7 @@ module top_feed (
   logic [7:0]  pair_q;          // pair index within the segment pair
   logic        upper_q;         // 0 writes lanes 0 and 1, 1 writes lanes 2 and 3
   logic [25:0] seg_q;           // segment written to the lower lane of the pair
+  logic [25:0] seg_upper_q;     // seg_q + 1, kept apart to take the adder off the lane path
   logic        keep_head_q;
   logic [3:0]  quiet_q;
 
@@ -89,16 +90,19 @@ module top_feed (
       pair_q <= '0;
       upper_q <= 1'b0;
       seg_q <= '0;
+      seg_upper_q <= 26'd1;
       keep_head_q <= 1'b0;
     end else if (start_accept) begin
       upper_q <= 1'b0;
       seg_q <= seg_start;
+      seg_upper_q <= seg_start + 26'd1;
       keep_head_q <= 1'b1;
     end else if (issue) begin
       pair_q <= pair_q + 8'd1;
       if (last_pair) begin
         upper_q <= ~upper_q;
         seg_q <= seg_q + 26'd2;
+        seg_upper_q <= seg_upper_q + 26'd2;
         keep_head_q <= 1'b0;
       end
     end
@@ -207,7 +211,7 @@ module top_feed (
           cap_data_q[2*p] <= head_data_q[31:0];
           cap_data_q[2*p+1] <= head_data_q[63:32];
           cap_seg_q[2*p] <= seg_q;
-          cap_seg_q[2*p+1] <= seg_q + 26'd1;
+          cap_seg_q[2*p+1] <= seg_upper_q;
         end
       end
       if (write_pair[0]) begin

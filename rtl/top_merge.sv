@@ -26,11 +26,7 @@ module top_merge (
       rec_data_q <= '0;
     end else begin
       rec_valid_q <= rec_valid;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (rec_valid[lane]) begin
-          rec_data_q[lane] <= rec_data[lane];
-        end
-      end
+      rec_data_q <= rec_data;
     end
   end
 
