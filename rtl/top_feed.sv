@@ -50,7 +50,6 @@ module top_feed (
   logic [25:0] seg_q;           // segment written to the lower lane of the pair
   logic [25:0] seg_upper_q;     // seg_q + 1, kept apart to take the adder off the lane path
   logic        keep_head_q;
-  logic [3:0]  quiet_q;
 
   logic head_valid_q;
   logic skid_valid_q;
@@ -71,7 +70,9 @@ module top_feed (
   assign target_ready = upper_q ? &cap_ready_q[3:2] : &cap_ready_q[1:0];
   assign issue = head_valid_q & ((pair_q != 8'd0) | target_ready);
 
-  assign idle = (pair_q == 8'd0) & ~head_valid_q & ~skid_valid_q & (&cap_idle_q) & merge_empty & (quiet_q == 4'd0);
+  // A lane lowers cap_idle a few cycles after the first pair of a segment
+  // reaches it, while the pair index is still above 0.
+  assign idle = (pair_q == 8'd0) & ~head_valid_q & ~skid_valid_q & (&cap_idle_q) & merge_empty;
   assign start_accept = start_write & idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,18 +106,6 @@ module top_feed (
         seg_upper_q <= seg_upper_q + 26'd2;
         keep_head_q <= 1'b0;
       end
-    end
-  end
-
-  // IDLE stays low for 15 cycles after the last capture write, which gives
-  // the lane time to lower cap_idle before a START is judged.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet_q <= '0;
-    end else if (issue) begin
-      quiet_q <= '1;
-    end else if (quiet_q != 4'd0) begin
-      quiet_q <= quiet_q - 4'd1;
     end
   end
 

@@ -69,12 +69,17 @@ module top_merge (
 
   // ROUND-ROBIN CHOICE
 
+  // A record leaves its lane buffer only while the skid register is empty,
+  // so match_ready steers the output register alone and never the choice.
   logic [1:0]  last_q;
   logic        grant_any;
   logic [1:0]  grant_lane;
-  logic        load_output;
+  logic [63:0] grant_data;
+  logic        take_record;
   logic        match_valid_q;
   logic [63:0] match_data_q;
+  logic        skid_valid_q;
+  logic [63:0] skid_data_q;
 
   // The lane after the last one served comes first
   always_comb begin
@@ -88,27 +93,48 @@ module top_merge (
     end
   end
 
-  assign load_output = ~match_valid_q | match_ready;
+  assign grant_data = entry_q[grant_lane][read_ptr_q[grant_lane]];
+  assign take_record = grant_any & ~skid_valid_q;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      pop[lane] = load_output & grant_any & (grant_lane == 2'(lane));
+      pop[lane] = take_record & (grant_lane == 2'(lane));
     end
   end
 
-  // MATCH STREAM REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_q <= '0;
+    end else if (take_record) begin
+      last_q <= grant_lane;
+    end
+  end
+
+  // MATCH STREAM REGISTERS
+
+  logic output_free;
+
+  assign output_free = ~match_valid_q | match_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_valid_q <= 1'b0;
       match_data_q <= '0;
-      last_q <= '0;
-    end else if (load_output) begin
-      match_valid_q <= grant_any;
-      if (grant_any) begin
-        match_data_q <= entry_q[grant_lane][read_ptr_q[grant_lane]];
-        last_q <= grant_lane;
+      skid_valid_q <= 1'b0;
+      skid_data_q <= '0;
+    end else if (skid_valid_q) begin
+      if (match_ready) begin
+        match_data_q <= skid_data_q;
+        skid_valid_q <= 1'b0;
       end
+    end else if (output_free) begin
+      match_valid_q <= take_record;
+      if (take_record) begin
+        match_data_q <= grant_data;
+      end
+    end else if (take_record) begin
+      skid_valid_q <= 1'b1;
+      skid_data_q <= grant_data;
     end
   end
 
@@ -131,6 +157,6 @@ module top_merge (
   assign record_sent = record_sent_q;
   assign match_valid = match_valid_q;
   assign match_data = match_data_q;
-  assign merge_empty = ~(|rec_valid_q) & ~(|request) & ~match_valid_q;
+  assign merge_empty = ~(|rec_valid_q) & ~(|request) & ~match_valid_q & ~skid_valid_q;
 
 endmodule
