@@ -35,8 +35,8 @@ module top_merge (
   // Each lane holds at most four records in flight against its credits, so
   // a buffer never overflows and takes every record that arrives.
   logic [3:0][3:0][63:0] entry_q;
-  logic [3:0][1:0]       write_ptr_q;
-  logic [3:0][1:0]       read_ptr_q;
+  logic [3:0][1:0]       write_pointer_q;
+  logic [3:0][1:0]       read_pointer_q;
   logic [3:0][2:0]       count_q;
   logic [3:0]            request;
   logic [3:0]            pop;
@@ -44,17 +44,17 @@ module top_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_q <= '0;
-      write_ptr_q <= '0;
-      read_ptr_q <= '0;
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
       count_q <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (rec_valid_q[lane]) begin
-          entry_q[lane][write_ptr_q[lane]] <= rec_data_q[lane];
-          write_ptr_q[lane] <= write_ptr_q[lane] + 2'd1;
+          entry_q[lane][write_pointer_q[lane]] <= rec_data_q[lane];
+          write_pointer_q[lane] <= write_pointer_q[lane] + 2'd1;
         end
         if (pop[lane]) begin
-          read_ptr_q[lane] <= read_ptr_q[lane] + 2'd1;
+          read_pointer_q[lane] <= read_pointer_q[lane] + 2'd1;
         end
         count_q[lane] <= count_q[lane] + {2'b00, rec_valid_q[lane]} - {2'b00, pop[lane]};
       end
@@ -93,7 +93,7 @@ module top_merge (
     end
   end
 
-  assign grant_data = entry_q[grant_lane][read_ptr_q[grant_lane]];
+  assign grant_data = entry_q[grant_lane][read_pointer_q[grant_lane]];
   assign take_record = grant_any & ~skid_valid_q;
 
   always_comb begin
