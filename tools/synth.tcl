@@ -1,0 +1,65 @@
+set top $::env(DESIGN)
+set out $::env(SYNTH_DIR)
+file mkdir $out $out/stages
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The slow corner is read first because the first library sets the units.
+read_liberty $::env(STDCELL_SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# CELLS
+# Flops are limited to sg13g2_dfrbp_1 so that the flow can swap each one for sg13g2_sdfrbp_1 after the floorplan.
+set_dont_use {
+    sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2
+    sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# REGISTERS
+# Every register of the text keeps its own flop and value, so that the equivalence checker and signoff can pair them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# SOURCES
+set sources {}
+set listing [open $::env(SYNTH_FILELIST)]
+foreach line [split [read $listing] \n] {
+    set line [string trim [regsub {//.*$} $line {}]]
+    if {$line ne ""} {
+        lappend sources $line
+    }
+}
+close $listing
+read_rtl -top $top -parameter RULES=$::env(RULES) {*}$sources
+
+# CONSTRAINTS
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
+
+# Instantiated clock gates stay, including those whose enable is constant.
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# BUILD
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# RESULTS
+write_netlist $out/$top.v
+write_register_record $out/registers.tsv
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_design_area > $out/area.txt
+report_checks -path_count 20 > $out/paths.txt
+report_estimate > $out/estimate.txt

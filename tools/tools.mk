@@ -1,0 +1,16 @@
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1; laypnr -version 2>&1 | head -n 1; eqcheck --version 2>&1 | head -n 1)
+
+# SYNTHESIS
+# Reads DESIGN, SYNTH_FILELIST, RULES, SDC_FILE, SYNTH_DIR, SYNTH_EFFORT and the kit's files from the environment.
+SYNTH_SCRIPT := tools/synth.tcl
+export SYNTH_EFFORT ?= medium
+SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# A stage is an OpenROAD Tcl script.
+PLACE_AND_ROUTE = laypnr -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# $(call prove_equal,TOP,FILELIST,NETLIST,STAGES,WORKDIR,PARAMETER,REMOVED_PORT,HELD_PORTS)
+EQUIVALENCE_BUDGET_S ?= 1800
+prove_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7) $(8)
