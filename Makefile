@@ -1,0 +1,44 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := lane-place
+.DELETE_ON_ERROR:
+
+# KIT
+export PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_KIT := $(KIT)/sg13g2_sram
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# RUNS
+# A fixed thread count keeps placement results the same from run to run.
+export THREADS := 8
+BUILD := build
+CI_TARGETS :=
+
+# STAMPS
+# A stage's stamp is rewritten only when the content of its inputs or its settings change, so a stage reruns
+# for a real change and not for a newer file date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $(@F)"; fi
+endef
+
+# A stage's log is kept, and its end is shown when the stage fails.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "run: $(notdir $(2:.log=))"
+	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); echo "failed: see $(2)"; exit 1; }
+endef
+
+include tools/tools.mk
+include $(sort $(wildcard flow/*.mk))
+
+.PHONY: ci FORCE
+ci: $(CI_TARGETS)
+
+FORCE:

@@ -1,0 +1,111 @@
+# LANE
+LANE := $(BUILD)/dse_lane
+LANE_FILELIST ?= rtl/dse_lane.f
+LANE_RTL = $(shell sed -e 's#//.*##' $(LANE_FILELIST) 2>/dev/null)
+LANE_SDC := constraints/dse_lane.sdc
+LANE_SETUP := flow/dse_lane/setup.tcl
+RULES ?= 16
+LANE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Every stage of the lane sees the lane's design, constraints and macros.
+LANE_STAGES := $(LANE)/synth/dse_lane.v $(LANE)/2_floorplan.odb $(LANE)/3_place_global.odb \
+    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/eqcheck/pass
+$(LANE_STAGES): export DESIGN := dse_lane
+$(LANE_STAGES): export BLOCK_SETUP := $(LANE_SETUP)
+$(LANE_STAGES): export SDC_FILE := $(LANE_SDC)
+$(LANE_STAGES): export MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lef/$(macro).lef)
+$(LANE_STAGES): export MACRO_SLOW_LIBS := $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
+
+.PHONY: lane-synth lane-floorplan lane-place ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
+lane-synth: $(LANE)/synth/dse_lane.v $(LANE)/synth/counts.txt
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-place: $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png
+ci-flow: $(LANE)/3_place_global.odb check-floorplan
+lane-eqcheck: $(LANE)/eqcheck/pass
+CI_TARGETS += ci-flow lane-eqcheck check-floorplan-selftest
+
+# SYNTHESIS
+$(LANE)/stamps/synth: FORCE
+	$(call content_stamp,$(LANE_FILELIST) $(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,RULES=$(RULES) effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
+
+$(LANE)/synth/dse_lane.v: private export SYNTH_DIR := $(LANE)/synth
+$(LANE)/synth/dse_lane.v: private export SYNTH_FILELIST := $(LANE_FILELIST)
+$(LANE)/synth/dse_lane.v: private export RULES := $(RULES)
+$(LANE)/synth/dse_lane.v: $(LANE)/stamps/synth
+	$(call logged,$(SYNTHESIZE),$(LANE)/logs/1_synth.log)
+
+$(LANE)/synth/counts.txt: $(LANE)/synth/dse_lane.v scripts/cell_counts.py
+	python3 scripts/cell_counts.py $< $(STDCELL_LEF) $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lef/$(macro).lef) > $@
+	@cat $@
+
+# FLOORPLAN
+# Outline, banks, blockages, pins, scan flops and the power grid.
+$(LANE)/stamps/floorplan: $(LANE)/synth/dse_lane.v FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/dse_lane/floorplan.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/power.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/2_floorplan.odb: private export FLOW_NETLIST := $(LANE)/synth/dse_lane.v
+$(LANE)/2_floorplan.odb: private export FLOW_OUTPUT := $(LANE)/2_floorplan
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
+	$(call logged,$(PLACE_AND_ROUTE) flow/dse_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
+
+# GLOBAL PLACEMENT
+# Timing-driven placement, scan chains stitched by location, placement again and design-rule repair.
+$(LANE)/stamps/place_global: $(LANE)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/lib/place_global.tcl flow/lib/scan.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/3_place_global.odb: private export FLOW_INPUT := $(LANE)/2_floorplan.odb
+$(LANE)/3_place_global.odb: private export FLOW_OUTPUT := $(LANE)/3_place_global
+$(LANE)/3_place_global.odb: $(LANE)/stamps/place_global
+	$(call logged,$(PLACE_AND_ROUTE) flow/lib/place_global.tcl,$(LANE)/logs/3_place_global.log)
+
+# DETAILED PLACEMENT
+$(LANE)/stamps/place_detail: $(LANE)/3_place_global.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/lib/place_detail.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/4_place_detail.odb: private export FLOW_INPUT := $(LANE)/3_place_global.odb
+$(LANE)/4_place_detail.odb: private export FLOW_OUTPUT := $(LANE)/4_place_detail
+$(LANE)/4_place_detail.odb: private export FLOW_REPORTS := $(LANE)/reports
+$(LANE)/4_place_detail.odb: $(LANE)/stamps/place_detail
+	$(call logged,$(PLACE_AND_ROUTE) flow/lib/place_detail.tcl,$(LANE)/logs/4_place_detail.log)
+	@cat $(LANE)/reports/timing.txt | head -n 5
+
+$(LANE)/dse_lane_placed.png: private export PICTURE_DEF := $(LANE)/4_place_detail.def
+$(LANE)/dse_lane_placed.png: private export PICTURE_FILE := $(abspath $(LANE))/dse_lane_placed.png
+$(LANE)/dse_lane_placed.png: $(LANE)/4_place_detail.odb flow/lib/picture.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl,$(LANE)/logs/picture.log)
+
+# EQUIVALENCE
+# The last netlist of the CI flow against the RTL, with the scan outputs taken off and scan held off.
+$(LANE)/eqcheck/pass: $(LANE)/3_place_global.odb $(LANE_FILELIST) $(LANE_RTL)
+	@rm -f $@
+	$(call logged,$(call prove_equal,dse_lane,$(LANE_FILELIST),$(LANE)/3_place_global.v,$(LANE)/synth/stages,$(LANE)/eqcheck,RULES=$(RULES),scan_out,scan_en test_mode),$(LANE)/logs/eqcheck.log)
+	@touch $@
+
+# FLOORPLAN CHECK
+# The placed lane and the flow's settings against the floorplan and scan targets, then the same check on copies
+# spoiled one way each, every one of which must fail.
+LANE_CHECKED_DEF := $(LANE)/3_place_global.def
+check-floorplan check-floorplan-selftest: export MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lef/$(macro).lef)
+
+check-floorplan: private export CHECK_DEF := $(LANE_CHECKED_DEF)
+check-floorplan: export BLOCK_SETUP := $(LANE_SETUP)
+check-floorplan: $(LANE)/3_place_global.odb scripts/check_floorplan.tcl
+	$(call logged,openroad -no_splash -no_init -exit scripts/check_floorplan.tcl,$(LANE)/logs/check_floorplan.log)
+	@grep -E '^(ok|FAIL):|^floorplan check' $(LANE)/logs/check_floorplan.log
+
+check-floorplan-selftest: $(LANE)/3_place_global.odb scripts/check_floorplan.tcl scripts/floorplan_faults.py
+	@rm -rf $(LANE)/selftest
+	@python3 scripts/floorplan_faults.py $(LANE_CHECKED_DEF) $(LANE_SETUP) $(LANE)/selftest
+	@for case in $$(ls $(LANE)/selftest); do \
+	    CHECK_DEF=$(LANE)/selftest/$$case/check.def BLOCK_SETUP=$(LANE)/selftest/$$case/setup.tcl \
+	        openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(LANE)/selftest/$$case/check.log 2>&1; \
+	    status=$$?; \
+	    if [ $$case = good ]; then \
+	        [ $$status -eq 0 ] || { echo "selftest: the good layout fails"; exit 1; }; \
+	    elif [ $$status -eq 0 ] || ! grep -q '^FAIL:' $(LANE)/selftest/$$case/check.log; then \
+	        echo "selftest: $$case was not caught"; exit 1; \
+	    fi; \
+	    echo "selftest: $$case $$(grep -m 1 '^FAIL:' $(LANE)/selftest/$$case/check.log || echo passes)"; \
+	done

@@ -1,0 +1,62 @@
+# DESIGN
+set design dse_lane
+set transition_bank RM_IHPSG13_1P_512x64_c2_bm_bist
+set capture_bank RM_IHPSG13_2P_512x32_c2_bm_bist
+set scan_flop sg13g2_sdfrbp_1
+set plain_flop sg13g2_dfrbp_1
+set power_net VDD
+set ground_net VSS
+
+# FLOORPLAN
+# The block is two lanes and a 40 um channel wide, and two lanes and the 150 um spine tall, at 1.6:1.
+set block_aspect 1.6
+set block_channel 40.0
+set block_spine 150.0
+set utilization 0.52
+set core_margin {3.84 3.78}         ;# eight sites across, one row up and down
+set corridor_width 300.0            ;# bus corridor along the east edge, free of macros and straps
+set bank_channel 150.0              ;# loop logic between the two rows of transition banks
+set capture_lift 60.0               ;# port registers and records between the capture bank and the south edge
+set macro_halo 10.0
+set bank_gap_density 0.3            ;# cells allowed in the gap between two banks of row two
+
+# PINS
+# Every pin is on the south edge, which faces the spine. Groups run west to east as fractions of the edge west of the corridor.
+set pin_layers {Metal2 Metal3}
+set pin_groups {
+    capture       {cap_*}                                        0.04 0.30
+    records       {rec_*}                                        0.30 0.56
+    clock_and_test {clk rst_n scan_en test_mode scan_in* scan_out*} 0.58 0.64
+    configuration {cfg_*}                                        0.66 0.96
+}
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 20.0
+set corridor_strap_layer Metal4     ;# joins the rails beside the bank rows to those fed from the west
+set corridor_strap_width 1.2
+set corridor_strap_pitch 100.0
+set bank_strap_layer Metal5
+set bank_strap_width 2.0
+set bank_strap_pitch 20.0
+set bank_strap_offset 4.0
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# SCAN
+set scan_chains 4
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer sg13g2_buf_2
+set scan_band 20.0                  ;# height of the bands in which a chain runs to and fro
+
+# PLACEMENT
+set macro_orientations {R0 MX}
+set place_density 0.60
+set place_seed 1
