@@ -14,10 +14,10 @@ module lane_step (
   output logic [31:0] read_data        // zero unless this bank was read
 );
 
-  logic        t1_q;
-  logic        fresh_q;
-  logic        cfg_t1_q;
-  logic        cfg_fresh_q;
+  logic        reading_q;              // T0, the bank reads the step
+  logic        select_q;               // T1, the pin register holds the entry
+  logic        table_reading_q;
+  logic        table_data_q;
   logic [2:0]  second_class_q;
   logic [5:0]  state_q;
   logic [63:0] entry_q;                // bank pin register
@@ -33,15 +33,15 @@ module lane_step (
   // LOOP PHASES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      t1_q <= 1'b0;
-      fresh_q <= 1'b0;
-      cfg_t1_q <= 1'b0;
-      cfg_fresh_q <= 1'b0;
+      reading_q <= 1'b0;
+      select_q <= 1'b0;
+      table_reading_q <= 1'b0;
+      table_data_q <= 1'b0;
     end else begin
-      t1_q <= step_fire;
-      fresh_q <= t1_q;
-      cfg_t1_q <= cfg_fire & ~cfg_write;
-      cfg_fresh_q <= cfg_t1_q;
+      reading_q <= step_fire;
+      select_q <= reading_q;
+      table_reading_q <= cfg_fire & ~cfg_write;
+      table_data_q <= table_reading_q;
     end
   end
 
@@ -63,11 +63,11 @@ module lane_step (
   end
 
   // NEXT STATE
-  // The pin register holds this loop's entry only in the cycle after T1, and a
-  // table read may load it at any other time. The state is therefore taken from
-  // the pin register in that one cycle and from state_q otherwise.
+  // The pin register holds this loop's entry only in T1, and a table read may
+  // load it in any other cycle. The state is therefore taken from the pin
+  // register in T1 alone and is kept in state_q from then on.
   assign entry = entry_q[8 * second_class_q +: 8];
-  assign latest_state = fresh_q ? entry[5:0] : state_q;
+  assign latest_state = select_q ? entry[5:0] : state_q;
   assign address_state = step_first ? 6'd0 : latest_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,7 +82,7 @@ module lane_step (
     if (!rst_n) begin
       flags <= 2'b00;
     end else begin
-      flags <= fresh_q ? entry[7:6] : 2'b00;
+      flags <= select_q ? entry[7:6] : 2'b00;
     end
   end
 
@@ -105,6 +105,6 @@ module lane_step (
   );
 
   // CONFIGURATION READ
-  assign read_data = cfg_fresh_q ? (cfg_half ? entry_q[63:32] : entry_q[31:0]) : 32'd0;
+  assign read_data = table_data_q ? (cfg_half ? entry_q[63:32] : entry_q[31:0]) : 32'd0;
 
 endmodule
