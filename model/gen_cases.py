@@ -53,7 +53,7 @@ def write_case(name, config, segments, first_segment, texts=None):
     rules = config.rule_writes()
     tables = config.table_writes()
     free_state = config.free_state()
-    assert free_state <= model.DFA_STATES - 2
+    assert free_state <= model.DFA_STATES - 3
 
     header = [first_segment, len(rules), len(tables), len(words)]
     header += [len(records) for records in lanes] + [free_state]
@@ -109,8 +109,9 @@ def main():
                random.Random(16).getrandbits(26))
 
     # two streams with a START between them
-    write_case("start_a", workload, mixed_segments(17, 8), 0x0001000, WORKLOAD)
-    write_case("start_b", workload, mixed_segments(18, 8), 0x0002345, WORKLOAD)
+    for name, seed, first in (("start_a", 17, 0x0001000), ("start_b", 18, 0x0002345)):
+        lanes = write_case(name, workload, mixed_segments(seed, 8), first, WORKLOAD)
+        assert (lanes[0][0] >> 32) & 0x3F < model.DROPPED_GROUPS
 
     # segment numbers across a heartbeat and across the 26-bit wrap
     write_case("heartbeat_a", sparse, mixed_segments(19, 4), 0x0FFFFFE, SPARSE)

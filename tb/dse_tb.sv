@@ -1,0 +1,1214 @@
+module dse_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_PARAMS = 16'h0001;
+  localparam logic [15:0] REG_CTRL = 16'h0002;
+  localparam logic [15:0] REG_STATUS = 16'h0003;
+  localparam logic [15:0] REG_SEG_START = 16'h0004;
+  localparam logic [15:0] REG_WORD_COUNT = 16'h0005;
+  localparam logic [15:0] REG_RECORD_COUNT = 16'h0006;
+  localparam logic [15:0] REG_HOLD_COUNT = 16'h0007;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4501;
+
+  // TIMING
+
+  localparam real REG_PERIOD_NS = 25.0;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 12;
+  localparam int ACCESS_TIMEOUT = 400;           // reg_clk cycles
+  localparam real WATCHDOG_NS = 1500000.0;
+  localparam int WINDOW_CYCLES = 4 * 512;        // four segment periods
+  localparam int WINDOW_START_WORD = 512;
+
+  // CASE STORAGE
+
+  localparam int MAX_WRITES = 512;
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_RECORDS = 2048;
+
+  // PORTS
+
+  logic clk;
+  logic rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic mem_valid;
+  logic mem_ready;
+  logic [63:0] mem_data;
+  logic match_valid;
+  logic match_ready;
+  logic [63:0] match_data;
+  logic [143:0] pass_in;
+  logic [143:0] pass_out;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  dse_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .mem_valid(mem_valid),
+    .mem_ready(mem_ready),
+    .mem_data(mem_data),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_data(match_data),
+    .pass_in(pass_in),
+    .pass_out(pass_out),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+
+  string test_name;
+  string case_dir;
+  int seed;
+  real period_ns;
+  real reg_phase_ns;
+  int errors;
+  bit checks_on;
+
+  logic [31:0] main_random;
+  logic [31:0] source_random;
+  logic [31:0] sink_random;
+  logic [31:0] pass_random;
+  logic [31:0] traffic_random;
+
+  string case_name;
+  logic [31:0] header [0:8];
+  logic [47:0] rule_writes [0:MAX_WRITES-1];
+  logic [47:0] table_writes [0:MAX_WRITES-1];
+  logic [63:0] stream [0:MAX_WORDS-1];
+  logic [63:0] records [0:MAX_RECORDS-1];
+  logic [25:0] first_segment;
+  int rule_count;
+  int table_count;
+  int word_count;
+  int free_state;
+  int lane_count [4];
+  int lane_base [4];
+  int record_total;
+  int rules;
+
+  // memory controller
+  bit source_on;
+  bit source_restart;
+  int source_index;
+  int source_end;
+  int source_gap;
+  int words_accepted;
+  bit count_holds;
+  int holds;
+
+  // match sink
+  typedef enum int {READY_ALWAYS, READY_MOSTLY, READY_HALF, READY_BURSTS} ready_mode_t;
+  ready_mode_t ready_mode;
+  int burst_left;
+
+  // scoreboard
+  int stream_epoch;
+  int lane_next [4];
+  int records_received;
+
+  // resets
+  int core_low_edges;
+  int core_reset_epoch;
+  int started_epoch;
+  int reg_low_edges;
+  int reg_reset_epoch;
+  int request_epoch;
+
+  // throughput of full-rate runs
+  localparam real REQUIRED_RATE = 3.75;
+  bit half_toggle;
+  longint cycle;
+
+  // PRNG
+
+  function automatic logic [31:0] advance(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int pick(input int limit);
+    main_random = advance(main_random);
+    return int'(main_random % limit);
+  endfunction
+
+  function automatic real fraction();
+    main_random = advance(main_random);
+    return real'(main_random % 997 + 1) / 999.0;
+  endfunction
+
+  // REPORTING
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL at %.3f ns: %s", $realtime, message);
+    if (errors >= 10)
+      finish_bench();
+  endtask
+
+  // CLOCKS
+
+  initial begin
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    cycle = 0;
+  end
+
+  task automatic run_clocks();
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(reg_phase_ns);
+        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+  endtask
+
+  // CASE FILES
+
+  task automatic load_case(input string name);
+    string base;
+    int total;
+    base = {case_dir, "/", name};
+    case_name = name;
+    for (int i = 0; i < 9; i++)
+      header[i] = '1;
+    $readmemh({base, "_header.hex"}, header);
+    first_segment = header[0][25:0];
+    rule_count = int'(header[1]);
+    table_count = int'(header[2]);
+    word_count = int'(header[3]);
+    free_state = int'(header[8]);
+    total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_count[lane] = int'(header[4 + lane]);
+      lane_base[lane] = total;
+      total = total + lane_count[lane];
+    end
+    record_total = total;
+    if ($isunknown(header[8]) || rule_count > MAX_WRITES || table_count > MAX_WRITES
+        || word_count <= 0 || word_count > MAX_WORDS || word_count % 256 != 0
+        || total > MAX_RECORDS || free_state > 61 || header[0][31:26] != 0) begin
+      fail({"case ", name, " cannot be read"});
+      finish_bench();
+    end
+    $readmemh({base, "_rules.hex"}, rule_writes, 0, rule_count - 1);
+    $readmemh({base, "_tables.hex"}, table_writes, 0, table_count - 1);
+    $readmemh({base, "_stream.hex"}, stream, 0, word_count - 1);
+    if (total > 0)
+      $readmemh({base, "_records.hex"}, records, 0, total - 1);
+    if ($isunknown(rule_writes[rule_count - 1]) || $isunknown(table_writes[table_count - 1])
+        || $isunknown(stream[word_count - 1]) || (total > 0 && $isunknown(records[total - 1]))) begin
+      fail({"case ", name, " is incomplete"});
+      finish_bench();
+    end
+  endtask
+
+  // REGISTER PORT HOST
+
+  realtime host_edge;
+
+  // Returns done = 0 when a register port reset cut the access. The host then drops
+  // reg_req, as a host in the same reset domain would.
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 1'b0;
+    read_data = '0;
+    if ($realtime != host_edge)
+      @(posedge reg_clk);
+    while (reg_rst_n !== 1'b1)
+      @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    request_epoch = reg_reset_epoch;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_req <= 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+        finish_bench();
+      end
+    end
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_req <= 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b0) begin
+        host_edge = $realtime;
+        break;
+      end
+      waited++;
+      if (waited > ACCESS_TIMEOUT) begin
+        fail($sformatf("reg_ack stays high after %s of %h", write ? "write" : "read", address));
+        finish_bench();
+      end
+    end
+    done = 1'b1;
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, data, unused, done);
+    if (!done)
+      fail($sformatf("write of %h cut by a reset", address));
+  endtask
+
+  task automatic reg_read_word(input logic [15:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, address, '0, data, done);
+    if (!done)
+      fail($sformatf("read of %h cut by a reset", address));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  function automatic logic [15:0] table_address(input int expression, input int word, input int half,
+                                                input int lane);
+    return 16'h8000 | 16'(lane << 12) | 16'(expression << 10) | 16'(word << 1) | 16'(half);
+  endfunction
+
+  function automatic logic [15:0] rule_address(input int expression, input int rule, input int half,
+                                               input int lane);
+    return 16'h1000 | 16'(lane << 10) | 16'(expression << 6) | 16'(rule << 1) | 16'(half);
+  endfunction
+
+  // reads a loaded table half from one lane, by its index in the case's table writes
+  task automatic check_table_entry(input int index, input int lane);
+    logic [15:0] address;
+    address = table_writes[index][47:32] | 16'(lane << 12);
+    reg_expect(address, table_writes[index][31:0]);
+  endtask
+
+  // CONFIGURATION
+
+  task automatic load_rules();
+    for (int i = 0; i < rule_count; i++)
+      reg_write_word(rule_writes[i][47:32], rule_writes[i][31:0]);
+  endtask
+
+  task automatic load_tables();
+    for (int i = 0; i < table_count; i++)
+      reg_write_word(table_writes[i][47:32], table_writes[i][31:0]);
+  endtask
+
+  task automatic check_tables(input int count);
+    for (int i = 0; i < count; i++)
+      check_table_entry(pick(table_count), i % 4);
+  endtask
+
+  task automatic check_rules_cleared();
+    for (int expression = 0; expression < 4; expression++) begin
+      reg_expect(rule_address(expression, pick(8), 0, expression), 32'h0);
+      reg_expect(rule_address(expression, pick(8), 1, 3 - expression), 32'h0);
+    end
+  endtask
+
+  task automatic identify();
+    logic [31:0] params;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read_word(REG_PARAMS, params);
+    rules = int'(params[7:0]);
+    if (rules < 8 || rules > 24 || params[11:8] != 4 || params[15:12] != 4)
+      fail($sformatf("PARAMS reads %h", params));
+  endtask
+
+  // RESETS
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse();
+    reg_rst_n = 1'b0;
+    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    fork
+      core_reset_pulse();
+      reg_reset_pulse();
+    join
+  endtask
+
+  // both resets from time zero at their minimum length, then the first access
+  task automatic power_on();
+    fork
+      core_reset_pulse();
+      reg_reset_pulse();
+      begin
+        #(4 * REG_PERIOD_NS + 3 * period_ns);
+        checks_on = 1'b1;
+      end
+    join
+    identify();
+  endtask
+
+  // MEMORY CONTROLLER
+
+  always @(posedge clk) begin : controller
+    int index;
+    bit hold;
+    cycle = cycle + 1;
+    index = source_index;
+    hold = mem_valid && !mem_ready;
+    if (mem_valid === 1'b1 && mem_ready === 1'b1) begin
+      index = index + 1;
+      words_accepted = words_accepted + 1;
+    end
+    if (count_holds && mem_valid === 1'b1 && mem_ready === 1'b0)
+      holds = holds + 1;
+    if (source_restart) begin
+      index = 0;
+      hold = 1'b0;
+      source_restart = 1'b0;
+    end
+    source_index = index;
+    source_random = advance(source_random);
+    if (!hold) begin
+      if (source_on && index < source_end && int'(source_random % 100) >= source_gap) begin
+        mem_valid <= 1'b1;
+        mem_data <= stream[index];
+      end else begin
+        mem_valid <= 1'b0;
+        mem_data <= {source_random, advance(source_random)};
+      end
+    end
+  end
+
+  // MATCH SINK
+
+  always @(posedge clk) begin : sink
+    sink_random = advance(sink_random);
+    case (ready_mode)
+      READY_ALWAYS: match_ready <= 1'b1;
+      READY_MOSTLY: match_ready <= sink_random[3:0] != 0;
+      READY_HALF: match_ready <= sink_random[0];
+      default: begin
+        if (burst_left == 0) begin
+          match_ready <= !match_ready;
+          burst_left = match_ready ? 100 + int'(sink_random % 700) : 20 + int'(sink_random % 200);
+        end else begin
+          burst_left = burst_left - 1;
+        end
+      end
+    endcase
+  end
+
+  // CAPTURE BUS SOURCE
+
+  always @(posedge clk) begin : pass_source
+    logic [71:0] toggle;
+    pass_random = advance(pass_random);
+    toggle[31:0] = pass_random;
+    pass_random = advance(pass_random);
+    toggle[63:32] = pass_random;
+    pass_random = advance(pass_random);
+    toggle[71:64] = pass_random[7:0];
+    if (half_toggle)
+      pass_in <= pass_in ^ {~toggle, toggle};
+    else
+      pass_in <= {toggle, pass_random, toggle[39:0]};
+  end
+
+  // CAPTURE BUS CHECK
+
+  logic [143:0] pass_delay1;
+  logic [143:0] pass_delay2;
+  int pass_samples;
+
+  always @(posedge clk) begin : pass_check
+    if (checks_on && pass_samples >= 2 && pass_out !== pass_delay2)
+      fail($sformatf("pass_out %h, pass_in two cycles earlier %h", pass_out, pass_delay2));
+    pass_delay2 <= pass_delay1;
+    pass_delay1 <= pass_in;
+    if (pass_samples < 2)
+      pass_samples <= pass_samples + 1;
+  end
+
+  // CORE DOMAIN MONITOR
+
+  logic last_valid_stalled;
+  logic [63:0] last_match_data;
+
+  always @(posedge clk) begin : core_monitor
+    bit quiet;
+    logic [25:0] segment;
+    int lane;
+    int index;
+
+    // a reset acts at the second edge after rst_n falls
+    quiet = core_low_edges >= 2 || started_epoch != core_reset_epoch;
+    if (checks_on) begin
+      if ($isunknown({mem_ready, match_valid}))
+        fail($sformatf("unknown mem_ready %b or match_valid %b", mem_ready, match_valid));
+      if (quiet && mem_ready === 1'b1)
+        fail("mem_ready raised during core reset or before START");
+      if (quiet && match_valid === 1'b1)
+        fail("match_valid raised during core reset or before START");
+      if (rst_n && core_low_edges == 0 && last_valid_stalled
+          && (match_valid !== 1'b1 || match_data !== last_match_data))
+        fail($sformatf("record %h withdrawn while match_ready was low", last_match_data));
+      if (match_valid === 1'b1 && $isunknown(match_data))
+        fail("unknown match_data");
+    end
+
+    // scoreboard
+    if (checks_on && match_valid === 1'b1 && match_ready === 1'b1) begin
+      records_received = records_received + 1;
+      segment = match_data[63:38];
+      lane = int'((segment - first_segment) & 26'd3);
+      if (stream_epoch != core_reset_epoch) begin
+        fail($sformatf("record %h while no stream runs", match_data));
+      end else if (lane_next[lane] >= lane_count[lane]) begin
+        fail($sformatf("record %h beyond the %0d expected for lane %0d", match_data,
+                       lane_count[lane], lane));
+      end else begin
+        index = lane_base[lane] + lane_next[lane];
+        if (match_data !== records[index])
+          fail($sformatf("lane %0d record %0d is %h, expected %h", lane, lane_next[lane],
+                         match_data, records[index]));
+        lane_next[lane] = lane_next[lane] + 1;
+      end
+    end
+    last_valid_stalled <= match_valid === 1'b1 && match_ready === 1'b0;
+    last_match_data <= match_data;
+
+    if (!rst_n) begin
+      if (core_low_edges == 1)
+        core_reset_epoch = core_reset_epoch + 1;
+      if (core_low_edges < 1000)
+        core_low_edges = core_low_edges + 1;
+    end else begin
+      core_low_edges = 0;
+    end
+  end
+
+  // REGISTER DOMAIN MONITOR
+
+  logic last_req;
+  logic last_ack;
+  logic last_write;
+  logic [31:0] last_rdata;
+
+  always @(posedge reg_clk) begin : reg_monitor
+    bit in_reset;
+    in_reset = reg_low_edges >= 2;
+    if (checks_on) begin
+      if ($isunknown(reg_ack))
+        fail("unknown reg_ack");
+      if (in_reset && reg_ack === 1'b1)
+        fail("reg_ack raised during register port reset");
+      if (!in_reset && request_epoch != reg_reset_epoch && reg_ack === 1'b1)
+        fail("reg_ack raised after a register port reset with no request");
+      if (reg_rst_n && reg_low_edges == 0) begin
+        if (!last_ack && reg_ack === 1'b1 && !last_req)
+          fail("reg_ack raised without reg_req");
+        if (last_ack && reg_ack === 1'b0 && last_req)
+          fail("reg_ack dropped while reg_req was high");
+        if (last_ack && reg_ack === 1'b1 && !last_write && reg_rdata !== last_rdata)
+          fail("reg_rdata changed while reg_ack was high");
+      end
+      if (reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata))
+        fail("unknown reg_rdata");
+    end
+    last_req <= reg_req;
+    last_ack <= reg_ack;
+    last_write <= reg_write;
+    last_rdata <= reg_rdata;
+
+    if (!reg_rst_n) begin
+      if (reg_low_edges == 1)
+        reg_reset_epoch = reg_reset_epoch + 1;
+      if (reg_low_edges < 1000)
+        reg_low_edges = reg_low_edges + 1;
+    end else begin
+      reg_low_edges = 0;
+    end
+  end
+
+  // WATCHDOG
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  // STREAMS
+
+  // All controller and scoreboard settings change at a falling clk edge, away from the
+  // rising edge at which the monitors read them.
+  task automatic arm_scoreboard();
+    @(negedge clk);
+    for (int lane = 0; lane < 4; lane++)
+      lane_next[lane] = 0;
+    records_received = 0;
+    stream_epoch = core_reset_epoch;
+  endtask
+
+  task automatic offer_stream(input int end_word, input int gap);
+    @(negedge clk);
+    source_restart = 1'b1;
+    source_end = end_word;
+    source_gap = gap;
+    source_on = 1'b1;
+  endtask
+
+  task automatic resume_stream(input int end_word);
+    @(negedge clk);
+    source_end = end_word;
+  endtask
+
+  // START with the memory stream idle, so that the bench counts the same holds as HOLD_COUNT
+  task automatic start_stream(input int gap, input bit write_first_segment = 1'b1);
+    if (write_first_segment)
+      reg_write_word(REG_SEG_START, 32'(first_segment));
+    arm_scoreboard();
+    @(negedge clk);
+    source_on = 1'b0;
+    source_restart = 1'b1;
+    started_epoch = core_reset_epoch;
+    reg_write_word(REG_CTRL, 32'h1);
+    @(negedge clk);
+    words_accepted = 0;
+    holds = 0;
+    count_holds = 1'b1;
+    offer_stream(word_count, gap);
+  endtask
+
+  function automatic int lanes_done();
+    int done;
+    done = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_next[lane] >= lane_count[lane])
+        done++;
+    return done;
+  endfunction
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int poll = 0; poll < 64; poll++) begin
+      reg_read_word(REG_STATUS, status);
+      if (status[1])
+        return;
+    end
+    fail($sformatf("STATUS %h never shows IDLE", status));
+  endtask
+
+  task automatic finish_stream(input bit check_holds = 1'b1);
+    longint limit;
+    int total;
+    limit = cycle + 4 * longint'(word_count) + 20000;
+    while ((source_index < word_count || lanes_done() < 4) && cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit) begin
+      fail($sformatf("%s: %0d of %0d words taken, records per lane %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
+                     case_name, source_index, word_count, lane_next[0], lane_count[0],
+                     lane_next[1], lane_count[1], lane_next[2], lane_count[2], lane_next[3],
+                     lane_count[3]));
+      return;
+    end
+    repeat (400) @(negedge clk);
+    wait_idle();
+    @(negedge clk);
+    count_holds = 1'b0;
+    total = record_total;
+    reg_expect(REG_WORD_COUNT, 32'(word_count));
+    reg_expect(REG_RECORD_COUNT, 32'(total));
+    if (check_holds)
+      reg_expect(REG_HOLD_COUNT, 32'(holds));
+    $display("%s: %0d words, %0d records checked, %0d hold cycles", case_name, word_count, total,
+             holds);
+  endtask
+
+  task automatic wait_words(input int count);
+    while (words_accepted < count)
+      @(negedge clk);
+  endtask
+
+  task automatic measure(input string label, input bit figure);
+    int first;
+    real rate;
+    wait_words(WINDOW_START_WORD);
+    first = words_accepted;
+    repeat (WINDOW_CYCLES) @(negedge clk);
+    rate = real'(words_accepted - first) * 4.0 * 480.0 / 512.0 / real'(WINDOW_CYCLES);
+    if (figure)
+      $display("FIGURE new_symbols_per_cycle %.4f", rate);
+    else
+      $display("%s: new symbols per cycle %.4f", label, rate);
+    if (rate < REQUIRED_RATE)
+      fail($sformatf("%s: %.4f new symbols per cycle, below %.2f", label, rate, REQUIRED_RATE));
+  endtask
+
+  // RESET SWEEPS
+
+  typedef enum int {RESET_CORE, RESET_REG, RESET_BOTH} reset_kind_t;
+
+  task automatic reset_pulse(input reset_kind_t kind);
+    case (kind)
+      RESET_CORE: core_reset_pulse();
+      RESET_REG: reg_reset_pulse();
+      default: both_reset_pulse();
+    endcase
+  endtask
+
+  // One reset of the given kind at every clk cycle of a table read or write, then the
+  // first access right after, then the word's contents. A core reset alone holds the
+  // access, which must then complete. A register port reset cuts it, so a cut write
+  // leaves either value.
+  task automatic reset_sweep(input reset_kind_t kind, input bit write);
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit done;
+    bit cut;
+    realtime begun;
+    realtime length;
+    int steps;
+    int known;
+    int cuts;
+    string label;
+    string access;
+
+    label = kind == RESET_CORE ? "core" : kind == RESET_REG ? "register port" : "both";
+    access = write ? "write" : "read";
+
+    // undisturbed length of one access
+    target = table_address(0, 63 * 8, 0, 0);
+    reg_write_word(target, 32'h0);
+    begun = $realtime;
+    reg_access(write, target, 32'h0, data, done);
+    length = $realtime - begun;
+    steps = int'(length / period_ns) + 3;
+    cuts = 0;
+
+    for (int step = 0; step < steps; step++) begin
+      target = table_address(step % 4, 63 * 8 + (step / 4) % 8, step % 2, 0);
+      main_random = advance(main_random);
+      old_value = main_random;
+      main_random = advance(main_random);
+      new_value = main_random;
+      reg_write_word(target, old_value);
+      repeat (2) @(posedge reg_clk);
+
+      fork
+        reg_access(write, target | 16'((step % 4) << 12), new_value, data, done);
+        begin
+          @(posedge reg_req);
+          #(step * period_ns + fraction() * period_ns);
+          reset_pulse(kind);
+        end
+      join
+      while (rst_n !== 1'b1 || reg_rst_n !== 1'b1)
+        @(posedge reg_clk);
+
+      // first access after the reset ends
+      known = pick(table_count);
+      check_table_entry(known, (step + 1) % 4);
+
+      cut = kind != RESET_CORE && !done;
+      cuts = cuts + int'(cut);
+      if (!write && !cut && data !== old_value)
+        fail($sformatf("read of %h in reset sweep step %0d returned %h, expected %h",
+                       target, step, data, old_value));
+      reg_read_word(target | 16'((step % 4) << 12), data);
+      expected = write ? new_value : old_value;
+      if (data !== expected && !(cut && data === old_value))
+        fail($sformatf("%s sweep step %0d left %h at %h, expected %h", label, step, data, target,
+                       expected));
+    end
+    $display("%s reset at each of %0d clk cycles of a %s of %.1f ns, %0d accesses cut", label,
+             steps, access, length, cuts);
+  endtask
+
+  // HOST TRAFFIC DURING A SEARCH
+
+  bit traffic_on;
+  int traffic_count;
+
+  // Back-to-back table and rule accesses during a search. Loaded words are rewritten with
+  // their own values and read from every lane. Words of state 61 are unused, so they take
+  // new values and are read back.
+  task automatic table_traffic();
+    logic [15:0] address;
+    logic [31:0] value;
+    int index;
+    int lane;
+    while (traffic_on) begin
+      traffic_random = advance(traffic_random);
+      index = int'(traffic_random % table_count);
+      lane = int'(traffic_random[31:30]);
+      case (traffic_count % 5)
+        0: reg_write_word(table_writes[index][47:32], table_writes[index][31:0]);
+        1: check_table_entry(index, lane);
+        2: begin
+          address = table_address(lane, 61 * 8 + int'(traffic_random[29:27]), traffic_random[26], 0);
+          value = advance(traffic_random);
+          reg_write_word(address, value);
+          for (int reader = 0; reader < 4; reader++)
+            reg_expect(address | 16'(reader << 12), value);
+        end
+        3: begin
+          index = int'(traffic_random % rule_count);
+          reg_write_word(rule_writes[index][47:32], rule_writes[index][31:0]);
+        end
+        default: begin
+          index = int'(traffic_random % rule_count);
+          reg_expect(rule_writes[index][47:32] | 16'(lane << 10), rule_writes[index][31:0]);
+        end
+      endcase
+      traffic_count++;
+    end
+  endtask
+
+  // Random accesses that a reset may cut at any point: reads of loaded words, which must
+  // be right whenever they complete, and writes to unused words of state 62.
+  task automatic random_traffic();
+    logic [31:0] data;
+    logic [15:0] address;
+    bit done;
+    int index;
+    while (traffic_on) begin
+      traffic_random = advance(traffic_random);
+      index = int'(traffic_random % table_count);
+      if (traffic_random[0]) begin
+        address = table_writes[index][47:32] | 16'(traffic_random[31:30] << 12);
+        reg_access(1'b0, address, '0, data, done);
+        if (done && data !== table_writes[index][31:0])
+          fail($sformatf("read of %h returned %h during random traffic", address, data));
+      end else begin
+        address = table_address(int'(traffic_random[31:30]), 62 * 8 + int'(traffic_random[29:27]),
+                                traffic_random[26], 0);
+        reg_access(1'b1, address, advance(traffic_random), data, done);
+      end
+      if (!done)
+        while (reg_rst_n !== 1'b1)
+          @(posedge reg_clk);
+      traffic_count++;
+    end
+  endtask
+
+  // RUNS
+
+  task automatic run_workload();
+    load_case("workload");
+    load_rules();
+    load_tables();
+    half_toggle = 1'b1;
+    ready_mode = READY_MOSTLY;
+    start_stream(0);
+    measure("workload", 1'b1);
+    finish_stream();
+  endtask
+
+  task automatic run_random();
+    load_case("random");
+    load_rules();
+    load_tables();
+    ready_mode = READY_HALF;
+    start_stream(10);
+    finish_stream();
+    for (int i = 0; i < rule_count; i++)
+      reg_expect(rule_writes[i][47:32] | 16'((i % 4) << 10), rule_writes[i][31:0]);
+    check_tables(16);
+  endtask
+
+  task automatic run_dense();
+    load_case("dense");
+    load_rules();
+    load_tables();
+    ready_mode = READY_ALWAYS;
+    start_stream(0);
+    measure("dense", 1'b0);
+    finish_stream();
+  endtask
+
+  task automatic run_table_access();
+    load_case("workload");
+    load_rules();
+    load_tables();
+    ready_mode = READY_ALWAYS;
+    start_stream(0);
+    traffic_on = 1'b1;
+    traffic_count = 0;
+    fork
+      table_traffic();
+      begin
+        measure("table access", 1'b0);
+        wait (source_index >= word_count);
+        traffic_on = 1'b0;
+      end
+    join
+    $display("table access: %0d register accesses during the search", traffic_count);
+    finish_stream();
+    reg_expect(REG_HOLD_COUNT, 32'h0);
+  endtask
+
+  task automatic run_reset_core();
+    int at_word;
+    load_case("traffic");
+    load_rules();
+    load_tables();
+    ready_mode = READY_MOSTLY;
+    start_stream(0);
+
+    // mid-traffic, with the controller still offering words
+    at_word = 300 + pick(900);
+    wait_words(at_word);
+    #(fraction() * period_ns);
+    core_reset_pulse();
+    reg_expect(table_writes[0][47:32] | 16'h3000, table_writes[0][31:0]);
+    reg_expect(REG_STATUS, 32'h2, 32'h3);
+    reg_expect(REG_SEG_START, 32'h0);
+    reg_expect(REG_WORD_COUNT, 32'h0);
+    check_rules_cleared();
+    check_tables(12);
+
+    reset_sweep(RESET_CORE, 1'b0);
+    reset_sweep(RESET_CORE, 1'b1);
+
+    // tables were never reloaded, so the search also shows that they survived
+    load_rules();
+    start_stream(0);
+    finish_stream();
+  endtask
+
+  task automatic run_reset_reg();
+    int at_word;
+    load_case("traffic");
+    load_rules();
+    load_tables();
+    ready_mode = READY_MOSTLY;
+    start_stream(0);
+
+    // the search goes on undisturbed while the register port is reset
+    at_word = 200 + pick(1000);
+    traffic_on = 1'b1;
+    traffic_count = 0;
+    fork
+      random_traffic();
+      begin
+        wait_words(at_word);
+        #(fraction() * period_ns);
+        reg_reset_pulse();
+        repeat (40) @(posedge reg_clk);
+        traffic_on = 1'b0;
+      end
+    join
+    finish_stream();
+
+    reset_sweep(RESET_REG, 1'b0);
+    reset_sweep(RESET_REG, 1'b1);
+    check_tables(12);
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+  endtask
+
+  task automatic run_reset_both();
+    load_case("traffic");
+    load_rules();
+    load_tables();
+
+    // random traffic, then both resets together at a random point
+    for (int trial = 0; trial < 3; trial++) begin
+      ready_mode = ready_mode_t'(pick(4));
+      start_stream(pick(30));
+      traffic_on = 1'b1;
+      fork
+        random_traffic();
+        begin
+          repeat (100 + pick(1500)) @(negedge clk);
+          #(fraction() * period_ns);
+          both_reset_pulse();
+          traffic_on = 1'b0;
+        end
+      join
+      while (reg_rst_n !== 1'b1)
+        @(posedge reg_clk);
+      check_table_entry(pick(table_count), pick(4));
+      reg_expect(REG_STATUS, 32'h2, 32'h3);
+      check_rules_cleared();
+      check_tables(4);
+      load_rules();
+    end
+
+    reset_sweep(RESET_BOTH, 1'b0);
+    reset_sweep(RESET_BOTH, 1'b1);
+
+    load_rules();
+    ready_mode = READY_MOSTLY;
+    start_stream(0);
+    finish_stream();
+  endtask
+
+  task automatic run_backpressure();
+    load_case("dense");
+    load_rules();
+    load_tables();
+    ready_mode = READY_BURSTS;
+    start_stream(5);
+    finish_stream();
+    if (holds == 0)
+      fail("match_ready low never held the memory stream");
+    $display("backpressure: memory stream held for %0d cycles", holds);
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h2);
+    reg_expect(REG_SEG_START, 32'h0);
+    reg_expect(REG_WORD_COUNT, 32'h0);
+    reg_expect(REG_RECORD_COUNT, 32'h0);
+    reg_expect(REG_HOLD_COUNT, 32'h0);
+    reg_write_word(REG_SEG_START, 32'hFFFF_FFFF);
+    reg_expect(REG_SEG_START, 32'h03FF_FFFF);
+    reg_write_word(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // unmapped addresses
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] address;
+      address = i == 0 ? 16'h0008 : i == 1 ? 16'h0FFF : i == 2 ? 16'h2000
+              : i == 3 ? 16'h7FFF : i == 4 ? 16'hC000 : 16'hFFFF;
+      reg_write_word(address, 32'hFFFF_FFFF);
+      reg_expect(address, 32'h0);
+    end
+
+    // rule fields, and rules beyond RULES
+    reg_write_word(rule_address(3, 7, 1, 0), 32'hFFFF_FFFF);
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(rule_address(3, 7, 1, lane), 32'h8000_0007);
+    reg_write_word(rule_address(2, 5, 0, 0), 32'h1234_5678);
+    reg_expect(rule_address(2, 5, 0, 2), 32'h1234_5678);
+    if (rules < 32) begin
+      reg_write_word(rule_address(1, rules, 0, 0), 32'hFFFF_FFFF);
+      reg_expect(rule_address(1, rules, 0, 1), 32'h0);
+    end
+    reg_write_word(table_address(0, 0, 1, 0), 32'h89AB_CDEF);
+    for (int lane = 0; lane < 4; lane++)
+      reg_expect(table_address(0, 0, 1, lane), 32'h89AB_CDEF);
+  endtask
+
+  task automatic run_start();
+    logic [25:0] next_segment;
+    check_register_map();
+    load_case("start_b");
+    next_segment = first_segment;
+    load_case("start_a");
+    load_rules();
+    load_tables();
+    ready_mode = READY_MOSTLY;
+
+    // the controller offers pair 0 before START, which must not be taken
+    reg_write_word(REG_SEG_START, 32'(first_segment));
+    offer_stream(word_count, 0);
+    repeat (64) @(negedge clk);
+    if (source_index != 0)
+      fail("memory word taken before START");
+    arm_scoreboard();
+    started_epoch = core_reset_epoch;
+    reg_write_word(REG_CTRL, 32'h1);
+
+    // START while running is ignored, and SEG_START waits for the next START
+    wait_words(300);
+    reg_write_word(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h5, 32'h7);
+    reg_write_word(REG_SEG_START, 32'(next_segment));
+
+    // a segment pair partly taken keeps IDLE low, however long the stream pauses
+    resume_stream(2 * 256 + 100);
+    wait (source_index >= 2 * 256 + 100);
+    repeat (1500) @(negedge clk);
+    reg_expect(REG_STATUS, 32'h5, 32'h7);
+    reg_write_word(REG_CTRL, 32'h1);
+    resume_stream(word_count);
+    finish_stream(1'b0);
+    reg_expect(REG_STATUS, 32'h7, 32'h7);
+
+    // restart after the drain, with the SEG_START written during the last stream
+    load_case("start_b");
+    start_stream(0, 1'b0);
+    reg_expect(REG_STATUS, 32'h1, 32'h5);
+
+    // a drained stream goes on at the next pair without a new START
+    resume_stream(2 * 256);
+    wait (source_index >= 2 * 256);
+    wait_idle();
+    repeat (50) @(negedge clk);
+    resume_stream(word_count);
+    finish_stream();
+  endtask
+
+  task automatic run_heartbeat();
+    load_case("heartbeat_a");
+    load_rules();
+    load_tables();
+    ready_mode = READY_MOSTLY;
+    start_stream(0);
+    finish_stream();
+    load_case("heartbeat_b");
+    start_stream(20);
+    finish_stream();
+    load_case("heartbeat_c");
+    start_stream(0);
+    finish_stream();
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    errors = 0;
+    checks_on = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    mem_valid = 1'b0;
+    mem_data = '0;
+    match_ready = 1'b0;
+    pass_in = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    source_on = 1'b0;
+    source_restart = 1'b0;
+    source_index = 0;
+    source_end = 0;
+    source_gap = 0;
+    words_accepted = 0;
+    count_holds = 1'b0;
+    holds = 0;
+    ready_mode = READY_ALWAYS;
+    burst_left = 0;
+    stream_epoch = -1;
+    records_received = 0;
+    core_low_edges = 0;
+    core_reset_epoch = 0;
+    started_epoch = -1;
+    reg_low_edges = 0;
+    reg_reset_epoch = 0;
+    request_epoch = 0;
+    half_toggle = 1'b0;
+    traffic_on = 1'b0;
+    traffic_count = 0;
+    pass_samples = 0;
+    last_valid_stalled = 1'b0;
+    last_match_data = '0;
+    last_req = 1'b0;
+    last_ack = 1'b0;
+    last_write = 1'b0;
+    last_rdata = '0;
+    rules = 8;
+    host_edge = -1.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_next[lane] = 0;
+      lane_count[lane] = 0;
+      lane_base[lane] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    main_random = advance(32'h9E37_79B9 ^ 32'(seed));
+    source_random = advance(main_random ^ 32'h0000_5EED);
+    sink_random = advance(main_random ^ 32'h00AB_0000);
+    pass_random = advance(main_random ^ 32'h0C00_0000);
+    traffic_random = advance(main_random ^ 32'h7000_0003);
+    reg_phase_ns = 1.37 + 20.0 * fraction();
+    $display("dse_tb: test %s, seed %0d, clk %.3f ns, reg_clk 25 ns from %.3f ns",
+             test_name, seed, period_ns, reg_phase_ns);
+
+    run_clocks();
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "dense": run_dense();
+      "table_access": run_table_access();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_both": run_reset_both();
+      "backpressure": run_backpressure();
+      "start": run_start();
+      "heartbeat": run_heartbeat();
+      default: fail({"no run named ", test_name});
+    endcase
+    finish_bench();
+  end
+
+endmodule
