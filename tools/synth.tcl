@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # The slow corner is read first because the first library sets the units.
-read_liberty $::env(STDCELL_SLOW_LIB)
+read_liberty $::env(SYNTH_STDCELL_LIB)
 foreach lib $::env(MACRO_SLOW_LIBS) {
     read_liberty $lib
 }
