@@ -3,15 +3,21 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # KIT
+# Layout reads the kit's views as signoff does, from the OpenROAD flow's platform, whose technology LEF
+# differs from the kit's own in TopMetal1 pitch and via rule names. Synthesis reads the kit's own slow library.
 export PDK_ROOT ?= /opt/pdk
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_KIT := $(KIT)/sg13g2_sram
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FLOW_HOME ?= /opt/orfs/flow
-export PLATFORM_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SYNTH_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export STDCELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export PLATFORM_RC := $(PLATFORM)/setRC.tcl
 export SIGNOFF_SDC_DIR := /opt/signoff
+
+# A macro's views come from the platform where it has them, else from the kit, in the order signoff takes.
+macro_view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(SRAM_KIT)/$(1)/$(2))
 
 # RUNS
 # A fixed thread count keeps placement results the same from run to run.

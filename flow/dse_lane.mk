@@ -13,10 +13,13 @@ LANE_STAGES := $(LANE)/synth/dse_lane.v $(LANE)/2_floorplan.odb $(LANE)/3_place_
 $(LANE_STAGES): export DESIGN := dse_lane
 $(LANE_STAGES): export BLOCK_SETUP := $(LANE_SETUP)
 $(LANE_STAGES): export SDC_FILE := $(LANE_SDC)
-$(LANE_STAGES): export MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lef/$(macro).lef)
-$(LANE_STAGES): export MACRO_SLOW_LIBS := $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+LANE_MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(call macro_view,lef,$(macro).lef))
+LANE_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_slow_1p08V_125C.lib))
+$(LANE_STAGES): export MACRO_LEFS := $(LANE_MACRO_LEFS)
+$(LANE_STAGES): export MACRO_SLOW_LIBS := $(LANE_MACRO_LIBS)
 
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl
+LANE_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(PLATFORM_RC) $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_VIEWS)
 
 .PHONY: lane-synth lane-floorplan lane-place ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
 lane-synth: $(LANE)/synth/dse_lane.v $(LANE)/synth/counts.txt
@@ -28,7 +31,7 @@ CI_TARGETS += ci-flow lane-eqcheck check-floorplan-selftest
 
 # SYNTHESIS
 $(LANE)/stamps/synth: FORCE
-	$(call content_stamp,$(LANE_FILELIST) $(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,RULES=$(RULES) effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
+	$(call content_stamp,$(LANE_FILELIST) $(LANE_RTL) $(SYNTH_SCRIPT) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(SYNTH_STDCELL_LIB) $(TECH_LEF) $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS),RULES=$(RULES) effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
 
 $(LANE)/synth/dse_lane.v: private export SYNTH_DIR := $(LANE)/synth
 $(LANE)/synth/dse_lane.v: private export SYNTH_FILELIST := $(LANE_FILELIST)
@@ -37,7 +40,7 @@ $(LANE)/synth/dse_lane.v: $(LANE)/stamps/synth
 	$(call logged,$(SYNTHESIZE),$(LANE)/logs/1_synth.log)
 
 $(LANE)/synth/counts.txt: $(LANE)/synth/dse_lane.v scripts/cell_counts.py
-	python3 scripts/cell_counts.py $< $(STDCELL_LEF) $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lef/$(macro).lef) > $@
+	python3 scripts/cell_counts.py $< $(STDCELL_LEF) $(LANE_MACRO_LEFS) > $@
 	@cat $@
 
 # FLOORPLAN
@@ -87,7 +90,7 @@ $(LANE)/eqcheck/pass: $(LANE)/3_place_global.odb $(LANE_FILELIST) $(LANE_RTL)
 # The placed lane and the flow's settings against the floorplan and scan targets, then the same check on copies
 # spoiled one way each, every one of which must fail.
 LANE_CHECKED_DEF := $(LANE)/3_place_global.def
-check-floorplan check-floorplan-selftest: export MACRO_LEFS := $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/lef/$(macro).lef)
+check-floorplan check-floorplan-selftest: export MACRO_LEFS := $(LANE_MACRO_LEFS)
 
 check-floorplan: private export CHECK_DEF := $(LANE_CHECKED_DEF)
 check-floorplan: export BLOCK_SETUP := $(LANE_SETUP)
