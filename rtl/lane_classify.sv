@@ -79,11 +79,13 @@ module lane_classify #(
 
   // RULE READ
   always_comb begin
+    logic [31:0] word;
     rule_read_data = 32'd0;
     for (int e = 0; e < 4; e++) begin
       for (int r = 0; r < RULES; r++) begin
+        word = rule_part ? {enable[e][r], 28'd0, rule_class[e][r]} : {mask[e][r], value[e][r]};
         if (rule_expression == 2'(e) && rule_index == 5'(r)) begin
-          rule_read_data = rule_read_data | (rule_part ? {enable[e][r], 28'd0, rule_class[e][r]} : {mask[e][r], value[e][r]});
+          rule_read_data = rule_read_data | word;
         end
       end
     end

@@ -89,6 +89,7 @@ module lane_control (
   logic        reading_first_q;
   logic        select_q;
   logic        select_first_q;
+  logic        loop_busy;
   logic        search_idle;
 
   // CONFIGURATION PORT
@@ -290,7 +291,8 @@ module lane_control (
   end
 
   // IDLE
-  assign search_idle = in_flight == 3'd0 && count_q == 3'd0 && !step_fire && !reading_q && !select_q && !step_done;
+  assign loop_busy = step_fire | reading_q | select_q | step_done;
+  assign search_idle = in_flight == 3'd0 && count_q == 3'd0 && !loop_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
