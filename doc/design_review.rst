@@ -79,8 +79,9 @@ and long runs. The specification holds the fixed design.
        40 mA (six TopVia2 cuts, 3.6 um of TopMetal2 and 3.9 um of TopMetal1).
      - current-density check at 1.25 times peak and the IR result of the top
    * - DR-8
-     - An asynchronous core reset could cut a table write in progress, and
-       could drop ``mem_ready`` in mid-cycle after a word was taken, losing it.
+     - An asynchronous core reset could cut a table write inside the bank's
+       hold window, and could clear a memory word that the controller had
+       already seen taken.
      - high
      - Both edges of each reset are synchronised, and every register of a
        domain resets on the same clock edge.

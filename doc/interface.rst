@@ -62,10 +62,9 @@ Memory stream
 =============
 
 The memory stream is a valid/ready stream on ``clk``. A word transfers on a
-rising edge where ``mem_valid`` and ``mem_ready`` are both 1. Once it raises
-``mem_valid``, the memory controller holds the word until it transfers.
-``mem_ready`` comes from a register, and a skid buffer behind it takes the word
-of the cycle in which the block stops.
+rising edge where ``mem_valid`` and ``mem_ready`` are both 1, and
+``mem_valid`` may fall between words. ``mem_ready`` comes from a register, and
+a skid buffer behind it takes the word of the cycle in which the block stops.
 
 * ``mem_ready`` is 0 during a core reset and after it until a START is accepted.
 * While RUNNING and with the lanes keeping up, ``mem_ready`` stays 1 and one
@@ -86,8 +85,8 @@ while ``match_valid`` is 1 and ``match_ready`` is 0.
 The host may hold ``match_ready`` low for any time. Records then wait in the
 top's four record buffers of each lane and in each lane's queue of eight. When
 a lane's queue is full it holds at a step boundary, its capture slots fill and
-``mem_ready`` falls. No record is lost. The block needs ``match_ready`` high
-for at least half the cycles to keep the full rate.
+``mem_ready`` falls. No record is lost. To keep the full rate, the block
+needs ``match_ready`` high for at least half the cycles on average.
 
 Pass-through
 ============
@@ -107,7 +106,7 @@ The register port is a four-phase handshake on ``reg_clk``.
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` stable.
 2. The block performs the access and raises ``reg_ack``, with ``reg_rdata``
-   valid on a read.
+   valid on a read. After a write ``reg_rdata`` is 0.
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host may raise the next request once
    ``reg_ack`` is 0.
@@ -137,6 +136,12 @@ The ``reg_clk`` side and the ``clk`` side each have a small state machine.
 The fields and the read data are held stable while the level that qualifies
 them is high, so they cross without synchronisers. Neither holding register
 has a reset.
+
+The ``clk`` side takes 2 cycles from taking a request to raising its
+acknowledge for a top register, 7 for a rule, 8 for a table write and 10 for a
+table read, and one more when a table access waits for a step to issue. With
+both synchronisers, ``reg_ack`` rises about 6 ``reg_clk`` cycles after
+``reg_req`` for a top register and 8 for a table access.
 
 Register map
 ------------
@@ -260,10 +265,10 @@ Capture writes
 The top writes pairs 0 to 255 of a segment in order into the lane's write
 slot, one pair per cycle while it has words, with gaps allowed. ``cap_seg`` and
 ``cap_keep_head`` are stable over the segment and are taken with pair 255. With
-pair 255 the slot is full, the lane starts to search it once the other slot is
-done, and the write slot moves to the other slot. ``cap_ready`` is 1 while the
-new write slot is free. The top checks ``cap_ready`` only before pair 0 of a
-segment.
+pair 255 the slot is full and the write slot moves to the other slot. The lane
+searches full slots in the order they were written, and a slot is free again
+once its last pair has been read. ``cap_ready`` is 1 while the write slot is
+free. The top checks ``cap_ready`` only before pair 0 of a segment.
 
 Configuration
 -------------
@@ -355,6 +360,17 @@ order.
      - Ignored, START_IGNORED is set.
    * - START while IDLE is 1 and RUNNING is 1
      - A new stream starts from ``SEG_START``.
+   * - START after a drained stream while ``mem_valid`` is 1
+     - The order is free. If a word is taken first, it begins the next segment
+       pair of the running stream and the START is ignored. Otherwise the START
+       is accepted and the word is pair 0 of the new stream. To avoid the race
+       the memory controller holds ``mem_valid`` low from the end of a stream
+       until the START write is acknowledged.
+   * - Counter read during a stream
+     - Returns the count at the cycle the read is performed. The order against
+       the stream is free.
+   * - ``SEG_START`` write during a stream
+     - Takes effect at the next accepted START only.
    * - Register access during ``rst_n``
      - Waits without acknowledge and is performed after release.
    * - Register access during ``reg_rst_n``
@@ -370,16 +386,15 @@ order.
    * - ``rst_n`` in the acknowledge phase
      - The ``reg_clk`` side has dropped its request and holds ``reg_ack`` itself.
        The transfer completes with the right data and is not performed again.
-   * - ``reg_rst_n`` in the request phase, before the ``clk`` side took it
-     - The access is not performed and ``reg_ack`` is not given.
-   * - ``reg_rst_n`` in the request phase, after the ``clk`` side took it
-     - The access is completed on the ``clk`` side (a write takes effect) and its
-       acknowledge is dropped. ``reg_ack`` is not given.
+   * - ``reg_rst_n`` in the request phase
+     - ``reg_ack`` is not given. The access is performed once if the ``clk``
+       side had taken it, and otherwise not at all, so a cut write leaves the
+       old or the new value. A cut read has no effect.
    * - ``reg_rst_n`` in the acknowledge phase
      - ``reg_ack`` falls at the reset. The access has been performed.
    * - Both resets together
-     - Each domain behaves as above. No access is performed twice, and the
-       first request after both releases completes normally.
+     - Each domain behaves as above. A request in flight is performed at most
+       once, and the first request after both releases completes normally.
    * - First register access after ``rst_n``
      - A request raised in the first cycle after the port rises waits for the
        release and completes normally.

@@ -149,10 +149,11 @@ START_IGNORED, so the search in progress is never misframed.
 
 The block is idle when no segment pair is partly taken, the memory skid buffer
 is empty, every lane has both slots free, an idle loop and an empty record
-queue, and the record buffers and the match output register are empty. The
+queue, and the top's record buffers and match stream registers are empty. The
 memory controller must deliver whole segment pairs and begin each stream at
-pair 0. A new stream can follow a drained one with another START, without a
-reset.
+pair 0. RUNNING stays set until ``rst_n``, so a stream that pauses between
+segment pairs, for any time, goes on at the next pair. A new stream follows a
+drained one with another START, without a reset.
 
 Architecture
 ============
@@ -164,10 +165,10 @@ The top takes one memory word per cycle and writes both of its pairs in the
 same cycle, one to each lane of the current lane pair. Each lane's capture
 bank holds two segments in two slots of 256 words. Port A writes one slot
 while port B reads the other, so the two ports never meet on one address. A
-slot is filled in 256 cycles and searched in 256 steps of two cycles. While
-lanes 0 and 1 search for 512 cycles, the stream fills lanes 0 and 1 for 256
-cycles and then lanes 2 and 3 for 256 cycles, so the four lanes together
-consume one 64-bit word a cycle.
+slot is filled in 256 cycles and searched in 256 steps of two cycles. The
+stream fills lanes 0 and 1 for 256 cycles and then lanes 2 and 3 for the next
+256, so each lane gets a new segment every 512 cycles, as fast as it searches
+one, and the four lanes together consume one 64-bit word a cycle.
 
 Lane pipeline
 -------------
@@ -187,9 +188,10 @@ T1       the 64 read bits are registered at the bank's pins, the second class
 =======  ===================================================================
 
 The next-state loop is two cycles (T0, T1) and sets the step rate. Each loop
-keeps its next state in its own 6-bit register and forms every address from
-it, so a configuration read that passes through the bank's pin register
-cannot change the state. Capture reads and classification run a few steps
+also keeps its next state in its own 6-bit register. The state is taken from
+the pin register only in the cycle after the loop's own read, and from that
+register otherwise, so a configuration read that passes through the pin
+register cannot change it. Capture reads and classification run a few steps
 ahead through a short queue of class pairs, so the loop never waits for them.
 A segment start forces state 0. A lane holds only at a step boundary, and only
 when its record queue could not take a record.
@@ -235,7 +237,7 @@ Clocks and resets
 =================
 
 =========  ==========  ============  ========================================
-Clock      Function    Scan shift    Notes
+Clock      func        shift         Notes
 =========  ==========  ============  ========================================
 clk        8.333 ns    40 ns         core, 120 MHz at the slow corner
 reg_clk    25 ns       40 ns         register port, asynchronous to clk
@@ -293,11 +295,11 @@ Register port reset alone
 -------------------------
 
 While the ``reg_clk`` side is in reset, ``reg_ack`` and ``reg_rdata`` are 0 and
-``reg_req`` is ignored. An access that the ``clk`` side had already taken is
-completed (a write is performed, read data is discarded), and its acknowledge
-is then dropped. A request that had not reached the ``clk`` side is not
-performed. The search and both streams carry on unchanged. After release the
-``reg_clk`` side raises no request until the synchronised acknowledge reads 0.
+``reg_req`` is ignored. A request in flight is performed at most once. If the
+``clk`` side had already taken it, it is completed (a write takes effect, read
+data is discarded) and its acknowledge is then dropped. The search and both
+streams carry on unchanged. After release the ``reg_clk`` side raises no
+request until the synchronised acknowledge reads 0.
 
 Minimum reset lengths
 ---------------------
@@ -323,15 +325,19 @@ raise a new request, or a stale acknowledge could complete it.
 Term                                             Cycles      ns
 ===============================================  ==========  =========
 request synchroniser, with sampling phase        3 clk       25.0
-longest clk-side access (lane table read)        14 clk      116.7
-acknowledge raised and dropped                   1 clk       8.3
+longest clk-side access, from taking the         11 clk      91.7
+request to the acknowledge
+acknowledge dropped                              1 clk       8.3
 acknowledge synchroniser                         2 reg_clk   50.0
 reset synchroniser alignment                     1 reg_clk   25.0
-Total                                                        225.0
+Total                                                        200.0
 ===============================================  ==========  =========
 
-225 ns is 9 reg_clk cycles. We specify 12 (300 ns), which leaves 75 ns, nine
-clk cycles, for an access longer than planned.
+The longest access is a lane table read that waits one cycle for a step to
+issue. It passes the top's configuration register, the lane's input register,
+the idle edge, the bank and its pin register, the lane's output register and
+the top's input register. 200 ns is 8 reg_clk cycles. We specify 12 (300 ns),
+which leaves 100 ns, 12 clk cycles, for a longer access.
 
 ``rst_n`` must outlast the other direction. The ``clk`` side can raise its
 acknowledge just before the reset takes hold. If the ``reg_clk`` side sees it,
@@ -369,7 +375,7 @@ central channel.
       +------------------+----+------------------+
       | u_lane0  R0      | ch | u_lane1  MY      |
       +------------------+----+------------------+
-    W | spine: feed  merge  pass  config  regs     | E
+    W | spine: feed  merge   pass   config  regs | E
       +------------------+----+------------------+
       | u_lane2  MX      | ch | u_lane3  R180    |
       +------------------+----+------------------+
@@ -525,8 +531,8 @@ landing for 40 mA from the allowances below.
 Layer             LEF limit       70% allowance    40 mA needs
 ================  ==============  ===============  ==========================
 TopVia2           10 mA a cut     7 mA a cut       6 cuts
-TopMetal2         16 mA/um        11.2 mA/um       3.6 um in each direction
-TopMetal1         15 mA/um        10.5 mA/um       3.9 um in each direction
+TopMetal2         16 mA/um        11.2 mA/um       3.6 um of width
+TopMetal1         15 mA/um        10.5 mA/um       3.9 um of width
 TopVia1           1.4 mA a cut    0.98 mA a cut
 Metal2 to Metal5  2 mA/um         1.4 mA/um
 Via1 to Via4      0.4 mA a cut    0.28 mA a cut
@@ -568,7 +574,7 @@ Test
 Scan
 ----
 
-Every flop is a mux-D scan flop (``sg13g2_sdfrbp_1``). Clock gates are
+Flops are mux-D scan flops (``sg13g2_sdfrbp_1``). Clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable. A
 lane has four chains. The top brings each lane chain to its own scan port and
 adds two chains on ``clk`` and one on ``reg_clk``, so that no chain crosses a
@@ -607,11 +613,12 @@ reset_both      both resets together at minimum length from a random start
 backpressure    ``match_ready`` back-pressure, with no record lost
 start           START ignored while not idle, ``SEG_START``, a new stream after
                 a drained one, the first segment keeping its head
-heartbeat       ``SEG_START`` just below a multiple of 2^24, the heartbeat
-                record
+heartbeat       segment numbers across a multiple of 2^24 and across the 26-bit
+                wrap, with the heartbeat records
 ==============  ==============================================================
 
-The reset runs also make a register access and a memory word in the first
-cycle after each reset ends. The reference model covers rules, stride-2
-tables, segments, the drop, the heartbeat and records, and generates the
-test cases.
+The reset runs make a register access in the first ``reg_clk`` cycle after the
+resets end. The memory controller model keeps offering words through and after
+a core reset, and they must wait for a START. The reference model covers
+rules, stride-2 tables, segments, the drop, the heartbeat and records, and
+generates the test cases.
