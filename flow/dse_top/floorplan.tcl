@@ -1,0 +1,137 @@
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/macros.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+source flow/dse_top/procs.tcl
+
+# OUTLINE
+# The lane's abstract gives its outline. The die is two lanes and the channel wide, and its height at 1.6:1
+# leaves the spine, which is rounded down to whole rows.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_master [[ord::get_db] findMaster $lane_cell]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+lassign $core_margin margin_x margin_y
+set core_width [expr {2 * $lane_width + $channel_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set spine_height [snap_down [expr {$die_width / $block_aspect - 2 * $margin_y - 2 * $lane_height}] 3.78]
+if {$spine_height < $spine_least || $spine_height > $spine_most} {
+    error "floorplan: a spine of [format %.2f $spine_height] um is out of bounds for lanes of $lane_width x $lane_height um"
+}
+set core_height [snap_up [expr {2 * $lane_height + $spine_height}] 3.78]
+
+make_outline $core_width $core_height $core_margin CoreSite
+make_block_tracks
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set west $margin_x
+set east [expr {$margin_x + $core_width}]
+set south $margin_y
+set north [expr {$margin_y + $core_height}]
+set spine_south [expr {$south + $lane_height}]
+set spine_north [expr {$north - $lane_height}]
+set channel_west [expr {$west + $lane_width}]
+set channel_east [expr {$channel_west + $channel_width}]
+set centre [expr {($channel_west + $channel_east) / 2.0}]
+puts [format "floorplan: lanes %.2f x %.2f um, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1), spine %.2f um, channel %.2f um" \
+    $lane_width $lane_height $core_width $core_height $die_width [expr {$core_height + 2 * $margin_y}] \
+    [expr {$die_width / ($core_height + 2 * $margin_y)}] $spine_height $channel_width]
+
+# LANES
+foreach {name row side orientation} $lane_places {
+    set x [expr {$side eq "west" ? $west : $channel_east}]
+    set y [expr {$row eq "south" ? $south : $spine_north}]
+    place_bank [[ord::get_db_block] findInst $name] $x $y $orientation
+}
+
+# The spine and the channel keep their rows, one row and two sites clear of the lanes.
+cut_rows -halo_width_x 0.96 -halo_width_y 3.78
+
+# The channel beside each row of lanes is kept for the capture bus and its repeaters. Logic placed there would
+# need wires across the lanes' edges, where only the top layers pass, so the placer leaves it empty and only
+# repair may put buffers in it.
+create_blockage -region [list $channel_west $spine_north $channel_east $north] -soft
+create_blockage -region [list $channel_west $south $channel_east $spine_south] -soft
+
+# CAPTURE BUS PINS
+# Bit order runs west to east: the west band, the channel, then the east band. Each bit enters and leaves at the
+# same x, so that it runs straight through both rows of lanes.
+set channel_bits [expr {144 - 2 * $band_bits}]
+set places {}
+set band_west [track_positions $band_pin_layer [expr {$channel_west - $corridor_width}] [expr {$channel_west - $band_pin_clearance}] $band_pin_pitch]
+foreach x [lrange $band_west end-[expr {$band_bits - 1}] end] {
+    lappend places $band_pin_layer $x
+}
+# Channel bits keep off the tracks under the channel's supply straps, whose vias reach down to the rails.
+set per_layer [expr {$channel_bits / [llength $channel_pin_layers]}]
+set strap_edge [expr {$spine_strap_spacing / 2.0}]
+set covered [list [expr {$centre - $strap_edge - $spine_strap_width - 0.5}] [expr {$centre - $strap_edge + 0.5}] \
+    [expr {$centre + $strap_edge - 0.5}] [expr {$centre + $strap_edge + $spine_strap_width + 0.5}]]
+lassign $covered low_west high_west low_east high_east
+set free {}
+foreach x [track_positions [lindex $channel_pin_layers 0] [expr {$channel_west + 0.5}] [expr {$channel_east - 0.5}] 0.0] {
+    if {!($x > $low_west && $x < $high_west) && !($x > $low_east && $x < $high_east)} {
+        lappend free $x
+    }
+}
+if {[llength $free] < $per_layer} {
+    error "floorplan: the channel has [llength $free] free columns for $per_layer bits a layer"
+}
+set columns {}
+for {set index 0} {$index < $per_layer} {incr index} {
+    lappend columns [lindex $free [expr {round($index * ([llength $free] - 1) / double($per_layer - 1))}]]
+}
+foreach x $columns {
+    foreach layer $channel_pin_layers {
+        lappend places $layer $x
+    }
+}
+set band_east [track_positions $band_pin_layer [expr {$channel_east + $band_pin_clearance}] [expr {$channel_east + $corridor_width}] $band_pin_pitch]
+foreach x [lrange $band_east 0 [expr {$band_bits - 1}]] {
+    lappend places $band_pin_layer $x
+}
+if {[llength $places] != 288} {
+    error "floorplan: [expr {[llength $places] / 2}] places for the 144 capture bus bits"
+}
+set die_top [expr {$north + $margin_y}]
+# Each pin is moved onto the die edge, which place_pin would otherwise report pin by pin.
+suppress_message PPL 70
+set bit 0
+foreach {layer x} $places {
+    place_pin -pin_name "pass_in\[$bit\]" -layer $layer -location [list $x $die_top] -force_to_die_boundary
+    place_pin -pin_name "pass_out\[$bit\]" -layer $layer -location [list $x 0.0] -force_to_die_boundary
+    incr bit
+}
+puts "pins: pass_in and pass_out, 144 each, [llength $columns] columns in the channel on $channel_pin_layers, $band_bits bits on $band_pin_layer over each band"
+
+# SIDE PINS
+set low [format %.2f [expr {$spine_south + $pin_spine_margin}]]
+set high [format %.2f [expr {$spine_north - $pin_spine_margin}]]
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$low-$high
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$low-$high
+place_pins -hor_layers $side_pin_layers -ver_layers [lindex $channel_pin_layers 0] -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+scan_swap $plain_flop $scan_flop $scan_enable
+
+# MODULE REGIONS
+# After the swap, since the swap makes each flop anew.
+set row_clearance 3.78
+foreach {name patterns from to} $module_regions {
+    set x1 [expr {$west + $from * $core_width}]
+    set x2 [expr {$west + $to * $core_width}]
+    add_module_region $name $patterns [list $x1 [expr {$spine_south + $row_clearance}] $x2 [expr {$spine_north - $row_clearance}]]
+}
+
+# POWER GRID
+source flow/dse_top/power.tcl
+
+# CHECKS
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 0
+
+# RESULTS
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def

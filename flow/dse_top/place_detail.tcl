@@ -1,0 +1,26 @@
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/dse_top/procs.tcl
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+set lanes_timed [expr {[llength [get_lib_cells -quiet */$lane_cell]] > 0}]
+check_top_constrained $lanes_timed
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 1
+
+# RESULTS
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v
+
+# REPORTS
+estimate_parasitics -placement
+report_top_timing $::env(FLOW_REPORTS) $lanes_timed
+report_placement_area $::env(FLOW_REPORTS) 0.0
+report_congestion $::env(FLOW_REPORTS)

@@ -1,0 +1,246 @@
+# QUERIES
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+
+# Routing tracks of a vertical layer between two x values, every so many tracks to come near the pitch asked for.
+proc track_positions {layer low high pitch} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set xs [lsort -integer [$grid getGridX]]
+    set step [expr {max(1, round($pitch * $dbu / ([lindex $xs 1] - [lindex $xs 0])))}]
+    set found {}
+    foreach x $xs {
+        set x [expr {$x / double($dbu)}]
+        if {$x >= $low && $x <= $high} {
+            lappend found $x
+        }
+    }
+    set kept {}
+    for {set index 0} {$index < [llength $found]} {incr index $step} {
+        lappend kept [lindex $found $index]
+    }
+    return $kept
+}
+
+# The x extents, in the lane's own frame, of the lane's supply pins on a layer.
+proc supply_columns {master layer} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set columns {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $layer} {
+                    lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+                }
+            }
+        }
+    }
+    lsort -real -index 0 [lsort -unique $columns]
+}
+
+# SUPPLY SHAPES
+proc microns {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc database_units {value} {
+    expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Boxes {x1 y1 x2 y2 box} of a supply net's wires on one layer, in microns.
+proc supply_boxes {net layer} {
+    set found {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                lappend found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $box]
+            }
+        }
+    }
+    return $found
+}
+
+proc add_supply_box {net layer box} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+}
+
+proc add_supply_pin {net layer box} {
+    set bterm [[ord::get_db_block] findBTerm [$net getName]]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net [$net getName]]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    add_supply_box $net $layer $box
+}
+
+# An array of cuts between two layers of one net over a box where both lie, from the technology's generate rule for
+# that cut layer; returns the cut count.
+proc add_via_array {net cut_layer box} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set rule ""
+    foreach candidate [$tech getViaGenerateRules] {
+        set layers {}
+        for {set index 0} {$index < [$candidate getViaLayerRuleCount]} {incr index} {
+            lappend layers [$candidate getViaLayerRule $index]
+        }
+        if {$cut_layer in [lmap layer_rule $layers { [$layer_rule getLayer] getName }]} {
+            set rule $candidate
+            break
+        }
+    }
+    if {$rule eq ""} {
+        error "no via rule generates cuts on $cut_layer"
+    }
+    set params [odb::dbViaParams]
+    set enclosures {}
+    foreach layer_rule $layers {
+        set layer [$layer_rule getLayer]
+        if {[$layer getType] eq "CUT"} {
+            set size [[$layer_rule getRect] dx]
+            set pitch [lindex [$layer_rule getSpacing] 0]
+            $params setCutLayer $layer
+        } else {
+            lappend enclosures [lindex [$layer_rule getEnclosure] 0]
+            if {[$layer getNumber] < [[$tech findLayer $cut_layer] getNumber]} {
+                $params setBottomLayer $layer
+                set bottom [lindex [$layer_rule getEnclosure] 0]
+            } else {
+                $params setTopLayer $layer
+                set top [lindex [$layer_rule getEnclosure] 0]
+            }
+        }
+    }
+    set margin [tcl::mathfunc::max {*}$enclosures]
+    lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
+    set columns [expr {($x2 - $x1 - 2 * $margin - $size) / $pitch + 1}]
+    set rows [expr {($y2 - $y1 - 2 * $margin - $size) / $pitch + 1}]
+    if {$columns < 1 || $rows < 1} {
+        return 0
+    }
+    $params setXCutSize $size
+    $params setYCutSize $size
+    $params setXCutSpacing [expr {$pitch - $size}]
+    $params setYCutSpacing [expr {$pitch - $size}]
+    $params setXBottomEnclosure $bottom
+    $params setYBottomEnclosure $bottom
+    $params setXTopEnclosure $top
+    $params setYTopEnclosure $top
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    set name [format "%s_array_%d_%d" $cut_layer $columns $rows]
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+        set via [odb::dbVia_create $block $name]
+        $via setViaGenerateRule $rule
+        $via setViaParams $params
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+    expr {$columns * $rows}
+}
+
+# TIMING SETUP
+# As the library's check, but an endpoint that a set_max_delay bounds, such as a reset synchroniser's first stage
+# behind an asynchronous port, counts as constrained. Without the lane's timing view the lanes' pins have no
+# arcs, so the endpoints behind them are left to the run that has one.
+proc check_top_constrained {lanes_timed} {
+    if {!$lanes_timed} {
+        if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+            error "timing setup is not clean: see the warnings above"
+        }
+        puts "check: the lane has no timing view, so paths through the lanes are not timed and endpoints are not checked"
+        return
+    }
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+    set loose {}
+    set listing 0
+    foreach line [split $text \n] {
+        if {[string match "*unconstrained endpoints*" $line]} {
+            set listing 1
+        } elseif {$listing && [string match "  *" $line]} {
+            lappend loose [string trim $line]
+        } elseif {[string trim $line] ne ""} {
+            set listing 0
+            if {[string match "Warning:*" $line]} {
+                error "timing setup is not clean: $line"
+            }
+        }
+    }
+    set faults {}
+    foreach name $loose {
+        with_output_to_variable path { report_checks -to [get_pins -quiet $name] -format end }
+        if {![string match "*path delay*" $path] && ![string match "*max_delay*" $path]} {
+            lappend faults $name
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] endpoints are unconstrained, such as [lrange $faults 0 4]"
+    }
+    puts "check: every endpoint is constrained, [llength $loose] of them by set_max_delay alone"
+}
+
+# TIMING REPORT
+# Slack at the slow corner, the worst paths by endpoint, and whether the lanes' own paths were timed.
+proc report_top_timing {dir lanes_timed} {
+    file mkdir $dir
+    set summary [open $dir/timing.txt w]
+    set worst [sta::worst_slack -max]
+    puts $summary [format "wns_ns %.3f" [expr {min(0.0, $worst)}]]
+    puts $summary [format "tns_ns %.3f" [sta::total_negative_slack -max]]
+    puts $summary [format "worst_hold_slack_ns %.3f" [sta::worst_slack -min]]
+    puts $summary "lane_paths [expr {$lanes_timed ? {timed by the lane's view} : {not timed, since the lane has no timing view}}]"
+    puts $summary ""
+    puts $summary "   slack  depth  path"
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+        puts $summary [path_line $path_end]
+    }
+    close $summary
+
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $dir/setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $dir/hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
+    puts [read [open $dir/timing.txt]]
+}
+
+# REGIONS
+# Instances whose names match go into a box that other cells may share.
+proc add_module_region {name patterns box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} {
+        error "floorplan: no instance matches $patterns for region $name"
+    }
+    puts [format "region %s: %d instances in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+}

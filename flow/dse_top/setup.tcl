@@ -1,0 +1,98 @@
+# DESIGN
+set design dse_top
+set lane_cell dse_lane
+set scan_flop sg13g2_sdfrbp_1
+set plain_flop sg13g2_dfrbp_1
+set power_net VDD
+set ground_net VSS
+
+# FLOORPLAN
+# Two lanes and the channel wide, two lanes and the spine tall. Lane copies are mirrored so that every lane's pin edge
+# faces the spine and every lane's bus corridor band lies against the central channel.
+set block_aspect 1.6
+set channel_width 39.84             ;# 83 sites, the widest under 40 um
+set spine_least 120.0               ;# the spine is sized from the aspect, within these bounds
+set spine_most 190.0
+set core_margin {3.84 3.78}         ;# x and y, eight sites and one row, as in the lane
+set lane_places {
+    u_lane0 north west R0
+    u_lane1 north east MY
+    u_lane2 south west MX
+    u_lane3 south east R180
+}
+set corridor_width 300.0            ;# band of each lane beside the channel, free of lane macros and lane straps
+
+# PINS
+# Streams on the west and the register port, clocks and test ports on the east, all within the spine.
+set side_pin_layers {Metal3 Metal5}
+set west_pins {mem_* match_*}
+set east_pins {reg_* clk rst_n scan_en test_mode scan_in* scan_out*}
+set pin_spine_margin 10.0           ;# pins keep this far from the lanes above and below the spine
+# The capture bus crosses each row of lanes in the channel on two vertical layers, and on TopMetal1 over the
+# corridor bands on both sides of it.
+set channel_pin_layers {Metal2 Metal4}
+set band_pin_layer TopMetal1
+set band_pin_pitch 6.56             ;# twice the layer's 3.28 um pitch
+set band_pin_clearance 2.0          ;# from the lane's edge beside the channel
+set band_bits 32                    ;# bits on each band, so 64 on TopMetal1 and 80 in the channel
+
+# MODULE REGIONS
+# Boxes of the spine, as fractions of its width from the west edge. The capture bus stages stay in the spine by
+# the channel, since over the lanes only TopMetal1 runs north to south and nothing runs east to west.
+set module_regions {
+    capture {u_pass.*} 0.45 0.55
+}
+
+# POWER GRID
+set rail_width 0.44
+set spine_strap_layer TopMetal1
+set spine_strap_width 4.0
+set spine_strap_pitch 75.6
+set spine_strap_spacing 10.0        ;# within a pair, so that the pair on the centre line fits the channel
+set lane_strap_width 6.0            ;# in the gaps that the lane's own TopMetal1 straps leave
+set lane_strap_clearance 4.0        ;# least gap to a lane strap on either side
+set top_strap_layer TopMetal2
+set top_strap_width 10.0
+set top_strap_pitch 60.0
+set top_strap_spacing 20.0
+set edge_strap_width 20.0
+set edge_strap_spacing 6.0          ;# over 5 um, since both straps are wider than 5 um (TM2.bR)
+set edge_strap_inset 20.0           ;# from the die edge to the outer edge strap, room for the inner rail's tap pad
+set wide_spacing 5.0                ;# least gap beside TopMetal2 over 5 um wide on a long parallel run (TM2.bR)
+
+# TAPS
+# Supply enters where the chip's core rings cross the north and south edges. Each tap has a pin of each rail.
+set taps {
+    0.1 north
+    0.3 south
+    0.5 north
+    0.7 south
+    0.9 north
+}
+set tap_pin_width 12.0
+set tap_pin_gap 8.0
+set tap_pad_depth 14.0              ;# the inner rail's pad between the die edge and the outer strap
+set tap_least_cuts 6                ;# TopVia2 cuts under each pad, for 40 mA at 7 mA a cut
+set tap_least_width 3.6             ;# TopMetal1 and TopMetal2 on each way out of a tap, for 40 mA at 11.2 mA/um
+
+# ROUTING
+set signal_layers Metal2-TopMetal1
+
+# SCAN
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer sg13g2_buf_2
+set scan_band 20.0
+set top_chains {
+    16 clk
+    17 clk
+    18 reg_clk
+}
+# No chain may end on the first stage of a synchroniser.
+set first_stages {*u_req_sync.stage1_q* *u_ack_sync.stage1_q* u_rst_core.stage1_q* u_rst_reg.stage1_q*}
+
+# PLACEMENT
+set macro_orientations {R0 MY MX R180}
+set place_density 0.60
+set place_seed 1
