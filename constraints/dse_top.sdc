@@ -91,10 +91,15 @@ if {$mode eq "func"} {
     port_budget output $core_clock 4.5 $pass_outputs
     port_budget input $port_clock 10.0 $register_inputs
     port_budget output $port_clock 10.0 $register_outputs
-    port_budget input $core_clock [expr {$core_period / 2}] $core_scan_inputs
-    port_budget output $core_clock [expr {$core_period / 2}] $core_scan_outputs
-    port_budget input $port_clock [expr {$port_period / 2}] $port_scan_inputs
-    port_budget output $port_clock [expr {$port_period / 2}] $port_scan_outputs
+    # Scan ports carry nothing in functional mode and have no budget there. Each is bounded to one period of its
+    # chain's clock, so that no port is left open.
+    set_max_delay $core_period -from $core_scan_inputs
+    # As above, for the outputs of the clk chains.
+    set_max_delay $core_period -to $core_scan_outputs
+    # As above, for the reg_clk chain.
+    set_max_delay $port_period -from $port_scan_inputs
+    # As above, for the output of the reg_clk chain.
+    set_max_delay $port_period -to $port_scan_outputs
 } else {
     foreach ports [list $memory_inputs $match_inputs $pass_inputs $core_scan_inputs] {
         port_budget input $core_clock 10.0 $ports
