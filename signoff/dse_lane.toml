@@ -1,0 +1,75 @@
+include = "signoff/dse_lane.limits.toml"
+design = "designs/dse_lane.json"
+
+[files]
+synth = "build/dse_lane/synth/dse_lane.v"
+def = "build/dse_lane/final/dse_lane.def"
+gds = "build/dse_lane/final/dse_lane.gds"
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # transition bank, one per lane_step
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"   # capture bank
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dse_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dse_lane.sdc"]
+
+# LANE PORT BUDGETS
+# Every lane port but clock, reset and scan is registered on both sides of the
+# boundary, so each side owns half of the 8.333 ns cycle.
+
+[[timing.port]]
+name = "cap_*"
+modes = ["func"]
+input_ns = [0.0, 4.167]
+output_ns = [0.0, 4.167]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.167]
+output_ns = [0.0, 4.167]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 4.167]
+output_ns = [0.0, 4.167]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the four chains stitched by the layout flow"

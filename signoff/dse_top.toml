@@ -1,0 +1,68 @@
+include = "signoff/dse_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/dse_top/synth/dse_top.v"
+def = "build/dse_top/final/dse_top.def"
+gds = "build/dse_top/final/dse_top.gds"
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # transition banks inside each lane
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"   # capture bank inside each lane
+
+[[macro]]
+name = "dse_lane"                          # hardened lane partition, placed four times
+lef = "build/dse_lane/views/dse_lane.lef"
+gds = "build/dse_lane/final/dse_lane.gds"
+lib = { slow = "build/dse_lane/views/dse_lane_slow.lib", typical = "build/dse_lane/views/dse_lane_typ.lib", fast = "build/dse_lane/views/dse_lane_fast.lib" }
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dse_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dse_top.sdc"]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the ports and pass through reset synchronisers that align assertion and release to their clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_level*"]
+reason = "the register request level crosses from reg_clk to clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack_level*"]
+reason = "the acknowledge level returns from clk to reg_clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "the request's fields are held by the reg_clk side while the request level is raised, and the clk side reads them only after its synchroniser shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.rdata_hold*"]
+reason = "the read data is loaded before the acknowledge level rises and stays while it is raised, and the reg_clk side loads reg_rdata only after its synchroniser shows the acknowledge"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's own chains stitched by the layout flow; each lane's chains pass to their own ports"
