@@ -8,7 +8,7 @@ source flow/dse_top/procs.tcl
 
 # OUTLINE
 # The lane's abstract gives its outline. The die is two lanes and the channel wide, and its height at 1.6:1
-# leaves the spine, which is rounded down to whole rows.
+# leaves the spine, which is rounded to whole rows.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lane_master [[ord::get_db] findMaster $lane_cell]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
@@ -16,7 +16,7 @@ set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 lassign $core_margin margin_x margin_y
 set core_width [expr {2 * $lane_width + $channel_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set spine_height [snap_down [expr {$die_width / $block_aspect - 2 * $margin_y - 2 * $lane_height}] 3.78]
+set spine_height [expr {round(($die_width / $block_aspect - 2 * $margin_y - 2 * $lane_height) / 3.78) * 3.78}]
 if {$spine_height < $spine_least || $spine_height > $spine_most} {
     error "floorplan: a spine of [format %.2f $spine_height] um is out of bounds for lanes of $lane_width x $lane_height um"
 }
@@ -44,6 +44,22 @@ foreach {name row side orientation} $lane_places {
     set x [expr {$side eq "west" ? $west : $channel_east}]
     set y [expr {$row eq "south" ? $south : $spine_north}]
     place_bank [[ord::get_db_block] findInst $name] $x $y $orientation
+}
+
+# Each lane routes Metal1 to Metal5 for itself, so the top routes over the lanes on TopMetal1 alone. An abstract
+# may show lower layers open in places, so they are closed here too, all but a strip along the pin edge.
+set pin_access 2.0
+foreach {name row side orientation} $lane_places {
+    lassign [macro_box [[ord::get_db_block] findInst $name]] x1 y1 x2 y2
+    if {$row eq "north"} {
+        set y1 [expr {$y1 + $pin_access}]
+    } else {
+        set y2 [expr {$y2 - $pin_access}]
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [database_units $x1] [database_units $y1] [database_units $x2] [database_units $y2]
+    }
 }
 
 # The spine and the channel keep their rows, one row and two sites clear of the lanes.
@@ -118,11 +134,9 @@ scan_swap $plain_flop $scan_flop $scan_enable
 
 # MODULE REGIONS
 # After the swap, since the swap makes each flop anew.
-set row_clearance 3.78
-foreach {name patterns from to} $module_regions {
-    set x1 [expr {$west + $from * $core_width}]
-    set x2 [expr {$west + $to * $core_width}]
-    add_module_region $name $patterns [list $x1 [expr {$spine_south + $row_clearance}] $x2 [expr {$spine_north - $row_clearance}]]
+set region_bounds [list $west [expr {$spine_south + 3.78}] $east [expr {$spine_north - 3.78}] $centre]
+foreach {name patterns anchor density} $module_regions {
+    add_module_region $name $patterns $anchor $density $region_bounds
 }
 
 # POWER GRID

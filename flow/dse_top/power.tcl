@@ -49,8 +49,9 @@ add_pdn_connect -grid core -layers [list $spine_strap_layer $top_strap_layer]
 
 # TOPMETAL1 STRAPS OVER THE LANES
 # The lane's supply pins are its own TopMetal1 straps. The top adds one strap in the middle of each gap between
-# them, for north-south current, and none over the corridor band, which the lane leaves free of straps.
-set columns [supply_columns $lane_master $spine_strap_layer]
+# what the lane holds on that layer, for north-south current, and none over the corridor band, which the lane
+# leaves free of straps.
+set columns [occupied_columns $lane_master $spine_strap_layer]
 set centres {}
 foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     set gap [expr {[lindex $right 0] - [lindex $left 1]}]
@@ -59,12 +60,12 @@ foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     }
 }
 if {[llength $centres] < 2} {
-    error "power: the lane's [llength $columns] supply straps on $spine_strap_layer leave no gaps for the top's straps"
+    error "power: the lane's [llength $columns] columns on $spine_strap_layer leave no gaps for the top's straps"
 }
 set period [expr {[lindex $centres 1] - [lindex $centres 0]}]
 foreach earlier [lrange $centres 0 end-1] later [lrange $centres 1 end] {
     if {abs($later - $earlier - $period) > 0.01} {
-        error "power: the gaps between the lane's straps are not evenly spaced ($earlier, $later)"
+        error "power: the gaps between the lane's columns on $spine_strap_layer are not evenly spaced ($earlier, $later)"
     }
 }
 

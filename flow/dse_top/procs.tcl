@@ -29,23 +29,48 @@ proc track_positions {layer low high pitch} {
     return $kept
 }
 
-# The x extents, in the lane's own frame, of the lane's supply pins on a layer.
-proc supply_columns {master layer} {
+# The x extents, in the block's own frame, of everything the block holds on a layer: its supply straps, which are
+# its supply pins, other pins and obstructions, merged where they touch.
+proc occupied_columns {master layer} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set columns {}
+    set boxes {}
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            continue
-        }
         foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    lappend boxes {*}[$master getObstructions]
+    set columns {}
+    foreach box $boxes {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+            lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+    set merged {}
+    foreach column [lsort -real -index 0 $columns] {
+        lassign $column low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged $column
+        }
+    }
+    return $merged
+}
+
+# Nets of the design's pins that lie on a layer.
+proc nets_with_pins_on {layer} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
                 if {[[$box getTechLayer] getName] eq $layer} {
-                    lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+                    lappend nets [get_nets -of_objects [get_ports [$bterm getName]]]
                 }
             }
         }
     }
-    lsort -real -index 0 [lsort -unique $columns]
+    lsort -unique $nets
 }
 
 # SUPPLY SHAPES
@@ -186,8 +211,15 @@ proc check_top_constrained {lanes_timed} {
     }
     set faults {}
     foreach name $loose {
-        with_output_to_variable path { report_checks -to [get_pins -quiet $name] -format end }
-        if {![string match "*path delay*" $path] && ![string match "*max_delay*" $path]} {
+        set ends [get_pins -quiet $name]
+        if {![llength $ends]} {
+            set ends [get_ports -quiet $name]
+        }
+        set path ""
+        if {[llength $ends]} {
+            with_output_to_variable path { report_checks -to $ends -format end }
+        }
+        if {![string match "*max_delay*" $path]} {
             lappend faults $name
         }
     }
@@ -221,26 +253,86 @@ proc report_top_timing {dir lanes_timed} {
 }
 
 # REGIONS
-# Instances whose names match go into a box that other cells may share.
-proc add_module_region {name patterns box} {
+# Registers whose names match go into a box, with the logic that feeds only them: a gate joins when every load
+# it drives is already in. The box spans the rows between low and high and is as wide as the cells need at the
+# density, from the west edge, about the centre line or to the east edge. The placer keeps other cells out of it.
+proc add_module_region {name patterns anchor density bounds} {
     set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set group [odb::dbGroup_create $region $name]
-    set count 0
+    set members {}
     foreach inst [$block getInsts] {
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr count
+                dict set members $inst 1
                 break
             }
         }
     }
-    if {!$count} {
+    if {![dict size $members]} {
         error "floorplan: no instance matches $patterns for region $name"
     }
-    puts [format "region %s: %d instances in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+    set registers [dict size $members]
+    set waiting [dict keys $members]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                set driver [$source getInst]
+                if {![$source isOutputSignal] || [dict exists $members $driver] || ![gate_only $driver]} {
+                    continue
+                }
+                set inside 1
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [[$output getNet] getBTerms]]} {
+                        set inside 0
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {$inside} {
+                    dict set members $driver 1
+                    lappend waiting $driver
+                }
+            }
+        }
+    }
+
+    set area 0.0
+    foreach inst [dict keys $members] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    lassign $bounds west south east north centre
+    set width [expr {$area / $density / ($north - $south)}]
+    switch -- $anchor {
+        west { set box [list $west $south [expr {$west + $width}] $north] }
+        east { set box [list [expr {$east - $width}] $south $east $north] }
+        centre { set box [list [expr {$centre - $width / 2}] $south [expr {$centre + $width / 2}] $north] }
+        default { error "floorplan: region $name has no anchor $anchor" }
+    }
+
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict keys $members] {
+        $group addInst $inst
+    }
+    puts [format "region %s: %d registers and %d gates, %.0f um2, in %.1f %.1f %.1f %.1f" $name $registers \
+        [expr {[dict size $members] - $registers}] $area {*}$box]
+}
+
+# A cell with no state and no block behind it.
+proc gate_only {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE] eq "NULL"}
 }

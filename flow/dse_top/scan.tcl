@@ -27,15 +27,24 @@ proc clock_port_of {iterm} {
     return ""
 }
 
+# A net that repair must leave alone still takes the scan load of the next flop.
+proc scan_connect {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
+
 # STITCH
-# The top's own scan flops go into chains of one clock each. Flops of a clock that has several chains are split
+# Every flop with a scan input counts, whatever size the first placement gave it. The top's own scan flops go
+# into chains of one clock each. Flops of a clock that has several chains are split
 # west to east by count, each chain is ordered by the library's bands, and a synchroniser's first stage never
 # ends a chain. The lanes' chains already run from their ports through the lanes.
-proc top_scan_stitch {scan chains in_port out_port buffer band first_stages} {
+proc top_scan_stitch {chains in_port out_port buffer band first_stages} {
     set block [ord::get_db_block]
     set domains {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $scan} {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
             set clock [clock_port_of [$inst findITerm CLK]]
             set box [$inst getBBox]
             dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -82,7 +91,7 @@ proc top_scan_stitch {scan chains in_port out_port buffer band first_stages} {
         # Head
         set net [[$block findBTerm "$in_port\[$port\]"] getNet]
         foreach inst $order {
-            [$inst findITerm SCD] connect $net
+            scan_connect [$inst findITerm SCD] $net
             set q [$inst findITerm Q]
             set net [$q getNet]
             if {$net eq "NULL"} {
@@ -99,7 +108,7 @@ proc top_scan_stitch {scan chains in_port out_port buffer band first_stages} {
             }
         }
         set tail [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
-        [$tail findITerm A] connect $net
+        scan_connect [$tail findITerm A] $net
         [$tail findITerm X] connect $out_net
         lassign [[lindex $order end] getLocation] x y
         $tail setLocation $x $y

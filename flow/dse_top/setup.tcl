@@ -37,10 +37,13 @@ set band_pin_clearance 2.0          ;# from the lane's edge beside the channel
 set band_bits 32                    ;# bits on each band, so 64 on TopMetal1 and 80 in the channel
 
 # MODULE REGIONS
-# Boxes of the spine, as fractions of its width from the west edge. The capture bus stages stay in the spine by
-# the channel, since over the lanes only TopMetal1 runs north to south and nothing runs east to west.
+# Boxes of the spine by the west edge, the centre line or the east edge, as wide as their cells need at the given
+# density. The memory stream's skid buffer, with the gates that feed only it, stays by its pins on the west, so that
+# the data bound for the eastern lanes crosses the spine after it. The capture bus stages stay in the spine by the
+# channel, since over the lanes only TopMetal1 runs north to south and nothing runs east to west.
 set module_regions {
-    capture {u_pass.*} 0.45 0.55
+    memory  {u_feed.skid_* u_feed.head_* u_feed.mem_ready_q*} west 0.50
+    capture {u_pass.*} centre 0.30
 }
 
 # POWER GRID
