@@ -144,6 +144,7 @@ source flow/dse_top/power.tcl
 
 # CHECKS
 check_macros $macro_orientations
+check_wide_spacing $top_strap_layer 5.0 $wide_spacing 50.0
 check_supplies [list $power_net $ground_net] 0
 
 # RESULTS

@@ -22,5 +22,5 @@ write_verilog $::env(FLOW_OUTPUT).v
 # REPORTS
 estimate_parasitics -placement
 report_top_timing $::env(FLOW_REPORTS) $lanes_timed
-report_placement_area $::env(FLOW_REPORTS) 0.0
+report_top_area $::env(FLOW_REPORTS)
 report_congestion $::env(FLOW_REPORTS)

@@ -336,3 +336,74 @@ proc gate_only {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE] eq "NULL"}
 }
+
+# AREA REPORT
+# The lanes fill most of the core, so the top's utilization counts its own cells over its own rows.
+proc report_top_area {dir} {
+    set block [ord::get_db_block]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            incr cells
+        }
+    }
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set report [open $dir/area.txt w]
+    puts $report [format "die_um %.2f x %.2f" [microns [$die dx]] [microns [$die dy]]]
+    puts $report [format "core_um %.2f x %.2f" [microns [$core dx]] [microns [$core dy]]]
+    puts $report [format "row_area_um2 %.0f" $row_area]
+    puts $report [format "cell_area_um2 %.0f" $cell_area]
+    puts $report "cells $cells"
+    puts $report [format "row_utilization %.3f" [expr {$cell_area / $row_area}]]
+    close $report
+}
+
+# WIDE METAL SPACING
+# Supply shapes on a layer that are wider than the limit keep the wide spacing to any neighbour beside them over
+# the run length (TM2.bR on TopMetal2); shapes of two nets never overlap.
+proc check_wide_spacing {layer width spacing run} {
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach box [supply_boxes $net $layer] {
+                lappend boxes [concat [lrange $box 0 3] [$net getName]]
+            }
+        }
+    }
+    set faults {}
+    set count [llength $boxes]
+    for {set first 0} {$first < $count} {incr first} {
+        lassign [lindex $boxes $first] ax1 ay1 ax2 ay2 anet
+        set awide [expr {min($ax2 - $ax1, $ay2 - $ay1) > $width}]
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            lassign [lindex $boxes $second] bx1 by1 bx2 by2 bnet
+            set xgap [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+            set ygap [expr {max($by1 - $ay2, $ay1 - $by2)}]
+            if {$xgap < 0 && $ygap < 0} {
+                if {$anet ne $bnet} {
+                    lappend faults "$anet and $bnet overlap at [format {%.2f %.2f} $ax1 $ay1]"
+                }
+                continue
+            }
+            set wide [expr {$awide || min($bx2 - $bx1, $by2 - $by1) > $width}]
+            set gap [expr {max($xgap, $ygap)}]
+            set beside [expr {$xgap >= 0 ? -$ygap : -$xgap}]
+            if {$wide && $gap > 0 && $gap < $spacing - 1e-6 && $beside > $run} {
+                lappend faults [format "%s and %s %.2f um apart over %.1f um at %.2f %.2f" $anet $bnet $gap $beside $ax1 $ay1]
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "$layer wide spacing: [llength $faults] faults, such as [lrange $faults 0 2]"
+    }
+    puts "check: $count supply shapes on $layer keep $spacing um beside those over $width um wide"
+}
