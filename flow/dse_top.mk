@@ -32,7 +32,7 @@ top-place: $(TOP)/4_place_detail.odb $(TOP)/dse_top_placed.png
 
 # SYNTHESIS
 # Each lane stays an instance of the hardened partition.
-$(TOP)/stamps/synth: FORCE
+$(TOP)/stamps/synth: $(LANE_LEF) FORCE
 	$(call content_stamp,$(TOP_FILELIST) $(TOP_RTL) tools/top_synth.tcl $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_LEF) $(TOP_LANE_LIBS),effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
 
 $(TOP)/synth/dse_top.v: SYNTH_SCRIPT := tools/top_synth.tcl
@@ -48,7 +48,7 @@ $(TOP)/synth/counts.txt: $(TOP)/synth/dse_top.v scripts/cell_counts.py
 
 # FLOORPLAN
 # Outline from the lane's abstract, lanes, rows, pins, scan flops, the power grid and its taps.
-$(TOP)/stamps/floorplan: $(TOP)/synth/dse_top.v FORCE
+$(TOP)/stamps/floorplan: $(TOP)/synth/dse_top.v $(LANE_LEF) FORCE
 	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/floorplan.tcl flow/dse_top/power.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl flow/lib/scan.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/2_floorplan.odb: private export FLOW_NETLIST := $(TOP)/synth/dse_top.v
