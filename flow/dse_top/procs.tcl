@@ -217,9 +217,9 @@ proc check_top_constrained {lanes_timed} {
         }
         set path ""
         if {[llength $ends]} {
-            with_output_to_variable path { report_checks -to $ends -format end }
+            with_output_to_variable path { report_checks -to $ends -format full }
         }
-        if {![string match "*max_delay*" $path]} {
+        if {![regexp -line {^\s+[-0-9.]+\s+[-0-9.]+\s+max_delay$} $path]} {
             lappend faults $name
         }
     }
