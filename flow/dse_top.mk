@@ -12,15 +12,19 @@ LANE_VIEWS := $(BUILD)/dse_lane/views
 LANE_LEF ?= $(LANE_VIEWS)/dse_lane.lef
 LANE_SLOW_LIB ?= $(LANE_VIEWS)/dse_lane_slow.lib
 TOP_LANE_LIBS = $(wildcard $(LANE_SLOW_LIB))
+TOP_LANE_VIEWS = $(wildcard $(LANE_LEF)) $(TOP_LANE_LIBS)
 
-TOP_STAGES := $(TOP)/synth/dse_top.v $(TOP)/2_floorplan.odb $(TOP)/3_place_global.odb $(TOP)/4_place_detail.odb \
-    $(TOP)/dse_top_placed.png
+# Synthesis needs none of the lane's views, so it also runs before the lane flow has written them. Layout needs
+# the abstract.
+TOP_LAYOUT := $(TOP)/2_floorplan.odb $(TOP)/3_place_global.odb $(TOP)/4_place_detail.odb $(TOP)/dse_top_placed.png
+TOP_STAGES := $(TOP)/synth/dse_top.v $(TOP_LAYOUT)
 $(TOP_STAGES): export DESIGN := dse_top
 $(TOP_STAGES): export BLOCK_SETUP := $(TOP_SETUP)
 $(TOP_STAGES): export SDC_FILE := $(TOP_SDC)
-$(TOP_STAGES): export MACRO_LEFS := $(LANE_LEF)
 $(TOP_STAGES): export MACRO_SLOW_LIBS = $(TOP_LANE_LIBS)
 $(TOP_STAGES): export THREADS := $(TOP_THREADS)
+$(TOP)/synth/dse_top.v: export MACRO_LEFS = $(wildcard $(LANE_LEF))
+$(TOP_LAYOUT): export MACRO_LEFS := $(LANE_LEF)
 
 TOP_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/dse_top/procs.tcl $(TOP_SETUP) $(TOP_SDC) \
     $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_LEF) $(TOP_LANE_LIBS)
@@ -32,8 +36,8 @@ top-place: $(TOP)/4_place_detail.odb $(TOP)/dse_top_placed.png
 
 # SYNTHESIS
 # Each lane stays an instance of the hardened partition.
-$(TOP)/stamps/synth: $(LANE_LEF) FORCE
-	$(call content_stamp,$(TOP_FILELIST) $(TOP_RTL) tools/top_synth.tcl $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_LEF) $(TOP_LANE_LIBS),effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
+$(TOP)/stamps/synth: FORCE
+	$(call content_stamp,$(TOP_FILELIST) $(TOP_RTL) tools/top_synth.tcl $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(TOP_LANE_VIEWS),effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
 
 $(TOP)/synth/dse_top.v: SYNTH_SCRIPT := tools/top_synth.tcl
 $(TOP)/synth/dse_top.v: private export SYNTH_DIR := $(TOP)/synth
