@@ -140,7 +140,7 @@ module dse_tb;
   int reg_reset_epoch;
   int request_epoch;
 
-  // throughput of full-rate runs
+  // throughput and activity
   localparam real REQUIRED_RATE = 3.75;
   bit half_toggle;
   longint cycle;
@@ -246,6 +246,7 @@ module dse_tb;
   // REGISTER PORT HOST
 
   realtime host_edge;
+  realtime ack_seen;
 
   // Returns done = 0 when a register port reset cut the access. The host then drops
   // reg_req, as a host in the same reset domain would.
@@ -279,6 +280,7 @@ module dse_tb;
       end
     end
     read_data = reg_rdata;
+    ack_seen = $realtime;
     reg_req <= 1'b0;
     waited = 0;
     forever begin
@@ -375,10 +377,13 @@ module dse_tb;
 
   // RESETS
 
+  realtime core_release;
+
   task automatic core_reset_pulse();
     rst_n = 1'b0;
     #(CORE_RESET_CYCLES * period_ns);
     rst_n = 1'b1;
+    core_release = $realtime;
   endtask
 
   task automatic reg_reset_pulse();
@@ -913,6 +918,8 @@ module dse_tb;
 
   task automatic run_reset_core();
     int at_word;
+    logic [31:0] data;
+    bit done;
     load_case("traffic");
     load_rules();
     load_tables();
@@ -930,6 +937,18 @@ module dse_tb;
     reg_expect(REG_WORD_COUNT, 32'h0);
     check_rules_cleared();
     check_tables(12);
+
+    // a request raised while the core is in reset waits for its end
+    fork
+      core_reset_pulse();
+      begin
+        repeat (3) @(posedge clk);
+        reg_access(1'b0, table_writes[1][47:32] | 16'h1000, '0, data, done);
+      end
+    join
+    if (!done || data !== table_writes[1][31:0] || ack_seen < core_release)
+      fail($sformatf("read during core reset acknowledged at %.3f ns with %h, reset ended at %.3f ns",
+                     ack_seen, data, core_release));
 
     reset_sweep(RESET_CORE, 1'b0);
     reset_sweep(RESET_CORE, 1'b1);
@@ -1170,6 +1189,8 @@ module dse_tb;
     last_rdata = '0;
     rules = 8;
     host_edge = -1.0;
+    ack_seen = 0.0;
+    core_release = 0.0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_next[lane] = 0;
       lane_count[lane] = 0;
