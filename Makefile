@@ -16,8 +16,8 @@ export STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export PLATFORM_RC := $(PLATFORM)/setRC.tcl
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-# A macro's views come from the platform where it has them, else from the kit, in the order signoff takes.
-macro_view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(SRAM_KIT)/$(1)/$(2))
+# SRAM views come from the kit, since the platform's copy of the 512x64 slow library limits DOUT to 6.4e-14 pF.
+macro_view = $(SRAM_KIT)/$(1)/$(2)
 
 # RUNS
 # A fixed thread count keeps placement results the same from run to run.

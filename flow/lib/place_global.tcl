@@ -3,6 +3,18 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
+# SRAM READ DATA
+# Each SRAM output drives its first register alone, so its net gets no buffer that would eat into the read path.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -16,6 +28,7 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # Reset and scan enable reach every flop; the scan enable is held by case analysis, so its net is named here.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -copy_registers off
 global_connect
 
 # CHECKS
