@@ -50,8 +50,3 @@ source $::env(PLATFORM_RC)
 if {[info exists ::env(FLOW_INPUT)]} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
 }
-
-# TOOL SETTINGS
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-    source $::env(PNR_HOOKS)
-}
