@@ -4,10 +4,10 @@ proc slack_ns {seconds} {
     format %.3f [sta::time_sta_ui $seconds]
 }
 
-# Cells on a path, counted by the input pins that it passes before the endpoint.
+# Cells on a path, counted by the input pins that it passes between its start and its endpoint.
 proc path_depth {path_end} {
     set depth 0
-    foreach pin [lrange [[$path_end path] pins] 0 end-1] {
+    foreach pin [lrange [[$path_end path] pins] 1 end-1] {
         if {![$pin is_top_level_port] && [$pin is_load]} {
             incr depth
         }
