@@ -36,7 +36,7 @@ set_timing_derate -late 1.05 -net_delay
 # TEST CONTROLS
 # Scan enable and test mode are static within a mode, so each mode holds them at its own level.
 set_case_analysis $scan_level [get_ports scan_en]
-# The lane reads test mode only through the scan structures, which follow the same level.
+# Test mode drives no logic in the lane yet, and is held at the level that the top gives it in each mode.
 set_case_analysis $scan_level [get_ports test_mode]
 
 # ELECTRICAL
