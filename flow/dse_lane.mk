@@ -4,7 +4,8 @@ LANE_FILELIST ?= rtl/dse_lane.f
 LANE_RTL = $(shell sed -e 's#//.*##' $(LANE_FILELIST) 2>/dev/null)
 LANE_SDC := constraints/dse_lane.sdc
 LANE_SETUP := flow/dse_lane/setup.tcl
-RULES ?= 16
+# The rule count is the lane RTL's own default, so that the netlist and the RTL never differ.
+RULES := $(shell sed -n 's/.*parameter int RULES = \([0-9]*\).*/\1/p' rtl/dse_lane.sv)
 LANE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Every stage of the lane sees the lane's design, constraints and macros.

@@ -1,6 +1,6 @@
 // Search lane: one capture bank and four expressions stepped in lockstep.
 module dse_lane #(
-  parameter int RULES = 16
+  parameter int RULES = 21
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -30,7 +30,7 @@ module dse_top (
 );
 
   // Keep equal to the lane's default RULES, because PARAMS reports it
-  localparam int LANE_RULES = 16;
+  localparam int LANE_RULES = 21;
 
   // RESETS
 

@@ -9,10 +9,12 @@ gds = "build/dse_lane/final/dse_lane.gds"
 # MACROS
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # transition bank, one per lane_step
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }   # transition bank, one per lane_step
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"   # capture bank
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }   # capture bank
 
 # MODES
 
@@ -46,6 +48,20 @@ load_ff = 20
 
 [[timing.port]]
 name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 4.167]
+output_ns = [0.0, 4.167]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"                             # core reset, already aligned to clk by the top's synchroniser
+modes = ["func"]
+input_ns = [0.0, 4.167]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"                            # chains pass from one flop to the next across the boundary
 modes = ["func"]
 input_ns = [0.0, 4.167]
 output_ns = [0.0, 4.167]

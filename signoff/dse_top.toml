@@ -10,10 +10,12 @@ gds = "build/dse_top/final/dse_top.gds"
 # MACROS
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # transition banks inside each lane
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }   # transition banks inside each lane
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"   # capture bank inside each lane
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }   # capture bank inside each lane
 
 [[macro]]
 name = "dse_lane"                          # hardened lane partition, placed four times
