@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates,
+0.25 ns setup uncertainty, scan flops and clock gates in place. Before the clock tree, clocks are ideal.
+Hold is reported where the stage times it. Overflow is the trial global route's, in tracks. Area is the
+core area. The record of each run is the file named in the first column.
+
+============================== ========= ================ ========= ========= ======== ========== ===== ============
+Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Hold     Overflow   DRC   Area (mm2)
+============================== ========= ================ ========= ========= ======== ========== ===== ============
+`lane_rules_sizing`_           d579d49   synthesis        n/a       n/a       n/a      n/a        n/a   n/a
+`lane_place_r16`_              9476718   detailed place   0.000     0.000     n/a      0          n/a   2.172
+`lane_place_r21`_              d579d49   detailed place   0.000     0.000     n/a      0          n/a   2.317
+`top_place_first`_             f7a187c   detailed place   -0.093    -0.396    +0.323   151        n/a   9.43
+============================== ========= ================ ========= ========= ======== ========== ===== ============
+
+.. _lane_rules_sizing: lane_rules_sizing.rst
+.. _lane_place_r16: lane_place.rst
+.. _lane_place_r21: lane_place.rst
+.. _top_place_first: top_place_first.rst
