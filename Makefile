@@ -13,6 +13,8 @@ export SYNTH_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/s
 export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export STDCELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export PLATFORM_RC := $(PLATFORM)/setRC.tcl
 export SIGNOFF_SDC_DIR := /opt/signoff
 

@@ -113,3 +113,51 @@ check-floorplan-selftest: $(LANE)/3_place_global.odb scripts/check_floorplan.tcl
 	    fi; \
 	    echo "selftest: $$case $$(grep -m 1 '^FAIL:' $(LANE)/selftest/$$case/check.log || echo passes)"; \
 	done
+
+# VIEWS
+# The abstract, netlist and timing views follow the last stage of the lane flow, so that the top can work
+# with the lane as it stands.
+LANE_VIEW_SOURCE := $(LANE)/4_place_detail.odb
+LANE_VIEW_CLOCK_TREE := 0
+LANE_VIEW_SPEF_slow :=
+LANE_VIEW_SPEF_typ :=
+LANE_VIEW_SPEF_fast :=
+LANE_VIEW_DIR := $(LANE)/views
+LANE_CORNERS := slow typ fast
+LANE_LIBS_slow := $(STDCELL_SLOW_LIB) $(LANE_MACRO_LIBS)
+LANE_LIBS_typ := $(STDCELL_TYP_LIB) $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
+LANE_LIBS_fast := $(STDCELL_FAST_LIB) $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_fast_1p32V_m55C.lib))
+LANE_TIMING_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/dse_lane_$(corner).lib)
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS)
+
+$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): export DESIGN := dse_lane
+$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): export BLOCK_SETUP := $(LANE_SETUP)
+$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): export FLOW_INPUT := $(LANE_VIEW_SOURCE)
+
+$(LANE)/stamps/abstract: $(LANE_VIEW_SOURCE) FORCE
+	$(call content_stamp,$< $(LANE_SETUP) flow/lib/abstract.tcl,$(TOOL_VERSIONS))
+
+$(LANE_VIEW_DIR)/dse_lane.v: $(LANE_VIEW_DIR)/dse_lane.lef
+$(LANE_VIEW_DIR)/dse_lane.lef: private export VIEW_LEF := $(LANE_VIEW_DIR)/dse_lane.lef
+$(LANE_VIEW_DIR)/dse_lane.lef: private export VIEW_NETLIST := $(LANE_VIEW_DIR)/dse_lane.v
+$(LANE_VIEW_DIR)/dse_lane.lef: $(LANE)/stamps/abstract
+	@mkdir -p $(@D)
+	$(call logged,$(PLACE_AND_ROUTE) flow/lib/abstract.tcl,$(LANE)/logs/views_abstract.log)
+
+# The views' constraints leave out the driving cells, which a timing model would count into every arc.
+$(LANE_VIEW_DIR)/dse_lane.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	sed -e '/^ *set_driving_cell /d' $< > $@
+	@! grep -q set_driving_cell $@
+
+# Each corner's view is written in a session of its own, with only that corner's libraries loaded.
+$(LANE)/stamps/view_%: $(LANE_VIEW_SOURCE) $(LANE_VIEW_DIR)/dse_lane.sdc FORCE
+	$(call content_stamp,$(LANE_VIEW_SOURCE) $(LANE_VIEW_DIR)/dse_lane.sdc $(LANE_LIBS_$*) $(LANE_VIEW_SPEF_$*) $(SIGNOFF_SDC_DIR)/sdc.tcl $(PLATFORM_RC) $(LANE_SETUP) flow/lib/timing_view.tcl,tree=$(LANE_VIEW_CLOCK_TREE) $(TOOL_VERSIONS))
+
+$(LANE_TIMING_VIEWS): $(LANE_VIEW_DIR)/dse_lane_%.lib: $(LANE)/stamps/view_%
+	@mkdir -p $(@D)
+	$(call logged,VIEW_CORNER=$* VIEW_LIBS="$(LANE_LIBS_$*)" VIEW_SDC=$(LANE_VIEW_DIR)/dse_lane.sdc \
+	    VIEW_SPEF="$(LANE_VIEW_SPEF_$*)" VIEW_CLOCK_TREE=$(LANE_VIEW_CLOCK_TREE) VIEW_FILE=$@ \
+	    $(PLACE_AND_ROUTE) flow/lib/timing_view.tcl,$(LANE)/logs/views_$*.log)
