@@ -30,6 +30,11 @@ set pin_groups {
     configuration {cfg_*}                                        0.66 0.96
 }
 
+# PORT BUFFERS
+set input_buffer sg13g2_buf_2
+set output_buffer sg13g2_buf_4      ;# drives the parent's wire to the spine
+set clock_ports {clk}               ;# the clock tree buffers these
+
 # POWER GRID
 set rail_width 0.44
 set strap_layer TopMetal1
@@ -53,7 +58,7 @@ set scan_chains 4
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_out_buffer sg13g2_buf_2
+set scan_out_buffer sg13g2_buf_4       ;# port buffers at both ends of each chain
 set scan_band 20.0                  ;# height of the bands in which a chain runs to and fro
 
 # PLACEMENT

@@ -74,3 +74,48 @@ proc check_supplies {nets placed} {
     }
     puts "check: every supply pin is connected and the grids of $nets hold together"
 }
+
+# PORT BUFFERS
+# The cells that stand alone on a port's net, of the given masters.
+proc port_buffers {masters} {
+    set found {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[[$inst getMaster] getName] in $masters} {
+            lappend found [get_cells [$inst getName]]
+        }
+    }
+    return $found
+}
+
+# Every port that switches stands alone on its net with a buffer: an input with one that matches a pattern of
+# the first list, an output with one of the second.
+proc check_port_buffers {input_patterns output_patterns exempt} {
+    set faults {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        set name [$term getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $exempt || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set patterns [expr {[$term getIoType] eq "OUTPUT" ? $output_patterns : $input_patterns}]
+        set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [lindex $masters 0]]} {
+                set matched 1
+            }
+        }
+        if {[llength $masters] != 1 || !$matched} {
+            lappend faults "$name ([lrange $masters 0 2])"
+        }
+    }
+    if {[llength $faults]} {
+        error "ports without their own buffer: [llength $faults], such as [lrange $faults 0 4]"
+    }
+    puts "check: every switching port has its own buffer"
+}

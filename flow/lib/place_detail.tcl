@@ -11,6 +11,7 @@ check_placement -verbose
 check_constrained
 check_macros $macro_orientations
 check_supplies [list $power_net $ground_net] 1
+check_port_buffers {sg13g2_buf_*} [list $output_buffer] $clock_ports
 
 # RESULTS
 write_db $::env(FLOW_OUTPUT).odb

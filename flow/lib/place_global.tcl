@@ -15,6 +15,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own at the pin. Outputs then drive the parent's wires with a known
+# cell, and inputs give the parent one small load. Port buffering skips inputs under case analysis, so the scan
+# enable gets its buffer by name, and the scan ports get theirs when the chains are stitched.
+# Repairs would size these buffers down to the few loads inside, so they are kept as they are.
+buffer_ports -outputs -buffer_cell $output_buffer
+buffer_ports -inputs -buffer_cell $input_buffer
+insert_buffer -net $scan_enable -buffer_cell $input_buffer -buffer_name ${scan_enable}_port_buffer \
+    -net_name ${scan_enable}_buffered
+set_dont_touch [port_buffers [list $input_buffer $output_buffer]]
+
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -74,14 +74,20 @@ proc scan_stitch {chains in_port out_port buffer band} {
     set flops [lmap entry [lsort -integer -index 1 $flops] {lindex $entry 0}]
     set total [llength $flops]
     set buffer_master [[ord::get_db] findMaster $buffer]
+    set port_buffers {}
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
         set last [expr {($chain + 1) * $total / $chains - 1}]
         set order [scan_order [lrange $flops $first $last] $band]
 
-        # Head: the scan input drives the first flop.
-        set net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+        # Head: a buffer at the scan input drives the first flop.
+        set in_term [$block findBTerm "$in_port\[$chain\]"]
+        set head [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        [$head findITerm A] connect [$in_term getNet]
+        set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$head findITerm X] connect $net
+        place_at_pin $head $in_term
         foreach inst $order {
             [$inst findITerm SCD] connect $net
             set q [$inst findITerm Q]
@@ -102,9 +108,21 @@ proc scan_stitch {chains in_port out_port buffer band} {
         set tail [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
         [$tail findITerm A] connect $net
         [$tail findITerm X] connect $out_net
-        lassign [[lindex $order end] getLocation] x y
-        $tail setLocation $x $y
-        $tail setPlacementStatus PLACED
+        place_at_pin $tail [$block findBTerm "$out_port\[$chain\]"]
+        lappend port_buffers $head $tail
         puts "scan: chain $chain holds [llength $order] flops"
     }
+
+    # The buffers at the scan ports are port buffers, which later repairs must neither size nor remove.
+    set_dont_touch [lmap inst $port_buffers {get_cells [$inst getName]}]
+}
+
+# A new cell starts at its port's pin, on the core's edge, and placement then moves it in.
+proc place_at_pin {inst term} {
+    set box [$term getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
