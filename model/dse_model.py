@@ -514,6 +514,40 @@ def compiled_config(texts):
     return config
 
 
+def checksum_config(seed, bit_sets):
+    """Tables that fold three chosen symbol bits per expression into an 8-state checksum.
+
+    Each class is the value of its expression's three bits, and the next state is a fixed
+    permutation of (state XOR class), so a changed bit anywhere in a segment changes the
+    state from there on, and the flags show two of its bits.
+    """
+    generator = random.Random(seed)
+    config = Config()
+    permutation = list(range(8))
+    generator.shuffle(permutation)
+    table = {}
+    for state in range(8):
+        for first in range(CLASSES):
+            middle = permutation[state ^ first]
+            word = 0
+            for second in range(CLASSES):
+                target = permutation[middle ^ second]
+                entry = target | ((middle & 1) << 6) | (((target >> 1) & 1) << 7)
+                word |= entry << (8 * second)
+            table[(state << 3) | first] = word
+    for expression, bits in enumerate(bit_sets):
+        mask = sum(1 << bit for bit in bits)
+        rules = []
+        for klass in range(CLASSES - 1, 0, -1):
+            value = sum(((klass >> index) & 1) << bit for index, bit in enumerate(bits))
+            rules.append(Rule(value, mask, 1, klass))
+        config.rules[expression] = rules + [Rule()]
+        config.tables[expression] = dict(table)
+        config.states[expression] = 8
+        config.names[expression] = "checksum of bits %s" % (bits,)
+    return config
+
+
 def random_config(seed, symbols, states=4, match_rate=0.12):
     """Random rules built around symbols of the stream, and random tables over a few states."""
     generator = random.Random(seed)

@@ -108,6 +108,15 @@ def main():
     write_case("random", model.random_config(17, pool), segments,
                random.Random(16).getrandbits(26))
 
+    # checksums over every symbol bit, for the stream's skid and capture paths
+    first_bits = [(12, 13, 14), (8, 9, 10), (4, 5, 6), (1, 2, 3)]
+    second_bits = [(15, 11, 7), (0, 4, 8), (12, 9, 6), (3, 10, 13)]
+    checksum_a = model.checksum_config(23, first_bits)
+    checksum_b = model.checksum_config(23, second_bits)
+    assert checksum_a.tables == checksum_b.tables
+    write_case("checksum_a", checksum_a, mixed_segments(24, 12, error_rate=0.05), 0x0ABCDE0)
+    write_case("checksum_b", checksum_b, mixed_segments(25, 12, error_rate=0.05), 0x0ABCDF0)
+
     # two streams with a START between them
     for name, seed, first in (("start_a", 17, 0x0001000), ("start_b", 18, 0x0002345)):
         lanes = write_case(name, workload, mixed_segments(seed, 8), first, WORKLOAD)

@@ -123,7 +123,7 @@ module dse_tb;
   int holds;
 
   // match sink
-  typedef enum int {READY_ALWAYS, READY_MOSTLY, READY_HALF, READY_BURSTS} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_MOSTLY, READY_HALF, READY_BURSTS, READY_NEVER} ready_mode_t;
   ready_mode_t ready_mode;
   int burst_left;
 
@@ -452,10 +452,11 @@ module dse_tb;
       READY_ALWAYS: match_ready <= 1'b1;
       READY_MOSTLY: match_ready <= sink_random[3:0] != 0;
       READY_HALF: match_ready <= sink_random[0];
+      READY_NEVER: match_ready <= 1'b0;
       default: begin
         if (burst_left == 0) begin
           match_ready <= !match_ready;
-          burst_left = match_ready ? 100 + int'(sink_random % 700) : 20 + int'(sink_random % 200);
+          burst_left = match_ready ? 100 + int'(sink_random % 500) : 50 + int'(sink_random % 250);
         end else begin
           burst_left = burst_left - 1;
         end
@@ -728,7 +729,7 @@ module dse_tb;
   // leaves either value.
   task automatic reset_sweep(input reset_kind_t kind, input bit write);
     logic [15:0] target;
-    logic [31:0] old_value;
+    logic [31:0] current;
     logic [31:0] new_value;
     logic [31:0] data;
     logic [31:0] expected;
@@ -737,36 +738,33 @@ module dse_tb;
     realtime begun;
     realtime length;
     int steps;
-    int known;
+    int lane;
     int cuts;
     string label;
     string access;
 
     label = kind == RESET_CORE ? "core" : kind == RESET_REG ? "register port" : "both";
     access = write ? "write" : "read";
+    target = table_address(int'(kind), 63 * 8 + int'(write), 0, 0);
+    main_random = advance(main_random);
+    current = main_random;
+    reg_write_word(target, current);
 
     // undisturbed length of one access
-    target = table_address(0, 63 * 8, 0, 0);
-    reg_write_word(target, 32'h0);
     begun = $realtime;
-    reg_access(write, target, 32'h0, data, done);
+    reg_access(write, target, current, data, done);
     length = $realtime - begun;
     steps = int'(length / period_ns) + 3;
     cuts = 0;
 
     for (int step = 0; step < steps; step++) begin
-      target = table_address(step % 4, 63 * 8 + (step / 4) % 8, step % 2, 0);
-      main_random = advance(main_random);
-      old_value = main_random;
       main_random = advance(main_random);
       new_value = main_random;
-      reg_write_word(target, old_value);
-      repeat (2) @(posedge reg_clk);
-
+      lane = step % 4;
       fork
-        reg_access(write, target | 16'((step % 4) << 12), new_value, data, done);
+        reg_access(write, target | 16'(lane << 12), new_value, data, done);
         begin
-          @(posedge reg_req);
+          wait (reg_req === 1'b1);
           #(step * period_ns + fraction() * period_ns);
           reset_pulse(kind);
         end
@@ -775,19 +773,19 @@ module dse_tb;
         @(posedge reg_clk);
 
       // first access after the reset ends
-      known = pick(table_count);
-      check_table_entry(known, (step + 1) % 4);
+      check_table_entry(pick(table_count), (step + 1) % 4);
 
       cut = kind != RESET_CORE && !done;
       cuts = cuts + int'(cut);
-      if (!write && !cut && data !== old_value)
+      if (!write && !cut && data !== current)
         fail($sformatf("read of %h in reset sweep step %0d returned %h, expected %h",
-                       target, step, data, old_value));
-      reg_read_word(target | 16'((step % 4) << 12), data);
-      expected = write ? new_value : old_value;
-      if (data !== expected && !(cut && data === old_value))
+                       target, step, data, current));
+      reg_read_word(target | 16'(lane << 12), data);
+      expected = write ? new_value : current;
+      if (data !== expected && !(cut && data === current))
         fail($sformatf("%s sweep step %0d left %h at %h, expected %h", label, step, data, target,
                        expected));
+      current = data;
     end
     $display("%s reset at each of %0d clk cycles of a %s of %.1f ns, %0d accesses cut", label,
              steps, access, length, cuts);
@@ -1026,8 +1024,10 @@ module dse_tb;
     finish_stream();
   endtask
 
+  // The checksum cases see a changed bit anywhere in a segment. Both share their tables,
+  // so the second stream loads only its rules.
   task automatic run_backpressure();
-    load_case("dense");
+    load_case("checksum_a");
     load_rules();
     load_tables();
     ready_mode = READY_BURSTS;
@@ -1035,11 +1035,16 @@ module dse_tb;
     finish_stream();
     if (holds == 0)
       fail("match_ready low never held the memory stream");
-    $display("backpressure: memory stream held for %0d cycles", holds);
+    load_case("checksum_b");
+    load_rules();
+    start_stream(5);
+    finish_stream();
+    if (holds == 0)
+      fail("match_ready low never held the memory stream");
   endtask
 
   task automatic check_register_map();
-    logic [31:0] data;
+    logic [15:0] rule_lines [6] = '{16'h0000, 16'h0002, 16'h0004, 16'h0008, 16'h0040, 16'h0080};
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_STATUS, 32'h2);
     reg_expect(REG_SEG_START, 32'h0);
@@ -1073,6 +1078,22 @@ module dse_tb;
     reg_write_word(table_address(0, 0, 1, 0), 32'h89AB_CDEF);
     for (int lane = 0; lane < 4; lane++)
       reg_expect(table_address(0, 0, 1, lane), 32'h89AB_CDEF);
+
+    // Every table address line, around the last word of state 63. States 31 to 63 hold no
+    // loaded word in any case, so a stuck line shows up as two words that alias.
+    for (int line = -1; line < 12; line++)
+      reg_write_word(table_address(3, 63 * 8 + 7, 1, 0) ^ (line < 0 ? 16'h0 : 16'(1 << line)),
+                     32'hA500_0000 | 32'(line + 1));
+    for (int line = -1; line < 12; line++)
+      reg_expect(table_address(3, 63 * 8 + 7, 1, 0) ^ (line < 0 ? 16'h0 : 16'(1 << line))
+                 | 16'((line + 4) % 4 << 12), 32'hA500_0000 | 32'(line + 1));
+
+    // rule address lines within the eight rules that every case loads
+    for (int line = 0; line < 6; line++)
+      reg_write_word(rule_address(3, 7, 0, 0) ^ rule_lines[line], 32'h5A00_0000 | 32'(line));
+    for (int line = 0; line < 6; line++)
+      reg_expect(rule_address(3, 7, 0, 0) ^ rule_lines[line] | 16'(line % 4 << 10),
+                 32'h5A00_0000 | 32'(line));
   endtask
 
   task automatic run_start();
@@ -1122,6 +1143,20 @@ module dse_tb;
     wait_idle();
     repeat (50) @(negedge clk);
     resume_stream(word_count);
+
+    // the last records held in the merge keep IDLE low, so START is ignored again
+    while (records_received < record_total - 3)
+      @(negedge clk);
+    ready_mode = READY_NEVER;
+    repeat (1500) @(negedge clk);
+    if (records_received < record_total) begin
+      $display("start: %0d records held in the merge with the lanes idle",
+               record_total - records_received);
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+      reg_write_word(REG_CTRL, 32'h1);
+      reg_expect(REG_STATUS, 32'h5, 32'h7);
+    end
+    ready_mode = READY_MOSTLY;
     finish_stream();
   endtask
 
