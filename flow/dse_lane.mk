@@ -10,7 +10,7 @@ LANE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Every stage of the lane sees the lane's design, constraints and macros.
 LANE_STAGES := $(LANE)/synth/dse_lane.v $(LANE)/2_floorplan.odb $(LANE)/3_place_global.odb \
-    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/eqcheck/pass
+    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/eqcheck/pass $(LANE)/5_cts.odb
 $(LANE_STAGES): export DESIGN := dse_lane
 $(LANE_STAGES): export BLOCK_SETUP := $(LANE_SETUP)
 $(LANE_STAGES): export SDC_FILE := $(LANE_SDC)
@@ -19,13 +19,21 @@ LANE_MACRO_LIBS := $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)
 $(LANE_STAGES): export MACRO_LEFS := $(LANE_MACRO_LEFS)
 $(LANE_STAGES): export MACRO_SLOW_LIBS := $(LANE_MACRO_LIBS)
 
+# Stages after placement repair and report at every corner, each with its own cell and macro libraries.
+LANE_CORNERS := slow typ fast
+LANE_LIBS_slow := $(STDCELL_SLOW_LIB) $(LANE_MACRO_LIBS)
+LANE_LIBS_typ := $(STDCELL_TYP_LIB) $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
+LANE_LIBS_fast := $(STDCELL_FAST_LIB) $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_fast_1p32V_m55C.lib))
+LANE_CORNER_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_LIBS_$(corner)))
+
 LANE_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(PLATFORM_RC) $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_VIEWS)
 
-.PHONY: lane-synth lane-floorplan lane-place ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
+.PHONY: lane-synth lane-floorplan lane-place lane-cts ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
 lane-synth: $(LANE)/synth/dse_lane.v $(LANE)/synth/counts.txt
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png
+lane-cts: $(LANE)/5_cts.odb
 ci-flow: $(LANE)/3_place_global.odb check-floorplan
 lane-eqcheck: $(LANE)/eqcheck/pass
 CI_TARGETS += ci-flow lane-eqcheck check-floorplan-selftest
@@ -80,6 +88,21 @@ $(LANE)/dse_lane_placed.png: private export PICTURE_FILE := $(abspath $(LANE))/d
 $(LANE)/dse_lane_placed.png: $(LANE)/4_place_detail.odb flow/lib/picture.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl,$(LANE)/logs/picture.log)
 
+# CLOCK TREE
+# The tree, the capture bank's lead on its read registers, then repair on the tree at every corner.
+LANE_MULTI_CORNER := FLOW_CORNERS="$(LANE_CORNERS)" CORNER_LIBS_slow="$(LANE_LIBS_slow)" \
+    CORNER_LIBS_typ="$(LANE_LIBS_typ)" CORNER_LIBS_fast="$(LANE_LIBS_fast)"
+
+$(LANE)/stamps/cts: $(LANE)/4_place_detail.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) flow/dse_lane/clock.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/5_cts.odb: private export FLOW_INPUT := $(LANE)/4_place_detail.odb
+$(LANE)/5_cts.odb: private export FLOW_OUTPUT := $(LANE)/5_cts
+$(LANE)/5_cts.odb: private export FLOW_REPORTS := $(LANE)/reports
+$(LANE)/5_cts.odb: $(LANE)/stamps/cts
+	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/dse_lane/clock.tcl,$(LANE)/logs/5_cts.log)
+	@cat $(LANE)/reports/clock_tree.txt $(LANE)/reports/cts_timing.txt
+
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL, with the scan outputs taken off and scan held off.
 $(LANE)/eqcheck/pass: $(LANE)/3_place_global.odb $(LANE_FILELIST) $(LANE_RTL)
@@ -117,16 +140,12 @@ check-floorplan-selftest: $(LANE)/3_place_global.odb scripts/check_floorplan.tcl
 # VIEWS
 # The abstract, netlist and timing views follow the last stage of the lane flow, so that the top can work
 # with the lane as it stands.
-LANE_VIEW_SOURCE := $(LANE)/4_place_detail.odb
-LANE_VIEW_CLOCK_TREE := 0
+LANE_VIEW_SOURCE := $(LANE)/5_cts.odb
+LANE_VIEW_CLOCK_TREE := 1
 LANE_VIEW_SPEF_slow :=
 LANE_VIEW_SPEF_typ :=
 LANE_VIEW_SPEF_fast :=
 LANE_VIEW_DIR := $(LANE)/views
-LANE_CORNERS := slow typ fast
-LANE_LIBS_slow := $(STDCELL_SLOW_LIB) $(LANE_MACRO_LIBS)
-LANE_LIBS_typ := $(STDCELL_TYP_LIB) $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_typ_1p20V_25C.lib))
-LANE_LIBS_fast := $(STDCELL_FAST_LIB) $(foreach macro,$(LANE_MACROS),$(call macro_view,lib,$(macro)_fast_1p32V_m55C.lib))
 LANE_TIMING_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/dse_lane_$(corner).lib)
 
 .PHONY: lane-views

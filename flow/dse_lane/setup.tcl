@@ -61,6 +61,20 @@ set scan_out_port scan_out
 set scan_out_buffer sg13g2_buf_4       ;# port buffers at both ends of each chain
 set scan_band 20.0                  ;# height of the bands in which a chain runs to and fro
 
+# CLOCK TREE
+set clock_leaf_fanout 8             ;# the library's fanout limit binds clocks too
+set clock_max_skew 0.25             ;# port registers within 300 ps of the mean arrival
+set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the slow corner
+set capture_read_clock B_CLK
+set capture_read_data B_DOUT*
+set capture_advance 0.20            ;# aim for the capture bank's lead on its read registers
+set capture_advance_least 0.15      ;# the least lead that its read path budget allows
+set advance_buffer sg13g2_buf_2
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.10                ;# hold into the SRAMs needs this much at sign-off
+
 # PLACEMENT
 set macro_orientations {R0 MX}
 set place_density 0.60

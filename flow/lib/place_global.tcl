@@ -33,6 +33,16 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # The chains are stitched by where the first placement put the flops, then the cells settle again around them.
 scan_stitch $scan_chains $scan_in_port $scan_out_port $scan_out_buffer $scan_band
 global_connect
+
+# PORT NETS
+# The wire from each pin to its buffer stays as it is, so that later repairs, hold padding included, go
+# behind the port buffer.
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # DESIGN RULES

@@ -100,3 +100,29 @@ proc report_placement_area {dir target} {
 proc report_congestion {dir} {
     global_route -allow_congestion -congestion_report_file $dir/congestion.rpt -verbose
 }
+
+# STAGE TIMING
+# Setup and hold at each corner of the session, the two read paths and the limits.
+proc report_stage_timing {dir stage transition_bank capture_bank} {
+    file mkdir $dir
+    set summary [open $dir/${stage}_timing.txt w]
+    puts $summary [format "%-6s %9s %9s %9s %9s" corner setup_wns setup_tns hold_wns hold_tns]
+    foreach scene [sta::scenes] {
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts $summary [format "%-6s %9.3f %9.3f %9.3f %9.3f" [$scene name] [expr {min(0.0, $setup)}] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] [expr {min(0.0, $hold)}] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    set transition [read_path $transition_bank {A_DOUT*}]
+    set capture [read_path $capture_bank {B_DOUT*}]
+    puts $summary ""
+    puts $summary "transition_bank_read_slack_ns [slack_ns [$transition slack]]"
+    puts $summary "capture_bank_read_slack_ns [slack_ns [$capture slack]]"
+    close $summary
+
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $dir/${stage}_setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $dir/${stage}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_limits.txt
+    puts [read [open $dir/${stage}_timing.txt]]
+}

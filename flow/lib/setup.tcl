@@ -6,9 +6,19 @@ read_lef $::env(STDCELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_liberty $::env(STDCELL_SLOW_LIB)
-foreach lib $::env(MACRO_SLOW_LIBS) {
-    read_liberty $lib
+# Stages that repair more than one corner name them in FLOW_CORNERS, each with its own libraries in CORNER_LIBS_NAME.
+if {[info exists ::env(FLOW_CORNERS)]} {
+    define_corners {*}$::env(FLOW_CORNERS)
+    foreach corner $::env(FLOW_CORNERS) {
+        foreach lib $::env(CORNER_LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    read_liberty $::env(STDCELL_SLOW_LIB)
+    foreach lib $::env(MACRO_SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # DESIGN

@@ -1,0 +1,149 @@
+# ARRIVALS
+# The rising clock edge at a pin in one corner, midway between its early and late arrival.
+proc rise_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock edge reaches [get_full_name $pin] at $corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# The larger of the late rise and fall slews at a pin in one corner.
+proc pin_slew {pin corner} {
+    with_output_to_variable text {report_slews -scene $corner $pin}
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        error "no slew at [get_full_name $pin] at $corner"
+    }
+    expr {max($rise, $fall)}
+}
+
+# SINKS
+# Clock pins of the flops, without macros and clock gates, which are no sinks of the tree.
+proc flop_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_macro] && ![string match *gcp* [get_property $cell ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the flops that a macro's outputs of the given pattern drive directly.
+proc read_register_clock_pins {macro pattern} {
+    set pins {}
+    foreach out [get_pins -of_objects [get_cells $macro] -filter "direction == output"] {
+        if {![string match $pattern [get_property $out name]]} {
+            continue
+        }
+        foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+                lappend pins $clock_pin
+            }
+        }
+    }
+    lsort -unique $pins
+}
+
+# Clock pins of the flops that a port's buffer feeds or that feed a port's buffer.
+proc port_register_clock_pins {} {
+    set pins {}
+    foreach port [get_ports -quiet *] {
+        if {[get_property $port is_clock] || [get_name $port] in {VDD VSS}} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            continue
+        }
+        foreach buffer_pin [get_pins -quiet -of_objects $net] {
+            set buffer [get_cells -of_objects $buffer_pin]
+            if {[get_property $port direction] eq "input"} {
+                set inner [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+                set ends [get_pins -of_objects $inner -filter "direction == input"]
+            } else {
+                set inner [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+                set ends [get_pins -of_objects $inner -filter "direction == output"]
+            }
+            foreach end $ends {
+                foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
+                    lappend pins $clock_pin
+                }
+            }
+        }
+    }
+    lsort -unique $pins
+}
+
+# CAPTURE ADVANCE
+# A macro whose read path is short of time is clocked ahead of its read registers: each register still short of
+# the advance gets a delay buffer in front of its clock pin, one leaf net at a time, until all have it.
+proc advance_macro_clock {macro_pin registers corner target buffer} {
+    set macro_arrival [rise_arrival $macro_pin $corner]
+    for {set round 1} {$round <= 6} {incr round} {
+        set short [dict create]
+        foreach pin $registers {
+            if {[rise_arrival $pin $corner] - $macro_arrival < $target} {
+                dict lappend short [get_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        if {![dict size $short]} {
+            return
+        }
+        set count 0
+        dict for {net pins} $short {
+            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins \
+                -buffer_name advance_${round}_[incr count] -net_name advance_${round}_$count]
+            set_dont_touch $cell
+        }
+        puts "advance: round $round delayed [dict size $short] leaf nets"
+        estimate_parasitics -placement
+        set macro_arrival [rise_arrival $macro_pin $corner]
+    }
+    error "advance: [get_full_name $macro_pin] is still short of $target ns on its read registers"
+}
+
+# The least time by which the read registers' clock follows the macro's.
+proc macro_advance {macro_pin registers corner} {
+    set macro_arrival [rise_arrival $macro_pin $corner]
+    tcl::mathfunc::min {*}[lmap pin $registers {expr {[rise_arrival $pin $corner] - $macro_arrival}}]
+}
+
+# Every pin of the clock network: buffers, gates and register clock pins.
+proc clock_network_pins {} {
+    get_pins -hierarchical -filter "is_clock == 1" *
+}
+
+# FIGURES
+proc report_clock_tree {file corners macro_pin read_registers} {
+    set flops [flop_clock_pins]
+    set ports [port_register_clock_pins]
+    set report [open $file w]
+    puts $report [format "%-6s %9s %9s %9s %9s %11s %12s %9s" corner latency_min latency_max mean skew port_spread max_slew_ps advance]
+    foreach corner $corners {
+        set arrivals [dict create]
+        foreach pin $flops {
+            dict set arrivals [get_full_name $pin] [rise_arrival $pin $corner]
+        }
+        set values [dict values $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set spread 0.0
+        foreach pin $ports {
+            set spread [expr {max($spread, abs([dict get $arrivals [get_full_name $pin]] - $mean))}]
+        }
+        set slew 0.0
+        foreach pin [clock_network_pins] {
+            set slew [expr {max($slew, [pin_slew $pin $corner])}]
+        }
+        puts $report [format "%-6s %9.3f %9.3f %9.3f %9.3f %11.3f %12.1f %9.3f" $corner \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+            [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $spread \
+            [expr {$slew * 1000.0}] [macro_advance $macro_pin $read_registers $corner]]
+    }
+    puts $report ""
+    puts $report "flops [llength $flops], port registers [llength $ports], read registers [llength $read_registers]"
+    close $report
+    puts [read [open $file]]
+}
