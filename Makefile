@@ -16,6 +16,8 @@ export STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_TYP_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_FAST_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export PLATFORM_RC := $(PLATFORM)/setRC.tcl
+# Extraction uses the kit's own rules, as sign-off does.
+export EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # SRAM views come from the kit, since the platform's copy of the 512x64 slow library limits DOUT to 6.4e-14 pF.

@@ -10,7 +10,9 @@ LANE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Every stage of the lane sees the lane's design, constraints and macros.
 LANE_STAGES := $(LANE)/synth/dse_lane.v $(LANE)/2_floorplan.odb $(LANE)/3_place_global.odb \
-    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/eqcheck/pass $(LANE)/5_cts.odb
+    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/eqcheck/pass $(LANE)/5_cts.odb \
+    $(LANE)/6_groute.odb $(LANE)/7_route.odb $(LANE)/8_eco.odb $(LANE)/final/dse_lane.odb \
+    $(LANE)/dse_lane_routed.png
 $(LANE_STAGES): export DESIGN := dse_lane
 $(LANE_STAGES): export BLOCK_SETUP := $(LANE_SETUP)
 $(LANE_STAGES): export SDC_FILE := $(LANE_SDC)
@@ -29,11 +31,15 @@ LANE_CORNER_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_LIBS_$(corner)))
 LANE_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(PLATFORM_RC) $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_VIEWS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-final ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
 lane-synth: $(LANE)/synth/dse_lane.v $(LANE)/synth/counts.txt
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png
 lane-cts: $(LANE)/5_cts.odb
+lane-groute: $(LANE)/6_groute.odb
+lane-route: $(LANE)/7_route.odb
+lane-eco: $(LANE)/8_eco.odb
+lane-final: $(LANE)/final/dse_lane.odb $(LANE)/dse_lane_routed.png
 ci-flow: $(LANE)/3_place_global.odb check-floorplan
 lane-eqcheck: $(LANE)/eqcheck/pass
 CI_TARGETS += ci-flow lane-eqcheck check-floorplan-selftest
@@ -103,6 +109,69 @@ $(LANE)/5_cts.odb: $(LANE)/stamps/cts
 	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/dse_lane/clock.tcl,$(LANE)/logs/5_cts.log)
 	@cat $(LANE)/reports/clock_tree.txt $(LANE)/reports/cts_timing.txt
 
+# GLOBAL ROUTE
+# Routes, repair on them and antenna diodes, judged before any detailed routing.
+$(LANE)/stamps/groute: $(LANE)/5_cts.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/lib/route_global.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/6_groute.odb: private export FLOW_INPUT := $(LANE)/5_cts.odb
+$(LANE)/6_groute.odb: private export FLOW_OUTPUT := $(LANE)/6_groute
+$(LANE)/6_groute.odb: private export FLOW_REPORTS := $(LANE)/reports
+$(LANE)/6_groute.odb: $(LANE)/stamps/groute
+	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/lib/route_global.tcl,$(LANE)/logs/6_groute.log)
+	@cat $(LANE)/reports/groute_timing.txt
+
+# DETAILED ROUTE
+# Fillers, then the wires on the global routes.
+$(LANE)/stamps/route: $(LANE)/6_groute.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/lib/route_detail.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/7_route.odb: private export FLOW_INPUT := $(LANE)/6_groute.odb
+$(LANE)/7_route.odb: private export FLOW_OUTPUT := $(LANE)/7_route
+$(LANE)/7_route.odb: private export FLOW_REPORTS := $(LANE)/reports
+$(LANE)/7_route.odb: $(LANE)/stamps/route
+	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/lib/route_detail.tcl,$(LANE)/logs/7_route.log)
+	@grep -E '^route:' $(LANE)/logs/7_route.log
+
+# ECO
+# Routed timing at every corner on extracted wires, and a repair of whatever still fails there.
+$(LANE)/stamps/eco: $(LANE)/7_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/dse_lane/eco.tcl flow/lib/parasitics.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+
+$(LANE)/8_eco.odb: private export FLOW_INPUT := $(LANE)/7_route.odb
+$(LANE)/8_eco.odb: private export FLOW_OUTPUT := $(LANE)/8_eco
+$(LANE)/8_eco.odb: private export FLOW_REPORTS := $(LANE)/reports
+$(LANE)/8_eco.odb: $(LANE)/stamps/eco
+	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/dse_lane/eco.tcl,$(LANE)/logs/8_eco.log)
+	@grep -E '^eco:' $(LANE)/logs/8_eco.log
+	@cat $(LANE)/reports/route_timing.txt
+
+# FINAL LAYOUT
+# Database, DEF, netlists and GDS of the lane as routed, then its parasitics at each corner for the views.
+LANE_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+LANE_FINAL := $(LANE)/final/dse_lane.odb $(LANE)/final/dse_lane.def $(LANE)/final/dse_lane.gds \
+    $(foreach corner,$(LANE_CORNERS),$(LANE)/views/dse_lane_$(corner).spef)
+
+$(LANE)/stamps/final: $(LANE)/8_eco.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) $(LANE_GDS_CELLS) $(PLATFORM)/sg13g2.lyt flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+
+$(filter-out $(LANE)/final/dse_lane.odb,$(LANE_FINAL)): $(LANE)/final/dse_lane.odb
+$(LANE)/final/dse_lane.odb: private export FLOW_INPUT := $(LANE)/8_eco.odb
+$(LANE)/final/dse_lane.odb: private export FINAL_DIR := $(LANE)/final
+$(LANE)/final/dse_lane.odb: private export SPEF_DIR := $(LANE)/views
+$(LANE)/final/dse_lane.odb: private export FLOW_REPORTS := $(LANE)/reports
+$(LANE)/final/dse_lane.odb: private export GDS_TECH := $(PLATFORM)/sg13g2.lyt
+$(LANE)/final/dse_lane.odb: private export GDS_CELLS := $(LANE_GDS_CELLS)
+$(LANE)/final/dse_lane.odb: $(LANE)/stamps/final
+	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/lib/final.tcl,$(LANE)/logs/9_final.log)
+	@cat $(LANE)/reports/final_route.txt $(LANE)/reports/final_timing.txt $(LANE)/reports/final_clock_tree.txt
+
+$(LANE)/dse_lane_routed.png: private export PICTURE_DEF := $(LANE)/final/dse_lane.def
+$(LANE)/dse_lane_routed.png: private export PICTURE_FILE := $(abspath $(LANE))/dse_lane_routed.png
+$(LANE)/dse_lane_routed.png: $(LANE)/final/dse_lane.odb flow/lib/picture_routed.tcl
+	$(call logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture_routed.tcl,$(LANE)/logs/picture_routed.log)
+
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL, with the scan outputs taken off and scan held off.
 $(LANE)/eqcheck/pass: $(LANE)/3_place_global.odb $(LANE_FILELIST) $(LANE_RTL)
@@ -140,11 +209,11 @@ check-floorplan-selftest: $(LANE)/3_place_global.odb scripts/check_floorplan.tcl
 # VIEWS
 # The abstract, netlist and timing views follow the last stage of the lane flow, so that the top can work
 # with the lane as it stands.
-LANE_VIEW_SOURCE := $(LANE)/5_cts.odb
+LANE_VIEW_SOURCE := $(LANE)/final/dse_lane.odb
 LANE_VIEW_CLOCK_TREE := 1
-LANE_VIEW_SPEF_slow :=
-LANE_VIEW_SPEF_typ :=
-LANE_VIEW_SPEF_fast :=
+LANE_VIEW_SPEF_slow := $(LANE)/views/dse_lane_slow.spef
+LANE_VIEW_SPEF_typ := $(LANE)/views/dse_lane_typ.spef
+LANE_VIEW_SPEF_fast := $(LANE)/views/dse_lane_fast.spef
 LANE_VIEW_DIR := $(LANE)/views
 LANE_TIMING_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/dse_lane_$(corner).lib)
 

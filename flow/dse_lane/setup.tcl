@@ -50,8 +50,20 @@ set bank_strap_pitch 20.0
 set bank_strap_offset 4.0
 
 # ROUTING
+# Global routing leaves room on the crowded lower layers, since detailed routing slows most there.
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+
+# LAYOUT
+set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}
+
+# EXTRACTION
+# Capacitance of the slow and fast corners lies 12% over and under nominal, as the kit's rules are read at sign-off.
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
 # SCAN
 set scan_chains 4

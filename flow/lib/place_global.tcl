@@ -45,6 +45,18 @@ foreach term [[ord::get_db_block] getBTerms] {
 }
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Placement pulls port buffers toward their logic, which leaves long wires on the port nets that the parent
+# sees and that no diode may join. Each goes back to its pin, and legalization finds it a site there.
+foreach buffer [port_buffers [list $input_buffer $output_buffer $scan_out_buffer]] {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+            place_at_pin $inst [lindex [$net getBTerms] 0]
+        }
+    }
+}
+
 # DESIGN RULES
 # Reset and scan enable reach every flop; the scan enable is held by case analysis, so its net is named here.
 estimate_parasitics -placement

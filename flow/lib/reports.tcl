@@ -106,13 +106,14 @@ proc report_congestion {dir} {
 proc report_stage_timing {dir stage transition_bank capture_bank} {
     file mkdir $dir
     set summary [open $dir/${stage}_timing.txt w]
-    puts $summary [format "%-6s %9s %9s %9s %9s" corner setup_wns setup_tns hold_wns hold_tns]
+    puts $summary [format "%-6s %9s %9s %9s %9s %11s %11s" corner setup_wns setup_tns hold_wns hold_tns \
+        setup_worst hold_worst]
     foreach scene [sta::scenes] {
         set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
         set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-        puts $summary [format "%-6s %9.3f %9.3f %9.3f %9.3f" [$scene name] [expr {min(0.0, $setup)}] \
+        puts $summary [format "%-6s %9.3f %9.3f %9.3f %9.3f %11.3f %11.3f" [$scene name] [expr {min(0.0, $setup)}] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] [expr {min(0.0, $hold)}] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] $setup $hold]
     }
     set transition [read_path $transition_bank {A_DOUT*}]
     set capture [read_path $capture_bank {B_DOUT*}]

@@ -1,0 +1,59 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+
+# ROUTED TIMING
+extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
+report_stage_timing $::env(FLOW_REPORTS) route $transition_bank $capture_bank
+
+# VIOLATIONS
+proc violation_count {} {
+    set count 0
+    foreach scene [sta::scenes] {
+        foreach side {max min} {
+            if {[sta::worst_slack_scene $scene $side] < 0.0} {
+                incr count
+            }
+        }
+    }
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    expr {$count + [regexp -all -line {\(VIOLATED\)} $limits]}
+}
+set violations [violation_count]
+puts "eco: $violations violations on the routed lane"
+
+# REPAIR
+# Cells change only where a corner fails. Their nets are routed again from the wires that remain, and the
+# fillers make way for them first.
+if {$violations} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+}
+set markers [router_violations $::env(FLOW_REPORTS)/eco_drc_check.rpt]
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]
+puts "eco: $markers router violations, $antennas antenna violations"
+
+# CHECKS
+check_placement -verbose
+check_constrained
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 1
+check_port_buffers {sg13g2_buf_*} [list $output_buffer] $clock_ports
+
+# RESULTS
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v

@@ -1,0 +1,42 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+set final $::env(FINAL_DIR)/$design
+file mkdir $::env(FINAL_DIR)
+
+# DATABASE AND NETLIST
+write_db $final.odb
+write_def $final.def
+write_verilog $final.v
+write_verilog -include_pwr_gnd $final.pg.v
+
+# LAYOUT
+# Cells and SRAMs come in as the kit's own layouts. The SRAMs' edge and tap cells hold no shapes of their own.
+write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $empty_cells $final.gds
+
+# ROUTER CHECKS
+set markers [router_violations $::env(FLOW_REPORTS)/final_drc.rpt]
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/final_antennas.rpt]
+set faults [check_wiring]
+
+# PARASITICS AND TIMING
+# Each corner's SPEF goes to the views, and the timing is that of the final layout.
+set spefs [extract_corners $::env(SPEF_DIR) $design $rc_spread]
+report_stage_timing $::env(FLOW_REPORTS) final $transition_bank $capture_bank
+set capture_macro [get_full_name [get_cells -filter "ref_name == $capture_bank"]]
+set capture_clock [get_pins $capture_macro/$capture_read_clock]
+report_clock_tree $::env(FLOW_REPORTS)/final_clock_tree.txt $::env(FLOW_CORNERS) $capture_clock \
+    [read_register_clock_pins $capture_macro $capture_read_data]
+set summary [open $::env(FLOW_REPORTS)/final_route.txt w]
+puts $summary "router_violations $markers"
+puts $summary "antenna_violations $antennas"
+puts $summary "wiring_faults $faults"
+close $summary
+if {$markers || $antennas || $faults} {
+    error "final: $markers router violations, $antennas antenna violations, $faults wiring faults"
+}

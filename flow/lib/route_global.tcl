@@ -1,0 +1,52 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+
+# GLOBAL ROUTE
+# The route must close without overflow, since detailed routing would only spend hours on it.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion.rpt -verbose
+
+# REPAIR ON THE ROUTES
+estimate_parasitics -global_routing
+report_stage_timing $::env(FLOW_REPORTS) groute_before_repair $transition_bank $capture_bank
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/groute_antennas.rpt]
+puts "antenna violations left after global route: $antennas"
+
+# CHECKS
+estimate_parasitics -global_routing
+check_placement -verbose
+check_constrained
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 1
+check_port_buffers {sg13g2_buf_*} [list $output_buffer] $clock_ports
+
+# RESULTS
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+
+# REPORTS
+report_stage_timing $::env(FLOW_REPORTS) groute $transition_bank $capture_bank
+set capture_macro [get_full_name [get_cells -filter "ref_name == $capture_bank"]]
+set capture_clock [get_pins $capture_macro/$capture_read_clock]
+puts "capture bank lead at global route: [format %.3f [macro_advance $capture_clock \
+    [read_register_clock_pins $capture_macro $capture_read_data] slow]] ns"
