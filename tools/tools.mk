@@ -9,6 +9,8 @@ SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 # A stage is an OpenROAD Tcl script.
 PLACE_AND_ROUTE = laypnr -threads $(THREADS) -exit
+# The router's own commands, behind procs that the flow scripts call.
+export LAYOUT_HOOKS := tools/layout.tcl
 
 # EQUIVALENCE
 # $(call prove_equal,TOP,FILELIST,NETLIST,STAGES,WORKDIR,PARAMETER,REMOVED_PORT,HELD_PORTS)
