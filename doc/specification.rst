@@ -553,19 +553,24 @@ and 14.4 mV at 1.2 V, because the drops of the two levels add.
 Measured sizes
 --------------
 
-This table holds the counts from the first synthesis and the place and route
-runs. Until they are filled in, the estimates above stand.
+The table holds the counts of the first synthesis at the slow corner (cells
+counted without buffers and ties, as the sign-off size check counts them) and
+the outline of the first placement. Each rule adds about 560 cells to a lane,
+and 21 rules bring the lane nearest its planned 16,000 cells, so ``RULES`` is
+21. The top's own logic came to 8,130 cells, so its planned size is corrected
+from 10,000 to 8,100 cells. Its 2,680 flops include the merge's 1,024 record
+buffer bits and the 288 capture bus stages.
 
 ==========================  ==============  ==============================
-Figure                      Planned         First synthesis
+Figure                      Planned         Measured
 ==========================  ==============  ==============================
-RULES                       16              not yet measured
-lane cells                  16,000          not yet measured
-lane scan flops             3,400           not yet measured
-lane cell area              0.37 mm2        not yet measured
-top cells                   10,000          not yet measured
-lane outline                1910 x 1130 um  not yet measured
-die                         3860 x 2410 um  not yet measured
+RULES                       16              21
+lane cells                  16,000          15,791 (17,544 with buffers)
+lane scan flops             3,400           4,581
+lane cell area              0.37 mm2        0.38 mm2 synthesized, 0.48 placed
+top cells                   10,000          8,130 (8,898 with buffers)
+lane core                   1910 x 1130 um  1977.60 x 1171.80 um
+lane utilization            52%             52% at floorplan, 53.1% placed
 ==========================  ==============  ==============================
 
 Test
