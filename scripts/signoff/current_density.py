@@ -123,9 +123,9 @@ def main():
                 amperes = abs(float(row[6]))
                 segments += 1
                 if first == second:
-                    found = [box for box, _ in wires.holding((net, first), x0, y0)
-                             if box in [other for other, _ in wires.holding((net, first), x1, y1)]]
-                    if not found:
+                    starts = [box for box, _ in wires.holding((net, first), x0, y0)]
+                    ends = [box for box, _ in wires.holding((net, first), x1, y1)]
+                    if not starts or not ends:
                         if any(macros.holding(kind, x0, y0) and macros.holding(kind, x1, y1) for kind in ("macro", "cell")):
                             inside_macros += 1
                             continue
@@ -133,8 +133,13 @@ def main():
                         continue
                     if limits.get(first) is None:
                         finish(False, f"the LEF gives no DCCURRENTDENSITY for {first}")
+                    # A segment that runs from one shape into another is given the narrower of the two.
                     horizontal = abs(y1 - y0) < abs(x1 - x0)
-                    width = max(box[3] - box[1] if horizontal else box[2] - box[0] for box in found)
+                    across = [box[3] - box[1] if horizontal else box[2] - box[0] for box in starts if box in ends]
+                    if not across:
+                        across = [min(max(box[3] - box[1] if horizontal else box[2] - box[0] for box in side)
+                                      for side in (starts, ends))]
+                    width = max(across)
                     density = 1e3 * amperes * arguments.scale / width
                     ratio = density / (arguments.share * limits[first])
                     if ratio > worst.get(first, (0,))[0]:

@@ -91,6 +91,12 @@ foreach line [split [read $stream] \n] {
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2 || [sta::pin_sim_logic_value $pin] in {0 1}} {
             continue
         }
+    } else {
+        set port [get_ports -quiet $name]
+        set net [expr {$port ne "" ? [get_nets -quiet -of_objects $port] : ""}]
+        if {$port ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+            continue
+        }
     }
     incr bare
     if {$example eq ""} {

@@ -28,13 +28,19 @@ def scan_flops(design):
             if design.cells.get(cell) and design.cells[cell].register and "SCD" in design.cells[cell].directions}
 
 
+def scan_sink(design, load, blocks):
+    owner, pin = load
+    if owner == "port":
+        return pin.startswith("scan_out[")
+    return pin == "SCD" or (design.instances.get(owner) in blocks and pin.startswith("scan_in["))
+
+
 def trace(design, start, blocks):
     """Follow one chain from a scan input net. Gives (length, inverted, flops, blocks passed, end port)."""
     net, inverted, length = start, False, 0
     flops, passed = [], []
     while True:
-        sinks = [(load, flipped) for load, flipped in design.sinks(net)
-                 if (load[0] == "port" and load[1].startswith("scan_out[")) or load[1] == "SCD" or (design.instances.get(load[0]) in blocks and load[1].startswith("scan_in["))]
+        sinks = [(load, flipped) for load, flipped in design.sinks(net) if scan_sink(design, load, blocks)]
         if len(sinks) != 1:
             where = ", ".join(f"{load[0]}/{load[1]}" for load, _ in sinks) or "nothing"
             raise NetlistError(f"the chain after {flops[-1] if flops else start} reaches {where}")
@@ -173,10 +179,15 @@ def main():
         index = chain["index"]
         expected = (chain["length"], chain["inverted"])
         got = seen.get(index, "missing")
-        print(f"chain {index:2d}: {chain['length']:5d} flops on {chain['clock']}, shift delay {got[0] if isinstance(got, tuple) else got}")
+        if got == "missing":
+            shown = "no result"
+        elif got is None:
+            shown = "no pattern"
+        else:
+            shown = f"a delay of {got[0]}{' inverted' if got[1] else ''}"
+        print(f"chain {index:2d}: {chain['length']:5d} flops on {chain['clock']}, shows {shown}")
         if got != expected:
-            faults.append(f"chain {index} shows {got if got in (None, 'missing') else got[0]} for {chain['length']} flops"
-                          .replace("None", "no pattern"))
+            faults.append(f"chain {index} shows {shown} for {chain['length']} flops")
     if faults:
         finish(False, "; ".join(faults))
     lengths = [chain["length"] for chain in chains]
