@@ -58,7 +58,7 @@ SRAM_MODELS := $(SRAM_KIT)/verilog
 CHECK_MODELS := $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-netlist_facts = --liberty $(STDCELL_SLOW_LIB) $(addprefix --lef ,$(CHECK_MACRO_LEFS))
+netlist_facts = --liberty $(STDCELL_SLOW_LIB) $(addprefix --lef ,$(STDCELL_LEF) $(CHECK_MACRO_LEFS))
 
 # LEVELS
 signoff-layouts:
