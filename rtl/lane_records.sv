@@ -45,10 +45,17 @@ module lane_records (
   assign pair = step_first ? 8'd0 : next_pair_q;
   assign group = pair[7:2];
 
+  // Flag pairs are placed at constant offsets chosen by a compare. A write at
+  // a variable offset elaborates to a shift by a negative amount, and some
+  // simulators read that back from a written netlist as a shift by zero.
   always_comb begin
     step_bits = 32'd0;
     for (int e = 0; e < 4; e++) begin
-      step_bits[8 * e + 2 * pair[1:0] +: 2] = step_flags[2 * e +: 2];
+      for (int p = 0; p < 4; p++) begin
+        if (pair[1:0] == 2'(p)) begin
+          step_bits[8 * e + 2 * p +: 2] = step_flags[2 * e +: 2];
+        end
+      end
     end
   end
 
