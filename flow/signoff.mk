@@ -19,6 +19,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	@find $(OWN) -name verdict.txt -not -path '*/selftest/*' -delete 2>/dev/null || true
+	@rm -f $(OWN)/levels/*.log
 	-$(MAKE) --no-print-directory signoff-layouts
 	-$(MAKE) --no-print-directory signoff-lane
 	-$(MAKE) --no-print-directory signoff-top
