@@ -89,3 +89,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by the layout flow"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset bypass or test point of its own; test_mode is a port of the scan interface that every lane copy receives, read at the top's reset synchronizers"
