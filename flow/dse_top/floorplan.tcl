@@ -62,14 +62,22 @@ foreach {name row side orientation} $lane_places {
     }
 }
 
-# The spine and the channel keep their rows, one row and two sites clear of the lanes.
+# The spine keeps its rows, one row and two sites clear of the lanes.
 cut_rows -halo_width_x 0.96 -halo_width_y 3.78
 
-# The channel beside each row of lanes is kept for the capture bus and its repeaters. Logic placed there would
-# need wires across the lanes' edges, where only the top layers pass, so the placer leaves it empty and only
-# repair may put buffers in it.
-create_blockage -region [list $channel_west $spine_north $channel_east $north] -soft
-create_blockage -region [list $channel_west $south $channel_east $spine_south] -soft
+# The channel between each row of lanes holds no rows. Cells there would draw wires into the channel's mouths,
+# where the capture bus turns into the spine and every net that crosses the spine passes by, so all of the
+# channel's tracks are left to the capture bus, which needs no repeater over the height of a lane.
+set channel_rows 0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }] x1 y1 x2 y2
+    if {$x1 >= $channel_west - 1.0 && $x2 <= $channel_east + 1.0} {
+        odb::dbRow_destroy $row
+        incr channel_rows
+    }
+}
+puts "floorplan: $channel_rows rows taken out of the channel"
 
 # CAPTURE BUS PINS
 # Bit order runs west to east: the west band, the channel, then the east band. Each bit enters and leaves at the
@@ -132,8 +140,29 @@ place_pins -hor_layers $side_pin_layers -ver_layers [lindex $channel_pin_layers 
 # SCAN FLOPS
 scan_swap $plain_flop $scan_flop $scan_enable
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. Clock ports get theirs from the clock tree, and the top's
+# own scan inputs from the chains, which are stitched after placement.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The test controls are held by case analysis, which buffer_ports passes over, so each gets its buffer here.
+foreach port $held_ports {
+    insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Each capture bus bit runs from its pin across a row of lanes, on TopMetal1 over a corridor band or on Metal2 or
+# Metal4 in the channel, to its port buffer in the spine. No row lies on that way, so these nets keep the port
+# buffer as their only cell.
+set_dont_touch [get_nets -of_objects [get_ports {pass_in[*] pass_out[*]}]]
+
+# CAPTURE BUS CELLS
+# Each bit has a column in the spine's centre, west to east in pin order. The input buffers take the row along the
+# spine's north edge with the first stages below them, and the second stages stand above the output buffers along
+# the south edge. The cells are fixed, so the placer fills the rows between them.
+place_capture_bus $centre $capture_pitch $capture_flop_rows $spine_south $spine_north
+
 # MODULE REGIONS
-# After the swap, since the swap makes each flop anew.
+# After the swap, which makes each flop anew, and after the port buffers, which join their registers' regions.
 set region_bounds [list $west [expr {$spine_south + 3.78}] $east [expr {$spine_north - 3.78}] $centre]
 foreach {name patterns anchor density} $module_regions {
     add_module_region $name $patterns $anchor $density $region_bounds

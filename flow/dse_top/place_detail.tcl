@@ -13,6 +13,7 @@ set lanes_timed [expr {[llength [get_lib_cells -quiet */$lane_cell]] > 0}]
 check_top_constrained $lanes_timed
 check_macros $macro_orientations
 check_supplies [list $power_net $ground_net] 1
+check_port_buffers {sg13g2_buf_*} {sg13g2_buf_*} $clock_ports
 
 # RESULTS
 write_db $::env(FLOW_OUTPUT).odb

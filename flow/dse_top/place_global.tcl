@@ -4,13 +4,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/scan.tcl
-
-# BUS NETS
-# The capture bus bits over the lanes' corridor bands run on TopMetal1 from their pins to the spine. Repair
-# would put their buffers in the channel, the only rows near by, and send each bit across the lanes' edge to reach
-# them, so these nets keep their drivers alone.
-set band_nets [nets_with_pins_on $band_pin_layer]
-set_dont_touch $band_nets
+source $::env(LAYOUT_HOOKS)
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -21,10 +15,11 @@ top_scan_stitch $top_chains $scan_in_port $scan_out_port $scan_out_buffer $scan_
 global_connect
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
-# DESIGN RULES
-# Resets and scan enable reach every flop; the scan controls are held by case analysis, so their nets are named here.
+# REPAIR
+# Resets and scan enable reach every flop, the scan controls through the port buffers that this repair gives them.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_rules
+repair_timing -setup -setup_margin $place_setup_margin
 global_connect
 
 # CHECKS

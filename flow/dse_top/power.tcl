@@ -156,7 +156,8 @@ foreach {fraction edge} $taps {
     puts [format "tap %.1f %s at x = %.2f: %s pin %.1f um wide into the outer strap; %s pad %.1f x %.1f um on a %.1f um %s strap at x = %.2f, %d TopVia2 cuts" \
         $fraction $edge $x [$outer_net getName] $pin_width [$inner_net getName] $pin_width $tap_pad_depth $strap_width \
         $spine_strap_layer $strap_centre $cuts]
-    if {$cuts < $tap_least_cuts || $strap_width < $tap_least_width || $tap_pad_depth < $tap_least_width} {
+    set pad_least [expr {min($pin_width, $tap_pad_depth)}]
+    if {$cuts < $tap_least_cuts || $strap_width < $tap_least_strap || $pad_least < $tap_least_width} {
         error "power: the tap at $fraction on the $edge edge is too small for its current"
     }
 }

@@ -58,21 +58,6 @@ proc occupied_columns {master layer} {
     return $merged
 }
 
-# Nets of the design's pins that lie on a layer.
-proc nets_with_pins_on {layer} {
-    set nets {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq $layer} {
-                    lappend nets [get_nets -of_objects [get_ports [$bterm getName]]]
-                }
-            }
-        }
-    }
-    lsort -unique $nets
-}
-
 # SUPPLY SHAPES
 proc microns {value} {
     expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
@@ -306,6 +291,22 @@ proc add_module_region {name patterns anchor density bounds} {
         }
     }
 
+    # Port buffers that the registers drive join as well.
+    foreach inst [dict keys $members] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set buffer [$load getInst]
+                if {[$load isInputSignal] && ![dict exists $members $buffer] && [gate_only $buffer] && [drives_ports_only $buffer]} {
+                    dict set members $buffer 1
+                }
+            }
+        }
+    }
+
     set area 0.0
     foreach inst [dict keys $members] {
         set master [$inst getMaster]
@@ -335,6 +336,95 @@ proc add_module_region {name patterns anchor density bounds} {
 proc gate_only {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && [$master findMTerm GATE] eq "NULL"}
+}
+
+# A cell whose outputs reach ports and nothing else.
+proc drives_ports_only {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        if {![llength [[$output getNet] getBTerms]]} {
+            return 0
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# CAPTURE BUS
+# The cell that a net drives alone, or that drives it, each of one kind.
+proc only_load {net} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {[llength $loads] != 1} {
+        error "capture bus: [$net getName] drives [llength $loads] cells"
+    }
+    lindex $loads 0
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "capture bus: [$net getName] has no driver"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "capture bus: [$inst getName] drives nothing"
+}
+
+# Rows of the spine from north to south, as {row y} pairs.
+proc spine_rows {south north} {
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set y [microns [[$row getBBox] yMin]]
+        if {$y >= $south && $y < $north} {
+            lappend found [list $row $y]
+        }
+    }
+    lsort -real -decreasing -index 1 $found
+}
+
+proc fix_cell {inst row x} {
+    $inst setOrient [$row getOrient]
+    $inst setLocation [database_units [expr {floor($x / 0.48) * 0.48}]] [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+}
+
+# Bit b sits at slot b of 144 about the centre line. Its input buffer and first stage come from pass_in[b], its
+# output buffer and second stage from pass_out[b], and the two stages must meet.
+proc place_capture_bus {centre pitch flop_rows south north} {
+    set block [ord::get_db_block]
+    set rows [spine_rows $south $north]
+    set first [expr {$centre - 72 * $pitch}]
+    for {set bit 0} {$bit < 144} {incr bit} {
+        set input_buffer [only_load [[$block findBTerm "pass_in\[$bit\]"] getNet]]
+        set first_stage [only_load [output_net $input_buffer]]
+        set output_buffer [driver_of [[$block findBTerm "pass_out\[$bit\]"] getNet]]
+        set second_stage [driver_of [[$output_buffer findITerm A] getNet]]
+        if {[driver_of [[$second_stage findITerm D] getNet]] ne $first_stage} {
+            error "capture bus: bit $bit has no path from [$first_stage getName] to [$second_stage getName]"
+        }
+        set x [expr {$first + $bit * $pitch}]
+        set shift [expr {$bit % $flop_rows}]
+        fix_cell $input_buffer [lindex $rows 0 0] $x
+        fix_cell $first_stage [lindex $rows [expr {1 + $shift}] 0] $x
+        fix_cell $second_stage [lindex $rows end-[expr {1 + $shift}] 0] $x
+        fix_cell $output_buffer [lindex $rows end 0] $x
+    }
+    puts [format "capture bus: 576 cells in columns %.2f um apart from x = %.2f um, in %d rows" $pitch $first [expr {2 + 2 * $flop_rows}]]
 }
 
 # AREA REPORT

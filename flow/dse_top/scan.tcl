@@ -27,12 +27,15 @@ proc clock_port_of {iterm} {
     return ""
 }
 
-# A net that repair must leave alone still takes the scan load of the next flop.
+# A net or a flop that repair must leave alone still takes its part of the chain.
 proc scan_connect {iterm net} {
-    set kept [$net isDoNotTouch]
+    set inst [$iterm getInst]
+    set kept [list [$net isDoNotTouch] [$inst isDoNotTouch]]
     $net setDoNotTouch 0
+    $inst setDoNotTouch 0
     $iterm connect $net
-    $net setDoNotTouch $kept
+    $net setDoNotTouch [lindex $kept 0]
+    $inst setDoNotTouch [lindex $kept 1]
 }
 
 # STITCH
@@ -88,15 +91,22 @@ proc top_scan_stitch {chains in_port out_port buffer band first_stages} {
             set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
         }
 
-        # Head
-        set net [[$block findBTerm "$in_port\[$port\]"] getNet]
+        # Head: the scan input's own buffer drives the first flop. Repair would take out a buffer put in by hand.
+        set head [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+        [$head findITerm A] connect [[$block findBTerm "$in_port\[$port\]"] getNet]
+        set net [odb::dbNet_create $block "scan_in_buffered_$port"]
+        [$head findITerm X] connect $net
+        lassign [[lindex $order 0] getLocation] x y
+        $head setLocation $x $y
+        $head setPlacementStatus PLACED
+        $head setDoNotTouch 1
         foreach inst $order {
             scan_connect [$inst findITerm SCD] $net
             set q [$inst findITerm Q]
             set net [$q getNet]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block "scan_q_[$inst getId]"]
-                $q connect $net
+                scan_connect $q $net
             }
         }
 
@@ -113,6 +123,7 @@ proc top_scan_stitch {chains in_port out_port buffer band first_stages} {
         lassign [[lindex $order end] getLocation] x y
         $tail setLocation $x $y
         $tail setPlacementStatus PLACED
+        $tail setDoNotTouch 1
         puts "scan: chain $port on $clock holds [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }
 }

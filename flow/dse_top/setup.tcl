@@ -28,6 +28,9 @@ set side_pin_layers {Metal3 Metal5}
 set west_pins {mem_* match_*}
 set east_pins {reg_* clk rst_n scan_en test_mode scan_in* scan_out*}
 set pin_spine_margin 10.0           ;# pins keep this far from the lanes above and below the spine
+set port_buffer sg13g2_buf_4
+set clock_ports {clk reg_clk}       ;# buffered by the clock tree
+set held_ports {scan_en test_mode}
 # The capture bus crosses each row of lanes in the channel on two vertical layers, and on TopMetal1 over the
 # corridor bands on both sides of it.
 set channel_pin_layers {Metal2 Metal4}
@@ -39,12 +42,15 @@ set band_bits 32                    ;# bits on each band, so 64 on TopMetal1 and
 # MODULE REGIONS
 # Boxes of the spine by the west edge, the centre line or the east edge, as wide as their cells need at the given
 # density. The memory stream's skid buffer, with the gates that feed only it, stays by its pins on the west, so that
-# the data bound for the eastern lanes crosses the spine after it. The capture bus stages stay in the spine by the
-# channel, since over the lanes only TopMetal1 runs north to south and nothing runs east to west.
+# the data bound for the eastern lanes crosses the spine after it.
 set module_regions {
     memory  {u_feed.skid_* u_feed.head_* u_feed.mem_ready_q*} west 0.50
-    capture {u_pass.*} centre 0.30
 }
+
+# CAPTURE BUS
+# The bits' cells stand in columns across the spine's centre, in pin order, so that no bit crosses another.
+set capture_pitch 4.32              ;# nine sites a bit, room for a port buffer in one row
+set capture_flop_rows 5             ;# registers of neighbouring bits share a row every fifth bit
 
 # POWER GRID
 set rail_width 0.44
@@ -75,8 +81,11 @@ set taps {
 set tap_pin_width 12.0
 set tap_pin_gap 8.0
 set tap_pad_depth 14.0              ;# the inner rail's pad between the die edge and the outer strap
-set tap_least_cuts 6                ;# TopVia2 cuts under each pad, for 40 mA at 7 mA a cut
-set tap_least_width 3.6             ;# TopMetal1 and TopMetal2 on each way out of a tap, for 40 mA at 11.2 mA/um
+# Each landing carries at least 40 mA at 70% of the technology's current limits: 7 mA a TopVia2 cut,
+# 10.5 mA/um on TopMetal1 and 11.2 mA/um on TopMetal2.
+set tap_least_cuts 6                ;# TopVia2 cuts under each pad
+set tap_least_strap 3.9             ;# TopMetal1 on each way out of a tap
+set tap_least_width 3.6             ;# TopMetal2 on each way out of a tap
 
 # ROUTING
 set signal_layers Metal2-TopMetal1
@@ -99,3 +108,4 @@ set first_stages {*u_req_sync.stage1_q* *u_ack_sync.stage1_q* u_rst_core.stage1_
 set macro_orientations {R0 MY MX R180}
 set place_density 0.60
 set place_seed 1
+set place_setup_margin 0.1          ;# ns, for the wires that global routing will add
