@@ -43,7 +43,7 @@ $(TOP_LATE): export CORNER_LIBS_fast := $(TOP_LIBS_fast)
 
 TOP_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/dse_top/procs.tcl $(TOP_SETUP) $(TOP_SDC) \
     $(SIGNOFF_SDC_DIR)/sdc.tcl $(TOP_LANE_LEF) $(TOP_LANE_VIEWS)/dse_lane_slow.lib
-TOP_LATE_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/clocks.tcl flow/dse_top/procs.tcl \
+TOP_LATE_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/clocks.tcl flow/lib/reports.tcl flow/dse_top/procs.tcl \
     flow/dse_top/reports.tcl $(TOP_SETUP) $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LAYOUT_HOOKS) $(TOP_LANE_LEF) \
     $(TOP_LANE_LIBS) $(TOP_LIBS_slow) $(TOP_LIBS_typ) $(TOP_LIBS_fast) $(TOP_KIT_FILES)
 

@@ -146,9 +146,11 @@ scan_swap $plain_flop $scan_flop $scan_enable
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # The test controls are held by case analysis, which buffer_ports passes over, so each gets its buffer here.
+# Repairs would size the port buffers down to the few loads inside, so they are kept as they are.
 foreach port $held_ports {
     insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+set_dont_touch [port_buffers [list $port_buffer]]
 
 # Each capture bus bit runs from its pin across a row of lanes, on TopMetal1 over a corridor band or on Metal2 or
 # Metal4 in the channel, to its port buffer in the spine. No row lies on that way, so these nets keep the port

@@ -13,7 +13,32 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # The top's own chains are stitched by where the first placement put the flops, then the cells settle again.
 top_scan_stitch $top_chains $scan_in_port $scan_out_port $scan_out_buffer $scan_band $first_stages
 global_connect
+
+# PORT NETS
+# The wire from each pin to its buffer stays as it is, so that later repairs, hold padding included, go behind
+# the port buffer.
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# Placement pulls the buffers of the side ports toward their logic, which leaves long wires on the port nets.
+# Each goes back to its pin, and legalization finds it a site there.
+foreach buffer [port_buffers [list $port_buffer $scan_out_buffer]] {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+            place_at_pin $inst [lindex [$net getBTerms] 0]
+        }
+    }
+}
 
 # REPAIR
 # Resets and scan enable reach every flop, the scan controls through the port buffers that this repair gives them.

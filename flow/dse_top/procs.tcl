@@ -497,3 +497,44 @@ proc check_wide_spacing {layer width spacing run} {
     }
     puts "check: $count supply shapes on $layer keep $spacing um beside those over $width um wide"
 }
+
+# ENABLE TREE
+# The tree of buffers and inverters behind a port: every flop of the given master is reached on the given pin,
+# and no net of the tree drives more than the fanout limit.
+proc check_enable_tree {port flop_master pin fanout} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set reached {}
+    set buffers 0
+    set levels 0
+    set widest 0
+    while {[llength $nets]} {
+        incr levels
+        set next {}
+        foreach net $nets {
+            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+            set widest [expr {max($widest, [llength $loads])}]
+            foreach load $loads {
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    incr buffers
+                    lappend next [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                } else {
+                    dict set reached [$inst getName] [[$load getMTerm] getName]
+                }
+            }
+        }
+        set nets $next
+    }
+    set missed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $flop_master && !([dict exists $reached [$inst getName]] && [dict get $reached [$inst getName]] eq $pin)} {
+            incr missed
+        }
+    }
+    if {$missed || $widest > $fanout} {
+        error "$port tree: $missed flops not reached on $pin, widest net drives $widest pins"
+    }
+    puts "check: $port reaches [dict size $reached] pins through $buffers buffers and inverters in [expr {$levels - 1}] levels, at most $widest loads a net"
+}

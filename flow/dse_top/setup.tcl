@@ -109,3 +109,12 @@ set macro_orientations {R0 MY MX R180}
 set place_density 0.60
 set place_seed 1
 set place_setup_margin 0.1          ;# ns, for the wires that global routing will add
+
+# CLOCK TREE
+set clock_leaf_fanout 8             ;# the library's fanout limit binds clocks too
+set clock_max_skew 0.25             ;# port registers within 300 ps of the mean arrival
+set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the slow corner
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.08

@@ -1,0 +1,47 @@
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+source flow/dse_top/procs.tcl
+source flow/dse_top/reports.tcl
+source $::env(LAYOUT_HOOKS)
+
+# CLOCK TREES
+# Both clocks get a tree, with leaves of at most eight pins. The lanes' clock pins count with the latency that
+# their timing view gives from the pin to the lane's registers, so the tree reaches them that much earlier.
+estimate_parasitics -placement
+build_clock_tree $clock_leaf_fanout $clock_max_skew $clock_sink_slew
+estimate_parasitics -placement
+
+# CONSTRAINTS ON THE TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# REPAIR
+# Every corner is loaded, so setup is repaired at the slow one and hold at the fast one together.
+repair_design_rules
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+check_top_constrained 1
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 1
+check_port_buffers {sg13g2_buf_*} {sg13g2_buf_*} {}
+check_enable_tree $scan_enable $scan_flop SCE $clock_leaf_fanout
+
+# RESULTS
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v
+
+# REPORTS
+report_top_clocks $::env(FLOW_REPORTS)/clock_tree.txt $lane_cell
+report_top_stage $::env(FLOW_REPORTS) $lane_cell
