@@ -29,7 +29,7 @@ LANE_LIBS_fast := $(STDCELL_FAST_LIB) $(foreach macro,$(LANE_MACROS),$(call macr
 LANE_CORNER_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_LIBS_$(corner)))
 
 LANE_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(PLATFORM_RC) $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_VIEWS)
+FLOW_COMMON := $(LAYOUT_HOOKS) flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_VIEWS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-final ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
 lane-synth: $(LANE)/synth/dse_lane.v $(LANE)/synth/counts.txt

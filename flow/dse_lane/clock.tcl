@@ -3,13 +3,13 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 # CLOCK TREE
 # Leaves drive at most eight pins, the library's fanout limit. The skew bound keeps the port registers near the
 # mean arrival, and the slew aim leaves room under the typical limit at the clock pins.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew \
-    -max_sink_slew $clock_sink_slew -apply_ndr none
+build_clock_tree $clock_leaf_fanout $clock_max_skew $clock_sink_slew
 estimate_parasitics -placement
 
 # CAPTURE BANK ADVANCE

@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/lib/parasitics.tcl
+source $::env(LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 
 # ROUTED TIMING

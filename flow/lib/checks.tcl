@@ -120,12 +120,3 @@ proc check_port_buffers {input_patterns output_patterns exempt} {
     puts "check: every switching port has its own buffer"
 }
 
-# ROUTER MARKERS
-# The router's own check of the wires as they stand, counted from its report.
-proc router_violations {file} {
-    detailed_route -check_only -output_drc $file
-    set stream [open $file]
-    set count [regexp -all -line {^violation type} [read $stream]]
-    close $stream
-    return $count
-}

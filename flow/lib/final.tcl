@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/lib/parasitics.tcl
+source $::env(LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 set final $::env(FINAL_DIR)/$design
 file mkdir $::env(FINAL_DIR)
@@ -17,12 +18,12 @@ write_verilog -include_pwr_gnd $final.pg.v
 
 # LAYOUT
 # Cells and SRAMs come in as the kit's own layouts. The SRAMs' edge and tap cells hold no shapes of their own.
-write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_CELLS) -allow_empty $empty_cells $final.gds
+write_layout_gds $::env(GDS_TECH) $::env(GDS_CELLS) $empty_cells $final.gds
 
 # ROUTER CHECKS
 set markers [router_violations $::env(FLOW_REPORTS)/final_drc.rpt]
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/final_antennas.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 
 # PARASITICS AND TIMING
 # Each corner's SPEF goes to the views, and the timing is that of the final layout.

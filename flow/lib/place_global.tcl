@@ -2,6 +2,7 @@ source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source $::env(LAYOUT_HOOKS)
 
 # SRAM READ DATA
 # Each SRAM output drives its first register alone, so its net gets no buffer that would eat into the read path.
@@ -60,7 +61,7 @@ foreach buffer [port_buffers [list $input_buffer $output_buffer $scan_out_buffer
 # DESIGN RULES
 # Reset and scan enable reach every flop; the scan enable is held by case analysis, so its net is named here.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_rules
 repair_timing -setup -copy_registers off
 global_connect
 

@@ -3,6 +3,7 @@ source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source $::env(LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 
 # FILL
@@ -15,7 +16,7 @@ check_placement -verbose
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -verbose 1
 set markers [router_violations $::env(FLOW_REPORTS)/route_drc_check.rpt]
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $markers router violations, $antennas antenna violations, $faults wiring faults"
 
 # CHECKS
