@@ -111,6 +111,9 @@ module dse_tb;
   int lane_base [4];
   int record_total;
   int rules;
+  int rule_slot [4][8];                          // register index of each case rule
+  bit slot_live [4][32];                         // may hold an enabled rule
+  int live_epoch;                                // core reset that last cleared the rules
 
   // memory controller
   bit source_on;
@@ -344,9 +347,51 @@ module dse_tb;
 
   // CONFIGURATION
 
+  // register address of a case's rule word under the current placement
+  function automatic logic [15:0] placed_rule(input int index, input int lane);
+    logic [15:0] address;
+    int expression;
+    address = rule_writes[index][47:32];
+    expression = int'(address[7:6]);
+    return rule_address(expression, rule_slot[expression][address[5:1]], int'(address[0]), lane);
+  endfunction
+
+  // Each load spreads the case's eight rules over a new increasing set of the RULES
+  // registers and disables the rest, which keeps every classification and exercises
+  // every rule register across the runs.
+  function automatic void note_live(input int expression, input int index);
+    if (live_epoch != core_reset_epoch)
+      for (int e = 0; e < 4; e++)
+        for (int i = 0; i < 32; i++)
+          slot_live[e][i] = 1'b0;
+    live_epoch = core_reset_epoch;
+    if (index >= 0)
+      slot_live[expression][index] = 1'b1;
+  endfunction
+
   task automatic load_rules();
+    int slot;
+    note_live(0, -1);
+    for (int expression = 0; expression < 4; expression++) begin
+      slot = 0;
+      for (int rule = 0; rule < 8; rule++) begin
+        slot = slot + pick(rules - slot - (7 - rule));
+        rule_slot[expression][rule] = slot;
+        slot = slot + 1;
+      end
+    end
     for (int i = 0; i < rule_count; i++)
-      reg_write_word(rule_writes[i][47:32], rule_writes[i][31:0]);
+      reg_write_word(placed_rule(i, 0), rule_writes[i][31:0]);
+    for (int expression = 0; expression < 4; expression++)
+      for (int index = 0; index < rules; index++) begin
+        bit placed;
+        placed = 1'b0;
+        for (int rule = 0; rule < 8; rule++)
+          placed = placed || rule_slot[expression][rule] == index;
+        if (slot_live[expression][index] && !placed)
+          reg_write_word(rule_address(expression, index, 1, 0), 32'h0);
+        slot_live[expression][index] = placed;
+      end
   endtask
 
   task automatic load_tables();
@@ -361,8 +406,9 @@ module dse_tb;
 
   task automatic check_rules_cleared();
     for (int expression = 0; expression < 4; expression++) begin
-      reg_expect(rule_address(expression, pick(8), 0, expression), 32'h0);
-      reg_expect(rule_address(expression, pick(8), 1, 3 - expression), 32'h0);
+      reg_expect(rule_address(expression, pick(rules), 0, expression), 32'h0);
+      reg_expect(rule_address(expression, rule_slot[expression][pick(8)], 1, 3 - expression),
+                 32'h0);
     end
   endtask
 
@@ -820,11 +866,11 @@ module dse_tb;
         end
         3: begin
           index = int'(traffic_random % rule_count);
-          reg_write_word(rule_writes[index][47:32], rule_writes[index][31:0]);
+          reg_write_word(placed_rule(index, 0), rule_writes[index][31:0]);
         end
         default: begin
           index = int'(traffic_random % rule_count);
-          reg_expect(rule_writes[index][47:32] | 16'(lane << 10), rule_writes[index][31:0]);
+          reg_expect(placed_rule(index, lane), rule_writes[index][31:0]);
         end
       endcase
       traffic_count++;
@@ -879,7 +925,7 @@ module dse_tb;
     start_stream(10);
     finish_stream();
     for (int i = 0; i < rule_count; i++)
-      reg_expect(rule_writes[i][47:32] | 16'((i % 4) << 10), rule_writes[i][31:0]);
+      reg_expect(placed_rule(i, i % 4), rule_writes[i][31:0]);
     check_tables(16);
   endtask
 
@@ -1066,6 +1112,7 @@ module dse_tb;
     end
 
     // rule fields, and rules beyond RULES
+    note_live(3, 7);
     reg_write_word(rule_address(3, 7, 1, 0), 32'hFFFF_FFFF);
     for (int lane = 0; lane < 4; lane++)
       reg_expect(rule_address(3, 7, 1, lane), 32'h8000_0007);
@@ -1223,6 +1270,13 @@ module dse_tb;
     last_write = 1'b0;
     last_rdata = '0;
     rules = 8;
+    for (int expression = 0; expression < 4; expression++) begin
+      for (int rule = 0; rule < 8; rule++)
+        rule_slot[expression][rule] = rule;
+      for (int index = 0; index < 32; index++)
+        slot_live[expression][index] = 1'b0;
+    end
+    live_epoch = 0;
     host_edge = -1.0;
     ack_seen = 0.0;
     core_release = 0.0;
