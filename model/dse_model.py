@@ -207,6 +207,16 @@ class TapTraffic:
                 self.idle(1)
         return self.symbols[:count]
 
+    def polling(self, count):
+        """A debugger polling one status register: few distinct symbols, each seen often."""
+        self.reset()
+        while len(self.symbols) < count:
+            self.ir_scan(self.random.choice([INSTRUCTION_ID, INSTRUCTION_ID, 0b0010]))
+            self.dr_scan([self.random.random() < 0.1 for _ in range(8)]
+                         if self.instruction == 0b0010 else [0] * 32)
+            self.idle(self.random.randint(1, 4))
+        return self.symbols[:count]
+
     def dense(self, count):
         """Mostly long bypass scans with random data, so TDO is random in Shift-DR."""
         self.reset()
@@ -545,6 +555,22 @@ def checksum_config(seed, bit_sets):
         config.tables[expression] = dict(table)
         config.states[expression] = 8
         config.names[expression] = "checksum of bits %s" % (bits,)
+    return config
+
+
+def symbol_rules(config, symbols, count):
+    """Replace every expression's rules by count exact-symbol rules on frequent symbols."""
+    frequency = {}
+    for symbol in symbols:
+        frequency[symbol] = frequency.get(symbol, 0) + 1
+    ranked = sorted(frequency, key=lambda symbol: (-frequency[symbol], symbol))
+    assert len(ranked) >= count
+    for expression in range(EXPRESSIONS):
+        shift = 5 * expression % count
+        chosen = ranked[:count][shift:] + ranked[:count][:shift]
+        config.rules[expression] = [Rule(symbol, 0xFFFF, 1, index % (CLASSES - 1) + 1)
+                                    for index, symbol in enumerate(chosen)]
+        config.names[expression] = "%d frequent symbols" % count
     return config
 
 

@@ -43,7 +43,7 @@ def write_lines(path, lines, labels=None):
                 handle.write(line + "\n")
 
 
-def write_case(name, config, segments, first_segment, texts=None):
+def write_case(name, config, segments, first_segment, texts=None, data_name=None):
     if texts:
         for symbols in segments:
             assert model.search_segment(symbols, config) == model.direct_groups(symbols, texts)
@@ -63,8 +63,16 @@ def write_case(name, config, segments, first_segment, texts=None):
     base = os.path.join(OUTPUT, name)
     write_lines(base + "_header.hex", ["%08x" % value for value in header], labels)
     write_lines(base + "_rules.hex", ["%04x%08x" % write for write in rules])
-    write_lines(base + "_tables.hex", ["%04x%08x" % write for write in tables])
-    write_lines(base + "_stream.hex", ["%016x" % word for word in words])
+    if data_name is None:
+        write_lines(base + "_tables.hex", ["%04x%08x" % write for write in tables])
+        write_lines(base + "_stream.hex", ["%016x" % word for word in words])
+    else:
+        # variants share the stream and tables of their first case
+        shared = os.path.join(OUTPUT, data_name)
+        assert open(shared + "_tables.hex").read().split("\n")[1:] == \
+            ["%04x%08x" % write for write in tables] + [""]
+        assert open(shared + "_stream.hex").read().split("\n")[1:] == \
+            ["%016x" % word for word in words] + [""]
     write_lines(base + "_records.hex",
                 ["%016x" % record for records in lanes for record in records])
 
@@ -116,6 +124,17 @@ def main():
     assert checksum_a.tables == checksum_b.tables
     write_case("checksum_a", checksum_a, mixed_segments(24, 12, error_rate=0.05), 0x0ABCDE0)
     write_case("checksum_b", checksum_b, mixed_segments(25, 12, error_rate=0.05), 0x0ABCDF0)
+
+    # Rules on frequent symbols in every rule register. RULES is set at synthesis, so
+    # there is one variant for each accepted value, and the bench takes the one that
+    # PARAMS reports.
+    traffic = model.TapTraffic(26, error_rate=0.01)
+    segments = model.cut_segments(traffic.polling(8 * model.NEW_SYMBOLS + model.OVERLAP), 8)
+    pool = [symbol for segment in segments for symbol in segment]
+    for count in range(model.MIN_RULES, 25):
+        config = model.symbol_rules(model.checksum_config(23, first_bits), pool, count)
+        write_case("slots_r%d" % count, config, segments, 0x0123400,
+                   data_name=None if count == model.MIN_RULES else "slots_r8")
 
     # two streams with a START between them
     for name, seed, first in (("start_a", 17, 0x0001000), ("start_b", 18, 0x0002345)):

@@ -111,7 +111,8 @@ module dse_tb;
   int lane_base [4];
   int record_total;
   int rules;
-  int rule_slot [4][8];                          // register index of each case rule
+  int case_rules;                                // rules of each expression in the case
+  int rule_slot [4][32];                         // register index of each case rule
   bit slot_live [4][32];                         // may hold an enabled rule
   int live_epoch;                                // core reset that last cleared the rules
 
@@ -208,10 +209,13 @@ module dse_tb;
 
   // CASE FILES
 
-  task automatic load_case(input string name);
+  // Cases that share a stream and tables name the case that holds them.
+  task automatic load_case(input string name, input string data_name = "");
     string base;
+    string data;
     int total;
     base = {case_dir, "/", name};
+    data = data_name == "" ? base : {case_dir, "/", data_name};
     case_name = name;
     for (int i = 0; i < 9; i++)
       header[i] = '1;
@@ -228,15 +232,16 @@ module dse_tb;
       total = total + lane_count[lane];
     end
     record_total = total;
-    if ($isunknown(header[8]) || rule_count > MAX_WRITES || table_count > MAX_WRITES
+    case_rules = rule_count / 8;
+    if ($isunknown(header[8]) || rule_count % 8 != 0 || case_rules < 8 || case_rules > 24 || rule_count > MAX_WRITES || table_count > MAX_WRITES
         || word_count <= 0 || word_count > MAX_WORDS || word_count % 256 != 0
         || total > MAX_RECORDS || free_state > 61 || header[0][31:26] != 0) begin
       fail({"case ", name, " cannot be read"});
       finish_bench();
     end
     $readmemh({base, "_rules.hex"}, rule_writes, 0, rule_count - 1);
-    $readmemh({base, "_tables.hex"}, table_writes, 0, table_count - 1);
-    $readmemh({base, "_stream.hex"}, stream, 0, word_count - 1);
+    $readmemh({data, "_tables.hex"}, table_writes, 0, table_count - 1);
+    $readmemh({data, "_stream.hex"}, stream, 0, word_count - 1);
     if (total > 0)
       $readmemh({base, "_records.hex"}, records, 0, total - 1);
     if ($isunknown(rule_writes[rule_count - 1]) || $isunknown(table_writes[table_count - 1])
@@ -356,9 +361,7 @@ module dse_tb;
     return rule_address(expression, rule_slot[expression][address[5:1]], int'(address[0]), lane);
   endfunction
 
-  // Each load spreads the case's eight rules over a new increasing set of the RULES
-  // registers and disables the rest, which keeps every classification and exercises
-  // every rule register across the runs.
+  // rule registers that may be enabled, forgotten at each core reset
   function automatic void note_live(input int expression, input int index);
     if (live_epoch != core_reset_epoch)
       for (int e = 0; e < 4; e++)
@@ -369,16 +372,24 @@ module dse_tb;
       slot_live[expression][index] = 1'b1;
   endfunction
 
+  // Each load spreads the case's eight rules over a new increasing set of the RULES
+  // registers and disables the rest, which keeps every classification and exercises
+  // every rule register across the runs.
   task automatic load_rules();
-    int slot;
+    int needed;
     note_live(0, -1);
+    if (case_rules != 8 && case_rules != rules) begin
+      fail($sformatf("case %s has %0d rules an expression, RULES is %0d", case_name, case_rules,
+                     rules));
+      finish_bench();
+    end
     for (int expression = 0; expression < 4; expression++) begin
-      slot = 0;
-      for (int rule = 0; rule < 8; rule++) begin
-        slot = slot + pick(rules - slot - (7 - rule));
-        rule_slot[expression][rule] = slot;
-        slot = slot + 1;
-      end
+      needed = case_rules;
+      for (int index = 0; index < rules; index++)
+        if (pick(rules - index) < needed) begin
+          rule_slot[expression][case_rules - needed] = index;
+          needed--;
+        end
     end
     for (int i = 0; i < rule_count; i++)
       reg_write_word(placed_rule(i, 0), rule_writes[i][31:0]);
@@ -386,7 +397,7 @@ module dse_tb;
       for (int index = 0; index < rules; index++) begin
         bit placed;
         placed = 1'b0;
-        for (int rule = 0; rule < 8; rule++)
+        for (int rule = 0; rule < case_rules; rule++)
           placed = placed || rule_slot[expression][rule] == index;
         if (slot_live[expression][index] && !placed)
           reg_write_word(rule_address(expression, index, 1, 0), 32'h0);
@@ -407,8 +418,8 @@ module dse_tb;
   task automatic check_rules_cleared();
     for (int expression = 0; expression < 4; expression++) begin
       reg_expect(rule_address(expression, pick(rules), 0, expression), 32'h0);
-      reg_expect(rule_address(expression, rule_slot[expression][pick(8)], 1, 3 - expression),
-                 32'h0);
+      reg_expect(rule_address(expression, rule_slot[expression][pick(case_rules)], 1,
+                              3 - expression), 32'h0);
     end
   endtask
 
@@ -925,7 +936,7 @@ module dse_tb;
     start_stream(10);
     finish_stream();
     for (int i = 0; i < rule_count; i++)
-      reg_expect(placed_rule(i, i % 4), rule_writes[i][31:0]);
+      reg_expect(placed_rule(i, pick(4)), rule_writes[i][31:0]);
     check_tables(16);
   endtask
 
@@ -1070,8 +1081,8 @@ module dse_tb;
     finish_stream();
   endtask
 
-  // The checksum cases see a changed bit anywhere in a segment. Both share their tables,
-  // so the second stream loads only its rules.
+  // The checksum cases see a changed bit anywhere in a segment. All three streams share
+  // their tables, so the later ones load only their rules.
   task automatic run_backpressure();
     load_case("checksum_a");
     load_rules();
@@ -1087,6 +1098,13 @@ module dse_tb;
     finish_stream();
     if (holds == 0)
       fail("match_ready low never held the memory stream");
+
+    // exact-symbol rules in every rule register, with the same tables
+    load_case($sformatf("slots_r%0d", rules), "slots_r8");
+    load_rules();
+    ready_mode = READY_MOSTLY;
+    start_stream(0);
+    finish_stream();
   endtask
 
   task automatic check_register_map();
@@ -1118,10 +1136,8 @@ module dse_tb;
       reg_expect(rule_address(3, 7, 1, lane), 32'h8000_0007);
     reg_write_word(rule_address(2, 5, 0, 0), 32'h1234_5678);
     reg_expect(rule_address(2, 5, 0, 2), 32'h1234_5678);
-    if (rules < 32) begin
-      reg_write_word(rule_address(1, rules, 0, 0), 32'hFFFF_FFFF);
-      reg_expect(rule_address(1, rules, 0, 1), 32'h0);
-    end
+    reg_write_word(rule_address(1, rules, 0, 0), 32'hFFFF_FFFF);
+    reg_expect(rule_address(1, rules, 0, 1), 32'h0);
     reg_write_word(table_address(0, 0, 1, 0), 32'h89AB_CDEF);
     for (int lane = 0; lane < 4; lane++)
       reg_expect(table_address(0, 0, 1, lane), 32'h89AB_CDEF);
@@ -1270,8 +1286,9 @@ module dse_tb;
     last_write = 1'b0;
     last_rdata = '0;
     rules = 8;
+    case_rules = 8;
     for (int expression = 0; expression < 4; expression++) begin
-      for (int rule = 0; rule < 8; rule++)
+      for (int rule = 0; rule < 32; rule++)
         rule_slot[expression][rule] = rule;
       for (int index = 0; index < 32; index++)
         slot_live[expression][index] = 1'b0;
