@@ -14,9 +14,11 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `lane_place_r16`_              9476718   detailed place   0.000     0.000     n/a      0          n/a   2.172
 `lane_place_r21`_              d579d49   detailed place   0.000     0.000     n/a      0          n/a   2.317
 `top_place_first`_             f7a187c   detailed place   -0.093    -0.396    +0.323   151        n/a   9.43
+`lane_route`_                  49c54a2   GDS, sign-off    0.000     0.000     +0.104   9          0     2.317
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
 .. _lane_place_r16: lane_place.rst
 .. _lane_place_r21: lane_place.rst
 .. _top_place_first: top_place_first.rst
+.. _lane_route: lane_route.rst

@@ -1,0 +1,14 @@
+name,figure,value
+dse_lane,bench_new_symbols_per_cycle,3.75
+dse_lane,cell_area_um2,503846
+dse_lane,core_area_um2,2.31735e+06
+dse_lane,die_area_um2,2.34136e+06
+dse_lane,excepted_endpoints,0
+dse_lane,exceptions,2
+dse_lane,hold_slack_ns,0.104338
+dse_lane,period_ns,8.333
+dse_lane,power_mw,20.7712
+dse_lane,setup_slack_ns,0.077191
+dse_lane,synth_cells,17544
+dse_lane,timed_endpoints,29258
+dse_lane,wire_length_um,2.18165e+06
