@@ -11,8 +11,8 @@ Port buffers
 
 The top saw slew violations at ``rec_data``, ``rec_valid`` and ``cfg_rdata``, which the lane drove
 from its registers through whatever cell repair had left there. We gave every switching port a buffer
-of its own: ``sg13g2_buf_4`` on outputs and ``sg13g2_buf_2`` on inputs, the scan enable and the scan
-ports included. Repair sized the first attempt's buffers down to ``sg13g2_buf_1``, so the buffers are
+of its own: ``sg13g2_buf_4`` on outputs, ``sg13g2_buf_2`` on inputs and the scan enable, and
+``sg13g2_buf_4`` at both ends of each scan chain. Repair sized the first attempt's buffers down to ``sg13g2_buf_1``, so the buffers are
 now held, and the nets from the pins to the buffers are kept out of repair. Placement also pulled the
 buffers toward their logic, up to 635 um from the pins, which left three antenna violations on port
 nets that no diode may join. The buffers are now put back at their pins before legalization and stand
