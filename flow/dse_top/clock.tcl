@@ -34,7 +34,7 @@ estimate_parasitics -placement
 check_top_constrained 1
 check_macros $macro_orientations
 check_supplies [list $power_net $ground_net] 1
-check_port_buffers {sg13g2_buf_*} {sg13g2_buf_*} {}
+check_top_port_buffers {sg13g2_buf_*} $antenna_cell
 check_enable_tree $scan_enable $scan_flop SCE $clock_leaf_fanout
 
 # RESULTS

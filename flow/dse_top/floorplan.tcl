@@ -158,10 +158,8 @@ set_dont_touch [port_buffers [list $port_buffer]]
 set_dont_touch [get_nets -of_objects [get_ports {pass_in[*] pass_out[*]}]]
 
 # CAPTURE BUS CELLS
-# Each bit has a column in the spine's centre, west to east in pin order. The input buffers take the row along the
-# spine's north edge with the first stages below them, and the second stages stand above the output buffers along
-# the south edge. The cells are fixed, so the placer fills the rows between them.
-place_capture_bus $centre $capture_pitch $capture_flop_rows $spine_south $spine_north
+# The cells are fixed, so the placer fills the rows around them.
+place_capture_bus $band_pin_layer $channel_west $centre $capture_pitch $capture_flop_rows $spine_south $spine_north
 
 # MODULE REGIONS
 # After the swap, which makes each flop anew, and after the port buffers, which join their registers' regions.

@@ -98,7 +98,8 @@ pdngen -dont_add_pins
 set die_width [expr {$east + $margin_x}]
 set block [ord::get_db_block]
 foreach {fraction edge} $taps {
-    set x [expr {$die_width * $fraction}]
+    # Rounded to 0.1 um, so that the pins' edges lie on the manufacturing grid.
+    set x [expr {round($die_width * $fraction / 0.1) * 0.1}]
     set edge_boxes {}
     foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
         foreach box [supply_boxes $net $top_strap_layer] {

@@ -396,35 +396,88 @@ proc spine_rows {south north} {
     lsort -real -decreasing -index 1 $found
 }
 
+proc cell_width {inst} {
+    microns [[$inst getMaster] getWidth]
+}
+
+# The x of a pin's middle within its cell.
+proc pin_offset {inst pin} {
+    set box [[[$inst getMaster] findMTerm $pin] getBBox]
+    microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 proc fix_cell {inst row x} {
     $inst setOrient [$row getOrient]
-    $inst setLocation [database_units [expr {floor($x / 0.48) * 0.48}]] [[$row getBBox] yMin]
+    $inst setLocation [database_units [expr {round($x / 0.48) * 0.48}]] [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
 }
 
-# Bit b sits at slot b of 144 about the centre line. Its input buffer and first stage come from pass_in[b], its
-# output buffer and second stage from pass_out[b], and the two stages must meet.
-proc place_capture_bus {centre pitch flop_rows south north} {
+# The cells of capture bus bit b: its input buffer and first stage from pass_in[b], its second stage and output
+# buffer from pass_out[b]. The two stages must meet.
+proc capture_bit_cells {bit} {
+    set block [ord::get_db_block]
+    set input_buffer [only_load [[$block findBTerm "pass_in\[$bit\]"] getNet]]
+    set first_stage [only_load [output_net $input_buffer]]
+    set output_buffer [driver_of [[$block findBTerm "pass_out\[$bit\]"] getNet]]
+    set second_stage [driver_of [[$output_buffer findITerm A] getNet]]
+    if {[driver_of [[$second_stage findITerm D] getNet]] ne $first_stage} {
+        error "capture bus: bit $bit has no path from [$first_stage getName] to [$second_stage getName]"
+    }
+    list $input_buffer $first_stage $second_stage $output_buffer
+}
+
+# Bits over the corridor bands run straight down from their pins: each bit's four cells stand at its pin's x,
+# the buffers in the outer rows and the stages next to them, a row for every third bit. The channel's bits
+# leave the channel into a block of input buffers under it, nine to a row, and return through a like block of
+# output buffers. Their stages stand in slots across the centre, below and above the bands' cells, a row for
+# every fifth bit, so that each bit turns once on each side.
+proc place_capture_bus {band_layer channel_west centre pitch flop_rows south north} {
     set block [ord::get_db_block]
     set rows [spine_rows $south $north]
-    set first [expr {$centre - 72 * $pitch}]
+    set channel_bits {}
+    set band_count 0
     for {set bit 0} {$bit < 144} {incr bit} {
-        set input_buffer [only_load [[$block findBTerm "pass_in\[$bit\]"] getNet]]
-        set first_stage [only_load [output_net $input_buffer]]
-        set output_buffer [driver_of [[$block findBTerm "pass_out\[$bit\]"] getNet]]
-        set second_stage [driver_of [[$output_buffer findITerm A] getNet]]
-        if {[driver_of [[$second_stage findITerm D] getNet]] ne $first_stage} {
-            error "capture bus: bit $bit has no path from [$first_stage getName] to [$second_stage getName]"
+        set pin [lindex [[$block findBTerm "pass_in\[$bit\]"] getBPins] 0]
+        set box [lindex [$pin getBoxes] 0]
+        lassign [capture_bit_cells $bit] input_buffer first_stage second_stage output_buffer
+        if {[[$box getTechLayer] getName] eq $band_layer} {
+            # Each buffer's own pin on the bus lies under the bus pin, so that the wire runs straight.
+            set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set shift [expr {$band_count % 3}]
+            fix_cell $input_buffer [lindex $rows 0 0] [expr {$pin_x - [pin_offset $input_buffer A]}]
+            fix_cell $output_buffer [lindex $rows end 0] [expr {$pin_x - [pin_offset $output_buffer X]}]
+            # The stages of the west band end at their buffers' east edge, clear of the channel's block.
+            set x [expr {$pin_x - [pin_offset $input_buffer A]}]
+            if {$x < $channel_west} {
+                set x [expr {$x + [cell_width $input_buffer] - [cell_width $first_stage]}]
+            }
+            fix_cell $first_stage [lindex $rows [expr {1 + $shift}] 0] $x
+            fix_cell $second_stage [lindex $rows end-[expr {1 + $shift}] 0] $x
+            incr band_count
+        } else {
+            lappend channel_bits $bit
         }
-        set x [expr {$first + $bit * $pitch}]
-        set shift [expr {$bit % $flop_rows}]
-        fix_cell $input_buffer [lindex $rows 0 0] $x
-        fix_cell $first_stage [lindex $rows [expr {1 + $shift}] 0] $x
-        fix_cell $second_stage [lindex $rows end-[expr {1 + $shift}] 0] $x
-        fix_cell $output_buffer [lindex $rows end 0] $x
     }
-    puts [format "capture bus: 576 cells in columns %.2f um apart from x = %.2f um, in %d rows" $pitch $first [expr {2 + 2 * $flop_rows}]]
+
+    set count [llength $channel_bits]
+    set buffer_rows [expr {($count + 8) / 9}]
+    set first [expr {$centre - $count / 2.0 * $pitch}]
+    set index 0
+    foreach bit $channel_bits {
+        lassign [capture_bit_cells $bit] input_buffer first_stage second_stage output_buffer
+        set column [expr {$channel_west + ($index % 9) * $pitch}]
+        set row [expr {$index / 9}]
+        fix_cell $input_buffer [lindex $rows $row 0] $column
+        fix_cell $output_buffer [lindex $rows end-$row 0] $column
+        set x [expr {$first + $index * $pitch}]
+        set shift [expr {$buffer_rows + $index % $flop_rows}]
+        fix_cell $first_stage [lindex $rows $shift 0] $x
+        fix_cell $second_stage [lindex $rows end-$shift 0] $x
+        incr index
+    }
+    puts [format "capture bus: %d bits in columns under their pins, %d from the channel in slots %.2f um apart from x = %.2f um" \
+        $band_count $count $pitch $first]
 }
 
 # AREA REPORT
@@ -537,4 +590,177 @@ proc check_enable_tree {port flop_master pin fanout} {
         error "$port tree: $missed flops not reached on $pin, widest net drives $widest pins"
     }
     puts "check: $port reaches [dict size $reached] pins through $buffers buffers and inverters in [expr {$levels - 1}] levels, at most $widest loads a net"
+}
+
+# DIODES
+# The input pins on the nets that cross the lanes' edges: each lane input, and each gate that a lane output drives.
+proc lane_edge_pins {lane_cell} {
+    set pins {}
+    foreach lane [[ord::get_db_block] getInsts] {
+        if {[[$lane getMaster] getName] ne $lane_cell} {
+            continue
+        }
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                lappend pins $iterm
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend pins $load
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# The gates that the given input ports drive.
+proc port_load_pins {ports} {
+    set pins {}
+    foreach port [get_ports $ports] {
+        set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend pins $load
+            }
+        }
+    }
+    return $pins
+}
+
+# A diode beside each pin, on the pin's net; detailed placement then gives each a site.
+proc place_diodes {pins diode prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode]
+    set count 0
+    foreach pin $pins {
+        set net [$pin getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lassign [$pin getAvgXY] found x y
+        set cell [odb::dbInst_create $block $master "${prefix}_[incr count]"]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $net setDoNotTouch $kept
+    }
+    puts "diodes: $count named ${prefix}_N"
+}
+
+# ROUTE OVERFLOW
+# The router writes its congestion report only where gcells overflow, so the report is removed before each
+# route, and any entry that it holds afterwards fails the stage.
+proc clear_route_report {file} {
+    file delete -force $file
+}
+
+proc check_route_overflow {file} {
+    if {![file exists $file]} {
+        puts "check: the global route has no overflow"
+        return
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set edges [regexp -all -line {^violation type} $text]
+    set tracks 0
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] {
+        incr tracks $count
+    }
+    error "global route: $tracks tracks of overflow on $edges gcell edges, see $file"
+}
+
+# PORT BUFFERS
+# Every port that switches has a buffer of its own, and nothing else on its net but antenna diodes.
+proc check_top_port_buffers {pattern diode} {
+    set faults {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set masters {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {$master ne $diode} {
+                lappend masters $master
+            }
+        }
+        if {[llength $masters] != 1 || ![string match $pattern [lindex $masters 0]]} {
+            lappend faults "[$term getName] ([lrange $masters 0 2])"
+        }
+    }
+    if {[llength $faults]} {
+        error "ports without their own buffer: [llength $faults], such as [lrange $faults 0 4]"
+    }
+    puts "check: every switching port has its own buffer"
+}
+
+# ECO
+# Corners and sides that miss, and cells over their slew, load or fanout limits.
+proc timing_violations {} {
+    set count 0
+    foreach scene [sta::scenes] {
+        foreach side {max min} {
+            if {[sta::worst_slack_scene $scene $side] < 0.0} {
+                incr count
+            }
+        }
+    }
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    expr {$count + [regexp -all -line {\(VIOLATED\)} $limits]}
+}
+
+# The master of every placed standard cell, to tell afterwards which cells a repair has left alone.
+proc placed_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
+# Cells that kept their master are locked, so that detailed placement moves only those that repair has added or
+# sized.
+proc lock_unchanged_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {cells} {
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# HELD NETS
+proc held_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets under dont_touch are freed for the router, or held again, by the given flag.
+proc set_nets_touchable {nets free} {
+    foreach net $nets {
+        $net setDoNotTouch [expr {!$free}]
+    }
 }

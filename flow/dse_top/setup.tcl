@@ -35,7 +35,7 @@ set held_ports {scan_en test_mode}
 # corridor bands on both sides of it.
 set channel_pin_layers {Metal2 Metal4}
 set band_pin_layer TopMetal1
-set band_pin_pitch 6.56             ;# twice the layer's 3.28 um pitch
+set band_pin_pitch 9.12             ;# every fourth TopMetal1 track
 set band_pin_clearance 2.0          ;# from the lane's edge beside the channel
 set band_bits 32                    ;# bits on each band, so 64 on TopMetal1 and 80 in the channel
 
@@ -48,9 +48,9 @@ set module_regions {
 }
 
 # CAPTURE BUS
-# The bits' cells stand in columns across the spine's centre, in pin order, so that no bit crosses another.
-set capture_pitch 4.32              ;# nine sites a bit, room for a port buffer in one row
-set capture_flop_rows 5             ;# registers of neighbouring bits share a row every fifth bit
+# Each bit keeps its own column or slot through the spine, so that no bit crosses another.
+set capture_pitch 4.32              ;# nine sites, a port buffer and a gap
+set capture_flop_rows 5             ;# the channel's bits share a row of stages every fifth bit
 
 # POWER GRID
 set rail_width 0.44
@@ -87,9 +87,6 @@ set tap_least_cuts 6                ;# TopVia2 cuts under each pad
 set tap_least_strap 3.9             ;# TopMetal1 on each way out of a tap
 set tap_least_width 3.6             ;# TopMetal2 on each way out of a tap
 
-# ROUTING
-set signal_layers Metal2-TopMetal1
-
 # SCAN
 set scan_enable scan_en
 set scan_in_port scan_in
@@ -118,3 +115,20 @@ set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.08
+
+# ROUTING
+# Signals route up to TopMetal1, and TopMetal2 holds the supply alone.
+set signal_layers Metal2-TopMetal1
+# The spine's rows carry every net between east and west on Metal3 and Metal5, and the upright layers lose their
+# tracks under the strap pairs, so no layer keeps tracks back from global routing.
+set route_adjustments {}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30               ;# percent below the ratios, for the parts of nets that the lanes hide
+set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
+set route_rounds 3                  ;# further routes from the wires that a route leaves with markers
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of each corner's extraction over nominal
+
+# LAYOUT
+# The edge and tap cells of the SRAMs inside the lane's layout hold no shapes of their own.
+set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}

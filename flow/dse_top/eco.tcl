@@ -1,0 +1,55 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
+source flow/dse_top/procs.tcl
+source flow/dse_top/reports.tcl
+source $::env(LAYOUT_HOOKS)
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+file mkdir $::env(FLOW_REPORTS)
+
+# ROUTED TIMING
+extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
+report_top_stage $::env(FLOW_REPORTS)/route $lane_cell
+set violations [timing_violations]
+puts "eco: $violations violations on the routed top"
+
+# REPAIR
+# Cells change only where a corner fails. Unchanged cells are locked while the new ones find sites, their nets
+# are routed again from the wires that remain, and the fillers make way first.
+if {$violations} {
+    remove_fillers
+    set before [placed_masters]
+    global_route -start_incremental
+    repair_design_rules
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $hold_margin
+    set locked [lock_unchanged_cells $before]
+    detailed_placement
+    unlock_cells $locked
+    global_route -end_incremental
+    set held [held_nets]
+    set_nets_touchable $held 1
+    detailed_route -output_drc $::env(FLOW_REPORTS)/drc.rpt -verbose 1
+    set_nets_touchable $held 0
+    filler_placement $fill_cells
+    global_connect
+}
+set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
+puts "eco: $markers router violations, $antennas antenna violations"
+
+# CHECKS
+check_placement -verbose
+check_top_constrained 1
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 1
+check_top_port_buffers {sg13g2_buf_*} $antenna_cell
+
+# RESULTS
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v

@@ -1,0 +1,41 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
+source flow/dse_top/procs.tcl
+source flow/dse_top/reports.tcl
+source $::env(LAYOUT_HOOKS)
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+set final $::env(FINAL_DIR)/$design
+file mkdir $::env(FINAL_DIR) $::env(FLOW_REPORTS)
+
+# DATABASE AND NETLIST
+write_db $final.odb
+write_def $final.def
+write_verilog $final.v
+write_verilog -include_pwr_gnd $final.pg.v
+
+# LAYOUT
+# The cells and the lane come in as their own layouts; the lane's holds its SRAMs.
+write_layout_gds $::env(GDS_TECH) $::env(GDS_CELLS) $empty_cells $final.gds
+
+# ROUTER CHECKS
+set markers [router_violations $::env(FLOW_REPORTS)/drc.rpt]
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
+set faults [wiring_faults]
+
+# PARASITICS AND TIMING
+extract_corners $::env(FINAL_DIR)/parasitics $design $rc_spread
+report_top_stage $::env(FLOW_REPORTS) $lane_cell
+report_top_clocks $::env(FLOW_REPORTS)/clock_tree.txt $lane_cell
+set summary [open $::env(FLOW_REPORTS)/route.txt w]
+puts $summary "router_violations $markers"
+puts $summary "antenna_violations $antennas"
+puts $summary "wiring_faults $faults"
+close $summary
+if {$markers || $antennas || $faults} {
+    error "final: $markers router violations, $antennas antenna violations, $faults wiring faults"
+}
