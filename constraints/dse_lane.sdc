@@ -26,6 +26,10 @@ switch -- $mode {
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# Keeps clock edges sharp at every pin of the tree, once there is one; the tree is built to it at the slow corner.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_max_transition 0.25 -clock_path [get_clocks clk]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
