@@ -1105,6 +1105,8 @@ module dse_tb;
     ready_mode = READY_MOSTLY;
     start_stream(0);
     finish_stream();
+    for (int i = 0; i < rule_count; i++)
+      reg_expect(placed_rule(i, (i + i / 8) % 4), rule_writes[i][31:0]);
   endtask
 
   task automatic check_register_map();
