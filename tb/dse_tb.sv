@@ -1081,23 +1081,28 @@ module dse_tb;
     finish_stream();
   endtask
 
+  // Each stream begins with match_ready low for long enough that the lanes fall a
+  // whole segment behind and the memory stream must wait.
+  task automatic stalled_stream();
+    ready_mode = READY_NEVER;
+    start_stream(5);
+    repeat (1200) @(negedge clk);
+    ready_mode = READY_BURSTS;
+    finish_stream();
+    if (holds == 0)
+      fail("match_ready low never held the memory stream");
+  endtask
+
   // The checksum cases see a changed bit anywhere in a segment. All three streams share
   // their tables, so the later ones load only their rules.
   task automatic run_backpressure();
     load_case("checksum_a");
     load_rules();
     load_tables();
-    ready_mode = READY_BURSTS;
-    start_stream(5);
-    finish_stream();
-    if (holds == 0)
-      fail("match_ready low never held the memory stream");
+    stalled_stream();
     load_case("checksum_b");
     load_rules();
-    start_stream(5);
-    finish_stream();
-    if (holds == 0)
-      fail("match_ready low never held the memory stream");
+    stalled_stream();
 
     // exact-symbol rules in every rule register, with the same tables
     load_case($sformatf("slots_r%0d", rules), "slots_r8");
