@@ -423,6 +423,25 @@ module dse_tb;
     end
   endtask
 
+  // Every rule register of every lane takes an enabled word that no symbol hits, then
+  // a core reset must clear them all. Symbol FFFF would need shift valid in
+  // Test-Logic-Reset, which never occurs.
+  task automatic check_rule_reset();
+    for (int expression = 0; expression < 4; expression++)
+      for (int index = 0; index < rules; index++) begin
+        note_live(expression, index);
+        reg_write_word(rule_address(expression, index, 0, 0), 32'hFFFF_FFFF);
+        reg_write_word(rule_address(expression, index, 1, 0), 32'hFFFF_FFFF);
+      end
+    reg_expect(rule_address(0, rules - 1, 1, 3), 32'h8000_0007);
+    core_reset_pulse();
+    for (int lane = 0; lane < 4; lane++)
+      for (int expression = 0; expression < 4; expression++)
+        for (int index = 0; index < rules; index++)
+          for (int half = 0; half < 2; half++)
+            reg_expect(rule_address(expression, index, half, lane), 32'h0);
+  endtask
+
   task automatic identify();
     logic [31:0] params;
     reg_expect(REG_ID, ID_VALUE);
@@ -975,6 +994,7 @@ module dse_tb;
     int at_word;
     logic [31:0] data;
     bit done;
+    check_rule_reset();
     load_case("traffic");
     load_rules();
     load_tables();
