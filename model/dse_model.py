@@ -558,12 +558,17 @@ def checksum_config(seed, bit_sets):
     return config
 
 
-def symbol_rules(config, symbols, count):
-    """Replace every expression's rules by count exact-symbol rules on frequent symbols."""
+def ranked_symbols(symbols):
+    """Distinct symbols, most frequent first."""
     frequency = {}
     for symbol in symbols:
         frequency[symbol] = frequency.get(symbol, 0) + 1
-    ranked = sorted(frequency, key=lambda symbol: (-frequency[symbol], symbol))
+    return sorted(frequency, key=lambda symbol: (-frequency[symbol], symbol))
+
+
+def symbol_rules(config, symbols, count):
+    """Replace every expression's rules by count exact-symbol rules on frequent symbols."""
+    ranked = ranked_symbols(symbols)
     assert len(ranked) >= count
     for expression in range(EXPRESSIONS):
         shift = 5 * expression % count

@@ -94,6 +94,23 @@ def mixed_segments(seed, count, error_rate=0.003):
     return model.cut_segments(symbols, count)
 
 
+def near_symbol_segments(pool, filler):
+    probes = []
+    for symbol in model.ranked_symbols(pool)[:24]:
+        for bit in range(16):
+            if symbol ^ (1 << bit) not in probes:
+                probes.append(symbol ^ (1 << bit))
+    probes += probes[-1:] * (len(probes) % 2)
+    tail = model.NEW_SYMBOLS - len(probes)
+    assert tail >= 64
+    swapped = [probes[index ^ 1] for index in range(len(probes))]
+    symbols = []
+    for segment in range(8):
+        symbols += probes if segment < 4 else swapped
+        symbols += filler[segment * tail:(segment + 1) * tail]
+    return symbols
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     workload = model.compiled_config(WORKLOAD)
@@ -128,9 +145,13 @@ def main():
     # Rules on frequent symbols in every rule register. RULES is set at synthesis, so
     # there is one variant for each accepted value, and the bench takes the one that
     # PARAMS reports.
+    # Eight more segments, two for each lane, carry every rule symbol with one bit flipped,
+    # once as the earlier and once as the later symbol of a pair, so that every value
+    # and mask bit of every rule register changes a class in every lane.
     traffic = model.TapTraffic(26, error_rate=0.01)
-    segments = model.cut_segments(traffic.polling(8 * model.NEW_SYMBOLS + model.OVERLAP), 8)
-    pool = [symbol for segment in segments for symbol in segment]
+    polled = traffic.polling(8 * model.NEW_SYMBOLS + model.OVERLAP)
+    pool = [symbol for segment in model.cut_segments(polled, 8) for symbol in segment]
+    segments = model.cut_segments(polled + near_symbol_segments(pool, polled), 16)
     for count in range(model.MIN_RULES, 25):
         config = model.symbol_rules(model.checksum_config(23, first_bits), pool, count)
         write_case("slots_r%d" % count, config, segments, 0x0123400,
