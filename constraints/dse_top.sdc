@@ -28,6 +28,9 @@ create_clock -name reg_clk -period $port_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk reg_clk}]
 
+# Clock pins see at most 150 ps, the limit that sign-off reads at the typical corner, here held at every corner.
+set_max_transition -clock_path 0.15 [get_clocks {clk reg_clk}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

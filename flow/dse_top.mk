@@ -32,6 +32,7 @@ $(TOP_STAGES): export DESIGN := dse_top
 $(TOP_STAGES): export BLOCK_SETUP := $(TOP_SETUP)
 $(TOP_STAGES): export SDC_FILE := $(TOP_SDC)
 $(TOP_STAGES): export THREADS := $(TOP_THREADS)
+$(TOP_STAGES): export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
 $(TOP)/synth/dse_top.v: export MACRO_LEFS :=
 $(TOP)/synth/dse_top.v: export MACRO_SLOW_LIBS :=
 $(TOP_PLACE) $(TOP_LATE): export MACRO_LEFS := $(TOP_LANE_LEF)
@@ -45,7 +46,7 @@ TOP_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/dse_top/procs.tcl $(TOP
     $(SIGNOFF_SDC_DIR)/sdc.tcl $(TOP_LANE_LEF) $(TOP_LANE_VIEWS)/dse_lane_slow.lib
 TOP_LATE_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/clocks.tcl flow/lib/reports.tcl flow/dse_top/procs.tcl \
     flow/dse_top/reports.tcl $(TOP_SETUP) $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LAYOUT_HOOKS) $(TOP_LANE_LEF) \
-    $(TOP_LANE_LIBS) $(TOP_LIBS_slow) $(TOP_LIBS_typ) $(TOP_LIBS_fast) $(TOP_KIT_FILES)
+    tools/top_layout.tcl $(TOP_LANE_LIBS) $(TOP_LIBS_slow) $(TOP_LIBS_typ) $(TOP_LIBS_fast) $(TOP_KIT_FILES)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route
 top-synth: $(TOP)/synth/dse_top.v $(TOP)/synth/counts.txt
@@ -84,7 +85,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 # GLOBAL PLACEMENT
 # Timing-driven placement, the top's own chains stitched by location, placement again and repair.
 $(TOP)/stamps/place_global: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/place_global.tcl flow/dse_top/scan.tcl flow/lib/scan.tcl $(LAYOUT_HOOKS),$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/place_global.tcl flow/dse_top/scan.tcl flow/lib/scan.tcl $(LAYOUT_HOOKS) tools/top_layout.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/3_place_global.odb: private export FLOW_INPUT := $(TOP)/2_floorplan.odb
 $(TOP)/3_place_global.odb: private export FLOW_OUTPUT := $(TOP)/3_place_global

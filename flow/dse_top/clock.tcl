@@ -6,6 +6,7 @@ source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(TOP_LAYOUT_HOOKS)
 
 # CLOCK TREES
 # Both clocks get a tree, with leaves of at most eight pins. The lanes' clock pins count with the latency that
@@ -22,7 +23,7 @@ estimate_parasitics -placement
 
 # REPAIR
 # Every corner is loaded, so setup is repaired at the slow one and hold at the fast one together.
-repair_design_rules
+repair_design_margins $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

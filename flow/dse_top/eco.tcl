@@ -8,6 +8,7 @@ source flow/lib/parasitics.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(TOP_LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 file mkdir $::env(FLOW_REPORTS)
 
@@ -24,7 +25,7 @@ if {$violations} {
     remove_fillers
     set before [placed_masters]
     global_route -start_incremental
-    repair_design_rules
+    repair_design_margins $slew_margin $cap_margin
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $hold_margin
     set locked [lock_unchanged_cells $before]

@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/scan.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(TOP_LAYOUT_HOOKS)
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -43,7 +44,7 @@ foreach buffer [port_buffers [list $port_buffer $scan_out_buffer]] {
 # REPAIR
 # Resets and scan enable reach every flop, the scan controls through the port buffers that this repair gives them.
 estimate_parasitics -placement
-repair_design_rules
+repair_design_margins $slew_margin $cap_margin
 repair_timing -setup -setup_margin $place_setup_margin
 global_connect
 

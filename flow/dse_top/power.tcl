@@ -28,26 +28,7 @@ foreach boundary [list $spine_south $spine_north] {
     }
 }
 
-# TOPMETAL1 STRAPS OVER THE SPINE AND CHANNEL
-# Pairs repeat along the spine, and one pair stands on the channel's centre line, where it also feeds the
-# channel's rows. Over the lanes these straps give way to the lanes' own.
-# Stripe offsets locate the centre line of the first strap.
-set spine_offset [expr {fmod($centre - ($spine_strap_spacing + $spine_strap_width) / 2.0 - $west, $spine_strap_pitch)}]
-
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $spine_strap_layer -width $spine_strap_width -pitch $spine_strap_pitch \
-    -spacing $spine_strap_spacing -offset $spine_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer $top_strap_layer -width $edge_strap_width -spacing $edge_strap_spacing \
-    -pitch $edge_pitch -offset [expr {$edge_first - $south}] -number_of_straps 2 \
-    -starts_with GROUND
-add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -spacing $top_strap_spacing \
-    -pitch $top_strap_pitch -offset [expr {$plain_first - $south}] -number_of_straps $plain_count \
-    -starts_with GROUND
-add_pdn_connect -grid core -layers [list Metal1 $spine_strap_layer]
-add_pdn_connect -grid core -layers [list $spine_strap_layer $top_strap_layer]
-
-# TOPMETAL1 STRAPS OVER THE LANES
+# TOPMETAL1 COLUMNS
 # The lane's supply pins are its own TopMetal1 straps. The top adds one strap in the middle of each gap between
 # what the lane holds on that layer, for north-south current, and none over the corridor band, which the lane
 # leaves free of straps.
@@ -70,26 +51,47 @@ foreach earlier [lrange $centres 0 end-1] later [lrange $centres 1 end] {
 }
 
 # The mirrored lanes on the east see the same gaps from their other side. A stripe set holds a strap of each
-# rail, so an odd count of gaps ends on a set of supply alone.
-set sets [expr {[llength $centres] / 2}]
+# rail, so an odd count of gaps ends on a supply strap alone. Offsets locate the centre line of the first strap.
 set west_offset [lindex $centres 0]
 set east_offset [expr {$lane_width - [lindex $centres end]}]
+
+# CORE GRID
+# The spine takes the same columns as the lanes, so that each column runs from the north edge straps to the south
+# ones and feeds the spine from both. One pair stands on the channel's centre line.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_column_stripes core $spine_strap_layer $lane_strap_width $period [llength $centres] $power_net $west_offset
+add_column_stripes core $spine_strap_layer $lane_strap_width $period [llength $centres] $power_net \
+    [expr {$channel_east - $west + $east_offset}]
+add_pdn_stripe -grid core -layer $spine_strap_layer -width $spine_strap_width -spacing $spine_strap_spacing \
+    -pitch [expr {2 * ($spine_strap_width + $spine_strap_spacing)}] -number_of_straps 1 -extend_to_boundary \
+    -offset [expr {$centre - ($spine_strap_spacing + $spine_strap_width) / 2.0 - $west}]
+add_pdn_stripe -grid core -layer $top_strap_layer -width $edge_strap_width -spacing $edge_strap_spacing \
+    -pitch $edge_pitch -offset [expr {$edge_first - $south}] -number_of_straps 2 \
+    -starts_with GROUND
+add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -spacing $top_strap_spacing \
+    -pitch $top_strap_pitch -offset [expr {$plain_first - $south}] -number_of_straps $plain_count \
+    -starts_with GROUND
+add_pdn_connect -grid core -layers [list Metal1 $spine_strap_layer]
+add_pdn_connect -grid core -layers [list $spine_strap_layer $top_strap_layer]
+
+# LANE GRIDS
 foreach {grid side offset} [list lanes_west west $west_offset lanes_east east $east_offset] {
     set names [lmap {name row lane_side orientation} $lane_places { if {$lane_side ne $side} continue; format {^%s$} $name }]
     define_pdn_grid -name $grid -macro -instances $names -grid_over_boundary -starts_with POWER
-    add_pdn_stripe -grid $grid -layer $spine_strap_layer -width $lane_strap_width -pitch [expr {2 * $period}] \
-        -spacing [expr {$period - $lane_strap_width}] -offset $offset -number_of_straps $sets
-    if {[llength $centres] % 2} {
-        add_pdn_stripe -grid $grid -layer $spine_strap_layer -width $lane_strap_width -pitch [expr {2 * $period}] \
-            -offset [expr {$offset + 2 * $sets * $period}] -number_of_straps 1 -nets $power_net
-    }
+    add_column_stripes $grid $spine_strap_layer $lane_strap_width $period [llength $centres] $power_net $offset
     add_pdn_connect -grid $grid -layers [list $spine_strap_layer $top_strap_layer]
 }
-puts [format "power: %d TopMetal1 straps over each lane, %.1f um apart; %d plain TopMetal2 pairs from y = %.2f um; edge pairs %.1f um in" \
+puts [format "power: %d TopMetal1 columns over each lane and the spine, %.1f um apart; %d plain TopMetal2 pairs from y = %.2f um; edge pairs %.1f um in" \
     [llength $centres] $period $plain_count $plain_first $edge_strap_inset]
 
 # The taps below are the only supply pins.
 pdngen -dont_add_pins
+
+# Each grid ends its straps at its last via, which leaves every column cut short on both sides of the spine.
+# The pieces of a column are joined again where they lie one above the other.
+set joints [join_columns [list $power_net $ground_net] $spine_strap_layer $lane_strap_width]
+puts "power: $joints joints close the columns across the spine"
 
 # TAPS
 # The outer rail's pin runs from the die edge into its edge strap. The inner rail's pin is a pad between the die

@@ -100,6 +100,42 @@ proc add_supply_pin {net layer box} {
     add_supply_box $net $layer $box
 }
 
+# Straps at a period with the rails taking turns, the first at the offset; an odd count ends on a supply strap.
+proc add_column_stripes {grid layer width period count power_net offset} {
+    set sets [expr {$count / 2}]
+    add_pdn_stripe -grid $grid -layer $layer -width $width -pitch [expr {2 * $period}] \
+        -spacing [expr {$period - $width}] -offset $offset -number_of_straps $sets -extend_to_boundary
+    if {$count % 2} {
+        add_pdn_stripe -grid $grid -layer $layer -width $width -pitch [expr {2 * $period}] \
+            -offset [expr {$offset + 2 * $sets * $period}] -number_of_straps 1 -nets $power_net -extend_to_boundary
+    }
+}
+
+# The straps of a given width on a layer, joined where two of one net stand in one column with a gap between them.
+proc join_columns {nets layer width} {
+    set joints 0
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet $name]
+        set pieces {}
+        foreach box [supply_boxes $net $layer] {
+            lassign $box x1 y1 x2 y2
+            if {abs($x2 - $x1 - $width) < 0.01} {
+                dict lappend pieces [format %.3f $x1] [list $y1 $y2]
+            }
+        }
+        dict for {x spans} $pieces {
+            set spans [lsort -real -index 0 $spans]
+            foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+                if {[lindex $upper 0] > [lindex $lower 1]} {
+                    add_supply_box $net $layer [list $x [lindex $lower 1] [expr {$x + $width}] [lindex $upper 0]]
+                    incr joints
+                }
+            }
+        }
+    }
+    return $joints
+}
+
 # An array of cuts between two layers of one net over a box where both lie, from the technology's generate rule for
 # that cut layer; returns the cut count.
 proc add_via_array {net cut_layer box} {

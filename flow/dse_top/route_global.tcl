@@ -6,6 +6,7 @@ source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(TOP_LAYOUT_HOOKS)
 file mkdir $::env(FLOW_REPORTS)
 
 # DIODES AT THE LANES
@@ -35,7 +36,7 @@ check_route_overflow $congestion
 estimate_parasitics -global_routing
 clear_route_report $congestion
 global_route -start_incremental
-repair_design_rules
+repair_design_margins $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

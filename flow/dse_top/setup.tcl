@@ -56,8 +56,7 @@ set capture_flop_rows 5             ;# the channel's bits share a row of stages 
 set rail_width 0.44
 set spine_strap_layer TopMetal1
 set spine_strap_width 4.0
-set spine_strap_pitch 75.6
-set spine_strap_spacing 10.0        ;# within a pair, so that the pair on the centre line fits the channel
+set spine_strap_spacing 10.0        ;# within the pair on the channel's centre line, which fits the channel
 set lane_strap_width 6.0            ;# in the gaps that the lane's own TopMetal1 straps leave
 set lane_strap_clearance 4.0        ;# least gap to a lane strap on either side
 set top_strap_layer TopMetal2
@@ -115,6 +114,8 @@ set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.08
+set slew_margin 15                  ;# percent of each slew limit, for sign-off's own extraction
+set cap_margin 10                   ;# percent of each load limit, likewise
 
 # ROUTING
 # Signals route up to TopMetal1, and TopMetal2 holds the supply alone.
