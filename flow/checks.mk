@@ -2,14 +2,25 @@
 # Each signoff run gets its own output folder, since a run empties its folder first.
 SIGNOFF_CI := $(BUILD)/ci
 
-.PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
-CI_TARGETS := ci-function-lane ci-function-top $(CI_TARGETS) ci-early-lane ci-early-top
+.PHONY: ci-function ci-function-lane ci-function-top ci-early-lane ci-early-top
+CI_TARGETS := ci-function $(CI_TARGETS) ci-early-lane ci-early-top
+
+# The bench passes, so mutants run on both levels; coverage runs from RTL freeze on. The two levels run side by
+# side on half the cores each.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+HALF_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+
+ci-function:
+	$(MAKE) --no-print-directory ci-function-lane & lane=$$!; \
+	$(MAKE) --no-print-directory ci-function-top; top=$$?; \
+	wait $$lane; lane=$$?; \
+	test $$lane -eq 0 -a $$top -eq 0
 
 ci-function-lane:
-	signoff run signoff/dse_lane.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_CI)/lane-function
+	signoff run signoff/dse_lane.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/lane-function
 
 ci-function-top:
-	signoff run signoff/dse_top.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_CI)/top-function
+	signoff run signoff/dse_top.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/top-function
 
 ci-early-lane: $(BUILD)/dse_lane/3_place_global.odb
 	signoff run signoff/dse_lane.toml -j $(THREADS) --early $(BUILD)/dse_lane/3_place_global.def --out $(SIGNOFF_CI)/lane-early

@@ -61,6 +61,13 @@ scheme = "qualified"
 from = ["u_config.rdata_hold*"]
 reason = "the read data is loaded before the acknowledge level rises and stays while it is raised, and the reg_clk side loads reg_rdata only after its synchroniser shows the acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are held still in functional mode, and each lane's scan flops take them only while scan_en is high; inside the lane the path ends at a scan mux that scan_en holds"
+
 # SCAN
 
 [[inserted]]
