@@ -23,6 +23,10 @@ module dse_tb;
   localparam real WATCHDOG_NS = 1500000.0;
   localparam int WINDOW_CYCLES = 4 * 512;        // four segment periods
   localparam int WINDOW_START_WORD = 512;
+  localparam int IDLE_FIRST_OFFSET = 6;          // clk cycles swept for the last word
+  localparam int IDLE_LAST_OFFSET = 13;
+  localparam int IDLE_WORD_EDGE = 3;             // reg_clk edges to the two STATUS reads
+  localparam int IDLE_RECORD_EDGE = 176;
 
   // CASE STORAGE
 
@@ -1186,6 +1190,58 @@ module dse_tb;
                  32'h5A00_0000 | 32'(line));
   endtask
 
+  // One segment pair after a START, with STATUS read in a chosen clk cycle just after
+  // the pair's last word and again just after the lanes' last records. Both reads must
+  // show RUNNING without IDLE, since a slot is full in the first and records are still
+  // in the lanes in the second.
+  task automatic idle_window(input int offset);
+    logic [31:0] status;
+    realtime anchor;
+    int expected [2];
+    wait_idle();
+    arm_scoreboard();
+    started_epoch = core_reset_epoch;
+    reg_write_word(REG_CTRL, 32'h1);
+    @(negedge clk);
+    words_accepted = 0;
+    offer_stream(255, 0);
+    wait_words(255);
+    repeat (20) @(negedge clk);
+
+    @(posedge reg_clk);
+    anchor = $realtime;
+    fork
+      begin
+        repeat (offset) @(negedge clk);
+        source_end = 256;
+      end
+      begin
+        repeat (IDLE_WORD_EDGE - 1) @(posedge reg_clk);
+        reg_read_word(REG_STATUS, status);
+        if (status[1:0] !== 2'b01)
+          fail($sformatf("STATUS %h at offset %0d after the last word of a segment pair",
+                         status, offset));
+      end
+    join
+    while ($realtime < anchor + (IDLE_RECORD_EDGE - 1) * REG_PERIOD_NS - 1.0)
+      @(posedge reg_clk);
+    reg_read_word(REG_STATUS, status);
+    if (status[1:0] !== 2'b01)
+      fail($sformatf("STATUS %h at offset %0d after the last records of a segment pair", status,
+                     offset));
+
+    wait_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      expected[lane] = 0;
+      for (int index = 0; index < lane_count[lane]; index++)
+        if (records[lane_base[lane] + index][63:38] == first_segment + 26'(lane))
+          expected[lane]++;
+      if (lane_next[lane] != expected[lane])
+        fail($sformatf("lane %0d sent %0d records for one segment, expected %0d", lane,
+                       lane_next[lane], expected[lane]));
+    end
+  endtask
+
   task automatic run_start();
     logic [25:0] next_segment;
     check_register_map();
@@ -1248,6 +1304,10 @@ module dse_tb;
     end
     ready_mode = READY_MOSTLY;
     finish_stream();
+
+    ready_mode = READY_ALWAYS;
+    for (int offset = IDLE_FIRST_OFFSET; offset <= IDLE_LAST_OFFSET; offset++)
+      idle_window(offset);
   endtask
 
   task automatic run_heartbeat();
