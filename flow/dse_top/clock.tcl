@@ -12,8 +12,14 @@ source $::env(TOP_LAYOUT_HOOKS)
 # Both clocks get a tree, with leaves of at most eight pins. The lanes' clock pins count with the latency that
 # their timing view gives from the pin to the lane's registers, so the tree reaches them that much earlier.
 estimate_parasitics -placement
-build_clock_tree $clock_leaf_fanout $clock_max_skew $clock_sink_slew
+build_top_clock_tree $clock_leaf_fanout $clock_max_skew $clock_sink_slew $clock_tree_slew $clock_wire_length
 estimate_parasitics -placement
+
+# Routed wires read slower than the estimates that the tree is built on, so the drivers of its slowest nets
+# are sized up until every clock net keeps under the aim at the slow corner.
+for {set round 1} {$round <= 3 && [size_up_clock_drivers $clock_ports slow $clock_slew_aim]} {incr round} {
+    estimate_parasitics -placement
+}
 
 # CONSTRAINTS ON THE TREE
 # Port delays now count from the registers' mean clock arrival.

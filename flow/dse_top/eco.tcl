@@ -13,6 +13,9 @@ set_extraction_rules_file $::env(EXTRACTION_RULES)
 file mkdir $::env(FLOW_REPORTS)
 
 # ROUTED TIMING
+# Each state of the wires is written before it is extracted, since extraction drops the router's patches.
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
 extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_top_stage $::env(FLOW_REPORTS)/route $lane_cell
 set violations [timing_violations]
@@ -21,11 +24,12 @@ puts "eco: $violations violations on the routed top"
 # REPAIR
 # Cells change only where a corner fails. Unchanged cells are locked while the new ones find sites, their nets
 # are routed again from the wires that remain, and the fillers make way first.
-if {$violations} {
+for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     set before [placed_masters]
     global_route -start_incremental
     repair_design_margins $slew_margin $cap_margin
+    size_up_clock_drivers $clock_ports slow $clock_slew_aim
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $hold_margin
     set locked [lock_unchanged_cells $before]
@@ -38,6 +42,12 @@ if {$violations} {
     set_nets_touchable $held 0
     filler_placement $fill_cells
     global_connect
+    write_db $::env(FLOW_OUTPUT).odb
+    write_def $::env(FLOW_OUTPUT).def
+    extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
+    report_top_stage $::env(FLOW_REPORTS)/round_$round $lane_cell
+    set violations [timing_violations]
+    puts "eco: $violations violations after round $round"
 }
 set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
@@ -51,6 +61,5 @@ check_supplies [list $power_net $ground_net] 1
 check_top_port_buffers {sg13g2_buf_*} $antenna_cell
 
 # RESULTS
-write_db $::env(FLOW_OUTPUT).odb
-write_def $::env(FLOW_OUTPUT).def
+# The database and DEF stand as written before the last extraction.
 write_verilog $::env(FLOW_OUTPUT).v

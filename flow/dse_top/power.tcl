@@ -72,6 +72,15 @@ add_pdn_stripe -grid core -layer $top_strap_layer -width $edge_strap_width -spac
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width -spacing $top_strap_spacing \
     -pitch $top_strap_pitch -offset [expr {$plain_first - $south}] -number_of_straps $plain_count \
     -starts_with GROUND
+
+# The columns leave out the corridor bands, so the capture bus's cells in the spine under the bands would send
+# their current along the rails to the channel's pair. Straps of the spine alone stand there in every fourth gap
+# between the bus bits' columns.
+foreach {first count} [band_strap_places $band_pin_layer $centre $band_strap_step] {
+    add_pdn_stripe -grid core -layer $spine_strap_layer -width $band_strap_width -offset [expr {$first - $west}] \
+        -pitch [expr {2 * $band_strap_step * $band_pin_pitch}] \
+        -spacing [expr {$band_strap_step * $band_pin_pitch - $band_strap_width}] -number_of_straps [expr {$count / 2}]
+}
 add_pdn_connect -grid core -layers [list Metal1 $spine_strap_layer]
 add_pdn_connect -grid core -layers [list $spine_strap_layer $top_strap_layer]
 

@@ -111,6 +111,35 @@ proc add_column_stripes {grid layer width period count power_net offset} {
     }
 }
 
+# The middle of every step-th gap between the bus pins on a layer, on each side of the centre line, as pairs of
+# the first middle and the count of middles.
+proc band_strap_places {layer centre step} {
+    set sides {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match {pass_in*} [$bterm getName]]} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer} {
+                    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                    dict lappend sides [expr {$x < $centre ? "west" : "east"}] $x
+                }
+            }
+        }
+    }
+    set places {}
+    foreach side {west east} {
+        set xs [lsort -real [dict get $sides $side]]
+        set middles {}
+        for {set index [expr {$step / 2}]} {$index + 1 < [llength $xs]} {incr index $step} {
+            lappend middles [expr {([lindex $xs $index] + [lindex $xs $index+1]) / 2.0}]
+        }
+        lappend places [lindex $middles 0] [llength $middles]
+    }
+    return $places
+}
+
 # The straps of a given width on a layer, joined where two of one net stand in one column with a gap between them.
 proc join_columns {nets layer width} {
     set joints 0
@@ -799,4 +828,62 @@ proc set_nets_touchable {nets free} {
     foreach net $nets {
         $net setDoNotTouch [expr {!$free}]
     }
+}
+
+# CLOCK SLEW
+# Every pin on the nets of the clock trees, from the clock ports through their buffers and inverters.
+proc clock_tree_pins {ports} {
+    set block [ord::get_db_block]
+    set nets [lmap port $ports { [$block findBTerm $port] getNet }]
+    set seen {}
+    set names {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    get_pins $names
+}
+
+# The cell that drives each clock net whose slew at the corner is over the aim takes the next larger size of
+# its kind. Returns the count of cells sized.
+proc size_up_clock_drivers {ports corner aim} {
+    set drivers {}
+    foreach pin [clock_tree_pins $ports] {
+        if {[pin_slew $pin $corner] <= $aim} {
+            continue
+        }
+        foreach source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $source]] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [get_property $cell ref_name] -> kind size]} {
+            continue
+        }
+        foreach larger {2 4 8 16} {
+            if {$larger > $size} {
+                replace_cell $cell ${kind}_$larger
+                incr count
+                break
+            }
+        }
+    }
+    puts "clock slew: $count drivers of clock nets over [format %.3f $aim] ns at $corner sized up"
+    return $count
 }

@@ -38,7 +38,8 @@ proc report_top_stage {dir lane_cell} {
 
 # CLOCK TREES
 # For each clock and corner: the latency of the top's own registers, their skew, how far the port registers
-# stand from the mean, and the arrival at the lanes' clock pins. Slew is the largest on any pin of the trees.
+# stand from the mean, and the arrival at the lanes' clock pins. Slew is the largest at the registers' clock
+# pins and on any pin of the trees.
 proc report_top_clocks {file lane_cell} {
     file mkdir [file dirname $file]
     set ports [port_register_clock_pins]
@@ -78,13 +79,18 @@ proc report_top_clocks {file lane_cell} {
         }
     }
     puts $report ""
-    puts $report [format "%-6s %12s" corner max_slew_ps]
+    puts $report [format "%-6s %18s %18s" corner sink_max_slew_ps tree_max_slew_ps]
+    set tree [clock_tree_pins {clk reg_clk}]
     foreach scene [sta::scenes] {
-        set slew 0.0
+        set sinks 0.0
         foreach pin [clock_network_pins] {
-            set slew [expr {max($slew, [pin_slew $pin [$scene name]])}]
+            set sinks [expr {max($sinks, [pin_slew $pin [$scene name]])}]
         }
-        puts $report [format "%-6s %12.1f" [$scene name] [expr {$slew * 1000.0}]]
+        set all 0.0
+        foreach pin $tree {
+            set all [expr {max($all, [pin_slew $pin [$scene name]])}]
+        }
+        puts $report [format "%-6s %18.1f %18.1f" [$scene name] [expr {$sinks * 1000.0}] [expr {$all * 1000.0}]]
     }
     close $report
     puts [read [open $file]]

@@ -59,6 +59,8 @@ set spine_strap_width 4.0
 set spine_strap_spacing 10.0        ;# within the pair on the channel's centre line, which fits the channel
 set lane_strap_width 6.0            ;# in the gaps that the lane's own TopMetal1 straps leave
 set lane_strap_clearance 4.0        ;# least gap to a lane strap on either side
+set band_strap_width 2.2            ;# in the spine between the bus bits' columns, clear of their wires
+set band_strap_step 4               ;# every fourth gap between columns
 set top_strap_layer TopMetal2
 set top_strap_width 10.0
 set top_strap_pitch 60.0
@@ -110,12 +112,15 @@ set place_setup_margin 0.1          ;# ns, for the wires that global routing wil
 set clock_leaf_fanout 8             ;# the library's fanout limit binds clocks too
 set clock_max_skew 0.25             ;# port registers within 300 ps of the mean arrival
 set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the slow corner
+set clock_tree_slew 0.11            ;# on every pin of the tree, routed wires add a quarter to the estimate
+set clock_wire_length 300           ;# um, the longest way between two cells of the tree, over the 4 mm spine
 
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.08
-set slew_margin 15                  ;# percent of each slew limit, for sign-off's own extraction
+set slew_margin 25                  ;# percent of each slew limit, for sign-off's own extraction of long wires
 set cap_margin 10                   ;# percent of each load limit, likewise
+set clock_slew_aim 0.13             ;# ns at the slow corner, under the constraints' 0.15 on clock pins
 
 # ROUTING
 # Signals route up to TopMetal1, and TopMetal2 holds the supply alone.
@@ -127,6 +132,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the ratios, for the parts of nets that the lanes hide
 set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
 set route_rounds 3                  ;# further routes from the wires that a route leaves with markers
+set eco_rounds 2                    ;# repairs on extracted wires, each with a route of its own
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of each corner's extraction over nominal
 
