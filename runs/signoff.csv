@@ -7,7 +7,7 @@ dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
 dse_lane,hold_slack_ns,0.104338
 dse_lane,period_ns,8.333
-dse_lane,power_mw,20.7712
+dse_lane,power_mw,20.7711
 dse_lane,setup_slack_ns,0.077191
 dse_lane,synth_cells,17544
 dse_lane,timed_endpoints,29258
