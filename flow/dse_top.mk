@@ -28,19 +28,19 @@ TOP_LATE := $(TOP)/5_cts.odb $(TOP)/6_global_route.odb $(TOP)/7_route.odb $(TOP)
     $(TOP)/final/dse_top.odb $(TOP)/dse_top_routed.png
 TOP_FINAL := $(TOP)/final/dse_top.odb $(TOP)/final/dse_top.def $(TOP)/final/dse_top.gds
 TOP_STAGES := $(TOP)/synth/dse_top.v $(TOP_PLACE) $(TOP_LATE)
-$(TOP_STAGES): export DESIGN := dse_top
-$(TOP_STAGES): export BLOCK_SETUP := $(TOP_SETUP)
-$(TOP_STAGES): export SDC_FILE := $(TOP_SDC)
-$(TOP_STAGES): export THREADS := $(TOP_THREADS)
-$(TOP_STAGES): export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
+$(TOP_STAGES): private export DESIGN := dse_top
+$(TOP_STAGES): private export BLOCK_SETUP := $(TOP_SETUP)
+$(TOP_STAGES): private export SDC_FILE := $(TOP_SDC)
+$(TOP_STAGES): private export THREADS := $(TOP_THREADS)
+$(TOP_STAGES): private export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
 $(TOP)/synth/dse_top.v: export MACRO_LEFS :=
 $(TOP)/synth/dse_top.v: export MACRO_SLOW_LIBS :=
-$(TOP_PLACE) $(TOP_LATE): export MACRO_LEFS := $(TOP_LANE_LEF)
-$(TOP_PLACE) $(TOP_LATE): export MACRO_SLOW_LIBS := $(TOP_LANE_VIEWS)/dse_lane_slow.lib
-$(TOP_LATE): export FLOW_CORNERS := $(TOP_CORNERS)
-$(TOP_LATE): export CORNER_LIBS_slow := $(TOP_LIBS_slow)
-$(TOP_LATE): export CORNER_LIBS_typ := $(TOP_LIBS_typ)
-$(TOP_LATE): export CORNER_LIBS_fast := $(TOP_LIBS_fast)
+$(TOP_PLACE) $(TOP_LATE): private export MACRO_LEFS := $(TOP_LANE_LEF)
+$(TOP_PLACE) $(TOP_LATE): private export MACRO_SLOW_LIBS := $(TOP_LANE_VIEWS)/dse_lane_slow.lib
+$(TOP_LATE): private export FLOW_CORNERS := $(TOP_CORNERS)
+$(TOP_LATE): private export CORNER_LIBS_slow := $(TOP_LIBS_slow)
+$(TOP_LATE): private export CORNER_LIBS_typ := $(TOP_LIBS_typ)
+$(TOP_LATE): private export CORNER_LIBS_fast := $(TOP_LIBS_fast)
 
 TOP_COMMON = flow/lib/setup.tcl flow/lib/checks.tcl flow/dse_top/procs.tcl $(TOP_SETUP) $(TOP_SDC) \
     $(SIGNOFF_SDC_DIR)/sdc.tcl $(TOP_LANE_LEF) $(TOP_LANE_VIEWS)/dse_lane_slow.lib
