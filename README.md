@@ -11,33 +11,71 @@ through exactly two register stages.
 The top level `dse_top` holds four placed copies of one hardened lane partition `dse_lane`
 (u_lane0 to u_lane3 at R0, MY, MX and R180 around a central spine) and 20 SRAMs.
 
-![Placed top level](doc/images/dse_top_placed.png)
+![Routed lane partition](doc/images/dse_lane_routed.png)
+
+The routed lane partition: four transition banks in two rows facing their shared loop channel, the
+capture bank in the south band, the classifiers between them, the bus corridor band free at the east
+edge and every pin on the south edge. The top places four copies around the spine
+(`doc/images/dse_top_placed.png`).
 
 ## Status
 
-The figures below come from commit d579d49 (runs listed in `runs/runs.rst`). The design is **not
-signed off**: both levels are placed, neither is routed yet.
+The design signs off at both levels. `signoff run` gave SIGNOFF PASS on `dse_lane` (28 checks, at
+commit 23a5eb9) and on `dse_top` (30 checks, at commit b08db5d), each on its final routed database and
+GDS; the runs are recorded in `runs/signoff_lane.rst`, `runs/signoff_top.rst` and `runs/signoff.csv`.
+One of the project's own sign-off checks is open: clock-path slew in flat timing (see below and
+`signoff/pending`). The RTL is frozen (see RTL freeze).
 
 | Target (block specification) | Level | Measured | Run |
 |---|---|---|---|
-| 3.75 new symbols a cycle at full rate | top | 3.75 (workload run), 3.75 with dense matches | bench |
-| 120 MHz at the slow corner, within 5% at placement | lane | WNS 0.000 ns, TNS 0.000 ns | lane_place_r21 |
-| 120 MHz at the slow corner, within 5% at placement | top | WNS -0.093 ns (lane views from placement) | top_place_first |
+| 3.75 new symbols a cycle at full rate | top | 3.75 (workload run), 3.75 with dense matches | sign-off bench |
+| 120 MHz at the slow corner, routed, 5% OCV | lane | setup +0.077 ns, hold +0.104 ns (fast) | signoff_lane |
+| 120 MHz at the slow corner, routed, 5% OCV | top | setup +0.630 ns, hold +0.065 ns | signoff_top |
+| Flat timing across the levels, every mode and corner | both | setup +0.076 ns, hold +0.021 ns | own check |
 | Lane about 16,000 cells (RULES 8 to 24) | lane | 15,791 cells at RULES = 21 | lane_rules_sizing |
-| Top about 10,000 cells | top | 8,130 cells | lane_rules_sizing |
-| 52% starting utilization in the partitions | lane | 52% at the floorplan, 53.1% placed | lane_place_r21 |
-| Channels between partitions at most 40 um | top | 39.84 um | top_place_first |
-| 1.6:1 outline | top | 1.599:1 | top_place_first |
-| Static IR drop within 2% at 1.25 times peak power | both | not yet run | |
-| Current density under 70% of the LEF limit | both | not yet run | |
-| Sign-off (`signoff run`) | both | not yet run whole | |
+| Top about 10,000 cells (corrected to 8,100) | top | 8,130 cells; 71,294 at all levels | lane_rules_sizing |
+| 52% starting utilization in the partitions | lane | 52.0% at the floorplan, 54.2% final | own check |
+| Channels between partitions at most 40 um | top | 39.84 um | own check |
+| 1.6:1 outline | top | 4018.08 x 2509.92 um, 1.601:1 | own check |
+| Memory 3.7 ns, match 3.3 ns, pass-through 4.5 ns, register port 10 ns | top | met (sign-off sdc and slack) | signoff_top |
+| Pass-through in exactly two register stages | top | all 144 bits | own check |
+| Static IR drop within 2% at 1.25 times peak (0.4% lane, 1.2% top at peak) | both | lane 0.104%, top 0.408% at peak | signoff_lane, signoff_top |
+| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 21% of the bar, top 77% of the bar (Metal1) | own check |
+| TopMetal2 wide-metal spacing (TM2.bR) | top | 87 wide shapes, no fault | own check |
+| Scan shift through every chain | both | lane 4 chains, top 19 chains | own check |
+| No unknown control output after reset | both | none, on RTL and final netlists | own check |
+| Clock-path slew at every tree pin, every corner and mode | both | **open**: 80 lane pins at 0.169 ns at slow against the top's 0.15 ns | own check |
+| Power at the peak workload | top | 105.7 mW (each lane 20.8 mW) | signoff_top |
 
 Closed: specification, interface and review documents; reference model and generated cases; full RTL
-at size; self-checking testbench (ten runs, passing in Verilator and in the simulator); constraints by
-mode for both levels; synthesis; floorplan, power grid, scan and placement of both levels; CI.
+at size; self-checking testbench (ten runs, passing in Verilator and in the simulator, coverage 100%
+of lines and 99.6% of branches, mutants 28 of 30 in the lane and 27 of 30 at the top); constraints by
+mode for both levels; synthesis, floorplan, power grid, scan, placement, clock trees, routing, ECO,
+GDS and hand-off views of both levels; sign-off of both levels; the project's own checks but one.
 
-Open: clock trees, routing, GDS, hand-off views and sign-off of both levels; coverage; mutant
-survivors; the project's own sign-off scripts; RTL freeze.
+Open:
+
+- Clock-path slew. The top's constraints limit clock-path slew to 0.15 ns at every corner, the lane's
+  to 0.25 ns. In flat timing 80 clock-gate clock pins inside the lanes reach 0.169 ns at the slow
+  corner. The lane tree must be rebuilt to 0.15 ns at slow; until then the row stands in
+  `signoff/pending`.
+- DRC density was not checked by the sign-off command, and the SRAMs are the kit's black boxes in
+  DRC and LVS.
+- `make signoff` from a clean checkout has been written and its parts run one by one, but the whole
+  target has not been run in one go from a clean checkout.
+
+## RTL freeze
+
+The RTL is frozen from commit e20a4f5 (the last RTL change: the record flags written at constant
+offsets). Later RTL changes need a reason from a report, a review or a failing test. The frozen
+outline:
+
+| Item | Size |
+|---|---|
+| die | 4018.08 x 2509.92 um (1.601:1) |
+| lane partition | 1985.28 x 1179.36 um, core 1977.60 x 1171.80 um |
+| spine | 143.64 um |
+| channels | 39.84 um |
 
 ## Layout of the repository
 
@@ -65,8 +103,13 @@ project's sign-off.
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels, the lane flow through global placement
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane flow through global placement
 (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the floorplan and scan check with its self-test, the equivalence proof of the
 placed lane netlist against the RTL, and `signoff run --early` on both levels. `build/` should be a link
 to a folder outside the checkout.
+
+`make signoff` builds both levels to GDS, runs `signoff run` whole on `dse_lane` and then `dse_top`,
+runs the project's own checks (scan shift, unknown outputs, flat timing, clock-path slew, current
+density, TopMetal2 wide spacing, pass-through stages, floorplan figures) and writes
+`build/signoff/summary.txt`. `make signoff-selftest` shows each own check failing on a spoiled input.
