@@ -5,7 +5,8 @@ Runs
 One row a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates,
 0.25 ns setup uncertainty, scan flops and clock gates in place. Before the clock tree, clocks are ideal.
 Hold is reported where the stage times it. Overflow is the trial global route's, in tracks. Area is the
-core area. The record of each run is the file named in the first column.
+core area (the die at the top, whose rows are only the spine's). For sign-off rows, WNS is the
+sign-off command's worst setup slack and DRC the count of its deck's markers. The record of each run is the file named in the first column.
 
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Hold     Overflow   DRC   Area (mm2)
@@ -15,6 +16,9 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `lane_place_r21`_              d579d49   detailed place   0.000     0.000     n/a      0          n/a   2.317
 `top_place_first`_             f7a187c   detailed place   -0.093    -0.396    +0.323   151        n/a   9.43
 `lane_route`_                  49c54a2   GDS, sign-off    0.000     0.000     +0.104   9          0     2.317
+`signoff_lane`_                23a5eb9   SIGNOFF PASS     +0.077    0.000     +0.104   n/a        0     2.317
+`signoff_top_first`_           d154501   sign-off, FAIL   +1.125    0.000     +0.088   n/a        0     10.09
+`signoff_top`_                 b08db5d   SIGNOFF PASS     +0.630    0.000     +0.065   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -22,3 +26,6 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _lane_place_r21: lane_place.rst
 .. _top_place_first: top_place_first.rst
 .. _lane_route: lane_route.rst
+.. _signoff_lane: signoff_lane.rst
+.. _signoff_top_first: signoff_top.rst
+.. _signoff_top: signoff_top.rst

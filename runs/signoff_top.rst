@@ -1,0 +1,64 @@
+==========================
+Top-level sign-off
+==========================
+
+The top was routed to GDS on the lane's routed views and signed off by the sign-off command in three
+whole runs.
+
+The first whole run, at commit d154501, failed six checks:
+
+- mutants, 25 of 30 caught (83.3% against 85%);
+- crossings, 16 paths from ``scan_in`` into the lanes' scan inputs with no entry;
+- ir, 1.39% against the top's 1.2% share, 16.7 mV at a clock buffer by the west end of the spine;
+- electrical, four pins 0.067 ns over their slew limit and one 0.2 fF over its load limit;
+- levels, because the lane's own run had failed on mutants;
+- record, with no row in ``runs/signoff.csv``.
+
+Fixes that followed:
+
+- The bench reads back every rule register after a core reset, flips every bit of the exact-symbol
+  cases and reads STATUS around the end of a segment pair (see the lane's sign-off record).
+- The scan inputs into the lanes are listed as static in functional mode, since each lane's scan
+  flops take them only while ``scan_en`` is high.
+- The supply reached the spine's west end only through the TopMetal2 straps from the edge taps. The
+  lanes' TopMetal1 columns now run on through the spine, and straps were added under the corridor
+  bands, which took the drop to 0.41%.
+- Design-rule repair now keeps margins on slew and load, for the sign-off command's own extraction.
+
+The second run, at commit 74dde37, failed only levels (the lane still failing) and record. The third,
+at commit b08db5d after the lane had passed, excerpted:
+
+::
+
+    PASS  slack        45 of 45 items passed, 97 s
+    PASS  crossings    8 of 8 items passed, 98 s
+    PASS  clocks       16 of 16 items passed, 149 s
+    PASS  ir           2 of 2 items passed, 343 s
+    PASS  lvs          10 of 10 items passed, 528 s
+    PASS  mutants      2 of 2 items passed, 838 s
+    PASS  drc          3 of 3 items passed, 1508 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dse_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==================================== ============ ===========
+Figure                               First run    Passing run
+==================================== ============ ===========
+Mutants caught, all modules          25 of 30     27 of 30
+Static IR drop (limit 1.2%)          1.39%        0.41%
+Setup slack, func, slow (ns)         +1.125       +0.630
+Hold slack (ns)                      +0.088       +0.065
+Electrical faults                    5            0
+Power at the workload (mW)           105.8        105.7
+==================================== ============ ===========
+
+The three survivors at this level change nothing at the ports: the merge's record data register is
+loaded every cycle and read only behind its reset valid bit, the request synchronizer's second stage
+is overwritten from its reset first stage within one cycle, and a lane's request write flag is
+reloaded by every new access before it is used. The two survivors of the control draw only move a
+lane's hold to another step boundary, which changes the cycle timing of the outputs but no record.
+
+Not checked by this run: DRC density, and the insides of the lanes and SRAMs in DRC and LVS, which
+the lane's own run covers and the kit's black boxes leave out. The project's own flat timing over both
+levels gave setup +0.076 ns and hold +0.021 ns; its clock-path slew check fails on 80 clock-gate pins
+inside the lanes (0.169 ns at slow against the top's 0.15 ns), the row that stands in
+``signoff/pending``.
