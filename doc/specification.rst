@@ -573,6 +573,23 @@ lane core                   1910 x 1130 um  1977.60 x 1171.80 um
 lane utilization            52%             52% at floorplan, 53.1% placed
 ==========================  ==============  ==============================
 
+RTL freeze
+----------
+
+The RTL is frozen from commit e20a4f5. A later RTL change needs a reason from
+a report, a review or a failing test. The frozen outline is below, from the
+routed layouts that passed sign-off.
+
+==========================  ======================================
+Item                        Size
+==========================  ======================================
+die                         4018.08 x 2509.92 um (1.601:1)
+lane partition              1985.28 x 1179.36 um
+lane core                   1977.60 x 1171.80 um
+spine                       143.64 um
+channels                    39.84 um
+==========================  ======================================
+
 Test
 ====
 
