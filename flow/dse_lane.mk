@@ -10,7 +10,7 @@ LANE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Every stage of the lane sees the lane's design, constraints and macros.
 LANE_STAGES := $(LANE)/synth/dse_lane.v $(LANE)/2_floorplan.odb $(LANE)/3_place_global.odb \
-    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/eqcheck/pass $(LANE)/5_cts.odb \
+    $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png $(LANE)/equivalence/pass $(LANE)/5_cts.odb \
     $(LANE)/6_groute.odb $(LANE)/7_route.odb $(LANE)/8_eco.odb $(LANE)/final/dse_lane.odb \
     $(LANE)/dse_lane_routed.png
 $(LANE_STAGES): export DESIGN := dse_lane
@@ -31,7 +31,7 @@ LANE_CORNER_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_LIBS_$(corner)))
 LANE_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(PLATFORM_RC) $(LANE_MACRO_LEFS) $(LANE_MACRO_LIBS)
 FLOW_COMMON := $(LAYOUT_HOOKS) flow/lib/setup.tcl flow/lib/checks.tcl $(LANE_SETUP) $(LANE_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(LANE_VIEWS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-final ci-flow lane-eqcheck check-floorplan check-floorplan-selftest
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-final ci-flow lane-equivalence check-floorplan check-floorplan-selftest
 lane-synth: $(LANE)/synth/dse_lane.v $(LANE)/synth/counts.txt
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-place: $(LANE)/4_place_detail.odb $(LANE)/dse_lane_placed.png
@@ -41,8 +41,8 @@ lane-route: $(LANE)/7_route.odb
 lane-eco: $(LANE)/8_eco.odb
 lane-final: $(LANE)/final/dse_lane.odb $(LANE)/dse_lane_routed.png
 ci-flow: $(LANE)/3_place_global.odb check-floorplan
-lane-eqcheck: $(LANE)/eqcheck/pass
-CI_TARGETS += ci-flow lane-eqcheck check-floorplan-selftest
+lane-equivalence: $(LANE)/equivalence/pass
+CI_TARGETS += ci-flow lane-equivalence check-floorplan-selftest
 
 # SYNTHESIS
 $(LANE)/stamps/synth: FORCE
@@ -174,9 +174,9 @@ $(LANE)/dse_lane_routed.png: $(LANE)/final/dse_lane.odb flow/lib/picture_routed.
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL, with the scan outputs taken off and scan held off.
-$(LANE)/eqcheck/pass: $(LANE)/3_place_global.odb $(LANE_FILELIST) $(LANE_RTL)
+$(LANE)/equivalence/pass: $(LANE)/3_place_global.odb $(LANE_FILELIST) $(LANE_RTL)
 	@rm -f $@
-	$(call logged,$(call prove_equal,dse_lane,$(LANE_FILELIST),$(LANE)/3_place_global.v,$(LANE)/synth/stages,$(LANE)/eqcheck,RULES=$(RULES),scan_out,scan_en test_mode),$(LANE)/logs/eqcheck.log)
+	$(call logged,$(call prove_equal,dse_lane,$(LANE_FILELIST),$(LANE)/3_place_global.v,$(LANE)/synth/stages,$(LANE)/equivalence,RULES=$(RULES),scan_out,scan_en test_mode),$(LANE)/logs/equivalence.log)
 	@touch $@
 
 # FLOORPLAN CHECK
