@@ -19,6 +19,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `signoff_lane`_                23a5eb9   SIGNOFF PASS     +0.077    0.000     +0.104   n/a        0     2.317
 `signoff_top_first`_           d154501   sign-off, FAIL   +1.125    0.000     +0.088   n/a        0     10.09
 `signoff_top`_                 b08db5d   SIGNOFF PASS     +0.630    0.000     +0.065   n/a        0     10.09
+`signoff_top_hold_eco`_        438b326   sign-off, FAIL   n/a       n/a       n/a      n/a        n/a   10.09
+`signoff_clean`_               a3f3342   SIGNOFF PASS     +1.614    0.000     +0.035   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -29,3 +31,5 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _signoff_lane: signoff_lane.rst
 .. _signoff_top_first: signoff_top.rst
 .. _signoff_top: signoff_top.rst
+.. _signoff_top_hold_eco: signoff_top.rst
+.. _signoff_clean: signoff_top.rst

@@ -13,16 +13,16 @@ dse_lane,synth_cells,17544
 dse_lane,timed_endpoints,29258
 dse_lane,wire_length_um,2.18165e+06
 dse_top,bench_new_symbols_per_cycle,3.75
-dse_top,cell_area_um2,276291
+dse_top,cell_area_um2,277545
 dse_top,core_area_um2,545735
 dse_top,die_area_um2,1.00851e+07
-dse_top,excepted_endpoints,5029
+dse_top,excepted_endpoints,5028
 dse_top,exceptions,14
-dse_top,hold_slack_ns,0.064923
+dse_top,hold_slack_ns,0.034556
 dse_top,max_delays_ns,83.333
 dse_top,period_ns,8.333
-dse_top,power_mw,105.711
-dse_top,setup_slack_ns,0.629792
+dse_top,power_mw,105.415
+dse_top,setup_slack_ns,1.61369
 dse_top,synth_cells,8898
-dse_top,timed_endpoints,16843
-dse_top,wire_length_um,2.13365e+06
+dse_top,timed_endpoints,16842
+dse_top,wire_length_um,2.1504e+06

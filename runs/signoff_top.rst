@@ -83,3 +83,6 @@ Later runs
   The change was taken back (commit ada5474), which returns the flows to the content of a3f3342. The
   cause in the repair was not found; the flat hold margin of +0.010 ns at the capture bus inputs
   stays as it was.
+- A whole ``--record`` run of the top on the clean-checkout layout of a3f3342 then gave
+  ``SIGNOFF PASS dse_top: 30 passed``, with setup slack +1.614 ns, hold slack +0.035 ns and 105.4 mW;
+  its figures replace the top's rows in ``runs/signoff.csv``.

@@ -27,8 +27,9 @@ byte for byte equal to the working builds and gave:
 - `dse_lane`: SIGNOFF PASS, 29 checks;
 - `dse_top`: 30 checks passed and `record` failed, because the top's figures had moved from those
   recorded at its first passing run (setup slack +1.614 ns against +0.630 ns recorded), after the
-  top's clock-path slew limit was set to the lane's 0.25 ns and its trees were rebuilt; the
-  `--record` run on that same layout is described in `runs/signoff_top.rst`;
+  top's clock-path slew limit was set to the lane's 0.25 ns and its trees were rebuilt. A whole
+  `--record` run on that same clean-checkout layout then gave SIGNOFF PASS (30 checks), and
+  `runs/signoff.csv` holds its figures;
 - the project's own checks: all 13 pass (`build/signoff/summary.txt`).
 
 Earlier whole runs gave SIGNOFF PASS on `dse_lane` at commit 23a5eb9 and on `dse_top` at commit
@@ -64,8 +65,6 @@ GDS and hand-off views of both levels; sign-off of both levels; the project's ow
 
 Open:
 
-- The top's `record` figures: see `runs/signoff_top.rst` for whether the `--record` run on the
-  clean-checkout layout landed.
 - DRC density was not checked by the sign-off command, and the SRAMs are the kit's black boxes in
   DRC and LVS.
 - Setup slack inside the lane is thin: +0.077 ns on the classifier path.
