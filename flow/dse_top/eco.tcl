@@ -23,13 +23,13 @@ puts "eco: $violations violations on the routed top"
 
 # REPAIR
 # Cells change only where a corner fails. Unchanged cells are locked while the new ones find sites, their nets
-# are routed again from the wires that remain, and the fillers make way first. Clock drivers keep their size
-# here: a tree resized on routed wires failed gate-level simulation while it passed equivalence.
+# are routed again from the wires that remain, and the fillers make way first.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     set before [placed_masters]
     global_route -start_incremental
     repair_design_margins $slew_margin $cap_margin
+    size_up_clock_drivers $clock_ports slow $clock_slew_aim
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $hold_margin
     set locked [lock_unchanged_cells $before]
