@@ -21,3 +21,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+# Frozen at RTL freeze: 1985.28 x 1179.36 um, the partition outline that 52% starting utilization gives.
+
+[[goal]]
+figure = "die_area_um2"
+max = 2341400

@@ -95,3 +95,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_new_symbols_per_cycle"   # FIGURE new_symbols_per_cycle of the workload run
 min = 3.75
+
+# OUTLINE
+# Frozen at RTL freeze: 4018.08 x 2509.92 um (1.6:1), four partitions at 52% starting utilization,
+# a 143.64 um spine and 39.84 um channels.
+
+[[goal]]
+figure = "die_area_um2"
+max = 10085100
