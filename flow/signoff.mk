@@ -7,6 +7,9 @@ SIGNED := $(BUILD)/signoff
 OWN := $(BUILD)/owncheck
 SIGNOFF_SUMMARY := $(SIGNED)/summary.txt
 SIGNOFF_JOBS ?= $(THREADS)
+# A release run is a whole run with the release bars, so that nothing may stand open. SIGNOFF_FLAGS= gives a
+# plain whole run.
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 2
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -76,7 +79,7 @@ signoff-layouts:
 # A run empties its folder first, so its log is kept beside the project's own verdicts.
 signoff-lane signoff-top: signoff-%:
 	@mkdir -p $(OWN)/levels
-	signoff run signoff/dse_$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNED)/dse_$* > $(OWN)/levels/dse_$*.log 2>&1 || true
+	signoff run signoff/dse_$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNED)/dse_$* > $(OWN)/levels/dse_$*.log 2>&1 || true
 	@tail -n 1 $(OWN)/levels/dse_$*.log
 	@grep -q '^SIGNOFF PASS' $(OWN)/levels/dse_$*.log
 
