@@ -206,11 +206,14 @@ def pair_report(rows, first, second, first_edge, second_edge):
         worst = max(moved, key=lambda item: abs(item[1]))
         lines.append(f"{len(moved)} of {len(one)} bits of ``{first}`` and ``{second}`` lie at different positions, "
                      f"by up to {number(abs(worst[1]))} um (bit {worst[0]}).")
+        lines.append("")
         for bit, distance in moved:
             lines.append(f"* bit {bit}: {number(one[bit]['position'])} um on the {first_edge} edge, "
                          f"{number(two[bit]['position'])} um on the {second_edge} edge, {number(distance)} um apart")
+    if moved:
+        lines.append("")
     if relayered:
-        lines.append(f"{len(relayered)} bits change layer between the edges: {' '.join(str(bit) for bit in relayered)}.")
+        lines.append(f"Bits that change layer between the edges: {' '.join(str(bit) for bit in relayered)}.")
     else:
         lines.append("Each bit uses the same layer on both edges.")
     return lines
