@@ -13,7 +13,7 @@ PINS_LANE_COUNT := 228
 .PHONY: pin-order pin-order-views pin-order-check pin-order-selftest
 
 pin-order:
-	@rm -rf $(PINS)/dse_top $(PINS)/dse_lane
+	@rm -rf $(PINS)/dse_top $(PINS)/dse_lane $(PINS)/check
 	python3 scripts/pins/pin_order.py --def $(PINS_TOP_DEF) --design dse_top --commit $(PINS_COMMIT) \
 	    --pair pass_in:north:pass_out:south --expect north:$(PINS_BUS_WIDTH) --expect south:$(PINS_BUS_WIDTH) \
 	    --out $(PINS)/dse_top
