@@ -5,8 +5,8 @@ Bentbill-DSE integration notes
 Bentbill-DSE is a hard block of 4018.08 x 2509.92 um that the chip places as one macro. It holds four
 copies of the lane partition ``dse_lane`` around a spine that runs east to west, and carries the
 acquisition front end's 144-bit capture bus from its north edge to its south edge through two register
-stages. These notes give what the chip needs to place, supply, route to and time the block. The ports
-and registers are specified in the interface description, and the behaviour in the specification.
+stages. The ports and registers are specified in the interface description, and the behaviour in the
+specification.
 
 The figures come from the final layouts of commit a3f3342, unless a paragraph names another run:
 
@@ -54,7 +54,7 @@ TopMetal2          4.00 um from 2.00 um   4.00 um from 2.00 um   horizontal supp
 Pins
 ====
 
-Every signal pin sits on the die edge. The tables in ``views/dse_top/pins`` give each pin's centre along
+All signal pins sit on the die edge. The tables in ``views/dse_top/pins`` give each pin's centre along
 its edge, its layer, its width along the edge and its depth into the die, and the neighbours should take
 the order from them.
 
@@ -76,7 +76,7 @@ The capture bus runs straight through the block. Bit i of ``pass_out`` lies at t
 same layer as bit i of ``pass_in``, for all 144 bits, so the acquisition front end and the memory
 controller can use one bit order.
 
-* Bits 0 to 31 are on TopMetal1 over the corridor band of the western lanes, every fourth track
+* Bits 0 to 31 are on TopMetal1 over the corridor band of the western lanes, on one track in four
   (9.12 um), from x = 1700.06 to 1982.78 um.
 * Bits 32 to 111 are in the central channel in 40 columns from x = 1990.08 to 2028.00 um. Each column
   holds an even bit on Metal2 and the next odd bit on Metal4, one above the other.
@@ -87,7 +87,7 @@ The side pins were placed by the pin placer within the spine, 10 um clear of the
 follow their index along the west and east edges, and up to two pins share a y position, one on Metal3
 and one on Metal5.
 
-The lane's own pins are listed in ``views/dse_lane/pins`` in the lane's coordinates at R0. All 228 lie on
+The lane's pins are listed in ``views/dse_lane/pins`` in the lane's coordinates at R0. All 228 lie on
 its south edge on Metal2, from x = 406.08 to 1581.12 um. Its supply pins are 44 TopMetal1 straps over
 its full height.
 
@@ -128,7 +128,7 @@ at 70% of the technology LEF's limit. The same sign-off run gave a static drop o
 TopMetal2 carries power only. Inside the block it holds a 20 um strap pair along each of the north and
 south edges and 10 um straps of alternate rails every 30 um between them, all running east to west over
 nearly the full width. The block routes signals on Metal2 to TopMetal1 over the whole die, and each lane
-obstructs Metal1 to Metal5 over its outline and holds its own TopMetal1 straps. The parent must
+obstructs Metal1 to Metal5 over its outline and holds TopMetal1 supply straps. The parent must
 therefore route nothing over the block, on any layer, and its TopMetal2 may touch the block only at
 the ten tap pins. The block's abstract in the hand-off views gives the obstructions by layer.
 
@@ -143,8 +143,8 @@ reg_clk    ``reg_clk``  25 ns         40 ns, asynchronous to ``clk`` in both mod
 =========  ===========  ============  =============================================
 
 The block's trees start at its clock ports. The table gives the insertion delay from each port to the
-registers in mode func, and mode shift has the same trees. The sign-off figures count only the top's
-own registers. The lanes' registers are reached through the top's tree and then the lane's own.
+registers in mode func, and mode shift has the same trees. The sign-off figures count only the
+registers of the top level. The lanes' registers are reached through the top's tree and then the lane tree.
 
 =========  ======  ==============  ==================  =====================  =====================
 Clock      Corner  Top registers,  Port registers,     Lane registers, flat   Skew over both levels
@@ -158,7 +158,7 @@ reg_clk    typ     0.282           0.004               no lane registers      se
 reg_clk    fast    0.196           0.003               no lane registers      see clock tree record
 =========  ======  ==============  ==================  =====================  =====================
 
-The lane alone, from its own ``clk`` pin, gave a mean insertion delay of 1.418 ns at slow, 0.902 ns at
+The lane alone, from its ``clk`` pin, gave a mean insertion delay of 1.418 ns at slow, 0.902 ns at
 typ and 0.608 ns at fast in its sign-off run.
 
 Resets
@@ -184,9 +184,9 @@ Port budgets
 ============
 
 The block was closed with the budgets below in mode func. They count from the mean clock arrival at
-the block's port registers (the top registers column under Clocks), so the parent's own registers on
-these paths should be clocked at that arrival. Every input is taken as driven by ``sg13g2_buf_4``, and
-the parent should drive each input at least as strongly. The loads are those the block drives at its
+the block's port registers (the top registers column under Clocks), so the parent registers on these
+paths should be clocked at that arrival. All inputs are taken as driven by ``sg13g2_buf_4``, and the
+parent should drive each input at least as strongly. The loads are those the block drives at its
 outputs.
 
 ==========================  ==========  ===========  ===============  ==========  ===========
@@ -204,9 +204,9 @@ Ports                       Edge        Clock        Delay, in / out  Min delay 
 ``reg_rst_n``               east        none         25 ns bound      n/a
 ==========================  ==========  ===========  ===============  ==========  ===========
 
-In mode shift every port has 10 ns in and out against the 40 ns scan clock, and ``pass_out`` keeps its
-50 fF. The delay figure is the time the parent's logic takes outside the pin, so the parent must meet
-it on its own side. Both ends of the capture bus are distant neighbours, and the block leaves 3.58 ns
+In mode shift all ports have 10 ns in and out against the 40 ns scan clock, and ``pass_out`` keeps its
+50 fF. The delay figure is the time that the parent logic takes outside the pin, and the parent must
+meet it. Both ends of the capture bus are distant neighbours, and the block leaves 3.58 ns
 of the cycle for the wire from each pin to its stage.
 
 The outputs ``mem_ready``, ``match_valid``, ``match_data``, ``reg_ack`` and ``reg_rdata`` come from
@@ -227,13 +227,13 @@ Chains             Clock     Length     Contents
 0 to 15            clk       1145, or   chain c of lane l is chain 4l + c, the fourth of
                              1146 for   each lane one flop longer
                              4l + 3
-16 and 17          clk       1296 and   the top's own ``clk`` flops, split between the two
+16 and 17          clk       1296 and   the top's ``clk`` flops, split between the two
                              1297       by position from west to east
-18                 reg_clk   87         the top's own ``reg_clk`` flops
+18                 reg_clk   87         the top's ``reg_clk`` flops
 =================  ========  =========  ==================================================
 
 The lengths come from the scan shift check of ``make signoff`` on the final netlists, which shifts a
-pattern through every chain. Filling the longest chain takes 1297 shift cycles. The SRAMs' BIST pins
+pattern through each chain. Filling the longest chain takes 1297 shift cycles. The SRAMs' BIST pins
 are tied inactive, and no chain passes through an SRAM.
 
 Timing models
@@ -243,8 +243,8 @@ The Liberty models in the hand-off views cover the slow, typical and fast corner
 are written from the final layout with its extracted parasitics. They give arcs at the ports only, so
 they leave out:
 
-* every path between two registers inside the block, and the crossing between ``clk`` and ``reg_clk``,
-  which the block's own sign-off times
+* the paths between registers inside the block, and the crossing between ``clk`` and ``reg_clk``,
+  which the block sign-off times
 * mode shift, whose ports the parent times against the 10 ns budgets above
 * the effect of static IR drop, since each corner is at its nominal supply
 
@@ -257,7 +257,7 @@ The block's sign-off passed at both levels, but some checks are left to the chip
 
 * Metal and active fill and density were not checked. The chip's fill must cover the block.
 * The SRAMs are black boxes of the kit in DRC and LVS, so their insides were not checked. The top's
-  run left the insides of the lanes to the lane's own run, which checked the lane's layout with the
+  run left the insides of the lanes to the lane run, which checked the lane's layout with the
   SRAMs as black boxes there too.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, without the scan outputs, which the
   scan shift check covers instead.
