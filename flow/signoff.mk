@@ -17,7 +17,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
     signoff-scan signoff-scan-lane signoff-scan-top signoff-unknown signoff-unknown-lane signoff-unknown-top \
     signoff-timing-lane signoff-timing-top signoff-flat-timing signoff-clock-slew \
     signoff-current-density signoff-current-density-lane signoff-current-density-top \
-    signoff-wide-metal signoff-pass-through signoff-floorplan
+    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order
 
 signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
@@ -30,7 +30,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary
 
 signoff-checks: signoff-scan signoff-unknown signoff-flat-timing signoff-clock-slew signoff-current-density \
-    signoff-wide-metal signoff-pass-through signoff-floorplan
+    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order
 
 # INPUTS
 # What the flows leave in build/ and what the sign-off runs write beside their reports.
@@ -214,6 +214,12 @@ signoff-floorplan:
 	    --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHECK_MACRO_LEFS)) --channel $(CHANNEL_LIMIT) \
 	    --ratio $(OUTLINE_RATIO) --start $(START_UTILIZATION) --out $(OWN)/floorplan
 
+# PIN ORDER
+# The committed pin tables against the final layouts.
+signoff-pin-order:
+	$(MAKE) --no-print-directory pin-order-check PINS_TOP_DEF=$(CHECK_TOP_DEF) PINS_LANE_DEF=$(CHECK_LANE_DEF) \
+	    PINS=$(OWN)/pin_order
+
 # SUMMARY
 SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     signoff_dse_lane=$(OWN)/levels/dse_lane.log signoff_dse_top=$(OWN)/levels/dse_top.log \
@@ -223,7 +229,7 @@ SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     current_density/lane=$(OWN)/current_density/lane/verdict.txt \
     current_density/top=$(OWN)/current_density/top/verdict.txt \
     wide_metal=$(OWN)/wide_metal/verdict.txt pass_through=$(OWN)/pass_through/verdict.txt \
-    floorplan=$(OWN)/floorplan/verdict.txt
+    floorplan=$(OWN)/floorplan/verdict.txt pin_order=$(OWN)/pin_order/check/verdict.txt
 
 signoff-summary:
 	@python3 scripts/signoff/summary.py $(addprefix --row ,$(SIGNOFF_ROWS)) --pending signoff/pending \
@@ -259,3 +265,4 @@ signoff-selftest:
 	$(call expect_failure,current_spike,signoff-current-density-lane,of the LEF limit,CHECK_LANE_IR=$(SELFTEST)/current_spike/ir)
 	$(call expect_failure,strap_crowded,signoff-wide-metal,edge pairs where,CHECK_TOP_GDS=$(SELFTEST)/strap_crowded/top.gds)
 	$(call expect_failure,lane_moved,signoff-floorplan,channel between,CHECK_TOP_DEF=$(SELFTEST)/lane_moved/top.def)
+	$(MAKE) --no-print-directory pin-order-selftest PINS=$(SELFTEST)/pin_order
