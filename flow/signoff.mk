@@ -17,12 +17,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
     signoff-scan signoff-scan-lane signoff-scan-top signoff-unknown signoff-unknown-lane signoff-unknown-top \
     signoff-timing-lane signoff-timing-top signoff-flat-timing signoff-clock-slew \
     signoff-current-density signoff-current-density-lane signoff-current-density-top \
-    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order
+    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order handoff-model-check
 
 signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	@find $(OWN) -name verdict.txt -not -path '*/selftest/*' -delete 2>/dev/null || true
-	@rm -f $(OWN)/levels/*.log
+	@rm -f $(OWN)/levels/*.log $(HANDOFF_CHECK)/verdict.txt
 	-$(MAKE) --no-print-directory signoff-layouts
 	-$(MAKE) --no-print-directory signoff-lane
 	-$(MAKE) --no-print-directory signoff-top
@@ -30,7 +30,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary
 
 signoff-checks: signoff-scan signoff-unknown signoff-flat-timing signoff-clock-slew signoff-current-density \
-    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order
+    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order handoff-model-check
 
 # INPUTS
 # What the flows leave in build/ and what the sign-off runs write beside their reports.
@@ -38,7 +38,8 @@ SIGNOFF_LAYOUTS ?= $(BUILD)/dse_lane/synth/dse_lane.v $(BUILD)/dse_lane/final/ds
     $(BUILD)/dse_lane/final/dse_lane.gds $(BUILD)/dse_lane/views/dse_lane.lef \
     $(BUILD)/dse_lane/views/dse_lane_slow.lib $(BUILD)/dse_lane/views/dse_lane_typ.lib \
     $(BUILD)/dse_lane/views/dse_lane_fast.lib $(BUILD)/dse_top/synth/dse_top.v \
-    $(BUILD)/dse_top/final/dse_top.def $(BUILD)/dse_top/final/dse_top.gds
+    $(BUILD)/dse_top/final/dse_top.def $(BUILD)/dse_top/final/dse_top.gds \
+    $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv
 CHECK_LANE_NETLIST ?= $(SIGNED)/dse_lane/layout/final.v
 CHECK_TOP_NETLIST ?= $(SIGNED)/dse_top/layout/final.v
 CHECK_LANE_DEF ?= $(BUILD)/dse_lane/final/dse_lane.def
@@ -69,7 +70,7 @@ signoff-layouts:
 	@mkdir -p $(OWN)/layouts
 	@rm -f $(OWN)/layouts/verdict.txt
 	@if $(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) > $(OWN)/layouts/build.log 2>&1; then \
-	    echo "PASS: both levels built to GDS" > $(OWN)/layouts/verdict.txt; \
+	    echo "PASS: both levels built to GDS, with their hand-off views" > $(OWN)/layouts/verdict.txt; \
 	else \
 	    echo "FAIL: the build stopped at: $$(grep -m 1 -E 'Error|No rule|failed' $(OWN)/layouts/build.log)" > $(OWN)/layouts/verdict.txt; \
 	fi
@@ -229,7 +230,8 @@ SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     current_density/lane=$(OWN)/current_density/lane/verdict.txt \
     current_density/top=$(OWN)/current_density/top/verdict.txt \
     wide_metal=$(OWN)/wide_metal/verdict.txt pass_through=$(OWN)/pass_through/verdict.txt \
-    floorplan=$(OWN)/floorplan/verdict.txt pin_order=$(OWN)/pin_order/check/verdict.txt
+    floorplan=$(OWN)/floorplan/verdict.txt pin_order=$(OWN)/pin_order/check/verdict.txt \
+    handoff_models=$(HANDOFF_CHECK)/verdict.txt
 
 signoff-summary:
 	@python3 scripts/signoff/summary.py $(addprefix --row ,$(SIGNOFF_ROWS)) --pending signoff/pending \
@@ -266,3 +268,4 @@ signoff-selftest:
 	$(call expect_failure,strap_crowded,signoff-wide-metal,edge pairs where,CHECK_TOP_GDS=$(SELFTEST)/strap_crowded/top.gds)
 	$(call expect_failure,lane_moved,signoff-floorplan,channel between,CHECK_TOP_DEF=$(SELFTEST)/lane_moved/top.def)
 	$(MAKE) --no-print-directory pin-order-selftest PINS=$(SELFTEST)/pin_order
+	$(MAKE) --no-print-directory handoff-selftest

@@ -96,3 +96,19 @@ reason = "scan flops are swapped in and the four chains stitched by the layout f
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no reset bypass or test point of its own; test_mode is a port of the scan interface that every lane copy receives, read at the top's reset synchronizers"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models and constraints must equal those that make handoff builds from the
+# final layout.
+
+[[rebuilt]]
+committed = "views/dse_lane/dse_lane.lef"
+built = "build/handoff/dse_lane/dse_lane.lef"
+
+[[rebuilt]]
+committed = "views/dse_lane/dse_lane_*.lib"
+built = "build/handoff/dse_lane/dse_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/dse_lane/dse_lane_*.sdc"
+built = "build/handoff/dse_lane/dse_lane_*.sdc"

@@ -75,3 +75,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's own chains stitched by the layout flow; each lane's chains pass to their own ports"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models and constraints must equal those that make handoff builds from the
+# final layout.
+
+[[rebuilt]]
+committed = "views/dse_top/dse_top.lef"
+built = "build/handoff/dse_top/dse_top.lef"
+
+[[rebuilt]]
+committed = "views/dse_top/dse_top_*.lib"
+built = "build/handoff/dse_top/dse_top_*.lib"
+
+[[rebuilt]]
+committed = "views/dse_top/dse_top_*.sdc"
+built = "build/handoff/dse_top/dse_top_*.sdc"
