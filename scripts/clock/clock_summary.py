@@ -92,8 +92,8 @@ def main():
 
     # REPORT
     lines = ["Insertion delay from the clock port to every register and macro clock pin (ns). Sink skew is the",
-             "spread of those arrivals. Path skew is the largest launch less capture latency over related register",
-             "pairs, after reconvergence and without uncertainty.", ""]
+             "spread of those arrivals. Path skew is the timer's clock skew figure for setup and for hold, launch",
+             "less capture latency of a related register pair, after reconvergence and without uncertainty.", ""]
     head = f"{'level':5s} {'clock':7s} {'mode':5s} {'corner':6s} {'sinks':>6s} {'min':>7s} {'max':>7s} {'mean':>7s} " \
            f"{'sink skew':>9s} {'setup path':>10s} {'hold path':>9s}"
     lines += [head, "-" * len(head)]
