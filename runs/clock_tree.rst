@@ -101,9 +101,10 @@ all                  4587  1.212, 1.580, 1.417      0.368 0.534, 0.679, 0.608   
 - The early end is the SRAM clock pins. The transition banks arrive at 1.212 to 1.357 ns and the
   capture bank at 1.245 ns (``B_CLK``) and 1.255 ns (``A_CLK``), 0.06 to 0.2 ns before the flop mean.
   Nothing in the lane's clock step places them, and the tree builder, which works to a skew bound
-  rather than to a latency, left them early. The early launch helps the read paths out of the banks
+  rather than to a latency, left them early. The early launch helps most read paths out of the banks
   (path skew -0.305 to +0.045 ns on the 288 read paths) and costs only the paths into them, which keep
-  at least 2.3 ns of setup.
+  at least 2.3 ns of setup. The worst read path leaves ``u_step0``, whose clock pin is the latest of the
+  banks at 1.357 ns, with +0.044 ns of skew and +0.943 ns of slack.
 - The late end is the capture bank's read registers. The clock step delays three leaf nets by one
   ``sg13g2_buf_2`` each, so that ``B_CLK`` leads all 32 read registers by at least 0.15 ns (aim 0.20 ns).
   The 15 registers behind those buffers end 0.287 to 0.336 ns behind ``B_CLK``, while the 17 others lead
@@ -111,6 +112,9 @@ all                  4587  1.212, 1.580, 1.417      0.368 0.534, 0.679, 0.608   
   its 15 registers are the lane's latest sinks.
 - Between the two ends, the 4566 other flops span 0.177 ns, inside the tree builder's bound of 0.25 ns.
   Gated flops are no later than free ones.
+- The tree builder was held to 0.25 ns of skew, leaves of at most eight pins and a slew aim of 0.15
+  ns. On estimated wires the flow's report at the clock step gave 0.338 ns over the same sinks after the
+  advance, and the routed wires add 0.03 ns to that.
 - Scan does not change the tree. The lane has only ``clk``, and ``reg_clk`` reaches the top's 87 flops
   alone, within 8 ps.
 
