@@ -17,7 +17,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
     signoff-scan signoff-scan-lane signoff-scan-top signoff-unknown signoff-unknown-lane signoff-unknown-top \
     signoff-timing-lane signoff-timing-top signoff-flat-timing signoff-clock-slew \
     signoff-current-density signoff-current-density-lane signoff-current-density-top \
-    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order handoff-model-check
+    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order handoff-model-check clock-report
 
 signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
@@ -30,7 +30,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary
 
 signoff-checks: signoff-scan signoff-unknown signoff-flat-timing signoff-clock-slew signoff-current-density \
-    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order handoff-model-check
+    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order handoff-model-check clock-report
 
 # INPUTS
 # What the flows leave in build/ and what the sign-off runs write beside their reports.
