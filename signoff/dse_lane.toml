@@ -112,3 +112,11 @@ built = "build/handoff/dse_lane/dse_lane_*.lib"
 [[rebuilt]]
 committed = "views/dse_lane/dse_lane_*.sdc"
 built = "build/handoff/dse_lane/dse_lane_*.sdc"
+
+# LANE BENCH
+# The lane's own ports, with the top's record buffer modelled, so that cap_idle is seen while records wait.
+
+[[extra_bench]]
+top = "lane_tb"
+files = ["tb/lane_tb.sv"]
+plusargs = ["+test=credits"]
