@@ -112,7 +112,7 @@ $(LANE)/5_cts.odb: $(LANE)/stamps/cts
 # GLOBAL ROUTE
 # Routes, repair on them and antenna diodes, judged before any detailed routing.
 $(LANE)/stamps/groute: $(LANE)/5_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/lib/route_global.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) flow/lib/route_global.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
 
 $(LANE)/6_groute.odb: private export FLOW_INPUT := $(LANE)/5_cts.odb
 $(LANE)/6_groute.odb: private export FLOW_OUTPUT := $(LANE)/6_groute
@@ -171,6 +171,19 @@ $(LANE)/dse_lane_routed.png: private export PICTURE_DEF := $(LANE)/final/dse_lan
 $(LANE)/dse_lane_routed.png: private export PICTURE_FILE := $(abspath $(LANE))/dse_lane_routed.png
 $(LANE)/dse_lane_routed.png: $(LANE)/final/dse_lane.odb flow/lib/picture_routed.tcl
 	$(call logged,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture_routed.tcl,$(LANE)/logs/picture_routed.log)
+
+# WIRE ESTIMATES
+# The placement and global-route estimates of the worst routed paths against their extraction, at the slow corner.
+.PHONY: lane-wires
+lane-wires: private export DESIGN := dse_lane
+lane-wires: private export BLOCK_SETUP := $(LANE_SETUP)
+lane-wires: private export SDC_FILE := $(LANE_SDC)
+lane-wires: private export MACRO_LEFS := $(LANE_MACRO_LEFS)
+lane-wires: private export FLOW_INPUT := $(LANE)/7_route.odb
+lane-wires: private export FLOW_REPORTS := $(LANE)/reports
+lane-wires: $(LANE)/7_route.odb flow/dse_lane/wires.tcl
+	$(call logged,FLOW_CORNERS=slow CORNER_LIBS_slow="$(LANE_LIBS_slow)" $(PLACE_AND_ROUTE) flow/dse_lane/wires.tcl,$(LANE)/logs/wires.log)
+	@cat $(LANE)/reports/wire_estimates.txt
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL, with the scan outputs taken off and scan held off.

@@ -13,29 +13,31 @@ extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_stage_timing $::env(FLOW_REPORTS) route $transition_bank $capture_bank
 
 # VIOLATIONS
-proc violation_count {} {
+# A corner fails, or setup at a corner is under the routed margin.
+proc repair_count {margin} {
     set count 0
     foreach scene [sta::scenes] {
-        foreach side {max min} {
-            if {[sta::worst_slack_scene $scene $side] < 0.0} {
-                incr count
-            }
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $margin} {
+            incr count
+        }
+        if {[sta::worst_slack_scene $scene min] < 0.0} {
+            incr count
         }
     }
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     expr {$count + [regexp -all -line {\(VIOLATED\)} $limits]}
 }
-set violations [violation_count]
-puts "eco: $violations violations on the routed lane"
+set repairs [repair_count $routed_setup_margin]
+puts "eco: $repairs corners or limits to repair on the routed lane"
 
 # REPAIR
-# Cells change only where a corner fails. Their nets are routed again from the wires that remain, and the
-# fillers make way for them first.
-if {$violations} {
+# Cells change only where a corner fails or setup is under the margin. Their nets are routed again from the wires
+# that remain, and the fillers make way for them first.
+if {$repairs} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

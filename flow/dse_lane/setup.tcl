@@ -65,6 +65,14 @@ set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}
 # Capacitance of the slow and fast corners lies 12% over and under nominal, as the kit's rules are read at sign-off.
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
+# WIRE ESTIMATES
+# Resistance and capacitance per layer fitted to the kit's extraction of the routed lane, with capacitance at nominal
+# and scaled by rc_spread for each corner. The platform's values put Metal5 capacitance at half and resistance at
+# up to four times what is extracted here, and have no corner.
+set wire_capacitance {Metal2 0.142 Metal3 0.176 Metal4 0.138 Metal5 0.164 signal 0.162}   ;# fF/um
+set layer_resistance {Metal2 5.6e-4 Metal3 5.5e-4 Metal4 5.4e-4 Metal5 5.2e-4}               ;# kohm/um
+set signal_wire_resistance 6.0e-4
+
 # SCAN
 set scan_chains 4
 set scan_enable scan_en
@@ -84,7 +92,10 @@ set capture_advance_least 0.15      ;# the least lead that its read path budget 
 set advance_buffer sg13g2_buf_2
 
 # REPAIR
-set setup_margin 0.05
+# Long wires beside others on Metal5 extract up to a third over the fitted values, which the estimates cannot see,
+# so repair before routing aims well past zero. The routed margin is kept on extracted wires.
+set setup_margin 0.35
+set routed_setup_margin 0.15
 set hold_margin 0.10                ;# hold into the SRAMs needs this much at sign-off
 
 # PLACEMENT

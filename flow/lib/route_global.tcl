@@ -4,7 +4,6 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
-set_extraction_rules_file $::env(EXTRACTION_RULES)
 
 # GLOBAL ROUTE
 # The route must close without overflow, since detailed routing would only spend hours on it.

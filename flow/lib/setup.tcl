@@ -56,7 +56,30 @@ proc read_constraints {file} {
 read_constraints $::env(SDC_FILE)
 
 # WIRES
-source $::env(PLATFORM_RC)
+# A block that sets wire_capacitance (fF/um at nominal, by layer and for signal wires before routing) has its
+# estimates take those values, scaled for each corner as its extraction is, because the platform's values fall
+# well short of what the kit's rules extract on its routes. Setting any value ends estimates by extraction rules.
+proc set_wire_estimates {} {
+    source $::env(PLATFORM_RC)
+    if {![info exists ::wire_capacitance]} {
+        return
+    }
+    set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow}}]
+    foreach corner $corners {
+        set corner_option [expr {[info exists ::env(FLOW_CORNERS)] ? [list -corner $corner] : {}}]
+        set scale [expr {[dict get $::rc_spread $corner] / 1000.0}]
+        dict for {layer capacitance} $::wire_capacitance {
+            if {$layer eq "signal"} {
+                set_wire_rc -signal -resistance $::signal_wire_resistance -capacitance [expr {$capacitance * $scale}] \
+                    {*}$corner_option
+            } else {
+                set_layer_rc -layer $layer -resistance [dict get $::layer_resistance $layer] \
+                    -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+            }
+        }
+    }
+}
+set_wire_estimates
 if {[info exists ::env(FLOW_INPUT)]} {
     set_routing_layers -signal $signal_layers -clock $signal_layers
 }
