@@ -233,9 +233,11 @@ LANE_TIMING_VIEWS := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEW_DIR)/dse_lane_
 .PHONY: lane-views
 lane-views: $(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS)
 
-$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): export DESIGN := dse_lane
-$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): export BLOCK_SETUP := $(LANE_SETUP)
-$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): export FLOW_INPUT := $(LANE_VIEW_SOURCE)
+# Private, since the lane's stages are prerequisites of the views and would otherwise take the final database as
+# their input.
+$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): private export DESIGN := dse_lane
+$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): private export BLOCK_SETUP := $(LANE_SETUP)
+$(LANE_VIEW_DIR)/dse_lane.lef $(LANE_VIEW_DIR)/dse_lane.v $(LANE_TIMING_VIEWS): private export FLOW_INPUT := $(LANE_VIEW_SOURCE)
 
 $(LANE)/stamps/abstract: $(LANE_VIEW_SOURCE) FORCE
 	$(call content_stamp,$< $(LANE_SETUP) flow/lib/abstract.tcl,$(TOOL_VERSIONS))
