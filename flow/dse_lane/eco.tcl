@@ -13,25 +13,25 @@ extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_stage_timing $::env(FLOW_REPORTS) route $transition_bank $capture_bank
 
 # VIOLATIONS
-# A corner fails, or setup at a corner is under the routed margin.
-proc repair_count {margin} {
+# Setup or hold at a corner under its margin, or a limit that fails.
+proc repair_count {setup_margin hold_margin} {
     set count 0
     foreach scene [sta::scenes] {
-        if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $margin} {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $setup_margin} {
             incr count
         }
-        if {[sta::worst_slack_scene $scene min] < 0.0} {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin} {
             incr count
         }
     }
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     expr {$count + [regexp -all -line {\(VIOLATED\)} $limits]}
 }
-set repairs [repair_count $routed_setup_margin]
+set repairs [repair_count $routed_setup_margin $hold_margin]
 puts "eco: $repairs corners or limits to repair on the routed lane"
 
 # REPAIR
-# Cells change only where a corner fails or setup is under the margin. Their nets are routed again from the wires
+# Cells change only where a corner is under a margin. Their nets are routed again from the wires
 # that remain, and the fillers make way for them first.
 if {$repairs} {
     remove_fillers
