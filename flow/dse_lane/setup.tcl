@@ -66,10 +66,11 @@ set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}
 
 # WIRE ESTIMATES
-# Resistance and capacitance per layer fitted to the kit's extraction of the routed lane, with capacitance at nominal
-# and scaled by rc_spread for each corner. The platform's values put Metal5 capacitance at half and resistance at
-# up to four times what is extracted here, and have no corner.
-set wire_capacitance {Metal2 0.142 Metal3 0.176 Metal4 0.138 Metal5 0.164 signal 0.162}   ;# fF/um
+# Resistance and capacitance fitted to the kit's extraction of the routed lane, with capacitance at nominal and
+# scaled by rc_spread for each corner. The platform's values put Metal5 capacitance at half and resistance at up
+# to four times what is extracted here, and have no corner. Global routes run longer than the wires that follow
+# them, so the layer values, which global-route estimates use, sit 8% under the fit to the routed lengths.
+set wire_capacitance {Metal2 0.131 Metal3 0.162 Metal4 0.127 Metal5 0.151 signal 0.162}   ;# fF/um
 set layer_resistance {Metal2 5.6e-4 Metal3 5.5e-4 Metal4 5.4e-4 Metal5 5.2e-4}               ;# kohm/um
 set signal_wire_resistance 6.0e-4
 
