@@ -12,7 +12,7 @@ set_extraction_rules_file $::env(EXTRACTION_RULES)
 extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_stage_timing $::env(FLOW_REPORTS) route $transition_bank $capture_bank
 
-# VIOLATIONS
+# MARGINS
 # Setup or hold at a corner under its margin, or a limit that fails.
 proc repair_count {setup_margin hold_margin} {
     set count 0

@@ -93,8 +93,9 @@ set capture_advance_least 0.15      ;# the least lead that its read path budget 
 set advance_buffer sg13g2_buf_2
 
 # REPAIR
-# Long wires beside others on Metal5 extract up to a third over the fitted values, which the estimates cannot see,
-# so repair before routing aims well past zero. The routed margin is kept on extracted wires.
+# One long net in ten extracts a quarter or more over the fitted values, mostly where it runs beside other long
+# wires on Metal5, which no estimate sees. Repair before routing therefore aims well past zero, and the routed
+# margin is kept on extracted wires.
 set setup_margin 0.35
 set routed_setup_margin 0.15
 set hold_margin 0.10                ;# hold into the SRAMs needs this much at sign-off

@@ -58,7 +58,7 @@ read_constraints $::env(SDC_FILE)
 # WIRES
 # A block that sets wire_capacitance (fF/um at nominal, by layer and for signal wires before routing) has its
 # estimates take those values, scaled for each corner as its extraction is, because the platform's values fall
-# well short of what the kit's rules extract on its routes. Setting any value ends estimates by extraction rules.
+# well short of what the kit's rules extract on its routes. Estimates then follow these values, not the rules.
 proc set_wire_estimates {} {
     source $::env(PLATFORM_RC)
     if {![info exists ::wire_capacitance]} {
