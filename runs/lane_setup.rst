@@ -156,9 +156,12 @@ and the same command builds the lane and its views from an empty folder.
 Not checked
 -----------
 
-- Only the slack group of sign-off was run on the new layout. Clocks, electrical limits, DRC, LVS,
-  antennas, IR drop and power were not run by sign-off. The router reports no violation, no antenna
-  violation and no wiring fault.
+- Of sign-off, only slack, electrical limits (19 of 19 items) and clocks (10 of 10, clock-pin slew at
+  typical 81 ps) were run on the new layout, the last two at cfeef1b, whose final DEF equals that of
+  290d822. DRC, LVS, antennas, IR drop, power and the bench were not run by sign-off. The router
+  reports no violation, no antenna violation and no wiring fault.
+- The project's own checks were not run. The flow's final clock tree report gives 170 ps as the
+  largest clock slew at the slow corner.
 - The top was not rebuilt on the new lane views. Its floorplan, placement, clock tree and global route,
   rebuilt with these flow files on the a3f3342 lane views, give DEFs and reports equal to the a3f3342
   build. The lane's new abstract differs from the old one only in pin antenna figures.
