@@ -139,7 +139,13 @@ Cell area, final (um2)          503,846     505,314
 Utilization at placement (%)    53.3        53.3
 Utilization, final (%)          54.2        54.2
 Gcell edges over adjusted cap.  9           5
+Clock skew, slow, final (ns)    0.361       0.428
+Capture bank lead, slow (ns)    0.220       0.242
+Largest clock slew, slow (ps)   170         130
 =============================== =========== ===========
+
+Skew here spans every flop, gated ones included, as in the flow's clock tree report. The port registers
+stay within 0.181 ns of the mean arrival at sign-off.
 
 The floorplan DEF is the same as at a3f3342, and the floorplan check, its self-test and the equivalence
 proof of the placed netlist pass. With the layer values at the full routed fit (commit e647cbd), and
@@ -160,8 +166,8 @@ Not checked
   typical 81 ps) were run on the new layout, the last two at cfeef1b, whose final DEF equals that of
   290d822. DRC, LVS, antennas, IR drop, power and the bench were not run by sign-off. The router
   reports no violation, no antenna violation and no wiring fault.
-- The project's own checks were not run. The flow's final clock tree report gives 170 ps as the
-  largest clock slew at the slow corner.
+- The project's own checks were not run, the clock-path slew check among them. The flow's final clock
+  tree report gives 130 ps as the largest clock slew at the slow corner, under the 0.25 ns limit.
 - The top was not rebuilt on the new lane views. Its floorplan, placement, clock tree and global route,
   rebuilt with these flow files on the a3f3342 lane views, give DEFs and reports equal to the a3f3342
   build. The lane's new abstract differs from the old one only in pin antenna figures.
