@@ -11,9 +11,9 @@ margin. Setup at sign-off is now +0.970 ns, and the classifier path has +1.40 ns
 Cause
 -----
 
-The path passes 18 cells and covers about 1.45 mm from pin to pin. It starts at the capture bank's read registers,
-which sit at the bank's pins (y = 297 um), climbs 290 um into the classifier and then doubles back
-twice over 230 um (x = 606 to 821 um and back), mostly on Metal5. Most of its cells are single-drive
+The path passes 18 cells and covers about 1.45 mm from pin to pin. It starts at the capture bank's
+read registers, which sit at the bank's pins (y = 297 um), climbs 290 um into the classifier and then
+doubles back twice over 230 um (x = 606 to 821 um and back), mostly on Metal5. Most of its cells are single-drive
 gates (``sg13g2_nor4_1``, ``sg13g2_nand3_1``, ``sg13g2_inv_1``, ``sg13g2_nor2_1``) that drive 38 to 60 fF,
 so their delay follows their load almost linearly.
 
@@ -27,9 +27,10 @@ against 0.449 ns on ``net1615``).
 
 On the worst path the extracted slack is +0.565 ns at nominal capacitance and +0.081 ns at the slow
 corner, against +0.899 ns estimated at global route. About 0.48 ns of the loss is therefore the slow
-corner's 12%, and 0.33 ns comes from nets that extract above any estimate. Those nets run for
-200 um or more beside other long wires on Metal5. ``_13102_`` extracts 60.2 fF, of which 45 fF couple
-to two neighbours, against 42.6 fF estimated.
+corner's 12%, and 0.33 ns comes from nets that extract above any estimate. Those nets run 130 to
+240 um on Metal5 beside other long wires. ``_13102_`` extracts 53.8 fF at nominal (60.2 fF at the slow
+corner), of which 45.4 fF is coupling to other signal nets and 22.9 fF of that to two neighbours,
+against 42.6 fF estimated at global route.
 
 Long nets of the worst path on the a3f3342 routes (slow corner, ``make lane-wires`` on that database)
 with the estimates before and after the change:
@@ -112,7 +113,8 @@ ECO and final layout          +0.080       +0.988       +0.129       +0.129
 The worst setup path at placement is the capture bank's read path in both builds, and after the change
 it is the worst path at every stage. It is bound by the bank's clock-to-output time, so placement and
 sizing do not move it. The worst path into the classifier now has +1.403 ns extracted (+1.786 ns
-estimated at placement, +1.647 ns at global route).
+estimated at placement, +1.647 ns at global route). It still has single-drive cells on long wires
+(``sg13g2_buf_1`` on 133 fF, ``sg13g2_inv_1`` on 89 fF), which repair leaves at that slack.
 
 Sign-off, ``signoff run signoff/dse_lane.toml --only slack`` on 290d822, against the a3f3342 sign-off:
 
