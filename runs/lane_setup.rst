@@ -32,8 +32,9 @@ corner's 12%, and 0.33 ns comes from nets that extract above any estimate. Those
 corner), of which 45.4 fF is coupling to other signal nets and 22.9 fF of that to two neighbours,
 against 42.6 fF estimated at global route.
 
-Long nets of the worst path on the a3f3342 routes (slow corner, ``make lane-wires`` on that database)
-with the estimates before and after the change:
+Long nets of the worst path on the a3f3342 routes at the slow corner, with the estimates before and
+after the change. The figures come from ``flow/dse_lane/wires.tcl`` (``make lane-wires``) run on the
+a3f3342 routed database, once with the a3f3342 lane settings and once with those of 290d822.
 
 ============ ================= ======= ====================== ============== ====================
 Net          Driver            Routed  C (fF), placement,     C (fF)         Driver delay (ns),
