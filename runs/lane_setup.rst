@@ -117,21 +117,23 @@ sizing do not move it. The worst path into the classifier now has +1.403 ns extr
 estimated at placement, +1.647 ns at global route). It still has single-drive cells on long wires
 (``sg13g2_buf_1`` on 133 fF, ``sg13g2_inv_1`` on 89 fF), which repair leaves at that slack.
 
-Sign-off, ``signoff run signoff/dse_lane.toml --only slack`` on 290d822, against the a3f3342 sign-off:
+Sign-off, ``signoff run signoff/dse_lane.toml --only slack`` on 290d822, against the a3f3342 sign-off.
+Its setup figure at each corner is the least of setup, recovery and output setup:
 
 =============================== =========== ===========
-Item (mode func)                a3f3342     290d822
+Figure (mode func)              a3f3342     290d822
 =============================== =========== ===========
 Setup, slow (ns)                +0.077      +0.970
-Setup, typical (ns)             +3.285      +3.138
-Setup, fast (ns)                +3.495      +3.401
+Setup, typical (ns)             +2.004      +2.319
+Setup, fast (ns)                +2.598      +2.833
 Hold, slow (ns)                 +0.370      +0.378
 Hold, typical (ns)              +0.194      +0.220
 Hold, fast (ns)                 +0.104      +0.122
 =============================== =========== ===========
 
-Mode shift gives the same hold figures and at least 28.5 ns of setup slack. All 42 items passed. The
-worst setup path at sign-off is ``u_capture.u_bank.u_macro/B_DOUT[16]`` to ``u_capture.pair[16]``.
+Mode shift gives the same hold figures and setup figures of +27.219, +28.153 and +28.667 ns. All 42
+items passed. The worst setup path at sign-off is ``u_capture.u_bank.u_macro/B_DOUT[16]`` to
+``u_capture.pair[16]``.
 
 =============================== =========== ===========
 Figure                          a3f3342     290d822
@@ -145,6 +147,9 @@ Gcell edges over adjusted cap.  9           5
 Clock skew, slow, final (ns)    0.361       0.428
 Capture bank lead, slow (ns)    0.220       0.242
 Largest clock slew, slow (ps)   170         130
+Routed wire (m)                 2.182       2.157
+Static IR drop, VDD / VSS (%)   0.081/0.104 0.076/0.063
+Power, workload (mW)            20.77       21.17
 =============================== =========== ===========
 
 Skew here spans every flop, gated ones included, as in the flow's clock tree report. The port registers
@@ -165,10 +170,11 @@ and the same command builds the lane and its views from an empty folder.
 Not checked
 -----------
 
-- Of sign-off, only slack, electrical limits (19 of 19 items) and clocks (10 of 10, clock-pin slew at
-  typical 81 ps) were run on the new layout, the last two at cfeef1b, whose final DEF equals that of
-  290d822. DRC, LVS, antennas, IR drop, power and the bench were not run by sign-off. The router
-  reports no violation, no antenna violation and no wiring fault.
+- Sign-off ran on the new layout with ``--only`` for slack, electrical limits (19 of 19 items), clocks
+  (10 of 10, clock-pin slew at typical 81 ps), placement, macros, grid, routing, antenna, power and IR
+  drop, all passing. Slack ran at 290d822 and again, with the same figures, at cfeef1b, whose final DEF
+  equals that of 290d822. The other groups ran at cfeef1b. DRC, LVS, the bench, gate-level simulation
+  and the record were not run.
 - The project's own checks were not run, the clock-path slew check among them. The flow's final clock
   tree report gives 130 ps as the largest clock slew at the slow corner, under the 0.25 ns limit.
 - The top was not rebuilt on the new lane views. Its floorplan, placement, clock tree and global route,
