@@ -97,6 +97,9 @@ proc path_stages {through} {
             lappend stages [list $net $driver_cell [expr {$driver_time - $driver_start}] [expr {$time - $driver_time}]]
             set last_input $time
             set driver {}
+        } else {
+            # The start register's clock pin, so that its first stage counts from the clock edge.
+            set last_input $time
         }
     }
     if {$slack eq ""} {
