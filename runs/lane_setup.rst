@@ -177,7 +177,10 @@ Not checked
   and the record were not run.
 - The project's own checks were not run, the clock-path slew check among them. The flow's final clock
   tree report gives 130 ps as the largest clock slew at the slow corner, under the 0.25 ns limit.
-- The top was not rebuilt on the new lane views. Its floorplan, placement, clock tree and global route,
+- The top was not routed on the new lane views. Its floorplan, placement, clock tree and global route,
   rebuilt with these flow files on the a3f3342 lane views, give DEFs and reports equal to the a3f3342
-  build. The lane's new abstract differs from the old one only in pin antenna figures.
+  build. The lane's new abstract differs from the old one only in pin antenna figures. On the new
+  lane views the top reaches global route with setup +1.547 ns (+1.879 ns on the old views), paths
+  into the lanes +1.718 ns (+2.115), paths out of them +1.923 ns (+2.281) and hold +0.084 ns at the
+  fast corner (+0.082).
 - Flat timing across the levels was not rerun.
