@@ -18,11 +18,12 @@ write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
 extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_top_stage $::env(FLOW_REPORTS)/route $lane_cell
-set violations [timing_violations]
+set violations [timing_violations $eco_hold_floor]
 puts "eco: $violations violations on the routed top"
 
 # REPAIR
-# Cells change only where a corner fails. Unchanged cells are locked while the new ones find sites, their nets
+# Cells change only where a corner fails, or where hold keeps less than the floor, since flat timing across
+# both levels reads hold a little lower. Unchanged cells are locked while the new ones find sites, their nets
 # are routed again from the wires that remain, and the fillers make way first.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
@@ -46,7 +47,7 @@ for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     write_def $::env(FLOW_OUTPUT).def
     extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
     report_top_stage $::env(FLOW_REPORTS)/round_$round $lane_cell
-    set violations [timing_violations]
+    set violations [timing_violations $eco_hold_floor]
     puts "eco: $violations violations after round $round"
 }
 set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]

@@ -767,14 +767,16 @@ proc check_top_port_buffers {pattern diode} {
 }
 
 # ECO
-# Corners and sides that miss, and cells over their slew, load or fanout limits.
-proc timing_violations {} {
+# Corners that miss setup or keep less than the floor of hold slack, and cells over their slew, load or fanout
+# limits.
+proc timing_violations {hold_floor} {
     set count 0
     foreach scene [sta::scenes] {
-        foreach side {max min} {
-            if {[sta::worst_slack_scene $scene $side] < 0.0} {
-                incr count
-            }
+        if {[sta::worst_slack_scene $scene max] < 0.0} {
+            incr count
+        }
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_floor} {
+            incr count
         }
     }
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}

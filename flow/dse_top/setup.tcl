@@ -133,6 +133,7 @@ set antenna_margin 30               ;# percent below the ratios, for the parts o
 set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
 set route_rounds 3                  ;# further routes from the wires that a route leaves with markers
 set eco_rounds 2                    ;# repairs on extracted wires, each with a route of its own
+set eco_hold_floor 0.05             ;# ns of hold slack under which the routed top is repaired again
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of each corner's extraction over nominal
 
