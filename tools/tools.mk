@@ -16,3 +16,6 @@ export LAYOUT_HOOKS := tools/layout.tcl
 # $(call prove_equal,TOP,FILELIST,NETLIST,STAGES,WORKDIR,PARAMETER,REMOVED_PORT,HELD_PORTS)
 EQUIVALENCE_BUDGET_S ?= 1800
 prove_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7) $(8)
+
+# $(call prove_netlists_equal,TOP,GOLDEN,CANDIDATE,WORKDIR,LIBS,CLOCKS), two netlists register by register
+prove_netlists_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_netlists.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
