@@ -22,9 +22,9 @@ set violations [timing_violations $eco_hold_floor]
 puts "eco: $violations violations on the routed top"
 
 # REPAIR
-# Cells change only where a corner fails, or where hold keeps less than the floor, since flat timing across
-# both levels reads hold a little lower. Unchanged cells are locked while the new ones find sites, their nets
-# are routed again from the wires that remain, and the fillers make way first.
+# Cells change only where a corner fails, or where hold keeps less than the floor. Unchanged cells are locked
+# while the new ones find sites, their nets are routed again from the wires that remain, and the fillers make
+# way first.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     set before [placed_masters]
@@ -32,7 +32,7 @@ for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     repair_design_margins $slew_margin $cap_margin
     size_up_clock_drivers $clock_ports slow $clock_slew_aim
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     set locked [lock_unchanged_cells $before]
     detailed_placement
     unlock_cells $locked

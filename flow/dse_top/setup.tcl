@@ -133,7 +133,11 @@ set antenna_margin 30               ;# percent below the ratios, for the parts o
 set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
 set route_rounds 3                  ;# further routes from the wires that a route leaves with markers
 set eco_rounds 2                    ;# repairs on extracted wires, each with a route of its own
-set eco_hold_floor 0.05             ;# ns of hold slack under which the routed top is repaired again
+# Flat timing over both levels reads hold at the top's input registers up to 40 ps lower than the routed top's
+# own extraction does. The routed top is therefore repaired wherever it keeps less than the lane's 0.1 ns plus
+# that gap, and the repair leaves 10 ps more, so that its new wires do not start another round.
+set eco_hold_floor 0.14             ;# ns of hold slack under which the routed top is repaired again
+set eco_hold_margin 0.15            ;# ns of hold slack that the repair of the routed top leaves
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of each corner's extraction over nominal
 
