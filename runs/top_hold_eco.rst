@@ -31,7 +31,7 @@ Check                                           Result    Note
 =============================================== ========= ===============================================
 Sign-off ``equiv`` (final against synthesis)    pass      6 of 6 items
 Sign-off ``rtl`` (final against RTL)            pass      6 of 6 items
-Sign-off ``gatesim``                            fail      9 of 10 tests, every run from random starts
+Sign-off ``gatesim``                            fail      9 of 10 tests, each from its first random start
 Proof of ``8_eco.v`` against ``7_route.v``      pass      registers paired by name, lanes at their pins
 Simulation models of both finals, compared      equal     3438 register, lane input and output points
 Lane 0 inputs, cycle by cycle                   equal     every cycle up to the first wrong record
@@ -56,7 +56,7 @@ classifies symbols wrongly and the records carry wrong flags. A real device clea
 the clear acts on the level. Only a two-state simulation misses it.
 
 Which seeds hit this depends on how the simulator deals the random values over the variables of the whole
-model, and any change of the netlist deals them again. The failure was therefore never caused by the repair:
+model, and any change of the netlist deals them again. The repair therefore did not cause the failure:
 
 ================================================= ==========================================
 Netlist (bench ``workload``)                      Random starts that fail, of those tried
