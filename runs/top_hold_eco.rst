@@ -33,9 +33,14 @@ Sign-off ``equiv`` (final against synthesis)    pass      6 of 6 items
 Sign-off ``rtl`` (final against RTL)            pass      6 of 6 items
 Sign-off ``gatesim``                            fail      9 of 10 tests, each from its first random start
 Proof of ``8_eco.v`` against ``7_route.v``      pass      registers paired by name, lanes at their pins
+Proof of the final netlist against RTL          pass      the lane's job, lanes as boxes, by hand
 Simulation models of both finals, compared      equal     3438 register, lane input and output points
 Lane 0 inputs, cycle by cycle                   equal     every cycle up to the first wrong record
 =============================================== ========= ===============================================
+
+The proof against RTL used the job of the lane's placed-netlist proof, with ``dse_lane`` as a box in the
+reference and both clocks listed. It lets the reference power up in whatever state serves, so like the
+sign-off checks it cannot see a fault of the start state.
 
 The gate-level simulation reads the top's netlist with its buffers folded away, and runs each lane from its
 RTL, as the sign-off command does for a hardened block at the top. We compared the simulation models of the
