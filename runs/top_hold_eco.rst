@@ -153,5 +153,6 @@ Open
   pulse makes every reset net fall once whatever its start value. With that change all nine tests passed
   from seeds 1 to 8 on the 43071b6 netlist, and the synthesized netlist passed seeds 1, 2, 3, 23, 26 and 31.
   On a copy of the project with that bench, the sign-off command's ``bench`` (14 of 14) and ``gatesim``
-  (20 of 20) passed on the 43071b6 layout. The bench itself is not changed here.
+  (20 of 20) passed on the 43071b6 layout, and so did ``coverage`` and ``mutants`` with the same five
+  survivors as before. The bench itself is not changed here.
 - No whole sign-off run was made on the repaired top.
