@@ -710,7 +710,8 @@ module dse_tb;
   endtask
 
   // START with the memory stream idle, so that the bench counts the same holds as HOLD_COUNT
-  task automatic start_stream(input int gap, input bit write_first_segment = 1'b1);
+  task automatic start_stream(input int gap, input bit write_first_segment = 1'b1,
+                              input int end_word = -1);
     if (write_first_segment)
       reg_write_word(REG_SEG_START, 32'(first_segment));
     arm_scoreboard();
@@ -723,7 +724,7 @@ module dse_tb;
     words_accepted = 0;
     holds = 0;
     count_holds = 1'b1;
-    offer_stream(word_count, gap);
+    offer_stream(end_word < 0 ? word_count : end_word, gap);
   endtask
 
   function automatic int lanes_done();
@@ -1138,6 +1139,170 @@ module dse_tb;
       reg_expect(placed_rule(i, (i + i / 8) % 4), rule_writes[i][31:0]);
   endtask
 
+  // STALL AND RESUME
+
+  localparam logic [15:0] PLAIN_SYMBOL = 16'hC000;     // Run-Test/Idle
+  localparam logic [15:0] MARK_SYMBOL = 16'h25A1;      // Shift-DR, data 5A, shift valid
+  localparam logic [31:0] MARK_FLAGS = 32'h0101_0101;  // every expression at symbol 0 of a group
+  localparam int STALL_SEGMENTS = 12;
+  localparam int HELD_STEP_DELAY = 5;                  // match_ready to the held step
+  localparam int RECORD_DELAY = 10;                    // last step of a group to match_valid
+  localparam int READ_LEAD = 7;                        // read of a pair to its step
+  localparam int SLOT_READY_DELAY = 3;                 // last read of a slot to mem_ready
+  localparam int STALL_HOLDS = 100;
+
+  bit marked [STALL_SEGMENTS][64];
+  bit stall_watch;
+  int stall_cycle;
+  int ready_cycle;
+  int fall_cycle;
+  int rise_cycle;
+  int probe_cycle;
+  logic [63:0] probe_record;
+
+  always @(posedge clk) begin : stall_monitor
+    if (stall_watch) begin
+      if (match_ready === 1'b1 && ready_cycle < 0)
+        ready_cycle = stall_cycle;
+      if (mem_valid === 1'b1 && mem_ready === 1'b0 && fall_cycle < 0)
+        fall_cycle = stall_cycle;
+      if (mem_ready === 1'b1 && fall_cycle >= 0 && rise_cycle < 0)
+        rise_cycle = stall_cycle;
+      if (match_valid === 1'b1 && match_ready === 1'b1 && match_data === probe_record)
+        probe_cycle = stall_cycle;
+    end
+    stall_cycle = stall_cycle + 1;
+  end
+
+  // A case built in the bench: one rule an expression hits MARK_SYMBOL, and a marked
+  // group carries it as its first symbol. Each segment repeats the previous one's last
+  // four groups.
+  task automatic build_stall_case(input string name, input logic [25:0] base, input int pairs);
+    logic [15:0] symbol [2];
+    int total;
+    int segment;
+    case_name = name;
+    first_segment = base;
+    word_count = 256 * pairs;
+    for (int s = 1; s < 2 * pairs; s++)
+      for (int group = 0; group < 4; group++)
+        marked[s][group] = marked[s - 1][60 + group];
+    for (int word = 0; word < word_count; word++)
+      for (int half = 0; half < 2; half++) begin
+        segment = 2 * (word / 256) + half;
+        symbol[half] = (word % 4 == 0 && marked[segment][(word % 256) / 4]) ? MARK_SYMBOL : PLAIN_SYMBOL;
+        stream[word][32 * half +: 32] = {PLAIN_SYMBOL, symbol[half]};
+      end
+    total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_base[lane] = total;
+      for (int s = lane; s < 2 * pairs; s += 4)
+        for (int group = 0; group < 64; group++)
+          if (marked[s][group] && (group >= 4 || s == 0)) begin
+            records[total] = {base + 26'(s), 6'(group), MARK_FLAGS};
+            total++;
+          end
+      lane_count[lane] = total - lane_base[lane];
+    end
+    record_total = total;
+  endtask
+
+  task automatic load_mark_tables();
+    for (int expression = 0; expression < 4; expression++) begin
+      reg_write_word(rule_address(expression, 0, 0, 0), {16'hFFFF, MARK_SYMBOL});
+      reg_write_word(rule_address(expression, 0, 1, 0), 32'h8000_0001);
+      for (int half = 0; half < 2; half++) begin
+        reg_write_word(table_address(expression, 0, half, 0), 32'h0);
+        reg_write_word(table_address(expression, 1, half, 0), 32'h4040_4040);
+      end
+    end
+  endtask
+
+  task automatic clear_marks();
+    for (int s = 0; s < STALL_SEGMENTS; s++)
+      for (int group = 0; group < 64; group++)
+        marked[s][group] = 1'b0;
+  endtask
+
+  task automatic arm_stall_monitor(input logic [63:0] probe);
+    repeat (2) @(negedge clk);
+    probe_record = probe;
+    ready_cycle = -1;
+    fall_cycle = -1;
+    rise_cycle = -1;
+    probe_cycle = -1;
+    stall_watch = 1'b1;
+  endtask
+
+  task automatic check_resume(input string label, input int probe_expected);
+    if (ready_cycle < 0 || probe_cycle < 0)
+      fail($sformatf("%s: match_ready at %0d, probe record at %0d", label, ready_cycle, probe_cycle));
+    else if (probe_cycle - ready_cycle != probe_expected)
+      fail($sformatf("%s: probe record %0d cycles after match_ready rose, expected %0d", label,
+                     probe_cycle - ready_cycle, probe_expected));
+    $display("%s: probe record %0d cycles after match_ready rose", label, probe_cycle - ready_cycle);
+  endtask
+
+  // Lane 3 fills its queue in segment 3 and holds before the last step of group 18 (pair
+  // 75), with both its slots full, so the memory stream waits before segment pair 5. The
+  // stream offers a word in every cycle, so HOLD_COUNT spans the fall and rise of mem_ready.
+  task automatic stall_mid_segment();
+    int expected_rise;
+    clear_marks();
+    for (int group = 4; group < 18; group++)
+      marked[3][group] = 1'b1;
+    marked[3][30] = 1'b1;
+    build_stall_case("stall_a", 26'h100, 6);
+    ready_mode = READY_NEVER;
+    arm_stall_monitor({26'h103, 6'd30, MARK_FLAGS});
+    start_stream(0);
+    while (fall_cycle < 0)
+      @(negedge clk);
+    repeat (STALL_HOLDS - 1) @(negedge clk);
+    ready_mode = READY_ALWAYS;
+    finish_stream();
+    stall_watch = 1'b0;
+    check_resume("stall_a", HELD_STEP_DELAY + 2 * 4 * (30 - 18) + RECORD_DELAY);
+    expected_rise = HELD_STEP_DELAY + 2 * (255 - 75) - READ_LEAD + SLOT_READY_DELAY;
+    if (rise_cycle < 0 || rise_cycle - ready_cycle != expected_rise)
+      fail($sformatf("stall_a: mem_ready rose %0d cycles after match_ready, expected %0d",
+                     rise_cycle - ready_cycle, expected_rise));
+    reg_expect(REG_HOLD_COUNT, 32'(ready_cycle + expected_rise - fall_cycle));
+    $display("stall_a: mem_ready rose %0d cycles after match_ready, %0d hold cycles expected",
+             rise_cycle - ready_cycle, ready_cycle + expected_rise - fall_cycle);
+  endtask
+
+  // Lane 2 ends segment 2 with a full queue and waits for segment 6, which the stream
+  // brings later. It takes pairs 0 to 2 of segment 6 and holds before pair 3.
+  task automatic stall_between_segments();
+    clear_marks();
+    for (int group = 50; group < 64; group++)
+      marked[2][group] = 1'b1;
+    marked[6][8] = 1'b1;
+    build_stall_case("stall_b", 26'h200, 4);
+    ready_mode = READY_NEVER;
+    arm_stall_monitor({26'h206, 6'd8, MARK_FLAGS});
+    start_stream(0, 1'b1, 2 * 256);
+    wait_words(2 * 256);
+    repeat (800) @(negedge clk);
+    resume_stream(word_count);
+    wait_words(word_count);
+    repeat (60) @(negedge clk);
+    ready_mode = READY_ALWAYS;
+    finish_stream();
+    stall_watch = 1'b0;
+    check_resume("stall_b", HELD_STEP_DELAY + 2 * 4 * 8 + RECORD_DELAY);
+    if (fall_cycle >= 0)
+      fail("stall_b: the memory stream waited");
+    reg_expect(REG_HOLD_COUNT, 32'h0);
+  endtask
+
+  task automatic run_stall_resume();
+    load_mark_tables();
+    stall_mid_segment();
+    stall_between_segments();
+  endtask
+
   task automatic check_register_map();
     logic [15:0] rule_lines [6] = '{16'h0000, 16'h0002, 16'h0004, 16'h0008, 16'h0040, 16'h0080};
     reg_expect(REG_CTRL, 32'h0);
@@ -1363,6 +1528,8 @@ module dse_tb;
     reg_reset_epoch = 0;
     request_epoch = 0;
     half_toggle = 1'b0;
+    stall_watch = 1'b0;
+    stall_cycle = 0;
     traffic_on = 1'b0;
     traffic_count = 0;
     pass_samples = 0;
@@ -1420,6 +1587,7 @@ module dse_tb;
       "backpressure": run_backpressure();
       "start": run_start();
       "heartbeat": run_heartbeat();
+      "stall_resume": run_stall_resume();
       default: fail({"no run named ", test_name});
     endcase
     finish_bench();
