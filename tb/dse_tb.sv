@@ -1235,6 +1235,20 @@ module dse_tb;
     stall_watch = 1'b1;
   endtask
 
+  // The stall waits end the run on a fault, so that a broken stream fails here instead of
+  // running into the watchdog.
+  task automatic stall_wait(input string label, input int words, input bit fall);
+    longint limit;
+    limit = cycle + 4 * longint'(word_count) + 4000;
+    while ((fall ? fall_cycle < 0 : words_accepted < words) && cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit) begin
+      fail($sformatf("%s: %s never came, %0d words taken", label,
+                     fall ? "a memory stream hold" : $sformatf("word %0d", words), words_accepted));
+      finish_bench();
+    end
+  endtask
+
   task automatic check_resume(input string label, input int probe_expected);
     if (ready_cycle < 0 || probe_cycle < 0)
       fail($sformatf("%s: match_ready at %0d, probe record at %0d", label, ready_cycle, probe_cycle));
@@ -1258,20 +1272,22 @@ module dse_tb;
     ready_mode = READY_NEVER;
     arm_stall_monitor({26'h103, 6'd30, MARK_FLAGS});
     start_stream(0);
-    while (fall_cycle < 0)
-      @(negedge clk);
+    stall_wait("stall_a", 0, 1'b1);
     repeat (STALL_HOLDS - 1) @(negedge clk);
     ready_mode = READY_ALWAYS;
     finish_stream();
     stall_watch = 1'b0;
     check_resume("stall_a", HELD_STEP_DELAY + 2 * 4 * (30 - 18) + RECORD_DELAY);
     expected_rise = HELD_STEP_DELAY + 2 * (255 - 75) - READ_LEAD + SLOT_READY_DELAY;
-    if (rise_cycle < 0 || rise_cycle - ready_cycle != expected_rise)
+    if (rise_cycle < 0)
+      fail("stall_a: mem_ready never rose");
+    else if (rise_cycle - ready_cycle != expected_rise)
       fail($sformatf("stall_a: mem_ready rose %0d cycles after match_ready, expected %0d",
                      rise_cycle - ready_cycle, expected_rise));
+    else
+      $display("stall_a: mem_ready rose %0d cycles after match_ready, %0d hold cycles",
+               expected_rise, ready_cycle + expected_rise - fall_cycle);
     reg_expect(REG_HOLD_COUNT, 32'(ready_cycle + expected_rise - fall_cycle));
-    $display("stall_a: mem_ready rose %0d cycles after match_ready, %0d hold cycles expected",
-             rise_cycle - ready_cycle, ready_cycle + expected_rise - fall_cycle);
   endtask
 
   // Lane 2 ends segment 2 with a full queue and waits for segment 6, which the stream
@@ -1285,10 +1301,10 @@ module dse_tb;
     ready_mode = READY_NEVER;
     arm_stall_monitor({26'h206, 6'd8, MARK_FLAGS});
     start_stream(0, 1'b1, 2 * 256);
-    wait_words(2 * 256);
+    stall_wait("stall_b", 2 * 256, 1'b0);
     repeat (800) @(negedge clk);
     resume_stream(word_count);
-    wait_words(word_count);
+    stall_wait("stall_b", word_count, 1'b0);
     repeat (60) @(negedge clk);
     ready_mode = READY_ALWAYS;
     finish_stream();
@@ -1300,6 +1316,8 @@ module dse_tb;
   task automatic run_stall_resume();
     load_mark_tables();
     stall_mid_segment();
+    if (errors > 0)
+      finish_bench();
     stall_between_segments();
   endtask
 
