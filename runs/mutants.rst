@@ -7,7 +7,8 @@ and five in the top's. We worked each one through the RTL and through the Bentbi
 specification and interface, to find whether it changes any output in any cycle and, where it
 does, whether the documents fix that cycle. One survivor now fails a new lane-level run. Five
 change no output at the ports that their bench can see. Two change only the cycle in which a
-held lane resumes, which the documents leave free, so we wrote no test for them.
+held lane resumes. The Bentbill-DSE interface, Holds and resume, now fixes those cycles, and
+the top bench's run ``stall_resume`` fails on both.
 
 Survivors
 =========
@@ -21,8 +22,8 @@ lane  99 (c)  ``records_idle`` ignores the queue count     lane ``cap_idle`` onl
 top   5       ``u_merge.rec_data_q`` not reset             none                            no test can reach it
 top   21      ``u_config.u_req_sync.stage2_q`` not reset   none                            no test can reach it
 top   28      ``request_write_q`` of ``u_lane2`` not reset none                            no test can reach it
-top   99 (c)  hold test inverted in ``u_lane3``            record and ``mem_ready`` timing cycles left free
-top   103 (c) step index bit 1 stuck at 1 in ``u_lane2``   record and ``mem_ready`` timing cycles left free
+top   99 (c)  hold test inverted in ``u_lane3``            record and ``mem_ready`` timing caught by ``stall_resume``
+top   103 (c) step index bit 1 stuck at 1 in ``u_lane2``   record and ``mem_ready`` timing caught by ``stall_resume``
 ===== ======= ============================================ =============================== =====================
 
 A (c) after the number marks the draw in control logic.
@@ -66,10 +67,69 @@ first pair of a segment is at entry 0 of the class queue, ``keep_head`` is read 
 cycles after its load, and IDLE is never 1 while a lane queue holds a record, the last one
 with lane 99's change applied to ``u_lane0``. None fired, and every run passed.
 
-The two timing survivors would need a stated hold position and a stated latency. The
-interface says only that a lane holds at a step boundary when its queue is full, and gives no
-latency from ``match_ready`` or ``rec_credit`` to the next record or to ``mem_ready``, so
-either hold position meets it.
+Top run stall_resume
+====================
+
+The interface now states that a lane holds only before the last step of a group, and only
+while its queue holds eight records, with four latencies counted from the RTL's registers:
+
+* ``match_ready`` 1 after a full stall to the held step, 5 cycles
+* the last step of a group to its record on ``match_valid``, 10 cycles
+* a step to the capture read four pairs on, 1 cycle, so a slot's last pair is read 7 cycles
+  before its step
+* the last read of a slot to ``mem_ready`` rising, 3 cycles, when the stream waits only for
+  that slot
+
+The run ``stall_resume`` of ``tb/dse_tb.sv`` builds its own case. One rule of each expression
+hits a marker symbol (Shift-DR, data 5A), word 1 of each table flags the first symbol of a
+pair, and the stream carries the marker in chosen groups. Every record is checked against the
+list that the run builds. In both parts ``match_ready`` is held low until the stall is
+complete and is 1 from cycle R on.
+
+* Part a. Lane 3 fills its queue with groups 4 to 17 of segment 3 and holds before pair 75.
+  Both of its slots are full, so the stream waits at segment pair 5, and ``match_ready``
+  rises about 100 hold cycles later. The run checks the record of group 30 at R + 111, ``mem_ready``
+  rising at R + 361 and HOLD_COUNT equal to the cycles from the fall of ``mem_ready`` to
+  R + 360.
+* Part b. Lane 2 fills its queue with groups 50 to 63 of segment 2, so the queue is full
+  when the segment ends. The stream brings segment 6 about 800 cycles later, and the lane
+  takes pairs 0 to 2 and holds before pair 3. The run checks the record of group 8 of
+  segment 6 at R + 79, and HOLD_COUNT 0.
+
+Each mutant was applied to a copy of the RTL outside the checkout, in its own lane instance
+alone, and the run was built from that copy in Verilator and in the simulator.
+
+================== ================ ============== ============ ================ ======
+RTL                a, group 30      a, mem_ready   a, HOLD      b, group 8       run
+================== ================ ============== ============ ================ ======
+clean              R + 111          R + 361        462          R + 79           pass
+99 in ``u_lane3``  R + 113          R + 363        464 (462)    R + 79           fail
+103 in ``u_lane2`` R + 111          R + 361        462          R + 83           fail
+================== ================ ============== ============ ================ ======
+
+Both simulators give the same cycles. In Verilator, with mutant 99::
+
+    BENCH FAIL at 30201.483 ns: stall_a: probe record 113 cycles after match_ready rose, expected 111
+    BENCH FAIL at 30201.483 ns: stall_a: mem_ready rose 363 cycles after match_ready, expected 361
+    BENCH FAIL at 30376.483 ns: register 0007 reads 000001d0, expected 000001ce (mask ffffffff)
+
+With mutant 103::
+
+    BENCH FAIL at 51626.483 ns: stall_b: probe record 83 cycles after match_ready rose, expected 79
+
+The sign-off command's own draw of both mutants fails with the same lines. The other checks
+of the run were each seen to fail once on a spoiled copy of the RTL or of the bench: a probe
+record that the stream never carries, hold cycles counted without ``mem_ready`` low (the
+HOLD_COUNT of part b), a stream that never holds, and a word that never comes. The waits of
+the run end it on such a fault, so a broken stream fails within the run and does not run into
+the watchdog. The clean RTL passes all eleven runs in Verilator and in the simulator, and
+``stall_resume`` also passes in Verilator from three random start states. The run takes
+0.15 s in Verilator, and the eleven runs 4.4 s together.
+
+The run counts for the top's sign-off only once the bench list of ``design.json`` has it::
+
+    "+test=heartbeat",
+    "+test=stall_resume"
 
 Lane testbench
 ==============
@@ -119,7 +179,12 @@ lane                           28 of 30      19 of 20      10 runs pass
 lane with the extra bench      28 of 30      20 of 20      10 runs pass
 top, before (a3f3342)          27 of 30      18 of 20      10 runs pass
 top                            27 of 30      18 of 20      10 runs pass
+top with ``stall_resume``      27 of 30      20 of 20      11 runs pass
 ============================== ============= ============= =============
+
+The last row is the same command at commit ec6e97c, with a configuration outside the checkout
+whose design description lists ``stall_resume``. Mutants 99 and 103 are caught there by
+``stall_resume``, and no other verdict changed. Coverage is unchanged.
 
 The sign-off command notes that at a release only the design's own bench binds, which leaves
 the lane at 19 of 20 in control logic. The top bench is unchanged. Its ten runs took 9.6 s
@@ -134,4 +199,7 @@ Not checked
   in the lane's configuration.
 * No proof was run for the five survivors that reach no port. They rest on the reasons above
   and on the assertions in the ten runs.
-* The two timing survivors have no test.
+* The ``stall_resume`` row rests on a design description outside the checkout, since the run
+  is not yet in the bench list.
+* The latencies were confirmed on the RTL in the two patterns of ``stall_resume`` only. No
+  figure is stated for a resume while records of several lanes wait in the merge.
