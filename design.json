@@ -64,7 +64,8 @@
       "+test=reset_both +seed=2",
       "+test=backpressure",
       "+test=start",
-      "+test=heartbeat"
+      "+test=heartbeat",
+      "+test=stall_resume"
     ]
   },
   "spec": "doc/specification.rst",

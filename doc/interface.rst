@@ -83,10 +83,73 @@ rising edge where ``match_valid`` and ``match_ready`` are both 1.
 while ``match_valid`` is 1 and ``match_ready`` is 0.
 
 The host may hold ``match_ready`` low for any time. Records then wait in the
-top's four record buffers of each lane and in each lane's queue of eight. When
-a lane's queue is full it holds at a step boundary, its capture slots fill and
-``mem_ready`` falls. No record is lost. To keep the full rate, the block
-needs ``match_ready`` high for at least half the cycles on average.
+match stream register and its skid register, in the top's four record buffers
+of each lane and in each lane's queue of eight. When a lane's queue is full the
+lane holds, its capture slots fill and ``mem_ready`` falls. No record is lost.
+To keep the full rate, the block needs ``match_ready`` high for at least half
+the cycles on average.
+
+Holds and resume
+----------------
+
+A lane holds only before the last step of a group (the step of pair 4g + 3 of
+a segment), and only while its queue holds eight records. Every other step
+issues whether or not the queue is full. A lane with a full queue therefore
+still takes the first three steps of the next group, also when that group is
+the first of a segment that arrived after the lane had waited for it. The
+queue can fill only while the top's four buffers for that lane are full, which
+happens only while ``match_ready`` is low.
+
+The latencies below are counted in ``clk`` cycles between the cycles in which
+the ports are sampled. The loop stages are those of the specification, Lane
+pipeline. The record, credit, capture read and memory stream paths are counted
+from the RTL, because the specification names their registers but not their
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event in cycle X
+     - Result
+     - Registers on the path
+   * - ``match_ready`` is 1 from cycle X on, after a stall that filled the
+       match stream and skid registers, the held lane's four buffers and its
+       queue, with no record of another lane waiting
+     - the held step issues in X + 5
+     - skid to output register and buffer pop, ``rec_credit`` at the top and
+       at the lane, credit count, queue count
+   * - the last step of a group issues, with the lane's queue and buffers
+       empty and ``match_ready`` 1
+     - its record is on ``match_valid`` in X + 10
+     - step issue, T0, T1, flags, record, queue, lane ``rec_data``, top
+       input, buffer, ``match_data``
+   * - the step of pair p issues
+     - pair p + 4 is read from the capture bank in X + 1, so at two cycles a
+       step the last pair of a slot is read 7 cycles before its step
+     - the class queue of four pairs covers C0 to C2
+   * - the last pair of a slot is read while the memory stream waits only for
+       that slot
+     - ``mem_ready`` rises in X + 3
+     - slot state and ``cap_ready`` in the lane, ``cap_ready`` in the top,
+       ``mem_ready``
+
+A held lane that resumes steps every two cycles while it has classified pairs
+and its queue is not full. Two cases follow, each with ``match_ready`` low
+until the stall is complete and 1 from cycle R on.
+
+* A lane whose queue fills with the record of group 17 holds before pair 75
+  (the last step of group 18). With both of its slots full the memory stream
+  waits at the next segment pair for the lane. Pair 75 issues in R + 5 and
+  pair 255 in R + 365. The record of group 30, if no group from 19 to 29
+  gives one, is on ``match_valid`` in R + 111. Pair 255 is read in R + 358 and
+  ``mem_ready`` rises in R + 361. While ``mem_valid`` stays 1, HOLD_COUNT
+  grows by every cycle from the fall of ``mem_ready`` to R + 360.
+* A lane whose queue fills with the record of group 63 waits for its next
+  segment with a full queue. When that segment arrives the lane takes pairs
+  0 to 2 and holds before pair 3. Pair 3 issues in R + 5, and the record of
+  group 8 (pair 35), if no group from 4 to 7 gives one, is on ``match_valid`` in
+  R + 79.
 
 Pass-through
 ============
@@ -259,6 +322,10 @@ rec_data       out    64     the record
 rec_credit     in     1      one-cycle pulse, the top freed one record buffer entry
 =============  =====  =====  ======================================================
 
+``cap_idle`` is 1 only while both slots are free, the loop is idle and no
+record waits in the queue or is being sent, so no ``rec_valid`` follows it
+before the next pair is written.
+
 Capture writes
 --------------
 
@@ -348,8 +415,9 @@ order.
      - Merged round-robin. The order between lanes is free, and within a lane
        records keep symbol order.
    * - Back-pressure on the match stream
-     - Records wait, lanes hold at step boundaries and ``mem_ready`` falls. No
-       record is lost and the results do not change.
+     - Records wait, a lane with a full queue holds before the last step of a
+       group and ``mem_ready`` falls, with the timing given in Holds and
+       resume. No record is lost and the results do not change.
    * - Memory stream held by the block
      - ``mem_ready`` falls before pair 0 of a segment pair while a target lane
        has no free write slot. The word waits and the results do not change.

@@ -637,7 +637,15 @@ start           START ignored while not idle, ``SEG_START``, a new stream after
                 a drained one, the first segment keeping its head
 heartbeat       segment numbers across a multiple of 2^24 and across the 26-bit
                 wrap, with the heartbeat records
+stall_resume    a full lane queue holds before the last step of a group and
+                nowhere else, with the resume latencies at the ports and
+                HOLD_COUNT checked to the cycle
 ==============  ==============================================================
+
+A lane testbench drives one lane through its own ports and models the top's
+four record buffer entries. Its run credits returns credits slowly, so that
+records wait in the lane's queue after the search has ended, and checks every
+record, the credits, ``cfg_ack`` and ``cap_idle``.
 
 The reset runs make a register access in the first ``reg_clk`` cycle after the
 resets end. The memory controller model keeps offering words through and after
