@@ -16,6 +16,14 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }   # capture bank
 
+# POWER
+# Power and IR drop take the workload run's activity over its throughput window alone, where every lane searches
+# at full rate, rather than over the whole run with its idle start and drain.
+
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # MODES
 
 [[mode]]

@@ -23,6 +23,14 @@ lef = "build/dse_lane/views/dse_lane.lef"
 gds = "build/dse_lane/final/dse_lane.gds"
 lib = { slow = "build/dse_lane/views/dse_lane_slow.lib", typical = "build/dse_lane/views/dse_lane_typ.lib", fast = "build/dse_lane/views/dse_lane_fast.lib" }
 
+# POWER
+# Power and IR drop take the workload run's activity over its throughput window alone, where every lane searches
+# at full rate, rather than over the whole run with its idle start and drain.
+
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # MODES
 
 [[mode]]

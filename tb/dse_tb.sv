@@ -479,8 +479,15 @@ module dse_tb;
     join
   endtask
 
-  // both resets from time zero at their minimum length, then the first access
+  // both resets at their minimum length after a short released start, then the first access
   task automatic power_on();
+    // Both resets are first held released for three reg_clk cycles, so that every reset net inside
+    // falls once whatever value it powers up with. A two-state simulation sees an asynchronous clear
+    // only on its falling edge, and the rule registers behind stopped clock gates would keep their
+    // start values.
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #(3 * REG_PERIOD_NS);
     fork
       core_reset_pulse();
       reg_reset_pulse();
@@ -782,7 +789,11 @@ module dse_tb;
     real rate;
     wait_words(WINDOW_START_WORD);
     first = words_accepted;
+    if (figure)
+      $display("FIGURE power_from_ns %.3f", $realtime);
     repeat (WINDOW_CYCLES) @(negedge clk);
+    if (figure)
+      $display("FIGURE power_to_ns %.3f", $realtime);
     rate = real'(words_accepted - first) * 4.0 * 480.0 / 512.0 / real'(WINDOW_CYCLES);
     if (figure)
       $display("FIGURE new_symbols_per_cycle %.4f", rate);
