@@ -160,8 +160,9 @@ HANDOFF_CHECK := $(HANDOFF)/model_check
 HANDOFF_CHECK_CORNERS := slow fast
 MODEL_TOLERANCE := 0.020
 # A model gives each input one lumped capacitance, so the driving cell at a pass-through input sees the whole bus
-# wire to the spine instead of the resistive net. Its delay then reads up to 45 ps longer than in the flat session.
-MODEL_ALLOWANCES := dse_top:pass:in:0.050
+# wire to the spine instead of the resistive net. Its delay then reads up to 54 ps longer than in the flat session,
+# which lowers the model's setup slack there. The allowance applies to that pessimistic side alone.
+MODEL_ALLOWANCES := dse_top:pass:in:0.060
 HANDOFF_GROUPS_dse_lane := capture {cap_*} record {rec_*} configuration {cfg_*}
 HANDOFF_GROUPS_dse_top := memory {mem_*} match {match_*} pass {pass_*} \
     register {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}

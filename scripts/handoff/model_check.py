@@ -66,7 +66,11 @@ def main():
                 faults.append(f"{name}: no timed path (flat {flat_slack}, model {model_slack})")
                 continue
             difference = float(model_slack) - float(flat_slack)
-            bound = allowances.get((level, group, direction), arguments.tolerance)
+            # An allowance covers only a model that reads less slack than the netlist. A model that reads more
+            # would hide a miss at the parent, so it keeps the common tolerance.
+            bound = arguments.tolerance
+            if difference < 0.0:
+                bound = allowances.get((level, group, direction), arguments.tolerance)
             rows.append((level, corner, group, direction, check, float(flat_slack), float(model_slack), difference,
                          bound, flat_end))
             if abs(difference) > bound + 1e-9:
