@@ -77,7 +77,10 @@ and long runs. The specification holds the fixed design.
      - medium
      - Each landing is sized from the solved current map, the south ones for
        40 mA (six TopVia2 cuts, 3.6 um of TopMetal2 and 3.9 um of TopMetal1).
-     - current-density check at 1.25 times peak and the IR result of the top
+     - current-density check at 1.25 times peak and the IR result of the top.
+       The final map gives the south VSS taps 65 mA at 1.25 times peak, over
+       the 40 mA case, and their landings stand at 13% of the TopVia2 and
+       TopMetal2 bars and 38% of the TopMetal1 bar (power integrity record)
    * - DR-8
      - An asynchronous core reset could cut a table write inside the bank's
        hold window, and could clear a memory word that the controller had

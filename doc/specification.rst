@@ -249,6 +249,35 @@ timed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 mode shift both are 1. Scan capture runs at the functional clock and is timed
 in func.
 
+Clock trees
+-----------
+
+Each level builds its own trees, and the top's ``clk`` tree reaches the four
+lane clock pins within a few picoseconds of each other. The figures are
+insertion delays from the clock port to every register and SRAM clock pin,
+from the clock report of the recorded sign-off run at commit 98f43da (``make
+clock-report``, with the sign-off run's parasitics). Both modes give the same
+trees.
+
+=========  ======  ============================  ============================
+Clock      Corner  Lane alone: insertion, skew   Both levels: insertion, skew
+=========  ======  ============================  ============================
+clk        slow    1.218 to 1.628 ns, 0.410 ns   2.287 to 2.831 ns, 0.544 ns
+clk        typ     0.801 to 1.032 ns, 0.231 ns   1.496 to 1.770 ns, 0.275 ns
+clk        fast    0.560 to 0.706 ns, 0.146 ns   1.051 to 1.208 ns, 0.156 ns
+reg_clk    slow                                  0.372 to 0.383 ns, 0.010 ns
+reg_clk    typ                                   0.238 to 0.244 ns, 0.006 ns
+reg_clk    fast                                  0.163 to 0.167 ns, 0.004 ns
+=========  ======  ============================  ============================
+
+The lane's spread of 0.410 ns at the slow corner is made of two intended
+offsets. Its six SRAM clock pins arrive 0.16 ns before the mean of the flops,
+and the capture bank's 32 read registers sit behind the bank's clock by the
+advance that the design review asks for (DR-6), so that both read paths gain
+time. The other 4,549 flops,
+free and gated, span 0.143 ns. Every timed path meets setup and hold with this
+skew at every corner and mode, so we keep the tree as it is.
+
 Reset structure
 ---------------
 
@@ -517,15 +546,20 @@ Peak load is a full-rate search with all four expressions active in every
 lane, both capture ports busy and half the pass-through bits toggling each
 cycle. We estimate about 85 mW for the SRAMs from their Liberty energies at
 the peak access rates and about 65 mW for the logic, 150 mW in all. That is
-125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. The estimate is
-replaced by the power result of the workload run.
+125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. The workload
+run's throughput window gives 160.8 mW at the typical corner (34.1 mW a lane),
+which is 134 mA a rail and 167.5 mA at 1.25 times.
 
 Supply enters at five taps per rail on TopMetal2, at x = W/10, 3W/10, W/2,
 7W/10 and 9W/10 on the north, south, north, south and north edges. We take
 five taps per rail as five in all, which is the harder case. Each edge feeds
 about half the load, so the two south taps carry about 31 mA each at peak and
 39 mA at 1.25 times, against 32 mA for an even split. We size every south
-landing for 40 mA from the allowances below.
+landing for 40 mA from the allowances below. The solved current map gives the
+two south VSS taps 52 mA each at peak (65 mA at 1.25 times), since the lanes'
+VSS pins lie nearer the south edge. Their landings are wider than the 40 mA
+case needs and stand at 13% of the TopVia2 and TopMetal2 bars and 38% of the
+TopMetal1 bar.
 
 ================  ==============  ===============  ==========================
 Layer             LEF limit       70% allowance    40 mA needs
@@ -549,6 +583,13 @@ keep 5 um from any parallel neighbour over 50 um (TM2.bR).
 Static IR drop is linear in current, so the limit of 2% at 1.25 times peak
 power is 1.6% at peak. We give 0.4% to the lane and 1.2% to the top, 4.8 mV
 and 14.4 mV at 1.2 V, because the drops of the two levels add.
+
+Fill and density
+----------------
+
+The block's GDS carries no metal or active fill. Fill and density are left to
+the chip, and the kit's density rules were not run on the block. The sign-off
+DRC ran without them.
 
 Measured sizes
 --------------

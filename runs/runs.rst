@@ -21,6 +21,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `signoff_top`_                 b08db5d   SIGNOFF PASS     +0.630    0.000     +0.065   n/a        0     10.09
 `signoff_top_hold_eco`_        438b326   sign-off, FAIL   n/a       n/a       n/a      n/a        n/a   10.09
 `signoff_clean`_               a3f3342   SIGNOFF PASS     +1.614    0.000     +0.035   n/a        0     10.09
+`lane_setup`_                  290d822   routed, slack    +0.970    0.000     +0.122   5          n/a   2.317
+`top_hold_eco`_                43071b6   GDS, slack only  +1.212    0.000     +0.094   n/a        n/a   10.09
+`signoff_record_lane`_         98f43da   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
+`signoff_record_top`_          98f43da   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -31,5 +35,13 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _signoff_lane: signoff_lane.rst
 .. _signoff_top_first: signoff_top.rst
 .. _signoff_top: signoff_top.rst
-.. _signoff_top_hold_eco: signoff_top.rst
+.. _signoff_top_hold_eco: top_hold_eco.rst
 .. _signoff_clean: signoff_top.rst
+.. _lane_setup: lane_setup.rst
+.. _top_hold_eco: top_hold_eco.rst
+.. _signoff_record_lane: signoff_release.rst
+.. _signoff_record_top: signoff_release.rst
+
+Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
+both levels (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off
+views with the check of their timing models (``handoff.rst``).
