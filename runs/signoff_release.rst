@@ -23,7 +23,7 @@ Recorded run
 ------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on the working builds of commit 98f43da (the flows and RTL of
-the release) and wrote ``runs/signoff.csv`` (commit 31fe0d2)::
+the release) and wrote ``runs/signoff.csv`` (commit 3ec9e31)::
 
     SIGNOFF PASS dse_lane: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS dse_top: 31 passed; not applicable: frozen, faults, record
