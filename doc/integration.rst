@@ -8,15 +8,19 @@ acquisition front end's 144-bit capture bus from its north edge to its south edg
 stages. The ports and registers are specified in the interface description, and the behaviour in the
 specification.
 
-The figures come from the final layouts of commit a3f3342, unless a paragraph names another run:
+The figures come from the final layouts of commit 98f43da and from the sign-off run of record on them.
+That run was a whole ``make signoff SIGNOFF_FLAGS=--record`` of both levels at 98f43da, which gave
+SIGNOFF PASS on ``dse_lane`` and on ``dse_top`` and passed all 18 of the project's own checks.
 
-* the outline, rows, tracks and straps from the final DEF of each level (``make top-route`` and
-  ``make lane-final``)
-* the pins from the tables that ``make pin-order`` writes from those DEFs, committed in
+* The outline, rows, tracks and straps are read from the final DEF of each level (``make top-route``
+  and ``make lane-final``).
+* The pins are taken from the tables that ``make pin-order`` writes from those DEFs, committed in
   ``views/dse_top/pins`` and ``views/dse_lane/pins``, where ``make pin-order-check`` holds them to the
-  final layouts
-* the currents, drops, clock arrivals and chain lengths from ``make signoff`` on a clean checkout of
-  a3f3342, with the top's ``--record`` run on the same layout (the top-level sign-off record)
+  final layouts.
+* The clock arrivals, chain lengths and model comparisons come from the run of record, and the tap
+  currents and drops from ``make power-results`` on its outputs.
+* The abstract is the one that ``make handoff`` built from the same layouts, committed as
+  ``views/dse_top/dse_top.lef``.
 
 Outline and orientation
 =======================
@@ -100,37 +104,86 @@ the inner rail's pin is a 14 um pad on the die edge over a TopMetal1 strap, whic
 cuts. The sign-off's IR analysis fed each pin over its whole shape, so the ring should land on each pin
 over its full width.
 
-The currents below are at the power of the peak workload (105.4 mW, 87.8 mA a rail at 1.2 V). We took
-them from the sign-off run's static solution (its VDD and VSS current maps), as the sum of the currents
-in the grid elements that leave each pin. The power integrity record gives the figures of record.
+The currents below are at the power of the peak workload, 160.8 mW for the block with 34.06 mW in each
+lane, which is 134.0 mA a rail at 1.2 V. The sign-off run takes this power over the workload's
+throughput window, where every lane searches at full rate. ``make power-results`` reads each tap's
+current from the sign-off run's static solution, as the current in the grid segments that leave the
+pin, and the five taps of each rail add up to the load within 0.01 mA.
 
 =====  =====  ==========  =====  ===========  =====  =============  ====================
-Rail   Edge   x (um)      Width  Depth        Pin    Current (mA)   At 1.25 times (mA)
+Rail   Edge   x (um)      Width  Depth        Pin    At peak (mA)   At 1.25 times (mA)
 =====  =====  ==========  =====  ===========  =====  =============  ====================
-VDD    north  406.78      12     40           outer  30.0           37.5
-VDD    south  1180.58     12     14           pad    8.1            10.1
-VDD    north  1996.04     12     40           outer  11.7           14.6
-VDD    south  2837.50     12     14           pad    8.0            10.1
-VDD    north  3611.30     12     40           outer  30.0           37.5
-VSS    north  386.78      12     14           pad    7.3            9.2
-VSS    south  1205.40     12     40           outer  34.3           42.9
-VSS    north  2016.04     12     14           pad    4.8            6.1
-VSS    south  2812.70     12     40           outer  34.1           42.6
-VSS    north  3631.30     12     14           pad    7.3            9.1
+VDD    north  406.78      12     40           outer  45.76          57.20
+VDD    south  1180.58     12     14           pad    12.32          15.41
+VDD    north  1996.04     12     40           outer  17.79          22.23
+VDD    south  2837.50     12     14           pad    12.28          15.35
+VDD    north  3611.30     12     40           outer  45.85          57.31
+VSS    north  386.78      12     14           pad    11.18          13.98
+VSS    south  1205.40     12     40           outer  52.37          65.46
+VSS    north  2016.04     12     14           pad    7.34           9.18
+VSS    south  2812.70     12     40           outer  51.99          64.99
+VSS    north  3631.30     12     14           pad    11.11          13.89
 =====  =====  ==========  =====  ===========  =====  =============  ====================
 
-Note that the outer pins carry most of the current, since they join their edge strap directly. The
-two south VSS pins carry 42.9 mA at 1.25 times peak power, more than the 40 mA that the south landings
-were sized for. They join their strap on TopMetal2 with no via, and their 12 um of width allows 134 mA
-at 70% of the technology LEF's limit. The same sign-off run gave a static drop of 0.35% on VDD and
-0.39% on VSS at that power, against the top's share of 1.2% in the specification.
+Note that the outer pins carry most of the current, since they join their edge strap directly. The two
+south VSS pins carry about 65 mA each at 1.25 times peak power, well above the 40 mA for which their
+landings were sized (the specification, Power and supply taps). The landings still hold with margin.
+The bar for current density is 70% of the technology LEF's limit at 125 C, and at 1.25 times peak
+power:
+
+* the top's worst TopMetal1 strap and worst TopVia2 array both lie at the south VSS tap at
+  x = 1205.40 um, at 38.0% and 13.3% of the bar
+* its worst TopMetal2 shape is the VSS edge strap beside the south VSS tap at x = 2812.70 um, at 13.6%
+  of the bar
+
+The current density check does not judge the pins themselves, since the analysis holds each pin at the
+supply over its whole shape. A 12 um TopMetal2 pin carries 134 mA at the bar, so at 1.25 times peak
+the south VSS pins stand at 49% of it and the north corner VDD pins, with 57.3 mA, at 43%.
+
+The static drop at the same power is given below, in mV at peak and in percent of the 1.20 V supply at
+1.25 times peak. The limits are the shares of each level in the specification (Power and supply
+taps), scaled to 1.25 times peak. The drop at the lane pins comes from a second solve of the top's grid
+in ``make power-results``, with the sign-off run's cell power.
+
+=========================  ========  ========  ===========  ===========  ===========
+Level                      VDD at    VSS at    VDD at       VSS at       Limit at
+                           peak      peak      1.25 times   1.25 times   1.25 times
+                           (mV)      (mV)      (%)          (%)          (%)
+=========================  ========  ========  ===========  ===========  ===========
+Lane, own grid             0.909     0.990     0.095        0.103        0.50
+Top, worst cell            5.62      6.02      0.585        0.627        1.50
+Top, at the lane pins      4.664     4.341     0.486        0.452        1.50
+Lane pins plus lane        5.573     5.331     0.581        0.555        2.00
+=========================  ========  ========  ===========  ===========  ===========
+
+The top's worst cells are ``pass_out`` output buffers in the middle of the spine (``output430`` at
+(2016.94, 1193.99) on VDD and ``output371`` at (2133.96, 1190.32) on VSS), farthest from every tap. The
+worst lane pins are those of ``u_lane2`` on VDD and of ``u_lane0`` on VSS.
+
+Routing over the block
+======================
 
 TopMetal2 carries power only. Inside the block it holds a 20 um strap pair along each of the north and
-south edges and 10 um straps of alternate rails every 30 um between them, all running east to west over
-nearly the full width. The block routes signals on Metal2 to TopMetal1 over the whole die, and each lane
-obstructs Metal1 to Metal5 over its outline and holds TopMetal1 supply straps. The parent must
-therefore route nothing over the block, on any layer, and its TopMetal2 may touch the block only at
-the ten tap pins. The block's abstract in the hand-off views gives the obstructions by layer.
+south edges, 6 um apart and 20 um inside the die edge, and 10 um straps of alternate rails every 30 um
+between them, all running east to west over nearly the full width. The block routes signals on Metal2
+to TopMetal1 over the whole die, and each lane obstructs Metal1 to Metal5 over its outline and holds
+TopMetal1 supply straps. The parent must therefore route nothing over the block on any layer, and its
+TopMetal2 may touch the block only at the ten tap pins.
+
+The abstract closes Metal1 to TopMetal1 with one obstruction each over the whole outline. On TopMetal2
+it holds only the block's own shapes, in 98 rectangles that cover every strap and tap pin of the final
+DEF and also close the 6 um space inside each edge pair and the spaces within each tap. It leaves
+these parts of TopMetal2 open:
+
+* the 20 um gaps between the 10 um straps, and the gaps of 13.96 um and 43.96 um between the inner
+  straps and the south and north edge pairs
+* the 20 um band between each edge pair and the die edge, outside the taps
+* the ends beyond the straps, 26.58 um or more from the west and east edges
+
+A router that reads only the abstract can place TopMetal2 wires in those gaps. The chip must keep its
+TopMetal2 out of them with a routing blockage of its own over the block, outside the tap pins. The
+block's DRC and its TopMetal2 wide-spacing check saw only the block's own straps, and a wire that runs
+in a gap beside the straps must keep 5 um to them under the kit's TM2.bR.
 
 Clocks
 ======
@@ -142,24 +195,29 @@ clk        ``clk``      8.333 ns      40 ns
 reg_clk    ``reg_clk``  25 ns         40 ns, asynchronous to ``clk`` in both modes
 =========  ===========  ============  =============================================
 
-The block's trees start at its clock ports. The table gives the insertion delay from each port to the
-registers in mode func, and mode shift has the same trees. The sign-off figures count only the
-registers of the top level. The lanes' registers are reached through the top's tree and then the lane tree.
+The block's trees start at its clock ports. The table gives the insertion delay from each port in mode
+func, and mode shift has the same trees, with the same arrivals. The first two columns are the sign-off
+run's, which counts only the registers of the top level. The last two come from the clock report of
+the run of record, which times both levels together with each lane's netlist and parasitics under its
+instance. There the lanes' registers and SRAM clock pins are reached through the top's tree and then
+the lane tree.
 
 =========  ======  ==============  ==================  =====================  =====================
-Clock      Corner  Top registers,  Port registers,     Lane registers, flat   Skew over both levels
-                   mean (ns)       off the mean (ns)
+Clock      Corner  Top registers,  Port registers,     Lane sinks, flat,      Skew over both levels
+                   mean (ns)       off the mean (ns)   min to max (ns)        (ns)
 =========  ======  ==============  ==================  =====================  =====================
-clk        slow    2.550           0.082               see clock tree record  see clock tree record
-clk        typ     1.612           0.050               see clock tree record  see clock tree record
-clk        fast    1.098           0.030               see clock tree record  see clock tree record
-reg_clk    slow    0.440           0.005               no lane registers      see clock tree record
-reg_clk    typ     0.282           0.004               no lane registers      see clock tree record
-reg_clk    fast    0.196           0.003               no lane registers      see clock tree record
+clk        slow    2.714           0.118               2.287 to 2.745         0.544
+clk        typ     1.696           0.074               1.496 to 1.748         0.275
+clk        fast    1.136           0.049               1.051 to 1.208         0.156
+reg_clk    slow    0.377           0.006               no lane registers      0.010
+reg_clk    typ     0.241           0.003               no lane registers      0.006
+reg_clk    fast    0.166           0.002               no lane registers      0.004
 =========  ======  ==============  ==================  =====================  =====================
 
-The lane alone, from its ``clk`` pin, gave a mean insertion delay of 1.418 ns at slow, 0.902 ns at
-typ and 0.608 ns at fast in its sign-off run.
+Each lane's ``clk`` pin is reached at 1.101 to 1.131 ns at slow, 0.715 to 0.727 ns at typ and 0.505 to
+0.510 ns at fast. The early end of the skew over both levels is a transition bank clock pin of
+``u_lane1`` at every corner. The lane alone, from its ``clk`` pin, gave a mean insertion delay of
+1.447 ns at slow, 0.928 ns at typ and 0.632 ns at fast in its sign-off run.
 
 Resets
 ======
@@ -232,30 +290,56 @@ Chains             Clock     Length     Contents
 18                 reg_clk   87         the top's ``reg_clk`` flops
 =================  ========  =========  ==================================================
 
-The lengths come from the scan shift check of ``make signoff`` on the final netlists, which shifts a
+The lengths come from the scan shift check of the run of record on the final netlists, which shifts a
 pattern through each chain. Filling the longest chain takes 1297 shift cycles. The SRAMs' BIST pins
 are tied inactive, and no chain passes through an SRAM.
 
 Timing models
 =============
 
-The Liberty models in the hand-off views cover the slow, typical and fast corners in mode func, and
-are written from the final layout with its extracted parasitics. They give arcs at the ports only, so
-they leave out:
+The Liberty models in the hand-off views cover the slow, typical and fast corners in mode func only,
+and are written from the final layout with its extracted parasitics. They give arcs at the ports only,
+so they leave out:
 
 * the paths between registers inside the block, and the crossing between ``clk`` and ``reg_clk``,
   which the block sign-off times
-* mode shift, whose ports the parent times against the 10 ns budgets above
+* mode shift, whose ports the parent times against the 10 ns budgets above, and ``scan_en`` and
+  ``test_mode``, which mode func holds by case analysis
 * the effect of static IR drop, since each corner is at its nominal supply
+* power
 
-The hand-off record compares the models with flat timing of the same ports.
+The models hold clock-to-output delays without derates, so the parent must apply the 5% derates of the
+sign-off constraints to them.
+
+The run of record compared each model with flat timing of its routed netlist at the slow and fast
+corners, port group by port group, under the same port constraints. Those constraints take the budgets
+against the clock at the port, because a model has no register pin to refer to, so the figures are not
+sign-off slack. Every group of the lane agreed within 1.8 ps, and every group of the top within 6.3 ps
+except the pass-through inputs:
+
+=====  ======  ==========  ==========  ===================
+Check  Corner  Flat (ns)   Model (ns)  Model less flat (ps)
+=====  ======  ==========  ==========  ===================
+setup  slow    +4.413      +4.360      -53.8
+setup  fast    +3.922      +3.883      -39.0
+hold   slow    -1.870      -1.858      +11.9
+hold   fast    -0.779      -0.771      +7.8
+=====  ======  ==========  ==========  ===================
+
+A Liberty model gives each input one lumped capacitance, so the driving cell at ``pass_in`` sees the
+whole bus wire to the first stage in the spine as one load. The model then reads up to 54 ps less
+setup slack than flat timing, which is pessimistic, and up to 12 ps more hold slack, which is
+optimistic. Hold at ``pass_in`` must therefore be taken from flat timing of the hand-off netlists and
+SPEF. Scan ports, resets and the typical corner were not compared with flat timing.
 
 Not checked at the block
 ========================
 
 The block's sign-off passed at both levels, but some checks are left to the chip.
 
-* Metal and active fill and density were not checked. The chip's fill must cover the block.
+* Fill and density are left to the chip. The block's GDS holds no metal or active fill, and the kit's
+  density rules were not run on the block at either level, so the chip's fill and its density check
+  must cover the block.
 * The SRAMs are black boxes of the kit in DRC and LVS, so their insides were not checked. The top's
   run left the insides of the lanes to the lane run, which checked the lane's layout with the
   SRAMs as black boxes there too.
