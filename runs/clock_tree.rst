@@ -2,13 +2,17 @@
 Clock insertion delay and skew, both levels
 ===========================================
 
-We measured both clocks on the layouts that signed off at commit a3f3342: the lane's final layout and
-the top's layout as the sign-off run exported it, each with the parasitics that the sign-off run
-extracted at the slow, typical and fast corners. The figures come from ``make clock-report`` at commit
-e0afca7, which writes ``build/clock_report/clock_report.tsv`` and ``clock_report.txt``. Each level, mode
-and corner is one session on the timer that flat timing uses. At the top the lane netlist stands under
-every lane instance with the lane's own parasitics, so the lanes' registers are timed through the top's
-tree and their own. All twelve sessions ran (two levels, two modes, three corners), in about a minute.
+The current figures are those of the final layouts, commit 98f43da. ``make clock-report`` ran inside the
+whole sign-off run of both levels on those layouts (``make signoff SIGNOFF_FLAGS=--record``, recorded in
+``runs/signoff.csv`` at commit 3ec9e31), on the lane's and the top's final netlists with the parasitics that
+the sign-off runs extracted at the slow, typical and fast corners. It wrote ``build/clock_report/clock_report.tsv``
+and ``clock_report.txt``. Each level, mode and corner is one session on the timer that flat timing uses. At
+the top the lane netlist stands under every lane instance with the lane's own parasitics, so the lanes'
+registers are timed through the top's tree and their own. All twelve sessions ran (two levels, two modes,
+three corners).
+
+The first measurement, on the layouts that signed off at commit a3f3342 with the report of commit e0afca7,
+is kept in the before columns and in Changes from a3f3342.
 
 The figures are taken as follows:
 
@@ -26,97 +30,106 @@ Insertion delay and skew
 ------------------------
 
 Modes func and shift give the same arrivals to the picosecond, because no mux stands in either clock
-path, so one row serves both. The only difference is the hold path skew of ``reg_clk`` at slow (-0.022
-ns in func, -0.020 ns in shift).
+path, so one row serves both. The only difference is the hold path skew of ``clk`` at the top at fast
+(-0.173 ns in func, -0.154 ns in shift). In func that pair runs from the core reset synchronizer
+(``u_rst_core.stage2_q``) into ``u_lane2/u_capture.pair[1]``, and shift times no recovery or removal
+checks.
 
-Table 1. Insertion delay from the clock port and skew (ns), modes func and shift.
+Table 1. Insertion delay from the clock port and skew (ns), modes func and shift. The before column is the
+sink skew at a3f3342.
 
-======== ====== ========= ========================= ===== ============== =====================================
-Clock    Corner Level     Insertion min, max, mean  Sink  Path skew,     Sinks
-                                                    skew  setup / hold
-======== ====== ========= ========================= ===== ============== =====================================
-clk      slow   lane      1.212, 1.580, 1.417       0.368 0.656 / 0.529  4581 flops, 6 SRAM clock pins
-clk      slow   both      2.158, 2.620, 2.389       0.462 0.656 / -0.476 4 lanes and 2593 top flops
-clk      typ    lane      0.781, 1.004, 0.902       0.223 0.414 / -0.240
-clk      typ    both      1.411, 1.658, 1.543       0.247 0.414 / -0.271
-clk      fast   lane      0.534, 0.679, 0.608       0.145 0.282 / -0.163
-clk      fast   both      0.986, 1.145, 1.072       0.159 0.282 / -0.166
-reg_clk  slow   top       0.437, 0.445, 0.440       0.008 0.020 / -0.022 87 top flops
-reg_clk  typ    top       0.280, 0.285, 0.282       0.006 0.015 / -0.015
-reg_clk  fast   top       0.194, 0.199, 0.196       0.005 0.012 / -0.012
-======== ====== ========= ========================= ===== ============== =====================================
+======== ====== ========= ========================= ====== ===== ============== ===========================
+Clock    Corner Level     Insertion min, max, mean  Sink   Sink  Path skew,     Sinks
+                                                    skew   skew  setup / hold
+                                                    before
+======== ====== ========= ========================= ====== ===== ============== ===========================
+clk      slow   lane      1.218, 1.628, 1.447       0.368  0.410 0.645 / 0.526  4581 flops, 6 SRAM clock pins
+clk      slow   both      2.287, 2.831, 2.561       0.462  0.544 0.645 / -0.504 4 lanes and 2593 top flops
+clk      typ    lane      0.801, 1.032, 0.928       0.223  0.231 0.404 / -0.233
+clk      typ    both      1.496, 1.770, 1.641       0.247  0.275 0.404 / -0.269
+clk      fast   lane      0.560, 0.706, 0.632       0.145  0.146 0.267 / -0.154
+clk      fast   both      1.051, 1.208, 1.130       0.159  0.156 0.267 / -0.173
+reg_clk  slow   top       0.372, 0.383, 0.377       0.008  0.010 0.023 / -0.023 87 top flops
+reg_clk  typ    top       0.238, 0.244, 0.241       0.006  0.006 0.014 / -0.013
+reg_clk  fast   top       0.163, 0.167, 0.166       0.005  0.004 0.010 / -0.010
+======== ====== ========= ========================= ====== ===== ============== ===========================
 
-The setup pair of ``clk`` is at every corner and level the enable of a rule register's clock gate,
-from ``u_control.request_write_q`` to a gate such as ``u_classify.g_expression[3].g_rule[11].u_low_gate``,
-because the gate sits about 0.6 ns up the tree from the registers that drive its enable. At the lane
-the hold pair is that one at slow, and from the capture bank's ``B_CLK`` to its read register
-``u_capture.pair[3]`` at typical and fast, where the bank keeps over 2 ns of hold slack. At the top the
-hold pair runs from a lane's ``u_records.rec_data`` to the top's ``u_merge.rec_data_q``.
+The setup pair of ``clk`` is at every corner and level the enable of a rule register's clock gate, from
+``u_control.busy_q`` to ``u_classify.g_expression[0].g_rule[4].u_low_gate``, because the gate sits about
+0.7 ns up the tree from the register that drives its enable (1.533 against 0.831 ns at slow). At the lane
+the hold pair is that one at slow, and from the capture bank's ``B_CLK`` to a read register
+(``u_capture.pair[22]`` at typical, ``pair[1]`` at fast) at the other corners, where the bank keeps over
+2 ns of hold slack. At the top the hold pair runs from a lane's ``u_records.rec_data`` to the top's
+``u_merge.rec_data_q`` at slow and typical.
 
 Table 2. Each lane and the top's own registers on ``clk``, both levels timed together (ns). The clock
-input is read at the first cell inside the lane.
+input is read at the first cell inside the lane (``clkbuf_0_clk/A``).
 
 ========= ============= ============= ============= ============= ============= =============
 Group     Clock input,  Insertion,    Sink skew,    Clock input,  Insertion,    Sink skew,
           slow          slow          slow          fast          fast          fast
 ========= ============= ============= ============= ============= ============= =============
-u_lane0   0.993         2.172 - 2.540 0.368         0.470         0.990 - 1.135 0.145
-u_lane1   0.972         2.158 - 2.526 0.368         0.478         1.000 - 1.145 0.145
-u_lane2   0.991         2.171 - 2.538 0.368         0.467         0.986 - 1.132 0.145
-u_lane3   0.972         2.158 - 2.526 0.368         0.478         1.000 - 1.145 0.145
-top flops               2.465 - 2.620 0.155                       1.062 - 1.129 0.066
+u_lane0   1.131         2.335 - 2.745 0.410         0.510         1.062 - 1.208 0.146
+u_lane1   1.101         2.287 - 2.697 0.410         0.505         1.051 - 1.197 0.146
+u_lane2   1.131         2.335 - 2.745 0.410         0.510         1.062 - 1.208 0.146
+u_lane3   1.102         2.288 - 2.697 0.410         0.506         1.052 - 1.198 0.146
+top flops               2.646 - 2.831 0.185                       1.108 - 1.185 0.077
 ========= ============= ============= ============= ============= ============= =============
 
-- The lanes' clock inputs lie within 21 ps of each other at slow. ``u_lane1`` and ``u_lane3`` share one
-  leaf of the top's tree.
-- Inside each lane the tree reads about 0.03 ns shorter than the lane alone (1.179 to 1.554 ns from
+- The lanes' clock inputs lie within 30 ps of each other at slow. ``u_lane0`` and ``u_lane2`` read the
+  same to 0.1 ps, and so do ``u_lane1`` and ``u_lane3`` to 0.4 ps.
+- Inside each lane the tree reads 0.01 to 0.03 ns shorter than the lane alone (1.186 to 1.614 ns from
   the input at slow), because the top's leaf buffer drives the input with a sharper edge than the
   driving cell that the lane's constraints assume.
-- The top's own flops arrive 0.16 ns after the lanes' flop mean at slow (2.533 against 2.36 to 2.38
-  ns), and 0.02 to 0.03 ns after it at fast.
+- The top's own flops arrive 0.15 to 0.20 ns after the lanes' flop mean at slow (2.714 against 2.517 to
+  2.564 ns), and within 0.01 ns of it at fast.
 
 Where the lane's skew comes from
 --------------------------------
 
-The 0.361 ns of the lane's routed record is the flow's final clock report. It counts 4587 sinks, which
-are the 4581 flops and the 6 SRAM clock pins, so it is not a figure over flops alone. Our sessions read
-0.368 ns over the same sinks. Our mean of 1.417 ns agrees with the sign-off command's latency of 1.418 ns,
-and its clock skew of 0.245 ns is the spread of the flops alone (ours 1.335 to 1.580 ns, 0.246 ns). The
-flow's report, taken in its session with all three corners loaded, reads both ends about 0.05 ns
-earlier.
+Our sessions read 0.410 ns over the lane's 4587 sinks at slow, which are the 4581 flops and the 6 SRAM
+clock pins. The flow's final clock report gives 0.428 ns over the same sinks (the figure of the lane setup
+record), from 1.160 to 1.588 ns. That report is taken in its session with all three corners loaded and
+reads the early end 0.058 ns and the late end 0.040 ns earlier than ours. Our mean of 1.447 ns agrees with
+the sign-off command's latency of 1.447 ns, and its clock skew of 0.253 ns is the spread of the flops alone
+(ours 1.375 to 1.628 ns).
 
-Table 3. The lane's sinks by kind (ns). Gated flops lie behind a clock gate. Read registers are the 15
-of the capture bank's 32 read registers that stand behind the advance buffers.
+Table 3. The lane's sinks by kind (ns). Gated flops lie behind a clock gate. Delayed read flops are the
+capture bank's read registers that stand behind the advance buffers, now all 32 of them.
 
 ==================== ===== ======================== ===== ======================== =====
 Kind                 Sinks Slow min, max, mean      Skew  Fast min, max, mean      Skew
 ==================== ===== ======================== ===== ======================== =====
-free flops           1542  1.335, 1.511, 1.399      0.177 0.571, 0.644, 0.603      0.073
-gated flops          3024  1.365, 1.502, 1.426      0.137 0.589, 0.644, 0.611      0.056
-delayed read flops   15    1.532, 1.580, 1.565      0.049 0.666, 0.679, 0.674      0.013
-SRAM clock pins      6     1.212, 1.357, 1.258      0.145 0.534, 0.596, 0.554      0.062
-all                  4587  1.212, 1.580, 1.417      0.368 0.534, 0.679, 0.608      0.145
+free flops           1525  1.375, 1.495, 1.425      0.120 0.603, 0.653, 0.630      0.050
+gated flops          3024  1.399, 1.518, 1.456      0.119 0.604, 0.658, 0.633      0.055
+delayed read flops   32    1.545, 1.628, 1.592      0.083 0.669, 0.706, 0.688      0.037
+SRAM clock pins      6     1.218, 1.315, 1.262      0.097 0.560, 0.600, 0.574      0.040
+all                  4587  1.218, 1.628, 1.447      0.410 0.560, 0.706, 0.632      0.146
 ==================== ===== ======================== ===== ======================== =====
 
-- The early end is the SRAM clock pins. The transition banks arrive at 1.212 to 1.357 ns and the
-  capture bank at 1.245 ns (``B_CLK``) and 1.255 ns (``A_CLK``), 0.06 to 0.2 ns before the flop mean.
-  Nothing in the lane's clock step places them, and the tree builder, which works to a skew bound
-  rather than to a latency, left them early. The early launch helps most read paths out of the banks
-  (path skew -0.305 to +0.045 ns on the 288 read paths) and costs only the paths into them, which keep
-  at least 2.3 ns of setup. The worst read path leaves ``u_step0``, whose clock pin is the latest of the
-  banks at 1.357 ns, with +0.044 ns of skew and +0.943 ns of slack.
-- The late end is the capture bank's read registers. The clock step delays three leaf nets by one
-  ``sg13g2_buf_2`` each, so that ``B_CLK`` leads all 32 read registers by at least 0.15 ns (aim 0.20 ns).
-  The 15 registers behind those buffers end 0.287 to 0.336 ns behind ``B_CLK``, while the 17 others lead
-  by 0.214 to 0.266 ns on their own leaves. The advance thus overshoots its aim by up to 0.136 ns, and
-  its 15 registers are the lane's latest sinks.
-- Between the two ends, the 4566 other flops span 0.177 ns, inside the tree builder's bound of 0.25 ns.
-  Gated flops are no later than free ones.
+- The early end is the SRAM clock pins. They arrive from 1.218 ns (``u_step0``, ``A_CLK``) to 1.315 ns
+  (the capture bank's ``B_CLK``, the latest of them), 0.13 to 0.23 ns before the flop mean. Nothing in the
+  lane's clock step places them, and the tree builder, which works to a skew bound rather than to a
+  latency, left them early. The early launch helps every read path out of the banks (path skew -0.226 to
+  -0.025 ns on the 288 read paths) and costs only the paths into them, which keep at least 3.8 ns of
+  setup.
+- The late end is the capture bank's read registers. The clock step delays each leaf net whose read
+  registers lead ``B_CLK`` by less than the 0.20 ns aim with one ``sg13g2_buf_2``. On this layout it
+  delayed nine leaf nets, which hold all 32 read registers, where the a3f3342 layout had three nets and
+  15 registers. The 32 registers end 0.230 to 0.313 ns behind ``B_CLK`` (0.242 ns least in the flow's
+  report), so the advance overshoots its aim by up to 0.113 ns, and they are the lane's latest sinks.
+- Between the two ends, the 4549 other flops span 0.143 ns, inside the tree builder's bound of 0.25 ns.
+  Gated flops arrive 0.03 ns later than free ones on average, with the same spread.
 - The tree builder was held to 0.25 ns of skew, leaves of at most eight pins and a slew aim of 0.15
-  ns. On estimated wires the flow's report at the clock step gave 0.338 ns over the same sinks after the
-  advance, and the routed wires add 0.03 ns to that.
+  ns. On estimated wires the flow's report at the clock step gave 0.380 ns over the same sinks after the
+  advance, and the routed wires add 0.048 ns to that.
 - Scan does not change the tree. The lane has only ``clk``, and ``reg_clk`` reaches the top's 87 flops
-  alone, within 8 ps.
+  alone, within 10 ps.
+
+The lane's span of 0.41 ns is therefore the sum of three parts: the SRAM clocks 0.157 ns ahead of the
+earliest flop, 0.143 ns among the flops that the builder balanced, and the read registers up to 0.110 ns
+past the latest of those. The first and the last serve the bank read paths. The read registers are late
+by design, through the advance, and the SRAM clocks are early because the tree builder left them so.
 
 What it costs on timed paths
 ----------------------------
@@ -127,46 +140,74 @@ at the top read the same.
 ====== ====== ============= ===== ================ ============ =========
 Check  Corner End           Paths Skew min, max    Worst slack  Its skew
 ====== ====== ============= ===== ================ ============ =========
-setup  slow   register      9042  -0.305, +0.282   +0.076       +0.117
-hold   slow   register      9042  -0.374, +0.143   +0.381       -0.064
-setup  slow   clock gate    168   +0.309, +0.656   +1.675       +0.655
-setup  slow   SRAM input    614   +0.082, +0.335   +2.303       +0.260
-hold   fast   register      9042  -0.163, +0.059   +0.128       -0.045
-hold   fast   clock gate    168   +0.084, +0.204   +0.410       +0.191
-hold   fast   SRAM input    614   -0.068, +0.078   +0.137       +0.022
+setup  slow   register      9042  -0.226, +0.290   +0.970       -0.125
+hold   slow   register      9042  -0.422, +0.152   +0.378       -0.069
+setup  slow   clock gate    168   +0.313, +0.625   +2.068       +0.619
+setup  slow   SRAM input    614   +0.167, +0.353   +3.829       +0.252
+hold   fast   register      9042  -0.154, +0.065   +0.122       -0.049
+hold   fast   clock gate    168   +0.059, +0.217   +0.308       +0.083
+hold   fast   SRAM input    614   -0.029, +0.076   +0.129       -0.019
 ====== ====== ============= ===== ================ ============ =========
 
-- The lane's worst setup path, from ``u_capture.pair[25]`` to ``u_classify.classes[22]``, carries +0.117
-  ns of skew. Only 0.024 ns of it is the difference between the two clock pins (1.460 and 1.435 ns).
-  The rest is the 5% derate on the unshared branches, less the reconvergence credit. ``pair[25]`` is a
-  read register on its own leaf, 0.215 ns behind ``B_CLK``.
-- Of the 75 setup paths under 1 ns of slack, 56 carry positive skew, and the 75 average +0.039 ns.
-  The delayed read registers cost most on ``pair[7]`` to ``classes[18]``, +0.273 ns of skew at +0.534 ns
-  of slack.
-- The least hold slack between registers is +0.128 ns at fast, on a scan path into
-  ``u_records.group_flags_q``, with -0.045 ns of skew. The SRAM inputs keep +0.137 ns and the gate
-  enables +0.410 ns.
-- Between the levels, paths from the top into a lane carry +0.24 to +0.43 ns of setup skew at slow
-  with at least +1.24 ns of slack. Paths from a lane to the top carry -0.47 ns of hold skew at slow and
-  -0.17 ns at fast, with at least +0.286 ns of hold slack at fast. The top's own least hold slack is
-  +0.120 ns at fast, on a scan path into ``u_merge.rec_data_q``.
+- The lane's worst setup path is now the capture bank's read path, from ``u_capture.u_bank.u_macro/B_DOUT[16]``
+  to ``u_capture.pair[16]``, at +0.970 ns with -0.125 ns of skew, so the advance adds to its slack. The
+  worst transition bank read, ``u_step1`` to ``u_step1.entry_q[12]``, has +1.004 ns with -0.026 ns. Only
+  read paths stand under 1.1 ns of slack (124 of them at slow), and all 288 carry negative skew.
+- The delayed read registers cost the paths into the classifier. The worst of them, ``pair[16]`` to
+  ``u_classify.classes[17]``, carries +0.214 ns of skew at +1.417 ns of slack, and the largest, ``pair[3]``
+  to ``classes[7]``, +0.290 ns at +1.761 ns.
+- The least hold slack between registers is +0.122 ns at fast, on a scan path from
+  ``u_records.segment_q[11]`` into ``u_records.record_q[55]``, with -0.049 ns of skew. The SRAM inputs keep
+  +0.129 ns (``B_MEN`` of the capture bank) and the gate enables +0.308 ns.
+- Between the levels, paths from the top into a lane carry +0.25 to +0.41 ns of setup skew at slow
+  with at least +1.30 ns of slack. Paths from a lane to the top carry down to -0.50 ns of hold skew at
+  slow and -0.14 ns at fast, with at least +0.397 ns of hold slack at fast. The top's own least hold slack
+  is +0.148 ns at fast, on a scan path from ``u_feed.skid_data_q[63]`` into ``u_feed.head_data_q[38]``.
+- The report also gives recovery and removal at the top in func. The reset paths into the lanes keep at
+  least +1.74 ns of recovery at slow and +0.99 ns of removal at fast, and the top's own +0.35 ns of removal
+  at fast.
 
-The lane's span of 0.36 ns is acceptable. It is the sum of two offsets that serve the bank read paths,
-SRAM clocks early and the capture bank's read registers late, and of 0.177 ns among the other flops
-within the builder's bound. Every timed path meets at every corner and mode, and the nominal skew on the
-worst setup path is 0.024 ns.
+The lane's span of 0.41 ns is acceptable. Every timed path meets at every corner and mode, the worst setup
+path gains from the skew, and the paths that the late read registers cost keep over 1.4 ns.
 
-Two changes to the lane's clock step would act on it. We have made neither.
+Neither change to the lane's clock step that the a3f3342 record weighed would help now, and we have made
+neither.
 
-- Trim the advance, so that the 15 delayed read registers stand near the 0.20 ns aim instead of up to
-  0.336 ns behind ``B_CLK`` (a weaker delay cell on the three leaf nets, or a check of the lead after
-  each net is delayed). The latest sink would then be a free flop at 1.511 ns, and the lane's span at
-  slow would fall from 0.368 to about 0.30 ns. The paths from those registers into the classifier would
-  gain about 0.1 ns, but the lane's worst setup slack would not move.
-- Clock the 24 ``u_classify.classes`` registers about 0.1 ns late, with a delay buffer on their leaf
-  nets as the advance does. The worst setup path would gain about 0.09 ns (to about +0.17 ns). The paths
-  out of those registers keep at least 5.9 ns of setup, and their hold at fast (+0.136 ns on ``SCD``,
-  +0.227 ns on ``D``) would fall by about 0.045 ns. This raises the span rather than lowering it.
+- Trimming the advance toward its 0.20 ns aim would bring the span down to about 0.30 ns (the latest sink
+  would be a gated flop at 1.518 ns), but it would take slack from the capture read paths, which are now
+  the lane's worst.
+- Clocking the 24 ``u_classify.classes`` registers late was meant for the classifier path, which was the
+  worst at a3f3342 (+0.076 ns) and now keeps +1.417 ns.
+
+Changes from a3f3342
+--------------------
+
+The lane was rebuilt with wire estimates fitted to its extraction (the lane setup record), which gave a new
+placement, tree and ECO, and the top was routed again on the new lane views and repaired for hold.
+
+========================================== ============= ============= =====================================
+Figure (slow unless named)                 a3f3342       98f43da       Cause
+========================================== ============= ============= =====================================
+Lane insertion, mean (ns)                  1.417         1.447         new tree on the new placement
+Lane sink skew (ns)                        0.368         0.410         all 32 read registers delayed
+Lane sink skew, flow's report (ns)         0.361         0.428         all 32 read registers delayed
+Lane flops alone, sign-off skew (ns)       0.245         0.253         all 32 read registers delayed
+Free and gated flops, span (ns)            0.177         0.143         new tree
+Delayed read registers                     15            32            nine leaf nets delayed, not three
+Capture bank lead, least (ns)              0.214         0.230         every read register now delayed
+Lane worst setup, its skew (ns)            +0.076,       +0.970,       worst path moved to the bank read
+                                           +0.117        -0.125
+Lane worst hold at fast (ns)               +0.128        +0.122        new ECO
+Both levels, sink skew (ns)                0.462         0.544         lanes 0.410, top flops 0.185
+Lane clock inputs at the top (ns)          0.972 - 0.993 1.101 - 1.131 top routed and repaired again
+Top flops after the lanes' flop mean (ns)  0.16          0.15 - 0.20   top routed and repaired again
+reg_clk insertion, mean (ns)               0.440         0.377         top routed and repaired again
+========================================== ============= ============= =====================================
+
+At a3f3342 the lane's worst setup path ran from the read register ``u_capture.pair[25]`` into
+``u_classify.classes[22]`` at +0.076 ns, because the lane's wire estimates had missed long nets on the
+classifier path. With the fitted estimates that path keeps over 1.4 ns, and the bank read path, which is
+bound by the bank's clock-to-output time, is now the worst.
 
 Failing inputs
 --------------
@@ -193,12 +234,11 @@ Both ended in make's error exit.
 Not measured
 ------------
 
-- The top layout that the build folder holds now was written after the sign-off run, with smaller
-  drivers on six buffers of the top's tree, other hold cells and ten cells fewer. It has no sign-off
-  parasitics, so it was not measured. The figures are those of the top that signed off.
 - Falling edges, and any delay inside the SRAMs, whose Liberty gives none from the clock pin.
 - Paths other than the worst into each endpoint, and paths between ``clk`` and ``reg_clk``, which are
   bounded without clock latency.
-- The open timer (OpenROAD's sta) gives the same sink figures for the lane alone, and sink figures
-  within 0.02 ns at the top, but its path skew on hold checks differs from the timer of record, so path
-  figures rest on the timer of record alone.
+- The open timer (OpenROAD's sta) was compared with the timer of record on the a3f3342 layouts only. It
+  gave the same sink figures for the lane alone and sink figures within 0.02 ns at the top, but its path
+  skew on hold checks differed, so path figures rest on the timer of record alone.
+- The arrival of each SRAM clock pin other than the earliest and the latest, and of each read register, is
+  not in the report, so the lead of each read register was not read one by one.
