@@ -208,10 +208,11 @@ handoff-model-check: $(HANDOFF_CHECK_INPUTS)
 	    $(addprefix --allow ,$(MODEL_ALLOWANCES)) --out $(HANDOFF_CHECK)
 
 # SELF-TEST
-# The model check on a lane model made from parasitics with twice their capacitance, and on a top model timed with
-# the memory stream's input budget 0.1 ns longer than the netlist's; the constraint check on a file that sources
-# another; the supply pin check on an abstract without its VDD pins; the manifest on a folder with a stray file.
-# Each must fail for its own reason.
+# The model check on a lane model made from parasitics with twice their capacitance, on a top model timed with the
+# memory stream's input budget 0.1 ns longer than the netlist's, and on a top model whose pass-through hold reads
+# 30 ps more slack than the netlist's, which the allowance must not cover. The constraint check on a file that
+# sources another, the supply pin check on an abstract without its VDD pins, and the manifest on a folder with a
+# stray file. Each must fail for its own reason.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 # $(call expect_model_fault,CASE,PAIR)
@@ -240,6 +241,10 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py flow/lib/tim
 	@$(call top_flat,slow,$(HANDOFF_CHECK)/dse_top_ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/flat.tsv)
 	@$(call model_timing,dse_top,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_SELFTEST)/budget_moved/ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
 	$(call expect_model_fault,budget_moved,dse_top:slow:$(HANDOFF_SELFTEST)/budget_moved/flat.tsv:$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
+	@mkdir -p $(HANDOFF_SELFTEST)/pass_optimistic
+	@awk -F'\t' -v OFS='\t' '$$2 == "pass" && $$3 == "in" && $$4 == "hold" { $$5 = sprintf("%.4f", $$5 + 0.03) } { print }' \
+	    $(HANDOFF_CHECK)/dse_top_model_slow.tsv > $(HANDOFF_SELFTEST)/pass_optimistic/model.tsv
+	$(call expect_model_fault,pass_optimistic,dse_top:slow:$(HANDOFF_CHECK)/dse_top_flat_slow.tsv:$(HANDOFF_SELFTEST)/pass_optimistic/model.tsv)
 	@if $(call sdc_check,$(STDCELL_FAST_LIB) $(HANDOFF_LANE)/dse_lane_fast.lib,$(HANDOFF_TOP)/dse_top.v,dse_top,$(HANDOFF_TOP)/dse_top_fast.spef,$(TOP_SDC),$(HANDOFF_WORK)/dse_top/dse_top_func.slack) \
 	    $(PLACE_AND_ROUTE) flow/handoff/check_sdc.tcl > $(HANDOFF_SELFTEST)/sdc_sources/check.log 2>&1; then \
 	    echo "selftest: sdc_sources was not caught"; exit 1; \
