@@ -18,7 +18,7 @@ and south edges.
 
 ## Status
 
-Both levels sign off. A whole `make signoff --record` run on the layouts of commit 98f43da gave
+Both levels sign off. A whole `make signoff SIGNOFF_FLAGS=--record` run on the layouts of commit 98f43da gave
 SIGNOFF PASS on `dse_lane` (30 checks) and on `dse_top` (31 checks), and all 18 of the project's own
 checks passed; its figures stand in `runs/signoff.csv` and below. The release run from a clean
 checkout is recorded in `runs/signoff_release.rst`. Figures come from the run named in the last
