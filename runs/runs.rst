@@ -25,6 +25,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `top_hold_eco`_                43071b6   GDS, slack only  +1.212    0.000     +0.094   n/a        n/a   10.09
 `signoff_record_lane`_         98f43da   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
 `signoff_record_top`_          98f43da   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
+`release_1_0_lane`_            d7c27bc   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
+`release_1_0_top`_             d7c27bc   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -41,6 +43,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _top_hold_eco: top_hold_eco.rst
 .. _signoff_record_lane: signoff_release.rst
 .. _signoff_record_top: signoff_release.rst
+.. _release_1_0_lane: signoff_release.rst
+.. _release_1_0_top: signoff_release.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off

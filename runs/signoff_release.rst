@@ -71,3 +71,27 @@ included the idle start and the drain.
 
 Not checked: fill and density (the GDS carries no fill, and the kit's density rules were not run), and
 the insides of the SRAMs, which are the kit's black boxes in DRC and LVS.
+
+Release run
+-----------
+
+Release 1.0 is commit d7c27bc. ``make signoff`` ran once from a clean checkout of it, beside the
+locked limits, with an empty build folder and an empty ``HOME``. It rebuilt both levels and their
+hand-off views byte for byte equal to the recorded run's, ran ``signoff run --release`` on each level
+and then the project's own checks::
+
+    SIGNOFF PASS dse_lane: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS dse_top: 32 passed; not applicable: frozen, faults
+    18 of 18 passed
+
+``lock``, ``rebuilt`` (the committed views against the fresh ``make handoff``) and ``record`` (the figures
+against ``runs/signoff.csv``) passed at both levels. ``make handoff`` in that checkout then found every view
+up to date, and its manifests equal those of the recorded run. The main figures are those of the table
+above. A first clean checkout, of commit 625529c with the same RTL, constraints and flows, gave the same
+verdicts, with ``lock`` not applicable since no locked copies stood beside it.
+
+``make signoff-selftest`` in the same checkout saw every own check fail on its spoiled input (the scan,
+unknown output, pass-through, flat timing, clock slew, current density, wide metal, floorplan, pin order
+and hand-off cases) and passed.
+
+Later commits change only documents and run records.

@@ -18,11 +18,12 @@ and south edges.
 
 ## Status
 
-Both levels sign off. A whole `make signoff SIGNOFF_FLAGS=--record` run on the layouts of commit 98f43da gave
-SIGNOFF PASS on `dse_lane` (30 checks) and on `dse_top` (31 checks), and all 18 of the project's own
-checks passed; its figures stand in `runs/signoff.csv` and below. The release run from a clean
-checkout is recorded in `runs/signoff_release.rst`. Figures come from the run named in the last
-column.
+Release 1.0 is commit d7c27bc. `make signoff` from a clean checkout of it gave SIGNOFF PASS on
+`dse_lane` (31 checks) and on `dse_top` (32 checks), both with `signoff run --release`, and all 18 of
+the project's own checks passed; `make handoff` then built every hand-off view from that checkout, equal
+to the committed views. Nothing stands in `signoff/pending`. The figures below are those of the
+recorded run on the same layouts (`runs/signoff.csv`, record `signoff_release`), which the release run
+reproduced byte for byte; later commits change only documents and run records.
 
 | Target (block specification) | Level | Measured | Run |
 |---|---|---|---|
