@@ -145,14 +145,14 @@ seen to fail on a copy of the top's ECO netlist in which one ``sg13g2_nand2_1`` 
 by a ``sg13g2_nor2_1``, where it named that cell. Both verdicts stand in the tools folder's log excerpts.
 The proof leaves glitches on clocks and resets unchecked.
 
-Open
-----
+Follow-up
+---------
 
-- Gate-level simulation of the final top still fails from random starts (``fails from seed2`` on 43071b6),
-  for the cause above. Holding both resets high for three ``reg_clk`` cycles before the bench's power-on
-  pulse makes every reset net fall once whatever its start value. With that change all nine tests passed
-  from seeds 1 to 8 on the 43071b6 netlist, and the synthesized netlist passed seeds 1, 2, 3, 23, 26 and 31.
-  On a copy of the project with that bench, the sign-off command's ``bench`` (14 of 14) and ``gatesim``
-  (20 of 20) passed on the 43071b6 layout, and so did ``coverage`` and ``mutants`` with the same five
-  survivors as before. The bench itself is not changed here.
-- No whole sign-off run was made on the repaired top.
+- Gate-level simulation of the 43071b6 top still failed from random starts (``fails from seed2``), for the
+  cause above. Holding both resets high for three ``reg_clk`` cycles before the bench's power-on pulse
+  makes every reset net fall once whatever its start value. With that change all nine tests passed from
+  seeds 1 to 8 on the 43071b6 netlist, and the synthesized netlist passed seeds 1, 2, 3, 23, 26 and 31.
+  The bench took that change in commit 4682258.
+- The whole sign-off runs of the final layouts (commit 98f43da recorded, and release 1.0 at d7c27bc from a
+  clean checkout) passed ``gatesim`` at both levels, with top hold slack +0.134 ns and flat hold +0.121 ns
+  over both levels (sign-off and release record).
