@@ -184,3 +184,11 @@ Not checked
   into the lanes +1.718 ns (+2.115), paths out of them +1.923 ns (+2.281) and hold +0.084 ns at the
   fast corner (+0.082).
 - Flat timing across the levels was not rerun.
+
+Follow-up
+---------
+
+The whole sign-off runs of the final layouts (commit 98f43da recorded, and release 1.0 at d7c27bc from a
+clean checkout) covered what this record left out: SIGNOFF PASS on the lane with setup +0.970 ns and hold
++0.122 ns, the top routed on the new lane views, flat timing over both levels at +0.970 ns setup and
++0.121 ns hold, and the clock-path slew check (sign-off and release record).

@@ -86,3 +86,6 @@ Later runs
 - A whole ``--record`` run of the top on the clean-checkout layout of a3f3342 then gave
   ``SIGNOFF PASS dse_top: 30 passed``, with setup slack +1.614 ns, hold slack +0.035 ns and 105.4 mW;
   its figures replace the top's rows in ``runs/signoff.csv``.
+- The cause of the gate-level failure after 438b326 was found later in the testbench's power-on reset
+  under two-state simulation, not in the repair (routed top hold repair record), and the flows and bench
+  were closed again for release 1.0 (sign-off and release record).
