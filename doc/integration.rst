@@ -10,7 +10,9 @@ specification.
 
 The figures come from the final layouts of commit 98f43da and from the sign-off run of record on them.
 That run was a whole ``make signoff SIGNOFF_FLAGS=--record`` of both levels at 98f43da, which gave
-SIGNOFF PASS on ``dse_lane`` and on ``dse_top`` and passed all 18 of the project's own checks.
+SIGNOFF PASS on ``dse_lane`` and on ``dse_top`` and passed all 18 of the project's own checks. Release
+1.0 (commit d7c27bc) rebuilt the same layouts byte for byte from a clean checkout and signed them off
+again with the release bars.
 
 * The outline, rows, tracks and straps are read from the final DEF of each level (``make top-route``
   and ``make lane-final``).
