@@ -123,3 +123,85 @@ Notes that needed no fix
 * About 330 to 400 nets cross the middle of the 150 um spine against about 700
   Metal3 and Metal5 tracks. Its congestion map is read at the first global
   route.
+
+ECO 1: expression enable
+========================
+
+The ECO's plan was reviewed against the requirements and the released
+specification, interface and top RTL (merge, register map and crossing) before
+the patch was written. One fault was shown, ECO1-1. The rows after it are the
+ECO's own cases, with the test or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 9 28 21
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or outcome
+     - Covered by
+   * - ECO1-1
+     - The routed top's ECO locked only cells whose master was unchanged.
+       Four new clock sinks on a leaf of seven loads make slew repair size its
+       buffer from buf_2 to buf_8, and the legaliser moves it or a neighbour.
+       A start flop that repair upsizes after a copied cone loads its net
+       moves the same way, and the frozen placement check fails.
+     - medium
+     - Every released cell is locked around each detailed placement, whatever
+       its master, and kept from resizing during repair. A released cell that
+       must still be resized is listed with its reason in the frozen table's
+       exceptions.
+     - ``frozen`` check of ``dse_top_eco1`` with placement kept, and the ECO
+       record's counts of cells moved and resized
+   * - ECO1-2
+     - A disabled expression's flags must be cleared in every record, in any
+       of the four flag bytes and from any lane.
+     - \-
+     - The mask is applied where the merge takes a record from its lane
+       buffers, one copy for all lanes.
+     - ``expr_enable``, each expression disabled alone over dense matches
+   * - ECO1-3
+     - A record left with no flag must not be sent or counted, and must still
+       free its buffer entry and return its credit, or its lane would stall
+       after four drops.
+     - \-
+     - The pop and credit are those of a sent record. Only the match stream
+       register and the skid register see the drop.
+     - ``expr_enable`` with all four expressions disabled over a long stream,
+       RECORD_COUNT checked
+   * - ECO1-4
+     - A heartbeat must still leave with every expression disabled, or the
+       host loses the segment number's wrap.
+     - \-
+     - A record of group 0 whose segment number has its low 24 bits zero is
+       always sent, with the disabled flags cleared.
+     - ``expr_enable`` with all four disabled across a heartbeat segment
+   * - ECO1-5
+     - A write in mid-stream under back-pressure could mask half a record with
+       each value, or reorder a lane's records.
+     - \-
+     - Each record is masked whole with the register's value in the cycle it
+       leaves its buffer. The interface note bounds the window at the port.
+     - ``expr_enable`` mid-stream write with ``match_ready`` held low, every
+       record checked for the value that applies
+   * - ECO1-6
+     - ``rst_n`` must set the register to 0x0000_000F, and ``reg_rst_n`` and
+       START must leave it alone, so that a register port reset cannot
+       silently enable a flooding expression.
+     - \-
+     - The register is in the ``clk`` domain and reset by ``rst_n`` only.
+     - ``expr_enable`` reset phases, and the release 1.0 reset runs unchanged
+   * - ECO1-7
+     - A dropped record still takes a merge cycle, which could cost throughput
+       with dense matches.
+     - \-
+     - Four lanes need at most half of the merge's cycles, so none is lost.
+     - ``expr_enable`` workload phase with one expression disabled at 3.75 new
+       symbols a cycle
+   * - ECO1-8
+     - With EXPR_ENABLE at 0x0000_000F the block must behave as release 1.0.
+     - \-
+     - The mask passes every flag and drops nothing.
+     - every release 1.0 run on the patched design, with the unmapped-address
+       check moved from 0x0008 to another unmapped address

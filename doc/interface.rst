@@ -223,6 +223,8 @@ Address          Name            Access  Reset         Contents
 0x0006           RECORD_COUNT    RO      0             match records sent since START, wraps
 0x0007           HOLD_COUNT      RO      0             cycles with RUNNING, ``mem_valid`` 1 and
                                                        ``mem_ready`` 0 since START, wraps
+0x0008           EXPR_ENABLE     RW      0x0000_000F   [3:0] expressions 0 to 3 enabled, from
+                                                       release 1.1 (unmapped in release 1.0)
 0x1000-0x1FFF    RULE            RW      0             rule fields, below
 0x8000-0xBFFF    TABLE           RW      none          table halves, below
 others                           \-      reads 0       writes ignored
@@ -275,6 +277,39 @@ Bits       TABLE address       Meaning
 
 Table words have no reset and survive ``rst_n``. A table must be written
 before the first START that uses it.
+
+EXPR_ENABLE
+-----------
+
+EXPR_ENABLE lets software silence an expression in the middle of a stream
+without stopping the stream or rewriting its table. Bit e enables expression e.
+Bits [31:4] read 0 and ignore writes. ``rst_n`` sets the register to
+0x0000_000F, and ``reg_rst_n`` and START leave it as it is, so a new stream
+starts with the expressions that the host last enabled.
+
+The merge masks each record as it takes the record from its lane buffer. The
+eight flags of every disabled expression (bits [8e+7:8e]) are cleared. A
+record left with no flag is dropped, unless it is a heartbeat record, which is
+always sent with the disabled flags cleared. A dropped record is not counted
+in RECORD_COUNT, and it frees its buffer entry and returns its credit to the
+lane like a sent one, so dropped records never hold a lane. The merge takes at
+most one record a cycle whether it sends or drops it, and four lanes need at
+most half of that, so throughput does not change.
+
+Every record is masked with one value of EXPR_ENABLE, and within a lane no
+record masked with the old value follows one masked with the new value. A write
+takes effect within a bounded window at the match port:
+
+* every record that transfers before ``reg_req`` of the write rises is masked
+  with the old value,
+* of the records that transfer after ``reg_ack`` of the write rises, all but
+  the first two are masked with the new value. Those two can be records that
+  had already left their lane buffers and wait in the match stream register and
+  its skid register,
+* records in between can carry either value.
+
+With EXPR_ENABLE at 0x0000_000F the block behaves as release 1.0, apart from
+address 0x0008, which no longer reads as unmapped.
 
 START
 -----
@@ -439,6 +474,21 @@ order.
        the stream is free.
    * - ``SEG_START`` write during a stream
      - Takes effect at the next accepted START only.
+   * - EXPR_ENABLE write while records are in flight
+     - Each record is masked whole with the old or the new value, within the
+       window given under EXPR_ENABLE, also while ``match_ready`` holds records
+       back. Records that wait in the lane queues and record buffers get the
+       value that stands when they leave their buffer. No record is lost or
+       repeated, and the order within a lane is kept.
+   * - EXPR_ENABLE write that drops the record at the head of a lane buffer
+     - The record is dropped in the cycle it is taken, its credit returns, and
+       the next record of any lane can be taken in the next cycle.
+   * - EXPR_ENABLE written with every expression disabled
+     - Only heartbeat records leave, with their flags 0, and RECORD_COUNT counts
+       them alone. The search and ``mem_ready`` go on as before.
+   * - START with an expression disabled
+     - START leaves EXPR_ENABLE as it is, and the new stream's records are
+       masked with it.
    * - Register access during ``rst_n``
      - Waits without acknowledge and is performed after release.
    * - Register access during ``reg_rst_n``
@@ -451,6 +501,15 @@ order.
      - The access is cut at a clock edge, a table write is done whole or not at
        all, and the access is performed again after release. A repeated read
        returns the value after reset (rules and counters read 0).
+   * - ``rst_n`` during an EXPR_ENABLE write
+     - EXPR_ENABLE returns to 0x0000_000F with the rest of the ``clk`` domain,
+       and the records in flight are lost with the stream. A write cut in the
+       request phase is performed again after release, so the written value
+       then stands. In the acknowledge phase the write is not repeated, and the
+       register reads 0x0000_000F.
+   * - ``reg_rst_n`` during an EXPR_ENABLE write
+     - EXPR_ENABLE holds the old or the new value, as for any write cut by
+       ``reg_rst_n``, and every record is masked with the value that it holds.
    * - ``rst_n`` in the acknowledge phase
      - The ``reg_clk`` side has dropped its request and holds ``reg_ack`` itself.
        The transfer completes with the right data and is not performed again.

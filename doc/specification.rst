@@ -126,6 +126,12 @@ were all dropped gives no record, apart from the heartbeat below.
 
 Within a lane, records keep symbol order. Between lanes the order is free.
 
+From release 1.1 the register EXPR_ENABLE can disable any of the four
+expressions during a stream. The top then clears a disabled expression's
+eight flags in every record and drops a record that is left with no flag,
+unless it is a heartbeat. The interface note gives the register and the cycle
+from which a write applies.
+
 Heartbeat
 ---------
 
@@ -135,7 +141,8 @@ sends a record for group 0 of every segment whose number has its low 24 bits
 zero, even when all its flags are zero. The host therefore sees at least one
 record every 2^24 segments, a quarter of the wrap. At full rate one segment
 completes every 128 cycles, so the number wraps every 2^26 x 128 cycles
-(71.6 s) and a heartbeat comes every 17.9 s.
+(71.6 s) and a heartbeat comes every 17.9 s. A heartbeat is sent also when
+every expression is disabled.
 
 Starting a stream
 -----------------
@@ -208,6 +215,11 @@ most half of the match stream, and matches alone never slow the search. Each
 lane queues eight records. The ``rec_`` interface to the top is credit-based
 because both sides of the lane boundary are registered. The top keeps four
 records a lane and merges them round-robin onto the match stream.
+
+The expression mask is applied where the merge takes a record from its lane
+buffers, so one copy of the logic serves all four lanes. A dropped record
+still takes its merge cycle, frees its entry and returns its credit, and since
+the lanes need at most half of the stream the lost cycle costs no throughput.
 
 Register port
 -------------
@@ -631,6 +643,83 @@ spine                       143.64 um
 channels                    39.84 um
 ==========================  ======================================
 
+ECO 1: expression enable
+========================
+
+Release 1.1 adds EXPR_ENABLE (see Records above and the interface note) as a
+functional ECO on release 1.0's routed top, because the request came after
+hand-off. The lanes, the block's pins and outline and its LEF stay as
+released.
+
+Change
+------
+
+The released RTL, testbench and flow scripts stay as they are, so make still
+rebuilds release 1.0. The change is a patch to the RTL and a patch to the
+testbench in ``eco/``, which make applies to a copy of the sources. In the top
+it touches three files.
+
+* ``top_config`` holds the register as four disable bits, so that the core
+  reset enables every expression with the plain reset flops that the rest of
+  the map uses, and returns it on reads of 0x0008.
+* ``top_merge`` masks the record that it takes from a lane buffer, before the
+  match stream register and the skid register, and sends it only when a flag
+  is left or it is a heartbeat. The buffer pop, the credit and the round-robin
+  choice are unchanged, so a dropped record frees its entry like a sent one.
+* ``dse_top`` connects the enables from one to the other.
+
+The change alters the next state of 70 registers and adds four:
+``u_merge.match_valid_q``, ``u_merge.skid_valid_q``, bits [31:0] of
+``u_merge.match_data_q`` and ``u_merge.skid_data_q``, bits [3:0] of
+``u_config.rdata_hold``, and the new ``u_config.expr_disable_q[3:0]``. The
+upper halves of the match and skid registers keep their enables and data,
+because a dropped record may load them while ``match_valid`` stays low.
+
+Implementation
+--------------
+
+The patched copy is synthesized with the release's script and settings. The
+changed registers' fan-in cones, back to register outputs and ports, are
+copied from that netlist into the released routed database, and gates that
+then drive nothing are swept. The new cells are placed in the spine next to
+the cells they connect to, near the merge and the register map. Every cell of
+the released layout is locked around each detailed placement, whatever its
+master, and is kept from resizing while timing is repaired, so repair only adds
+buffers and sizes new cells. The changed nets are routed again incrementally,
+and setup and hold are repaired to the flow's margins on extracted wires. The
+four new flops are scan flops on ``clk`` and join one of the top's chains on
+``clk``. The ECO's netlist must be proved equal to the synthesized patched copy
+before the final layout is written.
+
+The sign-off level ``dse_top_eco1`` has its own configuration with the top's
+limits. Its frozen table compares the final layout with release 1.0's routed
+top and keeps the pins, the pin order, the outline and the placement of every
+cell that was not swept.
+
+ECO targets
+-----------
+
+The targets below were set from the plan before the ECO was run. In release
+1.0's synthesis the cones of the 70 changed registers hold 872 cells, 145 of
+them buffers. The mask adds about 100 cells (32 AND gates, the flag and
+heartbeat trees, the register and its read path), so we expect about 1,000
+cells in the copied cones and most of the old cones to be swept. Each copied
+cell adds a net, and the nets of the cones' leaves (the record buffer entries,
+the pointers and the round-robin state) change their loads.
+
+==========================  ======================================
+Figure                      Target
+==========================  ======================================
+cells added                 at most 1,250 (cones and repair buffers)
+cells moved                 0
+cells resized               0 among the released cells
+nets rerouted               at most 2,500
+limits                      those of the top, unchanged
+==========================  ======================================
+
+Release 1.0 has no spare cells, so after mask release no change can be made in
+metal alone. Adding spare cells is not part of release 1.1.
+
 Test
 ====
 
@@ -681,6 +770,12 @@ heartbeat       segment numbers across a multiple of 2^24 and across the 26-bit
 stall_resume    a full lane queue holds before the last step of a group and
                 nowhere else, with the resume latencies at the ports and
                 HOLD_COUNT checked to the cycle
+expr_enable     release 1.1 only: each expression disabled alone over dense
+                matches, all four disabled (heartbeats alone), EXPR_ENABLE
+                written under ``match_ready`` back-pressure with every record
+                checked for the value that applies, enabling again and reading
+                back, ``rst_n`` and ``reg_rst_n`` alone, and the workload with
+                one expression disabled still at 3.75 new symbols a cycle
 ==============  ==============================================================
 
 A lane testbench drives one lane through its own ports and models the top's
