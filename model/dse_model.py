@@ -18,6 +18,7 @@ GROUPS = SEGMENT_PAIRS // STEPS_PER_GROUP
 DROPPED_GROUPS = OVERLAP // (2 * STEPS_PER_GROUP)
 SEGMENT_MASK = (1 << 26) - 1
 HEARTBEAT_MASK = (1 << 24) - 1
+FLAG_BITS = 32
 
 # REGISTER MAP
 
@@ -29,7 +30,9 @@ REG_SEG_START = 0x0004
 REG_WORD_COUNT = 0x0005
 REG_RECORD_COUNT = 0x0006
 REG_HOLD_COUNT = 0x0007
+REG_EXPR_ENABLE = 0x0008
 ID_VALUE = 0x44534501
+ENABLE_RESET = 0xF
 
 
 def rule_address(expression, rule, half, lane=0):
@@ -322,6 +325,35 @@ def segment_records(segment, symbols, config, keep_head):
         if flags or heartbeat:
             records.append(((segment & SEGMENT_MASK) << 38) | (group << 32) | flags)
     return records
+
+
+def is_heartbeat(record):
+    segment = (record >> 38) & SEGMENT_MASK
+    group = (record >> FLAG_BITS) & 0x3F
+    return group == 0 and segment & HEARTBEAT_MASK == 0
+
+
+def mask_record(record, enable):
+    """The record as the merge sends it under an EXPR_ENABLE value, and whether it is dropped.
+
+    The flags of each disabled expression are cleared. A record left without flags is
+    dropped, unless it is a heartbeat.
+    """
+    flags = record & ((1 << FLAG_BITS) - 1)
+    for expression in range(EXPRESSIONS):
+        if not (enable >> expression) & 1:
+            flags &= ~(0xFF << (8 * expression))
+    masked = (record >> FLAG_BITS << FLAG_BITS) | flags
+    return masked, flags == 0 and not is_heartbeat(record)
+
+
+def enabled_records(lanes, enable):
+    """Records of each lane that leave the block under an EXPR_ENABLE value."""
+    sent = []
+    for records in lanes:
+        masked = [mask_record(record, enable) for record in records]
+        sent.append([record for record, dropped in masked if not dropped])
+    return sent
 
 
 def cut_segments(symbols, count):

@@ -25,6 +25,17 @@ DENSE = [
     "state=Shift-DR tdi=1 tdo=1",
 ]
 
+# Shift-DR symbols whose last three TDI bits are all equal or alternate, one pattern each
+ENABLE = [
+    "state=Shift-DR tdi=111",
+    "state=Shift-DR tdi=000",
+    "state=Shift-DR tdi=101",
+    "state=Shift-DR tdi=010",
+]
+
+# EXPR_ENABLE values of the expression enable run, in the order the run uses them
+ENABLE_VALUES = [0xF, 0xE, 0xD, 0xB, 0x7, 0x0, 0x5, 0xA, 0xC, 0x3, 0x6, 0x9]
+
 SPARSE = [
     "state=Update-IR ir=0010",
     "state=Pause-DR",
@@ -88,6 +99,27 @@ def write_case(name, config, segments, first_segment, texts=None, data_name=None
     return lanes
 
 
+def write_masks(name, lanes, values):
+    """Every record of a case as the merge masks it under each EXPR_ENABLE value.
+
+    Bit 64 of a line is 1 for a record that is sent. A dropped record keeps 0 there, as
+    does a line that the bench failed to read, which no heartbeat rule could give.
+    """
+    records = [record for lane in lanes for record in lane]
+    lines = []
+    labels = []
+    for enable in values:
+        masked = [model.mask_record(record, enable) for record in records]
+        dropped = sum(int(drop) for _, drop in masked)
+        labels.append("%d sent, %d dropped" % (len(records) - dropped, dropped))
+        lines.append("// EXPR_ENABLE %x" % enable)
+        lines += ["%d%016x" % (int(not drop), record) for record, drop in masked]
+    base = os.path.join(OUTPUT, name)
+    write_lines(base + "_enables.hex", ["%08x" % enable for enable in values], labels)
+    write_lines(base + "_masked.hex", lines)
+    print("%-12s masked under %s" % (name, " ".join("%x" % enable for enable in values)))
+
+
 def mixed_segments(seed, count, error_rate=0.003):
     traffic = model.TapTraffic(seed, error_rate=error_rate)
     symbols = traffic.mixed(count * model.NEW_SYMBOLS + model.OVERLAP)
@@ -118,7 +150,7 @@ def main():
     sparse = model.compiled_config(SPARSE)
 
     # peak load, and the shorter streams of the other runs
-    write_case("workload", workload, mixed_segments(11, 24), 0x0012340, WORKLOAD)
+    workload_lanes = write_case("workload", workload, mixed_segments(11, 24), 0x0012340, WORKLOAD)
     write_case("traffic", workload, mixed_segments(12, 12), 0x0000123, WORKLOAD)
 
     # dense matches at full rate
@@ -167,6 +199,27 @@ def main():
     write_case("heartbeat_b", sparse, mixed_segments(20, 4), 0x3FFFFFE, SPARSE)
     lanes = write_case("heartbeat_c", sparse, mixed_segments(21, 2), 0x2000000, SPARSE)
     assert lanes[0][0] >> 32 == 0x2000000 << 6 and lanes[0][0] & 0xFFFFFFFF
+
+    # Expression enable. The dense traffic is cut in mid-scan, so that the first segment,
+    # a heartbeat whose head is kept, has flags in group 0. Each expression disabled alone
+    # both clears flags and drops records.
+    traffic = model.TapTraffic(27)
+    symbols = traffic.dense(100 + 12 * model.NEW_SYMBOLS + model.OVERLAP)[100:]
+    lanes = write_case("enable", model.compiled_config(ENABLE), model.cut_segments(symbols, 12),
+                       0x1000000, ENABLE)
+    assert model.is_heartbeat(lanes[0][0]) and lanes[0][0] & 0xFFFFFFFF
+    records = [record for lane in lanes for record in lane]
+    for expression in range(model.EXPRESSIONS):
+        field = 0xFF << (8 * expression)
+        enable = model.ENABLE_RESET & ~(1 << expression)
+        masked = [model.mask_record(record, enable) for record in records]
+        assert any(drop for _, drop in masked)
+        assert any(record & field and not drop for record, (_, drop) in zip(records, masked))
+    assert model.enabled_records(lanes, 0x0) == [[lanes[0][0] >> 32 << 32], [], [], []]
+    write_masks("enable", lanes, ENABLE_VALUES)
+
+    # the workload with expression 0 disabled, which drops most of its records
+    write_masks("workload", workload_lanes, [0xE])
 
 
 if __name__ == "__main__":
