@@ -19,3 +19,7 @@ prove_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence.sh 
 
 # $(call prove_netlists_equal,TOP,GOLDEN,CANDIDATE,WORKDIR,LIBS,CLOCKS), two netlists register by register
 prove_netlists_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_netlists.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)"
+
+# $(call prove_eco_equal,TOP,GOLDEN,CANDIDATE,WORKDIR,LIBS,CLOCKS,REMOVED_PORT,HELD_PORTS), a functional ECO's
+# netlist against the synthesized netlist of its changed RTL, with scan held off
+prove_eco_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_eco.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7) $(8)
