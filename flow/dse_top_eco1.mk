@@ -22,3 +22,27 @@ $(ECO1_SRC)/patched: $(ECO1)/stamps/src
 	@sed -e 's#^rtl/#$(ECO1_SRC)/rtl/#' $(TOP_FILELIST) > $(ECO1_SRC)/dse_top.f
 	@echo $(ECO1_PATCHES) > $@
 	@echo "patched: $(ECO1_PATCHES)"
+
+# SYNTHESIS
+# The patched copy is synthesized with the release's script and settings. This netlist is the ECO level's
+# synthesized netlist, and its registers are what the routed top must reach.
+ECO1_SYNTH := $(ECO1)/synth/dse_top.v
+ECO1_RTL = $(shell sed -e 's#//.*##' $(ECO1_SRC)/dse_top.f 2>/dev/null)
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1)/stamps/synth: $(ECO1_SRC)/patched FORCE
+	$(call content_stamp,$(ECO1_SRC)/dse_top.f $(ECO1_RTL) tools/top_synth.tcl $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,effort=$(SYNTH_EFFORT) $(TOOL_VERSIONS))
+
+$(ECO1_SYNTH): SYNTH_SCRIPT := tools/top_synth.tcl
+$(ECO1_SYNTH): private export DESIGN := dse_top
+$(ECO1_SYNTH): private export SDC_FILE := $(TOP_SDC)
+$(ECO1_SYNTH): private export THREADS := $(TOP_THREADS)
+$(ECO1_SYNTH): private export MACRO_LEFS :=
+$(ECO1_SYNTH): private export MACRO_SLOW_LIBS :=
+$(ECO1_SYNTH): private export SYNTH_DIR := $(ECO1)/synth
+$(ECO1_SYNTH): private export SYNTH_FILELIST := $(ECO1_SRC)/dse_top.f
+$(ECO1_SYNTH): private export BLACKBOXES := dse_lane
+$(ECO1_SYNTH): $(ECO1)/stamps/synth
+	$(call logged,$(SYNTHESIZE),$(ECO1)/logs/1_synth.log)
