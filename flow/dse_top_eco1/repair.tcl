@@ -1,0 +1,77 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
+source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
+source flow/dse_top/procs.tcl
+source flow/dse_top/reports.tcl
+source flow/dse_top_eco1/procs.tcl
+source flow/dse_top_eco1/setup.tcl
+source $::env(LAYOUT_HOOKS)
+source $::env(TOP_LAYOUT_HOOKS)
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+file delete -force $::env(FLOW_REPORTS)
+file mkdir $::env(FLOW_REPORTS)
+set start [start_cells $::env(START_CELLS)]
+set places [cell_places $start]
+
+# ROUTED TIMING
+# Each state of the wires is written before it is extracted, since extraction drops the router's patches.
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
+report_top_stage $::env(FLOW_REPORTS)/route $lane_cell
+set violations [timing_violations $eco_hold_floor]
+puts "repair: $violations violations on the routed ECO"
+
+# REPAIR
+# As in the release's ECO, with its margins, but every cell of the released layout is held by dont_touch while
+# repair runs and locked while the new cells find sites, so that only new cells are sized or placed.
+for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
+    remove_fillers
+    global_route -start_incremental
+    hold_cells $start
+    repair_design_margins $slew_margin $cap_margin
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $eco_hold_margin
+    release_cells $start
+    lock_cells $start
+    detailed_placement
+    restore_cells $start
+    global_route -end_incremental
+    set held [held_nets]
+    set_nets_touchable $held 1
+    detailed_route -output_drc $::env(FLOW_REPORTS)/drc.rpt -verbose 1
+    repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $::env(FLOW_REPORTS)
+    set_nets_touchable $held 0
+    filler_placement $fill_cells
+    global_connect
+    write_db $::env(FLOW_OUTPUT).odb
+    write_def $::env(FLOW_OUTPUT).def
+    extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
+    report_top_stage $::env(FLOW_REPORTS)/round_$round $lane_cell
+    set violations [timing_violations $eco_hold_floor]
+    puts "repair: $violations violations after round $round"
+}
+set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]
+set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
+puts "repair: $markers router violations, $antennas antenna violations"
+
+# CHECKS
+check_placement -verbose
+set moved [moved_cells $start $places]
+set resized [resized_cells $start $places]
+puts "repair: [llength $moved] cells of the released layout moved, [llength $resized] resized"
+if {[llength $moved] || [llength $resized]} {
+    error "repair: cells of the released layout changed: moved [lrange $moved 0 4], resized [lrange $resized 0 4]"
+}
+check_top_constrained 1
+check_macros $macro_orientations
+check_supplies [list $power_net $ground_net] 1
+check_top_port_buffers {sg13g2_buf_*} $antenna_cell
+
+# RESULTS
+# The database and DEF stand as written before the last extraction.
+write_verilog $::env(FLOW_OUTPUT).v

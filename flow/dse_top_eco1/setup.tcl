@@ -1,0 +1,20 @@
+# ECO 1 SETTINGS
+# Settings of the expression enable ECO on top of the top's own, which its stages source after them.
+
+# PLACES
+set eco_wide_net 12                 ;# pins of a net above which it does not pull a new cell's first place
+set eco_centroid_rounds 100
+
+# REPAIR BEFORE ROUTING
+# Sign-off read the new valid paths 0.25 ns slower than the flow's own extraction, so the cones are repaired to
+# 0.3 ns before they are routed. After routing the release's margins apply.
+set eco_place_setup_margin 0.3      ;# ns
+
+# WIRE ESTIMATES
+# The platform's estimate of 0.173 fF/um reads the copied cones' long nets across the spine up to 1 ns too fast
+# at the slow corner. Release 1.0's routed top extracts 0.202 fF/um over routed length at nominal, and 0.23 per
+# um of estimated length, so estimates take that value. The resistance stays the platform's, which sign-off's
+# extraction bears out on a 1.8 mm net of the ECO (2.78 ns of slew at its end, where the flow's read 1.18).
+set wire_capacitance {signal 0.23}  ;# fF/um at nominal
+set signal_wire_resistance 2.07e-3  ;# kohm/um
+set_wire_estimates
