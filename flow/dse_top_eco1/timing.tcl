@@ -1,0 +1,40 @@
+set ::clock_tree_built 1
+source $::env(BLOCK_SETUP)
+source flow/lib/setup.tcl
+source flow/lib/clocks.tcl
+file mkdir [file dirname $::env(TIMING_REPORT)]
+
+# PARASITICS
+# Each corner reads the SPEF that the final stage wrote for it.
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::env(SPEF_DIR)/${design}_[$scene name].spef
+}
+
+# SLACK BY CORNER
+# The constraints were read for the mode that SIGNOFF_MODE names.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set report [open $::env(TIMING_REPORT) w]
+puts $report [format "%-6s %-6s %11s %9s %11s %9s" mode corner setup_worst setup_tns hold_worst hold_tns]
+foreach scene [sta::scenes] {
+    puts $report [format "%-6s %-6s %11.3f %9.3f %11.3f %9.3f" $mode [$scene name] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+# CLOCK PINS OF NEW FLOPS
+# The slew and arrival at the clock pins of the flops that the pattern names, with the leaf that drives them.
+if {[info exists ::env(SINK_PATTERN)]} {
+    puts $report ""
+    puts $report [format "%-46s %-22s %5s %-6s %9s %9s" clock_pin leaf loads corner slew_ps arrival_ns]
+    foreach cell [get_cells $::env(SINK_PATTERN)] {
+        set pin [get_pins [get_full_name $cell]/CLK]
+        set net [get_nets -of_objects $pin]
+        set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+        foreach scene [sta::scenes] {
+            puts $report [format "%-46s %-22s %5d %-6s %9.1f %9.3f" [get_full_name $pin] [get_full_name $net] $loads \
+                [$scene name] [expr {[pin_slew $pin [$scene name]] * 1000.0}] [rise_arrival $pin [$scene name]]]
+        }
+    }
+}
+close $report
+puts [read [open $::env(TIMING_REPORT)]]
