@@ -36,7 +36,7 @@ The changed registers are listed in ``eco/expr_enable_registers.txt``: the four 
 ``u_merge.match_data_q[31:0]`` and ``u_merge.skid_data_q[31:0]``. The proof at the end shows the list
 complete. The plan and the edit print::
 
-    plan: 4 new registers, 70 registers with a new D cone, 184 cone cells to add, 441 new nets, 249 leaves
+    plan: 4 new registers, 70 registers with a new D cone, 184 cone cells to add, 192 new nets, 249 leaves
       (1 ports, 39 register and block pins, 209 reused nets)
     eco: swept 136 dead cells: sg13g2_o21ai_1 76 sg13g2_nor2_1 30 sg13g2_a22oi_1 8 ...
     scan: chain 17 on clk holds 1301 flops, 1297 before, with u_config.expr_disable_q\[0\]$_DFFE_PP0P_, ...
