@@ -84,6 +84,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's own chains stitched by the layout flow; each lane's chains pass to their own ports"
 
+# ECO
+# The final layout is compared with release 1.0's routed top. The ECO sweeps the gates that fed only the changed
+# registers (the list that the ECO's layout comparison writes as removed.txt), and its four EXPR_ENABLE flops are
+# new sinks of the clk tree.
+
+[frozen]
+start = "build/dse_top/final/dse_top.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_07179_", "_07180_", "_07215_", "_07216_", "_07239_", "_07240_", "_07246_", "_07247_",
+    "_07248_", "_07250_", "_07266_", "_07271_", "_07272_", "_07273_", "_07274_", "_07284_",
+    "_07285_", "_07286_", "_07287_", "_07288_", "_07289_", "_07291_", "_07293_", "_07310_",
+    "_07311_", "_07312_", "_07346_", "_07348_", "_07352_", "_07354_", "_07355_", "_09710_",
+    "_09726_", "_09758_", "_09763_", "_09779_", "_09781_", "_09806_", "_09811_", "_09840_",
+    "_09843_", "_09865_", "_09872_", "_09886_", "_09891_", "_09904_", "_09906_", "_09920_",
+    "_09924_", "_09937_", "_09940_", "_09953_", "_09955_", "_09973_", "_09976_", "_09988_",
+    "_09990_", "_10001_", "_10003_", "_10014_", "_10016_", "_10027_", "_10029_", "_10041_",
+    "_10043_", "_10054_", "_10056_", "_10067_", "_10069_", "_10080_", "_10082_", "_10093_",
+    "_10095_", "_10106_", "_10108_", "_10121_", "_10123_", "_10134_", "_10136_", "_10147_",
+    "_10149_", "_10160_", "_10162_", "_10173_", "_10175_", "_10186_", "_10188_", "_10199_",
+    "_10201_", "_10212_", "_10214_", "_10225_", "_10227_", "_10238_", "_10240_", "_10652_",
+    "_10656_", "_10659_", "_10663_", "_10669_", "_10672_", "_10675_", "_10677_", "_10679_",
+    "_10682_", "_10684_", "_10686_", "_10688_", "_10690_", "_10692_", "_10694_", "_10696_",
+    "_10698_", "_10700_", "_10702_", "_10704_", "_10707_", "_10710_", "_10714_", "_10717_",
+    "_10719_", "_10721_", "_10723_", "_10725_", "_10727_", "_10729_", "_13294_", "_13295_",
+    "hold6359", "rebuffer3745", "rebuffer4843", "rebuffer4988", "rebuffer5038", "rebuffer5079", "remap4626", "remap5049",
+    "u_config.expr_disable_q*",
+]
+reason = "ECO 1 removes the 136 gates of the old record mask and read-data cones, 128 synthesized gates and 8 repair cells of release 1.0 that drove only them, since the copied cones replace them; its four new EXPR_ENABLE flops hang on existing leaves of the clk tree; no released cell is resized or moved"
+
+# The ECO's own targets, set from its plan before it was run (the specification's ECO targets).
+
+[[goal]]
+figure = "cells_added"
+max = 1250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
+
 # HAND-OFF VIEWS
 # The committed abstract, timing models and constraints must equal those that make handoff builds from the
 # final layout.
