@@ -8,17 +8,38 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
-handoff_views = $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
-handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(call handoff_views,$(1)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+# BLOCK LEVELS
+# Release 1.0 and its ECOs hand off the same cell, dse_top, each level in a folder of its own. A level names its
+# final layout folder and the folder that holds its parasitics as dse_top_CORNER.spef.
+HANDOFF_BLOCKS ?= dse_top dse_top_eco1
+HANDOFF_LAYOUT_dse_top := $(TOP)/final
+HANDOFF_SPEFS_dse_top := $(TOP)/final/parasitics
+HANDOFF_LAYOUT_dse_top_eco1 ?= $(ECO1)/final
+HANDOFF_SPEFS_dse_top_eco1 := $(HANDOFF_WORK)/dse_top_eco1/parasitics
+HANDOFF_LEVELS = dse_lane $(HANDOFF_BLOCKS)
+
+HANDOFF_DESIGN_dse_lane := dse_lane
+$(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_DESIGN_$(level) := dse_top))
+HANDOFF_DATABASE_dse_lane := $(LANE)/final/dse_lane.odb
+$(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_DATABASE_$(level) := $(HANDOFF_LAYOUT_$(level))/dse_top.odb))
+
+# The lane's models serve both modes, since scan enable and test mode change no arc at its ports. The block's
+# reset inputs reach every register in shift and only their synchronizers in func, so it has a model set a mode.
+HANDOFF_LIBS_dse_lane := $(foreach corner,$(HANDOFF_CORNERS),dse_lane_$(corner).lib)
+HANDOFF_LIBS_block := $(foreach corner,$(HANDOFF_CORNERS),dse_top_$(corner).lib dse_top_shift_$(corner).lib)
+$(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_LIBS_$(level) := $(HANDOFF_LIBS_block)))
+
+# $(call handoff_views,LEVEL) and $(call handoff_files,LEVEL), as names inside the level's folder
+handoff_views = $(HANDOFF_DESIGN_$(1)).lef $(HANDOFF_LIBS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DESIGN_$(1))_$(mode).sdc)
+handoff_files = $(addprefix $(HANDOFF_DESIGN_$(1)),.gds .v .pg.v) $(call handoff_views,$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DESIGN_$(1))_$(corner).spef)
 
 .PHONY: handoff handoff-commit-views handoff-model-check handoff-selftest
-handoff: $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
 
 # Files that the views are made from are kept for reading.
-.SECONDARY: $(foreach level,dse_lane dse_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dse_top/dse_top_$(corner).lib)
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(HANDOFF_DESIGN_$(level))_$(mode).sdc)) \
+    $(foreach level,$(HANDOFF_BLOCKS),$(addprefix $(HANDOFF_WORK)/$(level)/,$(HANDOFF_LIBS_block)))
 
 # The final stages write these beside their databases.
 $(LANE)/final/dse_lane.v $(LANE)/final/dse_lane.pg.v: $(LANE)/final/dse_lane.odb
@@ -66,153 +87,213 @@ $(HANDOFF_LANE)/dse_lane_%.sdc: $(HANDOFF_WORK)/dse_lane/dse_lane_%.sdc $(HANDOF
 	    $(PLACE_AND_ROUTE) flow/handoff/check_sdc.tcl,$(HANDOFF_WORK)/logs/dse_lane_$*_sdc_check.log)
 	@grep '^sdc check:' $(HANDOFF_WORK)/logs/dse_lane_$*_sdc_check.log
 
-# TOP LAYOUT, NETLISTS AND PARASITICS
-$(HANDOFF_TOP)/dse_top.gds $(HANDOFF_TOP)/dse_top.v $(HANDOFF_TOP)/dse_top.pg.v: $(HANDOFF_TOP)/%: $(TOP)/final/%
-	@mkdir -p $(@D)
-	cp $< $@
+# ECO PARASITICS
+# An ECO level takes the sign-off command's own extraction of its final layout. A run of the parasitics check
+# alone, in a folder of its own, writes the same files as the level's whole run (all but the date line), and it
+# can come before that run, whose rebuilt check needs these views.
+HANDOFF_CONFIG_dse_top_eco1 ?= signoff/dse_top_eco1.toml
+HANDOFF_EXTRACTION := $(HANDOFF_WORK)/dse_top_eco1/extraction
+HANDOFF_EXTRACTION_slow := slow_1p08V_125C
+HANDOFF_EXTRACTION_typ := typ_1p20V_25C
+HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 
-$(HANDOFF_TOP)/dse_top_%.spef: $(TOP)/final/parasitics/dse_top_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_EXTRACTION)/report.json: $(HANDOFF_LAYOUT_dse_top_eco1)/dse_top.def $(HANDOFF_CONFIG_dse_top_eco1) \
+    $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "run: dse_top_eco1_extraction"
+	@signoff run $(HANDOFF_CONFIG_dse_top_eco1) --only parasitics -j $(THREADS) --out $(@D) \
+	    > $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log 2>&1 || true
+	@grep -q '^PASS *parasitics' $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log || \
+	    { tail -n 5 $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log; rm -f $@; \
+	      echo "failed: see $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log"; exit 1; }
 
-# TOP ABSTRACT
-# The lane flow's abstract script, with the top's TopMetal2 as the layer kept exact. The supply pins at the taps
-# come from the database.
-$(HANDOFF_WORK)/dse_top/dse_top.lef: $(TOP)/final/dse_top.odb flow/lib/abstract.tcl flow/handoff/top_abstract.tcl $(TOP_SETUP)
+$(HANDOFF_SPEFS_dse_top_eco1)/dse_top_%.spef: $(HANDOFF_EXTRACTION)/report.json
 	@mkdir -p $(@D)
-	$(call logged,BLOCK_SETUP=flow/handoff/top_abstract.tcl FLOW_INPUT=$< VIEW_LEF=$@ VIEW_NETLIST=$(@D)/dse_top.v \
-	    $(PLACE_AND_ROUTE) flow/lib/abstract.tcl,$(HANDOFF_WORK)/logs/dse_top_abstract.log)
+	cp $(HANDOFF_EXTRACTION)/parasitics/$(HANDOFF_EXTRACTION_$*).spef $@
 
-$(HANDOFF_TOP)/dse_top.lef: $(HANDOFF_WORK)/dse_top/dse_top.lef scripts/handoff/clean_view.py
+# BLOCK LEVELS
+# The same rules for each level of the block. The timing models are written as the lane's are, one session a
+# corner with only that corner's libraries, from constraints without driving cells, once for each mode. The
+# abstract is the lane flow's abstract script, with the top's TopMetal2 as the layer kept exact and the supply
+# pins at the taps from the database.
+$(HANDOFF_WORK)/dse_top/dse_top_view.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
-	python3 scripts/handoff/clean_view.py $< $@
-	@$(call supply_pins,$@)
+	sed -e '/^ *set_driving_cell /d' $< > $@
+	@! grep -q set_driving_cell $@
+
+# $(call handoff_block,LEVEL)
+define handoff_block
+# $(1) LAYOUT, NETLISTS AND PARASITICS
+$(HANDOFF)/$(1)/dse_top.gds $(HANDOFF)/$(1)/dse_top.v $(HANDOFF)/$(1)/dse_top.pg.v: $(HANDOFF)/$(1)/%: $(HANDOFF_LAYOUT_$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/dse_top_%.spef: $(HANDOFF_SPEFS_$(1))/dse_top_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# $(1) ABSTRACT
+$(HANDOFF_WORK)/$(1)/dse_top.lef: $(HANDOFF_DATABASE_$(1)) flow/lib/abstract.tcl flow/handoff/top_abstract.tcl $(TOP_SETUP)
+	@mkdir -p $$(@D)
+	$$(call logged,BLOCK_SETUP=flow/handoff/top_abstract.tcl FLOW_INPUT=$$< VIEW_LEF=$$@ VIEW_NETLIST=$$(@D)/dse_top.v \
+	    $$(PLACE_AND_ROUTE) flow/lib/abstract.tcl,$(HANDOFF_WORK)/logs/$(1)_abstract.log)
+
+$(HANDOFF)/$(1)/dse_top.lef: $(HANDOFF_WORK)/$(1)/dse_top.lef scripts/handoff/clean_view.py $(HANDOFF_RELEASED_LEF_$(1))
+	@mkdir -p $$(@D)
+	python3 scripts/handoff/clean_view.py $$< $$@
+	@$$(call supply_pins,$$@)
+	$(if $(HANDOFF_RELEASED_LEF_$(1)),python3 scripts/handoff/lef_compare.py $(HANDOFF_RELEASED_LEF_$(1)) $$@)
+
+# $(1) TIMING MODELS
+$(addprefix $(HANDOFF_WORK)/$(1)/,$(HANDOFF_LIBS_block)): $(HANDOFF_DATABASE_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEFS_$(1))/dse_top_$(corner).spef) \
+    $(HANDOFF_WORK)/dse_top/dse_top_view.sdc $(TOP_LANE_LIBS) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/lib/timing_view.tcl
+	@mkdir -p $$(@D)
+	$$(call logged,SIGNOFF_MODE=$$(call model_mode,$$@) BLOCK_SETUP=$(TOP_SETUP) FLOW_INPUT=$$< \
+	    VIEW_CORNER=$$(call model_name,$$@) VIEW_LIBS="$$(TOP_LIBS_$$(call model_corner,$$@))" \
+	    VIEW_SDC=$(HANDOFF_WORK)/dse_top/dse_top_view.sdc VIEW_SPEF=$(HANDOFF_SPEFS_$(1))/dse_top_$$(call model_corner,$$@).spef \
+	    VIEW_CLOCK_TREE=1 VIEW_FILE=$$@ $$(PLACE_AND_ROUTE) flow/lib/timing_view.tcl,$(HANDOFF_WORK)/logs/$(1)_$$(call model_name,$$@)_model.log)
+
+$(HANDOFF)/$(1)/dse_top_%.lib: $(HANDOFF_WORK)/$(1)/dse_top_%.lib scripts/handoff/clean_view.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff/clean_view.py $$< $$@
+
+# $(1) CONSTRAINTS
+# The lanes stand as their timing models, as they do in the top's own flow.
+$(HANDOFF_WORK)/$(1)/dse_top_%.sdc: $(HANDOFF_DATABASE_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEFS_$(1))/dse_top_$(corner).spef) \
+    $(TOP_LANE_LIBS) $(TOP_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/handoff/write_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call logged,SDC_CORNERS="$(HANDOFF_CORNERS)" SDC_DATABASE=$$< SDC_CONSTRAINTS=$(TOP_SDC) SDC_MODE=$$* \
+	    SDC_LIBS_slow="$$(TOP_LIBS_slow)" SDC_LIBS_typ="$$(TOP_LIBS_typ)" SDC_LIBS_fast="$$(TOP_LIBS_fast)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),SDC_SPEF_$(corner)=$(HANDOFF_SPEFS_$(1))/dse_top_$(corner).spef) \
+	    SDC_FILE=$$@ SDC_SLACK=$$(@:.sdc=.slack) $$(PLACE_AND_ROUTE) flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/logs/$(1)_$$*_sdc.log)
+
+$(HANDOFF)/$(1)/dse_top_%.sdc: $(HANDOFF_WORK)/$(1)/dse_top_%.sdc $(HANDOFF)/$(1)/dse_top.v $(HANDOFF)/$(1)/dse_top_fast.spef \
+    $(HANDOFF_LANE)/dse_lane_fast.lib scripts/handoff/clean_view.py flow/handoff/check_sdc.tcl
+	@mkdir -p $$(@D)
+	python3 scripts/handoff/clean_view.py $$< $$@
+	$$(call logged,$$(call sdc_check,$(STDCELL_FAST_LIB) $(HANDOFF_LANE)/dse_lane_fast.lib,$(HANDOFF)/$(1)/dse_top.v,dse_top,$(HANDOFF)/$(1)/dse_top_fast.spef,$$@,$$(<:.sdc=.slack)) \
+	    $$(PLACE_AND_ROUTE) flow/handoff/check_sdc.tcl,$(HANDOFF_WORK)/logs/$(1)_$$*_sdc_check.log)
+	@grep '^sdc check:' $(HANDOFF_WORK)/logs/$(1)_$$*_sdc_check.log
+endef
+
+# A model's name in its folder gives its mode and corner: dse_top_slow.lib is func at slow, and
+# dse_top_shift_slow.lib is shift at slow.
+model_name = $(patsubst dse_top_%.lib,%,$(notdir $(1)))
+model_corner = $(lastword $(subst _, ,$(call model_name,$(1))))
+model_mode = $(if $(findstring _shift_,$(notdir $(1))),shift,func)
+
+# An ECO keeps the released pins, outline and abstract, so its abstract must equal release 1.0's committed one.
+HANDOFF_RELEASED_LEF_dse_top_eco1 := views/dse_top/dse_top.lef
+
+$(foreach level,$(HANDOFF_BLOCKS),$(eval $(call handoff_block,$(level))))
 
 # $(call supply_pins,LEF): each rail has a pin on TopMetal2.
 supply_pins = for rail in VDD VSS; do \
     grep -A 5 "^  PIN $$rail$$" $(1) | grep -q 'LAYER TopMetal2' || { echo "handoff: $(1) has no TopMetal2 pin of $$rail"; exit 1; }; \
     done
 
-# TOP TIMING MODELS
-# As the lane's: one session a corner with only that corner's libraries, from constraints without driving cells.
-$(HANDOFF_WORK)/dse_top/dse_top_view.sdc: $(TOP_SDC)
-	@mkdir -p $(@D)
-	sed -e '/^ *set_driving_cell /d' $< > $@
-	@! grep -q set_driving_cell $@
-
-$(HANDOFF_WORK)/dse_top/dse_top_%.lib: $(TOP)/final/dse_top.odb $(TOP)/final/parasitics/dse_top_%.spef \
-    $(HANDOFF_WORK)/dse_top/dse_top_view.sdc $(TOP_LANE_LIBS) $(SIGNOFF_SDC_DIR)/sdc.tcl flow/lib/timing_view.tcl
-	@mkdir -p $(@D)
-	$(call logged,BLOCK_SETUP=$(TOP_SETUP) FLOW_INPUT=$< VIEW_CORNER=$* VIEW_LIBS="$(TOP_LIBS_$*)" \
-	    VIEW_SDC=$(HANDOFF_WORK)/dse_top/dse_top_view.sdc VIEW_SPEF=$(TOP)/final/parasitics/dse_top_$*.spef \
-	    VIEW_CLOCK_TREE=1 VIEW_FILE=$@ $(PLACE_AND_ROUTE) flow/lib/timing_view.tcl,$(HANDOFF_WORK)/logs/dse_top_$*_model.log)
-
-$(HANDOFF_TOP)/dse_top_%.lib: $(HANDOFF_WORK)/dse_top/dse_top_%.lib scripts/handoff/clean_view.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff/clean_view.py $< $@
-
-# TOP CONSTRAINTS
-# The lanes stand as their timing models, as they do in the top's own flow.
-$(HANDOFF_WORK)/dse_top/dse_top_%.sdc: $(TOP)/final/dse_top.odb $(TOP_FINAL_SPEFS) $(TOP_LANE_LIBS) $(TOP_SDC) \
-    $(SIGNOFF_SDC_DIR)/sdc.tcl flow/handoff/write_sdc.tcl
-	@mkdir -p $(@D)
-	$(call logged,SDC_CORNERS="$(HANDOFF_CORNERS)" SDC_DATABASE=$< SDC_CONSTRAINTS=$(TOP_SDC) SDC_MODE=$* \
-	    SDC_LIBS_slow="$(TOP_LIBS_slow)" SDC_LIBS_typ="$(TOP_LIBS_typ)" SDC_LIBS_fast="$(TOP_LIBS_fast)" \
-	    $(foreach corner,$(HANDOFF_CORNERS),SDC_SPEF_$(corner)=$(TOP)/final/parasitics/dse_top_$(corner).spef) \
-	    SDC_FILE=$@ SDC_SLACK=$(@:.sdc=.slack) $(PLACE_AND_ROUTE) flow/handoff/write_sdc.tcl,$(HANDOFF_WORK)/logs/dse_top_$*_sdc.log)
-
-$(HANDOFF_TOP)/dse_top_%.sdc: $(HANDOFF_WORK)/dse_top/dse_top_%.sdc $(HANDOFF_TOP)/dse_top.v $(HANDOFF_TOP)/dse_top_fast.spef \
-    $(HANDOFF_LANE)/dse_lane_fast.lib scripts/handoff/clean_view.py flow/handoff/check_sdc.tcl
-	@mkdir -p $(@D)
-	python3 scripts/handoff/clean_view.py $< $@
-	$(call logged,$(call sdc_check,$(STDCELL_FAST_LIB) $(HANDOFF_LANE)/dse_lane_fast.lib,$(HANDOFF_TOP)/dse_top.v,dse_top,$(HANDOFF_TOP)/dse_top_fast.spef,$@,$(<:.sdc=.slack)) \
-	    $(PLACE_AND_ROUTE) flow/handoff/check_sdc.tcl,$(HANDOFF_WORK)/logs/dse_top_$*_sdc_check.log)
-	@grep '^sdc check:' $(HANDOFF_WORK)/logs/dse_top_$*_sdc_check.log
-
 # MANIFEST
 # Every file of a level with its size and digest, and the commit and database that it was made from.
 $(HANDOFF)/%/manifest.tsv: scripts/handoff/manifest.py
 	python3 scripts/handoff/manifest.py --folder $(@D) --database $(HANDOFF_DATABASE_$*) \
-	    $(addprefix --file ,$(notdir $(call handoff_files,$*)))
+	    $(addprefix --file ,$(call handoff_files,$*))
 
-HANDOFF_DATABASE_dse_lane := $(LANE)/final/dse_lane.odb
-HANDOFF_DATABASE_dse_top := $(TOP)/final/dse_top.odb
-$(HANDOFF_LANE)/manifest.tsv: $(call handoff_files,dse_lane) $(HANDOFF_DATABASE_dse_lane)
-$(HANDOFF_TOP)/manifest.tsv: $(call handoff_files,dse_top) $(HANDOFF_DATABASE_dse_top)
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/manifest.tsv: \
+    $(addprefix $(HANDOFF)/$(level)/,$(call handoff_files,$(level))) $(HANDOFF_DATABASE_$(level))))
 
 # COMMITTED VIEWS
 # The abstracts, timing models and constraints are copied into views/, where sign-off holds them to a fresh build.
 handoff-commit-views: handoff
-	@for level in dse_lane dse_top; do \
-	    mkdir -p views/$$level; \
-	    for file in $$level.lef $(foreach corner,$(HANDOFF_CORNERS),$${level}_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$${level}_$(mode).sdc); do \
-	        cp $(HANDOFF)/$$level/$$file views/$$level/$$file || exit 1; \
+	@$(foreach level,$(HANDOFF_LEVELS), \
+	    mkdir -p views/$(level); \
+	    for file in $(call handoff_views,$(level)); do \
+	        cp $(HANDOFF)/$(level)/$$file views/$(level)/$$file || exit 1; \
 	    done; \
-	    commit=$$(sed -n 's/^# commit //p' $(HANDOFF)/$$level/manifest.tsv); \
-	    echo "Generated by make handoff-commit-views from the final layouts of commit $$commit; never edited by hand." > views/$$level/README.rst; \
-	    echo "views/$$level: layouts of commit $$commit"; \
-	done
+	    commit=$$(sed -n 's/^# commit //p' $(HANDOFF)/$(level)/manifest.tsv); \
+	    database=$$(sed -n 's/^# database \([^ ]*\) \(.\{12\}\).*/\1 (sha256 \2)/p' $(HANDOFF)/$(level)/manifest.tsv); \
+	    echo "Generated by make handoff-commit-views at commit $$commit from $$database; never edited by hand." \
+	        > views/$(level)/README.rst; \
+	    echo "views/$(level): commit $$commit, $$database";)
 
 # MODEL CHECK
-# Each level's timing model under a wrapper, against the routed netlist with its parasitics, in the same port
-# constraints, at the slow and fast corners. Worst slacks by port group must agree within the tolerance.
+# Each level's timing models under a wrapper, against the routed netlists with their parasitics, in the same port
+# constraints, in both modes at every corner. Worst slacks by port group must agree within the tolerance.
 HANDOFF_CHECK := $(HANDOFF)/model_check
-HANDOFF_CHECK_CORNERS := slow fast
+HANDOFF_CHECK_CORNERS := slow typ fast
 MODEL_TOLERANCE := 0.020
 # A model gives each input one lumped capacitance, so the driving cell at a pass-through input sees the whole bus
 # wire to the spine instead of the resistive net. Its delay then reads up to 54 ps longer than in the flat session,
 # which lowers the model's setup slack there. The allowance applies to that pessimistic side alone.
-MODEL_ALLOWANCES := dse_top:pass:in:0.060
-HANDOFF_GROUPS_dse_lane := capture {cap_*} record {rec_*} configuration {cfg_*}
-HANDOFF_GROUPS_dse_top := memory {mem_*} match {match_*} pass {pass_*} \
-    register {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
-LANE_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
+MODEL_ALLOWANCES := $(foreach level,$(HANDOFF_BLOCKS),$(level):pass:in:0.060)
 
-$(HANDOFF_CHECK)/dse_lane_ports.sdc: $(HANDOFF_LANE)/dse_lane_func.sdc
-$(HANDOFF_CHECK)/dse_top_ports.sdc: $(HANDOFF_TOP)/dse_top_func.sdc
+HANDOFF_GROUPS_dse_lane := capture {cap_*} record {rec_*} configuration {cfg_*} scan {scan_in* scan_out*} reset {rst_n}
+HANDOFF_GROUPS_block_func := memory {mem_*} match {match_*} pass {pass_*} \
+    register {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
+# In func the block's scan and reset inputs have a bound without an end point, so the flat session's worst paths
+# from them end at deselected mux inputs and antenna diodes, which a model does not hold. They are compared in
+# shift, where they carry the test.
+HANDOFF_GROUPS_block_shift := $(HANDOFF_GROUPS_block_func) scan {scan_in* scan_out*} reset {rst_n reg_rst_n}
+$(foreach mode,$(HANDOFF_MODES),$(eval HANDOFF_GROUPS_dse_lane_$(mode) := $(HANDOFF_GROUPS_dse_lane)))
+$(foreach level,$(HANDOFF_BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(eval HANDOFF_GROUPS_$(level)_$(mode) := $(HANDOFF_GROUPS_block_$(mode)))))
+LANE_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
+HANDOFF_CELLS_slow := $(STDCELL_SLOW_LIB)
+HANDOFF_CELLS_typ := $(STDCELL_TYP_LIB)
+HANDOFF_CELLS_fast := $(STDCELL_FAST_LIB)
+
+# $(call level_model,LEVEL,MODE,CORNER): the model file that a level hands off for a mode and corner
+level_model = $(HANDOFF)/$(1)/$(if $(filter dse_lane,$(1)),dse_lane_$(3),dse_top_$(if $(filter shift,$(2)),shift_)$(3)).lib
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval \
+    $(HANDOFF_CHECK)/$(level)_$(mode)_ports.sdc: $(HANDOFF)/$(level)/$(HANDOFF_DESIGN_$(level))_$(mode).sdc)))
 $(HANDOFF_CHECK)/%_ports.sdc: scripts/handoff/port_constraints.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff/port_constraints.py $(filter %_func.sdc,$^) $@
+	python3 scripts/handoff/port_constraints.py $(filter %.sdc,$^) $@
 
-$(HANDOFF_CHECK)/dse_lane_wrapper.v: $(HANDOFF_LANE)/dse_lane.v
-$(HANDOFF_CHECK)/dse_top_wrapper.v: $(HANDOFF_TOP)/dse_top.v
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_CHECK)/$(level)_wrapper.v: $(HANDOFF)/$(level)/$(HANDOFF_DESIGN_$(level)).v))
 $(HANDOFF_CHECK)/%_wrapper.v: scripts/handoff/wrapper.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff/wrapper.py --netlist $(filter %.v,$^) --block $* --out $@
+	python3 scripts/handoff/wrapper.py --netlist $(filter %.v,$^) --block $(HANDOFF_DESIGN_$*) --out $@
 
-# $(call port_timing,LEVEL,NETLISTS,TOP,LIBS,SPEFS,BLOCK_SPEFS,SDC,FIGURES)
-port_timing = TIMING_GROUPS="$(HANDOFF_GROUPS_$(1))" TIMING_NETLISTS="$(2)" TIMING_TOP=$(3) TIMING_LIBS="$(4)" \
+# $(call port_timing,GROUPS,NETLISTS,TOP,LIBS,SPEFS,BLOCK_SPEFS,SDC,FIGURES)
+port_timing = TIMING_GROUPS="$(1)" TIMING_NETLISTS="$(2)" TIMING_TOP=$(3) TIMING_LIBS="$(4)" \
     TIMING_SPEFS="$(5)" TIMING_BLOCK_SPEFS="$(6)" TIMING_SDC=$(7) TIMING_FIGURES=$(8) \
     $(PLACE_AND_ROUTE) flow/handoff/port_timing.tcl > $(8:.tsv=.log) 2>&1 || true;
 
-lane_flat = $(call port_timing,dse_lane,$(HANDOFF_LANE)/dse_lane.v,dse_lane,$(LANE_LIBS_$(1)),$(HANDOFF_LANE)/dse_lane_$(1).spef,,$(2),$(3))
-top_flat = $(call port_timing,dse_top,$(HANDOFF_LANE)/dse_lane.v $(HANDOFF_TOP)/dse_top.v,dse_top,$(LANE_LIBS_$(1)),$(HANDOFF_TOP)/dse_top_$(1).spef,$(foreach copy,$(LANE_COPIES),$(copy) $(HANDOFF_LANE)/dse_lane_$(1).spef),$(2),$(3))
-model_timing = $(call port_timing,$(1),$(HANDOFF_CHECK)/$(1)_wrapper.v,$(1)_wrapper,$(HANDOFF_CELLS_$(2)) $(3),,,$(4),$(5))
-HANDOFF_CELLS_slow := $(STDCELL_SLOW_LIB)
-HANDOFF_CELLS_fast := $(STDCELL_FAST_LIB)
+# $(call flat_timing,LEVEL,MODE,CORNER,SDC,FIGURES): the routed netlists, the block's with a lane under each copy
+flat_netlists = $(HANDOFF_LANE)/dse_lane.v $(if $(filter dse_lane,$(1)),,$(HANDOFF)/$(1)/dse_top.v)
+flat_block_spefs = $(if $(filter dse_lane,$(1)),,$(foreach copy,$(LANE_COPIES),$(copy) $(HANDOFF_LANE)/dse_lane_$(2).spef))
+flat_timing = $(call port_timing,$(HANDOFF_GROUPS_$(1)_$(2)),$(call flat_netlists,$(1)),$(HANDOFF_DESIGN_$(1)),$(LANE_LIBS_$(3)),$\
+    $(HANDOFF)/$(1)/$(HANDOFF_DESIGN_$(1))_$(3).spef,$(call flat_block_spefs,$(1),$(3)),$(4),$(5))
+# $(call model_timing,LEVEL,MODE,CORNER,MODEL,SDC,FIGURES)
+model_timing = $(call port_timing,$(HANDOFF_GROUPS_$(1)_$(2)),$(HANDOFF_CHECK)/$(1)_wrapper.v,$(HANDOFF_DESIGN_$(1))_wrapper,$\
+    $(HANDOFF_CELLS_$(3)) $(4),,,$(5),$(6))
 
-HANDOFF_CHECK_INPUTS := $(call handoff_files,dse_lane) $(call handoff_files,dse_top) \
-    $(foreach level,dse_lane dse_top,$(HANDOFF_CHECK)/$(level)_ports.sdc $(HANDOFF_CHECK)/$(level)_wrapper.v) \
+HANDOFF_CHECK_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_files,$(level))) \
+    $(HANDOFF_CHECK)/$(level)_wrapper.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(level)_$(mode)_ports.sdc)) \
     flow/handoff/port_timing.tcl scripts/handoff/model_check.py
 
-model_pairs = $(foreach level,dse_lane dse_top,$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-    --pair $(level):$(corner):$(1)/$(level)_flat_$(corner).tsv:$(1)/$(level)_model_$(corner).tsv))
+# $(call check_runs,LEVEL,MODE,CORNER)
+check_runs = $(call flat_timing,$(1),$(2),$(3),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(HANDOFF_CHECK)/$(1)_$(2)_flat_$(3).tsv) \
+    $(call model_timing,$(1),$(2),$(3),$(call level_model,$(1),$(2),$(3)),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(HANDOFF_CHECK)/$(1)_$(2)_model_$(3).tsv)
+model_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+    --pair $(level):$(mode):$(corner):$(HANDOFF_CHECK)/$(level)_$(mode)_flat_$(corner).tsv:$(HANDOFF_CHECK)/$(level)_$(mode)_model_$(corner).tsv)))
 
 handoff-model-check: $(HANDOFF_CHECK_INPUTS)
 	@rm -f $(HANDOFF_CHECK)/*.tsv
-	@$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-	    $(call lane_flat,$(corner),$(HANDOFF_CHECK)/dse_lane_ports.sdc,$(HANDOFF_CHECK)/dse_lane_flat_$(corner).tsv) \
-	    $(call top_flat,$(corner),$(HANDOFF_CHECK)/dse_top_ports.sdc,$(HANDOFF_CHECK)/dse_top_flat_$(corner).tsv) \
-	    $(foreach level,dse_lane dse_top,$(call model_timing,$(level),$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib,$(HANDOFF_CHECK)/$(level)_ports.sdc,$(HANDOFF_CHECK)/$(level)_model_$(corner).tsv)))
-	@python3 scripts/handoff/model_check.py $(call model_pairs,$(HANDOFF_CHECK)) --tolerance $(MODEL_TOLERANCE) \
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	    $(call check_runs,$(level),$(mode),$(corner)))))
+	@python3 scripts/handoff/model_check.py $(model_pairs) --tolerance $(MODEL_TOLERANCE) \
 	    $(addprefix --allow ,$(MODEL_ALLOWANCES)) --out $(HANDOFF_CHECK)
 
 # SELF-TEST
 # The model check on a lane model made from parasitics with twice their capacitance, on a top model timed with the
-# memory stream's input budget 0.1 ns longer than the netlist's, and on a top model whose pass-through hold reads
-# 30 ps more slack than the netlist's, which the allowance must not cover. The constraint check on a file that
-# sources another, the supply pin check on an abstract without its VDD pins, and the manifest on a folder with a
-# stray file. Each must fail for its own reason.
+# memory stream's input budget 0.1 ns longer than the netlist's, on a top model whose pass-through hold reads
+# 30 ps more slack than the netlist's, which the allowance must not cover, and on the top's func model timed in
+# shift. The constraint check on a file that sources another, the supply pin check on an abstract without its
+# VDD pins, the comparison with the released abstract on one with a pin moved, and the manifest on a folder with
+# a stray file. Each must fail for its own reason.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 # $(call expect_model_fault,CASE,PAIR)
@@ -226,25 +307,31 @@ define expect_model_fault
 	@echo "selftest: $(1) caught: $$(cat $(HANDOFF_SELFTEST)/$(1)/verdict.txt)"
 endef
 
-handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py flow/lib/timing_view.tcl
+HANDOFF_SELFTEST_CASES := parasitics_doubled budget_moved pass_optimistic func_model_in_shift sdc_sources \
+    supply_pin_lost pin_moved stray_file
+
+handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/handoff/lef_compare.py flow/lib/timing_view.tcl
 	@rm -rf $(HANDOFF_SELFTEST)
-	@mkdir -p $(addprefix $(HANDOFF_SELFTEST)/,parasitics_doubled budget_moved sdc_sources supply_pin_lost stray_file)
+	@mkdir -p $(addprefix $(HANDOFF_SELFTEST)/,$(HANDOFF_SELFTEST_CASES))
 	python3 scripts/handoff/faults.py capacitance --scale 2 $(LANE_VIEW_SPEF_slow) $(HANDOFF_SELFTEST)/parasitics_doubled/dse_lane_slow.spef
 	$(call logged,BLOCK_SETUP=$(LANE_SETUP) FLOW_INPUT=$(LANE)/final/dse_lane.odb VIEW_CORNER=slow VIEW_LIBS="$(LANE_LIBS_slow)" \
 	    VIEW_SDC=$(LANE_VIEW_DIR)/dse_lane.sdc VIEW_SPEF=$(HANDOFF_SELFTEST)/parasitics_doubled/dse_lane_slow.spef \
 	    VIEW_CLOCK_TREE=1 VIEW_FILE=$(HANDOFF_SELFTEST)/parasitics_doubled/dse_lane_slow.lib \
 	    $(PLACE_AND_ROUTE) flow/lib/timing_view.tcl,$(HANDOFF_SELFTEST)/parasitics_doubled/model.log)
-	@$(call lane_flat,slow,$(HANDOFF_CHECK)/dse_lane_ports.sdc,$(HANDOFF_SELFTEST)/parasitics_doubled/flat.tsv)
-	@$(call model_timing,dse_lane,slow,$(HANDOFF_SELFTEST)/parasitics_doubled/dse_lane_slow.lib,$(HANDOFF_CHECK)/dse_lane_ports.sdc,$(HANDOFF_SELFTEST)/parasitics_doubled/model.tsv)
-	$(call expect_model_fault,parasitics_doubled,dse_lane:slow:$(HANDOFF_SELFTEST)/parasitics_doubled/flat.tsv:$(HANDOFF_SELFTEST)/parasitics_doubled/model.tsv)
-	python3 scripts/handoff/faults.py budget --ports 'mem_' --add 0.1 $(HANDOFF_CHECK)/dse_top_ports.sdc $(HANDOFF_SELFTEST)/budget_moved/ports.sdc
-	@$(call top_flat,slow,$(HANDOFF_CHECK)/dse_top_ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/flat.tsv)
-	@$(call model_timing,dse_top,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_SELFTEST)/budget_moved/ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
-	$(call expect_model_fault,budget_moved,dse_top:slow:$(HANDOFF_SELFTEST)/budget_moved/flat.tsv:$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
-	@mkdir -p $(HANDOFF_SELFTEST)/pass_optimistic
+	@$(call flat_timing,dse_lane,func,slow,$(HANDOFF_CHECK)/dse_lane_func_ports.sdc,$(HANDOFF_SELFTEST)/parasitics_doubled/flat.tsv)
+	@$(call model_timing,dse_lane,func,slow,$(HANDOFF_SELFTEST)/parasitics_doubled/dse_lane_slow.lib,$(HANDOFF_CHECK)/dse_lane_func_ports.sdc,$(HANDOFF_SELFTEST)/parasitics_doubled/model.tsv)
+	$(call expect_model_fault,parasitics_doubled,dse_lane:func:slow:$(HANDOFF_SELFTEST)/parasitics_doubled/flat.tsv:$(HANDOFF_SELFTEST)/parasitics_doubled/model.tsv)
+	python3 scripts/handoff/faults.py budget --ports 'mem_' --add 0.1 $(HANDOFF_CHECK)/dse_top_func_ports.sdc $(HANDOFF_SELFTEST)/budget_moved/ports.sdc
+	@$(call flat_timing,dse_top,func,slow,$(HANDOFF_CHECK)/dse_top_func_ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/flat.tsv)
+	@$(call model_timing,dse_top,func,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_SELFTEST)/budget_moved/ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
+	$(call expect_model_fault,budget_moved,dse_top:func:slow:$(HANDOFF_SELFTEST)/budget_moved/flat.tsv:$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
+	@$(call model_timing,dse_top,func,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_CHECK)/dse_top_func_ports.sdc,$(HANDOFF_SELFTEST)/pass_optimistic/true.tsv)
 	@awk -F'\t' -v OFS='\t' '$$2 == "pass" && $$3 == "in" && $$4 == "hold" { $$5 = sprintf("%.4f", $$5 + 0.03) } { print }' \
-	    $(HANDOFF_CHECK)/dse_top_model_slow.tsv > $(HANDOFF_SELFTEST)/pass_optimistic/model.tsv
-	$(call expect_model_fault,pass_optimistic,dse_top:slow:$(HANDOFF_CHECK)/dse_top_flat_slow.tsv:$(HANDOFF_SELFTEST)/pass_optimistic/model.tsv)
+	    $(HANDOFF_SELFTEST)/pass_optimistic/true.tsv > $(HANDOFF_SELFTEST)/pass_optimistic/model.tsv
+	$(call expect_model_fault,pass_optimistic,dse_top:func:slow:$(HANDOFF_SELFTEST)/budget_moved/flat.tsv:$(HANDOFF_SELFTEST)/pass_optimistic/model.tsv)
+	@$(call flat_timing,dse_top,shift,slow,$(HANDOFF_CHECK)/dse_top_shift_ports.sdc,$(HANDOFF_SELFTEST)/func_model_in_shift/flat.tsv)
+	@$(call model_timing,dse_top,shift,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_CHECK)/dse_top_shift_ports.sdc,$(HANDOFF_SELFTEST)/func_model_in_shift/model.tsv)
+	$(call expect_model_fault,func_model_in_shift,dse_top:shift:slow:$(HANDOFF_SELFTEST)/func_model_in_shift/flat.tsv:$(HANDOFF_SELFTEST)/func_model_in_shift/model.tsv)
 	@if $(call sdc_check,$(STDCELL_FAST_LIB) $(HANDOFF_LANE)/dse_lane_fast.lib,$(HANDOFF_TOP)/dse_top.v,dse_top,$(HANDOFF_TOP)/dse_top_fast.spef,$(TOP_SDC),$(HANDOFF_WORK)/dse_top/dse_top_func.slack) \
 	    $(PLACE_AND_ROUTE) flow/handoff/check_sdc.tcl > $(HANDOFF_SELFTEST)/sdc_sources/check.log 2>&1; then \
 	    echo "selftest: sdc_sources was not caught"; exit 1; \
@@ -259,6 +346,14 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py flow/lib/tim
 	@grep -q 'no TopMetal2 pin of VDD' $(HANDOFF_SELFTEST)/supply_pin_lost/check.log || \
 	    { echo "selftest: supply_pin_lost failed for another reason"; cat $(HANDOFF_SELFTEST)/supply_pin_lost/check.log; exit 1; }
 	@echo "selftest: supply_pin_lost caught: $$(cat $(HANDOFF_SELFTEST)/supply_pin_lost/check.log)"
+	python3 scripts/handoff/faults.py pin --pin 'scan_en' --move -0.48 $(HANDOFF_RELEASED_LEF_dse_top_eco1) $(HANDOFF_SELFTEST)/pin_moved/dse_top.lef
+	@if python3 scripts/handoff/lef_compare.py $(HANDOFF_RELEASED_LEF_dse_top_eco1) $(HANDOFF_SELFTEST)/pin_moved/dse_top.lef \
+	    > $(HANDOFF_SELFTEST)/pin_moved/check.log 2>&1; then \
+	    echo "selftest: pin_moved was not caught"; exit 1; \
+	fi
+	@grep -q 'differs from .*: PIN scan_en' $(HANDOFF_SELFTEST)/pin_moved/check.log || \
+	    { echo "selftest: pin_moved failed for another reason"; cat $(HANDOFF_SELFTEST)/pin_moved/check.log; exit 1; }
+	@echo "selftest: pin_moved caught: $$(head -n 1 $(HANDOFF_SELFTEST)/pin_moved/check.log)"
 	@for name in dse_lane.lef extra.txt; do echo view > $(HANDOFF_SELFTEST)/stray_file/$$name; done
 	@if python3 scripts/handoff/manifest.py --folder $(HANDOFF_SELFTEST)/stray_file --database $(HANDOFF_LANE)/dse_lane.lef \
 	    --file dse_lane.lef > $(HANDOFF_SELFTEST)/stray_file.log 2>&1; then \

@@ -34,6 +34,29 @@ def budget(arguments):
     print(f"faults: {changed} input budgets of {arguments.ports}* longer by {arguments.add:g} ns")
 
 
+def pin(arguments):
+    moved = 0
+    inside = False
+    lines = []
+    with open(arguments.source) as stream:
+        for line in stream:
+            words = line.split()
+            if words == ["PIN", arguments.pin]:
+                inside = True
+            elif inside and words == ["END", arguments.pin]:
+                inside = False
+            elif inside and words[:1] == ["RECT"]:
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                line = line[:line.index("RECT")] + f"RECT  {x1 + arguments.move:g} {y1:g} {x2 + arguments.move:g} {y2:g} ;\n"
+                moved += 1
+            lines.append(line)
+    if not moved:
+        sys.exit(f"faults: no shape of pin {arguments.pin} in {arguments.source}")
+    with open(arguments.target, "w") as stream:
+        stream.writelines(lines)
+    print(f"faults: {moved} shapes of pin {arguments.pin} moved by {arguments.move:g} um in x")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -42,11 +65,14 @@ def main():
     moved = kinds.add_parser("budget", help="lengthen the input budget of some ports")
     moved.add_argument("--ports", required=True, help="start of the port names")
     moved.add_argument("--add", type=float, required=True, help="ns")
-    for kind in (scaled, moved):
+    shifted = kinds.add_parser("pin", help="move the shapes of one pin of a LEF abstract")
+    shifted.add_argument("--pin", required=True)
+    shifted.add_argument("--move", type=float, required=True, help="um in x")
+    for kind in (scaled, moved, shifted):
         kind.add_argument("source")
         kind.add_argument("target")
     arguments = parser.parse_args()
-    {"capacitance": capacitance, "budget": budget}[arguments.kind](arguments)
+    {"capacitance": capacitance, "budget": budget, "pin": pin}[arguments.kind](arguments)
 
 
 if __name__ == "__main__":

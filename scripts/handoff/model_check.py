@@ -30,7 +30,7 @@ def read_figures(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pair", action="append", required=True, help="LEVEL:CORNER:FLAT_TSV:MODEL_TSV")
+    parser.add_argument("--pair", action="append", required=True, help="LEVEL:MODE:CORNER:FLAT_TSV:MODEL_TSV")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--allow", action="append", default=[], help="LEVEL:GROUP:DIRECTION:NS")
     parser.add_argument("--out", required=True)
@@ -44,16 +44,17 @@ def main():
 
     rows = []
     faults = []
+    untimed = []
     for pair in arguments.pair:
-        level, corner, flat_path, model_path = pair.split(":", 3)
+        level, mode, corner, flat_path, model_path = pair.split(":", 4)
         flat, flat_reason = read_figures(flat_path)
         model, model_reason = read_figures(model_path)
         if flat is None or model is None:
-            faults.append(f"{level} {corner}: {flat_reason or model_reason}")
+            faults.append(f"{level} {mode} {corner}: {flat_reason or model_reason}")
             continue
         for key in sorted(set(flat) | set(model)):
             group, direction, check = key
-            name = f"{level} {corner} {group} {direction} {check}"
+            name = f"{level} {mode} {corner} {group} {direction} {check}"
             if key not in flat or key not in model:
                 faults.append(f"{name}: only the {'flat' if key in flat else 'model'} session times it")
                 continue
@@ -61,6 +62,11 @@ def main():
             model_slack, model_ports, model_end = model[key]
             if ports != model_ports:
                 faults.append(f"{name}: {ports} ports flat, {model_ports} in the model")
+                continue
+            # A path that neither session times, such as hold from a reset whose hold is false, agrees. One that
+            # only one session times does not.
+            if flat_slack == "none" and model_slack == "none":
+                untimed.append(name)
                 continue
             if "none" in (flat_slack, model_slack):
                 faults.append(f"{name}: no timed path (flat {flat_slack}, model {model_slack})")
@@ -71,21 +77,22 @@ def main():
             bound = arguments.tolerance
             if difference < 0.0:
                 bound = allowances.get((level, group, direction), arguments.tolerance)
-            rows.append((level, corner, group, direction, check, float(flat_slack), float(model_slack), difference,
-                         bound, flat_end))
+            rows.append((level, mode, corner, group, direction, check, float(flat_slack), float(model_slack),
+                         difference, bound, flat_end))
             if abs(difference) > bound + 1e-9:
                 faults.append(f"{name}: model {model_slack} ns, flat {flat_slack} ns, over {bound * 1000:.0f} ps")
 
     with open(os.path.join(arguments.out, "table.tsv"), "w") as stream:
-        stream.write("level\tcorner\tgroup\tdirection\tcheck\tflat_ns\tmodel_ns\tdifference_ns\tbound_ns\tflat_endpoint\n")
+        stream.write("level\tmode\tcorner\tgroup\tdirection\tcheck\tflat_ns\tmodel_ns\tdifference_ns\tbound_ns\t"
+                     "flat_endpoint\n")
         for row in rows:
             stream.write("\t".join(f"{value:.4f}" if isinstance(value, float) else value for value in row) + "\n")
 
-    for level, corner in dict.fromkeys((row[0], row[1]) for row in rows):
-        mine = [row for row in rows if row[0] == level and row[1] == corner]
-        worst = max(mine, key=lambda row: abs(row[7]))
-        print(f"model check: {level} {corner}: {len(mine)} figures, largest difference "
-              f"{worst[7] * 1000:+.1f} ps ({worst[2]} {worst[3]} {worst[4]})")
+    for run in dict.fromkeys(row[:3] for row in rows):
+        mine = [row for row in rows if row[:3] == run]
+        worst = max(mine, key=lambda row: abs(row[8]))
+        print(f"model check: {' '.join(run)}: {len(mine)} figures, largest difference "
+              f"{worst[8] * 1000:+.1f} ps ({worst[3]} {worst[4]} {worst[5]})")
 
     tolerance = f"{arguments.tolerance * 1000:.0f} ps"
     if faults:
@@ -98,6 +105,10 @@ def main():
     else:
         allowed = ", ".join(f"{value * 1000:.0f} ps on {' '.join(key)}" for key, value in allowances.items())
         verdict = f"PASS: {len(rows)} figures within {tolerance}" + (f" ({allowed})" if allowed else "")
+        if untimed:
+            verdict += f", {len(untimed)} untimed in both sessions"
+    with open(os.path.join(arguments.out, "untimed.txt"), "w") as stream:
+        stream.write("".join(f"{name}\n" for name in untimed))
     with open(os.path.join(arguments.out, "verdict.txt"), "w") as stream:
         stream.write(verdict + "\n")
     print(verdict)

@@ -13,6 +13,9 @@ KEPT = {
 # against the clock at the port.
 REFERENCE = re.compile(r"\s+-reference_pin\s+\[get_pins\s+\{[^}]*\}\]")
 INSIDE = re.compile(r"\[get_(pins|cells|nets)\b")
+# A model's setup arc already holds the clock latency inside the block, which it cannot leave out, so a bound from
+# a port that ignores clock latency (the resets) counts it in both sessions.
+LATENCY = re.compile(r"^(set_max_delay\b.*?) -ignore_clock_latency\b(?=.*-from \[(list \[)?get_ports\b)")
 
 
 def commands(text):
@@ -33,7 +36,7 @@ def main():
         if command.startswith("#"):
             continue
         name = command.split()[0]
-        command = REFERENCE.sub("", command)
+        command = LATENCY.sub(r"\1", REFERENCE.sub("", command))
         if name not in KEPT or INSIDE.search(command):
             dropped[name] = dropped.get(name, 0) + 1
             continue
