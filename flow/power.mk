@@ -1,11 +1,22 @@
 # POWER INTEGRITY
 # Static drop per rail and level, current density per layer and via class, tap currents and the top's drop maps,
-# all from the sign-off runs' power, activity and grid solutions and from their layouts.
-POWER := $(BUILD)/power
+# all from the sign-off runs' power, activity and grid solutions and from their layouts. Each level of the block
+# (release 1.0 and its ECOs) has its own results in build/power/LEVEL, over the same lanes.
+POWER_LEVELS ?= dse_top dse_top_eco1
+POWER_LEVEL ?= dse_top
+POWER := $(BUILD)/power/$(POWER_LEVEL)
 POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/dse_lane
-POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/dse_top
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(POWER_LEVEL)
 POWER_LANE_LEF ?= $(BUILD)/dse_lane/views/dse_lane.lef
-POWER_IMAGES := doc/images
+# Release 1.0's drop maps are the committed pictures. An ECO's stay beside its results.
+POWER_IMAGES_dse_top := doc/images
+POWER_IMAGES = $(or $(POWER_IMAGES_$(POWER_LEVEL)),$(POWER)/maps)
+# An ECO's workload runs on its patched copy of the RTL and testbench.
+POWER_FILELIST_dse_top := rtl/dse_top.f
+POWER_BENCH_dse_top := tb/dse_tb.sv
+POWER_FILELIST_dse_top_eco1 := $(ECO1_SRC)/dse_top.f
+POWER_BENCH_dse_top_eco1 := $(ECO1_SRC)/tb/dse_tb.sv
+POWER_SOURCES_dse_top_eco1 := $(ECO1_SRC)/patched
 POWER_SCALE := 1.25
 POWER_SHARE := 0.7
 POWER_LANE_PCT := 0.4
@@ -16,6 +27,7 @@ POWER_MAP_UM := 10
 POWER_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 POWER_DIE := 4018.08 2509.92
 POWER_TIMEOUT := 900
+POWER_THREADS ?= 4
 
 POWER_LANE_INPUTS = $(POWER_LANE_SIGNOFF)/report.json $(POWER_LANE_SIGNOFF)/layout/final.def \
     $(POWER_LANE_SIGNOFF)/ir/VDD.current.csv $(POWER_LANE_SIGNOFF)/ir/VSS.current.csv \
@@ -26,10 +38,17 @@ POWER_TOP_INPUTS = $(POWER_TOP_SIGNOFF)/report.json $(POWER_TOP_SIGNOFF)/layout/
     $(POWER_TOP_SIGNOFF)/activity/activity.tcl $(POWER_TOP_SIGNOFF)/activity/run.log $(POWER_LANE_LEF)
 POWER_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(CHECK_MACRO_LEFS)
 
-.PHONY: power-results power-inputs power-current power-current-lane power-current-top power-solve power-ir \
-    power-maps power-activity
+.PHONY: power-results power-level power-inputs power-current power-current-lane power-current-top power-solve \
+    power-ir power-maps power-activity
 
-power-results: power-inputs
+# Every level runs, and the target fails if one of them does.
+power-results:
+	@status=0; for level in $(POWER_LEVELS); do \
+	    echo "power: $$level"; \
+	    $(MAKE) --no-print-directory power-level POWER_LEVEL=$$level || status=1; \
+	done; exit $$status
+
+power-level: power-inputs
 	@rm -f $(POWER)/summary.txt
 	@$(MAKE) --no-print-directory power-current power-ir power-maps power-activity
 	@for step in current/lane current/top ir activity; do \
@@ -39,6 +58,7 @@ power-results: power-inputs
 	@! grep -q '^FAIL' $(POWER)/summary.txt
 
 power-inputs:
+	@mkdir -p $(POWER)
 	@missing=0; for file in $(POWER_LANE_INPUTS) $(POWER_TOP_INPUTS); do \
 	    [ -s $$file ] || { echo "FAIL: missing input $$file"; missing=1; }; \
 	done; exit $$missing
@@ -48,7 +68,7 @@ power-inputs:
 # $(call power_current,LEVEL,FOLDER,EXTRA_LEFS)
 power_current = mkdir -p $(POWER)/current/$(1); \
     GEOMETRY_LEFS="$(POWER_LEFS) $(3)" GEOMETRY_DEF=$(2)/layout/final.def GEOMETRY_OUT=$(POWER)/current/$(1)/supply.tsv \
-        openroad -no_splash -threads 4 -exit scripts/signoff/supply_geometry.tcl > $(POWER)/current/$(1)/supply.log 2>&1 || \
+        openroad -no_splash -threads $(POWER_THREADS) -exit scripts/signoff/supply_geometry.tcl > $(POWER)/current/$(1)/supply.log 2>&1 || \
         { echo "FAIL: the supply shapes of $(2)/layout/final.def could not be read"; exit 1; }; \
     python3 scripts/power/current_table.py --level $(1) --lef $(TECH_LEF) --geometry $(POWER)/current/$(1)/supply.tsv \
         --currents $(2)/ir --scale $(POWER_SCALE) --share $(POWER_SHARE) --out $(POWER)/current/$(1)
@@ -71,7 +91,7 @@ power-solve:
 	    POWER_INSTANCES=$(POWER_TOP_SIGNOFF)/power/instances.tsv POWER_BLOCK=dse_lane \
 	    POWER_BLOCK_REPORT=$(POWER_LANE_SIGNOFF)/report.json POWER_OUT=$(POWER)/solve POWER_NETS="VDD VSS" \
 	    POWER_VOLTS=$(POWER_VOLTS) POWER_GRID_UM=$(POWER_MAP_UM) POWER_LAYERS="$(POWER_LAYERS)" QT_QPA_PLATFORM=offscreen \
-	    timeout $(POWER_TIMEOUT) openroad -gui -no_splash -threads 4 scripts/power/top_ir.tcl > $(POWER)/solve/ir.log 2>&1 || \
+	    timeout $(POWER_TIMEOUT) openroad -gui -no_splash -threads $(POWER_THREADS) scripts/power/top_ir.tcl > $(POWER)/solve/ir.log 2>&1 || \
 	    { tail -n 5 $(POWER)/solve/ir.log; echo "FAIL: the top's grid solve stopped, see $(POWER)/solve/ir.log"; exit 1; }
 
 power-ir: power-solve
@@ -82,6 +102,7 @@ power-ir: power-solve
 
 # The pictures are committed, and this target makes them.
 power-maps: power-solve
+	@mkdir -p $(POWER_IMAGES)
 	@for net in VDD VSS; do \
 	    lower=$$(echo $$net | tr A-Z a-z); \
 	    python3 scripts/power/ir_map.py --maps $(foreach layer,$(POWER_LAYERS),$(POWER)/solve/$${net}_$(layer).csv) \
@@ -91,12 +112,12 @@ power-maps: power-solve
 
 # ACTIVITY
 # The workload run is repeated with a probe that counts the peak-load activity in its steady-state window.
-POWER_PROBE_SOURCES = $(shell cat rtl/dse_top.f) tb/dse_tb.sv scripts/power/activity_probe.sv \
-    $(addprefix -v ,$(CHECK_MODELS))
+POWER_PROBE_SOURCES = $(shell cat $(POWER_FILELIST_$(POWER_LEVEL))) $(POWER_BENCH_$(POWER_LEVEL)) \
+    scripts/power/activity_probe.sv $(addprefix -v ,$(CHECK_MODELS))
 
-power-activity:
+power-activity: $(POWER_SOURCES_$(POWER_LEVEL))
 	@mkdir -p $(POWER)/activity
-	@SIM_THREADS=4 $(SIGNOFF_SIMULATE) dse_tb $(POWER)/activity/workload.log --top activity_probe $(POWER_PROBE_SOURCES) \
+	@SIM_THREADS=$(POWER_THREADS) $(SIGNOFF_SIMULATE) dse_tb $(POWER)/activity/workload.log --top activity_probe $(POWER_PROBE_SOURCES) \
 	    +test=workload +period_ns=8.333 +cases=tests/cases || \
 	    { tail -n 5 $(POWER)/activity/workload.log; echo "FAIL: the workload run failed"; exit 1; }
 	@python3 scripts/power/activity_summary.py --probe $(POWER)/activity/workload.log \
