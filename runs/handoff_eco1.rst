@@ -1,0 +1,211 @@
+=====================================================
+Hand-off of ECO 1, and timing models in mode shift
+=====================================================
+
+The block is handed off as the cell ``dse_top``. Release 1.0 and ECO 1 (expression enable) are two levels of
+it, and ``make handoff`` now builds each of them with the same rules into a folder of its own,
+``build/handoff/dse_top`` and ``build/handoff/dse_top_eco1``, beside the lane's ``build/handoff/dse_lane``.
+Each folder holds the same file names, so chip integration can take the ECO's folder in place of the
+release's. The level is a make variable (``HANDOFF_BLOCKS``), and a level names its final layout folder and
+where its parasitics come from. ``make power-results`` is parametrised the same way (``POWER_LEVELS``), into
+``build/power/LEVEL``.
+
+All figures below were taken on release 1.0's final layouts (``dse_top.odb`` sha256 fb4320ff...,
+``dse_lane.odb`` sha256 ffed04db..., the layouts of commit 98f43da). The ECO's final layout did not exist
+yet, so the ECO level was run once with its layout folder and sign-off configuration pointed at release
+1.0's (``HANDOFF_LAYOUT_dse_top_eco1=build/dse_top/final HANDOFF_CONFIG_dse_top_eco1=signoff/dse_top.toml``).
+That stand-in exercises every rule of the ECO level, but its figures are release 1.0's layout seen through
+the sign-off extraction, not the ECO's. No view of ``dse_top_eco1`` is committed yet.
+
+Timing models in mode shift
+===========================
+
+The models of release 1.0 covered mode ``func`` only. We wrote the shift models the same way, one session a
+corner with only that corner's libraries, from the constraints without driving cells, with ``SIGNOFF_MODE``
+set to ``shift`` as sign-off's shift mode sets it. Then we compared them with the func models arc by arc.
+
+- In the lane, the two sets agree to the last digit but one rounding step (one value of 1e-5 ns). Scan enable
+  and test mode drive no logic at the lane's ports that a model can see, and the check below confirms the
+  func models against flat timing in shift as well. The lane therefore keeps one set, valid in both modes.
+- In the block, every arc is the same except the setup arcs of ``rst_n`` and ``reg_rst_n``. In func each
+  reset reaches only the first stage of its synchronizer, and in shift test mode takes it straight to the
+  reset pins of every register. At slow the first table entry of the ``rst_n`` arc goes from -1.713 ns to
+  +3.680 ns, and that of ``reg_rst_n`` from 0.229 to 2.331 ns.
+
+One set cannot serve both modes, since a model holds no condition on test mode and the reset arcs differ by
+2 to 5 ns. Taking the worse of the two would make func pessimistic by as much. The block therefore has a
+second set, ``dse_top_shift_{slow,typ,fast}.lib`` (libraries ``dse_top_shift_CORNER``, cell ``dse_top``),
+and the func set keeps its released names. The func models rebuilt byte for byte equal to the committed
+ones, with the mode now set on their command line too. The shift models of release 1.0 are committed in
+``views/dse_top`` (commit ab7fa73). The ``[[rebuilt]]`` entries of ``signoff/dse_top.toml`` already match
+them, and ``signoff run signoff/dse_top.toml --only rebuilt`` passed 9 of 9 items.
+
+Parasitics of the ECO
+=====================
+
+The ECO level takes the sign-off command's own extraction of its final layout. A whole sign-off run empties
+its folder first, and its rebuilt check needs the hand-off views, so the views cannot come from that same
+run. ``make handoff`` therefore runs ``signoff run signoff/dse_top_eco1.toml --only parasitics`` into
+``build/handoff/work/dse_top_eco1/extraction`` and copies the three SPEF files from there. On release 1.0's
+layout that run took 48 s, and its three files equal those of the whole run of record except the date line.
+
+This extraction is not the layout flow's, which release 1.0's views were made with. On release 1.0's top we
+compared the two SPEF files at slow, net by net (14,414 nets). The sign-off extraction gives 5.6 times the
+resistance at the median (2.3 to 8.0 times from the 10th to the 90th percentile, 3.1 times in sum) and 6%
+less capacitance at the median. The TopMetal1 bits of the capture bus show it too, with 139 ohms against 27
+on ``pass_in[10]``. Flat timing of release 1.0 moves by tens of picoseconds with it, for example the
+pass-through output setup at slow from -0.725 to -0.783 ns in the model check's port constraints.
+
+Abstract
+========
+
+The ECO's abstract must equal release 1.0's committed one in its outline, pins and obstructions. The rule
+that writes it compares the two (``scripts/handoff/lef_compare.py``) and fails on any difference there.
+Antenna figures of a pin follow the wiring inside the block, so a change in them alone is printed with the
+pins' names and passes. On the stand-in the two files were equal:
+
+::
+
+    lef compare: build/handoff/dse_top_eco1/dse_top.lef equals views/dse_top/dse_top.lef
+
+The comparison with the ECO's own layout has not been run.
+
+Model check
+===========
+
+``make handoff-model-check`` now times every level in both modes at all three corners. The port constraints
+of each mode come from that mode's written SDC. We changed three things besides the mode:
+
+- The typical corner is compared too.
+- In shift the block's groups add the scan ports (``scan_in*``, ``scan_out*``) and the resets (``rst_n``,
+  ``reg_rst_n``), and the lane's groups add them in both modes. In func the block's scan and reset inputs
+  carry only a bound with no end point, and the flat session's worst paths from them end at deselected mux
+  inputs and at antenna diodes (``_07102_/A1``, ``lane_diode_222/A``), which a model does not hold. They
+  read 0.8 and 1.9 ns apart for that reason alone, so func leaves them out.
+- A bound from a port that ignores clock latency (the resets) counts it in both sessions. A model's setup
+  arc already holds the clock latency inside the block. Left as written, the shift reset figure read 2.2 ns
+  more slack in the model than flat.
+
+A path that neither session times agrees and is listed in ``untimed.txt``. That is hold from both resets in
+shift, whose hold is false. The tolerance and the allowance are unchanged (20 ps, and 60 ps at ``pass_in``
+on the pessimistic side only).
+
+On release 1.0 the check passed:
+
+::
+
+    PASS: 219 figures within 20 ps (60 ps on dse_top pass in), 3 untimed in both sessions
+
+Differences are model minus flat, in ps. "Other" is the largest difference outside the pass-through inputs.
+
+======== ===== ====== ======= ============== ============== ============
+Level    Mode  Corner Figures Other          pass_in setup  pass_in hold
+======== ===== ====== ======= ============== ============== ============
+dse_lane func  slow   18      -1.8           n/a            n/a
+dse_lane func  typ    18      -1.8           n/a            n/a
+dse_lane func  fast   18      -1.1           n/a            n/a
+dse_lane shift slow   18      -1.8           n/a            n/a
+dse_lane shift typ    18      -1.8           n/a            n/a
+dse_lane shift fast   18      -1.1           n/a            n/a
+dse_top  func  slow   16      -6.3           -53.8          +11.9
+dse_top  func  typ    16      -4.8           -48.2          +12.2
+dse_top  func  fast   16      -4.5           -39.0          +7.8
+dse_top  shift slow   21      -6.3           -53.8          +11.9
+dse_top  shift typ    21      -4.8           -48.2          +12.2
+dse_top  shift fast   21      -4.5           -39.0          +7.8
+======== ===== ====== ======= ============== ============== ============
+
+The scan and reset groups of the block in shift agreed within 4.0 ps at every corner, for example at slow:
+
+============ ===== ========= ========== =========== =====
+Group        Way   Check     Flat (ns)  Model (ns)  ps
+============ ===== ========= ========== =========== =====
+scan         in    setup     +26.258    +26.262     +3.8
+scan         in    hold      -1.917     -1.921      -4.0
+scan         out   setup     +23.221    +23.217     -3.7
+scan         out   hold      +1.001     +1.005      +3.7
+reset        in    setup     +6.154     +6.157      +3.7
+============ ===== ========= ========== =========== =====
+
+Before this change the check covered the lane and the top in func at slow and fast, 56 figures, with the
+same differences in the groups that both versions compare.
+
+ECO level on the stand-in
+-------------------------
+
+With the sign-off extraction the same layout fails the check at the pass-through inputs:
+
+::
+
+    FAIL: 6 figures differ beyond their bound, first dse_top_eco1 func slow pass in setup: model 4.3322 ns, flat 4.4571 ns, over 60 ps
+
+========= ====== ============== ============== ============
+Mode      Corner Other          pass_in setup  pass_in hold
+========= ====== ============== ============== ============
+func      slow   -10.0          -124.9         +1.1
+func      typ    -7.9           -100.2         -3.2
+func      fast   -6.1           -64.2          -2.6
+shift     slow   -10.0          -124.9         +1.1
+shift     typ    -8.5           -100.2         -3.2
+shift     fast   -6.1           -64.2          -2.6
+========= ====== ============== ============== ============
+
+The cause is the one behind the allowance. The parent's driving cell sees the model's lumped pin capacitance
+instead of the resistive bus net, and with the sign-off extraction's higher resistance the net shields more
+of its capacitance in the flat session. At ``pass_in[80]`` the driver's delay reads 0.275 ns flat and
+0.416 ns against the model, where the layout flow's extraction gave 0.354 and 0.413 ns. Timed without
+driving cells, the pass-through inputs agree to 0.0 ps in setup and hold. The model is pessimistic there,
+and its hold now agrees within 3.2 ps, where the layout flow's extraction left it 12 ps optimistic.
+
+We kept the allowance at 60 ps, so the check fails on the ECO level until the allowance for it is decided.
+The figures above rest on release 1.0's layout, and the ECO does not touch the pass-through path, so its own
+layout should read about the same.
+
+Self-test
+=========
+
+``make handoff-selftest`` has two new cases, and the pass-through case now times its own model session
+instead of reading the model check's files. All eight were caught:
+
+::
+
+    selftest: parasitics_doubled caught: FAIL: 18 figures differ beyond their bound, first dse_lane func slow capture in hold: model -1.2265 ns, flat -0.8837 ns, over 20 ps
+    selftest: budget_moved caught: FAIL: 1 figure differs beyond their bound, first dse_top func slow memory in setup: model 4.0577 ns, flat 4.1603 ns, over 20 ps
+    selftest: pass_optimistic caught: FAIL: 1 figure differs beyond their bound, first dse_top func slow pass in hold: model -1.8278 ns, flat -1.8697 ns, over 20 ps
+    selftest: func_model_in_shift caught: FAIL: 1 figure differs beyond their bound, first dse_top shift slow reset in setup: model 9.5944 ns, flat 6.1536 ns, over 20 ps
+    selftest: sdc_sources caught: sdc check: FAIL: dse_top.sdc sources /opt/signoff/sdc.tcl
+    selftest: supply_pin_lost caught: handoff: build/handoff/selftest/supply_pin_lost/dse_top.lef has no TopMetal2 pin of VDD
+    selftest: pin_moved caught: lef compare: build/handoff/selftest/pin_moved/dse_top.lef differs from views/dse_top/dse_top.lef: PIN scan_en (2 lines differ)
+    selftest: stray_file caught: manifest: build/handoff/selftest/stray_file lacks nothing and holds stray ['extra.txt']
+
+- ``func_model_in_shift``: the block's func model at slow timed in the shift constraints. Its reset arc reads
+  3.4 ns more slack than flat timing, which is what a parent would see with the wrong set.
+- ``pin_moved``: the released abstract with ``scan_en`` moved 0.48 um in from the east edge, against the
+  released one.
+
+Power results
+=============
+
+``make power-results POWER_LEVELS=dse_top`` gave release 1.0's figures unchanged (worst sum of both levels
+0.581% on VDD at 1.25 times peak, the committed drop maps byte for byte the same). On the stand-in, the ECO
+level ran on the patched RTL and testbench, with its drop maps in ``build/power/dse_top_eco1/maps``, and gave
+the same figures, as it must from the same sign-off run. The ECO's own sign-off run did not exist, so its
+power, drop, tap currents and current density have not been computed.
+
+Run times
+=========
+
+On three threads: ``make handoff`` from an empty folder 29 s for the lane and release 1.0, and 72 s more for
+the ECO level with its extraction run. ``make handoff-model-check`` 27 s on two levels and 52 s on three,
+``make handoff-selftest`` 15 s, ``make power-results`` 58 s a level.
+
+What was not run
+================
+
+- The ECO's final layout and its sign-off run did not exist, so no view, LEF comparison, model figure or
+  power figure of the ECO itself was made, and ``views/dse_top_eco1`` is empty.
+- The model check fails on the ECO level at the pass-through inputs, as above.
+- Release 1.0's hand-off SPEF and models remain the layout flow's extraction, which differs from sign-off's
+  as shown above. They were left as released.
+- The shift constraints' port budgets were taken against the clock at the port, as in func, so the shift
+  figures compare the models with their netlists and are not sign-off slack.
