@@ -3,19 +3,22 @@ Hand-off of ECO 1, and timing models in mode shift
 =====================================================
 
 The block is handed off as the cell ``dse_top``. Release 1.0 and ECO 1 (expression enable) are two levels of
-it, and ``make handoff`` now builds each of them with the same rules into a folder of its own,
+it, and ``make handoff`` builds each of them with the same rules into a folder of its own,
 ``build/handoff/dse_top`` and ``build/handoff/dse_top_eco1``, beside the lane's ``build/handoff/dse_lane``.
-Each folder holds the same file names, so chip integration can take the ECO's folder in place of the
-release's. The level is a make variable (``HANDOFF_BLOCKS``), and a level names its final layout folder and
-where its parasitics come from. ``make power-results`` is parametrised the same way (``POWER_LEVELS``), into
-``build/power/LEVEL``.
+Both block folders hold the same file names, so chip integration can take the ECO's folder in place of the
+release's. The levels are a make variable (``HANDOFF_BLOCKS``), and each level names its final layout folder
+and where its parasitics come from. ``make power-results`` is parametrised the same way (``POWER_LEVELS``),
+into ``build/power/LEVEL``.
 
-All figures below were taken on release 1.0's final layouts (``dse_top.odb`` sha256 fb4320ff...,
-``dse_lane.odb`` sha256 ffed04db..., the layouts of commit 98f43da). The ECO's final layout did not exist
-yet, so the ECO level was run once with its layout folder and sign-off configuration pointed at release
-1.0's (``HANDOFF_LAYOUT_dse_top_eco1=build/dse_top/final HANDOFF_CONFIG_dse_top_eco1=signoff/dse_top.toml``).
-That stand-in exercises every rule of the ECO level, but its figures are release 1.0's layout seen through
-the sign-off extraction, not the ECO's. No view of ``dse_top_eco1`` is committed yet.
+Two layouts were used:
+
+- release 1.0, the final layouts of commit 98f43da (``dse_top.odb`` sha256 fb4320ff..., ``dse_lane.odb``
+  sha256 ffed04db...);
+- ECO 1's final layout as its flow wrote it before that flow was committed (``dse_top.odb`` sha256
+  552e6322..., with 142 cells added and 104 swept on release 1.0's database).
+
+ECO 1 had no whole sign-off run. For its power results we ran the power and drop checks alone
+(``signoff run signoff/dse_top_eco1.toml --only power,ir``) into ``build/signoff/dse_top_eco1``.
 
 Timing models in mode shift
 ===========================
@@ -35,10 +38,11 @@ set to ``shift`` as sign-off's shift mode sets it. Then we compared them with th
 One set cannot serve both modes, since a model holds no condition on test mode and the reset arcs differ by
 2 to 5 ns. Taking the worse of the two would make func pessimistic by as much. The block therefore has a
 second set, ``dse_top_shift_{slow,typ,fast}.lib`` (libraries ``dse_top_shift_CORNER``, cell ``dse_top``),
-and the func set keeps its released names. The func models rebuilt byte for byte equal to the committed
-ones, with the mode now set on their command line too. The shift models of release 1.0 are committed in
-``views/dse_top`` (commit ab7fa73). The ``[[rebuilt]]`` entries of ``signoff/dse_top.toml`` already match
-them, and ``signoff run signoff/dse_top.toml --only rebuilt`` passed 9 of 9 items.
+and the func set keeps its released names. Release 1.0's func models rebuilt byte for byte equal to the
+committed ones, with the mode now set on their command line too. Its shift models are committed in
+``views/dse_top`` (commit ab7fa73), and ECO 1's views in ``views/dse_top_eco1`` (commit fced9bf). The
+``[[rebuilt]]`` entries of ``signoff/dse_top.toml`` already match the new files, and
+``signoff run signoff/dse_top.toml --only rebuilt`` passed 9 of 9 items.
 
 Parasitics of the ECO
 =====================
@@ -46,29 +50,38 @@ Parasitics of the ECO
 The ECO level takes the sign-off command's own extraction of its final layout. A whole sign-off run empties
 its folder first, and its rebuilt check needs the hand-off views, so the views cannot come from that same
 run. ``make handoff`` therefore runs ``signoff run signoff/dse_top_eco1.toml --only parasitics`` into
-``build/handoff/work/dse_top_eco1/extraction`` and copies the three SPEF files from there. On release 1.0's
-layout that run took 48 s, and its three files equal those of the whole run of record except the date line.
+``build/handoff/work/dse_top_eco1/extraction`` and copies the three SPEF files from there. The run took 45 s.
+On release 1.0 its files equal those of the whole run of record except the date line, and on ECO 1 the
+typical file equals that of the power run above.
 
-This extraction is not the layout flow's, which release 1.0's views were made with. On release 1.0's top we
-compared the two SPEF files at slow, net by net (14,414 nets). The sign-off extraction gives 5.6 times the
-resistance at the median (2.3 to 8.0 times from the 10th to the 90th percentile, 3.1 times in sum) and 6%
-less capacitance at the median. The TopMetal1 bits of the capture bus show it too, with 139 ohms against 27
-on ``pass_in[10]``. Flat timing of release 1.0 moves by tens of picoseconds with it, for example the
-pass-through output setup at slow from -0.725 to -0.783 ns in the model check's port constraints.
+This extraction is not the layout flow's, which release 1.0's views were made with. We compared the two SPEF
+files at slow net by net. On ECO 1 (15,041 nets) the sign-off extraction gives 5.6 times the resistance at the
+median (2.3 to 8.0 times from the 10th to the 90th percentile, 3.1 times in sum) and 6% less capacitance at
+the median, and release 1.0 shows the same ratios. The TopMetal1 bits of the capture bus show it too, with
+139 ohms against 27 on ``pass_in[10]`` of release 1.0.
 
 Abstract
 ========
 
-The ECO's abstract must equal release 1.0's committed one in its outline, pins and obstructions. The rule
-that writes it compares the two (``scripts/handoff/lef_compare.py``) and fails on any difference there.
-Antenna figures of a pin follow the wiring inside the block, so a change in them alone is printed with the
-pins' names and passes. On the stand-in the two files were equal:
+The ECO's abstract must keep release 1.0's outline, pins and obstructions. The rule that writes it compares
+it with the committed release abstract (``scripts/handoff/lef_compare.py``) and fails on any difference
+there. A change in antenna figures alone is printed with the pins' names and passes, since those figures
+follow the wiring inside the block. ECO 1's abstract is not equal to release 1.0's:
 
 ::
 
-    lef compare: build/handoff/dse_top_eco1/dse_top.lef equals views/dse_top/dse_top.lef
+    lef compare: build/handoff/dse_top_eco1/dse_top.lef has the pins, outline and obstructions of
+    views/dse_top/dse_top.lef; antenna figures differ at 125 pins: pass_in[100], ...
 
-The comparison with the ECO's own layout has not been run.
+- The outline, every pin's direction, layer and shapes, and the obstructions are equal. The files differ in
+  no line outside the ``ANTENNA`` properties.
+- The antenna properties differ at 85 ``pass_in`` and 40 ``pass_out`` pins, and at no other pin. The
+  partial metal areas change by up to 47% on Metal4 and 59% on TopMetal1, and at 12 pins a layer enters
+  or leaves the list. The ECO's router rewired those capture bus nets, although the ECO does not change the
+  bus.
+
+The chip must therefore take ECO 1's abstract, not release 1.0's, for its antenna check at the capture bus
+pins.
 
 Model check
 ===========
@@ -88,9 +101,13 @@ of each mode come from that mode's written SDC. We changed three things besides 
 
 A path that neither session times agrees and is listed in ``untimed.txt``. That is hold from both resets in
 shift, whose hold is false. The tolerance and the allowance are unchanged (20 ps, and 60 ps at ``pass_in``
-on the pessimistic side only).
+on the pessimistic side only). The check gave, over all three levels:
 
-On release 1.0 the check passed:
+::
+
+    FAIL: 6 figures differ beyond their bound, first dse_top_eco1 func slow pass in setup: model 4.5272 ns, flat 4.6537 ns, over 60 ps
+
+With ``HANDOFF_BLOCKS=dse_top`` it passed:
 
 ::
 
@@ -98,74 +115,67 @@ On release 1.0 the check passed:
 
 Differences are model minus flat, in ps. "Other" is the largest difference outside the pass-through inputs.
 
-======== ===== ====== ======= ============== ============== ============
-Level    Mode  Corner Figures Other          pass_in setup  pass_in hold
-======== ===== ====== ======= ============== ============== ============
-dse_lane func  slow   18      -1.8           n/a            n/a
-dse_lane func  typ    18      -1.8           n/a            n/a
-dse_lane func  fast   18      -1.1           n/a            n/a
-dse_lane shift slow   18      -1.8           n/a            n/a
-dse_lane shift typ    18      -1.8           n/a            n/a
-dse_lane shift fast   18      -1.1           n/a            n/a
-dse_top  func  slow   16      -6.3           -53.8          +11.9
-dse_top  func  typ    16      -4.8           -48.2          +12.2
-dse_top  func  fast   16      -4.5           -39.0          +7.8
-dse_top  shift slow   21      -6.3           -53.8          +11.9
-dse_top  shift typ    21      -4.8           -48.2          +12.2
-dse_top  shift fast   21      -4.5           -39.0          +7.8
-======== ===== ====== ======= ============== ============== ============
+============ ===== ====== ======= ====== ============== ============
+Level        Mode  Corner Figures Other  pass_in setup  pass_in hold
+============ ===== ====== ======= ====== ============== ============
+dse_lane     func  slow   18      -1.8   n/a            n/a
+dse_lane     func  typ    18      -1.8   n/a            n/a
+dse_lane     func  fast   18      -1.1   n/a            n/a
+dse_lane     shift slow   18      -1.8   n/a            n/a
+dse_lane     shift typ    18      -1.8   n/a            n/a
+dse_lane     shift fast   18      -1.1   n/a            n/a
+dse_top      func  slow   16      -6.3   -53.8          +11.9
+dse_top      func  typ    16      -4.8   -48.2          +12.2
+dse_top      func  fast   16      -4.5   -39.0          +7.8
+dse_top      shift slow   21      -6.3   -53.8          +11.9
+dse_top      shift typ    21      -4.8   -48.2          +12.2
+dse_top      shift fast   21      -4.5   -39.0          +7.8
+dse_top_eco1 func  slow   16      -10.1  -126.5         +19.6
+dse_top_eco1 func  typ    16      -8.1   -101.2         +2.2
+dse_top_eco1 func  fast   16      -6.2   -64.5          -2.6
+dse_top_eco1 shift slow   21      -10.1  -126.5         +19.6
+dse_top_eco1 shift typ    21      -8.6   -101.2         +2.2
+dse_top_eco1 shift fast   21      -6.2   -64.5          -2.6
+============ ===== ====== ======= ====== ============== ============
 
-The scan and reset groups of the block in shift agreed within 4.0 ps at every corner, for example at slow:
+The scan and reset groups of the block in shift agreed within 4.0 ps at every corner on release 1.0 and within
+8.6 ps on ECO 1. At slow:
 
-============ ===== ========= ========== =========== =====
-Group        Way   Check     Flat (ns)  Model (ns)  ps
-============ ===== ========= ========== =========== =====
-scan         in    setup     +26.258    +26.262     +3.8
-scan         in    hold      -1.917     -1.921      -4.0
-scan         out   setup     +23.221    +23.217     -3.7
-scan         out   hold      +1.001     +1.005      +3.7
-reset        in    setup     +6.154     +6.157      +3.7
-============ ===== ========= ========== =========== =====
+============ ===== ===== ========== ========== ====== ========== ========== ======
+Group        Way   Check 1.0 flat   1.0 model  ps     ECO 1 flat ECO 1      ps
+                         (ns)       (ns)              (ns)       model (ns)
+============ ===== ===== ========== ========== ====== ========== ========== ======
+scan         in    setup +26.258    +26.262    +3.8   +26.371    +26.377    +5.5
+scan         in    hold  -1.917     -1.921     -4.0   -2.094     -2.100     -5.9
+scan         out   setup +23.221    +23.217    -3.7   +22.894    +22.888    -5.2
+scan         out   hold  +1.001     +1.005     +3.7   +1.006     +1.012     +5.4
+reset        in    setup +6.154     +6.157     +3.7   +6.053     +6.058     +5.4
+============ ===== ===== ========== ========== ====== ========== ========== ======
 
 Before this change the check covered the lane and the top in func at slow and fast, 56 figures, with the
 same differences in the groups that both versions compare.
 
-ECO level on the stand-in
--------------------------
+Pass-through inputs of the ECO
+------------------------------
 
-With the sign-off extraction the same layout fails the check at the pass-through inputs:
+ECO 1 fails the check only at the setup of the pass-through inputs, where its model reads up to 126.5 ps
+less slack than flat timing. The cause is the one behind the allowance. The parent's driving cell sees the
+model's lumped pin capacitance instead of the resistive bus net, and with the sign-off extraction's higher
+resistance the net shields more of its capacitance in the flat session. We traced it on release 1.0's layout
+with the sign-off extraction, which gives the same figures within 2 ps (124.9 ps at slow). At
+``pass_in[80]`` the driver's delay there reads 0.275 ns flat and 0.416 ns against the model, where the
+layout flow's extraction gave 0.354 and 0.413 ns. Timed without driving cells, the pass-through inputs agree
+to 0.0 ps in setup and hold.
 
-::
-
-    FAIL: 6 figures differ beyond their bound, first dse_top_eco1 func slow pass in setup: model 4.3322 ns, flat 4.4571 ns, over 60 ps
-
-========= ====== ============== ============== ============
-Mode      Corner Other          pass_in setup  pass_in hold
-========= ====== ============== ============== ============
-func      slow   -10.0          -124.9         +1.1
-func      typ    -7.9           -100.2         -3.2
-func      fast   -6.1           -64.2          -2.6
-shift     slow   -10.0          -124.9         +1.1
-shift     typ    -8.5           -100.2         -3.2
-shift     fast   -6.1           -64.2          -2.6
-========= ====== ============== ============== ============
-
-The cause is the one behind the allowance. The parent's driving cell sees the model's lumped pin capacitance
-instead of the resistive bus net, and with the sign-off extraction's higher resistance the net shields more
-of its capacitance in the flat session. At ``pass_in[80]`` the driver's delay reads 0.275 ns flat and
-0.416 ns against the model, where the layout flow's extraction gave 0.354 and 0.413 ns. Timed without
-driving cells, the pass-through inputs agree to 0.0 ps in setup and hold. The model is pessimistic there,
-and its hold now agrees within 3.2 ps, where the layout flow's extraction left it 12 ps optimistic.
-
-We kept the allowance at 60 ps, so the check fails on the ECO level until the allowance for it is decided.
-The figures above rest on release 1.0's layout, and the ECO does not touch the pass-through path, so its own
-layout should read about the same.
+The model is pessimistic in setup there. Its hold at slow reads 19.6 ps more than flat, inside the common
+20 ps but close to it, so hold at ``pass_in`` should still be taken from flat timing. We kept the allowance
+at 60 ps, so the check fails on the ECO level until an allowance for the sign-off extraction is decided.
 
 Self-test
 =========
 
 ``make handoff-selftest`` has two new cases, and the pass-through case now times its own model session
-instead of reading the model check's files. All eight were caught:
+instead of reading the model check's files. On the three levels all eight were caught:
 
 ::
 
@@ -186,26 +196,40 @@ instead of reading the model check's files. All eight were caught:
 Power results
 =============
 
-``make power-results POWER_LEVELS=dse_top`` gave release 1.0's figures unchanged (worst sum of both levels
-0.581% on VDD at 1.25 times peak, the committed drop maps byte for byte the same). On the stand-in, the ECO
-level ran on the patched RTL and testbench, with its drop maps in ``build/power/dse_top_eco1/maps``, and gave
-the same figures, as it must from the same sign-off run. The ECO's own sign-off run did not exist, so its
-power, drop, tap currents and current density have not been computed.
+``make power-results POWER_LEVELS=dse_top`` gave release 1.0's figures unchanged, and the committed drop maps
+came out byte for byte the same. ECO 1's run used its patched RTL and testbench for the workload, and its drop
+maps stay in ``build/power/dse_top_eco1/maps``. All its steps passed.
+
+=============================== =========== ===========
+Figure                          Release 1.0 ECO 1
+=============================== =========== ===========
+Power at the peak workload      160.81 mW   161.18 mW
+VDD, top worst cell, peak       5.620 mV    5.680 mV
+VSS, top worst cell, peak       6.020 mV    6.090 mV
+Worst sum of both levels, 1.25x 0.581% VDD  0.582% VDD
+Largest tap, VSS south, 1.25x   65.46 mA    65.62 mA
+Top Metal1, of the bar          75.3%       75.6%
+Top TopMetal1, of the bar       38.0%       38.1%
+=============================== =========== ===========
+
+The limit of the sum is 2% at 1.25 times peak. The lane's own figures are those of its one run.
 
 Run times
 =========
 
-On three threads: ``make handoff`` from an empty folder 29 s for the lane and release 1.0, and 72 s more for
-the ECO level with its extraction run. ``make handoff-model-check`` 27 s on two levels and 52 s on three,
-``make handoff-selftest`` 15 s, ``make power-results`` 58 s a level.
+On three threads: ``make handoff`` from an empty folder 29 s for the lane and release 1.0, and 65 s more for
+ECO 1 with its extraction run. ``make handoff-model-check`` 27 s on two levels and 44 s on three,
+``make handoff-selftest`` 15 s, the power and drop run 95 s, ``make power-results`` 45 to 60 s a level.
 
 What was not run
 ================
 
-- The ECO's final layout and its sign-off run did not exist, so no view, LEF comparison, model figure or
-  power figure of the ECO itself was made, and ``views/dse_top_eco1`` is empty.
-- The model check fails on the ECO level at the pass-through inputs, as above.
+- ECO 1 had no whole sign-off run, and its layout was not yet committed with its flow. Its power results
+  rest on a run of the power and drop checks alone.
+- The model check fails on ECO 1 at the pass-through inputs' setup, as above.
 - Release 1.0's hand-off SPEF and models remain the layout flow's extraction, which differs from sign-off's
   as shown above. They were left as released.
 - The shift constraints' port budgets were taken against the clock at the port, as in func, so the shift
   figures compare the models with their netlists and are not sign-off slack.
+- The pin order tables of ECO 1 were not written. Its pins are those of release 1.0, as the abstract
+  comparison shows.
