@@ -14,10 +14,11 @@ Two layouts were used:
 
 - release 1.0, the final layouts of commit 98f43da (``dse_top.odb`` sha256 fb4320ff..., ``dse_lane.odb``
   sha256 ffed04db...);
-- ECO 1's final layout as its flow wrote it before that flow was committed (``dse_top.odb`` sha256
-  552e6322..., with 142 cells added and 104 swept on release 1.0's database).
+- ECO 1's final layout as its flow writes it (``dse_top.odb`` sha256 c8109eab..., the flow of the record
+  "ECO 1 on the routed top").
 
-ECO 1 had no whole sign-off run. For its power results we ran the power and drop checks alone
+An earlier final layout of the ECO flow (sha256 552e6322...) gave the same findings, within 2 ps in the
+model check but for the hold noted below. ECO 1 had no whole sign-off run. For its power results we ran the power and drop checks alone
 (``signoff run signoff/dse_top_eco1.toml --only power,ir``) into ``build/signoff/dse_top_eco1``.
 
 Timing models in mode shift
@@ -50,12 +51,12 @@ Parasitics of the ECO
 The ECO level takes the sign-off command's own extraction of its final layout. A whole sign-off run empties
 its folder first, and its rebuilt check needs the hand-off views, so the views cannot come from that same
 run. ``make handoff`` therefore runs ``signoff run signoff/dse_top_eco1.toml --only parasitics`` into
-``build/handoff/work/dse_top_eco1/extraction`` and copies the three SPEF files from there. The run took 45 s.
+``build/handoff/work/dse_top_eco1/extraction`` and copies the three SPEF files from there. The run took 43 s.
 On release 1.0 its files equal those of the whole run of record except the date line, and on ECO 1 the
 typical file equals that of the power run above.
 
 This extraction is not the layout flow's, which release 1.0's views were made with. We compared the two SPEF
-files at slow net by net. On ECO 1 (15,041 nets) the sign-off extraction gives 5.6 times the resistance at the
+files at slow net by net. On ECO 1 (15,202 nets) the sign-off extraction gives 5.6 times the resistance at the
 median (2.3 to 8.0 times from the 10th to the 90th percentile, 3.1 times in sum) and 6% less capacitance at
 the median, and release 1.0 shows the same ratios. The TopMetal1 bits of the capture bus show it too, with
 139 ohms against 27 on ``pass_in[10]`` of release 1.0.
@@ -71,14 +72,14 @@ follow the wiring inside the block. ECO 1's abstract is not equal to release 1.0
 ::
 
     lef compare: build/handoff/dse_top_eco1/dse_top.lef has the pins, outline and obstructions of
-    views/dse_top/dse_top.lef; antenna figures differ at 125 pins: pass_in[100], ...
+    views/dse_top/dse_top.lef; antenna figures differ at 133 pins: pass_in[100], ...
 
 - The outline, every pin's direction, layer and shapes, and the obstructions are equal. The files differ in
   no line outside the ``ANTENNA`` properties.
-- The antenna properties differ at 85 ``pass_in`` and 40 ``pass_out`` pins, and at no other pin. The
-  partial metal areas change by up to 47% on Metal4 and 59% on TopMetal1, and at 12 pins a layer enters
-  or leaves the list. The ECO's router rewired those capture bus nets, although the ECO does not change the
-  bus.
+- The antenna properties differ at 86 ``pass_in`` and 47 ``pass_out`` pins, and at no other pin. The
+  partial metal areas change by up to 8% on Metal4, 11% on TopMetal1 and 79% on Metal5, where they are
+  small, and at 21 pins a layer enters or leaves the list. The ECO's router rewired those capture bus
+  nets, although the ECO does not change the bus.
 
 The chip must therefore take ECO 1's abstract, not release 1.0's, for its antenna check at the capture bus
 pins.
@@ -105,7 +106,7 @@ on the pessimistic side only). The check gave, over all three levels:
 
 ::
 
-    FAIL: 6 figures differ beyond their bound, first dse_top_eco1 func slow pass in setup: model 4.5272 ns, flat 4.6537 ns, over 60 ps
+    FAIL: 6 figures differ beyond their bound, first dse_top_eco1 func slow pass in setup: model 4.5200 ns, flat 4.6448 ns, over 60 ps
 
 With ``HANDOFF_BLOCKS=dse_top`` it passed:
 
@@ -130,12 +131,12 @@ dse_top      func  fast   16      -4.5   -39.0          +7.8
 dse_top      shift slow   21      -6.3   -53.8          +11.9
 dse_top      shift typ    21      -4.8   -48.2          +12.2
 dse_top      shift fast   21      -4.5   -39.0          +7.8
-dse_top_eco1 func  slow   16      -10.1  -126.5         +19.6
-dse_top_eco1 func  typ    16      -8.1   -101.2         +2.2
-dse_top_eco1 func  fast   16      -6.2   -64.5          -2.6
-dse_top_eco1 shift slow   21      -10.1  -126.5         +19.6
-dse_top_eco1 shift typ    21      -8.6   -101.2         +2.2
-dse_top_eco1 shift fast   21      -6.2   -64.5          -2.6
+dse_top_eco1 func  slow   16      -10.1  -124.8         -2.2
+dse_top_eco1 func  typ    16      -8.1   -100.0         -3.2
+dse_top_eco1 func  fast   16      -6.1   -64.1          -2.7
+dse_top_eco1 shift slow   21      -10.1  -124.8         -2.2
+dse_top_eco1 shift typ    21      -8.6   -100.0         -3.2
+dse_top_eco1 shift fast   21      -6.1   -64.1          -2.7
 ============ ===== ====== ======= ====== ============== ============
 
 The scan and reset groups of the block in shift agreed within 4.0 ps at every corner on release 1.0 and within
@@ -145,11 +146,11 @@ The scan and reset groups of the block in shift agreed within 4.0 ps at every co
 Group        Way   Check 1.0 flat   1.0 model  ps     ECO 1 flat ECO 1      ps
                          (ns)       (ns)              (ns)       model (ns)
 ============ ===== ===== ========== ========== ====== ========== ========== ======
-scan         in    setup +26.258    +26.262    +3.8   +26.371    +26.377    +5.5
-scan         in    hold  -1.917     -1.921     -4.0   -2.094     -2.100     -5.9
-scan         out   setup +23.221    +23.217    -3.7   +22.894    +22.888    -5.2
+scan         in    setup +26.258    +26.262    +3.8   +26.423    +26.428    +5.4
+scan         in    hold  -1.917     -1.921     -4.0   -2.073     -2.079     -5.9
+scan         out   setup +23.221    +23.217    -3.7   +22.905    +22.900    -5.2
 scan         out   hold  +1.001     +1.005     +3.7   +1.006     +1.012     +5.4
-reset        in    setup +6.154     +6.157     +3.7   +6.053     +6.058     +5.4
+reset        in    setup +6.154     +6.157     +3.7   +5.758     +5.763     +5.5
 ============ ===== ===== ========== ========== ====== ========== ========== ======
 
 Before this change the check covered the lane and the top in func at slow and fast, 56 figures, with the
@@ -158,18 +159,20 @@ same differences in the groups that both versions compare.
 Pass-through inputs of the ECO
 ------------------------------
 
-ECO 1 fails the check only at the setup of the pass-through inputs, where its model reads up to 126.5 ps
+ECO 1 fails the check only at the setup of the pass-through inputs, where its model reads up to 124.8 ps
 less slack than flat timing. The cause is the one behind the allowance. The parent's driving cell sees the
 model's lumped pin capacitance instead of the resistive bus net, and with the sign-off extraction's higher
 resistance the net shields more of its capacitance in the flat session. We traced it on release 1.0's layout
-with the sign-off extraction, which gives the same figures within 2 ps (124.9 ps at slow). At
+with the sign-off extraction, which gives the same figures within 1 ps (124.9 ps at slow). At
 ``pass_in[80]`` the driver's delay there reads 0.275 ns flat and 0.416 ns against the model, where the
 layout flow's extraction gave 0.354 and 0.413 ns. Timed without driving cells, the pass-through inputs agree
 to 0.0 ps in setup and hold.
 
-The model is pessimistic in setup there. Its hold at slow reads 19.6 ps more than flat, inside the common
-20 ps but close to it, so hold at ``pass_in`` should still be taken from flat timing. We kept the allowance
-at 60 ps, so the check fails on the ECO level until an allowance for the sign-off extraction is decided.
+The model is pessimistic in setup there, and its hold agrees within 3.2 ps, where the layout flow's
+extraction left release 1.0's model 12 ps optimistic. On the earlier ECO layout the hold at slow read
+19.6 ps more than flat, inside the common 20 ps but close to it, so hold at ``pass_in`` should still be
+taken from flat timing. We kept the allowance at 60 ps, so the check fails on the ECO level until an
+allowance for the sign-off extraction is decided.
 
 Self-test
 =========
@@ -203,7 +206,7 @@ maps stay in ``build/power/dse_top_eco1/maps``. All its steps passed.
 =============================== =========== ===========
 Figure                          Release 1.0 ECO 1
 =============================== =========== ===========
-Power at the peak workload      160.81 mW   161.18 mW
+Power at the peak workload      160.81 mW   161.19 mW
 VDD, top worst cell, peak       5.620 mV    5.680 mV
 VSS, top worst cell, peak       6.020 mV    6.090 mV
 Worst sum of both levels, 1.25x 0.581% VDD  0.582% VDD
@@ -219,13 +222,12 @@ Run times
 
 On three threads: ``make handoff`` from an empty folder 29 s for the lane and release 1.0, and 65 s more for
 ECO 1 with its extraction run. ``make handoff-model-check`` 27 s on two levels and 44 s on three,
-``make handoff-selftest`` 15 s, the power and drop run 95 s, ``make power-results`` 45 to 60 s a level.
+``make handoff-selftest`` 15 s, the power and drop run 109 s, ``make power-results`` 45 to 60 s a level.
 
 What was not run
 ================
 
-- ECO 1 had no whole sign-off run, and its layout was not yet committed with its flow. Its power results
-  rest on a run of the power and drop checks alone.
+- ECO 1 had no whole sign-off run. Its power results rest on a run of the power and drop checks alone.
 - The model check fails on ECO 1 at the pass-through inputs' setup, as above.
 - Release 1.0's hand-off SPEF and models remain the layout flow's extraction, which differs from sign-off's
   as shown above. They were left as released.
