@@ -18,8 +18,9 @@ Two layouts were used:
   "ECO 1 on the routed top").
 
 An earlier final layout of the ECO flow (sha256 552e6322...) gave the same findings, within 2 ps in the
-model check but for the hold noted below. ECO 1 had no whole sign-off run. For its power results we ran the power and drop checks alone
-(``signoff run signoff/dse_top_eco1.toml --only power,ir``) into ``build/signoff/dse_top_eco1``.
+model check but for the hold noted below. ECO 1 had no whole sign-off run. For its power results we ran
+the power and drop checks alone (``signoff run signoff/dse_top_eco1.toml --only power,ir``) into
+``build/signoff/dse_top_eco1``.
 
 Timing models in mode shift
 ===========================
