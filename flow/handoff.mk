@@ -15,7 +15,7 @@ HANDOFF_BLOCKS ?= dse_top dse_top_eco1
 HANDOFF_LAYOUT_dse_top := $(TOP)/final
 HANDOFF_SPEFS_dse_top := $(TOP)/final/parasitics
 HANDOFF_LAYOUT_dse_top_eco1 ?= $(ECO1)/final
-HANDOFF_SPEFS_dse_top_eco1 := $(HANDOFF_WORK)/dse_top_eco1/parasitics
+HANDOFF_SPEFS_dse_top_eco1 := $(ECO1)/final/parasitics
 HANDOFF_LEVELS = dse_lane $(HANDOFF_BLOCKS)
 
 HANDOFF_DESIGN_dse_lane := dse_lane
@@ -88,28 +88,10 @@ $(HANDOFF_LANE)/dse_lane_%.sdc: $(HANDOFF_WORK)/dse_lane/dse_lane_%.sdc $(HANDOF
 	@grep '^sdc check:' $(HANDOFF_WORK)/logs/dse_lane_$*_sdc_check.log
 
 # ECO PARASITICS
-# An ECO level takes the sign-off command's own extraction of its final layout. A run of the parasitics check
-# alone, in a folder of its own, writes the same files as the level's whole run (all but the date line), and it
-# can come before that run, whose rebuilt check needs these views.
-HANDOFF_CONFIG_dse_top_eco1 ?= signoff/dse_top_eco1.toml
-HANDOFF_EXTRACTION := $(HANDOFF_WORK)/dse_top_eco1/extraction
-HANDOFF_EXTRACTION_slow := slow_1p08V_125C
-HANDOFF_EXTRACTION_typ := typ_1p20V_25C
-HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
-
-$(HANDOFF_EXTRACTION)/report.json: $(HANDOFF_LAYOUT_dse_top_eco1)/dse_top.def $(HANDOFF_CONFIG_dse_top_eco1) \
-    $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
-	@mkdir -p $(HANDOFF_WORK)/logs
-	@echo "run: dse_top_eco1_extraction"
-	@signoff run $(HANDOFF_CONFIG_dse_top_eco1) --only parasitics -j $(THREADS) --out $(@D) \
-	    > $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log 2>&1 || true
-	@grep -q '^PASS *parasitics' $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log || \
-	    { tail -n 5 $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log; rm -f $@; \
-	      echo "failed: see $(HANDOFF_WORK)/logs/dse_top_eco1_extraction.log"; exit 1; }
-
-$(HANDOFF_SPEFS_dse_top_eco1)/dse_top_%.spef: $(HANDOFF_EXTRACTION)/report.json
-	@mkdir -p $(@D)
-	cp $(HANDOFF_EXTRACTION)/parasitics/$(HANDOFF_EXTRACTION_$*).spef $@
+# An ECO level hands off the extraction that its final stage writes, as release 1.0 does, so that the two
+# releases' views rest on the same extraction.
+$(ECO1)/final/parasitics/dse_top_%.spef: $(ECO1)/final/dse_top.odb
+	@test -f $@ || { echo "missing: $@"; exit 1; }
 
 # BLOCK LEVELS
 # The same rules for each level of the block. The timing models are written as the lane's are, one session a

@@ -44,7 +44,7 @@ SIGNOFF_LAYOUTS ?= $(BUILD)/dse_lane/synth/dse_lane.v $(BUILD)/dse_lane/final/ds
     $(BUILD)/dse_lane/views/dse_lane_fast.lib $(BUILD)/dse_top/synth/dse_top.v \
     $(BUILD)/dse_top/final/dse_top.def $(BUILD)/dse_top/final/dse_top.gds \
     $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv \
-    $(ECO1)/synth/dse_top.v $(ECO1)/final/dse_top.def $(ECO1)/final/dse_top.gds
+    $(ECO1)/synth/dse_top.v $(ECO1)/final/dse_top.def $(ECO1)/final/dse_top.gds $(HANDOFF)/dse_top_eco1/manifest.tsv
 CHECK_LANE_NETLIST ?= $(SIGNED)/dse_lane/layout/final.v
 CHECK_TOP_NETLIST ?= $(SIGNED)/dse_top/layout/final.v
 CHECK_LANE_DEF ?= $(BUILD)/dse_lane/final/dse_lane.def

@@ -137,13 +137,13 @@ max = 2500
 # final layout.
 
 [[rebuilt]]
-committed = "views/dse_top/dse_top.lef"
-built = "build/handoff/dse_top/dse_top.lef"
+committed = "views/dse_top_eco1/dse_top.lef"
+built = "build/handoff/dse_top_eco1/dse_top.lef"
 
 [[rebuilt]]
-committed = "views/dse_top/dse_top_*.lib"
-built = "build/handoff/dse_top/dse_top_*.lib"
+committed = "views/dse_top_eco1/dse_top_*.lib"
+built = "build/handoff/dse_top_eco1/dse_top_*.lib"
 
 [[rebuilt]]
-committed = "views/dse_top/dse_top_*.sdc"
-built = "build/handoff/dse_top/dse_top_*.sdc"
+committed = "views/dse_top_eco1/dse_top_*.sdc"
+built = "build/handoff/dse_top_eco1/dse_top_*.sdc"
