@@ -770,13 +770,20 @@ heartbeat       segment numbers across a multiple of 2^24 and across the 26-bit
 stall_resume    a full lane queue holds before the last step of a group and
                 nowhere else, with the resume latencies at the ports and
                 HOLD_COUNT checked to the cycle
-expr_enable     release 1.1 only: each expression disabled alone over dense
-                matches, all four disabled (heartbeats alone), EXPR_ENABLE
-                written under ``match_ready`` back-pressure with every record
-                checked for the value that applies, enabling again and reading
-                back, ``rst_n`` and ``reg_rst_n`` alone, and the workload with
-                one expression disabled still at 3.75 new symbols a cycle
+expr_enable     release 1.1 only: each expression disabled alone and all four
+                over a dense stream from a heartbeat segment, writes in
+                mid-stream under ``match_ready`` back-pressure and cut by
+                ``reg_rst_n``, each record checked for the value that applies,
+                read-back and address decode, each reset and START, and the
+                workload with expression 0 disabled, which prints
+                ``FIGURE masked_new_symbols_per_cycle`` and must give 3.75
 ==============  ==============================================================
+
+The testbench of release 1.1 is release 1.0's with the patch in ``eco/``. Every
+release 1.0 run is kept as it is, except that the start run reads 0x0009 as an
+unmapped address in place of 0x0008, which now holds EXPR_ENABLE. The run
+``expr_enable`` is added, so the patched bench has twelve runs, and the
+reference model masks the expected records for each value of EXPR_ENABLE.
 
 A lane testbench drives one lane through its own ports and models the top's
 four record buffer entries. Its run credits returns credits slowly, so that

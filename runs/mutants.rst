@@ -203,3 +203,57 @@ Not checked
   is not yet in the bench list.
 * The latencies were confirmed on the RTL in the two patterns of ``stall_resume`` only. No
   figure is stated for a resume while records of several lanes wait in the merge.
+
+ECO 1 (expression enable)
+=========================
+
+Coverage and mutants ran again on the patched design, with the twelve runs of the ECO
+testbench, in ``signoff run signoff/dse_top_eco1.toml`` (a whole run at 9803daf, output kept
+outside the checkout). The command draws its mutants over the patched sources.
+
+============================== ============= ============= =============
+Design                         All           Control       Bench
+============================== ============= ============= =============
+top, release 1.0               27 of 30      20 of 20      11 runs pass
+top with ECO 1                 27 of 30      20 of 20      12 runs pass
+============================== ============= ============= =============
+
+The three survivors are release 1.0's top survivors 5 (``u_merge.rec_data_q`` never reset),
+21 (``u_config.u_req_sync.stage2_q`` never reset) and 28
+(``u_lane2.u_control.request_write_q`` never reset), with the reasons given above. None of the
+30 drawn mutants lies in the ECO's own logic, so the mutant score says nothing about it. The
+new run was instead seen to fail on twelve deliberate changes to the patched RTL, made in
+scratch copies outside the checkout, each in the simulator (one also in Verilator):
+
+================================================ ==================================================
+Change                                           How ``expr_enable`` failed
+================================================ ==================================================
+mask on the wrong byte                           a record differs from the model's
+dropped record counted                           RECORD_COUNT 0x2b1 against 0x2a5
+dropped record returns no credit                 the lanes stall, 1026 of 1536 words taken
+heartbeat dropped                                lane 0 misses its one record
+heartbeat not masked                             heartbeat sent with disabled flags set
+START clears the register                        records masked with 0xF instead of 0xE
+bits [31:4] read nonzero                         0x0008 reads 0x8000000f
+write decode ignores address bits above 7        a neighbour's write clears the register
+wrong reset value                                0x0008 reads 0x0000000e after reset
+mask 64 cycles late                              a record fits no value of the write window
+half of a record masked late                     records that fit no single value
+credit of a dropped record 48 cycles late        3.2281 new symbols a cycle, below 3.75
+================================================ ==================================================
+
+Coverage of the patched design is 100% of lines (618 of 618) and 238 of 239 branches. The
+branch left is the test-mode branch of ``reset_sync.sv``.
+
+Weakness found by other draws
+-----------------------------
+
+The command's default draw was used for the figures above. Draws with other seeds
+(``--only mutants --seed 2`` and ``--seed 3``) were also run on the ECO configuration. Seed 3
+passes (26 of 30, 20 of 20). Seed 2 fails (22 of 30, 18 of 20), and the released
+configuration with seed 2 gives the same survivors, so the gap lies in release 1.0's bench and
+not in the ECO. Tests could reach several of them: read-back of the rule registers of lanes 1
+and 2, the rule-expression select of lane 3 and rule priority in lane 3. A read-back of every
+rule register of every lane with distinct values, and a rule-priority test, would catch them.
+They were not added, because they would change runs of the released bench, which the ECO
+keeps as it is, and the plan allows no thirteenth run. The gap stays listed here.
