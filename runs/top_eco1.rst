@@ -151,15 +151,76 @@ The part of the spine around the new flops, drawn by ``make eco1-picture``. Copi
 are green, buffers of placement and repair yellow. ``images/dse_top_eco1_spine.png`` shows the whole
 spine, where the new cells spread from x = 17 um to 3877 um.
 
+Sign-off of the ECO level
+-------------------------
+
+A whole ``signoff run signoff/dse_top_eco1.toml`` at 9803daf, with the frozen table against release 1.0's
+routed top and the ECO's planned targets, passed 31 checks (DRC, LVS, IR, power, gate-level simulation,
+crossings, mutants and ``frozen`` among them) and failed two: ``record``, since ``runs/signoff.csv`` had no
+row for the level yet, and ``goals``:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 117 s
+            note: placement: frozen.except allows 136 changes
+            note: clock_tree: frozen.except allows 4 changes
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 2755 (at most 2500)
+
+The project's own checks of the top passed on the ECO'd block from that run's outputs: scan shift (19 chains
+of 87 to 1301 flops), no unknown control output on the patched RTL and the final netlist, flat timing over
+both levels (setup +0.355 ns, hold +0.122 ns), clock-path slew in all 8 runs, current density (Metal1 at
+76% of the bar), TopMetal2 wide spacing, the two pass-through stages, the floorplan figures and the pin
+order tables of release 1.0.
+
+Rerouted nets
+-------------
+
+The sign-off command counts 2755 rerouted nets against the target of 2500 that was set from the plan. It
+counts the 136 nets of the removed cells as well as the 2619 that the DEF comparison finds: 766 new nets,
+505 nets whose connections changed, and 1357 unchanged nets whose wires the router moved, 47 of them clock
+nets. The plan expected only the changed nets to be routed again.
+
+The incremental global route gives new guides to changed nets alone (1049 of them in a scratch session on
+the placed database), and to none of the 1357. The detailed router moves those while it makes room. 975 of
+them have their pins between x = 1600 and 2400 um, in the middle of the spine, where release 1.0's own global
+route already overflows by 185 tracks. The changed nets add an overflow of 301 there, and the detailed route
+starts with 1624 violations. Of the 264 changed nets with a pin in that band, 169 are nets of the repair
+buffers placed before routing, most of them on released nets of the record select, which the new valid
+logic reads.
+
+Six attempts did not bring the count under the target:
+
+======================================================= ===================================================
+Attempt                                                 Result
+======================================================= ===================================================
+repair before routing aimed at 0.1 ns, not 0.3 ns       315 placement buffers, but fast hold fell to
+                                                        0.135 ns and the routed repair added 212 hold
+                                                        buffers: 3241 nets rerouted, 930 cells added
+incremental global route allowed to end congested       route as before, 1357 nets moved
+every unchanged net given way last in the router        route as before, 1357 nets moved
+changed nets across the middle kept to Metal4 and up    1479 nets moved
+nets of released cells held during placement repair     511 cells added, setup -0.677 ns after placement,
+                                                        stopped before routing
+every unchanged net held as special wiring, only the    180 router violations left in 114 s, 83 of them
+changed nets routed (scratch session)                   in the middle band
+======================================================= ===================================================
+
+Attempts 2 to 4 were counted by the DEF comparison of the routed DEF, attempt 1 by the frozen check, and
+none of them was signed off. The miss stays in ``signoff/pending`` with its figure. Closing it needs a
+change of plan rather than of settings: cones that read the record select away from the middle band, or a
+route of the changed nets that keeps out of it.
+
+The abstract shows the same effect. The router moved wires of capture bus nets that the ECO does not
+change, so the ECO's LEF has the pins, outline and obstructions of release 1.0's but other antenna
+figures at 125 pins (hand-off of ECO 1 record).
+
 Not checked
 -----------
 
-- DRC, LVS, IR drop, power, gate-level simulation, crossings and the hand-off views of the ECO level were
-  not run. Its sign-off configuration has no ``[frozen]`` table yet.
-- Flat timing over both levels was not run. The port registers now stand 0.151 ns from the mean clock
-  arrival at the slow corner, against 0.098 ns in release 1.0.
-- The clock tree's worst pin reads 160 ps at the slow corner, against 130 ps in release 1.0 and within the
-  constraints' 0.25 ns. The project's own clock-slew check was not run on the ECO.
+- The attempts above were not signed off; their figures come from the flow and the DEF comparison.
+- The port registers now stand 0.169 ns from the mean clock arrival at the slow corner in sign-off
+  (limit 0.5 ns), against 0.118 ns in release 1.0, because the router moved 47 clock nets.
 
 Rebuild
 -------
