@@ -24,6 +24,34 @@ again with the release bars.
 * The abstract is the one that ``make handoff`` built from the same layouts, committed as
   ``views/dse_top/dse_top.lef``.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's block with ECO 1, which adds the register EXPR_ENABLE at word address
+0x0008 (see the interface description) and masks the match records with it. The views to integrate are
+those of the ECO level, ``build/handoff/dse_top_eco1`` from ``make handoff``, with the text views
+committed in ``views/dse_top_eco1``. The cell is still ``dse_top``. For integration the ECO changes the
+following, and every section below that gives release 1.0's figures holds for release 1.1 unless it is
+named here.
+
+* The outline, the pins, their order and the obstructions of the abstract are unchanged. The antenna
+  figures differ at 85 ``pass_in`` and 40 ``pass_out`` pins, because the ECO's router moved capture bus
+  wires inside the block, so the chip's antenna check must read the ECO's LEF.
+* Top chain 17 (``scan_in[17]`` to ``scan_out[17]``) holds the four EXPR_ENABLE flops after
+  ``u_merge.entry_q[166]`` and grows from 1297 to 1301 flops. Filling the longest chain now takes 1301
+  shift cycles.
+* The mean ``clk`` arrival at the top's registers is 2.870 ns at slow, 1.790 ns at typ and 1.192 ns at
+  fast in the ECO's sign-off run, and the port registers stand up to 0.169, 0.106 and 0.066 ns from it,
+  because the ECO's router moved 47 clock nets. ``reg_clk`` is unchanged.
+* Setup inside the block falls to +0.355 ns at slow. Port budgets, hold (+0.135 ns) and the model check
+  figures are those of release 1.0 within a few picoseconds.
+* Power at the peak workload is 161.2 mW, 134.3 mA a rail. The largest tap carries 57.4 mA (VDD, north)
+  and 65.6 mA (VSS, south) at 1.25 times peak.
+* Release 1.0 has no spare cells, and neither has release 1.1. After mask release no change can be made
+  in metal alone, and any later change needs a base-layer ECO.
+* The ECO's count of rerouted nets misses its own target, so ``dse_top_eco1`` is not signed off, while
+  every other check of its sign-off run passed (see the README's status).
+
 Outline and orientation
 =======================
 
@@ -299,22 +327,27 @@ are tied inactive, and no chain passes through an SRAM.
 Timing models
 =============
 
-The Liberty models in the hand-off views cover the slow, typical and fast corners in mode func only,
-and are written from the final layout with its extracted parasitics. They give arcs at the ports only,
-so they leave out:
+The Liberty models in the hand-off views cover the slow, typical and fast corners in both modes. The
+block has one set a mode, ``dse_top_CORNER.lib`` for func and ``dse_top_shift_CORNER.lib`` for shift,
+which differ only in the setup arcs of ``rst_n`` and ``reg_rst_n``: in func each reaches only its
+synchronizer, in shift test mode takes it to the reset pin of every register. The lane's models serve
+both modes. A model's reset arc holds the clock latency inside the block, so the parent must time the
+reset bounds on the hand-off netlists. The models are written from the final layout with its extracted
+parasitics. They give arcs at the ports only, so they leave out:
 
 * the paths between registers inside the block, and the crossing between ``clk`` and ``reg_clk``,
   which the block sign-off times
-* mode shift, whose ports the parent times against the 10 ns budgets above, and ``scan_en`` and
-  ``test_mode``, which mode func holds by case analysis
+* ``scan_en`` and ``test_mode``, which each mode holds by case analysis
 * the effect of static IR drop, since each corner is at its nominal supply
 * power
 
 The models hold clock-to-output delays without derates, so the parent must apply the 5% derates of the
 sign-off constraints to them.
 
-The run of record compared each model with flat timing of its routed netlist at the slow and fast
-corners, port group by port group, under the same port constraints. Those constraints take the budgets
+The model check compares each model with flat timing of its routed netlist in both modes at the slow,
+typical and fast corners, port group by port group, under the same port constraints. The figures below
+are release 1.0's, and ECO 1's agree with them within 1 ps in setup and 3 ps in hold at ``pass_in`` (hand-off
+of ECO 1 record). Those constraints take the budgets
 against the clock at the port, because a model has no register pin to refer to, so the figures are not
 sign-off slack. Every group of the lane agreed within 1.8 ps, and every group of the top within 6.3 ps
 except the pass-through inputs:
@@ -332,7 +365,8 @@ A Liberty model gives each input one lumped capacitance, so the driving cell at 
 whole bus wire to the first stage in the spine as one load. The model then reads up to 54 ps less
 setup slack than flat timing, which is pessimistic, and up to 12 ps more hold slack, which is
 optimistic. Hold at ``pass_in`` must therefore be taken from flat timing of the hand-off netlists and
-SPEF. Scan ports, resets and the typical corner were not compared with flat timing.
+SPEF. In shift the scan ports and the resets agreed within 4.0 ps. In func they carry only a bound with
+no end point that a model holds, and were not compared.
 
 Not checked at the block
 ========================

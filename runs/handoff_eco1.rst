@@ -14,13 +14,12 @@ Two layouts were used:
 
 - release 1.0, the final layouts of commit 98f43da (``dse_top.odb`` sha256 fb4320ff..., ``dse_lane.odb``
   sha256 ffed04db...);
-- ECO 1's final layout as its flow writes it (``dse_top.odb`` sha256 c8109eab..., the flow of the record
-  "ECO 1 on the routed top").
+- ECO 1's final layout as ``make eco1`` writes it at 45e2f12 and later (``dse_top.odb`` sha256
+  bd2385a48360, the flow of the record "ECO 1 on the routed top"), with the whole sign-off run of the ECO
+  level at 9803daf on it.
 
-An earlier final layout of the ECO flow (sha256 552e6322...) gave the same findings, within 2 ps in the
-model check but for the hold noted below. ECO 1 had no whole sign-off run. For its power results we ran
-the power and drop checks alone (``signoff run signoff/dse_top_eco1.toml --only power,ir``) into
-``build/signoff/dse_top_eco1``.
+Earlier final layouts of the ECO flow (sha256 c8109eab... and 552e6322...) gave the same findings within a
+few picoseconds, and the first figures of the abstract comparison below were read from them.
 
 Timing models in mode shift
 ===========================
@@ -49,18 +48,17 @@ committed ones, with the mode now set on their command line too. Its shift model
 Parasitics of the ECO
 =====================
 
-The ECO level takes the sign-off command's own extraction of its final layout. A whole sign-off run empties
-its folder first, and its rebuilt check needs the hand-off views, so the views cannot come from that same
-run. ``make handoff`` therefore runs ``signoff run signoff/dse_top_eco1.toml --only parasitics`` into
-``build/handoff/work/dse_top_eco1/extraction`` and copies the three SPEF files from there. The run took 43 s.
-On release 1.0 its files equal those of the whole run of record except the date line, and on ECO 1 the
-typical file equals that of the power run above.
+An ECO level hands off the extraction that its final stage writes (``build/dse_top_eco1/final/parasitics``),
+as release 1.0's views are made from its final stage's extraction, so that the two releases' views rest on
+the same extraction and the model check compares like with like.
 
-This extraction is not the layout flow's, which release 1.0's views were made with. We compared the two SPEF
-files at slow net by net. On ECO 1 (15,202 nets) the sign-off extraction gives 5.6 times the resistance at the
-median (2.3 to 8.0 times from the 10th to the 90th percentile, 3.1 times in sum) and 6% less capacitance at
-the median, and release 1.0 shows the same ratios. The TopMetal1 bits of the capture bus show it too, with
-139 ohms against 27 on ``pass_in[10]`` of release 1.0.
+A first version of the ECO level took the sign-off command's own extraction instead, from a run of its
+parasitics check alone. That extraction gives 5.6 times the layout flow's resistance at the median
+(2.3 to 8.0 times from the 10th to the 90th percentile, 3.1 times in sum) and 6% less capacitance at the
+median, on both releases. The TopMetal1 bits of the capture bus show it too, with 139 ohms against 27 on
+``pass_in[10]`` of release 1.0. With it the ECO's model read up to 124.8 ps less setup slack than flat
+timing at ``pass_in``, over the 60 ps allowance, for the reason given under "Pass-through inputs" below.
+That version was dropped.
 
 Abstract
 ========
@@ -73,13 +71,13 @@ follow the wiring inside the block. ECO 1's abstract is not equal to release 1.0
 ::
 
     lef compare: build/handoff/dse_top_eco1/dse_top.lef has the pins, outline and obstructions of
-    views/dse_top/dse_top.lef; antenna figures differ at 133 pins: pass_in[100], ...
+    views/dse_top/dse_top.lef; antenna figures differ at 125 pins: pass_in[100], ...
 
 - The outline, every pin's direction, layer and shapes, and the obstructions are equal. The files differ in
   no line outside the ``ANTENNA`` properties.
-- The antenna properties differ at 86 ``pass_in`` and 47 ``pass_out`` pins, and at no other pin. The
-  partial metal areas change by up to 8% on Metal4, 11% on TopMetal1 and 79% on Metal5, where they are
-  small, and at 21 pins a layer enters or leaves the list. The ECO's router rewired those capture bus
+- The antenna properties differ at 85 ``pass_in`` and 40 ``pass_out`` pins, and at no other pin. On the
+  earlier ECO layout that the figures here were first read from they changed by up to 8% on Metal4, 11% on
+  TopMetal1 and 79% on Metal5, where they are small, and a layer entered or left the list at 21 pins. The ECO's router rewired those capture bus
   nets, although the ECO does not change the bus.
 
 The chip must therefore take ECO 1's abstract, not release 1.0's, for its antenna check at the capture bus
@@ -132,26 +130,26 @@ dse_top      func  fast   16      -4.5   -39.0          +7.8
 dse_top      shift slow   21      -6.3   -53.8          +11.9
 dse_top      shift typ    21      -4.8   -48.2          +12.2
 dse_top      shift fast   21      -4.5   -39.0          +7.8
-dse_top_eco1 func  slow   16      -10.1  -124.8         -2.2
-dse_top_eco1 func  typ    16      -8.1   -100.0         -3.2
-dse_top_eco1 func  fast   16      -6.1   -64.1          -2.7
-dse_top_eco1 shift slow   21      -10.1  -124.8         -2.2
-dse_top_eco1 shift typ    21      -8.6   -100.0         -3.2
-dse_top_eco1 shift fast   21      -6.1   -64.1          -2.7
+dse_top_eco1 func  slow   16      -6.4   -53.7          +9.3
+dse_top_eco1 func  typ    16      -4.9   -48.2          +10.9
+dse_top_eco1 func  fast   16      -4.4   -39.0          +7.2
+dse_top_eco1 shift slow   21      -6.4   -53.7          +9.3
+dse_top_eco1 shift typ    21      -4.9   -48.1          +10.9
+dse_top_eco1 shift fast   21      -4.4   -39.0          +7.2
 ============ ===== ====== ======= ====== ============== ============
 
 The scan and reset groups of the block in shift agreed within 4.0 ps at every corner on release 1.0 and within
-8.6 ps on ECO 1. At slow:
+4.0 ps on ECO 1. At slow:
 
 ============ ===== ===== ========== ========== ====== ========== ========== ======
 Group        Way   Check 1.0 flat   1.0 model  ps     ECO 1 flat ECO 1      ps
                          (ns)       (ns)              (ns)       model (ns)
 ============ ===== ===== ========== ========== ====== ========== ========== ======
-scan         in    setup +26.258    +26.262    +3.8   +26.423    +26.428    +5.4
-scan         in    hold  -1.917     -1.921     -4.0   -2.073     -2.079     -5.9
-scan         out   setup +23.221    +23.217    -3.7   +22.905    +22.900    -5.2
-scan         out   hold  +1.001     +1.005     +3.7   +1.006     +1.012     +5.4
-reset        in    setup +6.154     +6.157     +3.7   +5.758     +5.763     +5.5
+scan         in    setup +26.258    +26.262    +3.8   +26.355    +26.359    +3.9
+scan         in    hold  -1.917     -1.921     -4.0   -2.012     -2.016     -4.0
+scan         out   setup +23.221    +23.217    -3.7   +23.103    +23.099    -3.8
+scan         out   hold  +1.001     +1.005     +3.7   +1.001     +1.005     +3.8
+reset        in    setup +6.154     +6.157     +3.7   +5.842     +5.846     +3.8
 ============ ===== ===== ========== ========== ====== ========== ========== ======
 
 Before this change the check covered the lane and the top in func at slow and fast, 56 figures, with the
@@ -160,20 +158,15 @@ same differences in the groups that both versions compare.
 Pass-through inputs of the ECO
 ------------------------------
 
-ECO 1 fails the check only at the setup of the pass-through inputs, where its model reads up to 124.8 ps
-less slack than flat timing. The cause is the one behind the allowance. The parent's driving cell sees the
-model's lumped pin capacitance instead of the resistive bus net, and with the sign-off extraction's higher
-resistance the net shields more of its capacitance in the flat session. We traced it on release 1.0's layout
-with the sign-off extraction, which gives the same figures within 1 ps (124.9 ps at slow). At
-``pass_in[80]`` the driver's delay there reads 0.275 ns flat and 0.416 ns against the model, where the
-layout flow's extraction gave 0.354 and 0.413 ns. Timed without driving cells, the pass-through inputs agree
-to 0.0 ps in setup and hold.
-
-The model is pessimistic in setup there, and its hold agrees within 3.2 ps, where the layout flow's
-extraction left release 1.0's model 12 ps optimistic. On the earlier ECO layout the hold at slow read
-19.6 ps more than flat, inside the common 20 ps but close to it, so hold at ``pass_in`` should still be
-taken from flat timing. We kept the allowance at 60 ps, so the check fails on the ECO level until an
-allowance for the sign-off extraction is decided.
+With its final stage's extraction the ECO's model reads up to 53.7 ps less setup slack than flat timing at
+``pass_in`` and up to 10.9 ps more hold slack, as release 1.0's does, within the 60 ps allowance and the
+20 ps tolerance. The cause of the allowance is unchanged: the parent's driving cell sees the model's lumped
+pin capacitance instead of the resistive bus net. With the sign-off command's extraction, whose resistance is
+higher, the net shields more of its capacitance in the flat session and the difference grows to 124.8 ps.
+We traced that on release 1.0's layout, which gives the same figures within 1 ps. At ``pass_in[80]`` the
+driver's delay reads 0.275 ns flat and 0.416 ns against the model with the sign-off extraction, and 0.354
+and 0.413 ns with the layout flow's. Timed without driving cells, the pass-through inputs agree to 0.0 ps in
+setup and hold. Hold at ``pass_in`` should still be taken from flat timing.
 
 Self-test
 =========
@@ -201,18 +194,19 @@ Power results
 =============
 
 ``make power-results POWER_LEVELS=dse_top`` gave release 1.0's figures unchanged, and the committed drop maps
-came out byte for byte the same. ECO 1's run used its patched RTL and testbench for the workload, and its drop
-maps stay in ``build/power/dse_top_eco1/maps``. All its steps passed.
+came out byte for byte the same. ECO 1's results come from its whole sign-off run at 9803daf, whose workload
+ran on the patched RTL and testbench, and its drop maps stay in ``build/power/dse_top_eco1/maps``. All its
+steps passed.
 
 =============================== =========== ===========
 Figure                          Release 1.0 ECO 1
 =============================== =========== ===========
-Power at the peak workload      160.81 mW   161.19 mW
-VDD, top worst cell, peak       5.620 mV    5.680 mV
-VSS, top worst cell, peak       6.020 mV    6.090 mV
+Power at the peak workload      160.81 mW   161.15 mW
+VDD, top worst cell, peak       5.620 mV    5.640 mV
+VSS, top worst cell, peak       6.020 mV    6.040 mV
 Worst sum of both levels, 1.25x 0.581% VDD  0.582% VDD
-Largest tap, VSS south, 1.25x   65.46 mA    65.62 mA
-Top Metal1, of the bar          75.3%       75.6%
+Largest tap, VSS south, 1.25x   65.46 mA    65.60 mA
+Top Metal1, of the bar          75.3%       75.5%
 Top TopMetal1, of the bar       38.0%       38.1%
 =============================== =========== ===========
 
@@ -221,18 +215,18 @@ The limit of the sum is 2% at 1.25 times peak. The lane's own figures are those 
 Run times
 =========
 
-On three threads: ``make handoff`` from an empty folder 29 s for the lane and release 1.0, and 65 s more for
-ECO 1 with its extraction run. ``make handoff-model-check`` 27 s on two levels and 44 s on three,
-``make handoff-selftest`` 15 s, the power and drop run 109 s, ``make power-results`` 45 to 60 s a level.
+On three threads: ``make handoff`` from an empty folder 29 s for the lane and release 1.0, and 42 s more
+for ECO 1 from its final stage. ``make handoff-model-check`` 27 s on two levels and 41 s on three,
+``make handoff-selftest`` 15 s, ``make power-results`` 45 to 60 s a level.
 
 What was not run
 ================
 
-- ECO 1 had no whole sign-off run. Its power results rest on a run of the power and drop checks alone.
-- The model check fails on ECO 1 at the pass-through inputs' setup, as above.
-- Release 1.0's hand-off SPEF and models remain the layout flow's extraction, which differs from sign-off's
-  as shown above. They were left as released.
+- Release 1.0's hand-off SPEF and models, and now ECO 1's, rest on the layout flow's extraction, which
+  differs from sign-off's as shown above. The sign-off extraction was used only in the dropped first
+  version of the ECO level.
 - The shift constraints' port budgets were taken against the clock at the port, as in func, so the shift
   figures compare the models with their netlists and are not sign-off slack.
-- The pin order tables of ECO 1 were not written. Its pins are those of release 1.0, as the abstract
-  comparison shows.
+- The pin order tables of ECO 1 were not written separately. Its pins are those of release 1.0, as the
+  abstract comparison shows, and the pin order check of ``make signoff`` holds release 1.0's tables to the
+  ECO's final layout.

@@ -27,6 +27,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `signoff_record_top`_          98f43da   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
 `release_1_0_lane`_            d7c27bc   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
 `release_1_0_top`_             d7c27bc   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
+`top_eco1`_                    45e2f12   GDS, 9 groups    +0.355    0.000     +0.135   n/a        n/a   10.09
+`signoff_eco1`_                9803daf   sign-off, FAIL   +0.355    0.000     +0.135   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -45,7 +47,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _signoff_record_top: signoff_release.rst
 .. _release_1_0_lane: signoff_release.rst
 .. _release_1_0_top: signoff_release.rst
+.. _top_eco1: top_eco1.rst
+.. _signoff_eco1: top_eco1.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off
-views with the check of their timing models (``handoff.rst``).
+views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with the shift
+timing models (``handoff_eco1.rst``).
