@@ -316,12 +316,15 @@ Chains             Clock     Length     Contents
                              1146 for   each lane one flop longer
                              4l + 3
 16 and 17          clk       1296 and   the top's ``clk`` flops, split between the two
-                             1297       by position from west to east
+                             1297, and  by position from west to east. In release 1.1
+                             1301 for   chain 17 also holds the four EXPR_ENABLE flops
+                             17 in 1.1  after ``u_merge.entry_q[166]``
 18                 reg_clk   87         the top's ``reg_clk`` flops
 =================  ========  =========  ==================================================
 
-The lengths come from the scan shift check of the run of record on the final netlists, which shifts a
-pattern through each chain. Filling the longest chain takes 1297 shift cycles. The SRAMs' BIST pins
+The lengths come from the scan shift check of the run of record on the final netlists, and for release
+1.1 from the same check on the ECO's final netlist, which shifts a pattern through each chain. Filling
+the longest chain takes 1297 shift cycles in release 1.0 and 1301 in release 1.1. The SRAMs' BIST pins
 are tied inactive, and no chain passes through an SRAM.
 
 Timing models
