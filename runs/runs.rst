@@ -29,6 +29,9 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_1_0_top`_             d7c27bc   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
 `top_eco1`_                    45e2f12   GDS, 9 groups    +0.355    0.000     +0.135   n/a        n/a   10.09
 `signoff_eco1`_                9803daf   sign-off, FAIL   +0.355    0.000     +0.135   n/a        0     10.09
+`release_1_1_lane`_            15ba045   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
+`release_1_1_top`_             15ba045   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
+`release_1_1_eco1`_            15ba045   FAIL, goals      +0.355    0.000     +0.135   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -49,6 +52,9 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_1_0_top: signoff_release.rst
 .. _top_eco1: top_eco1.rst
 .. _signoff_eco1: top_eco1.rst
+.. _release_1_1_lane: signoff_release_1_1.rst
+.. _release_1_1_top: signoff_release_1_1.rst
+.. _release_1_1_eco1: signoff_release_1_1.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off

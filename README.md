@@ -6,86 +6,128 @@ Bentbill-DSE is the stride-2 DFA search engine of a protocol-analyzer ASIC, buil
 stride-2 transition tables, two symbols a step; match records leave on a 64-bit stream to the host
 DMA. A request/acknowledge register port on its own 40 MHz clock loads the rules and tables. The block
 also carries the acquisition front end's 144-bit capture bus from its north edge to its south edge
-through exactly two register stages.
+through exactly two register stages. Release 1.1 adds the register EXPR_ENABLE, which silences any of
+the four expressions in the middle of a stream, as a functional ECO on release 1.0's routed block.
 
-![Routed block](doc/images/dse_top_routed.png)
+![Routed block](doc/images/dse_top_eco1_routed.png)
 
-The routed block `dse_top` (4018.08 x 2509.92 um), drawn from its GDS on Metal2 to Metal4 and
-TopMetal2: four placed copies of the hardened lane partition `dse_lane` (u_lane0 and u_lane1 north,
-u_lane2 and u_lane3 south, each with five SRAMs) around the spine that holds the top's own logic, the
-capture bus in the central channel, and the TopMetal2 supply straps with five taps per rail on the north
-and south edges.
+The routed block with ECO 1 (`dse_top_eco1`, 4018.08 x 2509.92 um), drawn from its GDS on Metal2 to
+Metal4 and TopMetal2: four placed copies of the hardened lane partition `dse_lane` (u_lane0 and u_lane1
+north, u_lane2 and u_lane3 south, each with five SRAMs) around the spine that holds the top's own logic,
+the capture bus in the central channel, and the TopMetal2 supply straps with five taps per rail on the
+north and south edges. The ECO's cells in the spine are drawn in `runs/images/dse_top_eco1_flops.png`.
 
 ## Status
 
-Release 1.0 is commit d7c27bc. `make signoff` from a clean checkout of it gave SIGNOFF PASS on
-`dse_lane` (31 checks) and on `dse_top` (32 checks), both with `signoff run --release`, and all 18 of
-the project's own checks passed; `make handoff` then built every hand-off view from that checkout, equal
-to the committed views. Nothing stands in `signoff/pending`. The figures below are those of the
-recorded run on the same layouts (`runs/signoff.csv`, record `signoff_release`), which the release run
-reproduced byte for byte; later commits change only documents and run records.
+Release 1.1 is commit 15ba045, and the block to integrate is `dse_top_eco1`, release 1.0's block with
+ECO 1. `make signoff` from a clean checkout of it rebuilt every level and gave SIGNOFF PASS on
+`dse_lane` (31 checks) and on `dse_top`, release 1.0 as still built (32 checks), both with
+`signoff run --release`. **`dse_top_eco1` is not signed off**: its release run passed 32 checks and
+failed `goals` alone, on the ECO's own target of at most 2,500 rerouted nets, which it misses with 2755
+(the row stands in `signoff/pending`). 28 of the 29 rows of the summary passed, every own check on the
+ECO'd block among them, and `make handoff` built the views of all three levels, equal to the committed
+ones. Later commits change only documents and run records (`runs/signoff_release_1_1.rst`). Release
+1.0, commit d7c27bc, stays signed off at both levels (`runs/signoff_release.rst`).
+
+What changed from release 1.0:
+
+- EXPR_ENABLE at word address 0x0008 (read/write, 0x0000_000F after `rst_n`, kept by `reg_rst_n` and
+  START). The merge clears a disabled expression's flags in each record as it takes the record from its
+  lane buffer, and drops a record left with no flag unless it is a heartbeat. The interface note gives
+  the window in which a write applies and the cases where requests meet.
+- The released RTL, testbench and flow stay as they are and still build release 1.0. The change is a
+  patch to the RTL and one to the testbench in `eco/`, which make applies to a copy
+  (`build/dse_top_eco1/src`). The patched testbench adds the run `expr_enable` (twelve runs in all).
+- `make eco1` synthesizes the copy, copies the changed registers' cones into release 1.0's routed
+  database, sweeps the dead gates, places, routes and repairs with every released cell locked and kept
+  from resizing, proves the result equal to the synthesized copy and writes the final layout: 762 cells
+  added, 136 removed, none of the released cells moved or resized. The four new flops join top chain 17,
+  which grows from 1297 to 1301 flops. The ECO took 4 min 30 s against 1 min 1 s for a rebuild of the
+  whole top (ECO 1 record).
+- The sign-off level `dse_top_eco1` has its own configuration with the top's limits, a frozen table
+  against release 1.0's routed top (pins, pin order, outline, placement and clock tree kept, with the
+  removed cells and the new clock sinks listed) and the ECO's targets.
+- The block's timing models now cover mode shift as well (`dse_top_shift_CORNER.lib`), for release 1.0
+  and the ECO, and the model check compares both modes at three corners.
+
+Targets of `dse_top_eco1`, the level handed off, from the release run at 15ba045 (record
+`release_1_1_eco1`; the lane is the same as in release 1.0):
 
 | Target (block specification) | Level | Measured | Run |
 |---|---|---|---|
-| 3.75 new symbols a cycle at full rate | top | 3.75 (workload run), 3.75 with dense matches | sign-off bench |
-| 120 MHz at the slow corner, routed, 5% OCV | lane | setup +0.970 ns, hold +0.122 ns (fast) | signoff_release |
-| 120 MHz at the slow corner, routed, 5% OCV | top | setup +1.250 ns, hold +0.134 ns (fast) | signoff_release |
-| Flat timing across the levels, every mode and corner | both | setup +0.970 ns, hold +0.121 ns | own check, signoff_release |
-| Lane about 16,000 cells (RULES 8 to 24) | lane | 15,791 cells at RULES = 21 | lane_rules_sizing |
-| Top about 10,000 cells (corrected to 8,100) | top | 8,130 cells; 71,294 at all levels | lane_rules_sizing |
-| 52% starting utilization in the partitions | lane | 52.0% at the floorplan, 54.2% final | own check, signoff_release |
-| Channels between partitions at most 40 um | top | 39.84 um | own check, signoff_release |
-| 1.6:1 outline | top | 4018.08 x 2509.92 um, 1.601:1 | own check, signoff_release |
-| Memory 3.7 ns, match 3.3 ns, pass-through 4.5 ns, register port 10 ns | top | met at every corner and mode | signoff_release |
-| Pass-through in exactly two register stages | top | all 144 bits | own check, signoff_release |
-| Static IR drop, VDD, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | lane 0.076%, top at the lane pins 0.389%, together 0.464% at peak, 0.581% at 1.25 times; top worst cell 0.469% | signoff_release, power_integrity |
-| Static IR drop, VSS, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | lane 0.083%, top at the lane pins 0.362%, together 0.444% at peak, 0.555% at 1.25 times; top worst cell 0.502% | signoff_release, power_integrity |
-| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 27% of the bar (Metal1), top 75% of the bar (Metal1); straps and vias at most 38% (TopMetal1) | own check, power_integrity |
-| Tap currents at 1.25 times peak | top | at most 57.3 mA (VDD, north) and 65.5 mA (VSS, south) | power_integrity |
-| TopMetal2 wide-metal spacing (TM2.bR) | top | 87 wide shapes, no fault | own check |
-| Scan shift through every chain | both | lane 4 chains, top 19 chains | own check |
-| No unknown control output after reset | both | none, on RTL and final netlists | own check |
-| Clock-path slew at every tree pin, every corner and mode (0.25 ns) | both | within the limit in all 8 runs | own check |
-| Power at peak load (workload throughput window) | top | 160.8 mW (each lane 34.1 mW) | signoff_release |
-| Mutants caught (all, control) | both | lane 28/30, 20/20; top 27/30, 20/20 | signoff_release, mutants |
+| 3.75 new symbols a cycle at full rate | top | 3.75 (workload run), 3.75 with expression 0 disabled | sign-off bench |
+| 120 MHz at the slow corner, routed, 5% OCV | lane | setup +0.970 ns, hold +0.122 ns (fast) | release_1_0_lane |
+| 120 MHz at the slow corner, routed, 5% OCV | top | setup +0.355 ns, hold +0.135 ns (fast) | release_1_1_eco1 |
+| Flat timing across the levels, every mode and corner | both | setup +0.355 ns, hold +0.122 ns | own check, release_1_1_eco1 |
+| Top about 10,000 cells (corrected to 8,100) | top | 8,927 synthesized with the patch | release_1_1_eco1 |
+| 52% starting utilization in the partitions | lane | 52.0% at the floorplan, 54.2% final | own check, release_1_1_eco1 |
+| Channels between partitions at most 40 um | top | 39.84 um | own check, release_1_1_eco1 |
+| 1.6:1 outline | top | 4018.08 x 2509.92 um, 1.601:1 | own check, release_1_1_eco1 |
+| Memory 3.7 ns, match 3.3 ns, pass-through 4.5 ns, register port 10 ns | top | met at every corner and mode | release_1_1_eco1 |
+| Pass-through in exactly two register stages | top | all 144 bits | own check, release_1_1_eco1 |
+| Static IR drop, VDD, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.465% at peak, 0.582% at 1.25 times; top worst cell 0.470% | release_1_1_eco1, power results |
+| Static IR drop, VSS, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.445% at peak, 0.556% at 1.25 times; top worst cell 0.503% | release_1_1_eco1, power results |
+| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 27.3% of the bar (Metal1), top 75.5% (Metal1); straps and vias at most 38.1% (TopMetal1) | own check, power results |
+| Tap currents at 1.25 times peak | top | at most 57.4 mA (VDD, north) and 65.6 mA (VSS, south) | power results |
+| TopMetal2 wide-metal spacing (TM2.bR) | top | 87 wide shapes, no fault | own check, release_1_1_eco1 |
+| Scan shift through every chain | both | lane 4 chains; top 19 chains of 87 to 1301 flops | own check, release_1_1_eco1 |
+| No unknown control output after reset | both | none, on the patched RTL and the final netlist | own check, release_1_1_eco1 |
+| Clock-path slew at every tree pin, every corner and mode (0.25 ns) | both | within the limit in all 8 runs | own check, release_1_1_eco1 |
+| Power at peak load (workload throughput window) | top | 161.2 mW (each lane 34.1 mW) | release_1_1_eco1 |
+| Mutants caught (all, control) | top | 27/30, 20/20 on the patched design | release_1_1_eco1 |
+| ECO: cells added at most 1,250 | top | 762 | frozen check |
+| ECO: cells moved and resized 0 | top | 0 and 0 | frozen check |
+| ECO: nets rerouted at most 2,500 | top | 2755, missed (open) | frozen check |
 
 Own checks are the project's scripts run by `make signoff` (see below). Run names refer to the records in
-`runs/`.
+`runs/`. The lane's figures and release 1.0's are in `runs/signoff_release.rst`.
 
 Closed:
 
-- Specification, interface, design review and integration notes; reference model and generated cases;
-  full RTL at size; the self-checking testbench (eleven runs, passing in Verilator and in the
-  simulator) and the lane testbench; coverage 100% of lines at both levels.
+- Specification, interface, design review and integration notes, with ECO 1 specified ahead of the
+  change; reference model and generated cases; full RTL at size; the self-checking testbench (eleven
+  runs, twelve with the patch, passing in Verilator and in the simulator) and the lane testbench;
+  coverage 100% of lines at both levels.
 - Constraints by mode for both levels; synthesis, floorplan, power grid, scan, placement, clock trees,
   routing and ECO of both levels, with each ECO netlist proved equal to its routed netlist.
-- Lane setup margin from +0.077 to +0.970 ns (wire estimates fitted to extraction, lane setup record).
-- Flat hold over both levels from +0.010 ns (at the capture bus inputs) to +0.121 ns, with the routed
-  top's hold repaired to 0.15 ns, and the cause of the earlier gate-level failure (routed top hold
-  repair record).
-- Hand-off views of both levels (`make handoff`), with the committed views held to a fresh build by
-  sign-off, timing models checked against flat timing, and the bus pin order tables.
-- Power integrity results per rail and level, tap currents and the drop maps
-  (`doc/images/dse_top_ir_vdd.png`, `doc/images/dse_top_ir_vss.png`).
+- ECO 1 on release 1.0's routed top, proved equal to the synthesized patched copy, with no released cell
+  moved or resized (ECO 1 record).
+- Hand-off views of the lane, release 1.0 and ECO 1 (`make handoff`), with the committed views held to a
+  fresh build by sign-off, timing models in both modes checked against flat timing, and the bus pin
+  order tables.
+- Power integrity results per rail and level for both releases, tap currents and the drop maps.
 - Clock insertion delay and skew of both clocks at every corner and mode (clock tree record).
 
 Open and known weaknesses:
 
+- `dse_top_eco1` is not signed off: the ECO's own target of at most 2,500 rerouted nets is missed with
+  2755, and the row stands in `signoff/pending`. The router moved the wires of 1357 nets that the ECO
+  does not change, 47 clock nets among them, in the congested middle of the spine. Six attempts did not
+  close it (ECO 1 record).
+- For the same reason the ECO's LEF is not byte-equal to release 1.0's. Its outline, pins and
+  obstructions are equal, and the antenna figures differ at 85 `pass_in` and 40 `pass_out` pins, so the
+  chip's antenna check must read the ECO's LEF (hand-off of ECO 1 record).
+- The ECO's setup margin is +0.355 ns against release 1.0's +1.250 ns. The new valid logic reads the
+  released record select across the spine. The mean `clk` arrival at the top's registers rose from 2.714
+  to 2.870 ns at slow, and the port registers stand up to 0.169 ns from it (limit 0.5 ns).
+- Release 1.0 has no spare cells, so after mask release no change can be made in metal alone. Adding
+  spares is not part of release 1.1.
 - Fill and density are left to the chip. The block's GDS carries no fill, and the kit's density rules
   were not run on the block.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their own supply drop is not modelled.
-- Five mutant survivors stand with their reasons in the mutant record: three lost resets at the top and
-  two lane changes that never reach a port.
-- The top's timing model reads up to 54 ps less setup slack than flat timing at the pass-through inputs,
-  and covers mode func only (hand-off record).
+- Three mutant survivors at the top and two in the lane stand with their reasons in the mutant record.
+  Other mutant draws (seed 2) find survivors in rule read-back and rule priority that the released bench
+  misses. They were not closed, since that would change the released runs.
+- The top's timing models read up to 54 ps less setup slack than flat timing at the pass-through inputs,
+  in both releases; hold at `pass_in` should be taken from flat timing (hand-off records).
 - Gate-level simulation needs the testbench's released start before its power-on reset: a two-state
   simulation sees an asynchronous clear only on its edge (routed top hold repair record).
 
 ## RTL freeze
 
 The RTL is frozen from commit e20a4f5 (the last RTL change: the record flags written at constant
-offsets). Later RTL changes need a reason from a report, a review or a failing test. None was made. The
-frozen outline:
+offsets). Later RTL changes need a reason from a report, a review or a failing test. None was made to
+`rtl/`: release 1.1's change is the ECO patch in `eco/`. The frozen outline, which the ECO keeps:
 
 | Item | Size |
 |---|---|
@@ -100,11 +142,13 @@ frozen outline:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dse_lane.f` and `dse_top.f` list the files |
 | `tb/` | the self-checking top-level testbench and the lane testbench |
+| `eco/` | ECO 1's patches to the RTL and the testbench, and the list of registers it changes |
+| `designs/` | the design descriptions of the lane and of the ECO'd top (the released top's is `design.json`) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | the Tcl flow library, each level's scripts and make rules, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations and locked limits (open items would stand in `signoff/pending`) |
+| `signoff/` | sign-off configurations of the lane, release 1.0 and ECO 1, locked limits, and `pending` |
 | `doc/` | specification, interface, design review, integration notes |
 | `views/` | hand-off abstracts, timing models, SDC and pin order tables generated from the final layouts |
 | `runs/` | the run table and run records |
@@ -121,23 +165,31 @@ the project's sign-off.
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane flow through
-global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), the floorplan and scan check with its self-test, the
-equivalence proof of the placed lane netlist against the RTL, and `signoff run --early` on both levels.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane, release 1.0's top and the
+ECO'd top (on the patched copy of the sources), the lane flow through global placement (which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
+the floorplan and scan check with its self-test, the equivalence proof of the placed lane netlist
+against the RTL, and `signoff run --early` on all three levels.
 `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
-`make signoff` builds both levels to GDS with their hand-off views, runs `signoff run --release` whole
-on `dse_lane` and then `dse_top` (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews
-`runs/signoff.csv`), then the project's own checks (scan shift, unknown outputs, flat timing, clock-path
-slew, current density, TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables,
-timing models against flat timing) and the clock report, and writes `build/signoff/summary.txt`.
-`make signoff-selftest` shows each own check failing on a spoiled input.
+`make signoff` builds both levels and the ECO to GDS with their hand-off views, runs
+`signoff run --release` whole on `dse_lane`, then on `dse_top` (release 1.0) and `dse_top_eco1` side by
+side (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews `runs/signoff.csv`), then the
+project's own checks (scan shift, unknown outputs, flat timing, clock-path slew, current density,
+TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables, timing models against
+flat timing) and the clock report, repeats the top's own checks on the ECO'd block, and writes
+`build/signoff/summary.txt`. `make signoff-selftest` shows each own check failing on a spoiled input.
 
-`make handoff` writes GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC for both
-modes and a manifest for each level into `build/handoff/`; `make handoff-commit-views` and
-`make pin-order-views` renew the committed copies in `views/`. `make power-results`, after a sign-off
-run, writes the power integrity results and redraws the drop maps. `make pictures` draws the routed
-layouts.
+`make eco1` runs ECO 1 alone on release 1.0's routed top, from the patch to the final layout in
+`build/dse_top_eco1/`; `make eco1-equivalence-selftest` and `make eco1-check-selftest` show its proof and
+its comparison with the released layout failing on spoiled inputs.
+
+`make handoff` writes GDS, LEF, Liberty at three corners (for the block one set a mode,
+`dse_top_shift_CORNER.lib` in shift), netlists, SPEF at three corners, SDC for both modes and a manifest
+for each level into `build/handoff/LEVEL`: the lane, release 1.0 (`dse_top`) and ECO 1 (`dse_top_eco1`),
+which is the block to integrate. `make handoff-commit-views` and `make pin-order-views` renew the
+committed copies in `views/`. `make power-results`, after the sign-off runs, writes each level's power
+integrity results into `build/power/LEVEL` and redraws release 1.0's drop maps. `make pictures` draws the
+routed layouts.
