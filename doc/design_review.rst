@@ -152,8 +152,10 @@ ECO's own cases, with the test or check that covers each.
        its master, and kept from resizing during repair. A released cell that
        must still be resized is listed with its reason in the frozen table's
        exceptions.
-     - ``frozen`` check of ``dse_top_eco1`` with placement kept, and the ECO
-       record's counts of cells moved and resized
+     - ``frozen`` check of ``dse_top_eco1`` with placement and clock tree kept,
+       which passed in the release 1.1 run, and the ECO record's counts of
+       cells moved and resized (0 and 0, so no released cell is excepted for
+       a new size)
    * - ECO1-2
      - A disabled expression's flags must be cleared in every record, in any
        of the four flag bytes and from any lane.
