@@ -111,7 +111,7 @@ $(TOP)/dse_top_placed.png: $(TOP)/4_place_detail.odb flow/dse_top/picture.tcl
 # CLOCK TREE
 # Trees of both clocks, the scan enable's buffer tree, the port budgets read again against the tree, then repair
 # at the slow and fast corners.
-$(TOP)/stamps/cts: $(TOP)/4_place_detail.odb FORCE
+$(TOP)/stamps/cts: $(TOP)/4_place_detail.odb $(TOP_LANE_LIBS) FORCE
 	$(call content_stamp,$< $(TOP_LATE_COMMON) flow/dse_top/clock.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/5_cts.odb: private export FLOW_INPUT := $(TOP)/4_place_detail.odb
