@@ -502,3 +502,289 @@ proc repair_routed_antennas {start diode margin rounds reports} {
     }
     return $antennas
 }
+
+# HELD WIRES
+# The router moves the wires of nets that it was not given wherever it makes room for those it was. A held net
+# gets special wiring with exactly the shapes of its own wires, which the router treats as fixed; its own wires
+# are set aside, unchanged, and come back to it when the hold is lifted. Returns the nets held. Each held
+# shape is also noted in buckets of held_bucket database units, for the search by place.
+proc hold_wires {nets bucket pin_layers} {
+    set ::held_bucket $bucket
+    set ::held_shapes {}
+    set ::held_wires {}
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set held {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via $x $y NONE
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+            set pin_level [expr {$layer in $pin_layers}]
+            note_held_shape $net [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pin_level
+        }
+        $wire detach
+        dict set ::held_wires $net $wire
+        $net setSpecial
+        lappend held $net
+    }
+    return $held
+}
+
+proc note_held_shape {net x1 y1 x2 y2 pin_level} {
+    set size $::held_bucket
+    for {set bx [expr {$x1 / $size}]} {$bx <= $x2 / $size} {incr bx} {
+        for {set by [expr {$y1 / $size}]} {$by <= $y2 / $size} {incr by} {
+            dict lappend ::held_shapes "$bx,$by" [list $net $x1 $y1 $x2 $y2 $pin_level]
+        }
+    }
+}
+
+# The hold is lifted from the given nets: their special wiring goes and their own wires are theirs again.
+proc release_wires {nets} {
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        [dict get $::held_wires $net] attach $net
+        dict unset ::held_wires $net
+    }
+}
+
+# Held nets with a shape within reach (database units) of one of the boxes, each {x1 y1 x2 y2}, and with
+# pin_level set, only shapes that can shut a pin in.
+proc held_nets_in_boxes {boxes holding reach {pin_level 0}} {
+    set found {}
+    set size $::held_bucket
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set x1 [expr {$x1 - $reach}]
+        set y1 [expr {$y1 - $reach}]
+        set x2 [expr {$x2 + $reach}]
+        set y2 [expr {$y2 + $reach}]
+        for {set bx [expr {$x1 / $size}]} {$bx <= $x2 / $size} {incr bx} {
+            for {set by [expr {$y1 / $size}]} {$by <= $y2 / $size} {incr by} {
+                if {![dict exists $::held_shapes "$bx,$by"]} {
+                    continue
+                }
+                foreach item [dict get $::held_shapes "$bx,$by"] {
+                    lassign $item net sx1 sy1 sx2 sy2 low
+                    if {$pin_level && !$low} {
+                        continue
+                    }
+                    if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1 && [dict exists $holding $net]} {
+                        dict set found $net 1
+                    }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc list_without {items removed} {
+    set gone [holding_set $removed]
+    lmap item $items { if {[dict exists $gone $item]} continue else { set item } }
+}
+
+proc holding_set {held} {
+    set holding {}
+    foreach net $held {
+        dict set holding $net 1
+    }
+    return $holding
+}
+
+# Held nets whose shapes come within reach of a pin of the given nets, which the router must reach.
+proc held_nets_at_pins {nets held reach} {
+    set boxes {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    held_nets_in_boxes $boxes [holding_set $held] $reach 1
+}
+
+# Held nets that a router violation names, or whose shapes come within reach of its box.
+proc held_nets_at_markers {file held reach} {
+    set block [ord::get_db_block]
+    set holding [holding_set $held]
+    set found {}
+    set boxes {}
+    set units [[$block getTech] getDbUnitsPerMicron]
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                regsub {^net:} $source {} name
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [dict exists $holding $net]} {
+                    dict set found $net 1
+                }
+            }
+        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+        }
+    }
+    close $stream
+    if {![llength $boxes]} {
+        error "route: no violation box read from $file"
+    }
+    lsort -unique [concat [dict keys $found] [held_nets_in_boxes $boxes $holding $reach]]
+}
+
+proc write_net_names {nets file} {
+    set stream [open $file w]
+    foreach net $nets {
+        puts $stream [$net getName]
+    }
+    close $stream
+}
+
+# HELD ROUTE
+# The given nets are routed with every other routed signal net held, and held nets are given back to the router
+# only at the given nets' pins and round its violations, as the settings under HELD WIRES say. The names of the
+# nets given back go to the reports. Returns the router's violations left; the hold stays until release_held.
+proc route_held {nets reports} {
+    global held_bucket pin_layers pin_reach release_reach release_reach_most release_rounds
+    set block [ord::get_db_block]
+    set changed [holding_set $nets]
+    set unchanged {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed $net]} {
+            lappend unchanged $net
+        }
+    }
+    set ::holding [hold_wires $unchanged $held_bucket $pin_layers]
+    # The router must reach every pin of the given nets, so nets with wires over them are not held.
+    set freed [held_nets_at_pins $nets $::holding $pin_reach]
+    release_wires $freed
+    write_net_names $freed $reports/given_at_pins.txt
+    set ::holding [list_without $::holding $freed]
+    set given [llength $freed]
+    puts "route: [llength $::holding] unchanged nets held as they stand, $given at the changed nets' pins not held"
+
+    detailed_route -output_drc $reports/drc.rpt -verbose 1
+    set markers [router_violations $reports/drc_check.rpt]
+    set reach $release_reach
+    for {set round 1} {$markers && $round <= $release_rounds} {incr round} {
+        # The reach doubles with each round, and again where it finds no held net.
+        set freed {}
+        while {![llength $freed] && $reach <= $release_reach_most} {
+            set freed [held_nets_at_markers $reports/drc_check.rpt $::holding $reach]
+            set reach [expr {2 * $reach}]
+        }
+        file copy -force $reports/drc_check.rpt $reports/drc_release_$round.rpt
+        if {![llength $freed]} {
+            break
+        }
+        release_wires $freed
+        write_net_names $freed $reports/given_in_round_$round.txt
+        set ::holding [list_without $::holding $freed]
+        incr given [llength $freed]
+        puts "route: $markers router violations, [llength $freed] held nets given to the router in round $round"
+        detailed_route -output_drc $reports/drc.rpt -verbose 1
+        set markers [router_violations $reports/drc_check.rpt]
+    }
+    puts "route: $markers router violations with [llength $::holding] nets held and $given given to the router"
+    return $markers
+}
+
+# The held nets take back their own wires. Returns the router's violations, which now cover them too.
+proc release_held {reports} {
+    release_wires $::holding
+    set ::holding {}
+    router_violations $reports/drc_check.rpt
+}
+
+# Nets of the cells that a repair added, sized or moved since the given masters and places were taken.
+proc repaired_nets {masters places} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                dict set nets [$iterm getNet] 1
+            }
+        }
+    }
+    dict keys $nets
+}
+
+proc cell_locations {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    return $places
+}
+
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# HOLD UNDER THE FLOOR
+# Each end whose hold slack lies under the floor at some corner gets a delay cell ahead of it: at the pin itself,
+# or for an output port at the input of its port buffer, so that the buffer still drives the port. Ends between
+# the floor and the margin stay as the release left them, since a repair of all of them to the margin rebuffers
+# hundreds of released scan paths that meet hold. Returns the cells added.
+proc repair_hold_under_floor {floor cell round} {
+    set added {}
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $floor -group_path_count 1000 -endpoint_path_count 1] {
+        set end [get_full_name [$path_end pin]]
+        set port [get_ports -quiet $end]
+        if {[llength $port]} {
+            set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+            set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        } else {
+            set load [get_pins $end]
+        }
+        if {[llength $load] != 1} {
+            error "repair: no single pin to delay ahead of $end"
+        }
+        incr count
+        # A released port buffer is held from resizing by dont_touch, which also bars a new cell ahead of its
+        # pin; the hold is lifted for the insertion alone, and the cell keeps its master and place.
+        set block [ord::get_db_block]
+        set owner [$block findInst [get_full_name [get_cells -of_objects $load]]]
+        set net [$block findNet [get_full_name [get_nets -of_objects $load]]]
+        set flags [list [$owner isDoNotTouch] [$net isDoNotTouch]]
+        $owner setDoNotTouch 0
+        $net setDoNotTouch 0
+        set inst [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name eco1_hold_${round}_$count \
+            -net_name eco1_hold_net_${round}_$count]
+        $owner setDoNotTouch [lindex $flags 0]
+        $net setDoNotTouch [lindex $flags 1]
+        puts "repair: [get_full_name $load] delayed by $cell for hold at $end, [format %.3f [slack_ns [$path_end slack]]] ns"
+        lappend added $inst
+    }
+    return $added
+}

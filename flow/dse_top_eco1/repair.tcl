@@ -14,6 +14,7 @@ source $::env(TOP_LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 file delete -force $::env(FLOW_REPORTS)
 file mkdir $::env(FLOW_REPORTS)
+fconfigure stdout -buffering line
 set start [start_cells $::env(START_CELLS)]
 set places [cell_places $start]
 
@@ -28,24 +29,38 @@ puts "repair: $violations violations on the routed ECO"
 
 # REPAIR
 # As in the release's ECO, with its margins, but every cell of the released layout is held by dont_touch while
-# repair runs and locked while the new cells find sites, so that only new cells are sized or placed.
+# repair runs and every cell that the repair leaves alone is locked while the new cells find sites, so that only
+# new cells are sized or placed. Hold is repaired where it lies under the floor. The nets that the repair changed
+# are routed with all others held, as in the route stage.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
+    set masters [cell_masters]
+    set locations [cell_locations]
+    set placed [placed_masters]
     hold_cells $start
     repair_design_margins $slew_margin $cap_margin
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold_under_floor $eco_hold_floor $hold_delay_cell $round
     release_cells $start
-    lock_cells $start
+    set locked [lock_unchanged_cells $placed]
     detailed_placement
-    restore_cells $start
+    unlock_cells $locked
+    set nets [repaired_nets $masters $locations]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     global_route -end_incremental
+    puts "repair: [llength $nets] nets routed again in round $round"
+    file mkdir $::env(FLOW_REPORTS)/round_$round
     set held [held_nets]
     set_nets_touchable $held 1
-    detailed_route -output_drc $::env(FLOW_REPORTS)/drc.rpt -verbose 1
-    repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $::env(FLOW_REPORTS)
+    route_held $nets $::env(FLOW_REPORTS)/round_$round
+    repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $::env(FLOW_REPORTS)/round_$round
     set_nets_touchable $held 0
+    release_held $::env(FLOW_REPORTS)/round_$round
     filler_placement $fill_cells
     global_connect
     write_db $::env(FLOW_OUTPUT).odb

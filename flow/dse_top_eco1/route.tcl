@@ -6,6 +6,7 @@ source flow/dse_top_eco1/procs.tcl
 source flow/dse_top_eco1/setup.tcl
 source $::env(LAYOUT_HOOKS)
 file mkdir $::env(FLOW_REPORTS)
+fconfigure stdout -buffering line
 set block [ord::get_db_block]
 set start [start_cells $::env(START_CELLS)]
 set places [cell_places $start]
@@ -28,10 +29,12 @@ if {[llength $unrouted]} {
 puts "route: [llength $nets] nets routed again"
 
 # DETAILED ROUTE
-# As in the release, nets under dont_touch are freed for the router so that it mends their wires too.
-set held [held_nets]
-set_nets_touchable $held 1
-detailed_route -output_drc $::env(FLOW_REPORTS)/drc.rpt -verbose 1
+# Every other routed signal net, clock nets among them, is held as it stands, so that the router routes the
+# changed nets round the released wires instead of moving them. As in the release, nets under dont_touch are
+# freed for the router so that it mends their wires too.
+set dont_touch [held_nets]
+set_nets_touchable $dont_touch 1
+set markers [route_held $nets $::env(FLOW_REPORTS)]
 
 # ANTENNAS
 set antennas [repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $::env(FLOW_REPORTS)]
@@ -42,7 +45,8 @@ for {set round 1} {$markers && $round <= $route_rounds} {incr round} {
     set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]
     puts "route: $markers router violations after round $round of routing on"
 }
-set_nets_touchable $held 0
+set_nets_touchable $dont_touch 0
+set markers [release_held $::env(FLOW_REPORTS)]
 
 # FILL
 filler_placement $fill_cells

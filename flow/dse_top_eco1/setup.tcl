@@ -18,3 +18,17 @@ set eco_place_setup_margin 0.3      ;# ns
 set wire_capacitance {signal 0.23}  ;# fF/um at nominal
 set signal_wire_resistance 2.07e-3  ;# kohm/um
 set_wire_estimates
+
+# HELD WIRES
+# The router moves the wires of nets that it was not given wherever it makes room, which release 1.0's crowded
+# middle of the spine made 1357 unchanged nets. The route stage holds every unchanged net's wires and gives nets
+# back to the router only where it must reach a pin or clear a violation. Distances are in database units.
+set held_bucket 10000               ;# size of the buckets that find held shapes by place
+set pin_layers {Metal1 Metal2}      ;# layers of held shapes that can shut a cell's pin in
+set pin_reach 0                     ;# nets on those layers over a changed net's pin, and this far from it, go back
+set release_reach 200               ;# first reach round a violation within which held nets go back
+set release_reach_most 8000         ;# the most that the reach grows to, doubling each round
+set release_rounds 8                ;# routes after which no more held nets go back
+
+# HOLD UNDER THE FLOOR
+set hold_delay_cell sg13g2_dlygate4sd1_1  ;# about 0.1 ns at the fast corner and 0.3 ns at the slow one
