@@ -652,6 +652,10 @@ proc held_nets_at_markers {file held reach} {
     lsort -unique [concat [dict keys $found] [held_nets_in_boxes $boxes $holding $reach]]
 }
 
+proc inner_nets {nets} {
+    lmap net $nets { if {[llength [$net getBTerms]]} continue else { set net } }
+}
+
 proc write_net_names {nets file} {
     set stream [open $file w]
     foreach net $nets {
@@ -688,10 +692,17 @@ proc route_held {nets reports} {
     set reach $release_reach
     for {set round 1} {$markers && $round <= $release_rounds} {incr round} {
         # The reach doubles with each round, and again where it finds no held net.
+        # Nets of the block's ports go back only where no other held net is in reach, since their wires make
+        # the abstract's antenna figures.
+        set found {}
         set freed {}
         while {![llength $freed] && $reach <= $release_reach_most} {
-            set freed [held_nets_at_markers $reports/drc_check.rpt $::holding $reach]
+            set found [held_nets_at_markers $reports/drc_check.rpt $::holding $reach]
+            set freed [inner_nets $found]
             set reach [expr {2 * $reach}]
+        }
+        if {![llength $freed]} {
+            set freed $found
         }
         file copy -force $reports/drc_check.rpt $reports/drc_release_$round.rpt
         if {![llength $freed]} {
