@@ -34,16 +34,16 @@ dse_top_eco1,bench_masked_new_symbols_per_cycle,3.75
 dse_top_eco1,bench_new_symbols_per_cycle,3.75
 dse_top_eco1,bench_power_from_ns,33961.1
 dse_top_eco1,bench_power_to_ns,51029.1
-dse_top_eco1,cell_area_um2,294967
+dse_top_eco1,cell_area_um2,295085
 dse_top_eco1,core_area_um2,545735
 dse_top_eco1,die_area_um2,1.00851e+07
 dse_top_eco1,excepted_endpoints,5036
 dse_top_eco1,exceptions,14
-dse_top_eco1,hold_slack_ns,0.134544
+dse_top_eco1,hold_slack_ns,0.13451
 dse_top_eco1,max_delays_ns,83.333
 dse_top_eco1,period_ns,8.333
-dse_top_eco1,power_mw,161.152
-dse_top_eco1,setup_slack_ns,0.355487
+dse_top_eco1,power_mw,161.305
+dse_top_eco1,setup_slack_ns,0.127124
 dse_top_eco1,synth_cells,8927
 dse_top_eco1,timed_endpoints,16866
-dse_top_eco1,wire_length_um,2.40122e+06
+dse_top_eco1,wire_length_um,2.40536e+06
