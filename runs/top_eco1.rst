@@ -14,8 +14,10 @@ Synthesis           ``eco1-synth``        The patched copy, with the top's scrip
 Plan                ``eco1-plan``         Cones of the changed registers in the patched netlist
 Edit                ``eco1-edit``         Cones in, D pins moved, dead gates swept, clock, reset and scan
 Placement           ``eco1-place``        Timing-driven placement and repair of new cells, then legalisation
-Routing             ``eco1-route``        Incremental global route, detailed route, antennas, fill
-Repair              ``eco1-repair``       Extraction at every corner and repair to the release's ECO margins
+Routing             ``eco1-route``        Incremental global route, detailed route round held wires, antennas,
+                                          fill
+Repair              ``eco1-repair``       Extraction at every corner, repair of limits and setup, a delay cell
+                                          ahead of each end under the hold floor
 Proof               ``eco1-equivalence``  Repaired netlist against the synthesized patched copy
 Final layout        ``eco1-final``        The release's final stage: database, DEF, netlists, GDS
 Reports             ``eco1-timing``,      Timing by mode of both layouts, the comparison with the released
@@ -51,7 +53,7 @@ The four flops are ``sg13g2_sdfrbp_1`` on clk leaves ``clknet_leaf_337_clk``, ``
 Cones back to registers did not route
 -------------------------------------
 
-We first copied each cone back to register outputs and ports. That plan added 1212 cells and swept 559,
+The first plan copied each cone back to register outputs and ports. It added 1212 cells and swept 559,
 because the heartbeat compare of the new valid logic pulls in a copy of the 16-entry record select for
 bits 61 to 32, while the released select stays for ``match_data_q[63:32]``. The incremental global route
 left an overflow of 64,598 tracks at the middle of the spine (1972.8, 1296.0 um), and the detailed route
@@ -84,7 +86,8 @@ far from these flops, so the new logic crosses the spine.
   1.8 mm net of 0.58 pF into ``eco1_cell_84/A``, the flow's timer read 1.18 ns of slew from the flow's
   extraction and 2.78 ns from sign-off's, so the flow's extraction gives long nets too little resistance.
 - Estimates now keep the platform's resistance, which is 3.5 times the lane's, with the repair to 0.3 ns
-  before routing. The flow reads +0.461 ns and sign-off +0.355 ns, with no slew over its limit.
+  before routing. On the route before the held wires, the flow read +0.461 ns and sign-off +0.355 ns,
+  with no slew over its limit.
 
 Two attempts did not help and were dropped. Holding every unchanged net under dont_touch during the
 detailed route changed nothing (2303 nets rerouted, 49 clock nets among them), and a wire length limit of
@@ -93,57 +96,66 @@ detailed route changed nothing (2303 nets rerouted, 49 clock nets among them), a
 Results
 -------
 
-The routed ECO kept 0.140 ns of hold at the fast corner, at the floor of 0.14 ns, and no corner missed
-setup or a limit, so the repair stage ran no round. Timing from each final layout's own extraction, top alone (``make eco1-timing``), in ns:
+The figures below come from ``make eco1`` at 58b8845 (the flow of the held-wire route described under
+"Rerouted nets") and from the whole sign-off run of the ECO level on that layout, ``make signoff
+SIGNOFF_FLAGS=--record`` on the build of 67f3a70.
+
+The routed ECO read 0.132 ns of hold at the fast corner on the output port ``mem_ready``, under the floor
+of 0.14 ns, so the repair stage ran one round. It put a delay cell (``sg13g2_dlygate4sd1_1``) ahead of the
+released port buffer ``output344``, which keeps its master and place, brought ten loads back under the
+cap margin with buffers, and routed the 29 nets it changed round held wires. Timing from each final
+layout's own extraction, top alone (``make eco1-timing``), in ns:
 
 ========= ========= ================ ================ ================ ================
 Mode      Corner    Setup, 1.0       Setup, ECO 1     Hold, 1.0        Hold, ECO 1
 ========= ========= ================ ================ ================ ================
-func      slow      +1.301           +0.461           +0.437           +0.440
-func      typ       +2.396           +2.345           +0.257           +0.246
-func      fast      +2.809           +2.806           +0.150           +0.140
-shift     slow      +4.403           +3.815           +0.437           +0.409
-shift     typ       +6.621           +6.256           +0.252           +0.239
-shift     fast      +7.853           +7.605           +0.134           +0.134
+func      slow      +1.301           +0.296           +0.437           +0.430
+func      typ       +2.396           +2.268           +0.257           +0.253
+func      fast      +2.809           +2.789           +0.150           +0.147
+shift     slow      +4.403           +3.570           +0.437           +0.281
+shift     typ       +6.621           +6.114           +0.252           +0.170
+shift     fast      +7.853           +7.529           +0.134           +0.101
 ========= ========= ================ ================ ================ ================
+
+The shift hold at the fast corner is that of ``scan_out[17]``, the output of the chain that the new flops
+joined, against the clock arrival at the port's reference register ``u_merge.count_q[3]``. The repair
+stage times mode func only, so it left that end above zero and below the floor. Sign-off, which bounds the
+scan ports by its own rules, read +0.135 ns of hold over all modes.
 
 =========================================== ================ ================
 Figure                                      Release 1.0      ECO 1
 =========================================== ================ ================
-Sign-off setup slack, all modes (ns)        +1.250           +0.355
+Sign-off setup slack, all modes (ns)        +1.250           +0.127
 Sign-off hold slack, all modes (ns)         +0.134           +0.135
-Cells, fill aside                           14285            14912
-Cell area, sign-off (um2)                   287,893          294,970
-Wire length, sign-off (um)                  2,285,040        2,401,200
-clk mean latency, slow (ns)                 2.657            2.801
-clk skew at the top's flops, slow (ns)      0.185            0.293
-Port registers from the mean, slow (ns)     0.098            0.151
-Clock tree slew, worst pin, slow (ps)       130              160
+Cells, fill aside                           14285            14926
+Cell area, sign-off (um2)                   287,893          295,085
+Wire length, sign-off (um)                  2,285,040        2,405,360
+clk mean arrival at the top's flops, slow   2.714            3.038
+clk skew at the top's flops, slow (ns)      0.185            0.392
+Port registers from the mean, slow (ns)     0.118            0.197
+clk tree nets, capacitance at fast (pF)     8.086            9.273
 =========================================== ================ ================
 
-The ECO's changes against the released layout:
+The clock arrivals come from the clock report on each level's sign-off netlist and extraction, the port
+register figure from sign-off's ``clocks`` check (limit 0.5 ns), and the capacitance is the sum over the
+``clknet`` nets in each final stage's fast extraction.
 
-- Added 763 cells: the 4 flops, 152 of the 184 copied gates (the repair before routing rebuilt 32 of them,
-  with 53 ``remap`` cells), 521 buffers and inverters of placement and repair, 31 ``load_slew`` and one
-  ``fanout`` buffer, and one antenna diode.
+The ECO's changes against the released layout, by the DEF comparison:
+
+- Added 777 cells: the 4 flops, 152 of the 184 copied gates (the repair before routing rebuilt 32 of them,
+  with 53 ``remap`` cells), 521 buffers and inverters of the repair before routing, 31 ``load_slew`` and
+  one ``fanout`` buffer there, 10 ``max_cap`` and 2 ``load_slew`` buffers and one delay cell of the repair
+  after routing, and two antenna diodes. Sign-off's count, 775, leaves the diodes out.
 - Removed 136 cells: 128 gates of the old cones and 8 repair cells of release 1.0 that drove only them.
 - Resized 0 and moved 0 cells of the released layout.
-- Rewired 2619 nets by the DEF comparison. The router was given 1270 of them and moved the wires of the
-  others, 49 clock nets among them, which is where the clock latency rose.
+- Rewired 2059 nets: 779 new nets, 518 nets whose connections changed, and 762 unchanged nets whose wires
+  the router moved, 38 of them clock nets. Sign-off counts 2195 with the 136 nets of the removed cells.
 
-A trial of the sign-off command's ``frozen`` check against the released DEF counts cells_added 762,
-cells_removed 136, cells_resized 0, cells_moved 0 and nets_rerouted 2755. It keeps pins, pin order and
-outline, fails placement on the 136 removed cells alone and clock_tree on the 4 new sinks alone. The
-ECO's level passed ``slack``, ``electrical``, ``clocks``, ``equiv``, ``structure``, ``placement``,
-``antenna``, ``routing`` and ``constrained`` in one run of those groups. The router reported 0 violations,
-0 antenna violations and 0 wiring faults on the final layout.
-
-The ECO from the patch to the pictures (``make eco1`` on a build with release 1.0 in place) took
-3 min 59 s, 3 min 35 s of it in the detailed route, whose last few violations near the middle of the spine
-took its exact solver about two minutes. The same stage took between 1.5 and 12.5 minutes in builds of
-earlier plans. A
-full ``make top-route`` from synthesis, in a scratch copy with the lane's build in place, took 1 min 1 s
-and wrote a DEF equal to the released one.
+The ECO from the patch to the pictures (``make eco1`` at 7ed4675, the flow of 58b8845, on a build with
+release 1.0 in place and the machine otherwise idle) took 5 min 40 s, 4 min 56 s of it in the route stage,
+whose four detailed routes (4 min 55 s in all) follow each other as held nets are given back. A full
+``make top-route`` from synthesis, with the lane's build in place, took 51 s right after it and wrote a DEF
+equal to the released one. The ECO's DEF equalled that of the working build.
 
 .. image:: images/dse_top_eco1_flops.png
 
@@ -151,45 +163,77 @@ The part of the spine around the new flops, drawn by ``make eco1-picture``. Copi
 are green, buffers of placement and repair yellow. ``images/dse_top_eco1_spine.png`` shows the whole
 spine, where the new cells spread from x = 17 um to 3877 um.
 
+Why setup fell
+--------------
+
+The worst path at sign-off is still that of the new valid logic, from ``u_merge.count_q[3]`` to
+``u_merge.skid_valid_q``, at +0.127 ns (+0.355 ns on the layout before the held-wire route). In the flow's
+report of that path at slow, the released ``nor2_1`` ``_10616_`` drives 0.109 pF, three loads among them
+the copied gate ``eco1_cell_52``, in 1.18 ns. The changed nets now find their way round held wires
+instead of moving them, so some of them run longer, and ECO1-1 keeps the released driver at its size.
+The new wires also take the free tracks beside held clock wires: on ``clknet_17_2_0_clk`` the coupling
+doubled, from new nets on the adjacent Metal5 track over 165 um. That made the clock later and more
+skewed at the top's flops, which the table above shows. Every figure is within its limit, and the flow's
+repair margins (setup 0.05 ns after routing) are met, so no further repair was run.
+
 Sign-off of the ECO level
 -------------------------
 
-A whole ``signoff run signoff/dse_top_eco1.toml`` at 9803daf, with the frozen table against release 1.0's
-routed top and the ECO's planned targets, passed 31 checks (DRC, LVS, IR, power, gate-level simulation,
-crossings, mutants and ``frozen`` among them) and failed two: ``record``, since ``runs/signoff.csv`` had no
-row for the level yet, and ``goals``:
+The whole ``make signoff SIGNOFF_FLAGS=--record`` on the build of 67f3a70 gave SIGNOFF PASS on all three
+levels. The ECO level passed 32 checks, ``frozen`` and ``goals`` among them, with ``faults`` and
+``record`` not applicable (the run wrote its figures into ``runs/signoff.csv``):
 
 ::
 
-    PASS  frozen       6 of 6 items passed, 117 s
+    PASS  frozen       6 of 6 items passed, 146 s
             note: placement: frozen.except allows 136 changes
             note: clock_tree: frozen.except allows 4 changes
-    FAIL  goals        5 of 6 items passed, 0 s
-            fail nets_rerouted: 2755 (at most 2500)
+    PASS  goals        6 of 6 items passed, 0 s
+            cells_added: 775 (at most 1250)    cells_moved: 0 (at most 0)
+            cells_resized: 0 (at most 0)       nets_rerouted: 2195 (at most 2500)
+    SIGNOFF PASS dse_top_eco1: 32 passed; not applicable: faults, record
 
-The project's own checks of the top passed on the ECO'd block from that run's outputs: scan shift (19 chains
-of 87 to 1301 flops), no unknown control output on the patched RTL and the final netlist, flat timing over
-both levels (setup +0.355 ns, hold +0.122 ns), clock-path slew in all 8 runs, current density (Metal1 at
-76% of the bar), TopMetal2 wide spacing, the two pass-through stages, the floorplan figures and the pin
-order tables of release 1.0.
+The project's own checks of the top passed on the ECO'd block in the same run, 29 of 29 in all: scan shift
+(19 chains of 87 to 1301 flops), no unknown control output on the patched RTL and the final netlist, flat
+timing over both levels (setup +0.126 ns, hold +0.122 ns), clock-path slew in all 8 runs, current density
+(Metal1 at 75% of the bar), TopMetal2 wide spacing, the two pass-through stages, the floorplan figures and
+the pin order tables of release 1.0.
 
 Rerouted nets
 -------------
 
-The sign-off command counts 2755 rerouted nets against the target of 2500 that was set from the plan. It
-counts the 136 nets of the removed cells as well as the 2619 that the DEF comparison finds: 766 new nets,
-505 nets whose connections changed, and 1357 unchanged nets whose wires the router moved, 47 of them clock
-nets. The plan expected only the changed nets to be routed again.
+The sign-off command counts the nets of the removed cells as well as those that the DEF comparison
+finds. The target of 2500 was set from the plan, which expected only the changed nets to be routed again.
 
-The incremental global route gives new guides to changed nets alone (1049 of them in a scratch session on
-the placed database), and to none of the 1357. The detailed router moves those while it makes room. 975 of
-them have their pins between x = 1600 and 2400 um, in the middle of the spine, where release 1.0's own global
-route already overflows by 185 tracks. The changed nets add an overflow of 301 there, and the detailed route
-starts with 1624 violations. Of the 264 changed nets with a pin in that band, 169 are nets of the repair
-buffers placed before routing, most of them on released nets of the record select, which the new valid
-logic reads.
+The layout before the held-wire route counted 2755: 766 new nets, 505 nets whose connections changed, and
+1357 unchanged nets whose wires the router moved, 47 of them clock nets. The incremental global route
+gives new guides to changed nets alone (1049 of them in a scratch session on the placed database), and to
+none of the 1357. The detailed router moved those while it made room. 975 of them have their pins between
+x = 1600 and 2400 um, in the middle of the spine, where release 1.0's own global route already overflows
+by 185 tracks. The changed nets add an overflow of 301 there, and the detailed route started with 1624
+violations. Of the 264 changed nets with a pin in that band, 169 are nets of the repair buffers placed
+before routing, most of them on released nets of the record select, which the new valid logic reads.
 
-Six attempts did not bring the count under the target:
+The route stage now works as follows:
+
+- Before the detailed route, every routed signal net that the ECO does not change (12,776 at the route
+  stage, clock nets among them) is held: it gets special wiring with exactly the shapes of its own wires
+  and vias, which the router treats as fixed, and its own wire is set aside. Leaving the wire on the net
+  as well made the router read each held shape as a short with its twin, tens of thousands of them.
+- A held net with a Metal1 or Metal2 shape over a pin of a changed net goes back to the router at once
+  (998 nets), since the router must reach every such pin.
+- After each detailed route, held nets that a violation names or that have a shape within a reach of its
+  box go back to the router, and it routes again. The reach starts at 0.2 um and doubles with each round
+  and again wherever it finds no held net, up to 8 um, for at most eight routes. A net of a block port goes back only where no
+  other held net is in reach, since its wires make the abstract's antenna figures. The three routes left
+  434, 57 and 2 violations, and 489 held nets went back in all.
+- The hold is then lifted, with every held net's own wire back in place, before the antennas are checked
+  and the fill is placed. The repair stage routes the nets that it changed the same way.
+
+The release's repair after routing, which buffered every end to the hold margin of 0.15 ns, put 368 hold
+buffers on released ``u_feed`` scan paths between 0.14 and 0.15 ns in a trial on the held-wire layout and
+brought the count to about 3300. The repair now puts a delay cell only ahead of an end under the floor of
+0.14 ns, at the pin itself or, for an output port, ahead of its port buffer.
 
 ======================================================= ===================================================
 Attempt                                                 Result
@@ -204,23 +248,28 @@ nets of released cells held during placement repair     511 cells added, setup -
                                                         stopped before routing
 every unchanged net held as special wiring, only the    180 router violations left in 114 s, 83 of them
 changed nets routed (scratch session)                   in the middle band
+held wires given back at the changed nets' pins and     2054 rerouted by the comparison, 2190 as sign-off
+round violations, repair under the floor only           counts; 776 cells added; the LEF differed from
+                                                        release 1.0's at 32 pins
+as above, with port nets given back last                2059 rerouted, 2195 as sign-off counts; 777 cells
+                                                        added; LEF byte for byte release 1.0's (adopted)
+as above, with an obstruction on the free track         2013 rerouted; clock net capacitance at fast
+beside each held clock wire on Metal3 to Metal5         9.247 pF against 9.273 pF (dropped)
 ======================================================= ===================================================
 
-Attempts 2 to 4 were counted by the DEF comparison of the routed DEF, attempt 1 by the frozen check, and
-none of them was signed off. The miss stays in ``signoff/pending`` with its figure. Closing it needs a
-change of plan rather than of settings: cones that read the record select away from the middle band, or a
-route of the changed nets that keeps out of it.
-
-The abstract shows the same effect. The router moved wires of capture bus nets that the ECO does not
-change, so the ECO's LEF has the pins, outline and obstructions of release 1.0's but other antenna
-figures at 125 pins (hand-off of ECO 1 record).
+The first four attempts were counted by the DEF comparison of the routed DEF, and none of the first six was
+signed off. The obstructions of the last attempt stood only where the neighbouring track was free when the
+hold began. Most of the new coupling lies where a held net went back to the router and left its track to
+a changed net, so the clock barely changed, and the attempt was dropped. Its figures come from the flow
+and the DEF comparison.
 
 Not checked
 -----------
 
-- The attempts above were not signed off; their figures come from the flow and the DEF comparison.
-- The port registers now stand 0.169 ns from the mean clock arrival at the slow corner in sign-off
-  (limit 0.5 ns), against 0.118 ns in release 1.0, because the router moved 47 clock nets.
+- The attempts above, but the adopted one, were not signed off; their figures come from the flow and the
+  DEF comparison.
+- The scan shift hold at ``scan_out[17]`` in the flow's own constraints (+0.101 ns at fast) lies under the
+  flow's floor of 0.14 ns; the repair stage does not time mode shift.
 
 Rebuild
 -------
