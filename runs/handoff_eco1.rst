@@ -14,19 +14,20 @@ Two layouts were used:
 
 - release 1.0, the final layouts of commit 98f43da (``dse_top.odb`` sha256 fb4320ff..., ``dse_lane.odb``
   sha256 ffed04db...);
-- ECO 1's final layout as ``make eco1`` writes it at 45e2f12 and later (``dse_top.odb`` sha256
-  bd2385a48360, the flow of the record "ECO 1 on the routed top"), with the whole sign-off run of the ECO
-  level at 9803daf on it.
+- ECO 1's final layout as ``make eco1`` writes it at 58b8845 and later, with the held-wire route
+  (``dse_top.odb`` sha256 11d95ea00aeb, the flow of the record "ECO 1 on the routed top"), with the whole
+  sign-off run of the ECO level on the build of 67f3a70 on it.
 
-Earlier final layouts of the ECO flow (sha256 c8109eab... and 552e6322...) gave the same findings within a
-few picoseconds, and the first figures of the abstract comparison below were read from them.
+The sections on the shift models, the parasitics and the self-test were first written on an earlier ECO
+layout (sha256 bd2385a48360, at 45e2f12), whose router still moved unchanged nets. The abstract and the
+model check figures below are those of the held-wire layout.
 
 Timing models in mode shift
 ===========================
 
-The models of release 1.0 covered mode ``func`` only. We wrote the shift models the same way, one session a
-corner with only that corner's libraries, from the constraints without driving cells, with ``SIGNOFF_MODE``
-set to ``shift`` as sign-off's shift mode sets it. Then we compared them with the func models arc by arc.
+The models of release 1.0 covered mode ``func`` only. The shift models are written the same way, one session
+a corner with only that corner's libraries, from the constraints without driving cells, with ``SIGNOFF_MODE``
+set to ``shift`` as sign-off's shift mode sets it, and were compared with the func models arc by arc.
 
 - In the lane, the two sets agree to the last digit but one rounding step (one value of 1e-5 ns). Scan enable
   and test mode drive no logic at the lane's ports that a model can see, and the check below confirms the
@@ -66,28 +67,27 @@ Abstract
 The ECO's abstract must keep release 1.0's outline, pins and obstructions. The rule that writes it compares
 it with the committed release abstract (``scripts/handoff/lef_compare.py``) and fails on any difference
 there. A change in antenna figures alone is printed with the pins' names and passes, since those figures
-follow the wiring inside the block. ECO 1's abstract is not equal to release 1.0's:
+follow the wiring inside the block.
+
+ECO 1's abstract is byte for byte release 1.0's (``cmp`` of ``views/dse_top/dse_top.lef`` and
+``views/dse_top_eco1/dse_top.lef``), and the rule prints:
 
 ::
 
-    lef compare: build/handoff/dse_top_eco1/dse_top.lef has the pins, outline and obstructions of
-    views/dse_top/dse_top.lef; antenna figures differ at 125 pins: pass_in[100], ...
+    lef compare: build/handoff/dse_top_eco1/dse_top.lef equals views/dse_top/dse_top.lef
 
-- The outline, every pin's direction, layer and shapes, and the obstructions are equal. The files differ in
-  no line outside the ``ANTENNA`` properties.
-- The antenna properties differ at 85 ``pass_in`` and 40 ``pass_out`` pins, and at no other pin. On the
-  earlier ECO layout that the figures here were first read from they changed by up to 8% on Metal4, 11% on
-  TopMetal1 and 79% on Metal5, where they are small, and a layer entered or left the list at 21 pins. The ECO's router rewired those capture bus
-  nets, although the ECO does not change the bus.
-
-The chip must therefore take ECO 1's abstract, not release 1.0's, for its antenna check at the capture bus
-pins.
+The route of the ECO holds the wires of every net that it does not change, and gives a net of a block port
+back to the router only where no other held net can clear a violation (ECO 1 record). On the layout whose
+router still moved unchanged nets, the antenna figures differed at 85 ``pass_in`` and 40 ``pass_out`` pins,
+by up to 8% on Metal4, 11% on TopMetal1 and 79% on Metal5. With the held wires alone they differed at 28
+``pass_in`` and 4 ``pass_out`` pins, whose nets the router was given round its violations. The chip can
+read either abstract for its antenna check.
 
 Model check
 ===========
 
 ``make handoff-model-check`` now times every level in both modes at all three corners. The port constraints
-of each mode come from that mode's written SDC. We changed three things besides the mode:
+of each mode come from that mode's written SDC. Three things changed besides the mode:
 
 - The typical corner is compared too.
 - In shift the block's groups add the scan ports (``scan_in*``, ``scan_out*``) and the resets (``rst_n``,
@@ -105,13 +105,7 @@ on the pessimistic side only). The check gave, over all three levels:
 
 ::
 
-    FAIL: 6 figures differ beyond their bound, first dse_top_eco1 func slow pass in setup: model 4.5200 ns, flat 4.6448 ns, over 60 ps
-
-With ``HANDOFF_BLOCKS=dse_top`` it passed:
-
-::
-
-    PASS: 219 figures within 20 ps (60 ps on dse_top pass in), 3 untimed in both sessions
+    PASS: 330 figures within 20 ps (60 ps on dse_top pass in, 60 ps on dse_top_eco1 pass in), 6 untimed in both sessions
 
 Differences are model minus flat, in ps. "Other" is the largest difference outside the pass-through inputs.
 
@@ -130,26 +124,26 @@ dse_top      func  fast   16      -4.5   -39.0          +7.8
 dse_top      shift slow   21      -6.3   -53.8          +11.9
 dse_top      shift typ    21      -4.8   -48.2          +12.2
 dse_top      shift fast   21      -4.5   -39.0          +7.8
-dse_top_eco1 func  slow   16      -6.4   -53.7          +9.3
-dse_top_eco1 func  typ    16      -4.9   -48.2          +10.9
-dse_top_eco1 func  fast   16      -4.4   -39.0          +7.2
-dse_top_eco1 shift slow   21      -6.4   -53.7          +9.3
-dse_top_eco1 shift typ    21      -4.9   -48.1          +10.9
-dse_top_eco1 shift fast   21      -4.4   -39.0          +7.2
+dse_top_eco1 func  slow   16      -6.4   -53.7          +18.7
+dse_top_eco1 func  typ    16      -5.0   -48.1          +15.8
+dse_top_eco1 func  fast   16      -4.5   -39.0          +9.7
+dse_top_eco1 shift slow   21      -6.4   -53.8          +18.7
+dse_top_eco1 shift typ    21      -5.0   -48.1          +15.8
+dse_top_eco1 shift fast   21      -4.5   -39.0          +9.7
 ============ ===== ====== ======= ====== ============== ============
 
 The scan and reset groups of the block in shift agreed within 4.0 ps at every corner on release 1.0 and within
-4.0 ps on ECO 1. At slow:
+4.1 ps on ECO 1. At slow:
 
 ============ ===== ===== ========== ========== ====== ========== ========== ======
 Group        Way   Check 1.0 flat   1.0 model  ps     ECO 1 flat ECO 1      ps
                          (ns)       (ns)              (ns)       model (ns)
 ============ ===== ===== ========== ========== ====== ========== ========== ======
-scan         in    setup +26.258    +26.262    +3.8   +26.355    +26.359    +3.9
-scan         in    hold  -1.917     -1.921     -4.0   -2.012     -2.016     -4.0
-scan         out   setup +23.221    +23.217    -3.7   +23.103    +23.099    -3.8
+scan         in    setup +26.258    +26.262    +3.8   +26.427    +26.431    +3.9
+scan         in    hold  -1.917     -1.921     -4.0   -2.112     -2.116     -4.1
+scan         out   setup +23.221    +23.217    -3.7   +22.993    +22.990    -3.8
 scan         out   hold  +1.001     +1.005     +3.7   +1.001     +1.005     +3.8
-reset        in    setup +6.154     +6.157     +3.7   +5.842     +5.846     +3.8
+reset        in    setup +6.154     +6.157     +3.7   +5.814     +5.818     +3.7
 ============ ===== ===== ========== ========== ====== ========== ========== ======
 
 Before this change the check covered the lane and the top in func at slow and fast, 56 figures, with the
@@ -158,12 +152,12 @@ same differences in the groups that both versions compare.
 Pass-through inputs of the ECO
 ------------------------------
 
-With its final stage's extraction the ECO's model reads up to 53.7 ps less setup slack than flat timing at
-``pass_in`` and up to 10.9 ps more hold slack, as release 1.0's does, within the 60 ps allowance and the
-20 ps tolerance. The cause of the allowance is unchanged: the parent's driving cell sees the model's lumped
+With its final stage's extraction the ECO's model reads up to 53.8 ps less setup slack than flat timing at
+``pass_in`` and up to 18.7 ps more hold slack, against release 1.0's 53.8 and 12.2 ps, within the 60 ps
+allowance and the 20 ps tolerance. The hold figure lies 1.3 ps inside the tolerance. The cause of the allowance is unchanged: the parent's driving cell sees the model's lumped
 pin capacitance instead of the resistive bus net. With the sign-off command's extraction, whose resistance is
 higher, the net shields more of its capacitance in the flat session and the difference grows to 124.8 ps.
-We traced that on release 1.0's layout, which gives the same figures within 1 ps. At ``pass_in[80]`` the
+That was traced on release 1.0's layout, which gives the same figures within 1 ps. At ``pass_in[80]`` the
 driver's delay reads 0.275 ns flat and 0.416 ns against the model with the sign-off extraction, and 0.354
 and 0.413 ns with the layout flow's. Timed without driving cells, the pass-through inputs agree to 0.0 ps in
 setup and hold. Hold at ``pass_in`` should still be taken from flat timing.
@@ -194,20 +188,20 @@ Power results
 =============
 
 ``make power-results POWER_LEVELS=dse_top`` gave release 1.0's figures unchanged, and the committed drop maps
-came out byte for byte the same. ECO 1's results come from its whole sign-off run at 9803daf, whose workload
-ran on the patched RTL and testbench, and its drop maps stay in ``build/power/dse_top_eco1/maps``. All its
-steps passed.
+came out byte for byte the same. ECO 1's results come from the whole sign-off run of the held-wire layout
+on the build of 67f3a70 (``make power-results`` after it), whose workload ran on the patched RTL and
+testbench, and its drop maps stay in ``build/power/dse_top_eco1/maps``. All its steps passed.
 
 =============================== =========== ===========
 Figure                          Release 1.0 ECO 1
 =============================== =========== ===========
-Power at the peak workload      160.81 mW   161.15 mW
-VDD, top worst cell, peak       5.620 mV    5.640 mV
+Power at the peak workload      160.81 mW   161.31 mW
+VDD, top worst cell, peak       5.620 mV    5.650 mV
 VSS, top worst cell, peak       6.020 mV    6.040 mV
 Worst sum of both levels, 1.25x 0.581% VDD  0.582% VDD
-Largest tap, VSS south, 1.25x   65.46 mA    65.60 mA
-Top Metal1, of the bar          75.3%       75.5%
-Top TopMetal1, of the bar       38.0%       38.1%
+Largest tap, VSS south, 1.25x   65.46 mA    65.67 mA
+Top Metal1, of the bar          75.3%       75.4%
+Top TopMetal1, of the bar       38.0%       38.2%
 =============================== =========== ===========
 
 The limit of the sum is 2% at 1.25 times peak. The lane's own figures are those of its one run.
