@@ -32,25 +32,29 @@ Release 1.1 is release 1.0's block with ECO 1, which adds the register EXPR_ENAB
 those of the ECO level, ``build/handoff/dse_top_eco1`` from ``make handoff``, with the text views
 committed in ``views/dse_top_eco1``. The cell is still ``dse_top``. For integration the ECO changes the
 following, and every section below that gives release 1.0's figures holds for release 1.1 unless it is
-named here.
+named here. The figures come from the whole sign-off run of the ECO level on the build of 67f3a70, with
+the clock report and ``make power-results`` on its outputs; the release run at 65265a6 rebuilt the same
+layout byte for byte and signed it off.
 
-* The outline, the pins, their order and the obstructions of the abstract are unchanged. The antenna
-  figures differ at 85 ``pass_in`` and 40 ``pass_out`` pins, because the ECO's router moved capture bus
-  wires inside the block, so the chip's antenna check must read the ECO's LEF.
+* The abstract is byte for byte release 1.0's: outline, pins, their order, obstructions and antenna
+  figures. The ECO holds the wires of every net that it does not change, the capture bus among them.
 * Top chain 17 (``scan_in[17]`` to ``scan_out[17]``) holds the four EXPR_ENABLE flops after
   ``u_merge.entry_q[166]`` and grows from 1297 to 1301 flops. Filling the longest chain now takes 1301
   shift cycles.
-* The mean ``clk`` arrival at the top's registers is 2.870 ns at slow, 1.790 ns at typ and 1.192 ns at
-  fast in the ECO's sign-off run, and the port registers stand up to 0.169, 0.106 and 0.066 ns from it,
-  because the ECO's router moved 47 clock nets. ``reg_clk`` is unchanged.
-* Setup inside the block falls to +0.355 ns at slow. Port budgets, hold (+0.135 ns) and the model check
-  figures are those of release 1.0 within a few picoseconds.
-* Power at the peak workload is 161.2 mW, 134.3 mA a rail. The largest tap carries 57.4 mA (VDD, north)
-  and 65.6 mA (VSS, south) at 1.25 times peak.
+* The mean ``clk`` arrival at the top's registers is 3.038 ns at slow, 1.892 ns at typ and 1.253 ns at
+  fast in the ECO's sign-off extraction (release 1.0: 2.714, 1.696 and 1.136 ns), and the port registers
+  stand up to 0.197, 0.123 and 0.079 ns from it (limit 0.5 ns), because new wires run beside the clock
+  wires and load them. ``reg_clk`` is unchanged.
+* Setup inside the block falls to +0.127 ns at slow. Port budgets, hold (+0.135 ns) and the model check
+  figures are those of release 1.0 within a few picoseconds, except hold at ``pass_in``, where the ECO's
+  model reads up to 18.7 ps more slack than flat timing (12.2 ps in release 1.0); take that hold from
+  flat timing.
+* Power at the peak workload is 161.3 mW, 134.4 mA a rail. The largest tap carries 57.5 mA (VDD, north)
+  and 65.7 mA (VSS, south) at 1.25 times peak.
 * Release 1.0 has no spare cells, and neither has release 1.1. After mask release no change can be made
   in metal alone, and any later change needs a base-layer ECO.
-* The ECO's count of rerouted nets misses its own target, so ``dse_top_eco1`` is not signed off, while
-  every other check of its sign-off run passed (see the README's status).
+* ``dse_top_eco1`` is signed off (SIGNOFF PASS in the release run of release 1.1, see the README's
+  status).
 
 Outline and orientation
 =======================

@@ -718,11 +718,14 @@ limits                      those of the top, unchanged
 ==========================  ======================================
 
 The ECO reused routed nets of equal function where its cones meet the released
-logic, so it copied 184 gates rather than about 1,000. It added 762 cells, most
+logic, so it copied 184 gates rather than about 1,000. It added 775 cells, most
 of them buffers for the new valid logic, which reads the record select across
-the spine, and moved or resized none of the released cells. It rerouted 2755
-nets, because the router also moved 1357 unchanged nets in the congested middle
-of the spine, so the last target is missed and stays open (ECO 1 record).
+the spine, and moved or resized none of the released cells. It rerouted 2195
+nets as sign-off counts them. A first route of the changed nets let the router
+move the wires of 1357 unchanged nets in the congested middle of the spine and
+rerouted 2755; the ECO's route now holds the wires of every unchanged net and
+gives them back only where the router must reach a pin or clear a violation
+(ECO 1 record, release 1.1 sign-off at 65265a6).
 
 Release 1.0 has no spare cells, so after mask release no change can be made in
 metal alone. Adding spare cells is not part of release 1.1.

@@ -29,9 +29,14 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_1_0_top`_             d7c27bc   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
 `top_eco1`_                    45e2f12   GDS, 9 groups    +0.355    0.000     +0.135   n/a        n/a   10.09
 `signoff_eco1`_                9803daf   sign-off, FAIL   +0.355    0.000     +0.135   n/a        0     10.09
-`release_1_1_lane`_            15ba045   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
-`release_1_1_top`_             15ba045   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
-`release_1_1_eco1`_            15ba045   FAIL, goals      +0.355    0.000     +0.135   n/a        0     10.09
+`release_1_1_first_lane`_      15ba045   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
+`release_1_1_first_top`_       15ba045   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
+`release_1_1_first_eco1`_      15ba045   FAIL, goals      +0.355    0.000     +0.135   n/a        0     10.09
+`top_eco1_held`_               58b8845   GDS, flow        +0.296    0.000     +0.147   n/a        n/a   10.09
+`signoff_eco1_record`_         67f3a70   SIGNOFF PASS     +0.127    0.000     +0.135   n/a        0     10.09
+`release_1_1_lane`_            65265a6   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
+`release_1_1_top`_             65265a6   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
+`release_1_1_eco1`_            65265a6   SIGNOFF PASS     +0.127    0.000     +0.135   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -52,6 +57,11 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_1_0_top: signoff_release.rst
 .. _top_eco1: top_eco1.rst
 .. _signoff_eco1: top_eco1.rst
+.. _release_1_1_first_lane: signoff_release_1_1.rst
+.. _release_1_1_first_top: signoff_release_1_1.rst
+.. _release_1_1_first_eco1: signoff_release_1_1.rst
+.. _top_eco1_held: top_eco1.rst
+.. _signoff_eco1_record: top_eco1.rst
 .. _release_1_1_lane: signoff_release_1_1.rst
 .. _release_1_1_top: signoff_release_1_1.rst
 .. _release_1_1_eco1: signoff_release_1_1.rst

@@ -19,15 +19,13 @@ north and south edges. The ECO's cells in the spine are drawn in `runs/images/ds
 
 ## Status
 
-Release 1.1 is commit 15ba045, and the block to integrate is `dse_top_eco1`, release 1.0's block with
-ECO 1. `make signoff` from a clean checkout of it rebuilt every level and gave SIGNOFF PASS on
-`dse_lane` (31 checks) and on `dse_top`, release 1.0 as still built (32 checks), both with
-`signoff run --release`. **`dse_top_eco1` is not signed off**: its release run passed 32 checks and
-failed `goals` alone, on the ECO's own target of at most 2,500 rerouted nets, which it misses with 2755
-(the row stands in `signoff/pending`). 28 of the 29 rows of the summary passed, every own check on the
-ECO'd block among them, and `make handoff` built the views of all three levels, equal to the committed
-ones. Later commits change only documents and run records (`runs/signoff_release_1_1.rst`). Release
-1.0, commit d7c27bc, stays signed off at both levels (`runs/signoff_release.rst`).
+Release 1.1 is commit 65265a6, and the block to integrate is `dse_top_eco1`, release 1.0's block with
+ECO 1. `make signoff` from a clean checkout of it rebuilt every level, wrote the hand-off views of all
+three, and gave SIGNOFF PASS with `signoff run --release` on `dse_lane` (31 checks), on `dse_top`,
+release 1.0 as still built (32 checks), and on `dse_top_eco1` (33 checks); all 29 rows of the summary
+passed, every own check on the ECO'd block among them (`runs/signoff_release_1_1.rst`). Nothing stands in
+a pending list. Later commits change only documents, pictures and run records. Release 1.0, commit
+d7c27bc, stays signed off at both levels (`runs/signoff_release.rst`).
 
 What changed from release 1.0:
 
@@ -40,44 +38,46 @@ What changed from release 1.0:
   (`build/dse_top_eco1/src`). The patched testbench adds the run `expr_enable` (twelve runs in all).
 - `make eco1` synthesizes the copy, copies the changed registers' cones into release 1.0's routed
   database, sweeps the dead gates, places, routes and repairs with every released cell locked and kept
-  from resizing, proves the result equal to the synthesized copy and writes the final layout: 762 cells
-  added, 136 removed, none of the released cells moved or resized. The four new flops join top chain 17,
-  which grows from 1297 to 1301 flops. The ECO took 4 min 30 s against 1 min 1 s for a rebuild of the
-  whole top (ECO 1 record).
+  from resizing, routes the changed nets round the held wires of every other net, proves the result
+  equal to the synthesized copy and writes the final layout: 775 cells added and 2195 nets rerouted as
+  sign-off counts them, 136 cells removed, none of the released cells moved or resized. The four new
+  flops join top chain 17, which grows from 1297 to 1301 flops. The ECO took 5 min 40 s against 51 s
+  for a rebuild of the whole top (ECO 1 record).
+- The ECO's abstract (LEF) is byte for byte release 1.0's.
 - The sign-off level `dse_top_eco1` has its own configuration with the top's limits, a frozen table
   against release 1.0's routed top (pins, pin order, outline, placement and clock tree kept, with the
   removed cells and the new clock sinks listed) and the ECO's targets.
 - The block's timing models now cover mode shift as well (`dse_top_shift_CORNER.lib`), for release 1.0
   and the ECO, and the model check compares both modes at three corners.
 
-Targets of `dse_top_eco1`, the level handed off, from the release run at 15ba045 (record
+Targets of `dse_top_eco1`, the level handed off, from the release run at 65265a6 (record
 `release_1_1_eco1`; the lane is the same as in release 1.0):
 
 | Target (block specification) | Level | Measured | Run |
 |---|---|---|---|
 | 3.75 new symbols a cycle at full rate | top | 3.75 (workload run), 3.75 with expression 0 disabled | sign-off bench |
 | 120 MHz at the slow corner, routed, 5% OCV | lane | setup +0.970 ns, hold +0.122 ns (fast) | release_1_0_lane |
-| 120 MHz at the slow corner, routed, 5% OCV | top | setup +0.355 ns, hold +0.135 ns (fast) | release_1_1_eco1 |
-| Flat timing across the levels, every mode and corner | both | setup +0.355 ns, hold +0.122 ns | own check, release_1_1_eco1 |
+| 120 MHz at the slow corner, routed, 5% OCV | top | setup +0.127 ns, hold +0.135 ns (fast) | release_1_1_eco1 |
+| Flat timing across the levels, every mode and corner | both | setup +0.126 ns, hold +0.122 ns | own check, release_1_1_eco1 |
 | Top about 10,000 cells (corrected to 8,100) | top | 8,927 synthesized with the patch | release_1_1_eco1 |
 | 52% starting utilization in the partitions | lane | 52.0% at the floorplan, 54.2% final | own check, release_1_1_eco1 |
 | Channels between partitions at most 40 um | top | 39.84 um | own check, release_1_1_eco1 |
 | 1.6:1 outline | top | 4018.08 x 2509.92 um, 1.601:1 | own check, release_1_1_eco1 |
 | Memory 3.7 ns, match 3.3 ns, pass-through 4.5 ns, register port 10 ns | top | met at every corner and mode | release_1_1_eco1 |
 | Pass-through in exactly two register stages | top | all 144 bits | own check, release_1_1_eco1 |
-| Static IR drop, VDD, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.465% at peak, 0.582% at 1.25 times; top worst cell 0.470% | release_1_1_eco1, power results |
-| Static IR drop, VSS, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.445% at peak, 0.556% at 1.25 times; top worst cell 0.503% | release_1_1_eco1, power results |
-| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 27.3% of the bar (Metal1), top 75.5% (Metal1); straps and vias at most 38.1% (TopMetal1) | own check, power results |
-| Tap currents at 1.25 times peak | top | at most 57.4 mA (VDD, north) and 65.6 mA (VSS, south) | power results |
+| Static IR drop, VDD, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.466% at peak, 0.582% at 1.25 times; top worst cell 0.471% | release_1_1_eco1, power results |
+| Static IR drop, VSS, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.445% at peak, 0.557% at 1.25 times; top worst cell 0.503% | release_1_1_eco1, power results |
+| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 27.3% of the bar (Metal1), top 75.4% (Metal1); straps and vias at most 38.2% (TopMetal1) | own check, power results |
+| Tap currents at 1.25 times peak | top | at most 57.5 mA (VDD, north) and 65.7 mA (VSS, south) | power results |
 | TopMetal2 wide-metal spacing (TM2.bR) | top | 87 wide shapes, no fault | own check, release_1_1_eco1 |
 | Scan shift through every chain | both | lane 4 chains; top 19 chains of 87 to 1301 flops | own check, release_1_1_eco1 |
 | No unknown control output after reset | both | none, on the patched RTL and the final netlist | own check, release_1_1_eco1 |
 | Clock-path slew at every tree pin, every corner and mode (0.25 ns) | both | within the limit in all 8 runs | own check, release_1_1_eco1 |
-| Power at peak load (workload throughput window) | top | 161.2 mW (each lane 34.1 mW) | release_1_1_eco1 |
+| Power at peak load (workload throughput window) | top | 161.3 mW (each lane 34.1 mW) | release_1_1_eco1 |
 | Mutants caught (all, control) | top | 27/30, 20/20 on the patched design | release_1_1_eco1 |
-| ECO: cells added at most 1,250 | top | 762 | frozen check |
-| ECO: cells moved and resized 0 | top | 0 and 0 | frozen check |
-| ECO: nets rerouted at most 2,500 | top | 2755, missed (open) | frozen check |
+| ECO: cells added at most 1,250 | top | 775 | goals check |
+| ECO: cells moved and resized 0 | top | 0 and 0 | goals and frozen checks |
+| ECO: nets rerouted at most 2,500 | top | 2195 | goals check |
 
 Own checks are the project's scripts run by `make signoff` (see below). Run names refer to the records in
 `runs/`. The lane's figures and release 1.0's are in `runs/signoff_release.rst`.
@@ -91,7 +91,8 @@ Closed:
 - Constraints by mode for both levels; synthesis, floorplan, power grid, scan, placement, clock trees,
   routing and ECO of both levels, with each ECO netlist proved equal to its routed netlist.
 - ECO 1 on release 1.0's routed top, proved equal to the synthesized patched copy, with no released cell
-  moved or resized (ECO 1 record).
+  moved or resized and its own targets met: 775 cells added and 2195 nets rerouted against 1,250 and 2,500
+  (ECO 1 record). Its abstract is byte for byte release 1.0's.
 - Hand-off views of the lane, release 1.0 and ECO 1 (`make handoff`), with the committed views held to a
   fresh build by sign-off, timing models in both modes checked against flat timing, and the bus pin
   order tables.
@@ -100,16 +101,18 @@ Closed:
 
 Open and known weaknesses:
 
-- `dse_top_eco1` is not signed off: the ECO's own target of at most 2,500 rerouted nets is missed with
-  2755, and the row stands in `signoff/pending`. The router moved the wires of 1357 nets that the ECO
-  does not change, 47 clock nets among them, in the congested middle of the spine. Six attempts did not
-  close it (ECO 1 record).
-- For the same reason the ECO's LEF is not byte-equal to release 1.0's. Its outline, pins and
-  obstructions are equal, and the antenna figures differ at 85 `pass_in` and 40 `pass_out` pins, so the
-  chip's antenna check must read the ECO's LEF (hand-off of ECO 1 record).
-- The ECO's setup margin is +0.355 ns against release 1.0's +1.250 ns. The new valid logic reads the
-  released record select across the spine. The mean `clk` arrival at the top's registers rose from 2.714
-  to 2.870 ns at slow, and the port registers stand up to 0.169 ns from it (limit 0.5 ns).
+- The ECO's setup margin at sign-off is +0.127 ns against release 1.0's +1.250 ns. The new valid logic
+  reads the released record select across the spine, and a released `nor2_1` that ECO1-1 keeps at its
+  size drives a new load there in 1.18 ns. The changed nets are routed round the held wires of every
+  other net, so some run longer, and they take free tracks beside held clock wires: the `clk` tree nets'
+  capacitance rose from 8.09 to 9.27 pF at fast, the mean `clk` arrival at the top's registers from 2.714
+  to 3.038 ns at slow and their skew from 0.185 to 0.392 ns. The port registers stand up to 0.197 ns from
+  the mean (limit 0.5 ns). Obstructions beside the held clock wires did not bring it down (ECO 1 record).
+- In the flow's own constraints, hold at `scan_out[17]` in mode shift is +0.101 ns at fast, under the
+  flow's floor of 0.14 ns, since the ECO's repair times mode func only. Sign-off reads +0.135 ns of hold
+  over all modes.
+- The ECO's timing model reads 18.7 ps more hold slack than flat timing at `pass_in` at slow, inside the
+  model check's 20 ps tolerance by 1.3 ps (hand-off of ECO 1 record).
 - Release 1.0 has no spare cells, so after mask release no change can be made in metal alone. Adding
   spares is not part of release 1.1.
 - Fill and density are left to the chip. The block's GDS carries no fill, and the kit's density rules
@@ -148,7 +151,7 @@ offsets). Later RTL changes need a reason from a report, a review or a failing t
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | the Tcl flow library, each level's scripts and make rules, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations of the lane, release 1.0 and ECO 1, locked limits, and `pending` |
+| `signoff/` | sign-off configurations of the lane, release 1.0 and ECO 1, and the locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `views/` | hand-off abstracts, timing models, SDC and pin order tables generated from the final layouts |
 | `runs/` | the run table and run records |
