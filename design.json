@@ -65,7 +65,8 @@
       "+test=backpressure",
       "+test=start",
       "+test=heartbeat",
-      "+test=stall_resume"
+      "+test=stall_resume",
+      "+test=expr_enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,21 +2,19 @@
 # Each signoff run gets its own output folder, since a run empties its folder first.
 SIGNOFF_CI := $(BUILD)/ci
 
-.PHONY: ci-function ci-function-lane ci-function-top ci-function-eco1 ci-early-lane ci-early-top ci-early-eco1
-CI_TARGETS := ci-function $(CI_TARGETS) ci-early-lane ci-early-top ci-early-eco1
+.PHONY: ci-function ci-function-lane ci-function-top ci-early-lane ci-early-top
+CI_TARGETS := ci-function $(CI_TARGETS) ci-early-lane ci-early-top
 
-# The bench passes, so mutants run on every level; coverage runs from RTL freeze on. The three levels run side
-# by side on half the cores each, which the machine's fifteen cores allow.
+# The bench passes, so mutants run on every level; coverage runs from RTL freeze on. The two levels run side
+# by side on half the cores each.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 HALF_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
 
-ci-function: $(BUILD)/dse_top_eco1/src/patched
+ci-function:
 	$(MAKE) --no-print-directory ci-function-lane & lane=$$!; \
-	$(MAKE) --no-print-directory ci-function-eco1 & eco=$$!; \
 	$(MAKE) --no-print-directory ci-function-top; top=$$?; \
 	wait $$lane; lane=$$?; \
-	wait $$eco; eco=$$?; \
-	test $$lane -eq 0 -a $$top -eq 0 -a $$eco -eq 0
+	test $$lane -eq 0 -a $$top -eq 0
 
 ci-function-lane:
 	signoff run signoff/dse_lane.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/lane-function
@@ -24,14 +22,8 @@ ci-function-lane:
 ci-function-top:
 	signoff run signoff/dse_top.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/top-function
 
-ci-function-eco1: $(BUILD)/dse_top_eco1/src/patched
-	signoff run signoff/dse_top_eco1.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/eco1-function
-
 ci-early-lane: $(BUILD)/dse_lane/3_place_global.odb
 	signoff run signoff/dse_lane.toml -j $(THREADS) --early $(BUILD)/dse_lane/3_place_global.def --out $(SIGNOFF_CI)/lane-early
 
 ci-early-top: $(BUILD)/dse_top/synth/dse_top.v
 	signoff run signoff/dse_top.toml -j $(THREADS) --early $(BUILD)/dse_top/synth/dse_top.v --out $(SIGNOFF_CI)/top-early
-
-ci-early-eco1: $(BUILD)/dse_top_eco1/synth/dse_top.v
-	signoff run signoff/dse_top_eco1.toml -j $(THREADS) --early $(BUILD)/dse_top_eco1/synth/dse_top.v --out $(SIGNOFF_CI)/eco1-early

@@ -9,13 +9,11 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
 # BLOCK LEVELS
-# Release 1.0 and its ECOs hand off the same cell, dse_top, each level in a folder of its own. A level names its
-# final layout folder and the folder that holds its parasitics as dse_top_CORNER.spef.
-HANDOFF_BLOCKS ?= dse_top dse_top_eco1
+# A level of the block names its final layout folder and the folder that holds its parasitics as
+# dse_top_CORNER.spef. A later ECO of the routed block hands off the same cell in a folder of its own.
+HANDOFF_BLOCKS ?= dse_top
 HANDOFF_LAYOUT_dse_top := $(TOP)/final
 HANDOFF_SPEFS_dse_top := $(TOP)/final/parasitics
-HANDOFF_LAYOUT_dse_top_eco1 ?= $(ECO1)/final
-HANDOFF_SPEFS_dse_top_eco1 := $(ECO1)/final/parasitics
 HANDOFF_LEVELS = dse_lane $(HANDOFF_BLOCKS)
 
 HANDOFF_DESIGN_dse_lane := dse_lane
@@ -86,12 +84,6 @@ $(HANDOFF_LANE)/dse_lane_%.sdc: $(HANDOFF_WORK)/dse_lane/dse_lane_%.sdc $(HANDOF
 	$(call logged,$(call sdc_check,$(LANE_LIBS_fast),$(HANDOFF_LANE)/dse_lane.v,dse_lane,$(HANDOFF_LANE)/dse_lane_fast.spef,$@,$(<:.sdc=.slack)) \
 	    $(PLACE_AND_ROUTE) flow/handoff/check_sdc.tcl,$(HANDOFF_WORK)/logs/dse_lane_$*_sdc_check.log)
 	@grep '^sdc check:' $(HANDOFF_WORK)/logs/dse_lane_$*_sdc_check.log
-
-# ECO PARASITICS
-# An ECO level hands off the extraction that its final stage writes, as release 1.0 does, so that the two
-# releases' views rest on the same extraction.
-$(ECO1)/final/parasitics/dse_top_%.spef: $(ECO1)/final/dse_top.odb
-	@test -f $@ || { echo "missing: $@"; exit 1; }
 
 # BLOCK LEVELS
 # The same rules for each level of the block. The timing models are written as the lane's are, one session a
@@ -166,8 +158,8 @@ model_name = $(patsubst dse_top_%.lib,%,$(notdir $(1)))
 model_corner = $(lastword $(subst _, ,$(call model_name,$(1))))
 model_mode = $(if $(findstring _shift_,$(notdir $(1))),shift,func)
 
-# An ECO keeps the released pins, outline and abstract, so its abstract must equal release 1.0's committed one.
-HANDOFF_RELEASED_LEF_dse_top_eco1 := views/dse_top/dse_top.lef
+# Every release keeps release 1.0's pins and outline, so each level's abstract is compared with release 1.0's.
+HANDOFF_RELEASED_LEF_dse_top := views/release_1_0/dse_top.lef
 
 $(foreach level,$(HANDOFF_BLOCKS),$(eval $(call handoff_block,$(level))))
 
@@ -328,8 +320,8 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/hand
 	@grep -q 'no TopMetal2 pin of VDD' $(HANDOFF_SELFTEST)/supply_pin_lost/check.log || \
 	    { echo "selftest: supply_pin_lost failed for another reason"; cat $(HANDOFF_SELFTEST)/supply_pin_lost/check.log; exit 1; }
 	@echo "selftest: supply_pin_lost caught: $$(cat $(HANDOFF_SELFTEST)/supply_pin_lost/check.log)"
-	python3 scripts/handoff/faults.py pin --pin 'scan_en' --move -0.48 $(HANDOFF_RELEASED_LEF_dse_top_eco1) $(HANDOFF_SELFTEST)/pin_moved/dse_top.lef
-	@if python3 scripts/handoff/lef_compare.py $(HANDOFF_RELEASED_LEF_dse_top_eco1) $(HANDOFF_SELFTEST)/pin_moved/dse_top.lef \
+	python3 scripts/handoff/faults.py pin --pin 'scan_en' --move -0.48 $(HANDOFF_RELEASED_LEF_dse_top) $(HANDOFF_SELFTEST)/pin_moved/dse_top.lef
+	@if python3 scripts/handoff/lef_compare.py $(HANDOFF_RELEASED_LEF_dse_top) $(HANDOFF_SELFTEST)/pin_moved/dse_top.lef \
 	    > $(HANDOFF_SELFTEST)/pin_moved/check.log 2>&1; then \
 	    echo "selftest: pin_moved was not caught"; exit 1; \
 	fi

@@ -1,15 +1,13 @@
 # SIGN-OFF
-# Both levels and the ECO are built to GDS by their own flows, the sign-off command judges the lane and then the
-# released top and the ECO'd top side by side, and the project's own checks cover what it leaves out, on the
-# released top and again on the ECO'd one. Every step leaves a verdict, and the summary fails unless all pass.
+# Both levels are built to GDS by their own flows, the sign-off command judges the lane and then the top, and
+# the project's own checks cover what it leaves out. Every step leaves a verdict, and the summary fails unless
+# all pass.
 include tools/sim_signoff.mk
 
 SIGNED := $(BUILD)/signoff
 OWN := $(BUILD)/owncheck
 SIGNOFF_SUMMARY := $(SIGNED)/summary.txt
 SIGNOFF_JOBS ?= $(THREADS)
-# The two tops run side by side, each on half the machine.
-SIGNOFF_TOP_JOBS ?= 7
 # A release run is a whole run with the release bars, so that nothing may stand open. SIGNOFF_FLAGS= gives a
 # plain whole run.
 SIGNOFF_FLAGS ?= --release
@@ -28,9 +26,8 @@ signoff:
 	@rm -f $(OWN)/levels/*.log $(HANDOFF_CHECK)/verdict.txt
 	-$(MAKE) --no-print-directory signoff-layouts
 	-$(MAKE) --no-print-directory signoff-lane
-	-$(MAKE) --no-print-directory -j 2 signoff-top signoff-top_eco1 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)
+	-$(MAKE) --no-print-directory signoff-top
 	-$(MAKE) --no-print-directory -k signoff-checks
-	-$(MAKE) --no-print-directory -k signoff-checks-eco1
 	$(MAKE) --no-print-directory signoff-summary
 
 signoff-checks: signoff-scan signoff-unknown signoff-flat-timing signoff-clock-slew signoff-current-density \
@@ -43,8 +40,7 @@ SIGNOFF_LAYOUTS ?= $(BUILD)/dse_lane/synth/dse_lane.v $(BUILD)/dse_lane/final/ds
     $(BUILD)/dse_lane/views/dse_lane_slow.lib $(BUILD)/dse_lane/views/dse_lane_typ.lib \
     $(BUILD)/dse_lane/views/dse_lane_fast.lib $(BUILD)/dse_top/synth/dse_top.v \
     $(BUILD)/dse_top/final/dse_top.def $(BUILD)/dse_top/final/dse_top.gds \
-    $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv \
-    $(ECO1)/synth/dse_top.v $(ECO1)/final/dse_top.def $(ECO1)/final/dse_top.gds $(HANDOFF)/dse_top_eco1/manifest.tsv
+    $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv
 CHECK_LANE_NETLIST ?= $(SIGNED)/dse_lane/layout/final.v
 CHECK_TOP_NETLIST ?= $(SIGNED)/dse_top/layout/final.v
 CHECK_LANE_DEF ?= $(BUILD)/dse_lane/final/dse_lane.def
@@ -76,7 +72,7 @@ signoff-layouts:
 	@mkdir -p $(OWN)/layouts
 	@rm -f $(OWN)/layouts/verdict.txt
 	@if $(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) > $(OWN)/layouts/build.log 2>&1; then \
-	    echo "PASS: both levels and the ECO built to GDS, with their hand-off views" > $(OWN)/layouts/verdict.txt; \
+	    echo "PASS: both levels built to GDS, with their hand-off views" > $(OWN)/layouts/verdict.txt; \
 	else \
 	    echo "FAIL: the build stopped at: $$(grep -m 1 -E 'Error|No rule|failed' $(OWN)/layouts/build.log)" > $(OWN)/layouts/verdict.txt; \
 	fi
@@ -84,7 +80,7 @@ signoff-layouts:
 	@grep -q '^PASS' $(OWN)/layouts/verdict.txt
 
 # A run empties its folder first, so its log is kept beside the project's own verdicts.
-signoff-lane signoff-top signoff-top_eco1: signoff-%:
+signoff-lane signoff-top: signoff-%:
 	@mkdir -p $(OWN)/levels
 	signoff run signoff/dse_$*.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNED)/dse_$* > $(OWN)/levels/dse_$*.log 2>&1 || true
 	@tail -n 1 $(OWN)/levels/dse_$*.log
@@ -227,32 +223,7 @@ signoff-pin-order:
 	$(MAKE) --no-print-directory pin-order-check PINS_TOP_DEF=$(CHECK_TOP_DEF) PINS_LANE_DEF=$(CHECK_LANE_DEF) \
 	    PINS=$(OWN)/pin_order
 
-# ECO 1
-# The checks of the top run again on the ECO'd block: its final layout, its own sign-off run's netlist,
-# parasitics and currents, and the patched RTL. The pin tables stay those of release 1.0, since the ECO keeps
-# every pin.
-ECO1_OWN = $(OWN)/dse_top_eco1
-ECO1_SIGNED := $(SIGNED)/dse_top_eco1
-ECO1_CHECKS := signoff-scan-top signoff-unknown-top signoff-flat-timing signoff-clock-slew signoff-current-density-top \
-    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order
-ECO1_CHECK_SETTINGS = OWN=$(ECO1_OWN) CHECK_TOP_NETLIST=$(ECO1_SIGNED)/layout/final.v \
-    CHECK_TOP_DEF=$(ECO1)/final/dse_top.def CHECK_TOP_GDS=$(ECO1)/final/dse_top.gds \
-    CHECK_TOP_SPEF_DIR=$(ECO1_SIGNED)/parasitics CHECK_TOP_IR=$(ECO1_SIGNED)/ir \
-    CHECK_TOP_IR_DEF=$(ECO1_SIGNED)/layout/final.def CHECK_TOP_FILELIST=$(ECO1_SRC)/dse_top.f
-
-.PHONY: signoff-checks-eco1
-signoff-checks-eco1:
-	$(MAKE) --no-print-directory -k $(ECO1_CHECKS) $(ECO1_CHECK_SETTINGS)
-
 # SUMMARY
-ECO1_ROWS = signoff_dse_top_eco1=$(OWN)/levels/dse_top_eco1.log \
-    eco1/scan_shift/top=$(ECO1_OWN)/scan_shift/top/verdict.txt \
-    $(foreach run,rtl_top netlist_top,eco1/unknown_outputs/$(run)=$(ECO1_OWN)/unknown_outputs/$(run)/verdict.txt) \
-    eco1/flat_timing=$(ECO1_OWN)/flat_timing/verdict.txt eco1/clock_slew=$(ECO1_OWN)/clock_slew/verdict.txt \
-    eco1/current_density/top=$(ECO1_OWN)/current_density/top/verdict.txt \
-    eco1/wide_metal=$(ECO1_OWN)/wide_metal/verdict.txt eco1/pass_through=$(ECO1_OWN)/pass_through/verdict.txt \
-    eco1/floorplan=$(ECO1_OWN)/floorplan/verdict.txt eco1/pin_order=$(ECO1_OWN)/pin_order/check/verdict.txt
-
 SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     signoff_dse_lane=$(OWN)/levels/dse_lane.log signoff_dse_top=$(OWN)/levels/dse_top.log \
     scan_shift/lane=$(OWN)/scan_shift/lane/verdict.txt scan_shift/top=$(OWN)/scan_shift/top/verdict.txt \
@@ -262,7 +233,7 @@ SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     current_density/top=$(OWN)/current_density/top/verdict.txt \
     wide_metal=$(OWN)/wide_metal/verdict.txt pass_through=$(OWN)/pass_through/verdict.txt \
     floorplan=$(OWN)/floorplan/verdict.txt pin_order=$(OWN)/pin_order/check/verdict.txt \
-    handoff_models=$(HANDOFF_CHECK)/verdict.txt $(ECO1_ROWS)
+    handoff_models=$(HANDOFF_CHECK)/verdict.txt
 
 signoff-summary:
 	@python3 scripts/signoff/summary.py $(addprefix --row ,$(SIGNOFF_ROWS)) --pending signoff/pending \

@@ -116,7 +116,8 @@ module dse_top (
 
   // MATCH STREAM
 
-  logic record_sent;
+  logic       record_sent;
+  logic [3:0] expr_enable;
 
   top_merge u_merge (
     .clk         (clk),
@@ -128,7 +129,8 @@ module dse_top (
     .match_ready (match_ready),
     .match_data  (match_data),
     .merge_empty (merge_empty),
-    .record_sent (record_sent)
+    .record_sent (record_sent),
+    .expr_enable (expr_enable)
   );
 
   // REGISTER PORT
@@ -182,7 +184,8 @@ module dse_top (
     .start_taken   (start_taken),
     .word_taken    (word_taken),
     .hold_cycle    (hold_cycle),
-    .record_sent   (record_sent)
+    .record_sent   (record_sent),
+    .expr_enable   (expr_enable)
   );
 
   // LANES

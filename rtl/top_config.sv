@@ -27,7 +27,9 @@ module top_config #(
   input  logic             start_taken,
   input  logic             word_taken,
   input  logic             hold_cycle,
-  input  logic             record_sent
+  input  logic             record_sent,
+
+  output logic [3:0]       expr_enable
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4453_4501;
@@ -167,6 +169,22 @@ module top_config #(
   assign start_write = start_write_q;
   assign seg_start = seg_start_q;
 
+  // EXPRESSION ENABLE
+
+  // The enables are held inverted, so that the core reset enables every
+  // expression with the plain reset flops of the rest of the map.
+  logic [3:0] expr_disable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expr_disable_q <= '0;
+    end else if (local_write & (access_addr_q == 16'h0008)) begin
+      expr_disable_q <= ~access_wdata_q[3:0];
+    end
+  end
+
+  assign expr_enable = ~expr_disable_q;
+
   // STREAM COUNTERS
 
   logic [31:0] word_count_q;
@@ -199,6 +217,9 @@ module top_config #(
   // READ DATA
 
   logic [31:0] local_rdata;
+  logic        is_enable;
+
+  assign is_enable = access_addr_q == 16'h0008;
 
   always_comb begin
     case (access_addr_q[2:0])
@@ -239,7 +260,15 @@ module top_config #(
   // register port side may be sampling it.
   always_ff @(posedge clk) begin
     if (decode_local) begin
-      rdata_hold <= (access_write_q | ~is_local) ? 32'd0 : local_rdata;
+      if (access_write_q) begin
+        rdata_hold <= 32'd0;
+      end else if (is_local) begin
+        rdata_hold <= local_rdata;
+      end else if (is_enable) begin
+        rdata_hold <= {28'd0, expr_enable};
+      end else begin
+        rdata_hold <= 32'd0;
+      end
     end else if (finish_lane) begin
       rdata_hold <= access_write_q ? 32'd0 : cfg_rdata_q[read_lane_q];
     end

@@ -12,7 +12,9 @@ module top_merge (
   output logic [63:0]      match_data,
 
   output logic             merge_empty,
-  output logic             record_sent
+  output logic             record_sent,
+
+  input  logic [3:0]       expr_enable
 );
 
   // LANE RECORD REGISTERS
@@ -102,6 +104,21 @@ module top_merge (
     end
   end
 
+  // EXPRESSION MASK
+
+  // A record is masked as it leaves its lane buffer. One left with no flag is
+  // dropped there, unless it is a heartbeat, and still frees its entry and
+  // returns its credit.
+  logic [31:0] flag_mask;
+  logic [63:0] send_data;
+  logic        heartbeat;
+  logic        send_record;
+
+  assign flag_mask = {{8{expr_enable[3]}}, {8{expr_enable[2]}}, {8{expr_enable[1]}}, {8{expr_enable[0]}}};
+  assign send_data = {grant_data[63:32], grant_data[31:0] & flag_mask};
+  assign heartbeat = grant_data[61:32] == 30'd0;
+  assign send_record = take_record & ((send_data[31:0] != 32'd0) | heartbeat);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_q <= '0;
@@ -128,13 +145,13 @@ module top_merge (
         skid_valid_q <= 1'b0;
       end
     end else if (output_free) begin
-      match_valid_q <= take_record;
+      match_valid_q <= send_record;
       if (take_record) begin
-        match_data_q <= grant_data;
+        match_data_q <= send_data;
       end
     end else if (take_record) begin
-      skid_valid_q <= 1'b1;
-      skid_data_q <= grant_data;
+      skid_valid_q <= send_record;
+      skid_data_q <= send_data;
     end
   end
 
