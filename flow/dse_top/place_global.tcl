@@ -11,7 +11,9 @@ source $::env(TOP_LAYOUT_HOOKS)
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # SCAN CHAINS
-# The top's own chains are stitched by where the first placement put the flops, then the cells settle again.
+# The top's own chains are stitched by where the first placement put the flops, then the cells settle again. The
+# second pass is not timing-driven, since it only settles the cells around the chains: timing-driven, it chased
+# misses of the half-settled placement, lengthened the wires by 13% and overflowed the spine's routes.
 top_scan_stitch $top_chains $scan_in_port $scan_out_port $scan_out_buffer $scan_band $first_stages
 global_connect
 
@@ -24,7 +26,7 @@ foreach term [[ord::get_db_block] getBTerms] {
         $net setDoNotTouch 1
     }
 }
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -density $place_density -random_seed $place_seed
 
 # Placement pulls the buffers of the side ports toward their logic, which leaves long wires on the port nets.
 # Each goes back to its pin, and legalization finds it a site there.

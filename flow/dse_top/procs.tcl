@@ -724,6 +724,15 @@ proc clear_route_report {file} {
     file delete -force $file
 }
 
+# The router keeps its overflow markers in the database and writes them into the next route's report, even when
+# that route has no overflow, so they are removed ahead of a new whole route.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 proc check_route_overflow {file} {
     if {![file exists $file]} {
         puts "check: the global route has no overflow"

@@ -47,6 +47,15 @@ global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
+
+# Incremental routing keeps the routes around the repairs, and can leave a track or two of overflow in the spine.
+# The whole route is then taken again, with every net free to detour: the top's paths have over a nanosecond in
+# hand, which a detour of a few hundred microns does not use up.
+if {[file exists $congestion]} {
+    clear_route_report $congestion
+    clear_route_markers
+    global_route -congestion_report_file $congestion -critical_nets_percentage 0 -verbose
+}
 check_route_overflow $congestion
 global_connect
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
