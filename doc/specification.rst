@@ -126,11 +126,12 @@ were all dropped gives no record, apart from the heartbeat below.
 
 Within a lane, records keep symbol order. Between lanes the order is free.
 
-From release 1.1 the register EXPR_ENABLE can disable any of the four
-expressions during a stream. The top then clears a disabled expression's
-eight flags in every record and drops a record that is left with no flag,
-unless it is a heartbeat. The interface note gives the register and the cycle
-from which a write applies.
+The register EXPR_ENABLE can disable any of the four expressions during a
+stream, for example one that floods the host, without stopping the stream or
+rewriting its table. The top clears a disabled expression's eight flags in
+every record and drops a record that is left with no flag, unless it is a
+heartbeat. The interface note gives the register and the window in which a
+write applies.
 
 Heartbeat
 ---------
@@ -220,6 +221,9 @@ The expression mask is applied where the merge takes a record from its lane
 buffers, so one copy of the logic serves all four lanes. A dropped record
 still takes its merge cycle, frees its entry and returns its credit, and since
 the lanes need at most half of the stream the lost cycle costs no throughput.
+The register map holds EXPR_ENABLE as four disable bits, so that the core
+reset enables every expression with the plain reset flops of the rest of the
+map.
 
 Register port
 -------------
@@ -267,9 +271,9 @@ Clock trees
 Each level builds its own trees, and the top's ``clk`` tree reaches the four
 lane clock pins within a few picoseconds of each other. The figures are
 insertion delays from the clock port to every register and SRAM clock pin,
-from the clock report of the recorded sign-off run at commit 98f43da (``make
-clock-report``, with the sign-off run's parasitics). Both modes give the same
-trees.
+from the clock report of the recorded sign-off run of release 1.0's layouts
+at commit 98f43da (``make clock-report``, with the sign-off run's
+parasitics). Both modes give the same trees.
 
 =========  ======  ============================  ============================
 Clock      Corner  Lane alone: insertion, skew   Both levels: insertion, skew
@@ -558,18 +562,18 @@ Peak load is a full-rate search with all four expressions active in every
 lane, both capture ports busy and half the pass-through bits toggling each
 cycle. We estimate about 85 mW for the SRAMs from their Liberty energies at
 the peak access rates and about 65 mW for the logic, 150 mW in all. That is
-125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. The workload
-run's throughput window gives 160.8 mW at the typical corner (34.1 mW a lane),
-which is 134 mA a rail and 167.5 mA at 1.25 times.
+125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. In release 1.0's
+sign-off run the workload's throughput window gives 160.8 mW at the typical
+corner (34.1 mW a lane), which is 134 mA a rail and 167.5 mA at 1.25 times.
 
 Supply enters at five taps per rail on TopMetal2, at x = W/10, 3W/10, W/2,
 7W/10 and 9W/10 on the north, south, north, south and north edges. We take
 five taps per rail as five in all, which is the harder case. Each edge feeds
 about half the load, so the two south taps carry about 31 mA each at peak and
 39 mA at 1.25 times, against 32 mA for an even split. We size every south
-landing for 40 mA from the allowances below. The solved current map gives the
-two south VSS taps 52 mA each at peak (65 mA at 1.25 times), since the lanes'
-VSS pins lie nearer the south edge. Their landings are wider than the 40 mA
+landing for 40 mA from the allowances below. The solved current map of
+release 1.0 gives the two south VSS taps 52 mA each at peak (65 mA at 1.25
+times), since the lanes' VSS pins lie nearer the south edge. Their landings are wider than the 40 mA
 case needs and stand at 13% of the TopVia2 and TopMetal2 bars and 38% of the
 TopMetal1 bar.
 
@@ -630,8 +634,11 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit e20a4f5. A later RTL change needs a reason from
-a report, a review or a failing test. The frozen outline is below, from the
-routed layouts that passed sign-off.
+a report, a review or a failing test. The one change since then is the
+expression enable in the register map and the merge, carried in the RTL from
+commit 95c03f7, whose reason and history are in the release notes. The frozen
+outline is below, from the routed layouts that passed sign-off, and release
+2.0 keeps it.
 
 ==========================  ======================================
 Item                        Size
@@ -643,92 +650,59 @@ spine                       143.64 um
 channels                    39.84 um
 ==========================  ======================================
 
-ECO 1: expression enable
-========================
+Spare cells
+===========
 
-Release 1.1 adds EXPR_ENABLE (see Records above and the interface note) as a
-functional ECO on release 1.0's routed top, because the request came after
-hand-off. The lanes, the block's pins and outline and its LEF stay as
-released.
+Both levels carry spare cells, so that a small fix of a few gates and one
+register can be made in metal alone after mask release. A spare group holds
+the cells below, 192 um2 in all.
 
-Change
-------
+=====================  =====  ==============================================
+Master                 Count  Connection
+=====================  =====  ==============================================
+``sg13g2_inv_2``       2      inputs on the group's tielo, output open
+``sg13g2_nand2_1``     2      as above
+``sg13g2_nor2_1``      2      as above
+``sg13g2_a21oi_1``     1      as above
+``sg13g2_o21ai_1``     1      as above
+``sg13g2_mux2_1``      1      as above
+``sg13g2_xor2_1``      1      as above
+``sg13g2_buf_4``       1      as above
+``sg13g2_sdfrbp_1``    1      D on tielo, RESET_B on tiehi, clock from a
+                              nearby leaf, scan pins in a chain
+``sg13g2_tielo``       1      the group's own
+``sg13g2_tiehi``       1      the group's own
+=====================  =====  ==============================================
 
-The released RTL, testbench and flow scripts stay as they are, so make still
-rebuilds release 1.0. The change is a patch to the RTL and a patch to the
-testbench in ``eco/``, which make applies to a copy of the sources. In the top
-it touches three files.
+The lane has 32 groups, about 1.3% of its standard-cell area, and the top has
+40, about 2.6% of its own. The groups stand on a grid over the standard-cell
+rows, at most about 200 um from any cell of the level's logic and never inside
+an SRAM halo. In the top they are spread along the spine, with more near the
+merge, the register map and the feed. The spare gates are created after global
+placement and kept from removal and resizing. The spare flops are left free,
+so that the clock tree builder can connect them.
 
-* ``top_config`` holds the register as four disable bits, so that the core
-  reset enables every expression with the plain reset flops that the rest of
-  the map uses, and returns it on reads of 0x0008.
-* ``top_merge`` masks the record that it takes from a lane buffer, before the
-  match stream register and the skid register, and sends it only when a flag
-  is left or it is a heartbeat. The buffer pop, the credit and the round-robin
-  choice are unchanged, so a dropped record frees its entry like a sent one.
-* ``dse_top`` connects the enables from one to the other.
+Each spare flop takes the clock of the logic around it from a nearby leaf and
+is stitched into a chain of that clock, so a fix that uses it leaves every
+chain as it is. Every spare flop of the lane is on ``clk``. In the top the two
+groups beside ``top_regs`` have their flop on ``reg_clk`` in the ``reg_clk``
+chain, and every other spare flop is on ``clk``. The scan ports and the number
+of chains do not change.
 
-The change alters the next state of 70 registers and adds four:
-``u_merge.match_valid_q``, ``u_merge.skid_valid_q``, bits [31:0] of
-``u_merge.match_data_q`` and ``u_merge.skid_data_q``, bits [3:0] of
-``u_config.rdata_hold``, and the new ``u_config.expr_disable_q[3:0]``. The
-upper halves of the match and skid registers keep their enables and data,
-because a dropped record may load them while ``match_valid`` stays low.
+The lane outline is still derived from the function's cells and macros at
+52%, so the outline does not change, and the floorplan figures give
+utilization without and with the spares. A spare-cell table for each level
+(instance, master, group, location and clock) is generated from the final DEF
+and handed off with the other views.
 
-Implementation
---------------
-
-The patched copy is synthesized with the release's script and settings. The
-changed registers' fan-in cones, back to register outputs and ports, are
-copied from that netlist into the released routed database, and gates that
-then drive nothing are swept. The new cells are placed in the spine next to
-the cells they connect to, near the merge and the register map. Every cell of
-the released layout is locked around each detailed placement, whatever its
-master, and is kept from resizing while timing is repaired, so repair only adds
-buffers and sizes new cells. The changed nets are routed again incrementally,
-and setup and hold are repaired to the flow's margins on extracted wires. The
-four new flops are scan flops on ``clk`` and join one of the top's chains on
-``clk``. The ECO's netlist must be proved equal to the synthesized patched copy
-before the final layout is written.
-
-The sign-off level ``dse_top_eco1`` has its own configuration with the top's
-limits. Its frozen table compares the final layout with release 1.0's routed
-top and keeps the pins, the pin order, the outline and the placement of every
-cell that was not swept.
-
-ECO targets
------------
-
-The targets below were set from the plan before the ECO was run. In release
-1.0's synthesis the cones of the 70 changed registers hold 872 cells, 145 of
-them buffers. The mask adds about 100 cells (32 AND gates, the flag and
-heartbeat trees, the register and its read path), so we expect about 1,000
-cells in the copied cones and most of the old cones to be swept. Each copied
-cell adds a net, and the nets of the cones' leaves (the record buffer entries,
-the pointers and the round-robin state) change their loads.
-
-==========================  ======================================
-Figure                      Target
-==========================  ======================================
-cells added                 at most 1,250 (cones and repair buffers)
-cells moved                 0
-cells resized               0 among the released cells
-nets rerouted               at most 2,500
-limits                      those of the top, unchanged
-==========================  ======================================
-
-The ECO reused routed nets of equal function where its cones meet the released
-logic, so it copied 184 gates rather than about 1,000. It added 775 cells, most
-of them buffers for the new valid logic, which reads the record select across
-the spine, and moved or resized none of the released cells. It rerouted 2195
-nets as sign-off counts them. A first route of the changed nets let the router
-move the wires of 1357 unchanged nets in the congested middle of the spine and
-rerouted 2755; the ECO's route now holds the wires of every unchanged net and
-gives them back only where the router must reach a pin or clear a violation
-(ECO 1 record, release 1.1 sign-off at 65265a6).
-
-Release 1.0 has no spare cells, so after mask release no change can be made in
-metal alone. Adding spare cells is not part of release 1.1.
+Clock nets above the leaves route on a double-spacing non-default rule at
+both levels, so that a later metal change cannot take the tracks beside them.
+The tree is still built without a rule, because repair after the tree can stop
+on a rule that the tree builder sets. The rule is therefore assigned to the
+non-leaf clock nets after the clock stage's repair and before global routing.
+Leaf nets keep the default rule. Hold repair after the tree and after routing
+times mode func and mode shift, so no end of either mode is left under the
+flow's hold floor.
 
 Test
 ====
@@ -780,7 +754,7 @@ heartbeat       segment numbers across a multiple of 2^24 and across the 26-bit
 stall_resume    a full lane queue holds before the last step of a group and
                 nowhere else, with the resume latencies at the ports and
                 HOLD_COUNT checked to the cycle
-expr_enable     release 1.1 only: each expression disabled alone and all four
+expr_enable     each expression disabled alone and all four
                 over a dense stream from a heartbeat segment, writes in
                 mid-stream under ``match_ready`` back-pressure and cut by
                 ``reg_rst_n``, each record checked for the value that applies,
@@ -789,11 +763,9 @@ expr_enable     release 1.1 only: each expression disabled alone and all four
                 ``FIGURE masked_new_symbols_per_cycle`` and must give 3.75
 ==============  ==============================================================
 
-The testbench of release 1.1 is release 1.0's with the patch in ``eco/``. Every
-release 1.0 run is kept as it is, except that the start run reads 0x0009 as an
-unmapped address in place of 0x0008, which now holds EXPR_ENABLE. The run
-``expr_enable`` is added, so the patched bench has twelve runs, and the
-reference model masks the expected records for each value of EXPR_ENABLE.
+The start run also writes six unmapped addresses and reads them back as 0,
+the lowest of them 0x0009, next to EXPR_ENABLE. The reference model masks the
+expected records for each value of EXPR_ENABLE.
 
 A lane testbench drives one lane through its own ports and models the top's
 four record buffer entries. Its run credits returns credits slowly, so that
