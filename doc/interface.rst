@@ -223,8 +223,7 @@ Address          Name            Access  Reset         Contents
 0x0006           RECORD_COUNT    RO      0             match records sent since START, wraps
 0x0007           HOLD_COUNT      RO      0             cycles with RUNNING, ``mem_valid`` 1 and
                                                        ``mem_ready`` 0 since START, wraps
-0x0008           EXPR_ENABLE     RW      0x0000_000F   [3:0] expressions 0 to 3 enabled, from
-                                                       release 1.1 (unmapped in release 1.0)
+0x0008           EXPR_ENABLE     RW      0x0000_000F   [3:0] expressions 0 to 3 enabled
 0x1000-0x1FFF    RULE            RW      0             rule fields, below
 0x8000-0xBFFF    TABLE           RW      none          table halves, below
 others                           \-      reads 0       writes ignored
@@ -308,8 +307,9 @@ takes effect within a bounded window at the match port:
   its skid register,
 * records in between can carry either value.
 
-With EXPR_ENABLE at 0x0000_000F the block behaves as release 1.0, apart from
-address 0x0008, which no longer reads as unmapped.
+With EXPR_ENABLE at 0x0000_000F no flag is cleared and no record is dropped,
+so the block behaves as release 1.0, apart from address 0x0008, which was
+unmapped there.
 
 START
 -----
