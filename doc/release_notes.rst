@@ -1,0 +1,176 @@
+===========================
+Bentbill-DSE release notes
+===========================
+
+Bentbill-DSE is handed off as the hard block ``dse_top``, which holds four
+placed copies of the lane partition ``dse_lane``. Every release keeps the
+pins, pin order and outline of release 1.0 and signs off against the same
+locked limits. A release is rebuilt from a clean checkout of its own
+commit with ``make signoff``, which also writes its hand-off views.
+
+=======  =======================================  ============================
+Release  Commit                                   Block handed off
+=======  =======================================  ============================
+2.0      (commit given in the README)             ``dse_top``
+1.1      65265a6                                  ``dse_top_eco1``
+1.0      d7c27bc                                  ``dse_top``
+=======  =======================================  ============================
+
+Release 2.0
+===========
+
+Release 2.0 is a new base revision with the function of release 1.1. It lays
+out both levels again from the RTL, with spare cells, so that a later fix can
+be made in metal alone.
+
+What changed
+------------
+
+* The expression enable (register EXPR_ENABLE and the record mask of the
+  merge) is carried in ``rtl/`` and ``tb/`` from commit 95c03f7, so synthesis
+  and placement build the new valid logic beside the record select. The run
+  ``expr_enable`` is an ordinary run of the testbench.
+* The sign-off level ``dse_top_eco1``, its patches, configuration, limits and
+  committed views leave the tree. ``make signoff`` builds and signs off
+  ``dse_lane`` and ``dse_top``, and the lock holds only their limits,
+  unchanged. Releases 1.0 and 1.1 are rebuilt from their own commits.
+* Spare cells at both levels: 32 groups in each lane and 40 in the top, each
+  with its own tie cells and one scan flop. In the top the spare flops of the
+  two groups beside ``top_regs`` are on ``reg_clk`` and every other one is on
+  ``clk``. A spare-cell table of each level is handed off with the other
+  views.
+* Clock nets above the leaves route on a double-spacing non-default rule at
+  both levels, assigned after the clock stage's repair and before global
+  routing.
+* Hold repair times mode shift as well as mode func.
+* The testbench gains checks of rule read-back and rule priority, which other
+  mutant draws showed to be missing in release 1.1.
+* Release 1.0's abstracts are kept with the views, and the hand-off names
+  every difference of each level's LEF from them.
+
+Why
+---
+
+Releases 1.0 and 1.1 have no spare cells, so after mask release no change
+could be made in metal alone. ECO 1 also cost the top most of its setup
+margin, because its new valid logic reads the released record select across
+the spine through a released gate that the ECO could not resize. Built from
+the RTL, that logic can be placed beside the select. ECO 1's new wires also took
+free tracks beside held clock wires, which made the clock later and doubled
+its skew at the top's flops. The clock rule keeps those tracks free for any
+later change. The ECO's repair timed mode func only and left a scan output
+under the flow's hold floor in mode shift, so repair now times both modes.
+
+The plan of release 2.0 was reviewed before the layout work, and two faults
+were fixed (R2-1 and R2-2 in the design review table). Release 2.0's figures
+against releases 1.0 and 1.1 come from its release run and are given in the
+README.
+
+Release 1.1
+===========
+
+Release 1.1 added the register EXPR_ENABLE at word address 0x0008, which lets
+software silence an expression in the middle of a stream, for example one
+that floods the host and holds the memory stream through back-pressure,
+without stopping the stream or rewriting its table. The request came after
+hand-off, so the change was made as a functional ECO (ECO 1) on release 1.0's
+routed top. The lanes, the pins, the outline and the abstract stayed as
+released.
+
+How it was built
+----------------
+
+* The released RTL, testbench and flow stayed as they were and still built
+  release 1.0. The change was a patch to the RTL and one to the testbench,
+  which make applied to a copy of the sources. The patched bench added the
+  run ``expr_enable``, twelve runs in all.
+* The change altered the next state of 70 registers and added four: the match
+  and skid valid registers, bits [31:0] of the match and skid data registers,
+  bits [3:0] of the register port's read-data holding register, and the new
+  ``u_config.expr_disable_q[3:0]``.
+* The patched copy was synthesized, the changed registers' fan-in cones were
+  copied into the routed top's database and the dead gates swept. The new
+  cells were placed in the spine with every released cell locked and kept
+  from resizing, and the changed nets were routed round the held wires of
+  every other net. The result was proved equal to the synthesized copy.
+* The four new flops joined top chain 17, which grew from 1297 to 1301 flops.
+* The sign-off level ``dse_top_eco1`` had its own configuration with the
+  top's limits, a frozen table against release 1.0's routed top, and the
+  ECO's own targets.
+* The block's timing models gained a set for mode shift.
+
+The first release run, at 15ba045, missed the ECO's target of 2,500 rerouted
+nets with 2755, because the router moved the wires of 1357 unchanged nets in
+the middle of the spine. Holding the wires of every unchanged net during the
+route closed it.
+
+Figures
+-------
+
+From the sign-off run of release 1.1 at 65265a6 and from the run records
+*ECO 1 on the routed top*, *Sign-off of release 1.1* and *Hand-off of ECO 1,
+and timing models in mode shift*. The model figure is the largest over the
+corners.
+
+==============================================  ===============  ===============
+Figure                                          Release 1.0      Release 1.1
+==============================================  ===============  ===============
+Top setup slack at sign-off, all modes (ns)     +1.250           +0.127
+Top hold slack at sign-off, all modes (ns)      +0.134           +0.135
+clk skew at the top's flops, slow (ns)          0.185            0.392
+Mean clk arrival at the top's flops, slow (ns)  2.714            3.038
+clk tree nets, capacitance at fast (pF)         8.09             9.27
+Model less flat hold at ``pass_in`` (ps)        12.2             18.7
+Top power at the peak workload (mW)             160.8            161.3
+Longest scan chain (flops)                      1297             1301
+ECO cells added, removed, moved, resized                         775, 136, 0, 0
+ECO nets rerouted                                                2195
+==============================================  ===============  ===============
+
+The ECO's targets were at most 1,250 cells added, 2,500 nets rerouted and no
+released cell moved or resized. The abstract was byte for byte release 1.0's.
+``make signoff`` from a clean checkout of 65265a6 gave SIGNOFF PASS with the
+release bars on ``dse_lane``, on ``dse_top`` (release 1.0 as still built) and
+on ``dse_top_eco1``, and all 29 of the project's own checks passed.
+
+Known weaknesses
+----------------
+
+* Setup fell from +1.250 to +0.127 ns. The new valid logic reads the released
+  record select across the spine, and a released ``nor2_1`` that the ECO kept
+  at its size drives a new load there in 1.18 ns.
+* The changed nets took free tracks beside held clock wires, which raised the
+  clock net capacitance and doubled the ``clk`` skew at the top's flops. The
+  port registers stayed within 0.197 ns of the mean arrival against the limit
+  of 0.5 ns.
+* The ECO's timing model read 18.7 ps more hold slack than flat timing at
+  ``pass_in``, inside the model check's tolerance of 20 ps, so hold there had
+  to be taken from flat timing.
+* In the flow's own constraints, hold at ``scan_out[17]`` in mode shift was
+  +0.101 ns at fast, under the flow's floor of 0.14 ns, because the ECO's
+  repair timed mode func only. Sign-off read +0.135 ns over all modes.
+* There were no spare cells.
+
+Release 1.0
+===========
+
+Release 1.0 is the first release of the block as specified, with the RTL
+frozen from commit e20a4f5 and 21 rules per expression. ``make signoff`` from
+a clean checkout of d7c27bc rebuilt both levels and their hand-off views byte
+for byte equal to the recorded run at 98f43da and gave SIGNOFF PASS with the
+release bars on ``dse_lane`` and ``dse_top``, with all 18 of the project's own
+checks passing (run record *Sign-off and release 1.0*).
+
+==========================================  ================
+Figure                                      Release 1.0
+==========================================  ================
+Lane setup slack, slow (ns)                 +0.970
+Lane hold slack, fast (ns)                  +0.122
+Top setup slack, slow (ns)                  +1.250
+Top hold slack, fast (ns)                   +0.134
+Top power at the peak workload (mW)         160.8
+Die                                         4018.08 x 2509.92 um
+==========================================  ================
+
+Release 1.0 has no spare cells. Fill and density are left to the chip, and
+the SRAMs are the kit's black boxes in DRC and LVS.
