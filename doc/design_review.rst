@@ -6,7 +6,9 @@ The plan was reviewed against the block requirements before design work, by
 working concrete cases through it and recomputing its budgets. Every finding
 below was shown with a failing case, and the plan was fixed before the RTL
 was written. DR-8 to DR-11 came from a second pass over resets, stream starts
-and long runs. The specification holds the fixed design.
+and long runs. The specification holds the fixed design. Later changes to the
+architecture were reviewed the same way, and their findings follow the notes
+below.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +129,16 @@ Notes that needed no fix
 ECO 1: expression enable
 ========================
 
-The ECO's plan was reviewed against the requirements and the released
+Release 1.1 added EXPR_ENABLE as a functional ECO on release 1.0's routed
+top. The ECO's plan was reviewed against the requirements and the released
 specification, interface and top RTL (merge, register map and crossing) before
 the patch was written. One fault was shown, ECO1-1. The rows after it are the
 ECO's own cases, with the test or check that covers each.
+
+The rows are kept as the record of that review. Release 2.0 carries the
+change in the RTL and lays out the top again, so ECO1-1 applied to release
+1.1's layout alone. The cases ECO1-2 to ECO1-8 are functional and stay
+covered by the ``expr_enable`` run and the other runs of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +161,9 @@ ECO's own cases, with the test or check that covers each.
        must still be resized is listed with its reason in the frozen table's
        exceptions.
      - ``frozen`` check of ``dse_top_eco1`` with placement and clock tree kept,
-       which passed in the release 1.1 run, and the ECO record's counts of
-       cells moved and resized (0 and 0, so no released cell is excepted for
-       a new size)
+       which passed in the release 1.1 run (release 1.1 only), and the ECO
+       record's counts of cells moved and resized (0 and 0, so no released
+       cell is excepted for a new size)
    * - ECO1-2
      - A disabled expression's flags must be cleared in every record, in any
        of the four flag bytes and from any lane.
@@ -205,5 +213,66 @@ ECO's own cases, with the test or check that covers each.
      - With EXPR_ENABLE at 0x0000_000F the block must behave as release 1.0.
      - \-
      - The mask passes every flag and drops nothing.
-     - every release 1.0 run on the patched design, with the unmapped-address
-       check moved from 0x0008 to another unmapped address
+     - every release 1.0 run on the design with EXPR_ENABLE, with the
+       unmapped-address check moved from 0x0008 to 0x0009
+
+Release 2.0: spare-cell base
+============================
+
+The plan of release 2.0 was reviewed against the requirements and the
+released flow, constraints, own checks and run records before the layout
+work. Two faults were shown. The spare area and its share at both levels, the
+lane outline and starting utilization, tie fanout, the tied D pins,
+equivalence with spare flops, the tree builder with free spare flops, the scan
+trace, power, IR drop, current density, the spine's tracks, the lock and the
+move of ECO 1 into the RTL held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Both trees are built without a non-default rule, because repair after
+       the tree can stop on a rule that the tree builder sets. The plan set
+       the double-spacing rule on every non-leaf clock net before the clock
+       stage's repair. That puts the lane's clock stage, the top's
+       global-route repair and the routed repair in the same case, and
+       ``make signoff`` reaches GDS at neither level.
+     - high
+     - The tree is still built without a rule. The rule is created and
+       assigned to the non-leaf clock nets after the clock stage's repair and
+       before global routing, and is adopted only after one trial passes every
+       later repair at both levels.
+     - the trial run at both levels in the clock tree record, with ``clk``
+       skew and clock net capacitance against release 1.0
+   * - R2-2
+     - All 40 spare flops of the top sat on ``clk`` leaves in ``clk`` chains.
+       A later metal fix in ``top_regs`` that needs a register (a third
+       acknowledge stage, say) must move a spare's clock to ``reg_clk``. The
+       scan shift check then fails on a chain that crosses clocks, and in
+       shift the ``reg_clk`` flop launches about 0.9 ns ahead of the ``clk``
+       flop it feeds, which sign-off does not see because hold between the
+       clocks is false in every mode.
+     - medium
+     - In the two groups beside ``top_regs`` the spare flop is on ``reg_clk``
+       and stitched into the ``reg_clk`` chain. Every other spare flop is on
+       ``clk``.
+     - scan shift check on the final netlist, and the clock column of the
+       spare-cell table
+
+Corrected cause
+---------------
+
+The plan gave ECO 1's setup loss to new wires beside held clock wires. The
+run record *ECO 1 on the routed top* gives it to the new valid logic, which
+reads the released record select across the spine through a released
+``nor2_1`` kept at its size. The coupling beside the clock wires made the
+clock later and doubled its skew. The plan now names both causes. Carrying the
+change in the RTL addresses the setup loss, and the clock rule addresses the
+coupling. This was a correction of the plan's reasoning, not a fault, and
+needed no fix of its own.
