@@ -28,9 +28,10 @@ Release 1.1
 ===========
 
 Release 1.1 is release 1.0's block with ECO 1, which adds the register EXPR_ENABLE at word address
-0x0008 (see the interface description) and masks the match records with it. The views to integrate are
-those of the ECO level, ``build/handoff/dse_top_eco1`` from ``make handoff``, with the text views
-committed in ``views/dse_top_eco1``. The cell is still ``dse_top``. For integration the ECO changes the
+0x0008 (see the interface description) and masks the match records with it. Its views came from the ECO
+level ``dse_top_eco1``, and the cell was still ``dse_top``. From release 2.0 the block to integrate is
+``dse_top`` itself, whose views ``make handoff`` writes into ``build/handoff/dse_top``, with the text
+views committed in ``views/dse_top``. For integration the ECO changes the
 following, and every section below that gives release 1.0's figures holds for release 1.1 unless it is
 named here. The figures come from the whole sign-off run of the ECO level on the build of 67f3a70, with
 the clock report and ``make power-results`` on its outputs; the release run at 65265a6 rebuilt the same
@@ -53,8 +54,8 @@ layout byte for byte and signed it off.
   and 65.7 mA (VSS, south) at 1.25 times peak.
 * Release 1.0 has no spare cells, and neither has release 1.1. After mask release no change can be made
   in metal alone, and any later change needs a base-layer ECO.
-* ``dse_top_eco1`` is signed off (SIGNOFF PASS in the release run of release 1.1, see the README's
-  status).
+* ``dse_top_eco1`` was signed off (SIGNOFF PASS in the release run of release 1.1, see the release
+  notes).
 
 Outline and orientation
 =======================
