@@ -700,9 +700,8 @@ both levels, so that a later metal change cannot take the tracks beside them.
 The tree is still built without a rule, because repair after the tree can stop
 on a rule that the tree builder sets. The rule is therefore assigned to the
 non-leaf clock nets after the clock stage's repair and before global routing.
-Leaf nets keep the default rule. Hold repair after the tree and after routing
-times mode func and mode shift, so no end of either mode is left under the
-flow's hold floor.
+Leaf nets keep the default rule. The flow's hold repair times mode func and
+mode shift, so no end of either mode is left under the flow's hold floor.
 
 Test
 ====
@@ -714,7 +713,8 @@ Flops are mux-D scan flops (``sg13g2_sdfrbp_1``). Clock gates are
 ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable. A
 lane has four chains. The top brings each lane chain to its own scan port and
 adds two chains on ``clk`` and one on ``reg_clk``, so that no chain crosses a
-clock and none ends on a synchroniser's first stage. SRAM BIST pins are tied
+clock and none ends on a synchroniser's first stage. Spare flops join a chain
+of their own clock. SRAM BIST pins are tied
 inactive.
 
 Testbench
