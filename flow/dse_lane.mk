@@ -136,7 +136,7 @@ $(LANE)/7_route.odb: $(LANE)/stamps/route
 # ECO
 # Routed timing at every corner on extracted wires, and a repair of whatever still fails there.
 $(LANE)/stamps/eco: $(LANE)/7_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/dse_lane/eco.tcl flow/lib/parasitics.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/dse_lane/eco.tcl flow/lib/parasitics.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
 
 $(LANE)/8_eco.odb: private export FLOW_INPUT := $(LANE)/7_route.odb
 $(LANE)/8_eco.odb: private export FLOW_OUTPUT := $(LANE)/8_eco

@@ -13,7 +13,8 @@ extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_stage_timing $::env(FLOW_REPORTS) route $transition_bank $capture_bank
 
 # MARGINS
-# Setup or hold at a corner under its margin, or a limit that fails.
+# Setup or hold at a corner under its margin in mode func, or a limit that fails. Hold in mode shift is counted
+# apart.
 proc repair_count {setup_margin hold_margin} {
     set count 0
     foreach scene [sta::scenes] {
@@ -27,7 +28,8 @@ proc repair_count {setup_margin hold_margin} {
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     expr {$count + [regexp -all -line {\(VIOLATED\)} $limits]}
 }
-set repairs [repair_count $routed_setup_margin $hold_margin]
+report_mode_timing $::env(FLOW_REPORTS)/route_modes.txt {func shift}
+set repairs [expr {[repair_count $routed_setup_margin $hold_margin] + [mode_hold_violations shift $hold_margin]}]
 puts "eco: $repairs corners or limits to repair on the routed lane"
 
 # REPAIR
@@ -39,6 +41,9 @@ if {$repairs} {
     repair_design
     repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    read_mode_constraints shift
+    repair_timing -hold -hold_margin $hold_margin
+    read_mode_constraints func
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -verbose 1

@@ -32,6 +32,13 @@ estimate_parasitics -placement
 repair_design_margins $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# HOLD IN SHIFT
+# Scan shift holds scan enable at 1 and runs at 25 MHz, so its hold ends are repaired in that mode too. The
+# session then goes back to mode func.
+read_mode_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints func
 detailed_placement
 check_placement -verbose
 global_connect

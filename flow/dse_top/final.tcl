@@ -31,6 +31,7 @@ set faults [wiring_faults]
 extract_corners $::env(FINAL_DIR)/parasitics $design $rc_spread
 report_top_stage $::env(FLOW_REPORTS) $lane_cell
 report_top_clocks $::env(FLOW_REPORTS)/clock_tree.txt $lane_cell
+report_mode_timing $::env(FLOW_REPORTS)/modes.txt {func shift}
 set summary [open $::env(FLOW_REPORTS)/route.txt w]
 puts $summary "router_violations $markers"
 puts $summary "antenna_violations $antennas"

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
@@ -39,6 +40,9 @@ global_route -start_incremental
 repair_design_margins $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints func
 detailed_placement
 global_route -end_incremental
 

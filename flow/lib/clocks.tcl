@@ -147,3 +147,34 @@ proc report_clock_tree {file corners macro_pin read_registers} {
     close $report
     puts [read [open $file]]
 }
+
+# MODES
+# The constraints of one mode take the place of the other's. Port delays and path exceptions are taken back
+# first, because the modes set them on different ports and a second reading only adds to the first.
+proc read_mode_constraints {mode} {
+    set ports [concat [all_inputs] [all_outputs]]
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+        unset_path_exceptions -from $clock
+        unset_path_exceptions -to $clock
+    }
+    unset_path_exceptions -from $ports
+    unset_path_exceptions -to $ports
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints $::env(SDC_FILE)
+    puts "constraints: mode $mode"
+}
+
+# Corners whose hold slack in a mode is under the floor. The session returns to mode func.
+proc mode_hold_violations {mode floor} {
+    read_mode_constraints $mode
+    set count 0
+    foreach scene [sta::scenes] {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $floor} {
+            incr count
+        }
+    }
+    read_mode_constraints func
+    return $count
+}

@@ -29,6 +29,7 @@ set faults [wiring_faults]
 # Each corner's SPEF goes to the views, and the timing is that of the final layout.
 set spefs [extract_corners $::env(SPEF_DIR) $design $rc_spread]
 report_stage_timing $::env(FLOW_REPORTS) final $transition_bank $capture_bank
+report_mode_timing $::env(FLOW_REPORTS)/final_modes.txt {func shift}
 set capture_macro [get_full_name [get_cells -filter "ref_name == $capture_bank"]]
 set capture_clock [get_pins $capture_macro/$capture_read_clock]
 report_clock_tree $::env(FLOW_REPORTS)/final_clock_tree.txt $::env(FLOW_CORNERS) $capture_clock \

@@ -127,3 +127,24 @@ proc report_stage_timing {dir stage transition_bank capture_bank} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_limits.txt
     puts [read [open $dir/${stage}_timing.txt]]
 }
+
+# MODES
+# Setup and hold at each corner in each mode, one row a corner and mode. The session ends in mode func.
+proc report_mode_timing {file modes} {
+    file mkdir [file dirname $file]
+    set summary [open $file w]
+    puts $summary [format "%-6s %-6s %11s %9s %11s %9s" mode corner setup_worst setup_tns hold_worst hold_tns]
+    foreach mode $modes {
+        read_mode_constraints $mode
+        foreach scene [sta::scenes] {
+            puts $summary [format "%-6s %-6s %11.3f %9.3f %11.3f %9.3f" $mode [$scene name] \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+        }
+    }
+    close $summary
+    read_mode_constraints func
+    puts [read [open $file]]
+}

@@ -19,6 +19,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints func
 detailed_placement
 global_route -end_incremental
 
