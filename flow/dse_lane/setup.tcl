@@ -92,6 +92,14 @@ set capture_advance 0.20            ;# aim for the capture bank's lead on its re
 set capture_advance_least 0.15      ;# the least lead that its read path budget allows
 set advance_buffer sg13g2_buf_2
 
+# CLOCK RULE
+# Clock trunks route at twice the layers' spacing, so that a later metal change cannot take the tracks beside
+# them. A trunk is a clock net that drives only the cells named here, and a net that reaches a flop or an SRAM
+# is a leaf.
+set clock_rule clock_trunk_spacing
+set clock_rule_spacing 2
+set clock_rule_loads {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_*}
+
 # REPAIR
 # One long net in ten extracts a quarter or more over the fitted values, mostly where it runs beside other long
 # wires on Metal5, which no estimate sees. Repair before routing therefore aims well past zero, and the routed

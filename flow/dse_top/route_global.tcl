@@ -23,6 +23,11 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# CLOCK RULE
+# The trunks take the rule only now, after the clock stage's repair, since repair can stop on a rule that the
+# tree builder sets.
+assign_clock_rule $clock_rule $clock_rule_spacing $clock_rule_loads
+
 # GLOBAL ROUTE
 # The route must close without overflow before any detailed routing.
 foreach {layer adjustment} $route_adjustments {

@@ -115,6 +115,14 @@ set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the
 set clock_tree_slew 0.11            ;# on every pin of the tree, routed wires add a quarter to the estimate
 set clock_wire_length 300           ;# um, the longest way between two cells of the tree, over the 4 mm spine
 
+# CLOCK RULE
+# Clock trunks route at twice the layers' spacing, so that a later metal change cannot take the tracks beside
+# them. A trunk is a clock net that drives only the cells named here. The net into a lane's clock pin counts
+# as a trunk, since the lane's own tree starts behind it, and a net that reaches a flop is a leaf.
+set clock_rule clock_trunk_spacing
+set clock_rule_spacing 2
+set clock_rule_loads {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* dse_lane}
+
 # REPAIR
 set setup_margin 0.05
 set hold_margin 0.08

@@ -178,3 +178,50 @@ proc mode_hold_violations {mode floor} {
     read_mode_constraints func
     return $count
 }
+
+# CLOCK TRUNKS
+# Clock nets above the leaves: every pin that such a net drives belongs to a cell matching one of the patterns,
+# which name the tree's buffers and inverters, the clock gates and any block with a tree of its own. A net that
+# reaches a flop or an SRAM clock pin is a leaf.
+proc clock_trunk_nets {load_patterns} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads 0
+        set above 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            incr loads
+            set master [[[$iterm getInst] getMaster] getName]
+            set known 0
+            foreach pattern $load_patterns {
+                if {[string match $pattern $master]} {
+                    set known 1
+                }
+            }
+            if {!$known} {
+                set above 0
+            }
+        }
+        if {$loads && $above} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# A rule of the layers' own widths and the spacing multiplied, given to the clock trunks. Returns the nets.
+proc assign_clock_rule {name spacing load_patterns} {
+    create_ndr -name $name -spacing *$spacing
+    set rule [[ord::get_db_block] findNonDefaultRule $name]
+    set trunks [clock_trunk_nets $load_patterns]
+    foreach net $trunks {
+        $net setNonDefaultRule $rule
+    }
+    puts "clock rule: $name with ${spacing}x spacing on [llength $trunks] clock trunk nets"
+    return $trunks
+}

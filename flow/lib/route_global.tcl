@@ -5,6 +5,11 @@ source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 
+# CLOCK RULE
+# The trunks take the rule only now, after the clock stage's repair, since repair can stop on a rule that the
+# tree builder sets.
+assign_clock_rule $clock_rule $clock_rule_spacing $clock_rule_loads
+
 # GLOBAL ROUTE
 # The route must close without overflow, since detailed routing would only spend hours on it.
 foreach {layer adjustment} $route_adjustments {
