@@ -44,3 +44,17 @@ clock-report:
 	@$(foreach level,lane top,$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
 	    $(call clock_session,$(level),$(mode),$(corner)))))
 	python3 scripts/clock/clock_summary.py $(clock_runs) --lanes "$(LANE_INSTANCES)" --out $(CLOCK_REPORT)
+
+# CLOCK TRUNKS
+# The trunks' rule, wire, capacitance and the tracks that the rule takes in the top's spine and channel, read
+# from each level's final DEF and its typical-corner parasitics from the flow's own extraction.
+.PHONY: clock-trunks
+clock-trunks: $(CLOCK_REPORT)/trunks_lane.txt $(CLOCK_REPORT)/trunks_top.txt
+
+$(CLOCK_REPORT)/trunks_lane.txt: $(BUILD)/dse_lane/final/dse_lane.def $(BUILD)/dse_lane/views/dse_lane_typ.spef scripts/clock/trunk_wires.py
+	@mkdir -p $(@D)
+	python3 scripts/clock/trunk_wires.py --def $< --spef $(BUILD)/dse_lane/views/dse_lane_typ.spef --out $@
+
+$(CLOCK_REPORT)/trunks_top.txt: $(BUILD)/dse_top/final/dse_top.def $(BUILD)/dse_top/final/parasitics/dse_top_typ.spef $(BUILD)/dse_lane/views/dse_lane.lef scripts/clock/trunk_wires.py
+	@mkdir -p $(@D)
+	python3 scripts/clock/trunk_wires.py --def $< --spef $(BUILD)/dse_top/final/parasitics/dse_top_typ.spef --lane-lef $(BUILD)/dse_lane/views/dse_lane.lef --out $@
