@@ -242,3 +242,164 @@ Not measured
   skew on hold checks differed, so path figures rest on the timer of record alone.
 - The arrival of each SRAM clock pin other than the earliest and the latest, and of each read register, is
   not in the report, so the lead of each read register was not read one by one.
+
+Release 2.0: trunk rule and hold in both modes
+----------------------------------------------
+
+In release 2.0 the clock trunks of both levels route on a double-spacing rule, and hold is repaired in
+both modes. A clock net is a trunk when every pin that it drives belongs to a tree buffer or inverter, a
+clock gate or, at the top, a lane's clock pin. A net that reaches a flop or an SRAM clock pin is a leaf. The
+trunks get the rule ``clock_trunk_spacing`` (the layers' own widths, twice their spacing) at the start of
+the global-route stage, after the clock stage's repair. The trees are still built with ``-apply_ndr none``,
+because repair after the tree can stop on a rule that the tree builder sets (ODB-0445).
+
+Every hold repair (clock stage, global-route stage, routed ECO) now runs in mode func and then again in mode
+shift, and the session returns to func for the checks and reports. A second reading of the constraints only
+adds to the first, and the two modes put port delays and exceptions on different ports, so these are taken
+back before the other mode is read. Each mode read this way gives the same slacks as a session that reads
+only that mode, to 3 ps. The routed ECOs count a shift corner under the hold floor as a violation.
+
+The trial ran on the release 2.0 RTL with commits ae3a4bd and 095c674. The lane ran through ``make
+lane-final lane-views``. The top's global route overflowed (see below), so the top's last four stages ran
+from its clock-stage database outside make, with the flow's own scripts and the overflow stop turned into a
+message. Figures come from the flow's own reports and extraction, with all three corners in one session.
+
+Table 5. The trial at both levels.
+
+======================================== ====================== ======================
+Figure                                   Lane                   Top
+======================================== ====================== ======================
+Trunk nets with the rule                 360 of 360             153 of 153
+ODB-0445 in any stage                    none                   none
+Global-route repair                      passed                 passed
+Routed ECO repair                        passed, one round      passed, one round
+Router violations at the final stage     0                      0
+Antenna violations at the final stage    0                      0
+Rule wire that the router tapered        985 um (at pins)       485 um (at pins)
+Rule wire beside a closer neighbour      0 of 60,220 um         0 of 28,460 um
+Global-route overflow (tracks)           33, all with free      49, stops the stage
+                                         tracks                 (with or without rule)
+======================================== ====================== ======================
+
+The global router gave up the rule on 11 of the top's trunks in its congested gcells (GRT-0273), but the
+nets keep the rule in the database and the detailed router routed them with it. ``make clock-trunks`` reads
+the final DEF and measures, for each straight rule wire on its layer, the length beside a wire of another
+net on the same layer that stands closer than the rule's spacing. Tapered pieces, vias, jogs and supply
+shapes are not measured. Given release 1.1's lane DEF with the rule's definition added, it found 1,562 um
+of trunk wire closer than the rule, so the measurement does find such wires.
+
+The top's overflow does not come from the rule. The same stage on the same clock-stage database without the
+rule overflowed by 49 tracks on 38 gcell edges, against 49 on 34 with it. It lies on Metal3 and Metal5 near
+y = 1325 um, at the spine's north edge, and is left open.
+
+Hold in both modes
+~~~~~~~~~~~~~~~~~~
+
+Table 6. Least hold slack at the fast corner (ns), from the flow's extraction of the final layouts. The
+floor is 0.10 ns at the lane (its hold margin) and 0.14 ns at the top (``eco_hold_floor``). The starting
+rows were read from the release 1.1 build with the same procedure that the final stages now run.
+
+=================================== ========== ========== =========================================
+Layout                              func       shift      Least shift end
+=================================== ========== ========== =========================================
+Lane, release 1.0 and 1.1           +0.129     +0.129
+Top, release 1.0                    +0.150     +0.134     under the top's floor
+Top, release 1.1                    +0.147     +0.126     ``scan_out[17]`` (sign-off read +0.101)
+Lane, release 2.0 trial             +0.129     +0.129
+Top, release 2.0 trial              +0.151     +0.151
+=================================== ========== ========== =========================================
+
+At the slow and typical corners the trial's top keeps +0.437 and +0.258 ns in both modes, and the lane
++0.370 and +0.224 ns. The shift repairs were small. At the lane they found nothing to repair at the clock and
+global-route stages, and padded 30 ends in the ECO. At the top they added 1 buffer at the clock stage, 13 at
+global route and 92 in the ECO, against 64, 298 and 803 in func.
+
+Insertion, skew and capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Table 7. Clock figures from the flow's final clock report (``clk`` of the lane, ``clk`` and ``reg_clk`` of
+the top's own flops, ns). Modes func and shift give the same arrivals, since no mux stands in either clock
+path, so one row serves both. Releases 1.0 and 1.1 have the same lane.
+
+======== ====== ===== ======================= ======================= =======================
+Clock    Corner Level Release 1.0             Release 1.1             Release 2.0 trial
+                      min, max, mean (skew)   min, max, mean (skew)   min, max, mean (skew)
+======== ====== ===== ======================= ======================= =======================
+clk      slow   lane  1.160, 1.588, 1.399     same as 1.0             1.146, 1.566, 1.383
+                      (0.428)                                         (0.420)
+clk      typ    lane  0.734, 0.978, 0.872     same as 1.0             0.727, 0.967, 0.865
+                      (0.244)                                         (0.240)
+clk      fast   lane  0.495, 0.641, 0.577     same as 1.0             0.493, 0.640, 0.574
+                      (0.146)                                         (0.147)
+clk      slow   top   2.583, 2.768, 2.657     2.757, 3.134, 2.956     2.358, 2.568, 2.462
+                      (0.185)                 (0.378)                 (0.211)
+clk      typ    top   1.586, 1.696, 1.628     1.681, 1.904, 1.798     1.460, 1.574, 1.518
+                      (0.109)                 (0.223)                 (0.114)
+clk      fast   top   1.039, 1.105, 1.063     1.092, 1.219, 1.155     0.964, 1.021, 0.998
+                      (0.066)                 (0.127)                 (0.057)
+reg_clk  slow   top   0.363, 0.370, 0.366     0.363, 0.370, 0.366     0.299, 0.305, 0.301
+                      (0.008)                 (0.008)                 (0.006)
+reg_clk  typ    top   0.227, 0.230, 0.228     0.227, 0.230, 0.228     0.191, 0.193, 0.192
+                      (0.003)                 (0.003)                 (0.002)
+reg_clk  fast   top   0.150, 0.152, 0.151     0.150, 0.152, 0.151     0.129, 0.131, 0.130
+                      (0.002)                 (0.002)                 (0.002)
+======== ====== ===== ======================= ======================= =======================
+
+The top's clock at slow is 0.195 ns earlier than release 1.0's and 0.494 ns earlier than release 1.1's, and
+its skew over the top's flops is 0.211 ns against 0.185 and 0.378 ns. The trial's top has a new placement and
+tree, so this mixes the rule with the new layout. Sign-off's clock report (the tables above) reads from the
+sign-off netlists and parasitics, which the trial did not make. The integrator must fill Table 1's release
+2.0 rows from ``make clock-report`` after the release run.
+
+Table 8. Clock net capacitance (pF) at the typical corner, from the flow's own extraction of each final
+layout (``make clock-trunks``). Release 1.0 and 1.1 trunks are found by the same rule on their DEFs. For
+the trial's top, and for the spine tracks below, ``scripts/clock/trunk_wires.py`` ran on the trial's own
+final DEF and SPEF, since the make target reads the top's final folder, which the trial did not write.
+
+====== ============ ====== ====== ====== ===========================================
+Level  Release      Trunk  Leaf   All    Trunk nets
+====== ============ ====== ====== ====== ===========================================
+lane   1.0 and 1.1  7.612  10.082 17.694 360
+lane   2.0 trial    7.280  10.071 17.351 360
+top    1.0          4.262  4.953  9.214  139
+top    1.1          5.292  5.272  10.564 139
+top    2.0 trial    3.981  4.281  8.262  153
+====== ============ ====== ====== ====== ===========================================
+
+The lane's trunks lost 4% of their capacitance under the rule on 1% more wire (61,205 against 60,678 um). ECO 1 had added 24% to
+the top's trunk capacitance through the wires that it laid beside them. The trial's top trunks carry 7%
+less than release 1.0's on 3% more wire (28,946 against 27,990 um).
+
+Spine tracks
+~~~~~~~~~~~~
+
+We count the rule's cost on the routed wires of the top. Under the rule a wire keeps twice the spacing to
+its neighbours, which on every routing layer here closes the next track on each side (on Metal5, 0.42 um
+pitch, 0.20 um wide, the neighbour's edge would stand 0.22 um away against 0.42 um). Each trunk wire that
+crosses a cut through the spine therefore costs two tracks there. ``make clock-trunks`` counts the
+trunk wires that cross five vertical cuts through the spine (y = 1183.1 to 1326.8 um, 343 tracks a layer),
+at 1/8, 3/8, 1/2, 5/8 and 7/8 of the die's width, and two horizontal cuts through the channel between the
+lane columns (x = 1989.1 to 2029.0 um) at the middle of each row of lanes.
+
+=========== ========= ======================== ===================================
+Cut         x (um)    Trunk wires crossing     Tracks closed by the rule
+=========== ========= ======================== ===================================
+spine 1/8   502.3     10 on Metal5             20 of 343 on Metal5 (5.8%)
+spine 3/8   1506.8    4 on Metal5              8 of 343 (2.3%)
+spine 1/2   2009.0    2 on Metal5              4 of 343 (1.2%)
+spine 5/8   2511.3    7 on Metal5              14 of 343 (4.1%)
+spine 7/8   3515.8    4 on Metal5              8 of 343 (2.3%)
+channel     (2 cuts)  none                     none
+=========== ========= ======================== ===================================
+
+No trunk runs on Metal3 or TopMetal1 across the spine, and none runs along the channel. The rule therefore
+costs at most 20 of the spine's 686 horizontal Metal3 and Metal5 tracks at any cut.
+
+Open points
+~~~~~~~~~~~
+
+- The release 2.0 top stops at its global route on overflow, with or without the rule, and the trial's top
+  layout is not a flow result. The rule is adopted, since both levels passed every repair with it, but the
+  top's final figures above must be taken again once the top routes through make.
+- Sign-off's clock report, timing and hold of release 2.0 were not run.
+- A second reading of the constraints prints STA-9735 (clock defined anew) each time, which is expected.

@@ -37,6 +37,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_1_1_lane`_            65265a6   SIGNOFF PASS     +0.970    0.000     +0.122   n/a        0     2.317
 `release_1_1_top`_             65265a6   SIGNOFF PASS     +1.250    0.000     +0.134   n/a        0     10.09
 `release_1_1_eco1`_            65265a6   SIGNOFF PASS     +0.127    0.000     +0.135   n/a        0     10.09
+`clock_rule_lane`_             095c674   GDS, flow only   +0.990    0.000     +0.129   33         n/a   2.317
+`clock_rule_top`_              095c674   GDS, trial only  +0.739    0.000     +0.151   49         n/a   10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -65,8 +67,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_1_1_lane: signoff_release_1_1.rst
 .. _release_1_1_top: signoff_release_1_1.rst
 .. _release_1_1_eco1: signoff_release_1_1.rst
+.. _clock_rule_lane: clock_tree.rst
+.. _clock_rule_top: clock_tree.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
-both levels (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off
+both levels up to release 1.1 (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off
 views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with the shift
 timing models (``handoff_eco1.rst``).
