@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
@@ -22,6 +23,11 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# CLOCK RULE
+# The trunks take the rule only now, after the clock stage's repair, since repair can stop on a rule that the
+# tree builder sets.
+assign_clock_rule $clock_rule $clock_rule_spacing $clock_rule_loads
+
 # GLOBAL ROUTE
 # The route must close without overflow before any detailed routing.
 foreach {layer adjustment} $route_adjustments {
@@ -39,6 +45,9 @@ global_route -start_incremental
 repair_design_margins $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints func
 detailed_placement
 global_route -end_incremental
 

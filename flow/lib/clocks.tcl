@@ -147,3 +147,81 @@ proc report_clock_tree {file corners macro_pin read_registers} {
     close $report
     puts [read [open $file]]
 }
+
+# MODES
+# The constraints of one mode take the place of the other's. Port delays and path exceptions are taken back
+# first, because the modes set them on different ports and a second reading only adds to the first.
+proc read_mode_constraints {mode} {
+    set ports [concat [all_inputs] [all_outputs]]
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+        unset_path_exceptions -from $clock
+        unset_path_exceptions -to $clock
+    }
+    unset_path_exceptions -from $ports
+    unset_path_exceptions -to $ports
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints $::env(SDC_FILE)
+    puts "constraints: mode $mode"
+}
+
+# Corners whose hold slack in a mode is under the floor. The session returns to mode func.
+proc mode_hold_violations {mode floor} {
+    read_mode_constraints $mode
+    set count 0
+    foreach scene [sta::scenes] {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $floor} {
+            incr count
+        }
+    }
+    read_mode_constraints func
+    return $count
+}
+
+# CLOCK TRUNKS
+# Clock nets above the leaves: every pin that such a net drives belongs to a cell matching one of the patterns,
+# which name the tree's buffers and inverters, the clock gates and any block with a tree of its own. A net that
+# reaches a flop or an SRAM clock pin is a leaf.
+proc clock_trunk_nets {load_patterns} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads 0
+        set above 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            incr loads
+            set master [[[$iterm getInst] getMaster] getName]
+            set known 0
+            foreach pattern $load_patterns {
+                if {[string match $pattern $master]} {
+                    set known 1
+                }
+            }
+            if {!$known} {
+                set above 0
+            }
+        }
+        if {$loads && $above} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# A rule of the layers' own widths and the spacing multiplied, given to the clock trunks. Returns the nets.
+proc assign_clock_rule {name spacing load_patterns} {
+    create_ndr -name $name -spacing *$spacing
+    set rule [[ord::get_db_block] findNonDefaultRule $name]
+    set trunks [clock_trunk_nets $load_patterns]
+    foreach net $trunks {
+        $net setNonDefaultRule $rule
+    }
+    puts "clock rule: $name with ${spacing}x spacing on [llength $trunks] clock trunk nets"
+    return $trunks
+}

@@ -5,6 +5,11 @@ source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 
+# CLOCK RULE
+# The trunks take the rule only now, after the clock stage's repair, since repair can stop on a rule that the
+# tree builder sets.
+assign_clock_rule $clock_rule $clock_rule_spacing $clock_rule_loads
+
 # GLOBAL ROUTE
 # The route must close without overflow, since detailed routing would only spend hours on it.
 foreach {layer adjustment} $route_adjustments {
@@ -19,6 +24,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints func
 detailed_placement
 global_route -end_incremental
 
