@@ -724,13 +724,21 @@ proc clear_route_report {file} {
     file delete -force $file
 }
 
-# The router keeps its overflow markers in the database and writes them into the next route's report, even when
-# that route has no overflow, so they are removed ahead of a new whole route.
-proc clear_route_markers {} {
+# A route of the spine can end a few tracks over, most often where incremental routing keeps the routes around a
+# repair. The whole route is then taken again, with every net free to detour: the top's paths have over a
+# nanosecond in hand, which a detour of a few hundred microns does not use up. The router keeps its overflow
+# markers in the database and writes them into the next route's report even when that route has none, so they
+# are removed first.
+proc route_again_on_overflow {file} {
+    if {![file exists $file]} {
+        return
+    }
+    file delete -force $file
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
         odb::dbMarkerCategory_destroy $category
     }
+    global_route -congestion_report_file $file -critical_nets_percentage 0 -verbose
 }
 
 proc check_route_overflow {file} {

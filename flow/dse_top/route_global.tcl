@@ -36,6 +36,7 @@ foreach {layer adjustment} $route_adjustments {
 set congestion $::env(FLOW_REPORTS)/congestion.rpt
 clear_route_report $congestion
 global_route -congestion_report_file $congestion -verbose
+route_again_on_overflow $congestion
 check_route_overflow $congestion
 
 # REPAIR ON THE ROUTES
@@ -56,15 +57,7 @@ global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
-
-# Incremental routing keeps the routes around the repairs, and can leave a track or two of overflow in the spine.
-# The whole route is then taken again, with every net free to detour: the top's paths have over a nanosecond in
-# hand, which a detour of a few hundred microns does not use up.
-if {[file exists $congestion]} {
-    clear_route_report $congestion
-    clear_route_markers
-    global_route -congestion_report_file $congestion -critical_nets_percentage 0 -verbose
-}
+route_again_on_overflow $congestion
 check_route_overflow $congestion
 global_connect
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
