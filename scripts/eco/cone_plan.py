@@ -5,8 +5,6 @@ import re
 import sys
 from collections import defaultdict
 
-PREFIX = "eco1"
-
 
 # NETLIST
 def tokens(text):
@@ -259,7 +257,8 @@ def python_expression(text):
 # from its name. The word runs in blocks of cycles with different odds of a one: in half the blocks all leaves
 # share the odds, in the others each leaf draws its own, so that wide compares also meet their rare outcome. A
 # net of the patched netlist whose word equals that of a net of the routed top is a candidate for reuse; only
-# the equivalence proof at the end of the ECO makes it sure.
+# the equivalence proof at the end of the ECO makes it sure. The draws are seeded with the ECO's name, so a plan
+# is repeated exactly.
 BLOCK = 256
 BLOCKS = 64
 WIDTH = BLOCK * BLOCKS
@@ -274,8 +273,8 @@ def biased_bits(draw, depth, ones):
     return word
 
 
-def leaf_word(name):
-    draw = random.Random("eco1 " + name)
+def leaf_word(seed, name):
+    draw = random.Random(seed + " " + name)
     word = 0
     for block in range(BLOCKS):
         if block % 2:
@@ -286,7 +285,7 @@ def leaf_word(name):
     return word
 
 
-def simulate(netlist, functions, sequential, directions):
+def simulate(netlist, functions, sequential, directions, seed):
     values = {}
     drivers = {}
     for instance, (master, pins) in netlist.instances.items():
@@ -294,10 +293,10 @@ def simulate(netlist, functions, sequential, directions):
             if master in directions and is_output(directions, master, pin):
                 drivers[net] = (instance, master, pin)
     for net in netlist.inputs:
-        values[net] = leaf_word(net)
+        values[net] = leaf_word(seed, net)
     for net, (instance, master, pin) in drivers.items():
         if master in sequential or master not in functions:
-            state = leaf_word(instance + "/" + pin.replace("Q_N", "Q"))
+            state = leaf_word(seed, instance + "/" + pin.replace("Q_N", "Q"))
             values[net] = MASK ^ state if pin == "Q_N" else state
 
     sys.setrecursionlimit(100000)
@@ -306,7 +305,7 @@ def simulate(netlist, functions, sequential, directions):
         if net in values:
             return values[net]
         if net not in drivers:
-            values[net] = leaf_word("undriven " + net)
+            values[net] = leaf_word(seed, "undriven " + net)
             return values[net]
         instance, master, pin = drivers[net]
         pins = netlist.instances[instance][1]
@@ -363,6 +362,7 @@ def main():
     parser.add_argument("--start-registers", required=True, help="register record of the released netlist")
     parser.add_argument("--start-netlist", required=True, help="netlist of the routed top")
     parser.add_argument("--changed", required=True)
+    parser.add_argument("--prefix", required=True, help="name of the ECO, which starts every new cell and net name")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
@@ -396,8 +396,8 @@ def main():
     # A net of the routed top whose simulated word equals that of a patched net can stand for it, the one
     # that a logic gate drives first, then a buffer, a delay cell, and last a port itself. Constant words are
     # left out, since many unrelated nets share them.
-    words, _ = simulate(netlist, functions, sequential, directions)
-    routed_words, routed_drivers = simulate(routed, functions, sequential, directions)
+    words, _ = simulate(netlist, functions, sequential, directions, args.prefix)
+    routed_words, routed_drivers = simulate(routed, functions, sequential, directions, args.prefix)
 
     def rank(net):
         if net not in routed_drivers:
@@ -457,10 +457,10 @@ def main():
     # NAMES
     names = {}
     for number, net in enumerate(sorted(seen), 1):
-        names[net] = f"{PREFIX}_net_{number}"
+        names[net] = f"{args.prefix}_net_{number}"
     cell_names = {}
     for number, instance in enumerate(sorted(cells), 1):
-        cell_names[instance] = f"{PREFIX}_cell_{number}"
+        cell_names[instance] = f"{args.prefix}_cell_{number}"
 
     # RESETS
     # A new flop takes the reset net of a released register whose reset pin shares its net in the patched

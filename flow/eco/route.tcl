@@ -2,8 +2,8 @@ source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/dse_top/procs.tcl
-source flow/dse_top_eco1/procs.tcl
-source flow/dse_top_eco1/setup.tcl
+source flow/eco/procs.tcl
+source flow/eco/setup.tcl
 source $::env(LAYOUT_HOOKS)
 file mkdir $::env(FLOW_REPORTS)
 fconfigure stdout -buffering line

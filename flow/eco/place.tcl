@@ -6,8 +6,8 @@ source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
-source flow/dse_top_eco1/procs.tcl
-source flow/dse_top_eco1/setup.tcl
+source flow/eco/procs.tcl
+source flow/eco/setup.tcl
 source $::env(TOP_LAYOUT_HOOKS)
 set block [ord::get_db_block]
 file mkdir $::env(FLOW_REPORTS)

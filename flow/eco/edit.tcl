@@ -2,8 +2,8 @@ source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/scan.tcl
-source flow/dse_top_eco1/procs.tcl
-source flow/dse_top_eco1/setup.tcl
+source flow/eco/procs.tcl
+source flow/eco/setup.tcl
 source $::env(ECO_PLAN)
 set block [ord::get_db_block]
 set ::eco_touched {}
@@ -79,87 +79,104 @@ place_at_centroids [concat $new_flops $new_cells] $is_flop $given [list [$core x
 global_connect
 
 # CLOCK AND RESET
-# Each new flop joins the nearest leaf of the clk tree that has room under the fanout limit, and the nearest
-# reset net of a register that shares its reset in the patched netlist.
-set leaves [flop_pin_nets $scan_flop CLK clk]
+# Each new flop takes the clock of the released registers that share its reset in the patched netlist. It joins
+# the nearest leaf of that clock's tree that has room under the fanout limit, and the nearest of their reset
+# nets.
+set leaves {}
+set flop_clocks {}
 foreach flop $eco_flops inst $new_flops {
+    set peers [lmap peer [lindex $flop 3] { $block findInst $peer }]
+    set clock [lsort -unique [lmap peer $peers { clock_port_of [$peer findITerm CLK] }]]
+    if {[llength $clock] != 1 || $clock eq ""} {
+        error "clock: the registers that share the reset of [$inst getName] reach clock ports {$clock}"
+    }
+    dict set flop_clocks $inst $clock
+    if {![dict exists $leaves $clock]} {
+        dict set leaves $clock [flop_pin_nets $scan_flop CLK $clock]
+    }
     set place [inst_centre $inst]
-    lassign [nearest_net $leaves $place $clock_leaf_fanout] net distance loads
+    lassign [nearest_net [dict get $leaves $clock] $place $clock_leaf_fanout] net distance loads
     connect_pin [$inst findITerm CLK] $net
     puts [format "clock: %s on %s, %d loads before, %.1f um from its sinks" [$inst getName] [$net getName] $loads \
         [microns $distance]]
 
-    set resets [lsort -unique [lmap peer [lindex $flop 3] { [[$block findInst $peer] findITerm RESET_B] getNet }]]
+    set resets [lsort -unique [lmap peer $peers { [$peer findITerm RESET_B] getNet }]]
     lassign [nearest_net $resets $place $clock_leaf_fanout] net distance loads
     connect_pin [$inst findITerm RESET_B] $net
     puts [format "reset: %s on %s, %d loads before" [$inst getName] [$net getName] $loads]
 }
 
 # SCAN
-# The new flops go into the top chain on clk that passes nearest them, after the chain flop nearest their
-# middle, in order of distance from it. Each takes the nearest scan enable net with room.
-set chains {}
-foreach {port clock} $top_chains {
-    if {$clock eq "clk"} {
-        dict set chains $port [chain_flops $port]
-    }
-}
-set sum_x 0
-set sum_y 0
-foreach inst $new_flops {
-    lassign [inst_centre $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set middle [list [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]]
-set best {}
-dict for {port flops} $chains {
-    foreach inst $flops {
-        lassign [inst_centre $inst] x y
-        set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
-        if {![llength $best] || $distance < [lindex $best 2]} {
-            set best [list $port $inst $distance]
+# The new flops of each clock go into the level's chain on that clock that passes nearest them, after the chain
+# flop nearest their middle, in order of distance from it. Each takes the nearest scan enable net with room.
+foreach clock [lsort -unique [dict values $flop_clocks]] {
+    set flops [dict keys [dict filter $flop_clocks value $clock]]
+    set chains {}
+    foreach {port chain_clock} $top_chains {
+        if {$chain_clock eq $clock} {
+            dict set chains $port [chain_flops $port]
         }
     }
-}
-lassign $best chain after
-set before_count [llength [dict get $chains $chain]]
-
-set order {}
-set last $after
-set left $new_flops
-while {[llength $left]} {
-    lassign [inst_centre $last] lx ly
-    set next [lindex [lsort -real -index 1 [lmap inst $left {
+    if {![dict size $chains]} {
+        error "scan: no chain of the level runs on $clock"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
         lassign [inst_centre $inst] x y
-        list $inst [expr {abs($x - $lx) + abs($y - $ly)}]
-    }]] 0 0]
-    lappend order $next
-    set left [lsearch -all -inline -not -exact $left $next]
-    set last $next
-}
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set middle [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+    set best {}
+    dict for {port chain} $chains {
+        foreach inst $chain {
+            lassign [inst_centre $inst] x y
+            set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+            if {![llength $best] || $distance < [lindex $best 2]} {
+                set best [list $port $inst $distance]
+            }
+        }
+    }
+    lassign $best chain after
+    set before_count [llength [dict get $chains $chain]]
 
-set successor [scan_loads [[$after findITerm Q] getNet]]
-if {[llength $successor] != 1} {
-    error "scan: [$after getName] feeds [llength $successor] scan inputs"
-}
-set successor [lindex $successor 0]
-set link [$successor getNet]
-foreach inst $order {
-    connect_pin [$inst findITerm SCD] $link
-    set link [[$inst findITerm Q] getNet]
-}
-connect_pin $successor $link
+    set order {}
+    set last $after
+    set left $flops
+    while {[llength $left]} {
+        lassign [inst_centre $last] lx ly
+        set next [lindex [lsort -real -index 1 [lmap inst $left {
+            lassign [inst_centre $inst] x y
+            list $inst [expr {abs($x - $lx) + abs($y - $ly)}]
+        }]] 0 0]
+        lappend order $next
+        set left [lsearch -all -inline -not -exact $left $next]
+        set last $next
+    }
 
-set enables [flop_pin_nets $scan_flop SCE clk]
-foreach inst $new_flops {
-    lassign [nearest_net $enables [inst_centre $inst] $clock_leaf_fanout] net distance loads
-    connect_pin [$inst findITerm SCE] $net
-}
-set after_count [llength [chain_flops $chain]]
-puts "scan: chain $chain on clk holds $after_count flops, $before_count before, with [join [lmap inst $order { $inst getName }] {, }] after [$after getName]"
-if {$after_count != $before_count + [llength $new_flops]} {
-    error "scan: chain $chain holds $after_count flops, not [expr {$before_count + [llength $new_flops]}]"
+    set successor [scan_loads [[$after findITerm Q] getNet]]
+    if {[llength $successor] != 1} {
+        error "scan: [$after getName] feeds [llength $successor] scan inputs"
+    }
+    set successor [lindex $successor 0]
+    set link [$successor getNet]
+    foreach inst $order {
+        connect_pin [$inst findITerm SCD] $link
+        set link [[$inst findITerm Q] getNet]
+    }
+    connect_pin $successor $link
+
+    set enables [flop_pin_nets $scan_flop SCE $clock]
+    foreach inst $flops {
+        lassign [nearest_net $enables [inst_centre $inst] $clock_leaf_fanout] net distance loads
+        connect_pin [$inst findITerm SCE] $net
+    }
+    set after_count [llength [chain_flops $chain]]
+    puts "scan: chain $chain on $clock holds $after_count flops, $before_count before, with [join [lmap inst $order { $inst getName }] {, }] after [$after getName]"
+    if {$after_count != $before_count + [llength $flops]} {
+        error "scan: chain $chain holds $after_count flops, not [expr {$before_count + [llength $flops]}]"
+    }
 }
 
 # PLAN COUNTS

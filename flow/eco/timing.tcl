@@ -22,11 +22,16 @@ foreach scene [sta::scenes] {
 }
 
 # CLOCK PINS OF NEW FLOPS
-# The slew and arrival at the clock pins of the flops that the pattern names, with the leaf that drives them.
-if {[info exists ::env(SINK_PATTERN)]} {
+# The slew and arrival at the clock pins of the flops that the ECO's plan adds, with the leaf that drives them.
+if {[info exists ::env(ECO_PLAN)]} {
+    source $::env(ECO_PLAN)
     puts $report ""
     puts $report [format "%-46s %-22s %5s %-6s %9s %9s" clock_pin leaf loads corner slew_ps arrival_ns]
-    foreach cell [get_cells $::env(SINK_PATTERN)] {
+    foreach flop $eco_flops {
+        set cell [get_cells -quiet [lindex $flop 0]]
+        if {[llength $cell] != 1} {
+            error "timing: no single cell [lindex $flop 0] in the final layout"
+        }
         set pin [get_pins [get_full_name $cell]/CLK]
         set net [get_nets -of_objects $pin]
         set loads [llength [get_pins -of_objects $net -filter "direction == input"]]

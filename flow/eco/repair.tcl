@@ -7,8 +7,8 @@ source flow/lib/reports.tcl
 source flow/lib/parasitics.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/reports.tcl
-source flow/dse_top_eco1/procs.tcl
-source flow/dse_top_eco1/setup.tcl
+source flow/eco/procs.tcl
+source flow/eco/setup.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(TOP_LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
@@ -28,10 +28,10 @@ set violations [timing_violations $eco_hold_floor]
 puts "repair: $violations violations on the routed ECO"
 
 # REPAIR
-# As in the release's ECO, with its margins, but every cell of the released layout is held by dont_touch while
-# repair runs and every cell that the repair leaves alone is locked while the new cells find sites, so that only
-# new cells are sized or placed. Hold is repaired where it lies under the floor. The nets that the repair changed
-# are routed with all others held, as in the route stage.
+# As in the level's own routed ECO stage, with its margins, but every cell of the released layout is held by
+# dont_touch while repair runs and every cell that the repair leaves alone is locked while the new cells find
+# sites, so that only new cells are sized or placed. Hold is repaired where it lies under the floor. The nets that
+# the repair changed are routed with all others held, as in the route stage.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental

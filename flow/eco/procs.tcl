@@ -27,7 +27,7 @@ proc leaf_net {kind args} {
     }
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_open_[$inst getId]_$pin"]
+        set net [odb::dbNet_create $block "${::eco_prefix}_open_[$inst getId]_$pin"]
         $iterm connect $net
         note_net $net
     }
@@ -790,8 +790,8 @@ proc repair_hold_under_floor {floor cell round} {
         set flags [list [$owner isDoNotTouch] [$net isDoNotTouch]]
         $owner setDoNotTouch 0
         $net setDoNotTouch 0
-        set inst [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name eco1_hold_${round}_$count \
-            -net_name eco1_hold_net_${round}_$count]
+        set inst [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name ${::eco_prefix}_hold_${round}_$count \
+            -net_name ${::eco_prefix}_hold_net_${round}_$count]
         $owner setDoNotTouch [lindex $flags 0]
         $net setDoNotTouch [lindex $flags 1]
         puts "repair: [get_full_name $load] delayed by $cell for hold at $end, [format %.3f [slack_ns [$path_end slack]]] ns"
