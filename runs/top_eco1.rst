@@ -274,6 +274,9 @@ Not checked
 Rebuild
 -------
 
+At release 1.1 the stages were ``flow/dse_top_eco1.mk`` and ``flow/dse_top_eco1/*.tcl``, and commit 65265a6
+rebuilds this run with:
+
 ::
 
     make eco1                         # patch, synthesis, stages, proof, final layout, reports, pictures
@@ -282,3 +285,8 @@ Rebuild
 
 Each stage reruns only when the content of its inputs or scripts changes, and a stage of release 1.0 is
 rebuilt first only if its own inputs changed.
+
+From release 2.0 the same stages are the flow's general functional-ECO stages, ``flow/eco.mk`` and
+``flow/eco/*.tcl``, with the targets ``eco``, ``eco-synth`` to ``eco-picture`` and the two self-tests for the
+ECO that ``ECO_NAME`` names. The ECO's patches and changed-register list left the tree when ECO 1 was folded
+into the RTL.
