@@ -1,0 +1,95 @@
+================
+Functional ECOs
+================
+
+A functional ECO changes the logic of a routed level after hand-off without laying the level out again. The
+frozen RTL, testbench and flow stay as they are, so make still rebuilds the level's database, and the ECO is
+made on that database. The change itself is a set of patches that make applies to a copy of the sources. The
+stages are ``flow/eco.mk`` and ``flow/eco/*.tcl``, and they serve the top level ``dse_top``.
+
+Inputs
+======
+
+An ECO is named by make variables, given on the command line or as the defaults in ``flow/eco.mk``. With no
+``ECO_NAME`` the ``eco`` targets only print that no ECO is defined, and no other target depends on them.
+
+=======================  =====================================  ==============================================
+Variable                 Default                                Contents
+=======================  =====================================  ==============================================
+``ECO_NAME``             none                                   lower-case name, which starts the name of
+                                                                every cell and net that the ECO creates
+``ECO_SOURCE``           ``eco/NAME``                           patches to ``rtl/`` and ``tb/`` (``*.patch``,
+                                                                applied with ``-p1``)
+``ECO_REGISTERS``        ``eco/NAME/registers.txt``             registers whose next state the patches change
+``ECO_BASE``             the checkout                           folder whose ``rtl/`` and ``tb/`` are copied
+``ECO_START``            ``build/dse_top/final/dse_top.odb``    routed database, with its DEF, netlist and
+                                                                ``parasitics/`` beside it
+``ECO_START_REGISTERS``  ``build/dse_top/synth/registers.tsv``  register record of the start's synthesis
+``ECO_LEVEL``            ``dse_top``                            the level
+=======================  =====================================  ==============================================
+
+The register list holds RTL names, one a line, with bit ranges such as ``u_block.data_q[31:0]`` and comments
+after ``#``. It must name every new register and every register whose next state changes, because only their
+fan-in cones are copied.
+
+Stages
+======
+
+``make eco ECO_NAME=NAME`` runs the whole chain into ``build/dse_top_NAME``:
+
+* The patches are applied to a copy of the sources in ``src/``, and the copy is synthesized with the level's
+  script and settings.
+* The plan takes the changed registers' fan-in cones from the patched netlist, back to register outputs, lane
+  pins, ports and nets of the routed level that compute the same. Such nets are found by simulating both
+  netlists on the same random values, and only the proof below makes them sure.
+* The edit copies the cones into the start database, moves the changed D pins onto them and sweeps the gates
+  that then drive nothing. Each new flop takes the clock and reset of the registers that share its reset in the
+  patched netlist, on the nearest leaf with room, and joins a scan chain on that clock.
+* The new cells are placed, repaired on estimates and legalised with every start cell locked and held from
+  resizing.
+* The changed nets are routed again while the wires of every other net are held, and held nets go back to the
+  router only at a changed net's pins or round a violation.
+* Setup and the slew and load limits are repaired on extracted wires with every start cell held, and hold only
+  where it lies under the level's floor.
+* The repaired netlist is proved equal to the patched synthesis, and then the level's final stage writes the
+  layout.
+* The reports give timing by mode of both layouts, the comparison with the start DEF (``compare/``) and two
+  pictures of the spine.
+
+The targets ``eco-synth``, ``eco-plan``, ``eco-edit``, ``eco-place``, ``eco-route``, ``eco-repair``,
+``eco-equivalence`` and ``eco-final`` stop after their stage. ``make eco-equivalence-selftest`` shows that the
+proof fails on a copy of the netlist with one copied gate changed, and ``make eco-check-selftest`` that the
+comparison fails on a DEF with one start cell moved.
+
+Note the limits of the stages:
+
+* A new flop is put on an ungated leaf of its clock. A new register behind a clock gate is not supported, and
+  the proof fails on it.
+* Repair times mode func only. Hold in mode shift is read from the timing by mode report.
+* The stages name the top's setup, scan chains, lane views and final stage, so the lane has no ECO flow.
+
+Sign-off
+========
+
+An ECO that is handed off is a sign-off level of its own, ``dse_top_NAME``, judged against its start layout.
+Its configuration ``signoff/dse_top_NAME.toml`` is written from ``signoff/dse_top.toml``:
+
+* ``include`` names the level's own limits file, so that the ECO keeps the level's limits.
+* ``design`` names a description of the patched copy, ``designs/dse_top_NAME.json``, which is the level's entry
+  of ``design.json`` with its files under ``build/dse_top_NAME/src/rtl`` and the patched testbench.
+* ``[files]`` takes the synthesized netlist, final DEF and GDS from ``build/dse_top_NAME``.
+* Macros, power, modes, crossings and ``[[inserted]]`` stay as the level has them, with a reason added for any
+  crossing that the patch makes.
+* ``[frozen]`` has ``start = "build/dse_top/final/dse_top.def"`` and keeps ``pins``, ``pin_order``,
+  ``outline``, ``placement`` and ``clock_tree``. Its ``except`` lists the cells of ``compare/removed.txt``,
+  which the sweep removed, and the new flops, which are new sinks of the clock tree, and its reason says so. A
+  start cell that must still be resized is listed with its own reason.
+* ``[[goal]]`` rows give the ECO's own targets for ``cells_added``, ``cells_moved``, ``cells_resized`` and
+  ``nets_rerouted``. They are set from the plan before the run, with nothing moved or resized, and the
+  specification states them.
+* ``[[rebuilt]]`` rows hold the ECO's committed views to those that ``make handoff`` builds.
+
+The ECO then joins the flow. Its name becomes the default of ``ECO_NAME``, its final files join
+``SIGNOFF_LAYOUTS``, and ``make signoff`` gains a run of its configuration and the project's own checks with the
+``CHECK_TOP_*`` settings on its layout and its sign-off run. ``HANDOFF_BLOCKS`` and ``POWER_LEVELS`` gain the
+level, and CI runs the function checks and ``--early`` on its patched copy.
