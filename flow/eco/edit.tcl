@@ -86,10 +86,11 @@ set leaves {}
 set flop_clocks {}
 foreach flop $eco_flops inst $new_flops {
     set peers [lmap peer [lindex $flop 3] { $block findInst $peer }]
-    set clock [lsort -unique [lmap peer $peers { clock_port_of [$peer findITerm CLK] }]]
-    if {[llength $clock] != 1 || $clock eq ""} {
-        error "clock: the registers that share the reset of [$inst getName] reach clock ports {$clock}"
+    set clocks [lsort -unique [lmap peer $peers { clock_port_of [$peer findITerm CLK] }]]
+    if {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+        error "clock: the registers that share the reset of [$inst getName] reach clock ports {$clocks}"
     }
+    set clock [lindex $clocks 0]
     dict set flop_clocks $inst $clock
     if {![dict exists $leaves $clock]} {
         dict set leaves $clock [flop_pin_nets $scan_flop CLK $clock]
