@@ -63,8 +63,8 @@ comparison fails on a DEF with one start cell moved.
 
 Note the limits of the stages:
 
-* A new flop is put on an ungated leaf of its clock. A new register behind a clock gate is not supported, and
-  the proof fails on it.
+* A new flop is put on an ungated leaf of its clock, so the stages cannot place a new register behind a clock
+  gate.
 * Repair times mode func only. Hold in mode shift is read from the timing by mode report.
 * The stages name the top's setup, scan chains, lane views and final stage, so the lane has no ECO flow.
 
