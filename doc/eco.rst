@@ -72,7 +72,7 @@ Sign-off
 ========
 
 An ECO that is handed off is a sign-off level of its own, ``dse_top_NAME``, judged against its start layout.
-Its configuration ``signoff/dse_top_NAME.toml`` is written from ``signoff/dse_top.toml``:
+We write its configuration ``signoff/dse_top_NAME.toml`` from ``signoff/dse_top.toml``:
 
 * ``include`` names the level's own limits file, so that the ECO keeps the level's limits.
 * ``design`` names a description of the patched copy, ``designs/dse_top_NAME.json``, which is the level's entry
