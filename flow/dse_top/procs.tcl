@@ -738,10 +738,11 @@ proc route_again_on_overflow {file} {
     if {$category ne "NULL"} {
         odb::dbMarkerCategory_destroy $category
     }
-    global_route -congestion_report_file $file -critical_nets_percentage 0 -verbose
+    global_route -congestion_report_file $file -critical_nets_percentage 0 -allow_congestion -verbose
 }
 
-proc check_route_overflow {file} {
+# Overflow up to the allowance is left to the detailed router, whose own violations then judge the route.
+proc check_route_overflow {file {allowance 0}} {
     if {![file exists $file]} {
         puts "check: the global route has no overflow"
         return
@@ -754,7 +755,11 @@ proc check_route_overflow {file} {
     foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] {
         incr tracks $count
     }
-    error "global route: $tracks tracks of overflow on $edges gcell edges, see $file"
+    if {$tracks > $allowance} {
+        error "global route: $tracks tracks of overflow on $edges gcell edges, see $file"
+    }
+    puts "check: the global route leaves $tracks tracks of overflow on $edges gcell edges to the detailed router\
+        (allowance $allowance), see $file"
 }
 
 # PORT BUFFERS

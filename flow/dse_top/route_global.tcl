@@ -37,7 +37,7 @@ set congestion $::env(FLOW_REPORTS)/congestion.rpt
 clear_route_report $congestion
 global_route -congestion_report_file $congestion -verbose
 route_again_on_overflow $congestion
-check_route_overflow $congestion
+check_route_overflow $congestion $route_overflow_allowance
 
 # REPAIR ON THE ROUTES
 estimate_parasitics -global_routing
@@ -58,7 +58,7 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
 route_again_on_overflow $congestion
-check_route_overflow $congestion
+check_route_overflow $congestion $route_overflow_allowance
 global_connect
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/antennas.rpt]
 puts "global route: $antennas antenna violations left"

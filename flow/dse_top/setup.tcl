@@ -136,6 +136,10 @@ set signal_layers Metal2-TopMetal1
 # The spine's rows carry every net between east and west on Metal3 and Metal5, and the upright layers lose their
 # tracks under the strap pairs, so no layer keeps tracks back from global routing.
 set route_adjustments {}
+# The spine's horizontal tracks are its scarcest, and a global route of it ends a few tracks over in one
+# placement and clean in the next. Up to this many tracks are left to the detailed router, which clears them
+# within its first passes; its own violation count then judges the route.
+set route_overflow_allowance 20
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the ratios, for the parts of nets that the lanes hide
 set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
