@@ -69,9 +69,9 @@ $(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
 	$(call logged,$(PLACE_AND_ROUTE) flow/dse_lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
 
 # GLOBAL PLACEMENT
-# Timing-driven placement, scan chains stitched by location, placement again and design-rule repair.
+# Timing-driven placement, spare cells, scan chains stitched by location, placement again and design-rule repair.
 $(LANE)/stamps/place_global: $(LANE)/2_floorplan.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/lib/place_global.tcl flow/lib/scan.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/lib/place_global.tcl flow/lib/scan.tcl flow/lib/spares.tcl,$(TOOL_VERSIONS))
 
 $(LANE)/3_place_global.odb: private export FLOW_INPUT := $(LANE)/2_floorplan.odb
 $(LANE)/3_place_global.odb: private export FLOW_OUTPUT := $(LANE)/3_place_global
@@ -80,7 +80,7 @@ $(LANE)/3_place_global.odb: $(LANE)/stamps/place_global
 
 # DETAILED PLACEMENT
 $(LANE)/stamps/place_detail: $(LANE)/3_place_global.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/lib/place_detail.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/lib/place_detail.tcl flow/lib/spares.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
 
 $(LANE)/4_place_detail.odb: private export FLOW_INPUT := $(LANE)/3_place_global.odb
 $(LANE)/4_place_detail.odb: private export FLOW_OUTPUT := $(LANE)/4_place_detail
@@ -124,7 +124,7 @@ $(LANE)/6_groute.odb: $(LANE)/stamps/groute
 # DETAILED ROUTE
 # Fillers, then the wires on the global routes.
 $(LANE)/stamps/route: $(LANE)/6_groute.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/lib/route_detail.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) flow/lib/route_detail.tcl flow/lib/spares.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
 
 $(LANE)/7_route.odb: private export FLOW_INPUT := $(LANE)/6_groute.odb
 $(LANE)/7_route.odb: private export FLOW_OUTPUT := $(LANE)/7_route
@@ -154,7 +154,7 @@ LANE_FINAL := $(LANE)/final/dse_lane.odb $(LANE)/final/dse_lane.def $(LANE)/fina
     $(foreach corner,$(LANE_CORNERS),$(LANE)/views/dse_lane_$(corner).spef)
 
 $(LANE)/stamps/final: $(LANE)/8_eco.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) $(LANE_GDS_CELLS) $(PLATFORM)/sg13g2.lyt flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) $(LANE_CORNER_LIBS) $(EXTRACTION_RULES) $(LANE_GDS_CELLS) $(PLATFORM)/sg13g2.lyt flow/lib/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl flow/lib/clocks.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
 
 $(filter-out $(LANE)/final/dse_lane.odb,$(LANE_FINAL)): $(LANE)/final/dse_lane.odb
 $(LANE)/final/dse_lane.odb: private export FLOW_INPUT := $(LANE)/8_eco.odb

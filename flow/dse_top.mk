@@ -83,9 +83,9 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call logged,$(PLACE_AND_ROUTE) flow/dse_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 # GLOBAL PLACEMENT
-# Timing-driven placement, the top's own chains stitched by location, placement again and repair.
+# Timing-driven placement, spare cells, the top's own chains stitched by location, placement again and repair.
 $(TOP)/stamps/place_global: $(TOP)/2_floorplan.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/place_global.tcl flow/dse_top/scan.tcl flow/lib/scan.tcl $(LAYOUT_HOOKS) tools/top_layout.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/place_global.tcl flow/dse_top/scan.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(LAYOUT_HOOKS) tools/top_layout.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/3_place_global.odb: private export FLOW_INPUT := $(TOP)/2_floorplan.odb
 $(TOP)/3_place_global.odb: private export FLOW_OUTPUT := $(TOP)/3_place_global
@@ -94,7 +94,7 @@ $(TOP)/3_place_global.odb: $(TOP)/stamps/place_global
 
 # DETAILED PLACEMENT
 $(TOP)/stamps/place_detail: $(TOP)/3_place_global.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/place_detail.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/place_detail.tcl flow/lib/spares.tcl flow/lib/reports.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/4_place_detail.odb: private export FLOW_INPUT := $(TOP)/3_place_global.odb
 $(TOP)/4_place_detail.odb: private export FLOW_OUTPUT := $(TOP)/4_place_detail
@@ -136,7 +136,7 @@ $(TOP)/6_global_route.odb: $(TOP)/stamps/global_route
 # DETAILED ROUTE
 # Fill, then the wires on the global routes; the database and DEF are written before any extraction.
 $(TOP)/stamps/route: $(TOP)/6_global_route.odb FORCE
-	$(call content_stamp,$< $(TOP_LATE_COMMON) flow/dse_top/route_detail.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_LATE_COMMON) flow/dse_top/route_detail.tcl flow/lib/spares.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/7_route.odb: private export FLOW_INPUT := $(TOP)/6_global_route.odb
 $(TOP)/7_route.odb: private export FLOW_OUTPUT := $(TOP)/7_route
@@ -161,7 +161,7 @@ $(TOP)/8_eco.odb: $(TOP)/stamps/eco
 # Database, DEF, netlists and one GDS with the cells' and the lane's own layouts, the router's checks, and the
 # timing of the final layout at every corner.
 $(TOP)/stamps/final: $(TOP)/8_eco.odb $(TOP_LANE_GDS) FORCE
-	$(call content_stamp,$< $(TOP_LATE_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_LATE_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
 
 $(filter-out $(TOP)/final/dse_top.odb,$(TOP_FINAL)): $(TOP)/final/dse_top.odb
 $(TOP)/final/dse_top.odb: private export FLOW_INPUT := $(TOP)/8_eco.odb

@@ -112,3 +112,28 @@ set hold_margin 0.10                ;# hold into the SRAMs needs this much at si
 set macro_orientations {R0 MX}
 set place_density 0.60
 set place_seed 1
+
+# SPARE CELLS
+# Groups are made after the first placement, on a grid of columns and rows over the core, each moved to the
+# nearest free place on two rows.
+set spare_groups 32
+set spare_columns 8
+set spare_clock clk                 ;# the root net, ahead of every clock gate
+set spare_group {
+    flop sg13g2_sdfrbp_1
+    tie_low sg13g2_tielo
+    tie_high sg13g2_tiehi
+    cells {
+        sg13g2_inv_2 2
+        sg13g2_nand2_1 2
+        sg13g2_nor2_1 2
+        sg13g2_a21oi_1 1
+        sg13g2_o21ai_1 1
+        sg13g2_mux2_1 1
+        sg13g2_xor2_1 1
+        sg13g2_buf_4 1
+    }
+    rows 2
+    keepout 10.0
+    reach 200.0
+}

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/clocks.tcl
 source flow/lib/reports.tcl
 source flow/lib/parasitics.tcl
@@ -11,6 +12,9 @@ source $::env(LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 set final $::env(FINAL_DIR)/$design
 file mkdir $::env(FINAL_DIR) $::env(FLOW_REPORTS)
+
+# CHECKS
+check_spares $spare_groups $spare_group
 
 # DATABASE AND NETLIST
 write_db $final.odb

@@ -1,6 +1,7 @@
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 
@@ -12,6 +13,8 @@ check_placement -verbose
 set lanes_timed [expr {[llength [get_lib_cells -quiet */$lane_cell]] > 0}]
 check_top_constrained $lanes_timed
 check_macros $macro_orientations
+check_spares $spare_groups $spare_group
+check_spare_reach [dict get $spare_group reach]
 check_supplies [list $power_net $ground_net] 1
 check_port_buffers {sg13g2_buf_*} {sg13g2_buf_*} $clock_ports
 

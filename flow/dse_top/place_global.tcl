@@ -4,11 +4,18 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/dse_top/procs.tcl
 source flow/dse_top/scan.tcl
+source flow/lib/spares.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(TOP_LAYOUT_HOOKS)
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# SPARE CELLS
+# The groups go where the first placement has spread the logic, and before the chains are stitched, so that the
+# stitch by location takes their flops in, each into a chain of its own clock.
+add_spare_groups [spare_spine_targets $spare_groups $spare_beside] \
+    [spare_clocks $spare_groups $spare_clock $spare_beside] $spare_group
 
 # SCAN CHAINS
 # The top's own chains are stitched by where the first placement put the flops, then the cells settle again. The
@@ -54,6 +61,7 @@ global_connect
 set lanes_timed [expr {[llength [get_lib_cells -quiet */$lane_cell]] > 0}]
 check_top_constrained $lanes_timed
 check_macros $macro_orientations
+check_spares $spare_groups $spare_group
 check_supplies [list $power_net $ground_net] 0
 
 # RESULTS

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/reports.tcl
 source flow/dse_top/procs.tcl
 source $::env(LAYOUT_HOOKS)
@@ -49,6 +50,7 @@ puts "route: $markers router violations, $antennas antenna violations, $faults w
 check_placement -verbose
 check_top_constrained 1
 check_macros $macro_orientations
+check_spares $spare_groups $spare_group
 check_supplies [list $power_net $ground_net] 1
 check_top_port_buffers {sg13g2_buf_*} $antenna_cell
 

@@ -152,3 +152,33 @@ set rc_spread {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of each corner's ex
 # LAYOUT
 # The edge and tap cells of the SRAMs inside the lane's layout hold no shapes of their own.
 set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}
+
+# SPARE CELLS
+# Groups are made after the first placement, most of them spread evenly along the spine and the rest beside the
+# modules named here, with the clock of that module's registers. Each group lies on two rows.
+set spare_groups 40
+set spare_clock clk
+set spare_beside {
+    u_merge  6 clk
+    u_config 4 clk
+    u_feed   4 clk
+    u_regs   2 reg_clk
+}
+set spare_group {
+    flop sg13g2_sdfrbp_1
+    tie_low sg13g2_tielo
+    tie_high sg13g2_tiehi
+    cells {
+        sg13g2_inv_2 2
+        sg13g2_nand2_1 2
+        sg13g2_nor2_1 2
+        sg13g2_a21oi_1 1
+        sg13g2_o21ai_1 1
+        sg13g2_mux2_1 1
+        sg13g2_xor2_1 1
+        sg13g2_buf_4 1
+    }
+    rows 2
+    keepout 3.78
+    reach 200.0
+}

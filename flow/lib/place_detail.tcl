@@ -1,6 +1,7 @@
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/reports.tcl
 
 # LEGAL PLACEMENT
@@ -10,6 +11,8 @@ check_placement -verbose
 # CHECKS
 check_constrained
 check_macros $macro_orientations
+check_spares $spare_groups $spare_group
+check_spare_reach [dict get $spare_group reach]
 check_supplies [list $power_net $ground_net] 1
 check_port_buffers {sg13g2_buf_*} [list $output_buffer] $clock_ports
 

@@ -1,6 +1,7 @@
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/checks.tcl
 source $::env(LAYOUT_HOOKS)
 
@@ -29,6 +30,11 @@ set_dont_touch [port_buffers [list $input_buffer $output_buffer]]
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# SPARE CELLS
+# The groups go where the first placement has spread the logic, and before the chains are stitched, so that the
+# stitch by location takes their flops in.
+add_spare_groups [spare_grid_targets $spare_groups $spare_columns] [lrepeat $spare_groups $spare_clock] $spare_group
 
 # SCAN CHAINS
 # The chains are stitched by where the first placement put the flops, then the cells settle again around them.
@@ -68,6 +74,7 @@ global_connect
 # CHECKS
 check_constrained
 check_macros $macro_orientations
+check_spares $spare_groups $spare_group
 # Cells are not yet on rows, so the grid is checked by its own shapes and the cells by their nets.
 check_supplies [list $power_net $ground_net] 0
 

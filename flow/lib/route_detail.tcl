@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SETUP)
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/reports.tcl
 source $::env(LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
@@ -22,6 +23,7 @@ puts "route: $markers router violations, $antennas antenna violations, $faults w
 # CHECKS
 check_constrained
 check_macros $macro_orientations
+check_spares $spare_groups $spare_group
 check_supplies [list $power_net $ground_net] 1
 check_port_buffers {sg13g2_buf_*} [list $output_buffer] $clock_ports
 
