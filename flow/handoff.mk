@@ -28,7 +28,8 @@ HANDOFF_LIBS_block := $(foreach corner,$(HANDOFF_CORNERS),dse_top_$(corner).lib 
 $(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_LIBS_$(level) := $(HANDOFF_LIBS_block)))
 
 # $(call handoff_views,LEVEL) and $(call handoff_files,LEVEL), as names inside the level's folder
-handoff_views = $(HANDOFF_DESIGN_$(1)).lef $(HANDOFF_LIBS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DESIGN_$(1))_$(mode).sdc)
+handoff_views = $(HANDOFF_DESIGN_$(1)).lef $(HANDOFF_LIBS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DESIGN_$(1))_$(mode).sdc) \
+    $(HANDOFF_DESIGN_$(1))_spares.tsv
 handoff_files = $(addprefix $(HANDOFF_DESIGN_$(1)),.gds .v .pg.v) $(call handoff_views,$(1)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DESIGN_$(1))_$(corner).spef)
 
@@ -52,6 +53,16 @@ $(HANDOFF_LANE)/dse_lane.gds $(HANDOFF_LANE)/dse_lane.v $(HANDOFF_LANE)/dse_lane
 $(HANDOFF_LANE)/dse_lane_%.spef: $(LANE)/views/dse_lane_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+# SPARE CELLS
+# A table of every spare cell in the final DEF, with its group, the clock that reaches a spare flop and its place.
+# The table is not written unless every group of the level's settings is whole.
+# $(call spare_table,DEF,SETUP,TABLE)
+spare_table = python3 scripts/handoff/spare_table.py --def $(1) --lef $(STDCELL_LEF) --setup $(2) --out $(3)
+
+$(HANDOFF_LANE)/dse_lane_spares.tsv: $(LANE)/final/dse_lane.def $(LANE_SETUP) scripts/handoff/spare_table.py
+	@mkdir -p $(@D)
+	$(call spare_table,$<,$(LANE_SETUP),$@)
 
 # LANE ABSTRACT AND TIMING MODELS
 # The lane flow's own views, which the top is built with. They lose the writer's header line.
@@ -105,6 +116,11 @@ $(HANDOFF)/$(1)/dse_top.gds $(HANDOFF)/$(1)/dse_top.v $(HANDOFF)/$(1)/dse_top.pg
 $(HANDOFF)/$(1)/dse_top_%.spef: $(HANDOFF_SPEFS_$(1))/dse_top_%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# $(1) SPARE CELLS
+$(HANDOFF)/$(1)/dse_top_spares.tsv: $(HANDOFF_LAYOUT_$(1))/dse_top.def $(TOP_SETUP) scripts/handoff/spare_table.py
+	@mkdir -p $$(@D)
+	$$(call spare_table,$$<,$(TOP_SETUP),$$@)
 
 # $(1) ABSTRACT
 $(HANDOFF_WORK)/$(1)/dse_top.lef: $(HANDOFF_DATABASE_$(1)) flow/lib/abstract.tcl flow/handoff/top_abstract.tcl $(TOP_SETUP)
@@ -266,8 +282,8 @@ handoff-model-check: $(HANDOFF_CHECK_INPUTS)
 # memory stream's input budget 0.1 ns longer than the netlist's, on a top model whose pass-through hold reads
 # 30 ps more slack than the netlist's, which the allowance must not cover, and on the top's func model timed in
 # shift. The constraint check on a file that sources another, the supply pin check on an abstract without its
-# VDD pins, the comparison with the released abstract on one with a pin moved, and the manifest on a folder with
-# a stray file. Each must fail for its own reason.
+# VDD pins, the comparison with the released abstract on one with a pin moved, the manifest on a folder with
+# a stray file, and the spare-cell table on a lane DEF without one spare gate. Each must fail for its own reason.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 # $(call expect_model_fault,CASE,PAIR)
@@ -282,9 +298,10 @@ define expect_model_fault
 endef
 
 HANDOFF_SELFTEST_CASES := parasitics_doubled budget_moved pass_optimistic func_model_in_shift sdc_sources \
-    supply_pin_lost pin_moved stray_file
+    supply_pin_lost pin_moved stray_file spare_lost
 
-handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/handoff/lef_compare.py flow/lib/timing_view.tcl
+handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/handoff/lef_compare.py flow/lib/timing_view.tcl \
+    scripts/handoff/spare_table.py
 	@rm -rf $(HANDOFF_SELFTEST)
 	@mkdir -p $(addprefix $(HANDOFF_SELFTEST)/,$(HANDOFF_SELFTEST_CASES))
 	python3 scripts/handoff/faults.py capacitance --scale 2 $(LANE_VIEW_SPEF_slow) $(HANDOFF_SELFTEST)/parasitics_doubled/dse_lane_slow.spef
@@ -336,3 +353,11 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/hand
 	@grep -q 'holds stray' $(HANDOFF_SELFTEST)/stray_file.log || \
 	    { echo "selftest: stray_file failed for another reason"; cat $(HANDOFF_SELFTEST)/stray_file.log; exit 1; }
 	@echo "selftest: stray_file caught: $$(cat $(HANDOFF_SELFTEST)/stray_file.log)"
+	@sed -e '/^ *- spare_03_nand2_1 /d' $(LANE)/final/dse_lane.def > $(HANDOFF_SELFTEST)/spare_lost/dse_lane.def
+	@if $(call spare_table,$(HANDOFF_SELFTEST)/spare_lost/dse_lane.def,$(LANE_SETUP),$(HANDOFF_SELFTEST)/spare_lost/spares.tsv) \
+	    > $(HANDOFF_SELFTEST)/spare_lost/check.log 2>&1; then \
+	    echo "selftest: spare_lost was not caught"; exit 1; \
+	fi
+	@grep -q 'group 3 holds 1 sg13g2_nand2_1, not 2' $(HANDOFF_SELFTEST)/spare_lost/check.log || \
+	    { echo "selftest: spare_lost failed for another reason"; cat $(HANDOFF_SELFTEST)/spare_lost/check.log; exit 1; }
+	@echo "selftest: spare_lost caught: $$(cat $(HANDOFF_SELFTEST)/spare_lost/check.log)"

@@ -106,8 +106,8 @@ names = ["test_mode"]
 reason = "the lane has no reset bypass or test point of its own; test_mode is a port of the scan interface that every lane copy receives, read at the top's reset synchronizers"
 
 # HAND-OFF VIEWS
-# The committed abstract, timing models and constraints must equal those that make handoff builds from the
-# final layout.
+# The committed abstract, timing models, constraints and spare-cell table must equal those that make handoff
+# builds from the final layout.
 
 [[rebuilt]]
 committed = "views/dse_lane/dse_lane.lef"
@@ -120,6 +120,10 @@ built = "build/handoff/dse_lane/dse_lane_*.lib"
 [[rebuilt]]
 committed = "views/dse_lane/dse_lane_*.sdc"
 built = "build/handoff/dse_lane/dse_lane_*.sdc"
+
+[[rebuilt]]
+committed = "views/dse_lane/dse_lane_spares.tsv"
+built = "build/handoff/dse_lane/dse_lane_spares.tsv"
 
 # LANE BENCH
 # The lane's own ports, with the top's record buffer modelled, so that cap_idle is seen while records wait.

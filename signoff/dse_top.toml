@@ -85,8 +85,8 @@ stage = "layout"
 reason = "scan flops are swapped in and the top's own chains stitched by the layout flow; each lane's chains pass to their own ports"
 
 # HAND-OFF VIEWS
-# The committed abstract, timing models and constraints must equal those that make handoff builds from the
-# final layout.
+# The committed abstract, timing models, constraints and spare-cell table must equal those that make handoff
+# builds from the final layout.
 
 [[rebuilt]]
 committed = "views/dse_top/dse_top.lef"
@@ -99,3 +99,7 @@ built = "build/handoff/dse_top/dse_top_*.lib"
 [[rebuilt]]
 committed = "views/dse_top/dse_top_*.sdc"
 built = "build/handoff/dse_top/dse_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/dse_top/dse_top_spares.tsv"
+built = "build/handoff/dse_top/dse_top_spares.tsv"

@@ -1,0 +1,160 @@
+import argparse
+import re
+import subprocess
+import sys
+
+SPARE = re.compile(r"^spare_(\d+)_")
+
+
+def read_settings(setup):
+    """Group count and the cells of one group, from the level's flow settings."""
+    script = (f"source {setup}\n"
+              "puts $spare_groups\n"
+              "puts [dict get $spare_group flop]\n"
+              "puts \"[dict get $spare_group tie_low] 1 [dict get $spare_group tie_high] 1 [dict get $spare_group cells]\"\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"cannot read {setup}: {result.stderr.strip()}")
+    lines = result.stdout.strip().splitlines()
+    words = " ".join(lines[2:]).split()
+    cells = {}
+    for master, count in zip(words[0::2], words[1::2]):
+        cells[master] = cells.get(master, 0) + int(count)
+    return int(lines[0]), lines[1], cells
+
+
+def read_lef_outputs(paths):
+    """Output pins of every cell in the LEF files."""
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return outputs
+
+
+def read_def(path):
+    """Placed components and the pins of every net."""
+    units, components, nets = 1000.0, {}, {}
+    section, statement = None, ""
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and section is None:
+                units = float(words[3])
+            elif words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section:
+                statement += " " + line.strip()
+                if not statement.rstrip().endswith(";"):
+                    continue
+                if section == "COMPONENTS":
+                    match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+                    if match:
+                        name, master, x, y = match.groups()
+                        components[name] = (master, float(x) / units, float(y) / units)
+                else:
+                    name = statement.split()[1]
+                    head = statement.split("+")[0]
+                    nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                statement = ""
+    return components, nets
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def clock_of(flop, components, nets, outputs, pin_net):
+    """The clock port that reaches a flop's clock pin, back through the cells of the tree."""
+    net = pin_net.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return "unconnected"
+        drivers = [(owner, pin) for owner, pin in nets[net]
+                   if owner == "PIN" or pin in outputs.get(components.get(owner, ("",))[0], ())]
+        if len(drivers) != 1:
+            return "unconnected"
+        owner, pin = drivers[0]
+        if owner == "PIN":
+            return unescape(pin)
+        master = components[owner][0]
+        inputs = [name for name in ("CLK", "A") if (owner, name) in pin_net]
+        if not inputs:
+            return f"{unescape(owner)} ({master})"
+        net = pin_net[(owner, inputs[0])]
+    raise ValueError(f"the clock of {flop} runs through more than 64 cells")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        groups, flop, cells = read_settings(arguments.setup)
+        outputs = read_lef_outputs(arguments.lef)
+        components, nets = read_def(arguments.layout)
+    except (OSError, ValueError, IndexError) as error:
+        sys.exit(f"spare table: {error}")
+    pin_net = {(owner, pin): net for net, pins in nets.items() for owner, pin in pins}
+
+    rows, faults, found = [], [], {}
+    for name, (master, x, y) in components.items():
+        match = SPARE.match(unescape(name))
+        if not match:
+            continue
+        group = int(match.group(1))
+        is_flop = master == flop
+        found.setdefault(group, {})
+        found[group][master] = found[group].get(master, 0) + 1
+        clock = clock_of(name, components, nets, outputs, pin_net) if is_flop else "-"
+        rows.append((group, unescape(name), master, clock, x, y))
+
+    # Every group is whole in the final layout.
+    expected = dict(cells)
+    expected[flop] = expected.get(flop, 0) + 1
+    for group in range(groups):
+        have = found.get(group, {})
+        for master, count in sorted(expected.items()):
+            if have.get(master, 0) != count:
+                faults.append(f"group {group} holds {have.get(master, 0)} {master}, not {count}")
+        for master in sorted(set(have) - set(expected)):
+            faults.append(f"group {group} holds a {master}")
+    faults += [f"group {group} is beyond the {groups} groups" for group in sorted(set(found) - set(range(groups)))]
+    faults += [f"{name} is clocked by {clock}" for _, name, master, clock, _, _ in rows
+               if master == flop and (clock == "unconnected" or " " in clock)]
+    if faults:
+        sys.exit(f"spare table: {len(faults)} faults in {arguments.layout}, such as {'; '.join(faults[:4])}")
+
+    with open(arguments.out, "w") as stream:
+        stream.write("instance\tmaster\tgroup\tclock\tx_um\ty_um\n")
+        for group, name, master, clock, x, y in sorted(rows):
+            stream.write(f"{name}\t{master}\t{group}\t{clock}\t{x:.2f}\t{y:.2f}\n")
+    flops = [row for row in rows if row[2] == flop]
+    clocks = sorted({row[3] for row in flops})
+    counts = ", ".join(f"{sum(row[3] == clock for row in flops)} on {clock}" for clock in clocks)
+    print(f"spare table: {groups} groups, {len(rows)} cells, flops {counts}")
+
+
+if __name__ == "__main__":
+    main()
