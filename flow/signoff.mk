@@ -206,16 +206,18 @@ signoff-pass-through:
 	    --top dse_top $(netlist_facts) --width $(PASS_WIDTH) --clock clk --out $(OWN)/pass_through
 
 # FLOORPLAN
-# The lane core's utilization is reported against its start. The channels and the outline are judged.
+# The lane core's utilization is reported against its start, and both levels' final utilization with and without
+# the spare cells. The channels and the outline are judged.
 START_UTILIZATION := 52
 CHANNEL_LIMIT := 40
 OUTLINE_RATIO := 1.6
+SPARE_NAMES := ^spare_[0-9]+_
 
 signoff-floorplan:
 	python3 scripts/signoff/floorplan_figures.py --top-def $(CHECK_TOP_DEF) --block dse_lane \
 	    --block-lef $(CHECK_LANE_LEF) --block-def $(CHECK_LANE_DEF) --block-start-def $(CHECK_LANE_START_DEF) \
 	    --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHECK_MACRO_LEFS)) --channel $(CHANNEL_LIMIT) \
-	    --ratio $(OUTLINE_RATIO) --start $(START_UTILIZATION) --out $(OWN)/floorplan
+	    --ratio $(OUTLINE_RATIO) --start $(START_UTILIZATION) --spares '$(SPARE_NAMES)' --out $(OWN)/floorplan
 
 # PIN ORDER
 # The committed pin tables against the final layouts.

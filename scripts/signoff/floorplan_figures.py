@@ -66,8 +66,9 @@ def read_def(path):
     return design
 
 
-def utilization(design, masters, sites):
-    """Cells and macros over the core, with fill and decap left out. The core is the box of the rows."""
+def utilization(design, masters, sites, leave_out=None):
+    """Cells and macros over the core, with fill, decap and the names that leave_out matches left out. The core is
+    the box of the rows."""
     units = design["units"]
     if not design["rows"]:
         raise ValueError("the lane layout has no rows")
@@ -83,7 +84,7 @@ def utilization(design, masters, sites):
         if master not in masters:
             raise ValueError(f"no LEF for {master} of {name}")
         kind = masters[master]["class"]
-        if "SPACER" in kind or re.search(r"fill|decap", master):
+        if "SPACER" in kind or re.search(r"fill|decap", master) or (leave_out and leave_out.match(name)):
             continue
         width, height = masters[master]["size"]
         used += width * height
@@ -109,6 +110,7 @@ def main():
     parser.add_argument("--channel", type=float, required=True, help="widest channel between partitions, um")
     parser.add_argument("--ratio", type=float, required=True, help="outline width over height")
     parser.add_argument("--start", type=float, required=True, help="starting utilization of the partition, percent")
+    parser.add_argument("--spares", required=True, help="pattern of the spare cells' instance names")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
@@ -130,15 +132,32 @@ def main():
         masters, sites = read_lef_masters(arguments.lef + [arguments.block_lef])
         top = read_def(arguments.top_def)
         block = read_def(arguments.block_def)
+        spares = re.compile(arguments.spares)
 
         # PARTITION CORE
+        # The outline follows from the function's cells and macros at the floorplan, before any spare cell exists.
         final, core_area = utilization(block, masters, sites)
-        lines.append(f"{arguments.block} core: {core_area:.0f} um2, utilization {100 * final:.1f}% in the final layout")
+        plain, _ = utilization(block, masters, sites, spares)
+        lines.append(f"{arguments.block} core: {core_area:.0f} um2, utilization {100 * final:.1f}% in the final layout, "
+                     f"{100 * plain:.1f}% without its spare cells")
         start_text = ""
         if arguments.block_start_def and os.path.exists(arguments.block_start_def):
-            start, _ = utilization(read_def(arguments.block_start_def), masters, sites)
+            start_design = read_def(arguments.block_start_def)
+            start, _ = utilization(start_design, masters, sites)
             lines.append(f"{arguments.block} core: utilization {100 * start:.1f}% at the floorplan, against a start of {arguments.start:g}%")
             start_text = f" from {100 * start:.1f}% at the floorplan"
+            early = [name for name, *_ in start_design["components"] if spares.match(name)]
+            if early:
+                faults.append(f"the floorplan that sets the outline holds {len(early)} spare cells, such as {early[0]}")
+
+        # TOP ROWS
+        # The lanes fill most of the top's core, so its utilization counts its own cells over its own rows.
+        top_used, top_rows = utilization({**top, "components": [c for c in top["components"] if c[1] != arguments.block]},
+                                         masters, sites)
+        top_plain, _ = utilization({**top, "components": [c for c in top["components"] if c[1] != arguments.block]},
+                                   masters, sites, spares)
+        lines.append(f"top rows: {top_rows:.0f} um2 in the box of the rows, utilization {100 * top_used:.1f}% in the final "
+                     f"layout, {100 * top_plain:.1f}% without its spare cells")
 
         # CHANNELS
         units = top["units"]
