@@ -53,7 +53,7 @@ layout byte for byte and signed it off.
 * Power at the peak workload is 161.3 mW, 134.4 mA a rail. The largest tap carries 57.5 mA (VDD, north)
   and 65.7 mA (VSS, south) at 1.25 times peak.
 * Release 1.0 has no spare cells, and neither has release 1.1. After mask release no change can be made
-  in metal alone, and any later change needs a base-layer ECO.
+  in metal alone, and any later change needs a base-layer ECO. Release 2.0 adds them (see Spare cells).
 * ``dse_top_eco1`` was signed off (SIGNOFF PASS in the release run of release 1.1, see the release
   notes).
 
@@ -314,23 +314,67 @@ The block has 19 chains of mux-D scan flops, one clock domain a chain. Mode shif
 and capture is not timed. The tester must let ``scan_en`` settle before the capture edge. Capture runs
 at the functional clock.
 
-=================  ========  =========  ==================================================
-Chains             Clock     Length     Contents
-=================  ========  =========  ==================================================
-0 to 15            clk       1145, or   chain c of lane l is chain 4l + c, the fourth of
-                             1146 for   each lane one flop longer
-                             4l + 3
-16 and 17          clk       1296 and   the top's ``clk`` flops, split between the two
-                             1297, and  by position from west to east. In release 1.1
-                             1301 for   chain 17 also holds the four EXPR_ENABLE flops
-                             17 in 1.1  after ``u_merge.entry_q[166]``
-18                 reg_clk   87         the top's ``reg_clk`` flops
-=================  ========  =========  ==================================================
+=================  ========  ==========  ==========  ==========================================
+Chains             Clock     Release     Release     Contents
+                             1.0         2.0
+=================  ========  ==========  ==========  ==========================================
+0 to 15            clk       1145, or    1153, or    chain c of lane l is chain 4l + c, the
+                             1146 for    1154 for    fourth of each lane one flop longer
+                             4l + 3      4l + 3
+16 and 17          clk       1296 and    1317 and    the top's ``clk`` flops, split between the
+                             1297        1318        two by position from west to east
+18                 reg_clk   87          89          the top's ``reg_clk`` flops
+=================  ========  ==========  ==========  ==========================================
 
-The lengths come from the scan shift check of the run of record on the final netlists, and for release
-1.1 from the same check on the ECO's final netlist, which shifts a pattern through each chain. Filling
-the longest chain takes 1297 shift cycles in release 1.0 and 1301 in release 1.1. The SRAMs' BIST pins
-are tied inactive, and no chain passes through an SRAM.
+The release 1.0 lengths come from the scan shift check of the run of record on the final netlists. In
+release 1.1 chain 17 also holds the four EXPR_ENABLE flops after ``u_merge.entry_q[166]`` and has 1301
+flops, from the same check on the ECO's final netlist. Release 2.0 carries EXPR_ENABLE in the RTL and
+adds the spare flops (see Spare cells): eight to each lane chain, 38 to chains 16 and 17 and two to
+chain 18. Its lengths come from the scan shift check on both levels' final netlists, built at commit
+2788f61. Filling the longest chain takes 1297 shift cycles in release 1.0, 1301 in release 1.1 and 1318
+in release 2.0. The SRAMs' BIST pins are tied inactive, and no chain passes through an SRAM.
+
+Spare cells
+===========
+
+Release 2.0 carries the spare groups of the specification (Spare cells) at both levels, so that a small
+fix after mask release can be made in metal alone. Each lane has 32 groups, on a grid of eight columns
+and four rows over its standard-cell rows. The top has 40 groups in the spine: 24 spread evenly along
+it, and six beside ``u_merge``, four beside ``u_config``, four beside ``u_feed`` and two beside
+``u_regs``. Every group lies on two rows, clear of the SRAM halos and of the rows' keep-out around the
+lanes, and no cell of the logic lies more than 200 um from a group.
+
+Every spare cell is named ``spare_NN_`` after its group number NN, and the group's ties drive the nets
+``spare_NN_low`` and ``spare_NN_high``. The hand-off views hold a table of each level's spare cells,
+``views/dse_lane/dse_lane_spares.tsv`` and ``views/dse_top/dse_top_spares.tsv``, which ``make handoff``
+writes from the final DEFs into ``build/handoff``. It gives each cell's instance, master, group, the
+clock port that reaches a spare flop, and its place in um. Every spare flop of the lane is on ``clk``.
+At the top the flops of the two groups beside ``u_regs`` are on ``reg_clk`` in chain 18, and all
+others on ``clk`` in chains 16 and 17.
+
+A metal-only change uses the spares as follows.
+
+* It may change Metal1 to Metal5 and Via1 to Via4 in the lane, and Metal1 to TopMetal1 and Via1 to
+  TopVia1 at the top. Nothing below Metal1 changes, Cont included, and TopMetal2 carries only the
+  top's supply.
+* A spare gate input is cut from the low tie and joined to its new net. An input that must stay at 1
+  joins the group's high tie.
+* A spare flop takes its new data on D and, where it needs a reset, the reset of its domain on RESET_B.
+  Its clock, SCE and SCD stay as they are, and Q keeps driving the next flop's SCD beside any new
+  loads. Every chain then keeps its order and length.
+* A register on ``reg_clk`` must use one of the two flops beside ``u_regs``, and a register on ``clk``
+  any other.
+
+The lane's outline follows from the function's cells and macros at 52% at the floorplan, before any
+spare cell exists, and is release 1.0's. The final utilization stays open until the release run gives
+it from the final layouts with ``make signoff-floorplan``.
+
+=========================  ================  ======================  ======================
+Level                      At the floorplan  Final, with spares      Final, without spares
+=========================  ================  ======================  ======================
+Lane core                  52.0%             *release run*           *release run*
+Top rows                   n/a               *release run*           *release run*
+=========================  ================  ======================  ======================
 
 Timing models
 =============
