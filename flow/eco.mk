@@ -221,7 +221,7 @@ eco-equivalence-selftest: $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.s
 ECO_FINAL := $(addprefix $(ECO)/final/$(ECO_LEVEL),.odb .def .gds .v .pg.v)
 
 $(ECO)/stamps/final: $(ECO)/4_repair.odb $(TOP_LANE_GDS) FORCE
-	$(call content_stamp,$< $(ECO_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(ECO_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
 
 $(filter-out %.odb,$(ECO_FINAL)): $(ECO)/final/$(ECO_LEVEL).odb
 $(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_INPUT := $(ECO)/4_repair.odb
