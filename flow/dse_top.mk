@@ -75,7 +75,7 @@ $(TOP)/synth/counts.txt: $(TOP)/synth/dse_top.v scripts/cell_counts.py
 # FLOORPLAN
 # Outline from the lane's abstract, lanes, rows, pins, scan flops, the power grid and its taps.
 $(TOP)/stamps/floorplan: $(TOP)/synth/dse_top.v $(TOP_COMMON) FORCE
-	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/floorplan.tcl flow/dse_top/power.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl flow/lib/scan.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(TOP_COMMON) flow/dse_top/floorplan.tcl flow/dse_top/power.tcl views/dse_top/pins/west.csv views/dse_top/pins/east.csv flow/lib/floorplan.tcl flow/lib/macros.tcl flow/lib/scan.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/2_floorplan.odb: private export FLOW_NETLIST := $(TOP)/synth/dse_top.v
 $(TOP)/2_floorplan.odb: private export FLOW_OUTPUT := $(TOP)/2_floorplan

@@ -131,11 +131,27 @@ foreach {layer x} $places {
 puts "pins: pass_in and pass_out, 144 each, [llength $columns] columns in the channel on $channel_pin_layers, $band_bits bits on $band_pin_layer over each band"
 
 # SIDE PINS
-set low [format %.2f [expr {$spine_south + $pin_spine_margin}]]
-set high [format %.2f [expr {$spine_north - $pin_spine_margin}]]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$low-$high
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$low-$high
-place_pins -hor_layers $side_pin_layers -ver_layers [lindex $channel_pin_layers 0] -min_distance 2 -min_distance_in_tracks
+# The released block fixed the side pins' places, which the pin placer would choose anew for every netlist, so
+# each pin takes the height and layer that the committed pin table gives it.
+set side_count 0
+foreach {table edge_x} [list $west_pin_table 0.0 $east_pin_table $die_width] {
+    set stream [open $table]
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+            continue
+        }
+        lassign [split $line ","] pin bus bit y layer width depth
+        place_pin -pin_name $pin -layer $layer -location [list $edge_x $y] -pin_size [list $depth $width] \
+            -force_to_die_boundary
+        incr side_count
+    }
+    close $stream
+}
+set side_expected [llength [port_names [concat $west_pins $east_pins]]]
+if {$side_count != $side_expected} {
+    error "floorplan: the pin tables place $side_count side pins of $side_expected"
+}
+puts "pins: $side_count side pins at the places of the committed pin tables"
 
 # SCAN FLOPS
 scan_swap $plain_flop $scan_flop $scan_enable

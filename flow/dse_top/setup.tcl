@@ -24,10 +24,10 @@ set corridor_width 300.0            ;# band of each lane beside the channel, fre
 
 # PINS
 # Streams on the west and the register port, clocks and test ports on the east, all within the spine.
-set side_pin_layers {Metal3 Metal5}
 set west_pins {mem_* match_*}
 set east_pins {reg_* clk rst_n scan_en test_mode scan_in* scan_out*}
-set pin_spine_margin 10.0           ;# pins keep this far from the lanes above and below the spine
+set west_pin_table views/dse_top/pins/west.csv  ;# the released places of the side pins
+set east_pin_table views/dse_top/pins/east.csv
 set port_buffer sg13g2_buf_4
 set clock_ports {clk reg_clk}       ;# buffered by the clock tree
 set held_ports {scan_en test_mode}
