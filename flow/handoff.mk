@@ -65,10 +65,14 @@ $(HANDOFF_LANE)/dse_lane_spares.tsv: $(LANE)/final/dse_lane.def $(LANE_SETUP) sc
 	$(call spare_table,$<,$(LANE_SETUP),$@)
 
 # LANE ABSTRACT AND TIMING MODELS
-# The lane flow's own views, which the top is built with. They lose the writer's header line.
-$(HANDOFF_LANE)/dse_lane.lef: $(LANE_VIEW_DIR)/dse_lane.lef scripts/handoff/clean_view.py
+# The lane flow's own views, which the top is built with. They lose the writer's header line. The abstract must
+# keep release 1.0's pins, outline and obstructions.
+HANDOFF_RELEASED_LEF_dse_lane := views/release_1_0/dse_lane.lef
+
+$(HANDOFF_LANE)/dse_lane.lef: $(LANE_VIEW_DIR)/dse_lane.lef scripts/handoff/clean_view.py $(HANDOFF_RELEASED_LEF_dse_lane)
 	@mkdir -p $(@D)
 	python3 scripts/handoff/clean_view.py $< $@
+	python3 scripts/handoff/lef_compare.py $(HANDOFF_RELEASED_LEF_dse_lane) $@
 
 $(HANDOFF_LANE)/dse_lane_%.lib: $(LANE_VIEW_DIR)/dse_lane_%.lib scripts/handoff/clean_view.py
 	@mkdir -p $(@D)

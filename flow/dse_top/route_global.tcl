@@ -35,7 +35,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set congestion $::env(FLOW_REPORTS)/congestion.rpt
 clear_route_report $congestion
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -allow_congestion -verbose
 route_again_on_overflow $congestion
 check_route_overflow $congestion $route_overflow_allowance
 

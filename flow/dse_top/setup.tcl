@@ -136,10 +136,12 @@ set signal_layers Metal2-TopMetal1
 # The spine's rows carry every net between east and west on Metal3 and Metal5, and the upright layers lose their
 # tracks under the strap pairs, so no layer keeps tracks back from global routing.
 set route_adjustments {}
-# The spine's horizontal tracks are its scarcest, and a global route of it ends a few tracks over in one
-# placement and clean in the next. Up to this many tracks are left to the detailed router, which clears them
-# within its first passes; its own violation count then judges the route.
-set route_overflow_allowance 20
+# The spine's horizontal tracks are its scarcest. At the channel's mouth the capture bus's cells and the via
+# stacks of its bits and of the supply columns take tracks that the global router counts in whole gcells, and
+# its route of the spine ends from a few to about 200 tracks over with the spare groups in, on 110 to 138 gcell
+# edges. The detailed router routes the top clean from there in about a minute and a half,
+# so up to this many tracks are left to it, and its own violation count judges the route.
+set route_overflow_allowance 400
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the ratios, for the parts of nets that the lanes hide
 set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
