@@ -5,6 +5,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LANE := $(HANDOFF)/dse_lane
 HANDOFF_TOP := $(HANDOFF)/dse_top
 HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECK := $(HANDOFF)/model_check
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
@@ -148,9 +149,32 @@ $(addprefix $(HANDOFF_WORK)/$(1)/,$(HANDOFF_LIBS_block)): $(HANDOFF_DATABASE_$(1
 	    VIEW_SDC=$(HANDOFF_WORK)/dse_top/dse_top_view.sdc VIEW_SPEF=$(HANDOFF_SPEFS_$(1))/dse_top_$$(call model_corner,$$@).spef \
 	    VIEW_CLOCK_TREE=1 VIEW_FILE=$$@ $$(PLACE_AND_ROUTE) flow/lib/timing_view.tcl,$(HANDOFF_WORK)/logs/$(1)_$$(call model_name,$$@)_model.log)
 
-$(HANDOFF)/$(1)/dse_top_%.lib: $(HANDOFF_WORK)/$(1)/dse_top_%.lib scripts/handoff/clean_view.py
+# $(1) HOLD GUARD AT THE PASS-THROUGH INPUTS
+# A model gives each input one lumped capacitance, and a pass-through input's bus wire runs 1.2 mm over a lane
+# to its buffer in the spine, on Metal4 in the channel. The driving cell then reads up to 50 ps longer into the
+# lumped load than into the resistive wire, which makes the model's hold slack there that much too good. Each
+# model's hold arcs at these inputs take the largest excess over flat timing that the pins show, at that mode
+# and corner, so that the model never reads more hold slack than flat timing at any of them.
+$(HANDOFF_WORK)/$(1)/guard/%_flat.tsv: $(HANDOFF_CHECK)/$(1)_func_ports.sdc $(HANDOFF_CHECK)/$(1)_shift_ports.sdc \
+    $(HANDOFF_LANE)/dse_lane.v $(HANDOFF)/$(1)/dse_top.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE)/dse_lane_$(corner).spef $(HANDOFF)/$(1)/dse_top_$(corner).spef) \
+    flow/handoff/port_timing.tcl
 	@mkdir -p $$(@D)
-	python3 scripts/handoff/clean_view.py $$< $$@
+	@$$(call guard_flat,$(1),$$(call stem_mode,$$*),$$(call stem_corner,$$*),$$@)
+	@grep -q '^done' $$@ || { tail -n 5 $$(@:.tsv=.log); echo "failed: $$@"; exit 1; }
+
+$(HANDOFF_WORK)/$(1)/guard/%_model.tsv: $(HANDOFF_WORK)/$(1)/dse_top_%.lib $(HANDOFF_CHECK)/$(1)_wrapper.v \
+    $(HANDOFF_CHECK)/$(1)_func_ports.sdc $(HANDOFF_CHECK)/$(1)_shift_ports.sdc flow/handoff/port_timing.tcl
+	@mkdir -p $$(@D)
+	@$$(call guard_model,$(1),$$(call stem_mode,$$*),$$(call stem_corner,$$*),$$<,$$@)
+	@grep -q '^done' $$@ || { tail -n 5 $$(@:.tsv=.log); echo "failed: $$@"; exit 1; }
+
+$(HANDOFF)/$(1)/dse_top_%.lib: $(HANDOFF_WORK)/$(1)/dse_top_%.lib $(HANDOFF_WORK)/$(1)/guard/%_flat.tsv \
+    $(HANDOFF_WORK)/$(1)/guard/%_model.tsv scripts/handoff/hold_guard.py scripts/handoff/clean_view.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff/hold_guard.py --lib $$< --flat $$(word 2,$$^) --model $$(word 3,$$^) --ports '$(HOLD_GUARD_PORTS)' \
+	    --out $(HANDOFF_WORK)/$(1)/guard/dse_top_$$*.lib | tee $(HANDOFF_WORK)/$(1)/guard/dse_top_$$*.txt
+	python3 scripts/handoff/clean_view.py $(HANDOFF_WORK)/$(1)/guard/dse_top_$$*.lib $$@
 
 # $(1) CONSTRAINTS
 # The lanes stand as their timing models, as they do in the top's own flow.
@@ -173,10 +197,17 @@ $(HANDOFF)/$(1)/dse_top_%.sdc: $(HANDOFF_WORK)/$(1)/dse_top_%.sdc $(HANDOFF)/$(1
 endef
 
 # A model's name in its folder gives its mode and corner: dse_top_slow.lib is func at slow, and
-# dse_top_shift_slow.lib is shift at slow.
+# dse_top_shift_slow.lib is shift at slow. The stem of a pattern rule, slow or shift_slow, gives them too.
 model_name = $(patsubst dse_top_%.lib,%,$(notdir $(1)))
 model_corner = $(lastword $(subst _, ,$(call model_name,$(1))))
 model_mode = $(if $(findstring _shift_,$(notdir $(1))),shift,func)
+stem_corner = $(lastword $(subst _, ,$(1)))
+stem_mode = $(if $(findstring shift_,$(1)),shift,func)
+
+# $(call guard_flat,LEVEL,MODE,CORNER,FIGURES) and $(call guard_model,LEVEL,MODE,CORNER,MODEL,FIGURES)
+HOLD_GUARD_PORTS := pass_in*
+guard_flat = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call flat_timing,$(1),$(2),$(3),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(4))
+guard_model = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call model_timing,$(1),$(2),$(3),$(4),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(5))
 
 # Every release keeps release 1.0's pins and outline, so each level's abstract is compared with release 1.0's.
 HANDOFF_RELEASED_LEF_dse_top := views/release_1_0/dse_top.lef
@@ -214,7 +245,6 @@ handoff-commit-views: handoff
 # MODEL CHECK
 # Each level's timing models under a wrapper, against the routed netlists with their parasitics, in the same port
 # constraints, in both modes at every corner. Worst slacks by port group must agree within the tolerance.
-HANDOFF_CHECK := $(HANDOFF)/model_check
 HANDOFF_CHECK_CORNERS := slow typ fast
 MODEL_TOLERANCE := 0.020
 # A model gives each input one lumped capacitance, so the driving cell at a pass-through input sees the whole bus

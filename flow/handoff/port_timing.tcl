@@ -80,5 +80,14 @@ foreach {group patterns} $::env(TIMING_GROUPS) {
         }
     }
 }
+
+# PORTS ONE BY ONE
+# The worst hold slack from each input named in TIMING_EACH_INPUT, where a model's error is measured pin by pin.
+if {[info exists ::env(TIMING_EACH_INPUT)]} {
+    foreach port [get_ports $::env(TIMING_EACH_INPUT) -filter "direction == input"] {
+        lassign [worst -from $port min] slack endpoint
+        figure port [get_full_name $port] hold [expr {$slack eq "" ? "none" : [format %.4f $slack]}] $endpoint
+    }
+}
 figure done
 close $out

@@ -4,18 +4,18 @@ Bentbill-DSE is the stride-2 DFA search engine of a protocol-analyzer ASIC, buil
 120 MHz. The memory controller streams captured 16-bit protocol symbols in overlapping segments of
 512; four lanes classify them with masked-compare rules and step four search expressions through
 stride-2 transition tables, two symbols a step; match records leave on a 64-bit stream to the host
-DMA. A request/acknowledge register port on its own 40 MHz clock loads the rules and tables. The block
+DMA, and the register EXPR_ENABLE can silence any of the four expressions in the middle of a stream.
+A request/acknowledge register port on its own 40 MHz clock loads the rules and tables. The block
 also carries the acquisition front end's 144-bit capture bus from its north edge to its south edge
-through exactly two register stages. Release 1.1 adds the register EXPR_ENABLE, which silences any of
-the four expressions in the middle of a stream, as a functional ECO on release 1.0's routed block.
+through exactly two register stages. Both levels carry spare cells for metal-only changes.
 
-![Routed block](doc/images/dse_top_eco1_routed.png)
+![Routed block](doc/images/dse_top_routed.png)
 
-The routed block with ECO 1 (`dse_top_eco1`, 4018.08 x 2509.92 um), drawn from its GDS on Metal2 to
+The routed block (`dse_top`, 4018.08 x 2509.92 um) of release 2.0, drawn from its GDS on Metal2 to
 Metal4 and TopMetal2: four placed copies of the hardened lane partition `dse_lane` (u_lane0 and u_lane1
 north, u_lane2 and u_lane3 south, each with five SRAMs) around the spine that holds the top's own logic,
 the capture bus in the central channel, and the TopMetal2 supply straps with five taps per rail on the
-north and south edges. The ECO's cells in the spine are drawn in `runs/images/dse_top_eco1_flops.png`.
+north and south edges.
 
 ## Status
 
@@ -128,9 +128,12 @@ Open and known weaknesses:
 
 ## RTL freeze
 
-The RTL is frozen from commit e20a4f5 (the last RTL change: the record flags written at constant
-offsets). Later RTL changes need a reason from a report, a review or a failing test. None was made to
-`rtl/`: release 1.1's change is the ECO patch in `eco/`. The frozen outline, which the ECO keeps:
+The RTL was frozen at commit e20a4f5 (the record flags written at constant offsets). One change was made
+since, for release 2.0: ECO 1's patch, which release 1.1 applied to a copy of the sources as a functional
+ECO on the routed top (ECO 1 record), went into `rtl/` and `tb/` as ordinary source at commit 95c03f7, so
+that synthesis and placement build the record mask beside the record select. The RTL is frozen again from
+that commit, and later changes need a reason from a report, a review or a failing test. The outline is
+unchanged:
 
 | Item | Size |
 |---|---|
@@ -139,21 +142,37 @@ offsets). Later RTL changes need a reason from a report, a review or a failing t
 | spine | 143.64 um |
 | channels | 39.84 um |
 
+## Releases
+
+| Release | Commit | Block | Record |
+|---|---|---|---|
+| 2.0 | {{REL}} | `dse_top` with spare cells, ECO 1 in the RTL | `runs/signoff_release_2_0.rst` |
+| 1.1 | 65265a6 | `dse_top_eco1`, ECO 1 on release 1.0's routed top | `runs/signoff_release_1_1.rst` |
+| 1.0 | d7c27bc | `dse_top` | `runs/signoff_release.rst` |
+
+`doc/release_notes.rst` says what changed in each. An earlier release is rebuilt and signed off from its
+own commit, in a checkout of its own with `build/` linked to an empty folder outside it:
+
+    git worktree add ../bentbill-1.1 65265a6 && cd ../bentbill-1.1
+    mkdir -p /var/cache/bentbill-1.1 && ln -s /var/cache/bentbill-1.1 build && make signoff
+
+and the same with d7c27bc for release 1.0. Release 1.1's `make signoff` also rebuilds release 1.0's top,
+which its ECO starts from.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dse_lane.f` and `dse_top.f` list the files |
 | `tb/` | the self-checking top-level testbench and the lane testbench |
-| `eco/` | ECO 1's patches to the RTL and the testbench, and the list of registers it changes |
-| `designs/` | the design descriptions of the lane and of the ECO'd top (the released top's is `design.json`) |
+| `designs/` | the lane's design description (the top's is `design.json`) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | the Tcl flow library, each level's scripts and make rules, hand-off views |
+| `flow/` | the Tcl flow library, each level's scripts and make rules, the functional-ECO stages, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations of the lane, release 1.0 and ECO 1, and the locked limits |
-| `doc/` | specification, interface, design review, integration notes |
-| `views/` | hand-off abstracts, timing models, SDC and pin order tables generated from the final layouts |
+| `signoff/` | sign-off configurations of the lane and the top, and the locked limits |
+| `doc/` | specification, interface, design review, integration notes, ECO stages, release notes |
+| `views/` | hand-off abstracts, timing models, SDC, spare-cell tables and pin order tables generated from the final layouts, and release 1.0's abstracts |
 | `runs/` | the run table and run records |
 | `scripts/` | the project's own checks and reports |
 
@@ -168,31 +187,28 @@ the project's sign-off.
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane, release 1.0's top and the
-ECO'd top (on the patched copy of the sources), the lane flow through global placement (which fails on
-an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
-the floorplan and scan check with its self-test, the equivalence proof of the placed lane netlist
-against the RTL, and `signoff run --early` on all three levels.
-`build/` should be a link to a folder outside the checkout.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the top, the lane flow
+through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the floorplan and scan check with its self-test, the equivalence
+proof of the placed lane netlist (spare cells in) against the RTL, and `signoff run --early` on both
+levels. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
-`make signoff` builds both levels and the ECO to GDS with their hand-off views, runs
-`signoff run --release` whole on `dse_lane`, then on `dse_top` (release 1.0) and `dse_top_eco1` side by
-side (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews `runs/signoff.csv`), then the
-project's own checks (scan shift, unknown outputs, flat timing, clock-path slew, current density,
-TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables, timing models against
-flat timing) and the clock report, repeats the top's own checks on the ECO'd block, and writes
-`build/signoff/summary.txt`. `make signoff-selftest` shows each own check failing on a spoiled input.
-
-`make eco1` runs ECO 1 alone on release 1.0's routed top, from the patch to the final layout in
-`build/dse_top_eco1/`; `make eco1-equivalence-selftest` and `make eco1-check-selftest` show its proof and
-its comparison with the released layout failing on spoiled inputs.
+`make signoff` builds both levels to GDS with their hand-off views, runs `signoff run --release` whole on
+`dse_lane` and then on `dse_top` (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews
+`runs/signoff.csv`), then the project's own checks (scan shift, unknown outputs, flat timing, clock-path
+slew, current density, TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables,
+timing models against flat timing) and the clock report, and writes `build/signoff/summary.txt`.
+`make signoff-selftest` shows each own check failing on a spoiled input.
 
 `make handoff` writes GDS, LEF, Liberty at three corners (for the block one set a mode,
-`dse_top_shift_CORNER.lib` in shift), netlists, SPEF at three corners, SDC for both modes and a manifest
-for each level into `build/handoff/LEVEL`: the lane, release 1.0 (`dse_top`) and ECO 1 (`dse_top_eco1`),
-which is the block to integrate. `make handoff-commit-views` and `make pin-order-views` renew the
-committed copies in `views/`. `make power-results`, after the sign-off runs, writes each level's power
-integrity results into `build/power/LEVEL` and redraws release 1.0's drop maps. `make pictures` draws the
-routed layouts.
+`dse_top_shift_CORNER.lib` in shift), netlists, SPEF at three corners, SDC for both modes, the spare-cell
+table and a manifest for each level into `build/handoff/LEVEL`, and compares each abstract with release
+1.0's. `make handoff-commit-views` and `make pin-order-views` renew the committed copies in `views/`.
+`make power-results`, after the sign-off runs, writes the power integrity results into
+`build/power/dse_top` and redraws the drop maps. `make clock-report` and `make clock-trunks` give the clock
+figures, and `make pictures` draws the routed layouts.
+
+The flow's functional-ECO stages (`make eco ECO_NAME=...`) take a later change to a routed database;
+`doc/eco.rst` describes them. No ECO is defined at release 2.0.
