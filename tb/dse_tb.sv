@@ -2051,6 +2051,278 @@ module dse_tb;
     enable_throughput();
   endtask
 
+  // RULE REGISTERS
+
+  // Bits that a rule field returns on a read: mask and value, or enable and class.
+  function automatic logic [31:0] rule_read_mask(input int field);
+    return field == 0 ? 32'hFFFF_FFFF : 32'h8000_0007;
+  endfunction
+
+  // A distinct word for every rule field. The enable and class bits carry a code in which
+  // each expression and rule index line changes at least one bit, so a write or read that
+  // lands one address line away reads wrong. The second pass writes the complement, so
+  // every register bit is seen at 0 and at 1.
+  function automatic logic [31:0] rule_pattern(input int expression, input int index, input int field,
+                                               input bit second);
+    logic [3:0] code_columns [7] = '{4'h1, 4'h2, 4'h4, 4'h8, 4'h3, 4'h5, 4'h6};
+    logic [6:0] line;
+    logic [7:0] tag;
+    logic [3:0] code;
+    logic [31:0] word;
+    line = {2'(expression), 5'(index)};
+    tag = {1'(field), line};
+    code = 4'h0;
+    for (int bit_index = 0; bit_index < 7; bit_index++)
+      if (line[bit_index])
+        code = code ^ code_columns[bit_index];
+    if (field == 0)
+      word = {~tag, tag ^ 8'h5A, tag, ~tag ^ 8'hC3};
+    else
+      word = {code[3], ~tag[6:0], tag, tag ^ 8'h96, tag[4:0], code[2:0]};
+    return second ? ~word : word;
+  endfunction
+
+  // Every field is written once, with the lane bits of the address varied since writes
+  // ignore them. The second pass writes in the opposite order, so a write that also lands
+  // in another register is the last one there in one of the two passes and shows.
+  task automatic rule_pass(input bit second);
+    int total;
+    int slot;
+    int expression;
+    int index;
+    int field;
+    logic [31:0] data;
+    logic [31:0] expected;
+    total = 4 * rules * 2;
+    for (int i = 0; i < total; i++) begin
+      slot = second ? total - 1 - i : i;
+      expression = slot / (2 * rules);
+      index = (slot / 2) % rules;
+      field = slot % 2;
+      note_live(expression, index);
+      reg_write_word(rule_address(expression, index, field, i % 4),
+                     rule_pattern(expression, index, field, second));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < total; i++) begin
+        expression = i / (2 * rules);
+        index = (i / 2) % rules;
+        field = i % 2;
+        reg_read_word(rule_address(expression, index, field, lane), data);
+        expected = rule_pattern(expression, index, field, second) & rule_read_mask(field);
+        if (data !== expected)
+          fail($sformatf("lane %0d rule %0d of expression %0d field %0d reads %h, expected %h (mask %h)",
+                         lane, index, expression, field, data, expected, rule_read_mask(field)));
+      end
+    $display("rule_registers: pass %0d, %0d rule fields written and read from 4 lanes", int'(second) + 1,
+             total);
+  endtask
+
+  task automatic run_rule_registers();
+    rule_pass(1'b0);
+    rule_pass(1'b1);
+  endtask
+
+  // RULE CLASSES
+
+  localparam logic [15:0] PROBE_PLAIN = 16'hC000;   // Run-Test/Idle, hit by no rule
+  localparam logic [3:0] PROBE_STATE = 4'h2;        // Shift-DR
+  localparam logic [3:0] PROBE_FLAGS = 4'h5;        // TRST_N and shift valid
+  localparam int PROBE_FIRST_GROUP = 4;
+  localparam int PROBE_GROUPS = 56;                 // groups 4 to 59, away from both overlaps
+  localparam int PROBE_SEGMENTS = 12;
+  localparam int PROBE_SPLITS = 5;
+  localparam int MAX_PROBES = 512;
+  localparam int FREE_SLOT = 15;                    // above every slot of both families
+
+  logic [15:0] split_value [4][32];
+  logic [15:0] split_mask [4][32];
+  logic [2:0] split_class [4][32];
+  logic [15:0] probe_symbol [0:MAX_PROBES-1];
+  bit probe_second [0:MAX_PROBES-1];
+  int probe_count;
+  int probe_shared;
+
+  // The lowest-numbered rule that hits gives the class, and a symbol that no rule hits is
+  // class 0. Every rule of a split is enabled.
+  function automatic logic [2:0] reference_class(input int expression, input logic [15:0] symbol);
+    for (int index = 0; index < rules; index++)
+      if (((symbol ^ split_value[expression][index]) & split_mask[expression][index]) == 16'h0)
+        return split_class[expression][index];
+    return 3'd0;
+  endfunction
+
+  // Decoding tables, the same for every expression. A probe step moves from state 0 to the
+  // probe's class and flags its bit 0 at the probe's own symbol. The next step, of two
+  // plain symbols, returns to state 0 and flags bits 1 and 2 at its two symbols.
+  task automatic load_decode_tables();
+    logic [63:0] word;
+    for (int expression = 0; expression < 4; expression++)
+      for (int state = 0; state < 8; state++)
+        for (int first = 0; first < 8; first++) begin
+          if (state != 0 && first != 0)
+            continue;
+          word = '0;
+          for (int second = 0; second < 8; second++)
+            if (state != 0 && second == 0)
+              word[8 * second +: 8] = {1'(state >> 2), 1'(state >> 1), 6'd0};
+            else if (state == 0 && first != 0 && second == 0)
+              word[8 * second +: 8] = {1'b0, 1'(first), 6'(first)};
+            else if (state == 0 && first == 0 && second != 0)
+              word[8 * second +: 8] = {1'(second), 1'b0, 6'(second)};
+          for (int half = 0; half < 2; half++)
+            reg_write_word(table_address(expression, state * 8 + first, half, 0), word[32 * half +: 32]);
+        end
+  endtask
+
+  // Split k puts the rules whose index has bit k clear in family A and the rest in family
+  // B (split 4 takes bit 4 against bit 0, to keep both families under 16 rules). An A rule
+  // matches the TDI nibble to its slot and a B rule the TDO nibble, so a probe symbol hits
+  // at most one rule of each family, and each pair of rules meets in a probe in some split.
+  // Slots turn with the expression, A rules take one of two one-hot classes and B rules
+  // the third, which also turns with the expression.
+  task automatic load_split_rules(input int split);
+    int size [2];
+    int slot;
+    int family;
+    logic [2:0] class_code;
+    size = '{0, 0};
+    for (int index = 0; index < rules; index++) begin
+      family = (index >> split) & 1;
+      if (split == 4)
+        family = family ^ (index & 1);
+      size[family]++;
+    end
+    if (size[0] > FREE_SLOT || size[1] > FREE_SLOT) begin
+      fail($sformatf("rule_classes: split %0d gives families of %0d and %0d rules", split, size[0],
+                     size[1]));
+      finish_bench();
+    end
+    for (int expression = 0; expression < 4; expression++) begin
+      int rank [2];
+      rank = '{0, 0};
+      for (int index = 0; index < rules; index++) begin
+        family = (index >> split) & 1;
+        if (split == 4)
+          family = family ^ (index & 1);
+        slot = (rank[family] + expression) % size[family];
+        if (family == 0) begin
+          split_value[expression][index] = {PROBE_STATE, 4'(slot), 8'h00};
+          split_mask[expression][index] = 16'hFF00;
+          class_code = 3'(1 << ((expression + rank[family] % 2) % 3));
+        end else begin
+          split_value[expression][index] = {PROBE_STATE, 4'h0, 4'(slot), 4'h0};
+          split_mask[expression][index] = 16'hF0F0;
+          class_code = 3'(1 << ((expression + 2) % 3));
+        end
+        split_class[expression][index] = class_code;
+        rank[family]++;
+        note_live(expression, index);
+        reg_write_word(rule_address(expression, index, 0, index % 4),
+                       {split_mask[expression][index], split_value[expression][index]});
+        reg_write_word(rule_address(expression, index, 1, index % 4), {1'b1, 28'd0, class_code});
+      end
+    end
+
+    // every slot pair, each slot alone and neither, at both symbols of a step
+    probe_count = 0;
+    probe_shared = 0;
+    for (int second = 0; second < 2; second++)
+      for (int a = 0; a <= size[0]; a++)
+        for (int b = 0; b <= size[1]; b++) begin
+          probe_symbol[probe_count] = {PROBE_STATE, 4'(a < size[0] ? a : FREE_SLOT),
+                                       4'(b < size[1] ? b : FREE_SLOT), PROBE_FLAGS};
+          probe_second[probe_count] = 1'(second);
+          if (a < size[0] && b < size[1])
+            probe_shared++;
+          probe_count++;
+        end
+  endtask
+
+  // Each lane takes the whole probe list over its three segments, two probes a group.
+  task automatic build_probe_case(input int split);
+    logic [31:0] probe_flags [0:MAX_PROBES-1];
+    logic [2:0] probe_class;
+    logic [31:0] flags;
+    logic [15:0] symbol;
+    logic [25:0] base;
+    int segment;
+    int group;
+    int step;
+    int index;
+    int total;
+    case_name = $sformatf("rule_classes split %0d", split);
+    base = 26'h0A0_0000 + 26'(16 * split);
+    first_segment = base;
+    word_count = 256 * PROBE_SEGMENTS / 2;
+    if (probe_count > PROBE_SEGMENTS / 4 * PROBE_GROUPS * 2) begin
+      fail($sformatf("rule_classes: %0d probes do not fit", probe_count));
+      finish_bench();
+    end
+
+    // flags of a probe in the first half of a group
+    for (int i = 0; i < probe_count; i++) begin
+      probe_flags[i] = '0;
+      for (int expression = 0; expression < 4; expression++) begin
+        probe_class = reference_class(expression, probe_symbol[i]);
+        probe_flags[i][8 * expression + int'(probe_second[i])] = probe_class[0];
+        probe_flags[i][8 * expression + 2] = probe_class[1];
+        probe_flags[i][8 * expression + 3] = probe_class[2];
+      end
+    end
+
+    // expected records, in order within each lane
+    total = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_base[lane] = total;
+      for (segment = lane; segment < PROBE_SEGMENTS; segment += 4)
+        for (group = PROBE_FIRST_GROUP; group < PROBE_FIRST_GROUP + PROBE_GROUPS; group++) begin
+          index = (segment / 4 * PROBE_GROUPS + group - PROBE_FIRST_GROUP) * 2;
+          flags = '0;
+          if (index < probe_count)
+            flags = probe_flags[index];
+          if (index + 1 < probe_count)
+            flags = flags | probe_flags[index + 1] << 4;
+          if (flags != 0) begin
+            records[total] = {base + 26'(segment), 6'(group), flags};
+            total++;
+          end
+        end
+      lane_count[lane] = total - lane_base[lane];
+    end
+    record_total = total;
+
+    // stream
+    for (int word = 0; word < word_count; word++)
+      for (int half = 0; half < 2; half++) begin
+        segment = 2 * (word / 256) + half;
+        group = (word % 256) / 4;
+        step = word % 4;
+        index = (segment / 4 * PROBE_GROUPS + group - PROBE_FIRST_GROUP) * 2 + step / 2;
+        symbol = PROBE_PLAIN;
+        if (step % 2 == 0 && group >= PROBE_FIRST_GROUP && group < PROBE_FIRST_GROUP + PROBE_GROUPS
+            && index < probe_count)
+          symbol = probe_symbol[index];
+        if (symbol != PROBE_PLAIN && probe_second[index])
+          stream[word][32 * half +: 32] = {symbol, PROBE_PLAIN};
+        else
+          stream[word][32 * half +: 32] = {PROBE_PLAIN, symbol};
+      end
+  endtask
+
+  task automatic run_rule_classes();
+    load_decode_tables();
+    ready_mode = READY_MOSTLY;
+    for (int split = 0; split < PROBE_SPLITS; split++) begin
+      load_split_rules(split);
+      build_probe_case(split);
+      start_stream(0);
+      finish_stream();
+      $display("rule_classes: split %0d, %0d probes in every lane, %0d of them hit by two rules",
+               split, probe_count, probe_shared);
+    end
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -2157,6 +2429,8 @@ module dse_tb;
       "heartbeat": run_heartbeat();
       "stall_resume": run_stall_resume();
       "expr_enable": run_expr_enable();
+      "rule_registers": run_rule_registers();
+      "rule_classes": run_rule_classes();
       default: fail({"no run named ", test_name});
     endcase
     finish_bench();
