@@ -53,7 +53,9 @@
       "+test=reset_both +seed=2",
       "+test=backpressure",
       "+test=start",
-      "+test=heartbeat"
+      "+test=heartbeat",
+      "+test=rule_registers",
+      "+test=rule_classes"
     ]
   },
   "spec": "doc/specification.rst",

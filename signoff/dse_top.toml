@@ -99,3 +99,13 @@ built = "build/handoff/dse_top/dse_top_*.lib"
 [[rebuilt]]
 committed = "views/dse_top/dse_top_*.sdc"
 built = "build/handoff/dse_top/dse_top_*.sdc"
+
+# RULE BENCH
+# The design's bench list already holds the twelve runs that the sign-off command allows, so the
+# rule read-back and rule class runs of the same bench stand here. They count for coverage and
+# mutants, but not at a release.
+
+[[extra_bench]]
+top = "dse_tb"
+files = ["tb/dse_tb.sv"]
+plusargs = ["+test=rule_registers", "+test=rule_classes"]
