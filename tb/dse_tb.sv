@@ -2155,24 +2155,50 @@ module dse_tb;
   // Decoding tables, the same for every expression. A probe step moves from state 0 to the
   // probe's class and flags its bit 0 at the probe's own symbol. The next step, of two
   // plain symbols, returns to state 0 and flags bits 1 and 2 at its two symbols.
+  function automatic logic [7:0] decode_entry(input int state, input int first, input int second);
+    if (state != 0 && first == 0 && second == 0)
+      return {1'(state >> 2), 1'(state >> 1), 6'd0};
+    if (state == 0 && first != 0 && second == 0)
+      return {1'b0, 1'(first), 6'(first)};
+    if (state == 0 && first == 0 && second != 0)
+      return {1'(second), 1'b0, 6'(second)};
+    return 8'h00;
+  endfunction
+
+  function automatic logic [63:0] decode_word(input int state, input int first);
+    logic [63:0] word;
+    for (int second = 0; second < 8; second++)
+      word[8 * second +: 8] = decode_entry(state, first, second);
+    return word;
+  endfunction
+
   task automatic load_decode_tables();
     logic [63:0] word;
     for (int expression = 0; expression < 4; expression++)
       for (int state = 0; state < 8; state++)
-        for (int first = 0; first < 8; first++) begin
-          if (state != 0 && first != 0)
-            continue;
-          word = '0;
-          for (int second = 0; second < 8; second++)
-            if (state != 0 && second == 0)
-              word[8 * second +: 8] = {1'(state >> 2), 1'(state >> 1), 6'd0};
-            else if (state == 0 && first != 0 && second == 0)
-              word[8 * second +: 8] = {1'b0, 1'(first), 6'(first)};
-            else if (state == 0 && first == 0 && second != 0)
-              word[8 * second +: 8] = {1'(second), 1'b0, 6'(second)};
-          for (int half = 0; half < 2; half++)
-            reg_write_word(table_address(expression, state * 8 + first, half, 0), word[32 * half +: 32]);
-        end
+        for (int first = 0; first < 8; first++)
+          if (state == 0 || first == 0) begin
+            word = decode_word(state, first);
+            for (int half = 0; half < 2; half++)
+              reg_write_word(table_address(expression, state * 8 + first, half, 0), word[32 * half +: 32]);
+          end
+  endtask
+
+  // Every lane holds before the last step of a group while match_ready is low, and a table
+  // read in each expression of each lane then passes through the bank's pin register. The
+  // word read leads to state 7, which no probe gives, so a held loop that took its state
+  // from the pin register would flag wrongly at the held step.
+  task automatic held_table_reads();
+    logic [63:0] word;
+    ready_mode = READY_NEVER;
+    repeat (1500) @(negedge clk);
+    if (mem_ready !== 1'b0)
+      fail("rule_classes: the lanes did not hold with match_ready low");
+    word = decode_word(0, 7);
+    for (int lane = 0; lane < 4; lane++)
+      for (int expression = 0; expression < 4; expression++)
+        reg_expect(table_address(expression, 7, 0, lane), word[31:0]);
+    ready_mode = READY_MOSTLY;
   endtask
 
   // Split k puts the rules whose index has bit k clear in family A and the rest in family
@@ -2317,6 +2343,8 @@ module dse_tb;
       load_split_rules(split);
       build_probe_case(split);
       start_stream(0);
+      if (split == 0)
+        held_table_reads();
       finish_stream();
       $display("rule_classes: split %0d, %0d probes in every lane, %0d of them hit by two rules",
                split, probe_count, probe_shared);
