@@ -787,6 +787,14 @@ expr_enable     release 1.1 only: each expression disabled alone and all four
                 read-back and address decode, each reset and START, and the
                 workload with expression 0 disabled, which prints
                 ``FIGURE masked_new_symbols_per_cycle`` and must give 3.75
+rule_registers  release 2.0: every rule field of every expression written with
+                a distinct word and then its complement, in opposite orders,
+                and read back from all four lanes with the field's read mask
+rule_classes    release 2.0: five loads of rules whose probe symbols hit one
+                rule, two rules or none, at both symbols of a step. The
+                tables turn each probe's class into flags, and every record
+                is checked against the lowest-numbered rule that hits. Table
+                words are read while every lane holds.
 ==============  ==============================================================
 
 The testbench of release 1.1 is release 1.0's with the patch in ``eco/``. Every
@@ -794,6 +802,12 @@ release 1.0 run is kept as it is, except that the start run reads 0x0009 as an
 unmapped address in place of 0x0008, which now holds EXPR_ENABLE. The run
 ``expr_enable`` is added, so the patched bench has twelve runs, and the
 reference model masks the expected records for each value of EXPR_ENABLE.
+
+Release 2.0 adds ``rule_registers`` and ``rule_classes``, so the testbench has
+fourteen runs. The top's bench list keeps its twelve runs, the most that the
+sign-off command accepts, and the top's sign-off configuration runs the two
+rule runs as an extra bench, which does not count at a release. The lane's
+bench list holds the ten runs of release 1.0 and the two rule runs.
 
 A lane testbench drives one lane through its own ports and models the top's
 four record buffer entries. Its run credits returns credits slowly, so that
