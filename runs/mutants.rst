@@ -245,15 +245,240 @@ credit of a dropped record 48 cycles late        3.2281 new symbols a cycle, bel
 Coverage of the patched design is 100% of lines (618 of 618) and 238 of 239 branches. The
 branch left is the test-mode branch of ``reset_sync.sv``.
 
-Weakness found by other draws
------------------------------
+Draws with other seeds
+----------------------
 
 The command's default draw was used for the figures above. Draws with other seeds
 (``--only mutants --seed 2`` and ``--seed 3``) were also run on the ECO configuration. Seed 3
-passes (26 of 30, 20 of 20). Seed 2 fails (22 of 30, 18 of 20), and the released
-configuration with seed 2 gives the same survivors, so the gap lies in release 1.0's bench and
+passed (26 of 30, 20 of 20). Seed 2 failed (22 of 30, 18 of 20), and the released
+configuration with seed 2 gave the same survivors, so the gap lay in release 1.0's bench and
 not in the ECO. Tests could reach several of them: read-back of the rule registers of lanes 1
-and 2, the rule-expression select of lane 3 and rule priority in lane 3. A read-back of every
-rule register of every lane with distinct values, and a rule-priority test, would catch them.
-They were not added, because they would change runs of the released bench, which the ECO
-keeps as it is, and the plan allows no thirteenth run. The gap stays listed here.
+and 2, the rule-expression select of lane 3 and rule priority in lane 3. They were not added
+in release 1.1, because they would have changed runs of the released bench, which the ECO
+kept as it was, and the bench list allows no thirteenth run. Release 2.0 adds them as two
+new runs (below).
+
+Release 2.0
+===========
+
+Release 2.0 carries ECO 1 in ``rtl/`` and ``tb/``, so the top's configuration draws its mutants
+over the folded sources. Two runs of ``tb/dse_tb.sv`` close the gap that the seed 2 draw
+showed in release 1.1.
+
+* ``rule_registers`` writes every field of every rule of every expression with a distinct
+  word, varying the lane bits of the write address, and reads each field back from all four
+  lanes through the register port. Each read is compared in full with the written word under
+  the field's read mask (0xFFFF_FFFF for mask and value, 0x8000_0007 for enable and class), so
+  unused bits must read 0. The enable and class bits of each word carry a code that changes
+  with every expression and rule index line. A second pass writes the complements in the
+  opposite order, so every register bit is seen at 0 and at 1, and a write that also lands in
+  a second register is the last one there in one of the passes.
+* ``rule_classes`` loads the rules five times. In load k the rules whose index has bit k clear
+  (bit 4 against bit 0 in load 4) match the TDI nibble of a Shift-DR symbol to a slot, and the
+  others the TDO nibble, so a probe symbol hits one rule of each family, one rule or none,
+  and every pair of rules meets in some load. Slots and one-hot classes turn with the
+  expression, so a rule that lands in the wrong expression changes the records. The tables
+  turn each probe's class into flags over two steps, and every lane searches the whole probe
+  list at both symbols of a step (252 to 264 probes a load, 208 to 220 of them hit by two
+  rules). The run builds the expected records from the lowest-numbered rule that hits. In the
+  first load ``match_ready`` stays low until every lane holds before the last step of a group,
+  and a table word is then read in each expression of each lane. The word leads to state 7,
+  which no probe gives, so a held loop that took its state from the bank's pin register would
+  flag wrongly.
+
+The top's bench list already holds twelve runs, the most that the sign-off command accepts (a
+thirteenth fails its design check with "14 runs (at most 12)"). The top's configuration
+therefore runs the two rule runs as an extra bench of the same testbench, which counts for
+coverage and mutants but not at a release. The lane's bench list held the ten runs of release
+1.0 and now also holds the two rule runs, so they bind there at a release.
+
+Draws
+-----
+
+``signoff run CONFIG -j 4 --only bench,coverage,mutants`` for the default draw and
+``--only mutants --seed N`` for the others, at commit f35296e. The columns give the mutants
+caught with every bench of the configuration, and in brackets those caught by the design's own
+bench list alone, which is what binds at a release. The bars are 26 of 30 and 14 of 20.
+
+===== ======= ==================== ==================== ========
+Level Draw    All modules          Control              Verdict
+===== ======= ==================== ==================== ========
+lane  default 28 of 30 (28)        20 of 20 (19)        pass
+lane  seed 2  29 of 30 (29)        17 of 20 (17)        pass
+lane  seed 3  27 of 30 (27)        17 of 20 (17)        pass
+top   default 27 of 30 (27)        20 of 20 (20)        pass
+top   seed 2  24 of 30 (22)        18 of 20 (18)        fail
+top   seed 3  28 of 30 (26)        20 of 20 (20)        pass
+===== ======= ==================== ==================== ========
+
+Survivors
+---------
+
+Each survivor was worked through the RTL and the Bentbill-DSE specification and interface,
+as in release 1.0. "Order free" marks a change that only moves an event within an order that
+the interface leaves free, so no test that keeps to it can see the change.
+
+===== ======= ======= ================================================== ============================
+Level Draw    Mutant  Change                                             Verdict
+===== ======= ======= ================================================== ============================
+lane  default 1       bit 2 of ``queue_slot_q`` written as 0             no test can reach it
+lane  default 8       ``keep_head`` load value inverted                  no test can reach it
+lane  seed 2  2       heartbeat compare ignores segment bit 3            reachable, not tested
+lane  seed 2  90 (c)  ``step_done`` not reset                            no test can reach it
+lane  seed 2  98 (c)  entry 2 of ``queue_first_q`` never written         no test can reach it
+lane  seed 2  106 (c) slot 0's segment bit 1 loaded with every slot      no test can reach it
+lane  seed 3  4       rule 7 of expression 0: enable and class gate      order free
+                      clocked on the inverted clock
+lane  seed 3  9       ``reading_q`` not reset                            no test can reach it
+lane  seed 3  23      ``keep_head`` loaded in every cycle but the        no test can reach it
+                      first step of a segment
+lane  seed 3  94 (c)  step index runs 0, 3, 2, 3, 2                      reachable, caught at the
+                                                                         top by ``stall_resume``
+lane  seed 3  105 (c) ``read_enable_q`` not reset                        no test can reach it
+lane  seed 3  107 (c) request fields loaded in every cycle               reachable through the
+                                                                         lane's own ports only
+top   default 5       ``u_merge.rec_data_q`` not reset                   no test can reach it
+top   default 21      ``u_config.u_req_sync.stage2_q`` not reset         no test can reach it
+top   default 28      ``request_write_q`` of ``u_lane2`` not reset       no test can reach it
+top   seed 2  5       ``reading_first_q`` of ``u_lane1`` not reset       no test can reach it
+top   seed 2  6       ``records_idle`` of ``u_lane2`` ignores the        lane ``cap_idle`` only,
+                      queue count                                        caught by ``lane_tb``
+top   seed 2  7       rule 2 of expression 2 in ``u_lane3``: mask and    order free
+                      value gate clocked on the inverted clock
+top   seed 2  10      ``u_merge.entry_q`` not reset                      no test can reach it
+top   seed 2  12      ``u_regs.u_ack_sync.stage2_q`` not reset           no test can reach it
+top   seed 2  29      rule 19 of expression 3 in ``u_lane1``: enable     order free
+                      and class gate clocked on the inverted clock
+top   seed 2  98 (c)  ``u_regs.u_ack_sync.stage1_q`` not reset           no test can reach it
+top   seed 2  105 (c) ``segment`` of ``u_lane2`` loaded in every cycle   no test can reach it
+                      but the first step of a segment
+top   seed 3  13      core reset synchronizer passes 0 in test mode      no test can reach it
+top   seed 3  14      ``u_lane1`` capture bank port A clocked on the     no test can reach it
+                      inverted clock
+===== ======= ======= ================================================== ============================
+
+A (c) after the number marks the draw in control logic. The reasons for lane 1 and 8 and top
+5, 21 and 28 are those of release 1.0 above.
+
+* Lane seed 2, 2. The heartbeat compare of the lane's records ignores bit 3, so a segment
+  whose number has only bit 3 set in its low 24 bits gives a group 0 record with no flags. A
+  run can reach it with a stream whose ``SEG_START`` gives a lane that segment number. To
+  cover every bit of the compare in every lane takes a stream for each bit and lane (96
+  streams of two segment pairs, about 4 s in Verilator), which no run does. This is a gap of
+  the bench, listed here.
+* Lane seed 2, 90, and seed 3, 9 and 105. Each register loads a reset register's output in
+  every cycle, also during the core reset, so it holds the reset value from the first edge of
+  a reset of the stated length.
+* Lane seed 2, 98. As for lane 1, the first pair of a segment always enters entry 0 of the
+  class queue, so entry 2 always holds a first flag of 0, its reset value.
+* Lane seed 2, 106. Slot 0's segment register is read at the first step of the segment in
+  slot 0, before slot 1 is filled again, and a lane's segment numbers differ by multiples of
+  4 within a stream, so the bit keeps its value while it is read. After a START the slot is
+  written with its own segment before it is searched.
+* Lane seed 3, 4 (and top seed 2, 7 and 29). With its clock gate on the inverted clock, one
+  rule register takes a write half a cycle early, so only the pair classified in the write's
+  own cycle sees the new value. The interface lets a rule write during a search take effect
+  from one of the next classified pairs on, and outside a search nothing reads the register
+  in that half cycle.
+* Lane seed 3, 23 (and top seed 2, 105 for ``segment``). The register is read only when the
+  first step of a segment completes, four cycles after it issues. Pair 1 of the same slot
+  enters the class queue one cycle after pair 0, so in every cycle of that window the head of
+  the queue belongs to the same segment and the register loads the same value.
+* Lane seed 3, 94. The lane then also holds before the second step of a group while its queue
+  is full, which changes only when records and ``mem_ready`` come. The top's run
+  ``stall_resume`` fails on the same change (release 1.0's top 103), but the lane's bench list
+  has no place for it.
+* Lane seed 3, 107. The lane takes the request fields again in every cycle of an access. The
+  top holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from the request until the next one,
+  so the change shows only where the lane's own ports change a field during an access, which
+  the lane testbench does not do. This is a gap of the lane testbench, listed here.
+* Top seed 2, 5. As lane 9 above: the register loads ``step_first``, which the reset holds
+  at 0, in every cycle.
+* Top seed 2, 6. This is release 1.0's lane 99 in another lane instance: only ``cap_idle``
+  changes, and the top's IDLE cannot see it. The lane testbench catches it at the lane level.
+* Top seed 2, 10. A record buffer entry is read only while its lane's count is above 0, and
+  the count rises only with a write of that entry.
+* Top seed 2, 12 and 98. The register port reset clears the request level at its second edge,
+  the ``clk`` side then drops its acknowledge level within a few ``clk`` cycles, and both
+  stages load that 0 long before the shortest ``reg_rst_n`` ends. A core reset clears the
+  acknowledge level itself.
+* Top seed 3, 13. The change acts only with ``test_mode`` at 1, which scan sets and no
+  functional run does.
+* Top seed 3, 14. Port A then writes a pair half a cycle early. Port B reads only the other
+  slot, and a slot is read only once all of its pairs are written, so no read sees the
+  difference.
+
+Lane seed 2, 2 and lane seed 3, 107 are the two survivors that a test can reach. Each needs
+a new run, and the lane's bench list is full, so they stay listed. The top's seed 2 draw
+stays below the bar with 24 of 30: all six survivors of its draw over all modules are order
+free or cannot be reached, so no test that keeps to the interface can raise it. The default
+and seed 3 draws pass at both levels.
+
+New runs on spoiled RTL
+-----------------------
+
+Each check of the two runs was seen to fail on a copy of the RTL outside the checkout, built
+in Verilator. The first eight changes were run with the bench of commit 4ce2952 and the last
+with that of f35296e. The column Released gives how many of the twelve released runs also fail
+on the change. The lost hold-back of one rule pair and the loop state taken from the pin
+register pass all twelve, and the two changes that only one released run sees (a write that
+lands twice, a rule compared with another expression's value) pass the other eleven.
+
+============================================== ============== ======== ======================================================
+Change                                         Run            Released First failure
+============================================== ============== ======== ======================================================
+bit 6 of a mask and value read stuck at 0      rule_registers 3        lane 0 rule 0 of expression 2 field 0 reads bf1a403c,
+                                                                       expected bf1a407c (mask ffffffff)
+enable and class read with bit 30 set          rule_registers 6        lane 0 rule 0 of expression 0 field 1 reads 40000000,
+                                                                       expected 00000000 (mask 80000007)
+a write to rule 5 of expression 2 also lands   rule_registers 1        second pass: lane 0 rule 5 of expression 3 field 0
+in rule 5 of expression 3                                              reads 45e0ba86, expected 65c09aa6 (mask ffffffff)
+bit 16 of lane 1's read data stuck at 0, in    rule_registers 7        lane 1 rule 1 of expression 0 field 0 reads fe5a013d,
+the top                                                                expected fe5b013d (mask ffffffff)
+highest-numbered hit wins                      rule_classes   8        lane 1 record 0 is 2800004481414488, expected
+                                                                       2800004418141111
+rule 4 does not hold back rule 9 at the        rule_classes   0        lane 0 record 79 is 2800011b8888882a, expected
+second symbol of a step                                                2800011b88888822
+rule 6 of expression 3 compared with           rule_classes   1        lane 1 record 33 is 2800006588881888, expected
+expression 2's value                                                   2800006544881888
+lane 3 takes rule address bit 6 as 0, in the   both           12       lane 3 rule 0 of expression 0 field 0 reads df7a201c,
+top                                                                    expected ff5a003c, and lane 3 record 0 is
+                                                                       280000c4aa90aa99, expected 280000c418141111
+the loop state always taken from the pin       rule_classes   0        lane 1 record 13 is 28000051c8c8c8d1, expected
+register                                                               2800005188888811
+============================================== ============== ======== ======================================================
+
+The clean RTL passes both runs in Verilator, in the simulator, and in Verilator from three
+random start states. In the sign-off command's bench build, ``rule_registers`` takes 1.18 s
+and ``rule_classes`` 1.16 s. The lane's twelve runs take 7.6 s together, and the top's twelve
+7.6 s plus the two rule runs of its extra bench. The hold cycles of the first load differ
+between the simulators (1279 in Verilator, 1327 in the simulator), and each matches the
+bench's own count.
+
+Coverage
+--------
+
+From the same runs at f35296e, with every bench of the configuration:
+
+===== ======================= ==========================
+Level Lines                   Branches
+===== ======================= ==========================
+lane  321 of 321 (100%)       113 of 113 (100%)
+top   618 of 618 (100%)       238 of 239 (99.6%)
+===== ======================= ==========================
+
+The design's own bench lists alone give the same figures. The branch left at the top is the
+test-mode branch of ``reset_sync.sv``.
+
+Not checked
+-----------
+
+* The figures are from commit f35296e in a worktree whose only other change was to this
+  record and the specification's run table. No gate-level run of the new runs was made.
+* The top's two rule runs stand in an extra bench, so at a release the top's mutant scores
+  are those in brackets above.
+* The verdicts "no test can reach it" and "order free" rest on the reasons given and not on a
+  proof.
+* No run sweeps the heartbeat compare bit by bit (lane seed 2, 2), changes a lane's request
+  fields during an access (lane seed 3, 107), or holds a lane through the lane's own bench
+  list (lane seed 3, 94).
