@@ -8,11 +8,11 @@ acquisition front end's 144-bit capture bus from its north edge to its south edg
 stages. The ports and registers are specified in the interface description, and the behaviour in the
 specification.
 
-The figures come from the final layouts of commit 98f43da and from the sign-off run of record on them.
-That run was a whole ``make signoff SIGNOFF_FLAGS=--record`` of both levels at 98f43da, which gave
-SIGNOFF PASS on ``dse_lane`` and on ``dse_top`` and passed all 18 of the project's own checks. Release
-1.0 (commit d7c27bc) rebuilt the same layouts byte for byte from a clean checkout and signed them off
-again with the release bars.
+The figures come from the final layouts of release 2.0 and from its release run, a whole ``make signoff``
+of both levels from a clean checkout, which gave SIGNOFF PASS on ``dse_lane`` and on ``dse_top`` with the
+release bars and passed all 18 of the project's own checks (release 2.0 record). Where a section gives
+release 1.0's figures (commit 98f43da, release run at d7c27bc), the section Release 2.0 below names what
+changed.
 
 * The outline, rows, tracks and straps are read from the final DEF of each level (``make top-route``
   and ``make lane-final``).
@@ -24,38 +24,30 @@ again with the release bars.
 * The abstract is the one that ``make handoff`` built from the same layouts, committed as
   ``views/dse_top/dse_top.lef``.
 
-Release 1.1
+Release 2.0
 ===========
 
-Release 1.1 is release 1.0's block with ECO 1, which adds the register EXPR_ENABLE at word address
-0x0008 (see the interface description) and masks the match records with it. Its views came from the ECO
-level ``dse_top_eco1``, and the cell was still ``dse_top``. From release 2.0 the block to integrate is
-``dse_top`` itself, whose views ``make handoff`` writes into ``build/handoff/dse_top``, with the text
-views committed in ``views/dse_top``. For integration the ECO changes the
-following, and every section below that gives release 1.0's figures holds for release 1.1 unless it is
-named here. The figures come from the whole sign-off run of the ECO level on the build of 67f3a70, with
-the clock report and ``make power-results`` on its outputs; the release run at 65265a6 rebuilt the same
-layout byte for byte and signed it off.
+Release 2.0 is a new base revision of the block, with the same function, cell name, pins, pin order and
+outline as release 1.1. EXPR_ENABLE (word address 0x0008, see the interface description) is now part of
+the RTL, both levels carry spare cells (see Spare cells), the clock trunks route on a double-spacing rule,
+and hold is repaired in both modes. The views come from ``make handoff`` into ``build/handoff/dse_top``,
+with the text views committed in ``views/dse_top``. For integration it changes the following against
+release 1.0's figures in the sections below. Release 1.1's own changes are in the release notes.
 
-* The abstract is byte for byte release 1.0's: outline, pins, their order, obstructions and antenna
-  figures. The ECO holds the wires of every net that it does not change, the capture bus among them.
-* Top chain 17 (``scan_in[17]`` to ``scan_out[17]``) holds the four EXPR_ENABLE flops after
-  ``u_merge.entry_q[166]`` and grows from 1297 to 1301 flops. Filling the longest chain now takes 1301
-  shift cycles.
-* The mean ``clk`` arrival at the top's registers is 3.038 ns at slow, 1.892 ns at typ and 1.253 ns at
-  fast in the ECO's sign-off extraction (release 1.0: 2.714, 1.696 and 1.136 ns), and the port registers
-  stand up to 0.197, 0.123 and 0.079 ns from it (limit 0.5 ns), because new wires run beside the clock
-  wires and load them. ``reg_clk`` is unchanged.
-* Setup inside the block falls to +0.127 ns at slow. Port budgets, hold (+0.135 ns) and the model check
-  figures are those of release 1.0 within a few picoseconds, except hold at ``pass_in``, where the ECO's
-  model reads up to 18.7 ps more slack than flat timing (12.2 ps in release 1.0); take that hold from
-  flat timing.
-* Power at the peak workload is 161.3 mW, 134.4 mA a rail. The largest tap carries 57.5 mA (VDD, north)
-  and 65.7 mA (VSS, south) at 1.25 times peak.
-* Release 1.0 has no spare cells, and neither has release 1.1. After mask release no change can be made
-  in metal alone, and any later change needs a base-layer ECO. Release 2.0 adds them (see Spare cells).
-* ``dse_top_eco1`` was signed off (SIGNOFF PASS in the release run of release 1.1, see the release
-  notes).
+* Both abstracts keep release 1.0's outline, pins, their order and obstructions. Only the antenna figures
+  differ, at 489 pins of the block and 83 of the lane, since the wiring behind the pins was laid anew.
+* Every lane chain holds 1153 flops, the fourth 1154, with its eight spare flops. Top chains 16 and 17
+  hold 1317 and 1318 flops on ``clk``, and chain 18 holds 89 on ``reg_clk``. Filling the longest chain
+  takes 1318 shift cycles.
+* The mean ``clk`` arrival at the top's registers is 2.419 ns at slow, 1.534 ns at typ and 1.044 ns at
+  fast (release 1.0: 2.714, 1.696 and 1.136 ns), and the port registers stand up to 0.057, 0.036 and
+  0.025 ns from it (limit 0.5 ns). Their ``clk`` skew is 0.130 ns at slow (release 1.0: 0.185 ns). The
+  mean ``reg_clk`` arrival is 0.292, 0.191 and 0.130 ns.
+* Sign-off reads +0.676 ns of setup at slow inside the block and +0.146 ns of hold at fast, the same in
+  func and shift.
+* The timing models' hold arcs at ``pass_in`` carry a guard (see Timing models), so that they never read
+  more hold slack there than flat timing.
+* Power at the peak workload is 162.7 mW.
 
 Outline and orientation
 =======================
@@ -122,9 +114,10 @@ controller can use one bit order.
 * Bits 112 to 143 are on TopMetal1 over the corridor band of the eastern lanes, from x = 2032.94 to
   2315.66 um.
 
-The side pins were placed by the pin placer within the spine, 10 um clear of the lanes. Bus bits do not
-follow their index along the west and east edges, and up to two pins share a y position, one on Metal3
-and one on Metal5.
+The side pins lie within the spine, 10 um clear of the lanes, where the pin placer put them for release
+1.0. From release 2.0 the floorplan places each at the height and layer of its row in the committed pin
+tables, so that a new netlist cannot move them. Bus bits do not follow their index along the west and
+east edges, and up to two pins share a y position, one on Metal3 and one on Metal5.
 
 The lane's pins are listed in ``views/dse_lane/pins`` in the lane's coordinates at R0. All 228 lie on
 its south edge on Metal2, from x = 406.08 to 1581.12 um. Its supply pins are 44 TopMetal1 straps over
@@ -330,8 +323,7 @@ The release 1.0 lengths come from the scan shift check of the run of record on t
 release 1.1 chain 17 also holds the four EXPR_ENABLE flops after ``u_merge.entry_q[166]`` and has 1301
 flops, from the same check on the ECO's final netlist. Release 2.0 carries EXPR_ENABLE in the RTL and
 adds the spare flops (see Spare cells): eight to each lane chain, 38 to chains 16 and 17 and two to
-chain 18. Its lengths come from the scan shift check on both levels' final netlists, built at commit
-2788f61. Filling the longest chain takes 1297 shift cycles in release 1.0, 1301 in release 1.1 and 1318
+chain 18. Its lengths come from the scan shift check of the release run on both levels' final netlists. Filling the longest chain takes 1297 shift cycles in release 1.0, 1301 in release 1.1 and 1318
 in release 2.0. The SRAMs' BIST pins are tied inactive, and no chain passes through an SRAM.
 
 Spare cells
@@ -366,14 +358,14 @@ A metal-only change uses the spares as follows.
   any other.
 
 The lane's outline follows from the function's cells and macros at 52% at the floorplan, before any
-spare cell exists, and is release 1.0's. The final utilization stays open until the release run gives
-it from the final layouts with ``make signoff-floorplan``.
+spare cell exists, and is release 1.0's. The release run's ``make signoff-floorplan`` gives the final
+utilization. The lane has 448 spare cells and the top 560.
 
 =========================  ================  ======================  ======================
 Level                      At the floorplan  Final, with spares      Final, without spares
 =========================  ================  ======================  ======================
-Lane core                  52.0%             *release run*           *release run*
-Top rows                   n/a               *release run*           *release run*
+Lane core                  52.0%             54.6%                   54.3%
+Top rows                   n/a               56.4%                   55.0%
 =========================  ================  ======================  ======================
 
 Timing models
@@ -397,28 +389,30 @@ The models hold clock-to-output delays without derates, so the parent must apply
 sign-off constraints to them.
 
 The model check compares each model with flat timing of its routed netlist in both modes at the slow,
-typical and fast corners, port group by port group, under the same port constraints. The figures below
-are release 1.0's, and ECO 1's agree with them within 1 ps in setup and 3 ps in hold at ``pass_in`` (hand-off
-of ECO 1 record). Those constraints take the budgets
-against the clock at the port, because a model has no register pin to refer to, so the figures are not
-sign-off slack. Every group of the lane agreed within 1.8 ps, and every group of the top within 6.3 ps
-except the pass-through inputs:
+typical and fast corners, port group by port group, under the same port constraints. Those constraints take
+the budgets against the clock at the port, because a model has no register pin to refer to, so the figures
+are not sign-off slack. In release 2.0 every group of the lane agreed within 1.9 ps, and every group of the
+top within 6.6 ps except the pass-through inputs:
 
 =====  ======  ==========  ==========  ===================
 Check  Corner  Flat (ns)   Model (ns)  Model less flat (ps)
 =====  ======  ==========  ==========  ===================
-setup  slow    +4.413      +4.360      -53.8
-setup  fast    +3.922      +3.883      -39.0
-hold   slow    -1.870      -1.858      +11.9
-hold   fast    -0.779      -0.771      +7.8
+setup  slow    +4.039      +3.993      -46.3
+setup  fast    +3.790      +3.756      -34.2
+hold   slow    -1.529      -1.547      -18.1
+hold   fast    -0.667      -0.675      -7.5
 =====  ======  ==========  ==========  ===================
 
 A Liberty model gives each input one lumped capacitance, so the driving cell at ``pass_in`` sees the
-whole bus wire to the first stage in the spine as one load. The model then reads up to 54 ps less
-setup slack than flat timing, which is pessimistic, and up to 12 ps more hold slack, which is
-optimistic. Hold at ``pass_in`` must therefore be taken from flat timing of the hand-off netlists and
-SPEF. In shift the scan ports and the resets agreed within 4.0 ps. In func they carry only a bound with
-no end point that a model holds, and were not compared.
+whole bus wire to the first stage in the spine as one load, and reads up to 34 ps longer into it than into
+the resistive wire. That makes the model's setup slack there pessimistic, and its hold slack optimistic by
+up to 48.8 ps at a channel bit at slow. Hand-off therefore compares the unguarded model with flat timing
+pin by pin at every mode and corner, and adds the largest excess to the hold arcs of every ``pass_in``
+pin: 49 ps at slow, 41 ps at typ and 31 ps at fast. The models above carry that guard, so their hold
+slack at ``pass_in`` is at most flat timing's, and 18.1 ps less at slow at the worst pin of the group.
+Release 1.0's model, without the guard, read up to 11.9 ps more hold slack than flat timing there. In
+shift the scan ports and the resets agreed within 6.6 ps. In func they carry only a bound with no end point
+that a model holds, and were not compared.
 
 Not checked at the block
 ========================

@@ -271,27 +271,26 @@ Clock trees
 Each level builds its own trees, and the top's ``clk`` tree reaches the four
 lane clock pins within a few picoseconds of each other. The figures are
 insertion delays from the clock port to every register and SRAM clock pin,
-from the clock report of the recorded sign-off run of release 1.0's layouts
-at commit 98f43da (``make clock-report``, with the sign-off run's
-parasitics). Both modes give the same trees.
+from the clock report of release 2.0's release run (``make clock-report``,
+with the sign-off run's parasitics). Both modes give the same trees.
 
 =========  ======  ============================  ============================
 Clock      Corner  Lane alone: insertion, skew   Both levels: insertion, skew
 =========  ======  ============================  ============================
-clk        slow    1.218 to 1.628 ns, 0.410 ns   2.287 to 2.831 ns, 0.544 ns
-clk        typ     0.801 to 1.032 ns, 0.231 ns   1.496 to 1.770 ns, 0.275 ns
-clk        fast    0.560 to 0.706 ns, 0.146 ns   1.051 to 1.208 ns, 0.156 ns
-reg_clk    slow                                  0.372 to 0.383 ns, 0.010 ns
-reg_clk    typ                                   0.238 to 0.244 ns, 0.006 ns
-reg_clk    fast                                  0.163 to 0.167 ns, 0.004 ns
+clk        slow    1.216 to 1.544 ns, 0.327 ns   2.167 to 2.543 ns, 0.376 ns
+clk        typ     0.778 to 0.979 ns, 0.201 ns   1.415 to 1.644 ns, 0.229 ns
+clk        fast    0.528 to 0.667 ns, 0.140 ns   0.994 to 1.146 ns, 0.152 ns
+reg_clk    slow                                  0.289 to 0.297 ns, 0.008 ns
+reg_clk    typ                                   0.189 to 0.196 ns, 0.007 ns
+reg_clk    fast                                  0.128 to 0.135 ns, 0.007 ns
 =========  ======  ============================  ============================
 
-The lane's spread of 0.410 ns at the slow corner is made of two intended
-offsets. Its six SRAM clock pins arrive 0.16 ns before the mean of the flops,
+The lane's spread of 0.327 ns at the slow corner is made of two intended
+offsets. Its six SRAM clock pins arrive 0.17 ns before the mean of the flops,
 and the capture bank's 32 read registers sit behind the bank's clock by the
 advance that the design review asks for (DR-6), so that both read paths gain
-time. The other 4,549 flops,
-free and gated, span 0.143 ns. Every timed path meets setup and hold with this
+time. The other 4,591 flops,
+free and gated, span 0.189 ns. Every timed path meets setup and hold with this
 skew at every corner and mode, so we keep the tree as it is.
 
 Reset structure

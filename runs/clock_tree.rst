@@ -2,7 +2,8 @@
 Clock insertion delay and skew, both levels
 ===========================================
 
-The current figures are those of the final layouts, commit 98f43da. ``make clock-report`` ran inside the
+Release 2.0's figures are in its section at the end (Release run, Tables 9 to 11). The sections before it
+hold release 1.0's figures, from the final layouts of commit 98f43da. ``make clock-report`` ran inside the
 whole sign-off run of both levels on those layouts (``make signoff SIGNOFF_FLAGS=--record``, recorded in
 ``runs/signoff.csv`` at commit 3ec9e31), on the lane's and the top's final netlists with the parasitics that
 the sign-off runs extracted at the slow, typical and fast corners. It wrote ``build/clock_report/clock_report.tsv``
@@ -290,7 +291,8 @@ of trunk wire closer than the rule, so the measurement does find such wires.
 
 The top's overflow does not come from the rule. The same stage on the same clock-stage database without the
 rule overflowed by 49 tracks on 38 gcell edges, against 49 on 34 with it. It lies on Metal3 and Metal5 near
-y = 1325 um, at the spine's north edge, and is left open.
+y = 1325 um, at the spine's north edge. The record of routing the top's spine in release 2.0 gives what
+followed.
 
 Hold in both modes
 ~~~~~~~~~~~~~~~~~~
@@ -395,11 +397,82 @@ channel     (2 cuts)  none                     none
 No trunk runs on Metal3 or TopMetal1 across the spine, and none runs along the channel. The rule therefore
 costs at most 20 of the spine's 686 horizontal Metal3 and Metal5 tracks at any cut.
 
-Open points
+Release run
 ~~~~~~~~~~~
 
-- The release 2.0 top stops at its global route on overflow, with or without the rule, and the trial's top
-  layout is not a flow result. The rule is adopted, since both levels passed every repair with it, but the
-  top's final figures above must be taken again once the top routes through make.
-- Sign-off's clock report, timing and hold of release 2.0 were not run.
+The rule was adopted at both levels. Once the top routed through make (see the record of routing the
+top's spine in release 2.0), the release run's ``make clock-report`` gave the figures below, from the
+sign-off runs' netlists and parasitics, and ``make clock-trunks`` ran on the same final layouts. Modes
+func and shift give the same arrivals at every corner in all three releases, so one row serves both.
+
+Table 9. Insertion delay and skew (ns) from the clock reports of the three releases' sign-off runs:
+release 1.0 and 1.1 from the release run at 65265a6, release 2.0 from its own release run. "Top flops" are
+the top's own registers on ``clk``; "both levels" also holds every register and SRAM clock pin of the four
+lanes under the top's tree.
+
+============ ====== ====================== ====================== ======================
+Sinks        Corner Release 1.0            Release 1.1            Release 2.0
+                    mean (skew)            mean (skew)            mean (skew)
+============ ====== ====================== ====================== ======================
+top flops    slow   2.714 (0.185)          3.038 (0.392)          2.419 (0.130)
+top flops    typ    1.696 (0.115)          1.892 (0.237)          1.534 (0.078)
+top flops    fast   1.136 (0.077)          1.253 (0.141)          1.044 (0.049)
+both levels  slow   2.561 (0.544)          2.767 (0.779)          2.394 (0.376)
+both levels  typ    1.641 (0.275)          1.767 (0.417)          1.556 (0.229)
+both levels  fast   1.130 (0.156)          1.209 (0.215)          1.086 (0.152)
+lane alone   slow   1.447 (0.410)          1.447 (0.410)          1.412 (0.327)
+lane alone   typ    0.928 (0.231)          0.928 (0.231)          0.907 (0.201)
+lane alone   fast   0.632 (0.146)          0.632 (0.146)          0.618 (0.140)
+reg_clk      slow   0.377 (0.010)          0.377 (0.010)          0.292 (0.008)
+reg_clk      typ    0.241 (0.006)          0.241 (0.006)          0.191 (0.007)
+reg_clk      fast   0.166 (0.004)          0.166 (0.004)          0.130 (0.007)
+============ ====== ====================== ====================== ======================
+
+The skew over the top's flops is 0.130 ns at slow, against 0.185 ns in release 1.0 and 0.392 ns in
+release 1.1, and their mean arrival is 0.295 ns earlier than release 1.0's. The lane's spread fell from
+0.410 to 0.327 ns at slow. Sign-off's port skew check reads the top's port registers within 0.057 ns of
+their mean at slow (limit 0.5 ns).
+
+Table 10. Clock net capacitance (pF) at the typical corner, from ``make clock-trunks`` on each release's
+final layout and the flow's own extraction. Trunks are found by the same rule in all three releases.
+
+====== ============ ====== ====== ====== ===========
+Level  Release      Trunk  Leaf   All    Trunk nets
+====== ============ ====== ====== ====== ===========
+lane   1.0 and 1.1  7.612  10.082 17.694 360
+lane   2.0          8.148  10.036 18.184 384
+top    1.0          4.262  4.953  9.214  139
+top    1.1          5.292  5.272  10.564 139
+top    2.0          3.680  5.690  9.370  130
+====== ============ ====== ====== ====== ===========
+
+All 384 trunks of the lane and 130 of the top carry the rule, and ``make clock-trunks`` finds no rule wire
+with a neighbour closer than the rule's spacing at either level. The lane's trunks carry 7% more
+capacitance than release 1.0's, on a new tree with 24 more trunk nets; its leaves carry the same. The
+top's trunks carry 14% less than release 1.0's and 30% less than release 1.1's. Its leaves carry 15% more
+than release 1.0's, since they reach 2,635 top flops with the spare flops and the EXPR_ENABLE registers
+(2,593 in release 1.0) on a new placement.
+
+Table 11. Spine tracks that the rule takes on the release layout, from ``make clock-trunks`` (cuts as for
+Table 8; 343 tracks a layer on Metal3 and on Metal5).
+
+=========== ========= ================================ ==================================
+Cut         x (um)    Trunk wires crossing             Tracks closed by the rule
+=========== ========= ================================ ==================================
+spine 1/8   502.3     1 on Metal3, 4 on Metal5         10 of 686
+spine 3/8   1506.8    2 on Metal5                      4 of 686
+spine 1/2   2009.0    1 on Metal3, 2 on Metal5         6 of 686
+spine 5/8   2511.3    5 on Metal5                      10 of 686
+spine 7/8   3515.8    5 on Metal5                      10 of 686
+channel     (2 cuts)  none                             none
+=========== ========= ================================ ==================================
+
+The rule costs at most 10 of the spine's 686 horizontal tracks at any cut (1.5%). The top's global route
+of the spine ends over with or without it (record of routing the top's spine in release 2.0).
+
+Not checked
+~~~~~~~~~~~
+
 - A second reading of the constraints prints STA-9735 (clock defined anew) each time, which is expected.
+- The clock nets' capacitance at fast was not measured for release 2.0; the tables give the typical
+  corner for all three releases.

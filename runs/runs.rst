@@ -39,6 +39,11 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_1_1_eco1`_            65265a6   SIGNOFF PASS     +0.127    0.000     +0.135   n/a        0     10.09
 `clock_rule_lane`_             095c674   GDS, flow only   +0.990    0.000     +0.129   33         n/a   2.317
 `clock_rule_top`_              095c674   GDS, trial only  +0.739    0.000     +0.151   49         n/a   10.09
+`top_route_fold`_              95c03f7   global route     +1.398    0.000     +0.409   278        n/a   10.09
+`top_route_whole`_             9fa1306   GDS, flow        +1.124    0.000     +0.157   0          0     10.09
+`top_route_spares`_            a677974   GDS, flow        +0.855    0.000     +0.141   207        0     10.09
+`release_2_0_first_lane`_      f080221   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
+`release_2_0_first_top`_       f080221   FAIL, record     +0.676    0.000     +0.146   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -69,8 +74,14 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_1_1_eco1: signoff_release_1_1.rst
 .. _clock_rule_lane: clock_tree.rst
 .. _clock_rule_top: clock_tree.rst
+.. _top_route_fold: top_route_2_0.rst
+.. _top_route_whole: top_route_2_0.rst
+.. _top_route_spares: top_route_2_0.rst
+.. _release_2_0_first_lane: signoff_release_2_0.rst
+.. _release_2_0_first_top: signoff_release_2_0.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
-both levels up to release 1.1 (``clock_tree.rst``), the power integrity results (``power_integrity.rst``) and the hand-off
-views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with the shift
-timing models (``handoff_eco1.rst``).
+both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),
+the hand-off views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with
+the shift timing models (``handoff_eco1.rst``). Release 2.0's hand-off, with the hold guard of its models,
+is in its release record (``signoff_release_2_0.rst``).
