@@ -248,8 +248,9 @@ move of ECO 1 into the RTL held.
        assigned to the non-leaf clock nets after the clock stage's repair and
        before global routing, and is adopted only after one trial passes every
        later repair at both levels.
-     - the trial run at both levels in the clock tree record, with ``clk``
-       skew and clock net capacitance against release 1.0
+     - the trial run at both levels in the clock tree record, and its
+       release run section with ``clk`` skew and clock net capacitance
+       against releases 1.0 and 1.1
    * - R2-2
      - All 40 spare flops of the top sat on ``clk`` leaves in ``clk`` chains.
        A later metal fix in ``top_regs`` that needs a register (a third

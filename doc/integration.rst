@@ -132,8 +132,8 @@ the inner rail's pin is a 14 um pad on the die edge over a TopMetal1 strap, whic
 cuts. The sign-off's IR analysis fed each pin over its whole shape, so the ring should land on each pin
 over its full width.
 
-The currents below are at the power of the peak workload, 160.8 mW for the block with 34.06 mW in each
-lane, which is 134.0 mA a rail at 1.2 V. The sign-off run takes this power over the workload's
+The currents below are at the power of the peak workload, 162.7 mW for the block with 34.35 mW in each
+lane, which is 135.5 mA a rail at 1.2 V (release 2.0). The sign-off run takes this power over the workload's
 throughput window, where every lane searches at full rate. ``make power-results`` reads each tap's
 current from the sign-off run's static solution, as the current in the grid segments that leave the
 pin, and the five taps of each rail add up to the load within 0.01 mA.
@@ -141,32 +141,32 @@ pin, and the five taps of each rail add up to the load within 0.01 mA.
 =====  =====  ==========  =====  ===========  =====  =============  ====================
 Rail   Edge   x (um)      Width  Depth        Pin    At peak (mA)   At 1.25 times (mA)
 =====  =====  ==========  =====  ===========  =====  =============  ====================
-VDD    north  406.78      12     40           outer  45.76          57.20
-VDD    south  1180.58     12     14           pad    12.32          15.41
-VDD    north  1996.04     12     40           outer  17.79          22.23
-VDD    south  2837.50     12     14           pad    12.28          15.35
-VDD    north  3611.30     12     40           outer  45.85          57.31
-VSS    north  386.78      12     14           pad    11.18          13.98
-VSS    south  1205.40     12     40           outer  52.37          65.46
-VSS    north  2016.04     12     14           pad    7.34           9.18
-VSS    south  2812.70     12     40           outer  51.99          64.99
-VSS    north  3631.30     12     14           pad    11.11          13.89
+VDD    north  406.78      12     40           outer  46.23          57.79
+VDD    south  1180.58     12     14           pad    12.46          15.57
+VDD    north  1996.04     12     40           outer  17.99          22.48
+VDD    south  2837.50     12     14           pad    12.43          15.54
+VDD    north  3611.30     12     40           outer  46.43          58.04
+VSS    north  386.78      12     14           pad    11.30          14.13
+VSS    south  1205.40     12     40           outer  52.90          66.13
+VSS    north  2016.04     12     14           pad    7.43           9.29
+VSS    south  2812.70     12     40           outer  52.65          65.81
+VSS    north  3631.30     12     14           pad    11.26          14.07
 =====  =====  ==========  =====  ===========  =====  =============  ====================
 
 Note that the outer pins carry most of the current, since they join their edge strap directly. The two
-south VSS pins carry about 65 mA each at 1.25 times peak power, well above the 40 mA for which their
+south VSS pins carry about 66 mA each at 1.25 times peak power, well above the 40 mA for which their
 landings were sized (the specification, Power and supply taps). The landings still hold with margin.
 The bar for current density is 70% of the technology LEF's limit at 125 C, and at 1.25 times peak
 power:
 
 * the top's worst TopMetal1 strap and worst TopVia2 array both lie at the south VSS tap at
-  x = 1205.40 um, at 38.0% and 13.3% of the bar
-* its worst TopMetal2 shape is the VSS edge strap beside the south VSS tap at x = 2812.70 um, at 13.6%
+  x = 1205.40 um, at 38.4% and 13.4% of the bar
+* its worst TopMetal2 shape is the VSS edge strap beside the south VSS tap at x = 2812.70 um, at 13.8%
   of the bar
 
 The current density check does not judge the pins themselves, since the analysis holds each pin at the
 supply over its whole shape. A 12 um TopMetal2 pin carries 134 mA at the bar, so at 1.25 times peak
-the south VSS pins stand at 49% of it and the north corner VDD pins, with 57.3 mA, at 43%.
+the south VSS pins stand at 49% of it and the north corner VDD pins, with 58.0 mA, at 43%.
 
 The static drop at the same power is given below, in mV at peak and in percent of the 1.20 V supply at
 1.25 times peak. The limits are the shares of each level in the specification (Power and supply
@@ -178,15 +178,16 @@ Level                      VDD at    VSS at    VDD at       VSS at       Limit a
                            peak      peak      1.25 times   1.25 times   1.25 times
                            (mV)      (mV)      (%)          (%)          (%)
 =========================  ========  ========  ===========  ===========  ===========
-Lane, own grid             0.909     0.990     0.095        0.103        0.50
-Top, worst cell            5.62      6.02      0.585        0.627        1.50
-Top, at the lane pins      4.664     4.341     0.486        0.452        1.50
-Lane pins plus lane        5.573     5.331     0.581        0.555        2.00
+Lane, own grid             0.964     0.896     0.100        0.093        0.50
+Top, worst cell            5.76      6.20      0.600        0.646        1.50
+Top, at the lane pins      4.713     4.387     0.491        0.457        1.50
+Lane pins plus lane        5.677     5.283     0.591        0.550        2.00
 =========================  ========  ========  ===========  ===========  ===========
 
-The top's worst cells are ``pass_out`` output buffers in the middle of the spine (``output430`` at
-(2016.94, 1193.99) on VDD and ``output371`` at (2133.96, 1190.32) on VSS), farthest from every tap. The
-worst lane pins are those of ``u_lane2`` on VDD and of ``u_lane0`` on VSS.
+The top's worst cells lie in the middle of the spine, farthest from every tap: the ``pass_out`` output
+buffer ``output450`` at (2016.94, 1201.55) on VDD and the hold buffer ``hold5985`` at (1873.4, 1190.91)
+on VSS. The worst lane pins are those of ``u_lane2`` on VDD and of ``u_lane0`` on VSS. The figures are
+release 2.0's, from ``make power-results`` on the sign-off runs of its layouts.
 
 Routing over the block
 ======================

@@ -46,7 +46,15 @@ What changed
 * The testbench gains checks of rule read-back and rule priority, which other
   mutant draws showed to be missing in release 1.1.
 * Release 1.0's abstracts are kept with the views, and the hand-off names
-  every difference of each level's LEF from them.
+  every difference of each level's LEF from them. Both keep release 1.0's
+  pins, outline and obstructions, and differ only in antenna figures. The
+  top's side pins are placed from the committed pin tables, since the pin
+  placer would move them with a new netlist.
+* The block's timing models carry a hold guard at ``pass_in`` (49, 41 and
+  31 ps at slow, typical and fast), because a lumped input capacitance made
+  their hold slack there up to 48.8 ps better than flat timing.
+* The top's global route leaves up to 400 tracks of spine overflow to the
+  detailed router, which routes the top clean.
 
 Why
 ---
@@ -63,8 +71,10 @@ under the flow's hold floor in mode shift, so repair now times both modes.
 
 The plan of release 2.0 was reviewed before the layout work, and two faults
 were fixed (R2-1 and R2-2 in the design review table). Release 2.0's figures
-against releases 1.0 and 1.1 come from its release run and are given in the
-README.
+against releases 1.0 and 1.1 come from its release run, in the run record
+*Sign-off of release 2.0*, and the README quotes its targets table. The top's
+setup margin at sign-off is +0.676 ns, against +1.250 ns in release 1.0 and
++0.127 ns in release 1.1; the record mask no longer limits it.
 
 Release 1.1
 ===========

@@ -561,9 +561,9 @@ Peak load is a full-rate search with all four expressions active in every
 lane, both capture ports busy and half the pass-through bits toggling each
 cycle. We estimate about 85 mW for the SRAMs from their Liberty energies at
 the peak access rates and about 65 mW for the logic, 150 mW in all. That is
-125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. In release 1.0's
-sign-off run the workload's throughput window gives 160.8 mW at the typical
-corner (34.1 mW a lane), which is 134 mA a rail and 167.5 mA at 1.25 times.
+125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. In release 2.0's
+sign-off run the workload's throughput window gives 162.7 mW at the typical
+corner (34.3 mW a lane), which is 135.5 mA a rail and 169.4 mA at 1.25 times.
 
 Supply enters at five taps per rail on TopMetal2, at x = W/10, 3W/10, W/2,
 7W/10 and 9W/10 on the north, south, north, south and north edges. We take
@@ -571,9 +571,9 @@ five taps per rail as five in all, which is the harder case. Each edge feeds
 about half the load, so the two south taps carry about 31 mA each at peak and
 39 mA at 1.25 times, against 32 mA for an even split. We size every south
 landing for 40 mA from the allowances below. The solved current map of
-release 1.0 gives the two south VSS taps 52 mA each at peak (65 mA at 1.25
+release 2.0 gives the two south VSS taps 53 mA each at peak (66 mA at 1.25
 times), since the lanes' VSS pins lie nearer the south edge. Their landings are wider than the 40 mA
-case needs and stand at 13% of the TopVia2 and TopMetal2 bars and 38% of the
+case needs and stand at 13% of the TopVia2 and 14% of the TopMetal2 bars and 38% of the
 TopMetal1 bar.
 
 ================  ==============  ===============  ==========================

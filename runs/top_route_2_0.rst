@@ -32,17 +32,17 @@ by top-level nets at x = 2985 um rose from about 270 to about 460; 131 of them w
 Changes
 =======
 
-============================================================ ===================================== ==============
-Change                                                       Global route of the top               Kept
-============================================================ ===================================== ==============
-folded RTL, as release 1.1's flow                            278 tracks over, 234%                 (start)
-``-routability_driven`` on both placements                   the same placement, 278 over          no
-regions for the record buffers by the west edge               839%, 19.2% of the die over 100%      no
-a region for each pair of lanes' record buffers at their pins 708%, 18.3% of the die over 100%      no
-density 0.66 and 0.54 (probes of the cause)                  74 and 43 over                        no
-second placement pass not timing-driven (HPWL 2.28 mm)       clean, then 1 over after repair       yes
-the whole route taken again where a route ends over          clean; timing +1.124 ns at the flow    yes
-============================================================ ===================================== ==============
+============================================================= =================================== =======
+Change                                                        Global route of the top             Kept
+============================================================= =================================== =======
+folded RTL, as release 1.1's flow                             278 tracks over, 234%               (start)
+``-routability_driven`` on both placements                    the same placement, 278 over        no
+regions for the record buffers by the west edge               839%, 19.2% of the die over 100%    no
+a region for each pair of lanes' record buffers at their pins 708%, 18.3% of the die over 100%    no
+density 0.66 and 0.54 (probes of the cause)                   74 and 43 over                      no
+second placement pass not timing-driven (HPWL 2.28 mm)        clean, then 1 over after repair     yes
+the whole route taken again where a route ends over           clean; timing +1.124 ns at the flow yes
+============================================================= =================================== =======
 
 The regions put each lane pair's entries by its record pins, but they keep every other cell out of some
 1,450 um of the spine, and the rest of the logic packed into what was left.
