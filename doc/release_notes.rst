@@ -11,7 +11,7 @@ commit with ``make signoff``, which also writes its hand-off views.
 =======  =======================================  ============================
 Release  Commit                                   Block handed off
 =======  =======================================  ============================
-2.0      (commit given in the README)             ``dse_top``
+2.0      145d959                                  ``dse_top``
 1.1      65265a6                                  ``dse_top_eco1``
 1.0      d7c27bc                                  ``dse_top``
 =======  =======================================  ============================

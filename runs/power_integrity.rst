@@ -8,7 +8,8 @@ carry current north and south, and each lane takes its supply through TopVia2 on
 TopMetal1 straps, which are its supply pins. Inside the lane, Metal5 straps feed the SRAMs and the Metal1
 rails.
 
-The current figures come from the whole sign-off run of both levels on the layouts of commit 98f43da
+Release 2.0's figures are in the section Release 2.0 at the end. The sections before it hold release 1.0's.
+Those figures come from the whole sign-off run of both levels on the layouts of commit 98f43da
 (``make signoff SIGNOFF_FLAGS=--record``, recorded in ``runs/signoff.csv`` at commit 3ec9e31). It gave
 SIGNOFF PASS on ``dse_lane`` and ``dse_top``. We then ran ``make power-results`` at 3ec9e31 on that run's
 outputs, ``build/signoff/dse_lane`` and ``build/signoff/dse_top``, and it wrote ``build/power``. The flows
@@ -284,6 +285,30 @@ The worst current density of those runs was on Metal1 at both levels, 21.5% of t
 
 The lane's SRAM power in the window is the same on both layouts (19.10 and 19.09 mW), and the lane rose
 from 33.65 to 34.06 mW with its new layout and the new third expression. We did not separate the two.
+
+Release 2.0
+===========
+
+``make power-results`` ran on the outputs of the whole ``make signoff SIGNOFF_FLAGS=--record`` of both
+levels from a clean checkout of 94450b8, whose layouts the release run at 145d959 rebuilt unchanged. The
+spare cells, the trunk rule and the new top layout are in. Power at the peak workload is 162.65 mW for the
+top and 34.35 mW a lane (release 1.0: 160.81 and 34.06 mW). The drop maps in ``doc/images`` are
+release 2.0's.
+
+======================  ==========  ==========  ==========  ==========  ===========
+Level                   VDD peak    VSS peak    VDD 1.25x   VSS 1.25x   Limit 1.25x
+                        (%)         (%)         (%)         (%)         (%)
+======================  ==========  ==========  ==========  ==========  ===========
+Lane, own grid          0.080       0.075       0.100       0.093       0.50
+Top, worst cell         0.480       0.517       0.600       0.646       1.50
+Top, at the lane pins   0.393       0.366       0.491       0.457       1.50
+Lane pins plus lane     0.473       0.440       0.591       0.550       2.00
+======================  ==========  ==========  ==========  ==========  ===========
+
+The largest tap currents at 1.25 times peak are 58.04 mA (VDD, north, x = 3611.30 um) and 66.13 mA
+(VSS, south, x = 1205.40 um). Current density at 1.25 times peak stands at 76.6% of the bar in the top's
+worst Metal1 rail, beside the channel in the spine, and at 21.8% in the lane's; straps and vias stay at
+or under 38.4% (TopMetal1 at the south VSS tap).
 
 Not met and not checked
 =======================

@@ -44,6 +44,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `top_route_spares`_            a677974   GDS, flow        +0.855    0.000     +0.141   207        0     10.09
 `release_2_0_first_lane`_      f080221   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
 `release_2_0_first_top`_       f080221   FAIL, record     +0.676    0.000     +0.146   n/a        0     10.09
+`release_2_0_record_lane`_     94450b8   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
+`release_2_0_record_top`_      94450b8   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
+`release_2_0_lane`_            145d959   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
+`release_2_0_top`_             145d959   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -79,6 +83,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _top_route_spares: top_route_2_0.rst
 .. _release_2_0_first_lane: signoff_release_2_0.rst
 .. _release_2_0_first_top: signoff_release_2_0.rst
+.. _release_2_0_record_lane: signoff_release_2_0.rst
+.. _release_2_0_record_top: signoff_release_2_0.rst
+.. _release_2_0_lane: signoff_release_2_0.rst
+.. _release_2_0_top: signoff_release_2_0.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),

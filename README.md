@@ -19,112 +19,104 @@ north and south edges.
 
 ## Status
 
-Release 1.1 is commit 65265a6, and the block to integrate is `dse_top_eco1`, release 1.0's block with
-ECO 1. `make signoff` from a clean checkout of it rebuilt every level, wrote the hand-off views of all
-three, and gave SIGNOFF PASS with `signoff run --release` on `dse_lane` (31 checks), on `dse_top`,
-release 1.0 as still built (32 checks), and on `dse_top_eco1` (33 checks); all 29 rows of the summary
-passed, every own check on the ECO'd block among them (`runs/signoff_release_1_1.rst`). Nothing stands in
-a pending list. Later commits change only documents, pictures and run records. Release 1.0, commit
-d7c27bc, stays signed off at both levels (`runs/signoff_release.rst`).
+Release 2.0 is commit 145d959, and the block to integrate is `dse_top`. `make signoff` from a clean
+checkout of it rebuilt both levels, wrote their hand-off views, and gave SIGNOFF PASS with
+`signoff run --release` on `dse_lane` (31 checks) and on `dse_top` (32 checks); all 18 rows of the
+summary passed, in 31 min 20 s (`runs/signoff_release_2_0.rst`). Nothing stands in a pending list. Later
+commits change only documents, pictures, run records and the tools' step table. Releases 1.1 (65265a6) and 1.0 (d7c27bc) stay signed off from their own commits
+(see Releases).
 
-What changed from release 1.0:
+What changed from release 1.1:
 
-- EXPR_ENABLE at word address 0x0008 (read/write, 0x0000_000F after `rst_n`, kept by `reg_rst_n` and
-  START). The merge clears a disabled expression's flags in each record as it takes the record from its
-  lane buffer, and drops a record left with no flag unless it is a heartbeat. The interface note gives
-  the window in which a write applies and the cases where requests meet.
-- The released RTL, testbench and flow stay as they are and still build release 1.0. The change is a
-  patch to the RTL and one to the testbench in `eco/`, which make applies to a copy
-  (`build/dse_top_eco1/src`). The patched testbench adds the run `expr_enable` (twelve runs in all).
-- `make eco1` synthesizes the copy, copies the changed registers' cones into release 1.0's routed
-  database, sweeps the dead gates, places, routes and repairs with every released cell locked and kept
-  from resizing, routes the changed nets round the held wires of every other net, proves the result
-  equal to the synthesized copy and writes the final layout: 775 cells added and 2195 nets rerouted as
-  sign-off counts them, 136 cells removed, none of the released cells moved or resized. The four new
-  flops join top chain 17, which grows from 1297 to 1301 flops. The ECO took 5 min 40 s against 51 s
-  for a rebuild of the whole top (ECO 1 record).
-- The ECO's abstract (LEF) is byte for byte release 1.0's.
-- The sign-off level `dse_top_eco1` has its own configuration with the top's limits, a frozen table
-  against release 1.0's routed top (pins, pin order, outline, placement and clock tree kept, with the
-  removed cells and the new clock sinks listed) and the ECO's targets.
-- The block's timing models now cover mode shift as well (`dse_top_shift_CORNER.lib`), for release 1.0
-  and the ECO, and the model check compares both modes at three corners.
+- ECO 1's RTL and testbench patches are ordinary source in `rtl/` and `tb/`, so synthesis and placement
+  build the record mask beside the record select. The function is release 1.1's, and EXPR_ENABLE at 0xF
+  still gives release 1.0's behaviour. The level `dse_top_eco1` and its patches left the tree; the ECO
+  stages stay as the flow's general functional-ECO stages (`doc/eco.rst`).
+- Spare cells: 32 groups in each lane and 40 in the top, each of 2 `inv_2`, 2 `nand2_1`, 2 `nor2_1`,
+  `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `buf_4` and a scan flop `sdfrbp_1`, with its own tie cells.
+  Gates have their inputs tied low and are kept from repair; spare flops hang on a clock leaf, with D low
+  and RESET_B high, in a chain of their clock (two on `reg_clk` beside `u_regs`). A table of each level's
+  spares is a hand-off view, and the integration notes say how a metal-only change uses them.
+- The clock trunks above the leaves route on a double-spacing rule at both levels, assigned after the
+  clock stage's repair. Every hold repair times modes func and shift.
+- New testbench runs check every rule register of every lane read back with distinct values, the
+  rule-expression select and rule priority in every lane.
+- The top's side pins are placed from the committed pin tables, so both abstracts keep release 1.0's pins,
+  outline and obstructions; only antenna figures differ (489 pins of the block, 83 of the lane).
+- The block's timing models carry a hold guard at `pass_in` (49, 41 and 31 ps at slow, typical and fast),
+  so they never read more hold slack there than flat timing.
+- The top's global route may leave up to 400 tracks of spine overflow to the detailed router, which
+  routes the top clean (record of routing the top's spine in release 2.0).
+- The top's setup margin at sign-off is +0.676 ns, against +0.127 ns in release 1.1 and +1.250 ns in
+  release 1.0, and `clk` skew at the top's flops is 0.130 ns, against 0.392 and 0.185 ns.
 
-Targets of `dse_top_eco1`, the level handed off, from the release run at 65265a6 (record
-`release_1_1_eco1`; the lane is the same as in release 1.0):
+Targets of release 2.0, from its release run at 145d959 (records `release_2_0_lane` and
+`release_2_0_top`). The power results come from `make power-results` on the record run at 94450b8, whose
+layouts the release run rebuilt byte for byte:
 
 | Target (block specification) | Level | Measured | Run |
 |---|---|---|---|
 | 3.75 new symbols a cycle at full rate | top | 3.75 (workload run), 3.75 with expression 0 disabled | sign-off bench |
-| 120 MHz at the slow corner, routed, 5% OCV | lane | setup +0.970 ns, hold +0.122 ns (fast) | release_1_0_lane |
-| 120 MHz at the slow corner, routed, 5% OCV | top | setup +0.127 ns, hold +0.135 ns (fast) | release_1_1_eco1 |
-| Flat timing across the levels, every mode and corner | both | setup +0.126 ns, hold +0.122 ns | own check, release_1_1_eco1 |
-| Top about 10,000 cells (corrected to 8,100) | top | 8,927 synthesized with the patch | release_1_1_eco1 |
-| 52% starting utilization in the partitions | lane | 52.0% at the floorplan, 54.2% final | own check, release_1_1_eco1 |
-| Channels between partitions at most 40 um | top | 39.84 um | own check, release_1_1_eco1 |
-| 1.6:1 outline | top | 4018.08 x 2509.92 um, 1.601:1 | own check, release_1_1_eco1 |
-| Memory 3.7 ns, match 3.3 ns, pass-through 4.5 ns, register port 10 ns | top | met at every corner and mode | release_1_1_eco1 |
-| Pass-through in exactly two register stages | top | all 144 bits | own check, release_1_1_eco1 |
-| Static IR drop, VDD, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.466% at peak, 0.582% at 1.25 times; top worst cell 0.471% | release_1_1_eco1, power results |
-| Static IR drop, VSS, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.445% at peak, 0.557% at 1.25 times; top worst cell 0.503% | release_1_1_eco1, power results |
-| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 27.3% of the bar (Metal1), top 75.4% (Metal1); straps and vias at most 38.2% (TopMetal1) | own check, power results |
-| Tap currents at 1.25 times peak | top | at most 57.5 mA (VDD, north) and 65.7 mA (VSS, south) | power results |
-| TopMetal2 wide-metal spacing (TM2.bR) | top | 87 wide shapes, no fault | own check, release_1_1_eco1 |
-| Scan shift through every chain | both | lane 4 chains; top 19 chains of 87 to 1301 flops | own check, release_1_1_eco1 |
-| No unknown control output after reset | both | none, on the patched RTL and the final netlist | own check, release_1_1_eco1 |
-| Clock-path slew at every tree pin, every corner and mode (0.25 ns) | both | within the limit in all 8 runs | own check, release_1_1_eco1 |
-| Power at peak load (workload throughput window) | top | 161.3 mW (each lane 34.1 mW) | release_1_1_eco1 |
-| Mutants caught (all, control) | top | 27/30, 20/20 on the patched design | release_1_1_eco1 |
-| ECO: cells added at most 1,250 | top | 775 | goals check |
-| ECO: cells moved and resized 0 | top | 0 and 0 | goals and frozen checks |
-| ECO: nets rerouted at most 2,500 | top | 2195 | goals check |
+| 120 MHz at the slow corner, routed, 5% OCV | lane | setup +0.940 ns, hold +0.118 ns (fast) | release_2_0_lane |
+| 120 MHz at the slow corner, routed, 5% OCV | top | setup +0.676 ns, hold +0.146 ns (fast), in func and shift | release_2_0_top |
+| Flat timing across the levels, every mode and corner | both | setup +0.673 ns, hold +0.121 ns | own check |
+| Top about 10,000 cells (corrected to 8,100) | top | 8,927 synthesized; 15,441 placed with 560 spares | release_2_0_top |
+| 52% starting utilization in the partitions | lane | 52.0% at the floorplan, 54.6% final (54.3% without spares) | own check |
+| Channels between partitions at most 40 um | top | 39.84 um | own check |
+| 1.6:1 outline | top | 4018.08 x 2509.92 um, 1.601:1 | own check |
+| Memory 3.7 ns, match 3.3 ns, pass-through 4.5 ns, register port 10 ns | top | met at every corner and mode | release_2_0_top |
+| Pass-through in exactly two register stages | top | all 144 bits | own check |
+| Static IR drop, VDD, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.473% at peak, 0.591% at 1.25 times; top worst cell 0.480% at peak | release_2_0_top, power results |
+| Static IR drop, VSS, within 2% at 1.25 times peak (lane 0.4%, top 1.2% at peak) | both | together 0.440% at peak, 0.550% at 1.25 times; top worst cell 0.517% at peak | release_2_0_top, power results |
+| Current density under 70% of the LEF limit at 1.25 times peak | both | lane worst 21.8% of the bar (Metal1), top 76.6% (Metal1); straps and vias at most 38.4% (TopMetal1) | own check |
+| Tap currents at 1.25 times peak | top | at most 58.0 mA (VDD, north) and 66.1 mA (VSS, south) | power results |
+| TopMetal2 wide-metal spacing (TM2.bR) | top | 87 wide shapes, no fault | own check |
+| Scan shift through every chain | both | lane 4 chains of 1153 and 1154; top 19 chains of 89 to 1318 flops | own check |
+| No unknown control output after reset | both | none, on the RTL and the final netlists | own check |
+| Clock-path slew at every tree pin, every corner and mode (0.25 ns) | both | within the limit in all 8 runs | own check |
+| Power at peak load (workload throughput window) | top | 162.7 mW (each lane 34.3 mW) | release_2_0_top |
+| Mutants caught (all, control), default draw | both | lane 28/30, 19/20 (20/20 with its extra bench in CI); top 27/30, 20/20 | release_2_0_lane, release_2_0_top |
 
 Own checks are the project's scripts run by `make signoff` (see below). Run names refer to the records in
-`runs/`. The lane's figures and release 1.0's are in `runs/signoff_release.rst`.
+`runs/` (`runs/runs.rst` lists them). Release 1.0's and 1.1's figures are in their release records, and
+the release 2.0 record compares the three.
 
 Closed:
 
-- Specification, interface, design review and integration notes, with ECO 1 specified ahead of the
-  change; reference model and generated cases; full RTL at size; the self-checking testbench (eleven
-  runs, twelve with the patch, passing in Verilator and in the simulator) and the lane testbench;
-  coverage 100% of lines at both levels.
-- Constraints by mode for both levels; synthesis, floorplan, power grid, scan, placement, clock trees,
-  routing and ECO of both levels, with each ECO netlist proved equal to its routed netlist.
-- ECO 1 on release 1.0's routed top, proved equal to the synthesized patched copy, with no released cell
-  moved or resized and its own targets met: 775 cells added and 2195 nets rerouted against 1,250 and 2,500
-  (ECO 1 record). Its abstract is byte for byte release 1.0's.
-- Hand-off views of the lane, release 1.0 and ECO 1 (`make handoff`), with the committed views held to a
-  fresh build by sign-off, timing models in both modes checked against flat timing, and the bus pin
-  order tables.
-- Power integrity results per rail and level for both releases, tap currents and the drop maps.
-- Clock insertion delay and skew of both clocks at every corner and mode (clock tree record).
+- Specification, interface, design review (with R2-1 and R2-2), integration notes, ECO stages and release
+  notes; reference model and generated cases; full RTL at size with EXPR_ENABLE; the self-checking
+  testbench (fourteen runs, passing in Verilator and in the simulator) and the lane testbench; coverage
+  100% of lines at both levels.
+- Constraints by mode for both levels; synthesis, floorplan, power grid, scan, spare cells, placement,
+  clock trees with the trunk rule, routing and the routed repair of both levels, with each repaired
+  netlist proved equal to its routed netlist and the placed lane (spares in) proved equal to its RTL.
+- Hand-off views of both levels (`make handoff`) with the spare-cell tables, the committed views held to a
+  fresh build by sign-off, timing models in both modes checked against flat timing, and the bus pin order
+  tables.
+- Power integrity results per rail and level, tap currents and drop maps (`make power-results`).
+- Clock insertion delay, skew and clock net capacitance of all three releases (clock tree record).
 
 Open and known weaknesses:
 
-- The ECO's setup margin at sign-off is +0.127 ns against release 1.0's +1.250 ns. The new valid logic
-  reads the released record select across the spine, and a released `nor2_1` that ECO1-1 keeps at its
-  size drives a new load there in 1.18 ns. The changed nets are routed round the held wires of every
-  other net, so some run longer, and they take free tracks beside held clock wires: the `clk` tree nets'
-  capacitance rose from 8.09 to 9.27 pF at fast, the mean `clk` arrival at the top's registers from 2.714
-  to 3.038 ns at slow and their skew from 0.185 to 0.392 ns. The port registers stand up to 0.197 ns from
-  the mean (limit 0.5 ns). Obstructions beside the held clock wires did not bring it down (ECO 1 record).
-- In the flow's own constraints, hold at `scan_out[17]` in mode shift is +0.101 ns at fast, under the
-  flow's floor of 0.14 ns, since the ECO's repair times mode func only. Sign-off reads +0.135 ns of hold
-  over all modes.
-- The ECO's timing model reads 18.7 ps more hold slack than flat timing at `pass_in` at slow, inside the
-  model check's 20 ps tolerance by 1.3 ps (hand-off of ECO 1 record).
-- Release 1.0 has no spare cells, so after mask release no change can be made in metal alone. Adding
-  spares is not part of release 1.1.
+- The top's sign-off setup margin is +0.676 ns, against release 1.0's +1.250 ns and 1.1's +0.127 ns. The
+  record mask no longer limits it: the five worst paths at slow run from the memory stream's head register
+  (`u_feed.head_valid_q`) to the capture data registers through repair buffers that drive 0.3 pF with a
+  1 ns slew. The flow's own extraction reads that path at least 0.18 ns better than sign-off does.
+- The top's global route ends up to about 200 tracks over in the spine at the channel's mouth, and the
+  flow leaves that to the detailed router (up to 400 tracks); the spine has no horizontal tracks to spare.
+- At the top the two rule runs stand as an extra bench, since the sign-off command accepts at most twelve
+  runs in a design's bench list, so they count in CI and not at a release. Mutant draws with seed 2 and 3
+  leave survivors that stand with their reasons in the mutant record; the top's seed-2 draw misses its bar
+  (24 of 30).
 - Fill and density are left to the chip. The block's GDS carries no fill, and the kit's density rules
   were not run on the block.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their own supply drop is not modelled.
-- Three mutant survivors at the top and two in the lane stand with their reasons in the mutant record.
-  Other mutant draws (seed 2) find survivors in rule read-back and rule priority that the released bench
-  misses. They were not closed, since that would change the released runs.
-- The top's timing models read up to 54 ps less setup slack than flat timing at the pass-through inputs,
-  in both releases; hold at `pass_in` should be taken from flat timing (hand-off records).
+- The top's timing models read up to 46 ps less setup slack than flat timing at the pass-through inputs,
+  and with the guard up to 18 ps less hold slack there (hand-off in the release 2.0 record).
 - Gate-level simulation needs the testbench's released start before its power-on reset: a two-state
   simulation sees an asynchronous clear only on its edge (routed top hold repair record).
+- Each spare group's low tie drives 23 pins against the library's fanout limit of 8; the repair leaves
+  them (RSZ-9918), and sign-off's electrical check passes.
 
 ## RTL freeze
 
@@ -146,7 +138,7 @@ unchanged:
 
 | Release | Commit | Block | Record |
 |---|---|---|---|
-| 2.0 | {{REL}} | `dse_top` with spare cells, ECO 1 in the RTL | `runs/signoff_release_2_0.rst` |
+| 2.0 | 145d959 | `dse_top` with spare cells, ECO 1 in the RTL | `runs/signoff_release_2_0.rst` |
 | 1.1 | 65265a6 | `dse_top_eco1`, ECO 1 on release 1.0's routed top | `runs/signoff_release_1_1.rst` |
 | 1.0 | d7c27bc | `dse_top` | `runs/signoff_release.rst` |
 
