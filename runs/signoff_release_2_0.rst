@@ -152,8 +152,17 @@ Hand-off
     lef compare: build/handoff/dse_top/dse_top.lef has the pins, outline and obstructions of views/release_1_0/dse_top.lef; antenna figures differ at 489 pins
 
 Neither abstract equals release 1.0's byte for byte. Outline, pins, pin order and obstructions are the
-same, and the antenna figures of the named pins differ, because the wiring behind the pins was laid
-anew. The pin tables equal the final layouts (7 tables).
+same, and only the antenna figures of these pins differ (bits of each bus in brackets), because the wiring
+behind the pins was laid anew:
+
+- lane: ``cfg_ack``, ``cfg_addr`` (2), ``cfg_rdata`` (7), ``cfg_wdata`` (1), ``clk``, ``rec_data`` (61),
+  ``rec_valid``, ``rst_n``, ``scan_en``, ``scan_in`` (3), ``scan_out`` (4)
+- block: ``clk``, ``match_data`` (64), ``match_ready``, ``match_valid``, ``mem_data`` (52),
+  ``mem_ready``, ``mem_valid``, ``pass_in`` (142), ``pass_out`` (137), ``reg_ack``, ``reg_addr`` (16),
+  ``reg_clk``, ``reg_rdata`` (16), ``reg_req``, ``reg_rst_n``, ``reg_wdata`` (29), ``reg_write``,
+  ``scan_en``, ``scan_in`` (11), ``scan_out`` (10), ``test_mode``
+
+The hand-off log names each pin. The pin tables equal the final layouts (7 tables).
 
 At ``pass_in`` the guarded models read less hold slack than flat timing, so the difference (model less
 flat) is negative: -18.1 ps at slow, -11.6 ps at typical and -7.5 ps at fast, in both modes. Setup there
