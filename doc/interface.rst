@@ -214,7 +214,7 @@ Register map
 ===============  ==============  ======  ============  ============================================
 Address          Name            Access  Reset         Contents
 ===============  ==============  ======  ============  ============================================
-0x0000           ID              RO      0x4453_4501   block identifier
+0x0000           ID              RO      0x4453_4502   block identifier, low byte the revision
 0x0001           PARAMS          RO      0x0000_4410   sizes, below (value for RULES = 16)
 0x0002           CTRL            WO      reads 0       [0] START
 0x0003           STATUS          RO      0x0000_0002   state, below
@@ -247,7 +247,12 @@ Bit     STATUS          Meaning
 [1]     IDLE            no stream in progress, as defined in the specification
 [2]     START_IGNORED   a START was written while not idle. Cleared by an
                         accepted START and by ``rst_n``.
+[3]     MATCH_STALL     the host held back the match stream, below. Cleared
+                        by an accepted START and by ``rst_n``.
 ======  ==============  ====================================================
+
+Release 2.1 added MATCH_STALL and the revision 0x02 of ID. Release 2.0 reads ID
+as 0x4453_4501 and STATUS bit 3 as 0.
 
 A RULE address selects one rule of one expression. A TABLE address selects one
 32-bit half of a table word. Writes go to all four lanes and reads come from
@@ -311,6 +316,31 @@ With EXPR_ENABLE at 0x0000_000F no flag is cleared and no record is dropped,
 so the block behaves as release 1.0, apart from address 0x0008, which was
 unmapped there.
 
+MATCH_STALL
+-----------
+
+MATCH_STALL tells software whether the host's DMA held back the match stream
+since the last accepted START. It is set at the end of every ``clk`` cycle in
+which ``match_valid`` is 1 and ``match_ready`` is 0, so one such cycle is
+enough. An accepted START and ``rst_n`` clear it, and ``reg_rst_n`` leaves it
+as it is. An accepted START needs IDLE, and IDLE needs an empty merge, so
+``match_valid`` is 0 in that cycle and a stall never meets the clear. A START
+while IDLE is 0 leaves MATCH_STALL as it is. A full-rate stream with
+``match_ready`` held at 1 never sets it.
+
+The flag is read through the ``clk`` side of the register port, which samples
+it one cycle after it takes the request. A STATUS read therefore reports a
+stall within a bounded window:
+
+* a stall cycle that ends before the ``reg_clk`` edge at which ``reg_req`` of
+  the read is first sampled high is always reported,
+* a stall cycle that starts after ``reg_ack`` of the read rises is never
+  reported by that read,
+* a stall cycle in between may or may not be reported.
+
+The same window holds for the clear, with the ``clk`` cycle of the accepted
+START in place of the stall cycle.
+
 START
 -----
 
@@ -318,7 +348,7 @@ Writing CTRL with bit 0 set requests a START. It is accepted only when IDLE is
 1, whether or not RUNNING is already set. An accepted START sets the segment
 number to ``SEG_START``, the pair index to 0 and lanes 0 and 1 as the next lane
 pair, keeps the head of the first segment, clears the three counters and
-START_IGNORED, and sets RUNNING. ``mem_ready`` then rises. A START while IDLE
+START_IGNORED and MATCH_STALL, and sets RUNNING. ``mem_ready`` then rises. A START while IDLE
 is 0 changes nothing but START_IGNORED. ``SEG_START`` is used only at an
 accepted START, so writing it during a stream does not affect that stream.
 
@@ -528,6 +558,11 @@ order.
    * - First register access after ``reg_rst_n``
      - A request raised in the first cycle after the port rises is taken at the
        release and completes normally. No stale acknowledge can complete it.
+   * - STATUS read in the first cycle after ``rst_n``
+     - Completes normally and reads 0x0000_0002, with MATCH_STALL 0.
+   * - STATUS read in the first cycle after ``reg_rst_n`` alone
+     - Completes normally. MATCH_STALL and the other bits keep the values that
+       the ``clk`` domain holds, so a stall seen before the reset still reads 1.
    * - First memory word after ``rst_n``
      - Waits with ``mem_ready`` low until a START is accepted, then transfers as
        pair 0.
