@@ -7,7 +7,7 @@
 # ECO_NAME is a lower-case identifier that starts every new cell and net name. ECO_SOURCE holds the patches to
 # rtl/ and tb/, which apply with -p1 to copies taken from ECO_BASE, and ECO_REGISTERS lists the registers whose
 # next state they change. ECO_START is the routed database, with its DEF, netlist and parasitics beside it.
-ECO_NAME ?=
+ECO_NAME ?= eco2
 ECO_LEVEL ?= dse_top
 ECO_SOURCE ?= eco/$(ECO_NAME)
 ECO_REGISTERS ?= $(ECO_SOURCE)/registers.txt
