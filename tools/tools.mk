@@ -23,3 +23,7 @@ prove_netlists_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equiva
 # $(call prove_eco_equal,TOP,GOLDEN,CANDIDATE,WORKDIR,LIBS,CLOCKS,REMOVED_PORT,HELD_PORTS), a functional ECO's
 # netlist against the synthesized netlist of its changed RTL, with scan held off
 prove_eco_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_eco.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7) $(8)
+
+# SPARE MAP
+# $(ECO_MAP) TOP LIBERTY SOURCE MAPPED maps a metal-only ECO's patch onto a library of the spare masters.
+ECO_MAP := tools/eco_map.sh
