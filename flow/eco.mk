@@ -14,6 +14,11 @@ ECO_REGISTERS ?= $(ECO_SOURCE)/registers.txt
 ECO_BASE ?= .
 ECO_START ?= $(BUILD)/$(ECO_LEVEL)/final/$(ECO_LEVEL).odb
 ECO_START_REGISTERS ?= $(BUILD)/$(ECO_LEVEL)/synth/registers.tsv
+# An ECO made after mask release is metal-only: ECO_CHANGE = metal in the ECO's own eco.mk. Its new logic takes the
+# routed level's free spare cells, named by the level's spare-cell table, and no cell is added, moved or resized.
+ECO_CHANGE ?= functional
+-include $(ECO_SOURCE)/eco.mk
+ECO_SPARE_TABLE ?= views/$(ECO_LEVEL)/$(ECO_LEVEL)_spares.tsv
 
 ECO_TARGETS := eco eco-src eco-synth eco-plan eco-edit eco-place eco-route eco-repair eco-equivalence \
     eco-equivalence-selftest eco-final eco-timing eco-check eco-check-selftest eco-picture
@@ -92,7 +97,22 @@ $(ECO_SYNTH): $(ECO)/stamps/synth
 # LAYOUT STAGES
 # Every stage starts from the one before it, and the first from the start database, which the ECO never writes.
 # Stages read the level's setup, constraints and lane views as its late stages do.
+ifeq ($(ECO_CHANGE),metal)
+ECO_PLAN := $(ECO)/plan/metal.tcl
+ECO_EDIT_SCRIPT := flow/eco/metal_edit.tcl
+ECO_ROUTE_INPUT := $(ECO)/1_edit.odb
+ECO_ROUTE_SCRIPT := flow/eco/metal_route.tcl
+ECO_REPAIRED := $(ECO)/3_route
+else ifeq ($(ECO_CHANGE),functional)
 ECO_PLAN := $(ECO)/plan/cones.tcl
+ECO_EDIT_SCRIPT := flow/eco/edit.tcl
+ECO_ROUTE_INPUT := $(ECO)/2_place.odb
+ECO_ROUTE_SCRIPT := flow/eco/route.tcl
+ECO_REPAIRED := $(ECO)/4_repair
+else
+$(error ECO_CHANGE=$(ECO_CHANGE) is neither functional nor metal)
+endif
+ECO_SPARES_USED := $(ECO)/plan/spares_used.tsv
 ECO_STAGES := $(ECO)/1_edit.odb $(ECO)/2_place.odb $(ECO)/3_route.odb $(ECO)/4_repair.odb $(ECO)/final/$(ECO_LEVEL).odb
 ECO_MODES := func shift
 ECO_TIMING := $(foreach side,start eco,$(foreach mode,$(ECO_MODES),$(ECO)/reports/modes/$(side)_$(mode).txt))
@@ -121,25 +141,41 @@ eco-repair: $(ECO)/4_repair.odb
 # PLAN
 # The cones of the changed registers in the patched netlist, back to register outputs, lane pins, ports and
 # nets of the routed level that compute the same.
-$(ECO_PLAN): $(ECO_SYNTH) $(ECO_REGISTERS) $(ECO_START_REGISTERS) $(ECO_START_NETLIST) scripts/eco/cone_plan.py
+$(ECO)/plan/cones.tcl: $(ECO_SYNTH) $(ECO_REGISTERS) $(ECO_START_REGISTERS) $(ECO_START_NETLIST) scripts/eco/cone_plan.py
 	@mkdir -p $(@D)
 	python3 scripts/eco/cone_plan.py --netlist $(ECO_SYNTH) --registers $(ECO)/synth/registers.tsv \
 	    --start-registers $(ECO_START_REGISTERS) --start-netlist $(ECO_START_NETLIST) \
 	    --changed $(ECO_REGISTERS) --prefix $(ECO_NAME) --lef $(STDCELL_LEF) $(TOP_LANE_LEF) \
 	    --liberty $(STDCELL_SLOW_LIB) --out $@
 
+# A metal-only change mends each changed register at one net of its own cone with a choice under a select, both
+# proved by a solver, copies the new registers' cones where the routed level lacks them, taps hold-buffered ports
+# after their buffers, and maps the patch onto the masters of the spare-cell table alone.
+$(ECO)/plan/metal.tcl: $(ECO_SYNTH) $(ECO_REGISTERS) $(ECO_START_REGISTERS) $(ECO_START_NETLIST) $(ECO_SPARE_TABLE) \
+        scripts/eco/metal_plan.py scripts/eco/cone_plan.py $(ECO_MAP)
+	@mkdir -p $(@D)
+	python3 scripts/eco/metal_plan.py --netlist $(ECO_SYNTH) --registers $(ECO)/synth/registers.tsv \
+	    --start-registers $(ECO_START_REGISTERS) --start-netlist $(ECO_START_NETLIST) \
+	    --changed $(ECO_REGISTERS) --prefix $(ECO_NAME) --lef $(STDCELL_LEF) $(TOP_LANE_LEF) \
+	    --liberty $(STDCELL_SLOW_LIB) --spare-table $(ECO_SPARE_TABLE) --map $(ECO_MAP) --work $(@D) \
+	    --out $@ > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
+	@cat $(@D)/plan.log
+
 # EDIT
 # The cones go into a copy of the start database, the changed registers take their new D cones, the dead gates
 # are swept, and the new flops join the clock tree, the reset and a scan chain.
 $(ECO)/stamps/edit: $(ECO_START) $(ECO_PLAN) FORCE
-	$(call content_stamp,$(ECO_START) $(ECO_PLAN) $(ECO_COMMON) flow/dse_top/scan.tcl flow/eco/edit.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(ECO_START) $(ECO_PLAN) $(ECO_COMMON) $(ECO_SPARE_TABLE) flow/dse_top/scan.tcl flow/eco/metal_procs.tcl $(ECO_EDIT_SCRIPT),$(TOOL_VERSIONS))
 
 $(ECO)/1_edit.odb: private export FLOW_INPUT := $(ECO_START)
 $(ECO)/1_edit.odb: private export FLOW_OUTPUT := $(ECO)/1_edit
 $(ECO)/1_edit.odb: private export ECO_PLAN := $(ECO_PLAN)
+$(ECO)/1_edit.odb: private export SPARE_TABLE := $(ECO_SPARE_TABLE)
+$(ECO)/1_edit.odb: private export SPARES_USED := $(ECO_SPARES_USED)
 $(ECO)/1_edit.odb: $(ECO)/stamps/edit
-	$(call logged,$(PLACE_AND_ROUTE) flow/eco/edit.tcl,$(ECO)/logs/2_edit.log)
-	@grep -E '^(eco|eco plan|scan|clock|reset):' $(ECO)/logs/2_edit.log
+	$(call logged,$(PLACE_AND_ROUTE) $(ECO_EDIT_SCRIPT),$(ECO)/logs/2_edit.log)
+	@grep -E '^(eco|eco plan|scan|clock|reset|spares):' $(ECO)/logs/2_edit.log
+$(ECO_SPARES_USED): $(ECO)/1_edit.odb
 
 # PLACEMENT
 # The new cells are placed, repaired on estimates and legalised while every start cell stays locked and held.
@@ -157,16 +193,16 @@ $(ECO)/2_place.odb: $(ECO)/stamps/place
 # ROUTING
 # The changed nets are routed again from their pins round the held wires of all others, and the rows are filled
 # again.
-$(ECO)/stamps/route: $(ECO)/2_place.odb FORCE
-	$(call content_stamp,$< $(ECO)/1_edit.start $(ECO)/1_edit.nets $(ECO_COMMON) flow/eco/route.tcl,$(TOOL_VERSIONS))
+$(ECO)/stamps/route: $(ECO_ROUTE_INPUT) FORCE
+	$(call content_stamp,$< $(ECO)/1_edit.start $(ECO)/1_edit.nets $(ECO_COMMON) $(ECO_ROUTE_SCRIPT),$(TOOL_VERSIONS))
 
-$(ECO)/3_route.odb: private export FLOW_INPUT := $(ECO)/2_place.odb
+$(ECO)/3_route.odb: private export FLOW_INPUT := $(ECO_ROUTE_INPUT)
 $(ECO)/3_route.odb: private export FLOW_OUTPUT := $(ECO)/3_route
 $(ECO)/3_route.odb: private export FLOW_REPORTS := $(ECO)/reports/route
 $(ECO)/3_route.odb: private export START_CELLS := $(ECO)/1_edit.start
 $(ECO)/3_route.odb: private export CHANGED_NETS := $(ECO)/1_edit.nets
 $(ECO)/3_route.odb: $(ECO)/stamps/route
-	$(call logged,$(PLACE_AND_ROUTE) flow/eco/route.tcl,$(ECO)/logs/4_route.log)
+	$(call logged,$(PLACE_AND_ROUTE) $(ECO_ROUTE_SCRIPT),$(ECO)/logs/4_route.log)
 	@grep -E '^route:' $(ECO)/logs/4_route.log
 
 # REPAIR
@@ -193,8 +229,9 @@ prove_eco = $(call prove_eco_equal,$(ECO_LEVEL),$(ECO_SYNTH),$(1),$(2),$(ECO_PRO
 eco-equivalence: $(ECO_PROOF)
 
 $(ECO)/4_repair.v $(ECO)/4_repair.def: $(ECO)/4_repair.odb
-$(ECO_PROOF): $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.sh
-	$(call logged,$(call prove_eco,$(ECO)/4_repair.v,$(ECO)/equivalence),$(ECO)/logs/6_equivalence.log)
+$(ECO)/3_route.v $(ECO)/3_route.def: $(ECO)/3_route.odb
+$(ECO_PROOF): $(ECO_REPAIRED).v $(ECO_SYNTH) tools/equivalence_eco.sh
+	$(call logged,$(call prove_eco,$(ECO_REPAIRED).v,$(ECO)/equivalence),$(ECO)/logs/6_equivalence.log)
 	@tail -n 1 $(ECO)/logs/6_equivalence.log
 	@touch $@
 
@@ -220,11 +257,11 @@ eco-equivalence-selftest: $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.s
 # router's checks and the timing of the final layout at every corner.
 ECO_FINAL := $(addprefix $(ECO)/final/$(ECO_LEVEL),.odb .def .gds .v .pg.v)
 
-$(ECO)/stamps/final: $(ECO)/4_repair.odb $(TOP_LANE_GDS) FORCE
+$(ECO)/stamps/final: $(ECO_REPAIRED).odb $(TOP_LANE_GDS) FORCE
 	$(call content_stamp,$< $(ECO_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
 
 $(filter-out %.odb,$(ECO_FINAL)): $(ECO)/final/$(ECO_LEVEL).odb
-$(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_INPUT := $(ECO)/4_repair.odb
+$(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_INPUT := $(ECO_REPAIRED).odb
 $(ECO)/final/$(ECO_LEVEL).odb: private export FINAL_DIR := $(ECO)/final
 $(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_REPORTS := $(ECO)/reports/final
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_TECH := $(PLATFORM)/sg13g2.lyt

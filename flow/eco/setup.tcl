@@ -35,3 +35,14 @@ set release_rounds 8                ;# routes after which no more held nets go b
 
 # HOLD UNDER THE FLOOR
 set hold_delay_cell sg13g2_dlygate4sd1_1  ;# about 0.1 ns at the fast corner and 0.3 ns at the slow one
+
+# METAL-ONLY CHANGES
+# A metal-only ECO takes free spares of the routed level and adds no cell. A gate goes to the free spare of its
+# master nearest its aim, within the reach of a spare group's own reach and half again, and a new load farther
+# than the span from its driver is reached through spare buffers, which at the slow corner drive the span of a
+# spine layer in about 0.3 ns.
+set eco_spare_reach 300.0           ;# um
+set eco_repeater sg13g2_buf_4
+set eco_repeater_span 700.0         ;# um
+set eco_reset_fanout 8              ;# the library's fanout limit, which reset nets keep too
+set eco_spine_window {1900 2100}    ;# um in x, the spine's most crowded stretch, read for every changed net
