@@ -20,7 +20,7 @@ ECO_CHANGE ?= functional
 -include $(ECO_SOURCE)/eco.mk
 ECO_SPARE_TABLE ?= views/$(ECO_LEVEL)/$(ECO_LEVEL)_spares.tsv
 
-ECO_TARGETS := eco eco-src eco-synth eco-plan eco-edit eco-place eco-route eco-repair eco-equivalence \
+ECO_TARGETS := eco eco-src eco-synth eco-plan eco-edit eco-place eco-route eco-repair eco-metal-timing eco-equivalence \
     eco-equivalence-selftest eco-final eco-timing eco-check eco-check-selftest eco-picture
 .PHONY: $(ECO_TARGETS)
 
@@ -113,22 +113,23 @@ else
 $(error ECO_CHANGE=$(ECO_CHANGE) is neither functional nor metal)
 endif
 ECO_SPARES_USED := $(ECO)/plan/spares_used.tsv
+ECO_METAL_TIMING := $(ECO)/reports/timing/pass
 ECO_STAGES := $(ECO)/1_edit.odb $(ECO)/2_place.odb $(ECO)/3_route.odb $(ECO)/4_repair.odb $(ECO)/final/$(ECO_LEVEL).odb
 ECO_MODES := func shift
 ECO_TIMING := $(foreach side,start eco,$(foreach mode,$(ECO_MODES),$(ECO)/reports/modes/$(side)_$(mode).txt))
 ECO_COMMON = $(TOP_LATE_COMMON) flow/eco/procs.tcl flow/eco/setup.tcl
-$(ECO_STAGES) $(ECO_TIMING): private export DESIGN := $(ECO_LEVEL)
-$(ECO_STAGES) $(ECO_TIMING): private export ECO_NAME := $(ECO_NAME)
-$(ECO_STAGES) $(ECO_TIMING): private export BLOCK_SETUP := $(TOP_SETUP)
-$(ECO_STAGES) $(ECO_TIMING): private export SDC_FILE := $(TOP_SDC)
-$(ECO_STAGES) $(ECO_TIMING): private export THREADS := $(TOP_THREADS)
-$(ECO_STAGES) $(ECO_TIMING): private export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
-$(ECO_STAGES) $(ECO_TIMING): private export MACRO_LEFS := $(TOP_LANE_LEF)
-$(ECO_STAGES) $(ECO_TIMING): private export MACRO_SLOW_LIBS := $(TOP_LANE_VIEWS)/dse_lane_slow.lib
-$(ECO_STAGES) $(ECO_TIMING): private export FLOW_CORNERS := $(TOP_CORNERS)
-$(ECO_STAGES) $(ECO_TIMING): private export CORNER_LIBS_slow := $(TOP_LIBS_slow)
-$(ECO_STAGES) $(ECO_TIMING): private export CORNER_LIBS_typ := $(TOP_LIBS_typ)
-$(ECO_STAGES) $(ECO_TIMING): private export CORNER_LIBS_fast := $(TOP_LIBS_fast)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export DESIGN := $(ECO_LEVEL)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export ECO_NAME := $(ECO_NAME)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export BLOCK_SETUP := $(TOP_SETUP)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export SDC_FILE := $(TOP_SDC)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export THREADS := $(TOP_THREADS)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export MACRO_LEFS := $(TOP_LANE_LEF)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export MACRO_SLOW_LIBS := $(TOP_LANE_VIEWS)/dse_lane_slow.lib
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export FLOW_CORNERS := $(TOP_CORNERS)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export CORNER_LIBS_slow := $(TOP_LIBS_slow)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export CORNER_LIBS_typ := $(TOP_LIBS_typ)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export CORNER_LIBS_fast := $(TOP_LIBS_fast)
 
 # The whole ECO: final layout, timing by mode, the check against the start layout and its picture.
 eco: eco-final eco-timing eco-check eco-picture
@@ -219,6 +220,21 @@ $(ECO)/4_repair.odb: $(ECO)/stamps/repair
 	$(call logged,$(PLACE_AND_ROUTE) flow/eco/repair.tcl,$(ECO)/logs/5_repair.log)
 	@grep -E '^repair:' $(ECO)/logs/5_repair.log
 
+# METAL-ONLY TIMING
+# Both modes at every corner on the flow's extraction of the routed change, against the level's margins. A
+# metal-only change adds no cell to mend a miss, so a miss stops the ECO before its proof and final layout.
+eco-metal-timing: $(ECO_METAL_TIMING)
+
+$(ECO)/stamps/timing: $(ECO)/3_route.odb FORCE
+	$(call content_stamp,$< $(ECO_SPARES_USED) $(ECO_COMMON) flow/lib/parasitics.tcl flow/eco/metal_timing.tcl,$(TOOL_VERSIONS))
+
+$(ECO_METAL_TIMING): private export FLOW_INPUT := $(ECO)/3_route.odb
+$(ECO_METAL_TIMING): private export FLOW_REPORTS := $(ECO)/reports/timing
+$(ECO_METAL_TIMING): private export SPARES_USED := $(ECO_SPARES_USED)
+$(ECO_METAL_TIMING): $(ECO)/stamps/timing
+	$(call logged,$(PLACE_AND_ROUTE) flow/eco/metal_timing.tcl,$(ECO)/logs/5_timing.log)
+	@grep -E '^timing:' $(ECO)/logs/5_timing.log
+
 # EQUIVALENCE
 # The repaired netlist must equal the synthesized patched copy, register by register, with the lanes compared at
 # their pins and scan held off. The final layout waits for the proof.
@@ -266,7 +282,7 @@ $(ECO)/final/$(ECO_LEVEL).odb: private export FINAL_DIR := $(ECO)/final
 $(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_REPORTS := $(ECO)/reports/final
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_TECH := $(PLATFORM)/sg13g2.lyt
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_CELLS := $(TOP_GDS_CELLS)
-$(ECO)/final/$(ECO_LEVEL).odb: $(ECO)/stamps/final $(ECO_PROOF)
+$(ECO)/final/$(ECO_LEVEL).odb: $(ECO)/stamps/final $(ECO_PROOF) $(if $(filter metal,$(ECO_CHANGE)),$(ECO_METAL_TIMING))
 	$(call logged,$(PLACE_AND_ROUTE) flow/dse_top/final.tcl,$(ECO)/logs/7_final.log)
 	@cat $(ECO)/reports/final/route.txt; head -n 6 $(ECO)/reports/final/timing.txt
 
