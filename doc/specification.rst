@@ -702,6 +702,54 @@ non-leaf clock nets after the clock stage's repair and before global routing.
 Leaf nets keep the default rule. The flow's hold repair times mode func and
 mode shift, so no end of either mode is left under the flow's hold floor.
 
+ECO 2
+=====
+
+ECO 2 adds STATUS bit 3, MATCH_STALL, and the revision 0x02 of ID (the
+interface note gives both). It comes after release 2.0's masks, so it is made
+in metal alone on release 2.0's routed top, with that top's spare cells. The
+RTL and testbench change is a patch in ``eco/eco2``, and ``rtl/`` and ``tb/``
+stay release 2.0's. The result is the sign-off level ``dse_top_eco2``, which
+is release 2.1.
+
+The flag register is ``u_merge.match_stall_q``. It is set by a cycle with
+``match_valid`` 1 and ``match_ready`` 0 and cleared by ``u_feed``'s accepted
+START, so it stands at the west end beside the merge and the feed, where both
+signals are made. Only the flag then crosses the spine, to the read data of
+``u_config`` at the east end, about 2.7 mm. The clear is not taken from the
+START event of the counters, whose loads are all at the east end, since that
+would be a second crossing of the spine. ``match_ready`` reaches the merge's
+registers through two hold buffers, and the flag register's data is taken
+after them, since a spare flop on the same clock tree needs the same delay.
+
+The flow's plan, from the patched synthesis and release 2.0's routed netlist,
+is:
+
+=======================================  ====================================
+Change                                   Spares
+=======================================  ====================================
+flag register and its data              one ``sg13g2_sdfrbp_1``, three gates,
+                                         west end
+flag across the spine                    four ``sg13g2_buf_4``, about 0.7 mm
+                                         apart
+ID bits 0 and 1                          one ``sg13g2_mux2_1`` each, each on
+                                         one net of its read-data cone
+STATUS bit 3                             eight gates on one net of its cone
+=======================================  ====================================
+
+That is 18 spares of the 560, and 43 nets whose pins change, the tie nets of
+the used groups among them. The flop's reset pin moves from its group's tiehi
+to a reset net of the merge's registers with six loads, under the fanout limit
+of 8. The flop keeps its clock leaf, scan enable and scan data, so every chain
+keeps its order and length.
+
+The ECO's own targets are set from this plan. No cell is added, removed,
+moved or resized, since the base layers must stay as they are. The router
+reroutes the 43 changed nets and gets back some held neighbours at the used
+spares' pins, about three a spare in the flow's trial, so ``nets_rerouted`` is
+bounded at 100. The changed layers are Metal1 to TopMetal1 and their vias.
+TopMetal2 and the power grid do not change.
+
 Test
 ====
 

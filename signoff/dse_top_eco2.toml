@@ -93,6 +93,28 @@ start = "build/dse_top/final/dse_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
+# The ECO's own targets, set from its plan before it was run (the specification's ECO 2 targets).
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
 # HAND-OFF VIEWS
 # The committed abstract, timing models, constraints and spare-cell table must equal those that make handoff
 # builds from the final layout.
