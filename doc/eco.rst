@@ -61,6 +61,42 @@ The targets ``eco-synth``, ``eco-plan``, ``eco-edit``, ``eco-place``, ``eco-rout
 proof fails on a copy of the netlist with one copied gate changed, and ``make eco-check-selftest`` that the
 comparison fails on a DEF with one start cell moved.
 
+Metal-only ECOs
+===============
+
+An ECO asked for after mask release may change metal and vias alone. Its ``eco.mk`` in ``ECO_SOURCE`` sets
+``ECO_CHANGE = metal`` (the default is ``functional``), and the stages then take the routed level's free spare
+cells, named by the level's spare-cell table (``ECO_SPARE_TABLE``, by default the committed hand-off table). No
+cell is added, removed, moved or resized.
+
+* The plan mends each changed register at one net of its own cone, a net whose every load leads to that
+  register alone. The net's loads move to a choice between the net and a value under a select. The select is
+  one net or two routed nets, and the value a constant, a routed net, a new register's output or a small cone
+  copied from the patched netlist. Random words cannot reach reads of one register address, so a solver finds
+  patterns in which the next state changes, and it proves each choice before the plan takes it. A new
+  register's data cone is copied as in a functional ECO. A port that reaches released registers through hold
+  buffers is tapped after them, and no net that sees such a port ahead of its buffers is reused.
+* Synthesis maps the patch onto a library of the spare masters alone.
+* The edit takes, for each gate, the free spare of its master nearest the mean place of what it connects to,
+  and for a new register a free spare flop of the clock of its reset peers, whose reset pin moves to the
+  nearest of their reset nets under the fanout limit. A leaf that several routed nets compute takes the one
+  nearest the patch. New loads farther than ``eco_repeater_span`` from their driver are reached through spare
+  buffers. Used inputs leave their group's tie. The stage stops with a plain message when a master has no free
+  spare within ``eco_spare_reach`` of where it is needed. It writes the list of used spares,
+  ``plan/spares_used.tsv``, with each spare's group and use.
+* The changed nets are routed alone, as in a functional ECO, with every other wire held. The stage stops on a
+  router, antenna or wiring fault, since no diode may be added, and on any moved or changed cell, fill
+  included. ``reports/route/changed_nets.txt`` gives each changed net's length by layer and the layers on which
+  it crosses ``eco_spine_window``.
+* Timing is judged on the flow's extraction in both modes at every corner (``eco-metal-timing``), with each used
+  spare's worst setup and hold in ``reports/timing/changed_paths.txt``. A miss of the level's margins stops the
+  ECO, since no cell can be added to mend it.
+* The proof and the final stage follow as for a functional ECO, with the used spares named to both.
+
+Its sign-off level keeps ``base_layers`` in place of ``placement`` in ``[frozen]``, with ``layers`` limited to the
+changed metal and via layers, and its goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0.
+
 Note the limits of the stages:
 
 * A new flop is put on an ungated leaf of its clock, so the stages cannot place a new register behind a clock
