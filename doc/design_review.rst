@@ -277,3 +277,56 @@ clock later and doubled its skew. The plan now names both causes. Carrying the
 change in the RTL addresses the setup loss, and the clock rule addresses the
 coupling. This was a correction of the plan's reasoning, not a fault, and
 needed no fix of its own.
+
+Release 2.1: ECO 2 in metal only
+================================
+
+The plan of ECO 2 (match stall status and revision ID, made in metal alone on
+release 2.0's spare cells) was reviewed against the requirements and the
+release 2.0 top: its feed, merge and register map, interface, ECO stages,
+spare-cell table, checks and route record. Three faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO2-1
+     - The ECO proof pairs registers by name. The patched netlist holds the
+       flag register as ``u_merge.match_stall_q`` and the layout as the spare
+       flop that stands for it, beside 39 unused spare flops that the patched
+       netlist lacks. The proof fails and the final stage, which waits on it,
+       never runs.
+     - high
+     - The proof pairs the new register with the spare flop named in the
+       ECO's list of used spares, and treats the unused spare flops as the
+       release's own proofs do.
+     - the ECO's proof and its self-test on a spoiled used spare, and
+       sign-off's equiv and rtl on ``dse_top_eco2``
+   * - ECO2-2
+     - The final stage's spare check fails wherever a spare flop's data or
+       reset is off its tie, a spare gate input is off the low tie or a spare
+       gate output drives a load. Every used spare trips it, so the ECO
+       reaches no GDS.
+     - high
+     - The check takes the ECO's list of used spares and checks those as
+       used (connected, still dont_touch, group counts unchanged) and every
+       other spare as before. Release 2.0 builds with an empty list.
+     - the spare check on ``dse_top_eco2``'s final layout, and its self-test
+       on a used spare left off the list
+   * - ECO2-3
+     - Clearing the flag on the START event of the counters puts a second
+       2.5 to 3 mm net through x = 1900 to 2100 um, where Metal3 and Metal5
+       are the only east-west signal layers and release 2.0's global route
+       was 150 to 200 tracks over. A flag at the east end instead puts about
+       3 mm behind ``match_ready``'s 3.3 ns input budget.
+     - medium
+     - The flag stands at the west end and is cleared from ``u_feed``'s
+       accepted START. In that cycle the merge is empty, so no stall meets the
+       clear. Only the flag crosses the spine.
+     - the route of the changed nets alone, read before timing (its changed
+       net report), and the START checks of the patched testbench
