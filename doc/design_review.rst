@@ -288,9 +288,9 @@ spare-cell table, checks and route record. Three faults were shown.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 8 30 22
+   :widths: 7 33 9 30 21
 
-   * - Id
+   * - ID
      - Failing case
      - Severity
      - Fix
