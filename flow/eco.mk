@@ -317,6 +317,7 @@ eco-check: $(ECO_COMPARE)/added.txt
 
 $(ECO_COMPARE)/added.txt: $(ECO)/final/$(ECO_LEVEL).def $(ECO_START_DEF) scripts/eco/compare_layouts.py
 	python3 scripts/eco/compare_layouts.py $(ECO_START_DEF) $(ECO)/final/$(ECO_LEVEL).def --out $(ECO_COMPARE) \
+	    $(if $(filter metal,$(ECO_CHANGE)),--metal-only) \
 	    > $(ECO_COMPARE).log 2>&1 || { cat $(ECO_COMPARE).log; exit 1; }
 	@cat $(ECO_COMPARE).log
 
@@ -334,6 +335,16 @@ eco-check-selftest: $(ECO)/final/$(ECO_LEVEL).def $(ECO_START_DEF) scripts/eco/c
 	fi
 	@grep '^FAIL' $(ECO)/selftest/compare.log
 	@echo "selftest: the comparison fails on a moved start cell"
+ifeq ($(ECO_CHANGE),metal)
+	@sed -e '0,/^ *- FILLER_[0-9_]* sg13g2_fill_[0-9]* .*;$$/{//d}' $(ECO)/final/$(ECO_LEVEL).def > $(ECO)/selftest/no_fill.def
+	@! cmp -s $(ECO)/final/$(ECO_LEVEL).def $(ECO)/selftest/no_fill.def || { echo "selftest: no fill cell to take out"; exit 1; }
+	@if python3 scripts/eco/compare_layouts.py $(ECO_START_DEF) $(ECO)/selftest/no_fill.def --metal-only \
+	    --out $(ECO)/selftest/compare_fill > $(ECO)/selftest/compare_fill.log 2>&1; then \
+	    echo "selftest: a missing fill cell was not caught"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO)/selftest/compare_fill.log
+	@echo "selftest: the metal-only comparison fails on a fill cell taken out"
+endif
 
 # PICTURE
 # The spine with the new cells highlighted, and the part of it around the new flops.
@@ -346,6 +357,7 @@ $(firstword $(ECO_PICTURES)): private export PICTURE_DEF := $(ECO)/final/$(ECO_L
 $(firstword $(ECO_PICTURES)): private export ADDED_CELLS := $(ECO_COMPARE)/added.txt
 $(firstword $(ECO_PICTURES)): private export ECO_PLAN := $(ECO_PLAN)
 $(firstword $(ECO_PICTURES)): private export ECO_NAME := $(ECO_NAME)
+$(firstword $(ECO_PICTURES)): private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
 $(firstword $(ECO_PICTURES)): private export PICTURE_NAME := $(ECO_LEVEL)_$(ECO_NAME)
 $(firstword $(ECO_PICTURES)): private export PICTURE_DIR := $(abspath $(ECO))/pictures
 $(firstword $(ECO_PICTURES)): $(ECO_COMPARE)/added.txt $(ECO_PLAN) flow/eco/picture.tcl

@@ -10,22 +10,44 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # NEW CELLS
 # The cells that the ECO added, as the comparison with the start layout lists them: the copied cones, the new
-# flops and the hold cells in one colour, the buffers of placement and repair in another.
+# flops and the hold cells in one colour, the buffers of placement and repair in another. A metal-only ECO adds
+# none, and its used spares take the colours instead, the repeaters in the second.
 source $::env(ECO_PLAN)
 set prefix $::env(ECO_NAME)
 set flops [lmap flop $eco_flops { lindex $flop 0 }]
-set stream [open $::env(ADDED_CELLS)]
-set added [lmap line [split [string trim [read $stream]] \n] { lindex [split $line \t] 0 }]
-close $stream
-foreach name $added {
-    if {[string match ${prefix}_* $name] || $name in $flops} {
-        continue
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set stream [open $::env(SPARES_USED)]
+    set flops {}
+    set used {}
+    foreach line [split [string trim [read $stream]] \n] {
+        lassign [split $line \t] name master group use
+        if {[string match #* $line] || $name eq "instance"} {
+            continue
+        }
+        select -type Inst -name $name -highlight [expr {$use eq "repeater" ? 1 : 0}]
+        lappend used $name
+        if {[string match "register *" $use]} {
+            lappend flops $name
+        }
     }
-    select -type Inst -name $name -highlight 1
-}
-select -type Inst -name ${prefix}_* -highlight 0
-foreach name $flops {
-    select -type Inst -name $name -highlight 0
+    close $stream
+    if {![llength $flops]} {
+        set flops $used
+    }
+} else {
+    set stream [open $::env(ADDED_CELLS)]
+    set added [lmap line [split [string trim [read $stream]] \n] { lindex [split $line \t] 0 }]
+    close $stream
+    foreach name $added {
+        if {[string match ${prefix}_* $name] || $name in $flops} {
+            continue
+        }
+        select -type Inst -name $name -highlight 1
+    }
+    select -type Inst -name ${prefix}_* -highlight 0
+    foreach name $flops {
+        select -type Inst -name $name -highlight 0
+    }
 }
 
 # AREAS

@@ -57,6 +57,8 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--out", required=True)
     parser.add_argument("--allow-resized", nargs="*", default=[], help="start cells that may take another master")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="a metal-only change: no cell, fill included, may come, go, move or change")
     args = parser.parse_args()
 
     start_cells, start_nets = sections(args.start)
@@ -95,6 +97,13 @@ def main():
         faults.append(f"{len(moved)} start cells moved, such as {' '.join(moved[:3])}")
     if unexpected:
         faults.append(f"{len(unexpected)} start cells resized, such as {' '.join(unexpected[:3])}")
+    if args.metal_only:
+        start_fills = {name: placement(text) for name, text in start_cells.items() if FILL.match(text.split()[0])}
+        final_fills = {name: placement(text) for name, text in final_cells.items() if FILL.match(text.split()[0])}
+        if added or removed:
+            faults.append(f"{len(added)} cells added and {len(removed)} removed in a metal-only change")
+        if start_fills != final_fills:
+            faults.append("the fill differs from the start's in a metal-only change")
     if faults:
         print("FAIL: " + "; ".join(faults))
         sys.exit(1)
