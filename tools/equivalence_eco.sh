@@ -34,6 +34,18 @@ open(target, "w").write(head + ");" + rest)
 PY
 done
 
+# SPARE CELLS
+# A metal-only ECO names its used spares in a table (SPARES_USED). In the candidate copy the spare flop that
+# stands for a new register takes that register's name. The unused spare flops are taken out, since the golden
+# has none and only scan, which is held off, reads them. The placed lane's proof against its RTL leaves them
+# unpaired as well, while the proofs of the routed levels find them on both sides under their own names.
+spares=""
+if [ -n "${SPARES_USED:-}" ]; then
+    spares=$(python3 "$(dirname "$0")/equivalence_spares.py" "$SPARES_USED" "$work/in/golden.v" "$work/in/candidate.v" \
+        $libs)
+    echo "$spares"
+fi
+
 # JOB
 # Registers are paired by name, new ones included, since the ECO takes the names of the patched netlist's
 # registers. Scan and test mode are held off, so that the layout's scan flops act as the plain flops of
@@ -57,4 +69,8 @@ done
 cd "$work"
 start=$(date +%s)
 eqcheck --config job.yaml
-echo "eqcheck: $candidate equals $golden with ${held[*]} held at 0, $(( $(date +%s) - start )) s"
+note=""
+if [ -n "$spares" ]; then
+    note=", ${spares#spares: }"
+fi
+echo "eqcheck: $candidate equals $golden with ${held[*]} held at 0$note, $(( $(date +%s) - start )) s"
