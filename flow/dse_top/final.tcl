@@ -14,7 +14,12 @@ set final $::env(FINAL_DIR)/$design
 file mkdir $::env(FINAL_DIR) $::env(FLOW_REPORTS)
 
 # CHECKS
-check_spares $spare_groups $spare_group
+# A metal-only ECO names the spares that it uses in SPARES_USED, which every release build leaves unset.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set spares_used [read_spares_used $::env(SPARES_USED)]
+}
+check_spares $spare_groups $spare_group $spares_used
 
 # DATABASE AND NETLIST
 write_db $final.odb

@@ -189,6 +189,11 @@ proc nearest_free_place {target width rows segments obstacles reach step} {
 }
 
 # GROUPS
+# A cell's kind names it in its group (sg13g2_nand2_1 is a nand2), so that names do not depend on places.
+proc spare_kind {master} {
+    regsub {^sg13g2_} [regsub {_\d+$} $master {}] {}
+}
+
 # A group's gates and ties are kept by dont_touch, and so are the nets of its ties, which repair would otherwise
 # buffer for their fanout. The flop stays free, since the tree builder must connect its clock pin to a leaf.
 proc add_spare_groups {targets clocks settings} {
@@ -230,7 +235,7 @@ proc add_spare_groups {targets clocks settings} {
             set orient [lindex [segment_at $segments $row_y $x [expr {$x + $width}]] 3]
             set cell_x $x
             foreach master [lindex $row_cells $row] {
-                set kind [regsub {^sg13g2_} [regsub {_\d+$} $master {}] {}]
+                set kind [spare_kind $master]
                 set number [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
                 dict incr used $kind
                 set name [expr {$kind in {tielo tiehi} ? "${prefix}_$kind" : "${prefix}_${kind}_$number"}]
@@ -333,14 +338,79 @@ proc check_spare_reach {reach} {
 }
 
 # CHECKS
-# Every group is whole and tied as it was made: gates and ties kept, every gate input on the group's low tie, the
-# flop's data on the low tie, its reset on the high tie and its clock, scan enable and scan data connected. No
-# spare cell may lie inside a macro's keep-out.
-proc check_spares {groups settings} {
+# An ECO's list of used spares: a tab-separated table with the header instance, master, group and use, where the
+# use is "register NAME", "gate" or "repeater", and lines starting with # are comments.
+proc read_spares_used {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set used {}
+    set header 0
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        if {!$header} {
+            if {$fields ne {instance master group use}} {
+                error "spares: $path:$number: the header must be instance, master, group and use, tab-separated"
+            }
+            set header 1
+            continue
+        }
+        lassign $fields instance master group use
+        if {[llength $fields] != 4 || ![regexp {^\d+$} $group] || ![regexp {^(gate|repeater|register \S+)$} $use]} {
+            error "spares: $path:$number: cannot read '$line'"
+        }
+        if {[dict exists $used $instance]} {
+            error "spares: $path:$number: $instance is listed twice"
+        }
+        dict set used $instance [list $master [scan $group %d] $use]
+    }
+    if {!$header} {
+        error "spares: $path has no header"
+    }
+    return $used
+}
+
+# A net that a tie cell drives, in a spare group or in the logic.
+proc is_tie_net {net tie_masters} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $tie_masters} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Every group is whole, each cell under the name that it was made with, and tied as it was made: gates and ties
+# kept, every gate input on the group's low tie, the flop's data on the low tie, its reset on the high tie and its
+# clock, scan enable and scan data connected. No spare cell may lie inside a macro's keep-out. The spares that an
+# ECO uses (a dict from read_spares_used) are checked as used instead: a gate is still kept, with every input on a
+# net that no tie cell drives and its output driving a load, and a flop has its data and reset off the ties.
+proc check_spares {groups settings {used {}}} {
     dict with settings {}
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set margin [expr {round($keepout * $dbu)}]
+    set ties [list $tie_low $tie_high]
     set expected [list $tie_low 1 $tie_high 1]
     foreach {master count} $cells {
         dict incr expected $master $count
@@ -352,7 +422,47 @@ proc check_spares {groups settings} {
         }
     }
 
+    # Names
     set faults {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set prefix [format "spare_%02d" $group]
+        set names [list ${prefix}_[spare_kind $flop]_0 $flop]
+        dict for {master count} $expected {
+            if {$master in $ties} {
+                lappend names ${prefix}_[spare_kind $master] $master
+                continue
+            }
+            for {set number 0} {$number < $count} {incr number} {
+                lappend names ${prefix}_[spare_kind $master]_$number $master
+            }
+        }
+        foreach {name master} $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend faults "$name is missing"
+            } elseif {[[$inst getMaster] getName] ne $master} {
+                lappend faults "$name is a [[$inst getMaster] getName], not a $master"
+            }
+        }
+    }
+
+    # Used spares
+    dict for {name entry} $used {
+        lassign $entry master group use
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_(\d+)_} $name -> number]} {
+            lappend faults "the list of used spares names $name, which is no spare cell"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master || [scan $number %d] != $group} {
+            lappend faults "$name is listed as a $master of group $group"
+        }
+        set is_flop [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+        if {[[$inst getMaster] getName] in $ties || $is_flop != [string match "register *" $use]} {
+            lappend faults "$name cannot serve as a $use"
+        }
+    }
+
     set found {}
     foreach inst [$block getInsts] {
         if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
@@ -361,6 +471,7 @@ proc check_spares {groups settings} {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         set group [scan $group %d]
+        set is_used [dict exists $used $name]
         set low [$block findNet [format "spare_%02d_low" $group]]
         set high [$block findNet [format "spare_%02d_high" $group]]
         set box [$inst getBBox]
@@ -370,10 +481,16 @@ proc check_spares {groups settings} {
                 lappend faults "$name lies inside a macro's keep-out"
             }
         }
+        set before [llength $faults]
         if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
             dict incr found [list $group flop]
             foreach {pin net} [list D $low RESET_B $high] {
-                if {[[$inst findITerm $pin] getNet] ne $net} {
+                set connected [[$inst findITerm $pin] getNet]
+                if {$is_used && $connected eq "NULL"} {
+                    lappend faults "$name/$pin is open"
+                } elseif {$is_used && [is_tie_net $connected $ties]} {
+                    lappend faults "$name/$pin is still on a tie, though the flop is used"
+                } elseif {!$is_used && $connected ne $net} {
                     lappend faults "$name/$pin is off its tie"
                 }
             }
@@ -385,20 +502,30 @@ proc check_spares {groups settings} {
             if {[$inst isDoNotTouch]} {
                 lappend faults "$name is under dont_touch"
             }
-            continue
-        }
-        dict incr found [list $group $master]
-        if {![$inst isDoNotTouch]} {
-            lappend faults "$name is not under dont_touch"
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
-                lappend faults "$name/[[$iterm getMTerm] getName] is off the group's low tie"
+        } else {
+            dict incr found [list $group $master]
+            if {![$inst isDoNotTouch]} {
+                lappend faults "$name is not under dont_touch"
             }
-            if {[$iterm isOutputSignal] && $master ni [list $tie_low $tie_high] && [$iterm getNet] ne "NULL"
-                && [llength [[$iterm getNet] getITerms]] > 1} {
-                lappend faults "$name/[[$iterm getMTerm] getName] drives a load"
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$is_used && [$iterm isInputSignal] && $net eq "NULL"} {
+                    lappend faults "$name/$pin is open"
+                } elseif {$is_used && [$iterm isInputSignal] && [is_tie_net $net $ties]} {
+                    lappend faults "$name/$pin is still on a tie, though the gate is used"
+                } elseif {$is_used && [$iterm isOutputSignal] && ($net eq "NULL" || [net_loads $net] == 0)} {
+                    lappend faults "$name/$pin drives no load, though the gate is used"
+                } elseif {!$is_used && [$iterm isInputSignal] && $net ne $low} {
+                    lappend faults "$name/$pin is off the group's low tie"
+                } elseif {!$is_used && [$iterm isOutputSignal] && $master ni $ties && $net ne "NULL"
+                    && [llength [$net getITerms]] > 1} {
+                    lappend faults "$name/$pin drives a load"
+                }
             }
+        }
+        if {!$is_used && [dict size $used] && [llength $faults] > $before} {
+            set faults [linsert $faults $before "$name is wired up but is not on the list of used spares"]
         }
     }
 
@@ -419,8 +546,16 @@ proc check_spares {groups settings} {
         }
     }
     if {[llength $faults]} {
+        foreach fault $faults {
+            puts "spares: $fault"
+        }
         error "spares: [llength $faults] faults, such as [join [lrange $faults 0 4] {; }]"
     }
     set total [expr {$groups * ([tcl::mathop::+ {*}[dict values $expected]] + 1)}]
-    puts "check: $groups spare groups of $total cells are whole, tied and kept"
+    if {[dict size $used]} {
+        puts "check: $groups spare groups of $total cells are whole, [dict size $used] used spares are connected\
+            and kept, and the others tied and kept"
+    } else {
+        puts "check: $groups spare groups of $total cells are whole, tied and kept"
+    }
 }
