@@ -113,6 +113,7 @@ else
 $(error ECO_CHANGE=$(ECO_CHANGE) is neither functional nor metal)
 endif
 ECO_SPARES_USED := $(ECO)/plan/spares_used.tsv
+ECO_SPARES_CANDIDATE := $(ECO_REPAIRED).v
 ECO_METAL_TIMING := $(ECO)/reports/timing/pass
 ECO_STAGES := $(ECO)/1_edit.odb $(ECO)/2_place.odb $(ECO)/3_route.odb $(ECO)/4_repair.odb $(ECO)/final/$(ECO_LEVEL).odb
 ECO_MODES := func shift
@@ -246,11 +247,18 @@ eco-equivalence: $(ECO_PROOF)
 
 $(ECO)/4_repair.v $(ECO)/4_repair.def: $(ECO)/4_repair.odb
 $(ECO)/3_route.v $(ECO)/3_route.def: $(ECO)/3_route.odb
-$(ECO_PROOF): $(ECO_REPAIRED).v $(ECO_SYNTH) tools/equivalence_eco.sh
+# A metal-only ECO names its used spares, so that the proof pairs the spare flops with the new registers.
+$(ECO_PROOF): private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
+$(ECO_PROOF): $(ECO_REPAIRED).v $(ECO_SYNTH) tools/equivalence_eco.sh tools/equivalence_spares.py \
+        $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
 	$(call logged,$(call prove_eco,$(ECO_REPAIRED).v,$(ECO)/equivalence),$(ECO)/logs/6_equivalence.log)
 	@tail -n 1 $(ECO)/logs/6_equivalence.log
 	@touch $@
 
+# A metal-only ECO copies no gate, so its self-test spoils a used spare instead (flow/eco_spares.mk).
+ifeq ($(ECO_CHANGE),metal)
+eco-equivalence-selftest: eco-spares-proof-selftest
+else
 # A copy of the ECO netlist in which the first copied sg13g2_nand2_1 becomes a sg13g2_nor2_1, or the first copied
 # sg13g2_nor2_1 a sg13g2_nand2_1, must fail the proof.
 eco-equivalence-selftest: $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.sh
@@ -267,6 +275,7 @@ eco-equivalence-selftest: $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.s
 	fi
 	@grep -E 'suspect|Verdict' $(ECO)/selftest/equivalence.log
 	@echo "selftest: the proof fails on a spoiled copy of the ECO netlist"
+endif
 
 # FINAL LAYOUT
 # The level's final stage writes the database, DEF, netlists and GDS under the ECO's own folder, with the
@@ -274,7 +283,7 @@ eco-equivalence-selftest: $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.s
 ECO_FINAL := $(addprefix $(ECO)/final/$(ECO_LEVEL),.odb .def .gds .v .pg.v)
 
 $(ECO)/stamps/final: $(ECO_REPAIRED).odb $(TOP_LANE_GDS) FORCE
-	$(call content_stamp,$< $(ECO_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED)) $(ECO_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
 
 $(filter-out %.odb,$(ECO_FINAL)): $(ECO)/final/$(ECO_LEVEL).odb
 $(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_INPUT := $(ECO_REPAIRED).odb
@@ -282,6 +291,7 @@ $(ECO)/final/$(ECO_LEVEL).odb: private export FINAL_DIR := $(ECO)/final
 $(ECO)/final/$(ECO_LEVEL).odb: private export FLOW_REPORTS := $(ECO)/reports/final
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_TECH := $(PLATFORM)/sg13g2.lyt
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_CELLS := $(TOP_GDS_CELLS)
+$(ECO)/final/$(ECO_LEVEL).odb: private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
 $(ECO)/final/$(ECO_LEVEL).odb: $(ECO)/stamps/final $(ECO_PROOF) $(if $(filter metal,$(ECO_CHANGE)),$(ECO_METAL_TIMING))
 	$(call logged,$(PLACE_AND_ROUTE) flow/dse_top/final.tcl,$(ECO)/logs/7_final.log)
 	@cat $(ECO)/reports/final/route.txt; head -n 6 $(ECO)/reports/final/timing.txt

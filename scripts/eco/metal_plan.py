@@ -516,12 +516,16 @@ def main():
                 return value
         return None
 
-    def value_term(value):
+    # Mends already taken stand in every later formula of the routed netlist, since a select or value that a
+    # later register reads can lie behind an earlier register's mended net.
+    mends = {}
+
+    def value_term(value, terms):
         if isinstance(value, str):
             return z3.BitVecVal(int(value[-1]), 1)
         if value[0] in ("new", "copy"):
             return formula(patched, value[1], patched_terms)
-        return formula(routed, value[1], routed_terms)
+        return formula(routed, value[1], terms)
 
     def own_cone(flop):
         """Nets of the register's cone whose every load is a gate of that cone, farthest first."""
@@ -556,15 +560,19 @@ def main():
         values[point] = forced
         return evaluate(routed, words, routed.pins(flop)["D"], values)
 
-    def proved_at(flop, point, selects, value):
-        new_term = differences[flop][0]
+    def mended_term(point, selects, value):
+        terms = dict(mends)
         select_term = None
         for (kind, net), polarity in selects:
-            term = formula(routed, net, routed_terms) if kind == "routed" else formula(patched, net, patched_terms)
+            term = formula(routed, net, terms) if kind == "routed" else formula(patched, net, patched_terms)
             term = term if polarity else ~term
             select_term = term if select_term is None else select_term & term
-        mended = {point: z3.If(select_term == ONE, value_term(value), formula(routed, point, routed_terms))}
-        return proved(new_term == formula(routed, routed.pins(flop)["D"], mended))
+        return z3.If(select_term == ONE, value_term(value, terms), formula(routed, point, dict(mends)))
+
+    def proved_at(flop, point, selects, value):
+        terms = dict(mends)
+        terms[point] = mended_term(point, selects, value)
+        return proved(differences[flop][0] == formula(routed, routed.pins(flop)["D"], terms))
 
     for flop in kept_flops:
         new_word = evaluate(patched, words, patched.pins(flop)["D"], patched_values)
@@ -581,7 +589,7 @@ def main():
         def priced_value(select_word, must_one, must_zero):
             """The cheapest value under a select, and its copy cost."""
             value = value_under(select_word, must_one, must_zero)
-            if value is not None:
+            if value is not None and not (isinstance(value, tuple) and value[0] == "routed" and value[1] in others):
                 return value, 0
             for word, (cost, net) in patched_values_by_word.items():
                 if not must_one & select_word & ~word and not must_zero & select_word & word:
@@ -591,6 +599,12 @@ def main():
         def select_cost(net):
             return 0 if net[0] == "routed" else copy_cost(net[1], set())
 
+        # A select or value never lies in another changed register's own cone, where that register's mend could
+        # change it.
+        others = set()
+        for other in kept_flops:
+            if other != flop:
+                others |= set(own_cone(other))
         found = []
         for point in own_cone(flop):
             low = cone_words(flop, point, 0) ^ new_word ^ words.mask
@@ -605,6 +619,8 @@ def main():
                 continue
             narrow = []
             for net, word in select_nets:
+                if net[0] == "routed" and net[1] in others:
+                    continue
                 for polarity in (1, 0):
                     select_word = word if polarity else word ^ words.mask
                     if change & ~select_word:
@@ -628,6 +644,7 @@ def main():
             sys.exit(f"plan: no net of the cone of {flop} can be mended with a select of one net or two routed nets")
 
         point, selects, value = choice
+        mends[point] = mended_term(point, selects, value)
         select_text = " & ".join(("" if polarity else "~") + (routed_leaf(net) if kind == "routed" else copy_cone(net))
                                  for (kind, net), polarity in selects)
         if isinstance(value, str):
@@ -642,6 +659,11 @@ def main():
         roots.append(("net", point, root))
         print(f"plan: {flop} is mended at {point}: ({' & '.join(('' if p else '~') + n[1] for n, p in selects)}) ? "
               f"{value if isinstance(value, str) else value[1]} : {point}")
+
+    # Every changed register again, with all mends in place.
+    for flop in kept_flops:
+        if not proved(differences[flop][0] == formula(routed, routed.pins(flop)["D"], dict(mends))):
+            sys.exit(f"plan: {flop} misses its new next state with every mend in place")
 
     # NEW REGISTERS
     flops = []
