@@ -311,6 +311,7 @@ $(ECO_TIMING_START): $(ECO_START) flow/eco/timing.tcl
 $(ECO_TIMING_ECO): private export FLOW_INPUT := $(ECO)/final/$(ECO_LEVEL).odb
 $(ECO_TIMING_ECO): private export SPEF_DIR := $(ECO)/final/parasitics
 $(ECO_TIMING_ECO): private export ECO_PLAN := $(ECO_PLAN)
+$(ECO_TIMING_ECO): private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
 $(ECO_TIMING_ECO): $(ECO)/final/$(ECO_LEVEL).odb flow/eco/timing.tcl
 $(ECO_TIMING): private export SIGNOFF_MODE = $(lastword $(subst _, ,$(basename $(@F))))
 $(ECO_TIMING): private export TIMING_REPORT = $@

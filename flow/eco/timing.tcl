@@ -27,10 +27,20 @@ if {[info exists ::env(ECO_PLAN)]} {
     source $::env(ECO_PLAN)
     puts $report ""
     puts $report [format "%-46s %-22s %5s %-6s %9s %9s" clock_pin leaf loads corner slew_ps arrival_ns]
-    foreach flop $eco_flops {
-        set cell [get_cells -quiet [lindex $flop 0]]
+    # A metal-only ECO's new registers stand on the spare flops that its list of used spares names.
+    set names [lmap flop $eco_flops { lindex $flop 0 }]
+    if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+        set stream [open $::env(SPARES_USED)]
+        set names [lmap line [split [string trim [read $stream]] \n] {
+            lassign [split $line \t] name master group use
+            if {[string match "register *" $use]} { set name } else continue
+        }]
+        close $stream
+    }
+    foreach name $names {
+        set cell [get_cells -quiet $name]
         if {[llength $cell] != 1} {
-            error "timing: no single cell [lindex $flop 0] in the final layout"
+            error "timing: no single cell $name in the final layout"
         }
         set pin [get_pins [get_full_name $cell]/CLK]
         set net [get_nets -of_objects $pin]
