@@ -91,7 +91,9 @@ reason = "scan flops are swapped in and the top's own chains stitched by the lay
 [frozen]
 start = "build/dse_top/final/dse_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+# Only Metal1 to TopMetal1 and their vias may change, so the layers above them stay as released: TopMetal2 with the
+# supply straps and taps, and TopVia2 under it.
+layers = ["TopVia2", "TopMetal2"]
 
 # The ECO's own targets, set from its plan before it was run (the specification's ECO 2 targets).
 
