@@ -360,6 +360,9 @@ endif
 # PICTURE
 # The spine with the new cells highlighted, and the part of it around the new flops.
 ECO_PICTURES := $(ECO)/pictures/$(ECO_LEVEL)_$(ECO_NAME)_spine.png $(ECO)/pictures/$(ECO_LEVEL)_$(ECO_NAME)_flops.png
+ifeq ($(ECO_CHANGE),metal)
+ECO_PICTURES += $(ECO)/pictures/$(ECO_LEVEL)_$(ECO_NAME)_window.png
+endif
 eco-picture: $(ECO_PICTURES)
 
 $(filter-out $(firstword $(ECO_PICTURES)),$(ECO_PICTURES)): $(firstword $(ECO_PICTURES))
@@ -369,6 +372,7 @@ $(firstword $(ECO_PICTURES)): private export ADDED_CELLS := $(ECO_COMPARE)/added
 $(firstword $(ECO_PICTURES)): private export ECO_PLAN := $(ECO_PLAN)
 $(firstword $(ECO_PICTURES)): private export ECO_NAME := $(ECO_NAME)
 $(firstword $(ECO_PICTURES)): private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
+$(firstword $(ECO_PICTURES)): private export CHANGED_NETS := $(ECO)/1_edit.nets
 $(firstword $(ECO_PICTURES)): private export PICTURE_NAME := $(ECO_LEVEL)_$(ECO_NAME)
 $(firstword $(ECO_PICTURES)): private export PICTURE_DIR := $(abspath $(ECO))/pictures
 $(firstword $(ECO_PICTURES)): $(ECO_COMPARE)/added.txt $(ECO_PLAN) flow/eco/picture.tcl

@@ -73,3 +73,25 @@ set xs [lmap name $centres {
 set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 save_image -area [list [expr {$middle - 200}] $y_low [expr {$middle + 200}] $y_high] -width 1600 {*}$hidden \
     $::env(PICTURE_DIR)/${picture}_flops.png
+
+# SPINE WINDOW
+# A metal-only ECO's changed nets where they cross the spine's most crowded stretch, with the wires of every
+# routing layer shown.
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    # The window comes from the ECO settings, which need a timing session to be sourced whole.
+    set stream [open flow/eco/setup.tcl]
+    if {![regexp -line {^set eco_spine_window \{([0-9.]+) ([0-9.]+)\}} [read $stream] -> window_low window_high]} {
+        error "picture: no eco_spine_window in flow/eco/setup.tcl"
+    }
+    close $stream
+    set stream [open $::env(CHANGED_NETS)]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {[$block findNet $name] ne "NULL"} {
+            select -type Net -name $name -highlight 2
+        }
+    }
+    close $stream
+    save_image -area [list [expr {$window_low - 50}] $y_low [expr {$window_high + 50}] $y_high] -width 1600 \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $::env(PICTURE_DIR)/${picture}_window.png
+}
