@@ -119,18 +119,18 @@ ECO_STAGES := $(ECO)/1_edit.odb $(ECO)/2_place.odb $(ECO)/3_route.odb $(ECO)/4_r
 ECO_MODES := func shift
 ECO_TIMING := $(foreach side,start eco,$(foreach mode,$(ECO_MODES),$(ECO)/reports/modes/$(side)_$(mode).txt))
 ECO_COMMON = $(TOP_LATE_COMMON) flow/eco/procs.tcl flow/eco/setup.tcl
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export DESIGN := $(ECO_LEVEL)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export ECO_NAME := $(ECO_NAME)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export BLOCK_SETUP := $(TOP_SETUP)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export SDC_FILE := $(TOP_SDC)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export THREADS := $(TOP_THREADS)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export MACRO_LEFS := $(TOP_LANE_LEF)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export MACRO_SLOW_LIBS := $(TOP_LANE_VIEWS)/dse_lane_slow.lib
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export FLOW_CORNERS := $(TOP_CORNERS)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export CORNER_LIBS_slow := $(TOP_LIBS_slow)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export CORNER_LIBS_typ := $(TOP_LIBS_typ)
-$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING): private export CORNER_LIBS_fast := $(TOP_LIBS_fast)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export DESIGN := $(ECO_LEVEL)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export ECO_NAME := $(ECO_NAME)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export BLOCK_SETUP := $(TOP_SETUP)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export SDC_FILE := $(TOP_SDC)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export THREADS := $(TOP_THREADS)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export TOP_LAYOUT_HOOKS := tools/top_layout.tcl
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export MACRO_LEFS := $(TOP_LANE_LEF)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export MACRO_SLOW_LIBS := $(TOP_LANE_VIEWS)/dse_lane_slow.lib
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export FLOW_CORNERS := $(TOP_CORNERS)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export CORNER_LIBS_slow := $(TOP_LIBS_slow)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export CORNER_LIBS_typ := $(TOP_LIBS_typ)
+$(ECO_STAGES) $(ECO_TIMING) $(ECO_METAL_TIMING) eco-spares-reach-selftest: private export CORNER_LIBS_fast := $(TOP_LIBS_fast)
 
 # The whole ECO: final layout, timing by mode, the check against the start layout and its picture.
 eco: eco-final eco-timing eco-check eco-picture
@@ -355,6 +355,32 @@ ifeq ($(ECO_CHANGE),metal)
 	fi
 	@grep '^FAIL' $(ECO)/selftest/compare_fill.log
 	@echo "selftest: the metal-only comparison fails on a fill cell taken out"
+endif
+
+# A copy of a metal-only plan whose first mux2 gate is asked for twenty times more, each with its own output, must
+# stop the edit with the plain message that no free spare of that master is left within reach.
+ifeq ($(ECO_CHANGE),metal)
+.PHONY: eco-spares-reach-selftest
+eco-spares-reach-selftest: private export FLOW_INPUT := $(ECO_START)
+eco-spares-reach-selftest: private export FLOW_OUTPUT := $(ECO)/selftest/reach/1_edit
+eco-spares-reach-selftest: private export ECO_PLAN := $(ECO)/selftest/reach/metal.tcl
+eco-spares-reach-selftest: private export SPARE_TABLE := $(ECO_SPARE_TABLE)
+eco-spares-reach-selftest: private export SPARES_USED := $(ECO)/selftest/reach/spares_used.tsv
+eco-spares-reach-selftest: $(ECO)/plan/metal.tcl $(ECO_START) $(ECO_EDIT_SCRIPT) flow/eco/metal_procs.tcl
+	@rm -rf $(ECO)/selftest/reach
+	@mkdir -p $(ECO)/selftest/reach
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    gate = re.search(r"^    \{(\S+) sg13g2_mux2_1 \{(.*) X (\S+)\}\}$$", text, re.M); \
+	    gate or sys.exit("selftest: no mux2 gate in the plan"); \
+	    more = "".join(f"    {{{gate.group(1)}_more_{n} sg13g2_mux2_1 {{{gate.group(2)} X {gate.group(3)}_more_{n}}}}}\n" for n in range(20)); \
+	    open(sys.argv[2], "w").write(text.replace("set eco_gates {\n", "set eco_gates {\n" + more, 1))' \
+	    $(ECO)/plan/metal.tcl $(ECO)/selftest/reach/metal.tcl
+	@if $(PLACE_AND_ROUTE) $(ECO_EDIT_SCRIPT) > $(ECO)/selftest/reach/edit.log 2>&1; then \
+	    echo "selftest: the edit took 23 mux2 spares near one place"; exit 1; \
+	fi
+	@grep -E 'spares: the change needs another sg13g2_mux2_1 within' $(ECO)/selftest/reach/edit.log || \
+	    { tail -n 5 $(ECO)/selftest/reach/edit.log; echo "selftest: the edit failed for another reason"; exit 1; }
+	@echo "selftest: the edit stops when a master has no free spare within reach"
 endif
 
 # PICTURE
