@@ -319,6 +319,34 @@ $(ECO_TIMING):
 	$(call logged,$(PLACE_AND_ROUTE) flow/eco/timing.tcl,$(ECO)/logs/timing_$(basename $(@F)).log)
 	@cat $@
 
+# CHANGED PATHS AT SIGN-OFF
+# A metal-only ECO's used spares, their worst setup and hold slack on sign-off's extraction and constraints beside
+# the flow's, once sign-off has run on the ECO level (ECO_SIGNOFF, its output folder).
+ifeq ($(ECO_CHANGE),metal)
+ECO_SIGNOFF ?= $(BUILD)/signoff/$(ECO_LEVEL)_$(ECO_NAME)
+ECO_SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+ECO_SIGNOFF_PATHS := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_SIGNOFF_CORNERS),\
+    $(ECO)/reports/signoff_paths/$(mode)_$(lastword $(subst :, ,$(corner))).tsv))
+.PHONY: eco-signoff-paths
+eco-signoff-paths: $(ECO)/reports/changed_paths.txt
+
+$(ECO_SIGNOFF_PATHS): private export SIGNOFF_DIR := $(ECO_SIGNOFF)
+$(ECO_SIGNOFF_PATHS): private export MACRO_LEFS := $(TOP_LANE_LEF)
+$(ECO_SIGNOFF_PATHS): private export SPARES_USED := $(ECO_SPARES_USED)
+$(ECO_SIGNOFF_PATHS): private export PATH_REPORT = $@
+$(ECO_SIGNOFF_PATHS): private export SIGNOFF_MODE = $(firstword $(subst _, ,$(basename $(@F))))
+$(ECO_SIGNOFF_PATHS): private export SIGNOFF_CORNER = $(patsubst $(SIGNOFF_MODE)_%,%,$(basename $(@F)))
+$(ECO_SIGNOFF_PATHS): private export CORNER_LIBS = $(TOP_LIBS_$(firstword $(subst _, ,$(SIGNOFF_CORNER))))
+$(ECO_SIGNOFF_PATHS): $(ECO_SIGNOFF)/report.json $(ECO_SPARES_USED) flow/eco/signoff_paths.tcl
+	@mkdir -p $(@D)
+	$(call logged,$(PLACE_AND_ROUTE) flow/eco/signoff_paths.tcl,$(ECO)/logs/paths_$(basename $(@F)).log)
+
+$(ECO)/reports/changed_paths.txt: $(ECO_SIGNOFF_PATHS) $(ECO_METAL_TIMING) scripts/eco/path_table.py
+	python3 scripts/eco/path_table.py --flow $(ECO)/reports/timing/changed_paths.txt \
+	    --signoff $(ECO_SIGNOFF_PATHS) --out $@
+	@cat $@
+endif
+
 # CHECKS
 # Every start cell must stand where it stood, with its own master. The comparison also counts the cells added
 # and removed and the nets whose wires changed, and lists them for the picture and the ECO's frozen table.
