@@ -11,11 +11,19 @@ HANDOFF_MODES := func shift
 
 # BLOCK LEVELS
 # A level of the block names its final layout folder and the folder that holds its parasitics as
-# dse_top_CORNER.spef. A later ECO of the routed block hands off the same cell in a folder of its own.
-HANDOFF_BLOCKS ?= dse_top
+# dse_top_CORNER.spef. The ECO that ECO_NAME names hands off the same cell in a folder of its own.
+HANDOFF_ECO := $(notdir $(ECO))
+HANDOFF_BLOCKS ?= dse_top $(HANDOFF_ECO)
 HANDOFF_LAYOUT_dse_top := $(TOP)/final
 HANDOFF_SPEFS_dse_top := $(TOP)/final/parasitics
 HANDOFF_LEVELS = dse_lane $(HANDOFF_BLOCKS)
+
+# An ECO level takes the spare-cell table's use column from the ECO's list of used spares.
+ifneq ($(HANDOFF_ECO),)
+HANDOFF_LAYOUT_$(HANDOFF_ECO) := $(ECO)/final
+HANDOFF_SPEFS_$(HANDOFF_ECO) := $(ECO)/final/parasitics
+HANDOFF_SPARES_USED_$(HANDOFF_ECO) := $(ECO)/plan/spares_used.tsv
+endif
 
 HANDOFF_DESIGN_dse_lane := dse_lane
 $(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_DESIGN_$(level) := dse_top))
@@ -45,6 +53,13 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
 $(LANE)/final/dse_lane.v $(LANE)/final/dse_lane.pg.v: $(LANE)/final/dse_lane.odb
 TOP_FINAL_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final/parasitics/dse_top_$(corner).spef)
 $(TOP)/final/dse_top.v $(TOP)/final/dse_top.pg.v $(TOP_FINAL_SPEFS): $(TOP)/final/dse_top.odb
+
+# The ECO hands off the extraction that its final stage writes, as the released top does, so that the views of
+# both rest on the same extraction.
+ifneq ($(HANDOFF_ECO),)
+$(foreach corner,$(HANDOFF_CORNERS),$(ECO)/final/parasitics/dse_top_$(corner).spef): $(ECO)/final/dse_top.odb
+	@test -f $@ || { echo "missing: $@"; exit 1; }
+endif
 
 # LANE LAYOUT, NETLISTS AND PARASITICS
 $(HANDOFF_LANE)/dse_lane.gds $(HANDOFF_LANE)/dse_lane.v $(HANDOFF_LANE)/dse_lane.pg.v: $(HANDOFF_LANE)/%: $(LANE)/final/%
@@ -123,9 +138,10 @@ $(HANDOFF)/$(1)/dse_top_%.spef: $(HANDOFF_SPEFS_$(1))/dse_top_%.spef
 	cp $$< $$@
 
 # $(1) SPARE CELLS
-$(HANDOFF)/$(1)/dse_top_spares.tsv: $(HANDOFF_LAYOUT_$(1))/dse_top.def $(TOP_SETUP) scripts/handoff/spare_table.py
+$(HANDOFF)/$(1)/dse_top_spares.tsv: $(HANDOFF_LAYOUT_$(1))/dse_top.def $(TOP_SETUP) scripts/handoff/spare_table.py \
+    $(HANDOFF_SPARES_USED_$(1))
 	@mkdir -p $$(@D)
-	$$(call spare_table,$$<,$(TOP_SETUP),$$@)
+	$$(call spare_table,$$<,$(TOP_SETUP),$$@) $(addprefix --used ,$(HANDOFF_SPARES_USED_$(1)))
 
 # $(1) ABSTRACT
 $(HANDOFF_WORK)/$(1)/dse_top.lef: $(HANDOFF_DATABASE_$(1)) flow/lib/abstract.tcl flow/handoff/top_abstract.tcl $(TOP_SETUP)
@@ -210,7 +226,10 @@ guard_flat = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call flat_timing,$(1),$(2
 guard_model = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call model_timing,$(1),$(2),$(3),$(4),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(5))
 
 # Every release keeps release 1.0's pins and outline, so each level's abstract is compared with release 1.0's.
+# An ECO keeps every pin and the outline of the routed top that it starts from, so its abstract is compared
+# with that top's committed one.
 HANDOFF_RELEASED_LEF_dse_top := views/release_1_0/dse_top.lef
+HANDOFF_RELEASED_LEF_$(HANDOFF_ECO) := views/dse_top/dse_top.lef
 
 $(foreach level,$(HANDOFF_BLOCKS),$(eval $(call handoff_block,$(level))))
 
@@ -317,7 +336,8 @@ handoff-model-check: $(HANDOFF_CHECK_INPUTS)
 # 30 ps more slack than the netlist's, which the allowance must not cover, and on the top's func model timed in
 # shift. The constraint check on a file that sources another, the supply pin check on an abstract without its
 # VDD pins, the comparison with the released abstract on one with a pin moved, the manifest on a folder with
-# a stray file, and the spare-cell table on a lane DEF without one spare gate. Each must fail for its own reason.
+# a stray file, and the spare-cell table on a lane DEF without one spare gate and on a list of used spares that
+# names one the top does not have. Each must fail for its own reason.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 # $(call expect_model_fault,CASE,PAIR)
@@ -332,7 +352,7 @@ define expect_model_fault
 endef
 
 HANDOFF_SELFTEST_CASES := parasitics_doubled budget_moved pass_optimistic func_model_in_shift sdc_sources \
-    supply_pin_lost pin_moved stray_file spare_lost
+    supply_pin_lost pin_moved stray_file spare_lost spare_used_unknown
 
 handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/handoff/lef_compare.py flow/lib/timing_view.tcl \
     scripts/handoff/spare_table.py
@@ -395,3 +415,11 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/hand
 	@grep -q 'group 3 holds 1 sg13g2_nand2_1, not 2' $(HANDOFF_SELFTEST)/spare_lost/check.log || \
 	    { echo "selftest: spare_lost failed for another reason"; cat $(HANDOFF_SELFTEST)/spare_lost/check.log; exit 1; }
 	@echo "selftest: spare_lost caught: $$(cat $(HANDOFF_SELFTEST)/spare_lost/check.log)"
+	@printf 'instance\tmaster\tgroup\tuse\nspare_03_mux2_9\tsg13g2_mux2_1\t3\tgate\n' > $(HANDOFF_SELFTEST)/spare_used_unknown/used.tsv
+	@if $(call spare_table,$(TOP)/final/dse_top.def,$(TOP_SETUP),$(HANDOFF_SELFTEST)/spare_used_unknown/spares.tsv) \
+	    --used $(HANDOFF_SELFTEST)/spare_used_unknown/used.tsv > $(HANDOFF_SELFTEST)/spare_used_unknown/check.log 2>&1; then \
+	    echo "selftest: spare_used_unknown was not caught"; exit 1; \
+	fi
+	@grep -q 'spare_03_mux2_9 is not a spare of the layout' $(HANDOFF_SELFTEST)/spare_used_unknown/check.log || \
+	    { echo "selftest: spare_used_unknown failed for another reason"; cat $(HANDOFF_SELFTEST)/spare_used_unknown/check.log; exit 1; }
+	@echo "selftest: spare_used_unknown caught: $$(cat $(HANDOFF_SELFTEST)/spare_used_unknown/check.log)"

@@ -77,6 +77,52 @@ def read_def(path):
     return components, nets
 
 
+def read_used(path):
+    """{instance: (master, group, use)} from the ECO's table of used spares."""
+    used = {}
+    header = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if header is None:
+                header = fields
+                if header != ["instance", "master", "group", "use"]:
+                    raise ValueError(f"{path}:{number}: the header is not instance, master, group, use")
+                continue
+            if len(fields) != 4 or not fields[2].isdigit():
+                raise ValueError(f"{path}:{number}: cannot read '{line}'")
+            instance, master, group, use = fields
+            words = use.split()
+            if not (words in (["gate"], ["repeater"]) or len(words) == 2 and words[0] == "register"):
+                raise ValueError(f"{path}:{number}: use '{use}' is not 'register NAME', 'gate' or 'repeater'")
+            if instance in used:
+                raise ValueError(f"{path}:{number}: {instance} is listed twice")
+            used[instance] = (master, int(group), use)
+    if header is None:
+        raise ValueError(f"{path} has no header")
+    return used
+
+
+def used_faults(used, rows, flop):
+    """Rows of the used table that the layout's spares do not bear out."""
+    spares = {name: (master, group) for group, name, master, _, _, _ in rows}
+    faults = []
+    for instance, (master, group, use) in sorted(used.items()):
+        if instance not in spares:
+            faults.append(f"used spare {instance} is not a spare of the layout")
+        elif spares[instance] != (master, group):
+            faults.append(f"used spare {instance} is a {spares[instance][0]} of group {spares[instance][1]}, "
+                          f"not a {master} of group {group}")
+        elif use.startswith("register") != (master == flop):
+            faults.append(f"used spare {instance} ({master}) cannot serve as {use.split()[0]}")
+        elif use == "repeater" and not re.search(r"_(buf|inv)_\d+$", master):
+            faults.append(f"used spare {instance} ({master}) is no buffer or inverter")
+    return faults
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -107,6 +153,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--setup", required=True)
+    parser.add_argument("--used", help="the ECO's table of used spares, marked in a column of their own")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -114,6 +161,7 @@ def main():
         groups, flop, cells = read_settings(arguments.setup)
         outputs = read_lef_outputs(arguments.lef)
         components, nets = read_def(arguments.layout)
+        used = read_used(arguments.used) if arguments.used else None
     except (OSError, ValueError, IndexError) as error:
         sys.exit(f"spare table: {error}")
     pin_net = {(owner, pin): net for net, pins in nets.items() for owner, pin in pins}
@@ -143,17 +191,25 @@ def main():
     faults += [f"group {group} is beyond the {groups} groups" for group in sorted(set(found) - set(range(groups)))]
     faults += [f"{name} is clocked by {clock}" for _, name, master, clock, _, _ in rows
                if master == flop and (clock == "unconnected" or " " in clock)]
+    if used is not None:
+        faults += used_faults(used, rows, flop)
     if faults:
         sys.exit(f"spare table: {len(faults)} faults in {arguments.layout}, such as {'; '.join(faults[:4])}")
 
     with open(arguments.out, "w") as stream:
-        stream.write("instance\tmaster\tgroup\tclock\tx_um\ty_um\n")
+        stream.write("instance\tmaster\tgroup\tclock\tx_um\ty_um" + ("\tuse" if used is not None else "") + "\n")
         for group, name, master, clock, x, y in sorted(rows):
-            stream.write(f"{name}\t{master}\t{group}\t{clock}\t{x:.2f}\t{y:.2f}\n")
+            mark = "" if used is None else "\t" + (used[name][2] if name in used else "-")
+            stream.write(f"{name}\t{master}\t{group}\t{clock}\t{x:.2f}\t{y:.2f}{mark}\n")
     flops = [row for row in rows if row[2] == flop]
     clocks = sorted({row[3] for row in flops})
     counts = ", ".join(f"{sum(row[3] == clock for row in flops)} on {clock}" for clock in clocks)
-    print(f"spare table: {groups} groups, {len(rows)} cells, flops {counts}")
+    marked = ""
+    if used is not None:
+        kinds = [use.split()[0] for _, _, use in used.values()]
+        marked = ", used " + (", ".join(f"{kinds.count(kind)} as {kind}" for kind in ("register", "gate", "repeater")
+                                        if kind in kinds) or "none")
+    print(f"spare table: {groups} groups, {len(rows)} cells, flops {counts}{marked}")
 
 
 if __name__ == "__main__":
