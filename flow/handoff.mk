@@ -18,11 +18,13 @@ HANDOFF_LAYOUT_dse_top := $(TOP)/final
 HANDOFF_SPEFS_dse_top := $(TOP)/final/parasitics
 HANDOFF_LEVELS = dse_lane $(HANDOFF_BLOCKS)
 
-# An ECO level takes the spare-cell table's use column from the ECO's list of used spares.
+# An ECO level takes the spare-cell table's use column from the ECO's list of used spares, and names the GDS
+# layers whose shapes differ from the released top's.
 ifneq ($(HANDOFF_ECO),)
 HANDOFF_LAYOUT_$(HANDOFF_ECO) := $(ECO)/final
 HANDOFF_SPEFS_$(HANDOFF_ECO) := $(ECO)/final/parasitics
 HANDOFF_SPARES_USED_$(HANDOFF_ECO) := $(ECO)/plan/spares_used.tsv
+HANDOFF_MASKS_BASE_$(HANDOFF_ECO) := $(TOP)/final/dse_top.gds
 endif
 
 HANDOFF_DESIGN_dse_lane := dse_lane
@@ -38,7 +40,7 @@ $(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_LIBS_$(level) := $(HANDOFF_LIBS
 
 # $(call handoff_views,LEVEL) and $(call handoff_files,LEVEL), as names inside the level's folder
 handoff_views = $(HANDOFF_DESIGN_$(1)).lef $(HANDOFF_LIBS_$(1)) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DESIGN_$(1))_$(mode).sdc) \
-    $(HANDOFF_DESIGN_$(1))_spares.tsv
+    $(HANDOFF_DESIGN_$(1))_spares.tsv $(if $(HANDOFF_MASKS_BASE_$(1)),$(HANDOFF_DESIGN_$(1))_masks.tsv)
 handoff_files = $(addprefix $(HANDOFF_DESIGN_$(1)),.gds .v .pg.v) $(call handoff_views,$(1)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DESIGN_$(1))_$(corner).spef)
 
@@ -233,6 +235,57 @@ HANDOFF_RELEASED_LEF_$(HANDOFF_ECO) := views/dse_top/dse_top.lef
 
 $(foreach level,$(HANDOFF_BLOCKS),$(eval $(call handoff_block,$(level))))
 
+# CHANGED LAYERS
+# The GDS layers whose shapes differ from the released top's, by name from the kit's layer properties: the top
+# cell's own shapes and its vias, and every layer of a placed cell that was added, removed, moved or swapped.
+# Sign-off's frozen check judges the change. This list tells integration which masks are made again.
+HANDOFF_LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+changed_layers = $(KLAYOUT_PYTHON) scripts/handoff/changed_layers.py --gds $(1) --base $(2) --top dse_top \
+    --layers $(HANDOFF_LAYER_NAMES) --out $(3)
+
+$(foreach level,$(HANDOFF_BLOCKS),$(if $(HANDOFF_MASKS_BASE_$(level)),$(eval \
+    $(HANDOFF)/$(level)/dse_top_masks.tsv: $(HANDOFF)/$(level)/dse_top.gds $(HANDOFF_MASKS_BASE_$(level)) \
+        scripts/handoff/changed_layers.py ; $$(call changed_layers,$$<,$(HANDOFF_MASKS_BASE_$(level)),$$@))))
+
+# A GDS with one Metal2 box added must list Metal2 alone, one with a placed cell moved must list that cell's
+# layers, and the released GDS against itself must list none. An unreadable GDS and one without its top cell
+# must fail.
+HANDOFF_MASKS_SELFTEST := $(HANDOFF)/selftest/changed_layers
+HANDOFF_MASKS_SELFTEST_BASE := $(TOP)/final/dse_top.gds
+
+.PHONY: handoff-masks-selftest
+handoff-masks-selftest: $(HANDOFF_MASKS_SELFTEST_BASE) scripts/handoff/changed_layers.py scripts/handoff/faults.py
+	@rm -rf $(HANDOFF_MASKS_SELFTEST)
+	@mkdir -p $(HANDOFF_MASKS_SELFTEST)
+	@$(call changed_layers,$<,$<,$(HANDOFF_MASKS_SELFTEST)/same.tsv) > $(HANDOFF_MASKS_SELFTEST)/same.log
+	@test $$(wc -l < $(HANDOFF_MASKS_SELFTEST)/same.tsv) -eq 1 || \
+	    { echo "selftest: the released GDS differs from itself"; cat $(HANDOFF_MASKS_SELFTEST)/same.tsv; exit 1; }
+	@echo "selftest: same passes: $$(cat $(HANDOFF_MASKS_SELFTEST)/same.log)"
+	@$(KLAYOUT_PYTHON) scripts/handoff/faults.py gds-shape --layer 10/0 --box 1000,1200,1000.2,1202 $< \
+	    $(HANDOFF_MASKS_SELFTEST)/box_added.gds
+	@$(call changed_layers,$(HANDOFF_MASKS_SELFTEST)/box_added.gds,$<,$(HANDOFF_MASKS_SELFTEST)/box_added.tsv) \
+	    > $(HANDOFF_MASKS_SELFTEST)/box_added.log
+	@test "$$(cut -f 1-3 $(HANDOFF_MASKS_SELFTEST)/box_added.tsv | tail -n +2)" = "$$(printf 'Metal2.drawing\t10/0\t1')" || \
+	    { echo "selftest: box_added was not listed as one Metal2 shape"; cat $(HANDOFF_MASKS_SELFTEST)/box_added.tsv; exit 1; }
+	@echo "selftest: box_added listed: $$(tail -n +2 $(HANDOFF_MASKS_SELFTEST)/box_added.tsv)"
+	@$(KLAYOUT_PYTHON) scripts/handoff/faults.py gds-move --instance spare_03_mux2_0 --move 0.48 $< \
+	    $(HANDOFF_MASKS_SELFTEST)/cell_moved.gds
+	@$(call changed_layers,$(HANDOFF_MASKS_SELFTEST)/cell_moved.gds,$<,$(HANDOFF_MASKS_SELFTEST)/cell_moved.tsv) \
+	    > $(HANDOFF_MASKS_SELFTEST)/cell_moved.log
+	@grep -q "$$(printf '^Activ.drawing\t1/0\t0\t0\t1\t')" $(HANDOFF_MASKS_SELFTEST)/cell_moved.tsv || \
+	    { echo "selftest: cell_moved did not list Activ"; cat $(HANDOFF_MASKS_SELFTEST)/cell_moved.tsv; exit 1; }
+	@echo "selftest: cell_moved listed: $$(tail -n +2 $(HANDOFF_MASKS_SELFTEST)/cell_moved.tsv | cut -f 1 | paste -s -d ' ')"
+	@head -c 5000000 $< > $(HANDOFF_MASKS_SELFTEST)/cut_short.gds
+	@$(KLAYOUT_PYTHON) scripts/handoff/faults.py gds-top --rename dse_other $< $(HANDOFF_MASKS_SELFTEST)/top_renamed.gds
+	@for case in cut_short:'cannot read' top_renamed:'has no top cell dse_top'; do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    if $(call changed_layers,$(HANDOFF_MASKS_SELFTEST)/$$name.gds,$<,$(HANDOFF_MASKS_SELFTEST)/$$name.tsv) \
+	        > $(HANDOFF_MASKS_SELFTEST)/$$name.log 2>&1; then echo "selftest: $$name was not caught"; exit 1; fi; \
+	    grep -q "$$reason" $(HANDOFF_MASKS_SELFTEST)/$$name.log || \
+	        { echo "selftest: $$name failed for another reason"; cat $(HANDOFF_MASKS_SELFTEST)/$$name.log; exit 1; }; \
+	    echo "selftest: $$name caught: $$(cat $(HANDOFF_MASKS_SELFTEST)/$$name.log)"; \
+	done
+
 # $(call supply_pins,LEF): each rail has a pin on TopMetal2.
 supply_pins = for rail in VDD VSS; do \
     grep -A 5 "^  PIN $$rail$$" $(1) | grep -q 'LAYER TopMetal2' || { echo "handoff: $(1) has no TopMetal2 pin of $$rail"; exit 1; }; \
@@ -336,8 +389,8 @@ handoff-model-check: $(HANDOFF_CHECK_INPUTS)
 # 30 ps more slack than the netlist's, which the allowance must not cover, and on the top's func model timed in
 # shift. The constraint check on a file that sources another, the supply pin check on an abstract without its
 # VDD pins, the comparison with the released abstract on one with a pin moved, the manifest on a folder with
-# a stray file, and the spare-cell table on a lane DEF without one spare gate and on a list of used spares that
-# names one the top does not have. Each must fail for its own reason.
+# a stray file, the spare-cell table on a lane DEF without one spare gate and on a list of used spares that names
+# one the top does not have, and the list of changed layers. Each must fail for its own reason.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 # $(call expect_model_fault,CASE,PAIR)
@@ -423,3 +476,4 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/hand
 	@grep -q 'spare_03_mux2_9 is not a spare of the layout' $(HANDOFF_SELFTEST)/spare_used_unknown/check.log || \
 	    { echo "selftest: spare_used_unknown failed for another reason"; cat $(HANDOFF_SELFTEST)/spare_used_unknown/check.log; exit 1; }
 	@echo "selftest: spare_used_unknown caught: $$(cat $(HANDOFF_SELFTEST)/spare_used_unknown/check.log)"
+	$(MAKE) --no-print-directory handoff-masks-selftest

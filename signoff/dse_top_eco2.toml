@@ -94,8 +94,8 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
 # HAND-OFF VIEWS
-# The committed abstract, timing models, constraints and spare-cell table must equal those that make handoff
-# builds from the final layout.
+# The committed abstract, timing models, constraints, spare-cell table and list of changed GDS layers must equal
+# those that make handoff builds from the final layout.
 
 [[rebuilt]]
 committed = "views/dse_top_eco2/dse_top.lef"
@@ -112,6 +112,10 @@ built = "build/handoff/dse_top_eco2/dse_top_*.sdc"
 [[rebuilt]]
 committed = "views/dse_top_eco2/dse_top_spares.tsv"
 built = "build/handoff/dse_top_eco2/dse_top_spares.tsv"
+
+[[rebuilt]]
+committed = "views/dse_top_eco2/dse_top_masks.tsv"
+built = "build/handoff/dse_top_eco2/dse_top_masks.tsv"
 
 # RULE BENCH
 # The design's bench list already holds the twelve runs that the sign-off command allows, so the

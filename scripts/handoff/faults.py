@@ -57,6 +57,42 @@ def pin(arguments):
     print(f"faults: {moved} shapes of pin {arguments.pin} moved by {arguments.move:g} um in x")
 
 
+def read_gds(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    return db, layout
+
+
+def gds_shape(arguments):
+    db, layout = read_gds(arguments.source)
+    layer, datatype = (int(number) for number in arguments.layer.split("/"))
+    x1, y1, x2, y2 = (float(number) for number in arguments.box.split(","))
+    layout.top_cell().shapes(layout.layer(layer, datatype)).insert(db.DBox(x1, y1, x2, y2))
+    layout.write(arguments.target)
+    print(f"faults: a box ({arguments.box}) um on {arguments.layer} added to {layout.top_cell().name}")
+
+
+def gds_move(arguments):
+    db, layout = read_gds(arguments.source)
+    for instance in layout.top_cell().each_inst():
+        if instance.has_prop_id() and instance.property(1) == arguments.instance:
+            instance.transform(db.DTrans(arguments.move, 0))
+            break
+    else:
+        sys.exit(f"faults: no instance {arguments.instance} in {arguments.source}")
+    layout.write(arguments.target)
+    print(f"faults: {arguments.instance} ({instance.cell.name}) moved by {arguments.move:g} um in x")
+
+
+def gds_top(arguments):
+    _, layout = read_gds(arguments.source)
+    old = layout.top_cell().name
+    layout.top_cell().name = arguments.rename
+    layout.write(arguments.target)
+    print(f"faults: top cell {old} renamed {arguments.rename}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -68,11 +104,20 @@ def main():
     shifted = kinds.add_parser("pin", help="move the shapes of one pin of a LEF abstract")
     shifted.add_argument("--pin", required=True)
     shifted.add_argument("--move", type=float, required=True, help="um in x")
-    for kind in (scaled, moved, shifted):
+    boxed = kinds.add_parser("gds-shape", help="add a box to the top cell of a GDS")
+    boxed.add_argument("--layer", required=True, help="layer/datatype")
+    boxed.add_argument("--box", required=True, help="x1,y1,x2,y2 in um")
+    placed = kinds.add_parser("gds-move", help="move one placed cell of a GDS's top cell")
+    placed.add_argument("--instance", required=True)
+    placed.add_argument("--move", type=float, required=True, help="um in x")
+    renamed = kinds.add_parser("gds-top", help="rename the top cell of a GDS")
+    renamed.add_argument("--rename", required=True)
+    for kind in (scaled, moved, shifted, boxed, placed, renamed):
         kind.add_argument("source")
         kind.add_argument("target")
     arguments = parser.parse_args()
-    {"capacitance": capacitance, "budget": budget, "pin": pin}[arguments.kind](arguments)
+    {"capacitance": capacitance, "budget": budget, "pin": pin, "gds-shape": gds_shape, "gds-move": gds_move,
+     "gds-top": gds_top}[arguments.kind](arguments)
 
 
 if __name__ == "__main__":
