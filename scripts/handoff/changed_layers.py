@@ -60,6 +60,7 @@ class Side:
             self.index[(info.layer, info.datatype)] = index
         self.digests = {}
         self.drawn = {}
+        self.placed_cells = set()
 
     def shapes(self, cell, layer):
         return collections.Counter(geometry(shape) for shape in cell.shapes(self.index[layer]).each())
@@ -85,7 +86,6 @@ class Side:
         """Placed cells by name, and via instances counted by content and placement."""
         placed = collections.defaultdict(list)
         vias = collections.Counter()
-        self.placed_cells = set()
         for instance in self.top.each_inst():
             key = (self.digest(instance.cell_index), placement(instance))
             name = instance.property(NAME_PROPERTY) if instance.has_prop_id() else None
@@ -140,13 +140,15 @@ def main():
             for layer in drawn[digest]:
                 counts[layer][1] += number
         for name in set(new_placed) | set(old_placed):
+            both = new_placed.get(name, []) + old_placed.get(name, [])
             if sorted(new_placed.get(name, [])) != sorted(old_placed.get(name, [])):
-                for layer in set().union(*(drawn[digest] for digest, _ in new_placed.get(name, []) + old_placed.get(name, []))):
+                for layer in set().union(*(drawn[digest] for digest, _ in both)):
                     counts[layer][2] += 1
 
         unnamed = [f"{layer[0]}/{layer[1]}" for layer in sorted(counts) if layer not in names]
         if unnamed:
             raise ValueError(f"{arguments.layers} names no layer {', '.join(unnamed)}")
+
         # WIRING AREA
         # The area where the merged wires and vias differ. A layer can list shapes with no such area where the
         # router only cut the same wires differently.
