@@ -728,16 +728,17 @@ is:
 =======================================  ====================================
 Change                                   Spares
 =======================================  ====================================
-flag register and its data              one ``sg13g2_sdfrbp_1``, three gates,
-                                         west end
-flag across the spine                    four ``sg13g2_buf_4``, about 0.7 mm
+flag register and its data               one ``sg13g2_sdfrbp_1`` and three
+                                         gates, west end
+flag across the spine                    four ``sg13g2_buf_4``, about 0.6 mm
                                          apart
-ID bits 0 and 1                          one ``sg13g2_mux2_1`` each, each on
-                                         one net of its read-data cone
-STATUS bit 3                             eight gates on one net of its cone
+ID bit 0 and ID bit 1                    one ``sg13g2_mux2_1`` each, on one
+                                         net of each bit's read-data cone
+STATUS bit 3                             one ``sg13g2_mux2_1`` and four gates
+                                         on one net of its read-data cone
 =======================================  ====================================
 
-That is 18 spares of the 560, and 43 nets whose pins change, the tie nets of
+That is 15 spares of the 560, and 41 nets whose pins change, the tie nets of
 the used groups among them. The flop's reset pin moves from its group's tiehi
 to a reset net of the merge's registers with six loads, under the fanout limit
 of 8. The flop keeps its clock leaf, scan enable and scan data, so every chain
@@ -745,7 +746,7 @@ keeps its order and length.
 
 The ECO's own targets are set from this plan. No cell is added, removed,
 moved or resized, since the base layers must stay as they are. The router
-reroutes the 43 changed nets and gets back some held neighbours at the used
+reroutes the 41 changed nets and gets back some held neighbours at the used
 spares' pins, about three a spare in the flow's trial, so ``nets_rerouted`` is
 bounded at 100. The changed layers are Metal1 to TopMetal1 and their vias.
 TopMetal2 and the power grid do not change.
