@@ -311,3 +311,6 @@ signoff-selftest:
 	$(call expect_failure,lane_moved,signoff-floorplan,channel between,CHECK_TOP_DEF=$(SELFTEST)/lane_moved/top.def)
 	$(MAKE) --no-print-directory pin-order-selftest PINS=$(SELFTEST)/pin_order
 	$(MAKE) --no-print-directory handoff-selftest
+	$(MAKE) --no-print-directory spares-check-selftest
+	$(MAKE) --no-print-directory eco-check-selftest eco-equivalence-selftest
+	$(if $(filter metal,$(ECO_CHANGE)),$(MAKE) --no-print-directory eco-spares-reach-selftest)
