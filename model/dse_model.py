@@ -31,8 +31,64 @@ REG_WORD_COUNT = 0x0005
 REG_RECORD_COUNT = 0x0006
 REG_HOLD_COUNT = 0x0007
 REG_EXPR_ENABLE = 0x0008
-ID_VALUE = 0x44534501
 ENABLE_RESET = 0xF
+
+# RELEASES
+# The low byte of ID is the revision. Release 2.1 is ECO 2, which also adds STATUS bit 3.
+
+RELEASE = (2, 0)
+REVISIONS = {(2, 0): 0x01, (2, 1): 0x02}
+
+
+def id_value(release=RELEASE):
+    return 0x44534500 | REVISIONS[release]
+
+
+ID_VALUE = id_value()
+
+# STATUS
+
+STATUS_RUNNING = 0x1
+STATUS_IDLE = 0x2
+STATUS_START_IGNORED = 0x4
+STATUS_MATCH_STALL = 0x8
+
+
+class Status:
+    """STATUS as the clk domain holds it, cycle by cycle.
+
+    IDLE depends on the lanes and the merge, so the caller gives it. Every bit is in the clk
+    domain, so reg_rst_n leaves them all as they are.
+    """
+
+    def __init__(self, release=RELEASE):
+        self.release = release
+        self.core_reset()
+
+    def core_reset(self):
+        self.running = False
+        self.start_ignored = False
+        self.match_stall = False
+
+    def start(self, idle):
+        """A START write, which is accepted only while IDLE. Returns whether it was."""
+        if idle:
+            self.running = True
+            self.start_ignored = False
+            self.match_stall = False
+        else:
+            self.start_ignored = True
+        return idle
+
+    def cycle(self, match_valid, match_ready):
+        # An accepted START needs an empty merge, so a stall never comes in its cycle.
+        if self.release >= (2, 1) and match_valid and not match_ready:
+            self.match_stall = True
+
+    def value(self, idle):
+        return ((STATUS_RUNNING if self.running else 0) | (STATUS_IDLE if idle else 0)
+                | (STATUS_START_IGNORED if self.start_ignored else 0)
+                | (STATUS_MATCH_STALL if self.match_stall else 0))
 
 
 def rule_address(expression, rule, half, lane=0):
