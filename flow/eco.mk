@@ -293,7 +293,8 @@ $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_TECH := $(PLATFORM)/sg13g2.lyt
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_CELLS := $(TOP_GDS_CELLS)
 $(ECO)/final/$(ECO_LEVEL).odb: private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
 $(ECO)/final/$(ECO_LEVEL).odb: $(ECO)/stamps/final $(ECO_PROOF) $(if $(filter metal,$(ECO_CHANGE)),$(ECO_METAL_TIMING))
-	$(call logged,$(PLACE_AND_ROUTE) flow/dse_top/final.tcl,$(ECO)/logs/7_final.log)
+	$(call logged,SPARE_GROUPS=$$(grep -c -- '- spare_[0-9]*_tielo ' $(ECO_START_DEF)) $(PLACE_AND_ROUTE) \
+	    flow/dse_top/final.tcl,$(ECO)/logs/7_final.log)
 	@cat $(ECO)/reports/final/route.txt; head -n 6 $(ECO)/reports/final/timing.txt
 
 eco-final: $(ECO_FINAL)

@@ -3,6 +3,7 @@
 # SPARES_USED. The release top's final stage never takes it from the environment, so that a release rebuild is
 # unchanged.
 $(TOP)/final/dse_top.odb: private export SPARES_USED :=
+$(TOP)/final/dse_top.odb: private export SPARE_GROUPS :=
 
 .PHONY: spares-check-selftest eco-spares-proof-selftest
 

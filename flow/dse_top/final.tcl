@@ -19,6 +19,11 @@ set spares_used {}
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
     set spares_used [read_spares_used $::env(SPARES_USED)]
 }
+# An ECO's final stage checks the groups that its start layout holds, which SPARE_GROUPS gives: none for a start
+# made before the level had spares.
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+    set spare_groups $::env(SPARE_GROUPS)
+}
 check_spares $spare_groups $spare_group $spares_used
 
 # DATABASE AND NETLIST
