@@ -1,16 +1,15 @@
 # SIGN-OFF
-# Both levels and the ECO are built to GDS by their own flows, the sign-off command judges the lane and then the
-# released top and the ECO's top side by side, and the project's own checks cover what it leaves out, on the
-# released top and again on the ECO's. Every step leaves a verdict, and the summary fails unless all pass.
+# Both levels and the ECO are built to GDS by their own flows, the sign-off command judges the lane, the released
+# top and the ECO's top in turn, and the project's own checks cover what it leaves out, on the released top and
+# again on the ECO's. Every step leaves a verdict, and the summary fails unless all pass.
 include tools/sim_signoff.mk
 
 SIGNED := $(BUILD)/signoff
 OWN := $(BUILD)/owncheck
 SIGNOFF_SUMMARY := $(SIGNED)/summary.txt
 SIGNOFF_JOBS ?= $(THREADS)
-# The two tops run side by side, each on half the machine. In release 2.0's run of the top its three DRC decks,
-# the only tools there that log their memory, took 0.8 to 1.1 GB each.
-SIGNOFF_TOP_JOBS ?= 7
+# The tops run one after the other. A top's DRC decks run side by side and held about 35 GB together in a run
+# of the ECO's top, so two tops at once would not fit in the machine's 48 GB.
 # A release run is a whole run with the release bars, so that nothing may stand open. SIGNOFF_FLAGS= gives a
 # plain whole run.
 SIGNOFF_FLAGS ?= --release
@@ -35,7 +34,8 @@ signoff:
 	@rm -f $(OWN)/levels/*.log $(HANDOFF_CHECK)/verdict.txt
 	-$(MAKE) --no-print-directory signoff-layouts
 	-$(MAKE) --no-print-directory signoff-lane
-	-$(MAKE) --no-print-directory -j 2 signoff-top signoff-eco SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)
+	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory signoff-eco
 	-$(MAKE) --no-print-directory -k signoff-checks
 	-$(MAKE) --no-print-directory -k signoff-checks-eco
 	$(MAKE) --no-print-directory signoff-summary
