@@ -817,6 +817,13 @@ rule_classes    release 2.0: five loads of rules whose probe symbols hit one
                 tables turn each probe's class into flags, and every record
                 is checked against the lowest-numbered rule that hits. Table
                 words are read while every lane holds.
+match_stall     release 2.1 (ECO 2): one stall cycle alone sets MATCH_STALL,
+                STATUS reads around the stall check the read window of the
+                interface note on its exact sides, an accepted START clears
+                the bit and one while not idle does not, ``reg_rst_n`` alone
+                keeps it and ``rst_n`` clears it (reads in the first cycle
+                after each), and a full-rate stream with ``match_ready`` held
+                high leaves it 0
 ==============  ==============================================================
 
 The start run also writes six unmapped addresses and reads them back as 0,
@@ -827,7 +834,11 @@ Release 2.0 adds ``rule_registers`` and ``rule_classes``, so the testbench has
 fourteen runs. The top's bench list keeps its twelve runs, the most that the
 sign-off command accepts, and the top's sign-off configuration runs the two
 rule runs as an extra bench, which does not count at a release. The lane's
-bench list holds the ten runs of release 1.0 and the two rule runs.
+bench list holds the ten runs of release 1.0 and the two rule runs. ECO 2's
+patched testbench reads ID as 0x4453_4502, and its ``reset_core``,
+``reset_both`` and ``start`` runs also check MATCH_STALL where they read
+STATUS. Its ``match_stall`` run joins the rule runs in the ECO level's extra
+bench, so it counts for coverage and mutants but not at a release.
 
 A lane testbench drives one lane through its own ports and models the top's
 four record buffer entries. Its run credits returns credits slowly, so that
