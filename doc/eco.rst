@@ -93,9 +93,13 @@ cell is added, removed, moved or resized.
   ECO, since no cell can be added to mend it.
 * The proof and the final stage follow as for a functional ECO, with the used spares named to both.
 
-Its sign-off level keeps ``base_layers`` in place of ``placement`` in ``[frozen]``, with ``layers`` limited to the
-changed metal and via layers, and its goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and
-``cells_resized`` at 0.
+Its sign-off level keeps ``base_layers`` in place of ``placement`` in ``[frozen]``, and its ``layers`` hold the
+layers that must not change (TopVia2 and TopMetal2 for a change limited to Metal1 to TopMetal1). Its goals bound
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. Its hand-off adds two views: the
+spare-cell table with a ``use`` column that marks each used spare (``register NAME``, ``gate`` or ``repeater``),
+and ``dse_top_masks.tsv``, the GDS layers whose shapes differ from the start's, which
+``scripts/handoff/changed_layers.py`` writes from both GDS files. The frozen check stays the judge of the change;
+the list tells the chip which masks to remake.
 
 Note the limits of the stages:
 
