@@ -24,6 +24,31 @@ changed.
 * The abstract is the one that ``make handoff`` built from the same layouts, committed as
   ``views/dse_top/dse_top.lef``.
 
+Release 2.1
+===========
+
+Release 2.1 is ECO 2 on release 2.0's routed block, made in metal alone: STATUS bit 3 (MATCH_STALL) and the
+ID revision 0x02, as the interface description gives them. Every cell, the lanes and every pin stand as in
+release 2.0, so the cell name, outline, pins, pin order, obstructions and supply taps are release 2.0's, and
+the sections below hold for it unless named here. Its views come from ``make handoff`` into
+``build/handoff/dse_top_eco2``, with the text views committed in ``views/dse_top_eco2``.
+
+* The abstract is byte for byte release 2.0's. The timing models and constraints are written anew from the
+  ECO's layout and parasitics.
+* The masks to remake are listed in ``views/dse_top_eco2/dse_top_masks.tsv``: Metal1 to Metal5 and Via1 to
+  Via4 (GDS 8/0, 10/0, 30/0, 50/0, 67/0, 19/0, 29/0, 49/0 and 66/0). TopVia1, TopMetal1, TopMetal2 and every
+  layer below Metal1 are unchanged.
+* 15 of the top's 560 spare cells are used; the spare-cell table marks them in its ``use`` column. One spare
+  flop of group 24, on ``clk``, now holds MATCH_STALL, and its chain keeps its order and length, so the scan
+  chains of release 2.0 hold.
+* Software tells the releases apart by ID: 0x4453_4501 in release 2.0 and 0x4453_4502 in release 2.1.
+* Sign-off reads +0.673 ns of setup at slow and +0.141 ns of hold at fast, in func and shift. The mean
+  ``clk`` arrival at the top's registers is 2.486, 1.574 and 1.069 ns at slow, typ and fast, and their
+  skew 0.188 ns at slow, since the flag's wire along the spine couples onto clock trunk wires; the port
+  registers stand up to 0.093 ns from the mean (limit 0.5 ns).
+* Power at the peak workload is 162.7 mW. The drops and tap currents stay within 0.1 mV and 0.03 mA of
+  release 2.0's in the tables below (VDD 0.591% and VSS 0.550% for both levels at 1.25 times peak).
+
 Release 2.0
 ===========
 
