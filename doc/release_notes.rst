@@ -11,10 +11,60 @@ commit with ``make signoff``, which also writes its hand-off views.
 =======  =======================================  ============================
 Release  Commit                                   Block handed off
 =======  =======================================  ============================
+2.1      b017cca                                  ``dse_top_eco2``
 2.0      145d959                                  ``dse_top``
 1.1      65265a6                                  ``dse_top_eco1``
 1.0      d7c27bc                                  ``dse_top``
 =======  =======================================  ============================
+
+Release 2.1
+===========
+
+Release 2.1 is ECO 2, a metal-only change on release 2.0's routed block. It
+adds STATUS bit 3, MATCH_STALL, which tells software whether the host's DMA
+held back the match stream since the last accepted START, and the revision
+0x02 in the low byte of ID, by which software tells it from release 2.0.
+
+What changed
+------------
+
+* The RTL and testbench change is a patch in ``eco/eco2``. ``rtl/`` and
+  ``tb/`` stay release 2.0's, and ``make signoff`` still builds and signs off
+  ``dse_lane`` and ``dse_top`` as release 2.0, byte for byte, beside the new
+  level ``dse_top_eco2``.
+* The flow's ECO stages gain a metal-only path (ECO notes): a plan that
+  mends each changed register at one net of its own cone, checked by a
+  solver, a map of the patch onto the spare masters, the assignment to free
+  spares by place with spare repeaters on long nets, the route of the
+  changed nets alone, timing without repair, the proof with the spare flop
+  paired to its register, and the top's final stage with the used spares
+  checked as used.
+* ECO 2 uses 15 of the top's 560 spares: a spare flop of group 24 at the
+  west end for the flag, three gates for its data, four ``buf_4`` repeaters
+  along the spine and seven gates at the register map. No cell is added,
+  removed, moved or resized, and 45 nets are rerouted. Metal1 to Metal5 and
+  Via1 to Via4 change; the list of masks to remake is a hand-off view.
+* The abstract is byte for byte release 2.0's. The spare-cell table marks
+  the used spares.
+* The testbench gains the run ``match_stall`` in the ECO level's extra bench,
+  and three release runs check MATCH_STALL where they read STATUS. The
+  reference model knows both releases.
+
+Why
+---
+
+Software could see that the block held back the memory stream
+(HOLD_COUNT), but not whether the host held back the match stream. The
+request came after release 2.0's masks, so it is made in metal alone, which
+is what the spare cells of release 2.0 are for. The plan was reviewed, and
+three faults were fixed (ECO2-1 to ECO2-3 in the design review table).
+
+Release 2.1's figures against release 2.0 come from its release run, in the
+run record *Sign-off of release 2.1*, and the README quotes its targets
+table. Setup at sign-off is +0.673 ns and hold +0.141 ns (release 2.0: +0.676
+and +0.146 ns). The flag's wire along the spine couples onto clock trunk
+wires, so ``clk`` skew at the top's flops rose from 0.130 to 0.188 ns at slow,
+within every limit.
 
 Release 2.0
 ===========

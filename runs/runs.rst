@@ -48,6 +48,14 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_2_0_record_top`_      94450b8   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
 `release_2_0_lane`_            145d959   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
 `release_2_0_top`_             145d959   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
+`top_eco2`_                    bef08a7   GDS, flow        +0.854    0.000     +0.131   n/a        n/a   10.09
+`release_2_1_first_lane`_      bef08a7   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
+`release_2_1_first_top`_       bef08a7   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
+`release_2_1_first_eco2`_      bef08a7   FAIL, record     +0.673    0.000     +0.141   n/a        0     10.09
+`release_2_1_record_eco2`_     bef08a7   SIGNOFF PASS     +0.673    0.000     +0.141   n/a        0     10.09
+`release_2_1_lane`_            b017cca   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
+`release_2_1_top`_             b017cca   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
+`release_2_1_eco2`_            b017cca   SIGNOFF PASS     +0.673    0.000     +0.141   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -87,9 +95,18 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_2_0_record_top: signoff_release_2_0.rst
 .. _release_2_0_lane: signoff_release_2_0.rst
 .. _release_2_0_top: signoff_release_2_0.rst
+.. _top_eco2: top_eco2.rst
+.. _release_2_1_first_lane: signoff_release_2_1.rst
+.. _release_2_1_first_top: signoff_release_2_1.rst
+.. _release_2_1_first_eco2: signoff_release_2_1.rst
+.. _release_2_1_record_eco2: signoff_release_2_1.rst
+.. _release_2_1_lane: signoff_release_2_1.rst
+.. _release_2_1_top: signoff_release_2_1.rst
+.. _release_2_1_eco2: signoff_release_2_1.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),
 the hand-off views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with
 the shift timing models (``handoff_eco1.rst``). Release 2.0's hand-off, with the hold guard of its models,
-is in its release record (``signoff_release_2_0.rst``).
+is in its release record (``signoff_release_2_0.rst``), and ECO 2's in release 2.1's
+(``signoff_release_2_1.rst``).
