@@ -78,6 +78,11 @@ The flop keeps its clock leaf (``clknet_leaf_79_clk``), scan enable and scan dat
 order and length, and its reset pin moves from ``spare_24_high`` to the merge's reset net ``net3120``. The
 group-24 tiehi then drives nothing.
 
+.. image:: images/dse_top_eco2_flops.png
+
+The spine around the flag register, drawn by ``make eco-picture``: the used spares of group 24 (the flop and
+its three data gates) are green.
+
 Route of the changed nets
 -------------------------
 
@@ -92,8 +97,9 @@ Only the flag crosses x = 1900 to 2100 um. Its segment between ``spare_27_buf_0`
 (``eco2_repeat_scan_q_12915_2``, 812 um) runs on Metal5 for 622 um and crosses the window on Metal3, Metal4
 and Metal5 (``reports/route/changed_nets.txt``, picture ``dse_top_eco2_window.png``). The flag's five
 segments, from the flop through the four repeaters to the ``mux2_1``, are 525 to 835 um long, mostly on
-Metal5. TopMetal1 and TopMetal2 carry no changed wire. The comparison with
-the released DEF counts::
+Metal5. TopMetal1 and TopMetal2 carry no changed wire. The picture
+``images/dse_top_eco2_window.png`` (also from ``make eco-picture``) shows the changed nets from x = 1850 to
+2150 um, where only the flag's segment crosses. The comparison with the released DEF counts::
 
     compare: cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 45
 
