@@ -6,14 +6,15 @@ Bentbill-DSE is the stride-2 DFA search engine of a protocol-analyzer ASIC, buil
 stride-2 transition tables, two symbols a step; match records leave on a 64-bit stream to the host
 DMA, and the register EXPR_ENABLE can silence any of the four expressions in the middle of a stream.
 A request/acknowledge register port on its own 40 MHz clock loads the rules and tables, and its STATUS
-register tells software whether the host held back the match stream. The block
-also carries the acquisition front end's 144-bit capture bus from its north edge to its south edge
-through exactly two register stages. Both levels carry spare cells for metal-only changes, and release 2.1
-is one: ECO 2, made in metal alone on release 2.0's spare cells.
+register tells software whether the host held back the match stream. The block also carries the
+acquisition front end's 144-bit capture bus from its north edge to its south edge through exactly two
+register stages. Both levels carry spare cells for metal-only changes, and release 2.1 is one: ECO 2,
+made in metal alone on release 2.0's spare cells.
 
 ![Routed block](doc/images/dse_top_routed.png)
 
-The routed block (`dse_top`, 4018.08 x 2509.92 um) of release 2.0, drawn from its GDS on Metal2 to
+The routed block (`dse_top`, 4018.08 x 2509.92 um) of release 2.0, whose cells and their places release 2.1
+keeps, drawn from its GDS on Metal2 to
 Metal4 and TopMetal2: four placed copies of the hardened lane partition `dse_lane` (u_lane0 and u_lane1
 north, u_lane2 and u_lane3 south, each with five SRAMs) around the spine that holds the top's own logic,
 the capture bus in the central channel, and the TopMetal2 supply straps with five taps per rail on the
@@ -107,8 +108,8 @@ Open and known weaknesses:
 - The run `match_stall`, which checks MATCH_STALL, stands in the ECO level's extra bench, so it counts in CI
   and not at a release, and no mutant of the released draw falls in ECO 2's logic. The patched release runs
   check the ID and, in three runs, MATCH_STALL.
-- The top's sign-off setup margin is +0.673 ns in release 2.1 (+0.676 ns in 2.0), against release 1.0's +1.250 ns and 1.1's +0.127 ns. The
-  record mask no longer limits it: the five worst paths at slow run from the memory stream's head register
+- The top's sign-off setup margin is +0.673 ns in release 2.1 (+0.676 ns in 2.0), against release 1.0's
+  +1.250 ns and 1.1's +0.127 ns. The record mask no longer limits it: the five worst paths at slow run from the memory stream's head register
   (`u_feed.head_valid_q`) to the capture data registers through repair buffers that drive 0.3 pF with a
   1 ns slew. The flow's own extraction reads that path at least 0.18 ns better than sign-off does.
 - The top's global route ends up to about 200 tracks over in the spine at the channel's mouth, and the
