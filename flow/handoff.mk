@@ -386,7 +386,8 @@ handoff-model-check: $(HANDOFF_CHECK_INPUTS)
 # SELF-TEST
 # The model check on a lane model made from parasitics with twice their capacitance, on a top model timed with the
 # memory stream's input budget 0.1 ns longer than the netlist's, on a top model whose pass-through hold reads
-# 30 ps more slack than the netlist's, which the allowance must not cover, and on the top's func model timed in
+# 30 ps more slack than the netlist's, which the allowance must not cover (set from the netlist's figure, since
+# the hold guard leaves the true model's figure below it), and on the top's func model timed in
 # shift. The constraint check on a file that sources another, the supply pin check on an abstract without its
 # VDD pins, the comparison with the released abstract on one with a pin moved, the manifest on a folder with
 # a stray file, the spare-cell table on a lane DEF without one spare gate and on a list of used spares that names
@@ -424,8 +425,10 @@ handoff-selftest: $(HANDOFF_CHECK_INPUTS) scripts/handoff/faults.py scripts/hand
 	@$(call model_timing,dse_top,func,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_SELFTEST)/budget_moved/ports.sdc,$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
 	$(call expect_model_fault,budget_moved,dse_top:func:slow:$(HANDOFF_SELFTEST)/budget_moved/flat.tsv:$(HANDOFF_SELFTEST)/budget_moved/model.tsv)
 	@$(call model_timing,dse_top,func,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_CHECK)/dse_top_func_ports.sdc,$(HANDOFF_SELFTEST)/pass_optimistic/true.tsv)
-	@awk -F'\t' -v OFS='\t' '$$2 == "pass" && $$3 == "in" && $$4 == "hold" { $$5 = sprintf("%.4f", $$5 + 0.03) } { print }' \
-	    $(HANDOFF_SELFTEST)/pass_optimistic/true.tsv > $(HANDOFF_SELFTEST)/pass_optimistic/model.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$2 == "pass" && $$3 == "in" && $$4 == "hold") flat = $$5; next } \
+	    $$2 == "pass" && $$3 == "in" && $$4 == "hold" { if (flat == "") exit 1; $$5 = sprintf("%.4f", flat + 0.03) } { print }' \
+	    $(HANDOFF_SELFTEST)/budget_moved/flat.tsv $(HANDOFF_SELFTEST)/pass_optimistic/true.tsv \
+	    > $(HANDOFF_SELFTEST)/pass_optimistic/model.tsv
 	$(call expect_model_fault,pass_optimistic,dse_top:func:slow:$(HANDOFF_SELFTEST)/budget_moved/flat.tsv:$(HANDOFF_SELFTEST)/pass_optimistic/model.tsv)
 	@$(call flat_timing,dse_top,shift,slow,$(HANDOFF_CHECK)/dse_top_shift_ports.sdc,$(HANDOFF_SELFTEST)/func_model_in_shift/flat.tsv)
 	@$(call model_timing,dse_top,shift,slow,$(HANDOFF_TOP)/dse_top_slow.lib,$(HANDOFF_CHECK)/dse_top_shift_ports.sdc,$(HANDOFF_SELFTEST)/func_model_in_shift/model.tsv)
