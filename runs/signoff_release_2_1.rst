@@ -121,3 +121,8 @@ What was not run or stands open
 - Fill and density are left to the chip, and the SRAMs are black boxes in DRC and LVS, as in release 2.0.
 - The run ``match_stall`` does not count at a release (see above).
 - The flag's coupling onto the clock trunks, above, is left as it is.
+- ``make signoff-selftest``, which ``make signoff`` does not run, was run after the release run on its
+  layouts. Every case failed as it should but one: the model check's fault ``pass_optimistic`` passed,
+  because release 2.0's hold guard leaves the true model's pass-through hold 18 ps under the netlist's, so
+  30 ps more slack stayed within the 20 ps bound. The fault is now set from the netlist's figure (a commit
+  after the release), and the self-test fails on it.

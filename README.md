@@ -27,7 +27,8 @@ Release 2.1 is commit b017cca, and the block to integrate is `dse_top_eco2`, ECO
 wrote their hand-off views, and gave SIGNOFF PASS with `signoff run --release` on `dse_lane` (30 checks),
 `dse_top` (31 checks, release 2.0 unchanged) and `dse_top_eco2` (32 checks); all 29 rows of the summary
 passed, in 40 min 42 s (`runs/signoff_release_2_1.rst`). Nothing stands in a pending list. Later commits
-change only documents and run records. Releases 2.0 (145d959), 1.1 (65265a6) and 1.0 (d7c27bc) stay signed
+change only documents, run records and one self-test of the timing model check, whose fault the hold guard
+of release 2.0 had put within bounds (`make signoff-selftest` passes every case again). Releases 2.0 (145d959), 1.1 (65265a6) and 1.0 (d7c27bc) stay signed
 off from their own commits (see Releases).
 
 What changed from release 2.0:
