@@ -39,3 +39,36 @@ ci-early-top: $(BUILD)/dse_top/synth/dse_top.v
 ci-early-eco:
 	$(MAKE) --no-print-directory eco-synth
 	signoff run signoff/$(notdir $(ECO)).toml -j $(THREADS) --early $(ECO)/synth/$(ECO_LEVEL).v --out $(SIGNOFF_CI)/$(ECO_NAME)-early
+
+# BENCH AT OTHER CLOCK PERIODS
+# The testbench takes its windows from the clk and reg_clk periods, so it must pass at the speed grade's 7.5 ns
+# and at 10 ns as well as at the released 8.333 ns. Each period gets copies of every level's design description
+# and configuration with only the clk period changed; the committed ones stay as they are. Coverage runs the
+# extra benches too. Outside CI.
+BENCH_PERIODS ?= 7.5 8.333 10
+BENCH_PERIOD_CHECKS ?= design,bench,coverage
+BENCH_PERIOD_LEVELS = dse_lane dse_top $(notdir $(ECO))
+BENCH_PERIOD_DIR := $(BUILD)/periods
+
+.PHONY: bench-periods
+bench-periods:
+	$(MAKE) --no-print-directory eco-src
+	@for period in $(BENCH_PERIODS); do \
+	    for level in $(BENCH_PERIOD_LEVELS); do \
+	        python3 scripts/bench/period_copy.py --config signoff/$$level.toml --period $$period \
+	            --out $(BENCH_PERIOD_DIR)/$$period/$$level || exit 1; \
+	    done; \
+	done
+	@failed=0; \
+	for period in $(BENCH_PERIODS); do \
+	    for level in $(BENCH_PERIOD_LEVELS); do \
+	        signoff run $(BENCH_PERIOD_DIR)/$$period/$$level/$$level.toml -j $(HALF_THREADS) \
+	            --only $(BENCH_PERIOD_CHECKS) --out $(BENCH_PERIOD_DIR)/$$period/$$level/signoff \
+	            > $(BENCH_PERIOD_DIR)/$$period/$$level/signoff.log 2>&1 & \
+	    done; \
+	    for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	    for level in $(BENCH_PERIOD_LEVELS); do \
+	        echo "$$period ns $$level: $$(tail -n 1 $(BENCH_PERIOD_DIR)/$$period/$$level/signoff.log)"; \
+	    done; \
+	done; \
+	test $$failed -eq 0
