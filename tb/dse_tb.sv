@@ -90,12 +90,14 @@ module dse_tb;
 
   // BENCH STATE
 
+  string test_list;
   string test_name;
   string case_dir;
   int seed;
   real period_ns;
   real reg_phase_ns;
   int errors;
+  int checks;
   bit checks_on;
 
   logic [31:0] main_random;
@@ -197,14 +199,22 @@ module dse_tb;
 
   // REPORTING
 
+  // counts one check and returns its failing condition
+  function automatic bit check(input bit failing);
+    checks = checks + 1;
+    return failing;
+  endfunction
+
+  // A failure ends the run with the test that it belongs to.
   task automatic finish_bench();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-      $fatal(1, "BENCH FAIL");
-    end
+    $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $fatal(1, "BENCH FAIL");
+  endtask
+
+  task automatic finish_test();
+    if (errors > 0)
+      finish_bench();
+    $display("BENCH PASS %s: %0d checks, ends at %.3f ns", test_name, checks, $realtime);
   endtask
 
   task automatic fail(input string message);
@@ -258,9 +268,9 @@ module dse_tb;
     end
     record_total = total;
     case_rules = rule_count / 8;
-    if ($isunknown(header[8]) || rule_count % 8 != 0 || case_rules < 8 || case_rules > 24 || rule_count > MAX_WRITES || table_count > MAX_WRITES
+    if (check($isunknown(header[8]) || rule_count % 8 != 0 || case_rules < 8 || case_rules > 24 || rule_count > MAX_WRITES || table_count > MAX_WRITES
         || word_count <= 0 || word_count > MAX_WORDS || word_count % 256 != 0
-        || total > MAX_RECORDS || free_state > 61 || header[0][31:26] != 0) begin
+        || total > MAX_RECORDS || free_state > 61 || header[0][31:26] != 0)) begin
       fail({"case ", name, " cannot be read"});
       finish_bench();
     end
@@ -269,8 +279,8 @@ module dse_tb;
     $readmemh({data, "_stream.hex"}, stream, 0, word_count - 1);
     if (total > 0)
       $readmemh({base, "_records.hex"}, records, 0, total - 1);
-    if ($isunknown(rule_writes[rule_count - 1]) || $isunknown(table_writes[table_count - 1])
-        || $isunknown(stream[word_count - 1]) || (total > 0 && $isunknown(records[total - 1]))) begin
+    if (check($isunknown(rule_writes[rule_count - 1]) || $isunknown(table_writes[table_count - 1])
+        || $isunknown(stream[word_count - 1]) || (total > 0 && $isunknown(records[total - 1])))) begin
       fail({"case ", name, " is incomplete"});
       finish_bench();
     end
@@ -307,7 +317,7 @@ module dse_tb;
       if (reg_ack === 1'b1)
         break;
       waited++;
-      if (waited > ACCESS_TIMEOUT) begin
+      if (check(waited > ACCESS_TIMEOUT)) begin
         fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
         finish_bench();
       end
@@ -327,7 +337,7 @@ module dse_tb;
         break;
       end
       waited++;
-      if (waited > ACCESS_TIMEOUT) begin
+      if (check(waited > ACCESS_TIMEOUT)) begin
         fail($sformatf("reg_ack stays high after %s of %h", write ? "write" : "read", address));
         finish_bench();
       end
@@ -339,14 +349,14 @@ module dse_tb;
     logic [31:0] unused;
     bit done;
     reg_access(1'b1, address, data, unused, done);
-    if (!done)
+    if (check(!done))
       fail($sformatf("write of %h cut by a reset", address));
   endtask
 
   task automatic reg_read_word(input logic [15:0] address, output logic [31:0] data);
     bit done;
     reg_access(1'b0, address, '0, data, done);
-    if (!done)
+    if (check(!done))
       fail($sformatf("read of %h cut by a reset", address));
   endtask
 
@@ -354,7 +364,7 @@ module dse_tb;
                             input logic [31:0] mask = '1);
     logic [31:0] data;
     reg_read_word(address, data);
-    if ((data & mask) !== (expected & mask))
+    if (check((data & mask) !== (expected & mask)))
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
 
@@ -403,7 +413,7 @@ module dse_tb;
   task automatic load_rules();
     int needed;
     note_live(0, -1);
-    if (case_rules != 8 && case_rules != rules) begin
+    if (check(case_rules != 8 && case_rules != rules)) begin
       fail($sformatf("case %s has %0d rules an expression, RULES is %0d", case_name, case_rules,
                      rules));
       finish_bench();
@@ -472,7 +482,7 @@ module dse_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_read_word(REG_PARAMS, params);
     rules = int'(params[7:0]);
-    if (rules < 8 || rules > 24 || params[11:8] != 4 || params[15:12] != 4)
+    if (check(rules < 8 || rules > 24 || params[11:8] != 4 || params[15:12] != 4))
       fail($sformatf("PARAMS reads %h", params));
   endtask
 
@@ -595,8 +605,9 @@ module dse_tb;
   int pass_samples;
 
   always @(posedge clk) begin : pass_check
-    if (checks_on && pass_samples >= 2 && pass_out !== pass_delay2)
-      fail($sformatf("pass_out %h, pass_in two cycles earlier %h", pass_out, pass_delay2));
+    if (checks_on && pass_samples >= 2)
+      if (check(pass_out !== pass_delay2))
+        fail($sformatf("pass_out %h, pass_in two cycles earlier %h", pass_out, pass_delay2));
     pass_delay2 <= pass_delay1;
     pass_delay1 <= pass_in;
     if (pass_samples < 2)
@@ -617,16 +628,16 @@ module dse_tb;
     // a reset acts at the second edge after rst_n falls
     quiet = core_low_edges >= 2 || started_epoch != core_reset_epoch;
     if (checks_on) begin
-      if ($isunknown({mem_ready, match_valid}))
+      if (check($isunknown({mem_ready, match_valid})))
         fail($sformatf("unknown mem_ready %b or match_valid %b", mem_ready, match_valid));
-      if (quiet && mem_ready === 1'b1)
+      if (check(quiet && mem_ready === 1'b1))
         fail("mem_ready raised during core reset or before START");
-      if (quiet && match_valid === 1'b1)
+      if (check(quiet && match_valid === 1'b1))
         fail("match_valid raised during core reset or before START");
-      if (rst_n && core_low_edges == 0 && last_valid_stalled
-          && (match_valid !== 1'b1 || match_data !== last_match_data))
+      if (check(rst_n && core_low_edges == 0 && last_valid_stalled
+          && (match_valid !== 1'b1 || match_data !== last_match_data)))
         fail($sformatf("record %h withdrawn while match_ready was low", last_match_data));
-      if (match_valid === 1'b1 && $isunknown(match_data))
+      if (check(match_valid === 1'b1 && $isunknown(match_data)))
         fail("unknown match_data");
     end
 
@@ -635,7 +646,7 @@ module dse_tb;
       records_received = records_received + 1;
       segment = match_data[63:38];
       lane = int'((segment - first_segment) & 26'd3);
-      if (stream_epoch != core_reset_epoch) begin
+      if (check(stream_epoch != core_reset_epoch)) begin
         fail($sformatf("record %h while no stream runs", match_data));
       end else if (window_on) begin
         if (window_transfers < MAX_RECORDS) begin
@@ -643,12 +654,12 @@ module dse_tb;
           window_time[window_transfers] = $realtime;
         end
         window_transfers = window_transfers + 1;
-      end else if (lane_next[lane] >= lane_count[lane]) begin
+      end else if (check(lane_next[lane] >= lane_count[lane])) begin
         fail($sformatf("record %h beyond the %0d expected for lane %0d", match_data,
                        lane_count[lane], lane));
       end else begin
         index = lane_base[lane] + lane_next[lane];
-        if (match_data !== records[index])
+        if (check(match_data !== records[index]))
           fail($sformatf("lane %0d record %0d is %h, expected %h", lane, lane_next[lane],
                          match_data, records[index]));
         lane_next[lane] = lane_next[lane] + 1;
@@ -678,21 +689,21 @@ module dse_tb;
     bit in_reset;
     in_reset = reg_low_edges >= 2;
     if (checks_on) begin
-      if ($isunknown(reg_ack))
+      if (check($isunknown(reg_ack)))
         fail("unknown reg_ack");
-      if (in_reset && reg_ack === 1'b1)
+      if (check(in_reset && reg_ack === 1'b1))
         fail("reg_ack raised during register port reset");
-      if (!in_reset && request_epoch != reg_reset_epoch && reg_ack === 1'b1)
+      if (check(!in_reset && request_epoch != reg_reset_epoch && reg_ack === 1'b1))
         fail("reg_ack raised after a register port reset with no request");
       if (reg_rst_n && reg_low_edges == 0) begin
-        if (!last_ack && reg_ack === 1'b1 && !last_req)
+        if (check(!last_ack && reg_ack === 1'b1 && !last_req))
           fail("reg_ack raised without reg_req");
-        if (last_ack && reg_ack === 1'b0 && last_req)
+        if (check(last_ack && reg_ack === 1'b0 && last_req))
           fail("reg_ack dropped while reg_req was high");
-        if (last_ack && reg_ack === 1'b1 && !last_write && reg_rdata !== last_rdata)
+        if (check(last_ack && reg_ack === 1'b1 && !last_write && reg_rdata !== last_rdata))
           fail("reg_rdata changed while reg_ack was high");
       end
-      if (reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata))
+      if (check(reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata)))
         fail("unknown reg_rdata");
     end
     last_req <= reg_req;
@@ -712,8 +723,12 @@ module dse_tb;
 
   // WATCHDOG
 
-  initial begin
-    #(WATCHDOG_NS);
+  // Each test moves the end on from its own start.
+  realtime watchdog_end = WATCHDOG_NS;
+
+  initial begin : watchdog
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     fail("watchdog expired");
     finish_bench();
   end
@@ -774,10 +789,11 @@ module dse_tb;
     logic [31:0] status;
     for (int poll = 0; poll < 64; poll++) begin
       reg_read_word(REG_STATUS, status);
-      if (status[1])
-        return;
+      if (status[1] === 1'b1)
+        break;
     end
-    fail($sformatf("STATUS %h never shows IDLE", status));
+    if (check(status[1] !== 1'b1))
+      fail($sformatf("STATUS %h never shows IDLE", status));
   endtask
 
   task automatic finish_stream(input bit check_holds = 1'b1);
@@ -786,7 +802,7 @@ module dse_tb;
     limit = cycle + 4 * longint'(word_count) + 20000;
     while ((source_index < word_count || lanes_done() < 4) && cycle < limit)
       @(negedge clk);
-    if (cycle >= limit) begin
+    if (check(cycle >= limit)) begin
       fail($sformatf("%s: %0d of %0d words taken, records per lane %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
                      case_name, source_index, word_count, lane_next[0], lane_count[0],
                      lane_next[1], lane_count[1], lane_next[2], lane_count[2], lane_next[3],
@@ -826,7 +842,7 @@ module dse_tb;
       $display("FIGURE new_symbols_per_cycle %.4f", rate);
     else
       $display("%s: new symbols per cycle %.4f", label, rate);
-    if (rate < REQUIRED_RATE)
+    if (check(rate < REQUIRED_RATE))
       fail($sformatf("%s: %.4f new symbols per cycle, below %.2f", label, rate, REQUIRED_RATE));
   endtask
 
@@ -896,12 +912,12 @@ module dse_tb;
 
       cut = kind != RESET_CORE && !done;
       cuts = cuts + int'(cut);
-      if (!write && !cut && data !== current)
+      if (check(!write && !cut && data !== current))
         fail($sformatf("read of %h in reset sweep step %0d returned %h, expected %h",
                        target, step, data, current));
       reg_read_word(target | 16'(lane << 12), data);
       expected = write ? new_value : current;
-      if (data !== expected && !(cut && data === current))
+      if (check(data !== expected && !(cut && data === current)))
         fail($sformatf("%s sweep step %0d left %h at %h, expected %h", label, step, data, target,
                        expected));
       current = data;
@@ -963,7 +979,7 @@ module dse_tb;
       if (traffic_random[0]) begin
         address = table_writes[index][47:32] | 16'(traffic_random[31:30] << 12);
         reg_access(1'b0, address, '0, data, done);
-        if (done && data !== table_writes[index][31:0])
+        if (check(done && data !== table_writes[index][31:0]))
           fail($sformatf("read of %h returned %h during random traffic", address, data));
       end else begin
         address = table_address(int'(traffic_random[31:30]), 62 * 8 + int'(traffic_random[29:27]),
@@ -1064,7 +1080,7 @@ module dse_tb;
         reg_access(1'b0, table_writes[1][47:32] | 16'h1000, '0, data, done);
       end
     join
-    if (!done || data !== table_writes[1][31:0] || ack_seen < core_release)
+    if (check(!done || data !== table_writes[1][31:0] || ack_seen < core_release))
       fail($sformatf("read during core reset acknowledged at %.3f ns with %h, reset ended at %.3f ns",
                      ack_seen, data, core_release));
 
@@ -1152,7 +1168,7 @@ module dse_tb;
     repeat (1200) @(negedge clk);
     ready_mode = READY_BURSTS;
     finish_stream();
-    if (holds == 0)
+    if (check(holds == 0))
       fail("match_ready low never held the memory stream");
   endtask
 
@@ -1280,7 +1296,7 @@ module dse_tb;
     limit = cycle + 4 * longint'(word_count) + 4000;
     while ((fall ? fall_cycle < 0 : words_accepted < words) && cycle < limit)
       @(negedge clk);
-    if (cycle >= limit) begin
+    if (check(cycle >= limit)) begin
       fail($sformatf("%s: %s never came, %0d words taken", label,
                      fall ? "a memory stream hold" : $sformatf("word %0d", words), words_accepted));
       finish_bench();
@@ -1288,9 +1304,9 @@ module dse_tb;
   endtask
 
   task automatic check_resume(input string label, input int probe_expected);
-    if (ready_cycle < 0 || probe_cycle < 0)
+    if (check(ready_cycle < 0 || probe_cycle < 0))
       fail($sformatf("%s: match_ready at %0d, probe record at %0d", label, ready_cycle, probe_cycle));
-    else if (probe_cycle - ready_cycle != probe_expected)
+    else if (check(probe_cycle - ready_cycle != probe_expected))
       fail($sformatf("%s: probe record %0d cycles after match_ready rose, expected %0d", label,
                      probe_cycle - ready_cycle, probe_expected));
     else
@@ -1317,9 +1333,9 @@ module dse_tb;
     stall_watch = 1'b0;
     check_resume("stall_a", HELD_STEP_DELAY + 2 * 4 * (30 - 18) + RECORD_DELAY);
     expected_rise = HELD_STEP_DELAY + 2 * (255 - 75) - READ_LEAD + SLOT_READY_DELAY;
-    if (rise_cycle < 0)
+    if (check(rise_cycle < 0))
       fail("stall_a: mem_ready never rose");
-    else if (rise_cycle - ready_cycle != expected_rise)
+    else if (check(rise_cycle - ready_cycle != expected_rise))
       fail($sformatf("stall_a: mem_ready rose %0d cycles after match_ready, expected %0d",
                      rise_cycle - ready_cycle, expected_rise));
     else
@@ -1439,7 +1455,7 @@ module dse_tb;
       begin
         repeat (IDLE_WORD_EDGE - 1) @(posedge reg_clk);
         reg_read_word(REG_STATUS, status);
-        if (status[1:0] !== 2'b01)
+        if (check(status[1:0] !== 2'b01))
           fail($sformatf("STATUS %h at offset %0d after the last word of a segment pair",
                          status, offset));
       end
@@ -1447,7 +1463,7 @@ module dse_tb;
     while ($realtime < anchor + (IDLE_RECORD_EDGE - 1) * REG_PERIOD_NS - 1.0)
       @(posedge reg_clk);
     reg_read_word(REG_STATUS, status);
-    if (status[1:0] !== 2'b01)
+    if (check(status[1:0] !== 2'b01))
       fail($sformatf("STATUS %h at offset %0d after the last records of a segment pair", status,
                      offset));
 
@@ -1457,7 +1473,7 @@ module dse_tb;
       for (int index = 0; index < lane_count[lane]; index++)
         if (records[lane_base[lane] + index][63:38] == first_segment + 26'(lane))
           expected[lane]++;
-      if (lane_next[lane] != expected[lane])
+      if (check(lane_next[lane] != expected[lane]))
         fail($sformatf("lane %0d sent %0d records for one segment, expected %0d", lane,
                        lane_next[lane], expected[lane]));
     end
@@ -1477,7 +1493,7 @@ module dse_tb;
     reg_write_word(REG_SEG_START, 32'(first_segment));
     offer_stream(word_count, 0);
     repeat (64) @(negedge clk);
-    if (source_index != 0)
+    if (check(source_index != 0))
       fail("memory word taken before START");
     arm_scoreboard();
     started_epoch = core_reset_epoch;
@@ -1576,7 +1592,7 @@ module dse_tb;
       case_count[lane] = lane_count[lane];
     end
     lines = enable_count * case_total;
-    if (enable_count == 0 || lines > MAX_MASKED) begin
+    if (check(enable_count == 0 || lines > MAX_MASKED)) begin
       fail({"masks of case ", name, " cannot be read"});
       finish_bench();
     end
@@ -1588,7 +1604,7 @@ module dse_tb;
     for (int block = 0; block < enable_count; block++)
       for (int i = 0; i < case_total; i++) begin
         entry = masked[block * case_total + i];
-        if (entry[63:32] !== records[i][63:32] || (entry[31:0] & ~records[i][31:0]) != 0) begin
+        if (check(entry[63:32] !== records[i][63:32] || (entry[31:0] & ~records[i][31:0]) != 0)) begin
           fail($sformatf("masked record %0d under %h of case %s is %h, the case holds %h", i,
                          enables[block], name, entry, records[i]));
           finish_bench();
@@ -1609,7 +1625,7 @@ module dse_tb;
     int total;
     logic [64:0] entry;
     block = enable_block(value);
-    if (block < 0) begin
+    if (check(block < 0)) begin
       fail($sformatf("case %s has no records masked under %h", case_name, value));
       finish_bench();
     end
@@ -1655,9 +1671,9 @@ module dse_tb;
     write_enable(4'h0);
     expect_enabled(4'h0, dropped);
     for (int i = 0; i < record_total; i++)
-      if (records[i][61:0] != 0)
+      if (check(records[i][61:0] != 0))
         fail($sformatf("case %s gives %h with every expression disabled", case_name, records[i]));
-    if (record_total == 0)
+    if (check(record_total == 0))
       fail($sformatf("case %s holds no heartbeat", case_name));
     start_stream(0);
     finish_stream();
@@ -1690,7 +1706,7 @@ module dse_tb;
     bit performed;
     int block;
     block = enable_block(value);
-    if (block < 0) begin
+    if (check(block < 0)) begin
       fail($sformatf("case %s has no records masked under %h", case_name, value));
       finish_bench();
     end
@@ -1712,7 +1728,7 @@ module dse_tb;
         ack = ack_rise;
       if (data === 32'(value))
         performed = 1'b1;
-      else if (done || data !== enables[window_block[window_writes - 1]])
+      else if (check(done || data !== enables[window_block[window_writes - 1]]))
         fail($sformatf("EXPR_ENABLE reads %h after a write of %h cut by reg_rst_n", data, value));
     end
     if (performed) begin
@@ -1748,7 +1764,7 @@ module dse_tb;
       after_ack[write] = 0;
     dropped = 0;
     late = 0;
-    if (window_transfers > MAX_RECORDS) begin
+    if (check(window_transfers > MAX_RECORDS)) begin
       fail($sformatf("%0d records, more than the bench holds", window_transfers));
       return;
     end
@@ -1773,13 +1789,13 @@ module dse_tb;
       index = next[lane];
       while (index < last && masked[index][63:32] !== data[63:32])
         index++;
-      if (index >= last) begin
+      if (check(index >= last)) begin
         fail($sformatf("record %h unexpected, repeated or out of order in lane %0d", data, lane));
         continue;
       end
       while (next[lane] < index) begin
         found = window_value(next[lane], lowest[lane], newest, 1'b0, '0);
-        if (found < 0)
+        if (check(found < 0))
           fail($sformatf("lane %0d lost %h, which writes %0d to %0d send", lane,
                          masked[next[lane]][63:0], lowest[lane], newest));
         else
@@ -1790,7 +1806,7 @@ module dse_tb;
       if (lowest[lane] > first)
         first = lowest[lane];
       found = window_value(index, first, newest, 1'b1, data);
-      if (found < 0) begin
+      if (check(found < 0)) begin
         fail($sformatf("record %h at %.3f ns fits no value from write %0d to %0d", data,
                        window_time[transfer], first, newest));
       end else begin
@@ -1803,7 +1819,7 @@ module dse_tb;
     for (int l = 0; l < 4; l++)
       while (next[l] < case_base[l] + case_count[l]) begin
         found = window_value(next[l], lowest[l], window_writes - 1, 1'b0, '0);
-        if (found < 0)
+        if (check(found < 0))
           fail($sformatf("lane %0d lost %h at the end of the stream", l, masked[next[l]][63:0]));
         else
           lowest[l] = found;
@@ -1850,7 +1866,7 @@ module dse_tb;
     limit = cycle + 4 * longint'(word_count) + 20000;
     while (source_index < word_count && cycle < limit)
       @(negedge clk);
-    if (cycle >= limit)
+    if (check(cycle >= limit))
       fail($sformatf("%s: %0d of %0d words taken", case_name, source_index, word_count));
     repeat (400) @(negedge clk);
     wait_idle();
@@ -1954,7 +1970,7 @@ module dse_tb;
       endcase
       cuts += int'(!done);
       written += int'(data === 32'(value));
-      if (data !== expected && !(kind == RESET_REG && !done && data === 32'(current)))
+      if (check(data !== expected && !(kind == RESET_REG && !done && data === 32'(current))))
         fail($sformatf("%s at step %0d of a write of %h left EXPR_ENABLE at %h, expected %h", label,
                        step, value, data, expected));
       current = data[3:0];
@@ -2026,7 +2042,7 @@ module dse_tb;
     repeat (WINDOW_CYCLES) @(negedge clk);
     rate = real'(words_accepted - first) * 4.0 * 480.0 / 512.0 / real'(WINDOW_CYCLES);
     $display("FIGURE masked_new_symbols_per_cycle %.4f", rate);
-    if (rate < REQUIRED_RATE) begin
+    if (check(rate < REQUIRED_RATE)) begin
       errors = errors + 1;
       $error("expr_enable: %.4f new symbols per cycle with expression 0 disabled, below %.2f", rate,
              REQUIRED_RATE);
@@ -2110,7 +2126,7 @@ module dse_tb;
         field = i % 2;
         reg_read_word(rule_address(expression, index, field, lane), data);
         expected = rule_pattern(expression, index, field, second) & rule_read_mask(field);
-        if (data !== expected)
+        if (check(data !== expected))
           fail($sformatf("lane %0d rule %0d of expression %0d field %0d reads %h, expected %h (mask %h)",
                          lane, index, expression, field, data, expected, rule_read_mask(field)));
       end
@@ -2192,7 +2208,7 @@ module dse_tb;
     logic [63:0] word;
     ready_mode = READY_NEVER;
     repeat (1500) @(negedge clk);
-    if (mem_ready !== 1'b0)
+    if (check(mem_ready !== 1'b0))
       fail("rule_classes: the lanes did not hold with match_ready low");
     word = decode_word(0, 7);
     for (int lane = 0; lane < 4; lane++)
@@ -2219,7 +2235,7 @@ module dse_tb;
         family = family ^ (index & 1);
       size[family]++;
     end
-    if (size[0] > FREE_SLOT || size[1] > FREE_SLOT) begin
+    if (check(size[0] > FREE_SLOT || size[1] > FREE_SLOT)) begin
       fail($sformatf("rule_classes: split %0d gives families of %0d and %0d rules", split, size[0],
                      size[1]));
       finish_bench();
@@ -2281,7 +2297,7 @@ module dse_tb;
     base = 26'h0A0_0000 + 26'(16 * split);
     first_segment = base;
     word_count = 256 * PROBE_SEGMENTS / 2;
-    if (probe_count > PROBE_SEGMENTS / 4 * PROBE_GROUPS * 2) begin
+    if (check(probe_count > PROBE_SEGMENTS / 4 * PROBE_GROUPS * 2)) begin
       fail($sformatf("rule_classes: %0d probes do not fit", probe_count));
       finish_bench();
     end
@@ -2351,99 +2367,18 @@ module dse_tb;
     end
   endtask
 
-  // MAIN
+  // TESTS
 
-  initial begin : main
-    errors = 0;
-    checks_on = 1'b0;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    mem_valid = 1'b0;
-    mem_data = '0;
-    match_ready = 1'b0;
-    pass_in = '0;
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "random", "dense", "table_access", "reset_core", "reset_reg", "reset_both",
+      "backpressure", "start", "heartbeat", "stall_resume", "expr_enable", "rule_registers",
+      "rule_classes": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
 
-    source_on = 1'b0;
-    source_restart = 1'b0;
-    source_index = 0;
-    source_end = 0;
-    source_gap = 0;
-    words_accepted = 0;
-    count_holds = 1'b0;
-    holds = 0;
-    ready_mode = READY_ALWAYS;
-    burst_left = 0;
-    stream_epoch = -1;
-    records_received = 0;
-    core_low_edges = 0;
-    core_reset_epoch = 0;
-    started_epoch = -1;
-    reg_low_edges = 0;
-    reg_reset_epoch = 0;
-    request_epoch = 0;
-    half_toggle = 1'b0;
-    stall_watch = 1'b0;
-    stall_cycle = 0;
-    traffic_on = 1'b0;
-    traffic_count = 0;
-    window_on = 1'b0;
-    window_transfers = 0;
-    window_writes = 0;
-    enable_count = 0;
-    case_total = 0;
-    request_rise = 0.0;
-    ack_rise = 0.0;
-    pass_samples = 0;
-    last_valid_stalled = 1'b0;
-    last_match_data = '0;
-    last_req = 1'b0;
-    last_ack = 1'b0;
-    last_write = 1'b0;
-    last_rdata = '0;
-    rules = 8;
-    case_rules = 8;
-    for (int expression = 0; expression < 4; expression++) begin
-      for (int rule = 0; rule < 32; rule++)
-        rule_slot[expression][rule] = rule;
-      for (int index = 0; index < 32; index++)
-        slot_live[expression][index] = 1'b0;
-    end
-    live_epoch = 0;
-    host_edge = -1.0;
-    ack_seen = 0.0;
-    core_release = 0.0;
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_next[lane] = 0;
-      lane_count[lane] = 0;
-      lane_base[lane] = 0;
-    end
-
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 8.333;
-    if (!$value$plusargs("cases=%s", case_dir))
-      case_dir = "tests/cases";
-    main_random = advance(32'h9E37_79B9 ^ 32'(seed));
-    source_random = advance(main_random ^ 32'h0000_5EED);
-    sink_random = advance(main_random ^ 32'h00AB_0000);
-    pass_random = advance(main_random ^ 32'h0C00_0000);
-    traffic_random = advance(main_random ^ 32'h7000_0003);
-    reg_phase_ns = 1.37 + 20.0 * fraction();
-    $display("dse_tb: test %s, seed %0d, clk %.3f ns, reg_clk 25 ns from %.3f ns",
-             test_name, seed, period_ns, reg_phase_ns);
-
-    run_clocks();
-    power_on();
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "random": run_random();
@@ -2461,7 +2396,138 @@ module dse_tb;
       "rule_classes": run_rule_classes();
       default: fail({"no run named ", test_name});
     endcase
-    finish_bench();
+  endtask
+
+  // The bench state that a test starts from. Reset epochs, cycle counts, the monitors'
+  // history and the random generators run on from the test before.
+  task automatic begin_test();
+    errors = 0;
+    checks = 0;
+    checks_on = 1'b0;
+    watchdog_end = $realtime + WATCHDOG_NS;
+
+    source_on = 1'b0;
+    source_restart = 1'b0;
+    source_index = 0;
+    source_end = 0;
+    source_gap = 0;
+    words_accepted = 0;
+    count_holds = 1'b0;
+    holds = 0;
+    ready_mode = READY_ALWAYS;
+    burst_left = 0;
+    stream_epoch = -1;
+    started_epoch = -1;
+    records_received = 0;
+    half_toggle = 1'b0;
+    stall_watch = 1'b0;
+    traffic_on = 1'b0;
+    traffic_count = 0;
+    window_on = 1'b0;
+    window_transfers = 0;
+    window_writes = 0;
+    enable_count = 0;
+    case_total = 0;
+    rules = 8;
+    case_rules = 8;
+    for (int expression = 0; expression < 4; expression++) begin
+      for (int rule = 0; rule < 32; rule++)
+        rule_slot[expression][rule] = rule;
+      for (int index = 0; index < 32; index++)
+        slot_live[expression][index] = 1'b0;
+    end
+    host_edge = -1.0;
+    ack_seen = 0.0;
+    core_release = 0.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_next[lane] = 0;
+      lane_count[lane] = 0;
+      lane_base[lane] = 0;
+    end
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    string tests [$];
+    int first;
+
+    errors = 0;
+    checks = 0;
+    checks_on = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    mem_valid = 1'b0;
+    mem_data = '0;
+    match_ready = 1'b0;
+    pass_in = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    core_low_edges = 0;
+    core_reset_epoch = 0;
+    reg_low_edges = 0;
+    reg_reset_epoch = 0;
+    request_epoch = 0;
+    live_epoch = 0;
+    stall_cycle = 0;
+    request_rise = 0.0;
+    ack_rise = 0.0;
+    pass_samples = 0;
+    last_valid_stalled = 1'b0;
+    last_match_data = '0;
+    last_req = 1'b0;
+    last_ack = 1'b0;
+    last_write = 1'b0;
+    last_rdata = '0;
+
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    main_random = advance(32'h9E37_79B9 ^ 32'(seed));
+    source_random = advance(main_random ^ 32'h0000_5EED);
+    sink_random = advance(main_random ^ 32'h00AB_0000);
+    pass_random = advance(main_random ^ 32'h0C00_0000);
+    traffic_random = advance(main_random ^ 32'h7000_0003);
+    reg_phase_ns = 1.37 + 20.0 * fraction();
+    $display("dse_tb: test %s, seed %0d, clk %.3f ns, reg_clk 25 ns from %.3f ns",
+             test_list, seed, period_ns, reg_phase_ns);
+
+    // tests in the order given, each checked by name before any runs
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (check(!known_test(test_name))) begin
+        fail($sformatf("no run named \"%s\" in %s", test_name, test_list));
+        finish_bench();
+      end
+    end
+
+    run_clocks();
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      begin_test();
+      power_on();
+      run_test();
+      finish_test();
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

@@ -10,7 +10,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
    localparam logic [31:0] ENABLE_RESET = 32'h0000_000F;
  
    // TIMING
-@@ -1050,7 +1050,7 @@
+@@ -1066,7 +1066,7 @@
      #(fraction() * period_ns);
      core_reset_pulse();
      reg_expect(table_writes[0][47:32] | 16'h3000, table_writes[0][31:0]);
@@ -19,7 +19,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
      reg_expect(REG_SEG_START, 32'h0);
      reg_expect(REG_WORD_COUNT, 32'h0);
      check_rules_cleared();
-@@ -1129,7 +1129,7 @@
+@@ -1145,7 +1145,7 @@
        while (reg_rst_n !== 1'b1)
          @(posedge reg_clk);
        check_table_entry(pick(table_count), pick(4));
@@ -28,7 +28,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
        check_rules_cleared();
        check_tables(4);
        load_rules();
-@@ -1502,7 +1502,7 @@
+@@ -1518,7 +1518,7 @@
      // restart after the drain, with the SEG_START written during the last stream
      load_case("start_b");
      start_stream(0, 1'b0);
@@ -37,7 +37,24 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
  
      // a drained stream goes on at the next pair without a new START
      resume_stream(2 * 256);
-@@ -2351,6 +2351,246 @@
+@@ -2373,7 +2373,7 @@
+     case (name)
+       "workload", "random", "dense", "table_access", "reset_core", "reset_reg", "reset_both",
+       "backpressure", "start", "heartbeat", "stall_resume", "expr_enable", "rule_registers",
+-      "rule_classes": return 1'b1;
++      "rule_classes", "match_stall": return 1'b1;
+       default: return 1'b0;
+     endcase
+   endfunction
+@@ -2394,6 +2394,7 @@
+       "expr_enable": run_expr_enable();
+       "rule_registers": run_rule_registers();
+       "rule_classes": run_rule_classes();
++      "match_stall": run_match_stall();
+       default: fail({"no run named ", test_name});
+     endcase
+   endtask
+@@ -2446,6 +2447,252 @@
      end
    endtask
  
@@ -51,12 +68,12 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +  int stall_cycles = 0;
 +  realtime stall_end = 0.0;
 +  realtime trial_edge = 0.0;
-+  int trial_early = 0;
-+  int trial_late = 0;
-+  int trial_between = 0;
-+  int trial_reported = 0;
-+  realtime early_margin = 1.0e9;                     // closest stall end before a read's sample
-+  realtime late_margin = 1.0e9;                      // closest stall start after a read's reg_ack
++  int trial_early;
++  int trial_late;
++  int trial_between;
++  int trial_reported;
++  realtime early_margin;                             // closest stall end before a read's sample
++  realtime late_margin;                              // closest stall start after a read's reg_ack
 +
 +  // cycles with match_valid 1 and match_ready 0, and the end of the last one
 +  always @(posedge clk) begin : stall_count
@@ -71,7 +88,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +    limit = cycle + TRIAL_LIMIT;
 +    while (match_valid !== 1'b1 && cycle < limit)
 +      @(negedge clk);
-+    if (match_valid !== 1'b1) begin
++    if (check(match_valid !== 1'b1)) begin
 +      fail($sformatf("%s: no record within %0d cycles", label, TRIAL_LIMIT));
 +      finish_bench();
 +    end
@@ -103,12 +120,12 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +    limit = cycle + 4 * longint'(word_count) + TRIAL_LIMIT;
 +    while ((source_index < word_count || lanes_done() < 4) && cycle < limit)
 +      @(negedge clk);
-+    if (cycle >= limit)
++    if (check(cycle >= limit))
 +      fail($sformatf("%s: %0d of %0d words taken, %0d records", label, source_index, word_count,
 +                     records_received));
 +    wait_idle();
 +    reg_expect(REG_STATUS, status);
-+    if (stall_cycles != stalls)
++    if (check(stall_cycles != stalls))
 +      fail($sformatf("%s: %0d stall cycles, expected %0d", label, stall_cycles, stalls));
 +  endtask
 +
@@ -142,26 +159,26 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +    limit = cycle + 4 * longint'(word_count) + TRIAL_LIMIT;
 +    while (source_index < end_word && cycle < limit)
 +      @(negedge clk);
-+    if (stall_cycles != stalls + 1)
++    if (check(stall_cycles != stalls + 1))
 +      fail($sformatf("%s: %0d stall cycles, expected one", label, stall_cycles - stalls));
 +
 +    // window of the read
 +    if (lead >= 0) begin
 +      stall_begin = stall_end - period_ns;
-+      if ((status & 32'hFFFF_FFF5) !== 32'h1)
++      if (check((status & 32'hFFFF_FFF5) !== 32'h1))
 +        fail($sformatf("%s: STATUS %h during a stream", label, status));
 +      if (stall_end < sampled) begin
 +        trial_early++;
 +        if (sampled - stall_end < early_margin)
 +          early_margin = sampled - stall_end;
-+        if (!status[3])
++        if (check(!status[3]))
 +          fail($sformatf("%s: stall cycle ended at %.3f ns, reg_req sampled at %.3f ns, STATUS %h",
 +                         label, stall_end, sampled, status));
 +      end else if (stall_begin > acknowledged) begin
 +        trial_late++;
 +        if (stall_begin - acknowledged < late_margin)
 +          late_margin = stall_begin - acknowledged;
-+        if (status[3])
++        if (check(status[3]))
 +          fail($sformatf("%s: stall cycle began at %.3f ns, reg_ack rose at %.3f ns, STATUS %h",
 +                         label, stall_begin, acknowledged, status));
 +      end else begin
@@ -179,6 +196,12 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +  // so that reads begin both after the stall and before it.
 +  task automatic stall_window();
 +    int base;
++    trial_early = 0;
++    trial_late = 0;
++    trial_between = 0;
++    trial_reported = 0;
++    early_margin = 1.0e9;
++    late_margin = 1.0e9;
 +    clear_marks();
 +    marked[0][0] = 1'b1;
 +    build_stall_case("stall window", STALL_SEGMENT, 1);
@@ -188,7 +211,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +      for (int shift = 0; shift < TRIAL_SHIFTS; shift++)
 +        stall_trial($sformatf("stall window, lead %0d, shift %0d", lead, shift), shift, lead,
 +                    word_count);
-+    if (trial_early == 0 || trial_late == 0)
++    if (check(trial_early == 0 || trial_late == 0))
 +      fail($sformatf("stall window: %0d reads after the stall and %0d before it", trial_early,
 +                     trial_late));
 +    $display("match_stall: %0d reads after a single stall cycle, %0d before it, %0d within the window (%0d reported)",
@@ -265,7 +288,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +    join
 +    finish_stream();
 +    reg_expect(REG_STATUS, 32'h3);
-+    if (stall_cycles != stalls)
++    if (check(stall_cycles != stalls))
 +      fail($sformatf("match_stall: %0d stall cycles with match_ready high", stall_cycles - stalls));
 +  endtask
 +
@@ -284,11 +307,3 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
    // MAIN
  
    initial begin : main
-@@ -2459,6 +2699,7 @@
-       "expr_enable": run_expr_enable();
-       "rule_registers": run_rule_registers();
-       "rule_classes": run_rule_classes();
-+      "match_stall": run_match_stall();
-       default: fail({"no run named ", test_name});
-     endcase
-     finish_bench();
