@@ -2367,13 +2367,180 @@ module dse_tb;
     end
   endtask
 
+  // HEARTBEAT BITS
+
+  localparam int HEARTBEAT_FIRST_MARK = 4;          // marked groups of the target segment
+  localparam int HEARTBEAT_LAST_MARK = 15;
+  localparam int HEARTBEAT_PROBE_GROUP = 24;
+  localparam int HEARTBEAT_LANE_ENTRIES = 12;       // four record buffer entries and a queue of eight
+  localparam int HEARTBEAT_SETTLE = 200;            // clk cycles from the last word to match_ready, 65 past the hold
+
+  int heartbeat_held_group;
+
+  // The merge drops a record with no flag unless its own compare finds a heartbeat, so a
+  // wrong heartbeat from a lane never reaches the match stream. It takes one of the lane's
+  // record buffer entries instead, and this case turns that into a hold one group early.
+  // The target lane gets the target segment as its second one, with match_ready low from
+  // the START. Heartbeats of earlier segments and marks at the end of the lane's first
+  // segment fill the match stream and skid registers, and the marks of the target segment
+  // then fill the lane's buffers and queue.
+  task automatic build_heartbeat_case(input int lane, input logic [25:0] target);
+    logic [25:0] number;
+    logic [15:0] symbol [2];
+    logic [31:0] flags;
+    int segments;
+    int segment;
+    int waiting;
+    int total;
+    int taken;
+    case_name = $sformatf("heartbeat_bits lane %0d segment %h", lane, target);
+    first_segment = target - 26'(4 + lane);
+    segments = lane < 2 ? 6 : 8;
+    word_count = 128 * segments;
+
+    // marks
+    clear_marks();
+    waiting = 0;
+    for (int s = 0; s < 4 + lane; s++) begin
+      number = first_segment + 26'(s);
+      if (number[23:0] == 24'd0)
+        waiting++;
+    end
+    for (int group = 62 + waiting; group < 64; group++)
+      marked[lane][group] = 1'b1;
+    for (int group = HEARTBEAT_FIRST_MARK; group <= HEARTBEAT_LAST_MARK; group++)
+      marked[4 + lane][group] = 1'b1;
+    marked[4 + lane][HEARTBEAT_PROBE_GROUP] = 1'b1;
+    for (int s = 1; s < segments; s++)
+      for (int group = 0; group < 4; group++)
+        marked[s][group] = marked[s - 1][60 + group];
+
+    // stream
+    for (int word = 0; word < word_count; word++)
+      for (int half = 0; half < 2; half++) begin
+        segment = 2 * (word / 256) + half;
+        symbol[half] = (word % 4 == 0 && marked[segment][(word % 256) / 4]) ? MARK_SYMBOL
+                                                                          : PLAIN_SYMBOL;
+        stream[word][32 * half +: 32] = {PLAIN_SYMBOL, symbol[half]};
+      end
+
+    // records and the held group
+    total = 0;
+    heartbeat_held_group = -1;
+    for (int l = 0; l < 4; l++) begin
+      lane_base[l] = total;
+      taken = 0;
+      for (int s = l; s < segments; s += 4)
+        for (int group = 0; group < 64; group++) begin
+          number = first_segment + 26'(s);
+          flags = marked[s][group] && (group >= 4 || s == 0) ? MARK_FLAGS : 32'h0;
+          if (flags != 0 || (group == 0 && number[23:0] == 24'd0)) begin
+            records[total] = {number, 6'(group), flags};
+            total++;
+            if (s == 4 + lane) begin
+              taken++;
+              if (taken == HEARTBEAT_LANE_ENTRIES)
+                heartbeat_held_group = group + 1;
+            end
+          end
+        end
+      lane_count[l] = total - lane_base[l];
+    end
+    record_total = total;
+  endtask
+
+  task automatic heartbeat_stream(input int lane, input logic [25:0] target);
+    longint limit;
+    int expected;
+    build_heartbeat_case(lane, target);
+    ready_mode = READY_NEVER;
+    arm_stall_monitor({target, 6'(HEARTBEAT_PROBE_GROUP), MARK_FLAGS});
+    start_stream(0);
+    stall_wait(case_name, word_count, 1'b0);
+    repeat (HEARTBEAT_SETTLE) @(negedge clk);
+    ready_mode = READY_ALWAYS;
+
+    limit = cycle + 20000;
+    while (lanes_done() < 4 && cycle < limit)
+      @(negedge clk);
+    if (check(cycle >= limit)) begin
+      fail($sformatf("%s: records per lane %0d/%0d %0d/%0d %0d/%0d %0d/%0d", case_name,
+                     lane_next[0], lane_count[0], lane_next[1], lane_count[1], lane_next[2],
+                     lane_count[2], lane_next[3], lane_count[3]));
+      finish_bench();
+    end
+    wait_idle();
+    @(negedge clk);
+    count_holds = 1'b0;
+    stall_watch = 1'b0;
+    reg_expect(REG_WORD_COUNT, 32'(word_count));
+    reg_expect(REG_RECORD_COUNT, 32'(record_total));
+    reg_expect(REG_HOLD_COUNT, 32'(holds));
+    if (check(holds != 0))
+      fail($sformatf("%s: the memory stream waited %0d cycles", case_name, holds));
+
+    expected = HELD_STEP_DELAY + 2 * 4 * (HEARTBEAT_PROBE_GROUP - heartbeat_held_group) + RECORD_DELAY;
+    if (check(ready_cycle < 0 || probe_cycle < 0))
+      fail($sformatf("%s: match_ready at %0d, probe record at %0d", case_name, ready_cycle,
+                     probe_cycle));
+    else if (check(probe_cycle - ready_cycle != expected))
+      fail($sformatf("%s: probe record %0d cycles after match_ready rose, expected %0d for a hold before group %0d ends",
+                     case_name, probe_cycle - ready_cycle, expected, heartbeat_held_group));
+    $display("%s: %s, %0d records checked, held before group %0d ends, probe record %0d cycles after match_ready",
+             case_name, target[23:0] == 24'd0 ? "heartbeat" : "no heartbeat", record_total,
+             heartbeat_held_group, probe_cycle - ready_cycle);
+  endtask
+
+  // Every bit of the compare alone, with bits 25:24 turning, and bits 23:0 zero under each
+  // value of bits 25:24. Each lane takes about a second, so the run covers one lane, lane 0
+  // unless +heartbeat_lane names another.
+  task automatic run_heartbeat_bits();
+    logic [23:0] alone;
+    int lane;
+    int zero;
+    int previous_errors;
+    if (!$value$plusargs("heartbeat_lane=%d", lane))
+      lane = 0;
+    if (check(lane < 0 || lane > 3)) begin
+      fail($sformatf("heartbeat_bits: no lane %0d", lane));
+      finish_bench();
+    end
+
+    // rules that earlier runs left enabled
+    note_live(0, -1);
+    for (int expression = 0; expression < 4; expression++) begin
+      for (int index = 1; index < rules; index++)
+        if (slot_live[expression][index])
+          reg_write_word(rule_address(expression, index, 1, 0), 32'h0);
+      for (int index = 0; index < 32; index++)
+        slot_live[expression][index] = index == 0;
+    end
+    load_mark_tables();
+    reg_write_word(REG_EXPR_ENABLE, ENABLE_RESET);
+
+    alone = '0;
+    for (int position = 0; position < 24; position++) begin
+      previous_errors = errors;
+      heartbeat_stream(lane, 26'(position % 4) << 24 | 26'(1) << position);
+      alone[position] = errors == previous_errors;
+    end
+    zero = 0;
+    for (int upper = 0; upper < 4; upper++) begin
+      previous_errors = errors;
+      heartbeat_stream(lane, 26'(upper) << 24);
+      zero += int'(errors == previous_errors);
+    end
+    $display("heartbeat_bits: lane %0d, bits 23:0 with one bit set pass for bits %h, bits 23:0 zero pass for %0d of 4 values of bits 25:24",
+             lane, alone, zero);
+  endtask
+
   // TESTS
 
   function automatic bit known_test(input string name);
     case (name)
       "workload", "random", "dense", "table_access", "reset_core", "reset_reg", "reset_both",
       "backpressure", "start", "heartbeat", "stall_resume", "expr_enable", "rule_registers",
-      "rule_classes": return 1'b1;
+      "rule_classes", "heartbeat_bits": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2394,6 +2561,7 @@ module dse_tb;
       "expr_enable": run_expr_enable();
       "rule_registers": run_rule_registers();
       "rule_classes": run_rule_classes();
+      "heartbeat_bits": run_heartbeat_bits();
       default: fail({"no run named ", test_name});
     endcase
   endtask
