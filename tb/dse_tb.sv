@@ -25,10 +25,26 @@ module dse_tb;
   localparam real WATCHDOG_NS = 1500000.0;
   localparam int WINDOW_CYCLES = 4 * 512;        // four segment periods
   localparam int WINDOW_START_WORD = 512;
-  localparam int IDLE_FIRST_OFFSET = 6;          // clk cycles swept for the last word
-  localparam int IDLE_LAST_OFFSET = 13;
-  localparam int IDLE_WORD_EDGE = 3;             // reg_clk edges to the two STATUS reads
-  localparam int IDLE_RECORD_EDGE = 176;
+  localparam int READ_TAKE_EDGES = 3;            // clk edges from the request level to the take
+  localparam int ACCESS_CLK_CYCLES = 15;         // longest access, as the reg_rst_n minimum counts it
+  localparam int ACCESS_REG_CYCLES = 3;
+  localparam int IDLE_WORD_EDGE = 3;             // reg_clk edges to the first STATUS read
+  localparam int IDLE_WORD_BEFORE = 6;           // last words swept, in clk cycles around the
+  localparam int IDLE_WORD_AFTER = 1;            // reg_clk edge that takes the first read
+  localparam int IDLE_RECORD_CYCLES = 531;       // to the reg_clk edge that takes the second read
+
+  // Counts of one clock's periods in a time are rounded by an explicit rule. A count within
+  // 0.1% of a whole number is taken as that number, since the stated periods are rounded
+  // (25 / 8.333 = 3.0001 must give 3).
+  localparam real PERIOD_TOLERANCE = 0.001;
+
+  function automatic int periods_up(input real span_ns, input real period);
+    return int'($ceil(span_ns / period * (1.0 - PERIOD_TOLERANCE)));
+  endfunction
+
+  function automatic int periods_down(input real span_ns, input real period);
+    return int'($floor(span_ns / period * (1.0 + PERIOD_TOLERANCE)));
+  endfunction
 
   // CASE STORAGE
 
@@ -175,6 +191,12 @@ module dse_tb;
   localparam real REQUIRED_RATE = 3.75;
   bit half_toggle;
   longint cycle;
+
+  // windows derived from both periods
+  int idle_first_offset;                         // clk cycles swept for the last word
+  int idle_last_offset;
+  int idle_record_edge;                          // reg_clk edges to the second STATUS read
+  int cut_edges;                                 // reg_clk cycles in which a reset cuts a write
 
   // PRNG
 
@@ -528,6 +550,36 @@ module dse_tb;
       end
     join
     identify();
+  endtask
+
+  // DERIVED WINDOWS
+
+  // The first STATUS read of the start run is taken at a reg_clk edge, so the last word of
+  // its segment pair is swept in clk cycles around that edge. The second read stands for a
+  // point in the lanes' search and is moved to the last reg_clk edge before it.
+  task automatic derive_windows();
+    int word_cycles;
+    word_cycles = periods_down((IDLE_WORD_EDGE + 1) * REG_PERIOD_NS, period_ns);
+    idle_first_offset = word_cycles - IDLE_WORD_BEFORE;
+    idle_last_offset = word_cycles + IDLE_WORD_AFTER;
+    idle_record_edge = periods_down(IDLE_RECORD_CYCLES * period_ns, REG_PERIOD_NS) - 1;
+    cut_edges = periods_up(ACCESS_CLK_CYCLES * period_ns + ACCESS_REG_CYCLES * REG_PERIOD_NS,
+                           REG_PERIOD_NS);
+    $display("dse_tb: windows at clk %.3f ns: idle word edge %0d, idle offsets %0d to %0d, %s",
+             period_ns, IDLE_WORD_EDGE, idle_first_offset, idle_last_offset,
+             $sformatf("idle record edge %0d, write cut within %0d reg_clk cycles", idle_record_edge,
+                       cut_edges));
+  endtask
+
+  // The clk cycle whose state a register read reports. The clk side takes the request
+  // after its two-flop synchroniser and samples its registers one cycle later, so the
+  // state after the third clk edge that follows the reg_clk edge taking the request.
+  task automatic read_sample(output longint sampled);
+    wait (reg_req === 1'b1);
+    @(posedge reg_clk);
+    repeat (READ_TAKE_EDGES) @(posedge clk);
+    @(negedge clk);
+    sampled = cycle;
   endtask
 
   // MEMORY CONTROLLER
@@ -1053,6 +1105,7 @@ module dse_tb;
     int at_word;
     logic [31:0] data;
     bit done;
+    realtime raised;
     check_rule_reset();
     load_case("traffic");
     load_rules();
@@ -1079,7 +1132,14 @@ module dse_tb;
         repeat (3) @(posedge clk);
         reg_access(1'b0, table_writes[1][47:32] | 16'h1000, '0, data, done);
       end
+      begin
+        wait (reg_req === 1'b1);
+        raised = $realtime;
+      end
     join
+    if (check(raised >= core_release))
+      fail($sformatf("read meant for the core reset raised at %.3f ns, after the reset ended at %.3f ns",
+                     raised, core_release));
     if (check(!done || data !== table_writes[1][31:0] || ack_seen < core_release))
       fail($sformatf("read during core reset acknowledged at %.3f ns with %h, reset ended at %.3f ns",
                      ack_seen, data, core_release));
@@ -1430,11 +1490,17 @@ module dse_tb;
   // One segment pair after a START, with STATUS read in a chosen clk cycle just after
   // the pair's last word and again just after the lanes' last records. Both reads must
   // show RUNNING without IDLE, since a slot is full in the first and records are still
-  // in the lanes in the second.
+  // in the lanes in the second. Each read must also have met its own case: the first
+  // samples the block after the last word, and the second before the pair's last record
+  // has left.
   task automatic idle_window(input int offset);
     logic [31:0] status;
     realtime anchor;
     int expected [2];
+    longint last_word;
+    longint word_sample;
+    longint record_sample;
+    int waiting;
     wait_idle();
     arm_scoreboard();
     started_epoch = core_reset_epoch;
@@ -1444,6 +1510,12 @@ module dse_tb;
     offer_stream(255, 0);
     wait_words(255);
     repeat (20) @(negedge clk);
+    for (int lane = 0; lane < 2; lane++) begin
+      expected[lane] = 0;
+      for (int index = 0; index < lane_count[lane]; index++)
+        if (records[lane_base[lane] + index][63:38] == first_segment + 26'(lane))
+          expected[lane]++;
+    end
 
     @(posedge reg_clk);
     anchor = $realtime;
@@ -1451,32 +1523,48 @@ module dse_tb;
       begin
         repeat (offset) @(negedge clk);
         source_end = 256;
+        wait (words_accepted == 256);
+        last_word = cycle;
       end
       begin
         repeat (IDLE_WORD_EDGE - 1) @(posedge reg_clk);
-        reg_read_word(REG_STATUS, status);
+        fork
+          reg_read_word(REG_STATUS, status);
+          read_sample(word_sample);
+        join
         if (check(status[1:0] !== 2'b01))
           fail($sformatf("STATUS %h at offset %0d after the last word of a segment pair",
                          status, offset));
       end
     join
-    while ($realtime < anchor + (IDLE_RECORD_EDGE - 1) * REG_PERIOD_NS - 1.0)
+    if (check(word_sample < last_word))
+      fail($sformatf("STATUS at offset %0d sampled %0d clk cycles before the last word of the pair",
+                     offset, last_word - word_sample));
+
+    while ($realtime < anchor + (idle_record_edge - 1) * REG_PERIOD_NS - 1.0)
       @(posedge reg_clk);
-    reg_read_word(REG_STATUS, status);
+    fork
+      reg_read_word(REG_STATUS, status);
+      begin
+        read_sample(record_sample);
+        waiting = expected[0] + expected[1] - lane_next[0] - lane_next[1];
+      end
+    join
     if (check(status[1:0] !== 2'b01))
       fail($sformatf("STATUS %h at offset %0d after the last records of a segment pair", status,
                      offset));
+    if (check(waiting <= 0))
+      fail($sformatf("STATUS at offset %0d sampled %0d clk cycles after the last word, with every record of the pair sent",
+                     offset, record_sample - last_word));
+    $display("start: offset %0d, STATUS sampled %0d and %0d clk cycles after the last word, %s",
+             offset, word_sample - last_word, record_sample - last_word,
+             $sformatf("the second with %0d of %0d records still to come", waiting, expected[0] + expected[1]));
 
     wait_idle();
-    for (int lane = 0; lane < 2; lane++) begin
-      expected[lane] = 0;
-      for (int index = 0; index < lane_count[lane]; index++)
-        if (records[lane_base[lane] + index][63:38] == first_segment + 26'(lane))
-          expected[lane]++;
+    for (int lane = 0; lane < 2; lane++)
       if (check(lane_next[lane] != expected[lane]))
         fail($sformatf("lane %0d sent %0d records for one segment, expected %0d", lane,
                        lane_next[lane], expected[lane]));
-    end
   endtask
 
   task automatic run_start();
@@ -1532,7 +1620,9 @@ module dse_tb;
       @(negedge clk);
     ready_mode = READY_NEVER;
     repeat (1500) @(negedge clk);
-    if (records_received < record_total) begin
+    if (check(records_received >= record_total)) begin
+      fail("start: no record held in the merge with the lanes idle");
+    end else begin
       $display("start: %0d records held in the merge with the lanes idle",
                record_total - records_received);
       reg_expect(REG_STATUS, 32'h1, 32'h7);
@@ -1543,7 +1633,7 @@ module dse_tb;
     finish_stream();
 
     ready_mode = READY_ALWAYS;
-    for (int offset = IDLE_FIRST_OFFSET; offset <= IDLE_LAST_OFFSET; offset++)
+    for (int offset = idle_first_offset; offset <= idle_last_offset; offset++)
       idle_window(offset);
   endtask
 
@@ -1715,7 +1805,7 @@ module dse_tb;
       reg_access(1'b1, REG_EXPR_ENABLE, {main_random[31:4], value}, data, done);
       if (cut) begin
         wait (reg_req === 1'b1);
-        #(fraction() * 8 * REG_PERIOD_NS);
+        #(fraction() * cut_edges * REG_PERIOD_NS);
         reg_reset_pulse();
       end
     join
@@ -2686,6 +2776,7 @@ module dse_tb;
       end
     end
 
+    derive_windows();
     run_clocks();
     foreach (tests[i]) begin
       test_name = tests[i];

@@ -10,7 +10,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
    localparam logic [31:0] ENABLE_RESET = 32'h0000_000F;
  
    // TIMING
-@@ -1066,7 +1066,7 @@
+@@ -1119,7 +1119,7 @@
      #(fraction() * period_ns);
      core_reset_pulse();
      reg_expect(table_writes[0][47:32] | 16'h3000, table_writes[0][31:0]);
@@ -19,7 +19,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
      reg_expect(REG_SEG_START, 32'h0);
      reg_expect(REG_WORD_COUNT, 32'h0);
      check_rules_cleared();
-@@ -1145,7 +1145,7 @@
+@@ -1205,7 +1205,7 @@
        while (reg_rst_n !== 1'b1)
          @(posedge reg_clk);
        check_table_entry(pick(table_count), pick(4));
@@ -28,7 +28,7 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
        check_rules_cleared();
        check_tables(4);
        load_rules();
-@@ -1518,7 +1518,7 @@
+@@ -1606,7 +1606,7 @@
      // restart after the drain, with the SEG_START written during the last stream
      load_case("start_b");
      start_stream(0, 1'b0);
@@ -37,33 +37,37 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
  
      // a drained stream goes on at the next pair without a new START
      resume_stream(2 * 256);
-@@ -2373,7 +2373,7 @@
+@@ -2630,7 +2630,7 @@
      case (name)
        "workload", "random", "dense", "table_access", "reset_core", "reset_reg", "reset_both",
        "backpressure", "start", "heartbeat", "stall_resume", "expr_enable", "rule_registers",
--      "rule_classes": return 1'b1;
-+      "rule_classes", "match_stall": return 1'b1;
+-      "rule_classes", "heartbeat_bits": return 1'b1;
++      "rule_classes", "heartbeat_bits", "match_stall": return 1'b1;
        default: return 1'b0;
      endcase
    endfunction
-@@ -2394,6 +2394,7 @@
-       "expr_enable": run_expr_enable();
+@@ -2652,6 +2652,7 @@
        "rule_registers": run_rule_registers();
        "rule_classes": run_rule_classes();
+       "heartbeat_bits": run_heartbeat_bits();
 +      "match_stall": run_match_stall();
        default: fail({"no run named ", test_name});
      endcase
    endtask
-@@ -2446,6 +2447,252 @@
+@@ -2704,6 +2705,268 @@
      end
    endtask
  
 +  // MATCH STALL
 +
 +  localparam logic [25:0] STALL_SEGMENT = 26'h3F0;
-+  localparam int TRIAL_SHIFTS = 3;                    // clk cycles in a reg_clk period
-+  localparam int TRIAL_EDGES = 11;                    // read starts swept around the stall
++  localparam int TRIAL_READ_CLK_CYCLES = 5;           // clk side of a STATUS read
++  localparam int TRIAL_READ_REG_EDGES = 4;            // reg_clk side of a STATUS read
++  localparam int TRIAL_SPARE_EDGES = 5;               // read starts beyond a read's own span
 +  localparam int TRIAL_LIMIT = 4000;                  // clk cycles from the stream to its record
++
++  int trial_shifts;                                   // clk cycles in a reg_clk period
++  int trial_edges;                                    // read starts swept around the stall
 +
 +  int stall_cycles = 0;
 +  realtime stall_end = 0.0;
@@ -74,6 +78,18 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +  int trial_reported;
 +  realtime early_margin;                             // closest stall end before a read's sample
 +  realtime late_margin;                              // closest stall start after a read's reg_ack
++
++  // The stream is shifted by every clk cycle of a reg_clk period. The read starts span a
++  // read, whose clk side is the request synchroniser with its phase and two cycles to the
++  // acknowledge, and whose reg_clk side is the edge that takes it, the acknowledge
++  // synchroniser and reg_ack, with three more starts before the stall and two after it.
++  task automatic derive_trial_windows();
++    trial_shifts = periods_up(REG_PERIOD_NS, period_ns);
++    trial_edges = TRIAL_READ_REG_EDGES + periods_up(TRIAL_READ_CLK_CYCLES * period_ns, REG_PERIOD_NS)
++                  + TRIAL_SPARE_EDGES;
++    $display("dse_tb: match stall windows: trial shifts %0d, trial edges %0d", trial_shifts,
++             trial_edges);
++  endtask
 +
 +  // cycles with match_valid 1 and match_ready 0, and the end of the last one
 +  always @(posedge clk) begin : stall_count
@@ -192,8 +208,8 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +  endtask
 +
 +  // The first trial finds the stall's distance from the START's read. The others move the
-+  // read start over eleven reg_clk edges around it, each at three clk offsets of the stream,
-+  // so that reads begin both after the stall and before it.
++  // read start over the reg_clk edges around it, each at every clk offset of the stream
++  // within a reg_clk period, so that reads begin both after the stall and before it.
 +  task automatic stall_window();
 +    int base;
 +    trial_early = 0;
@@ -207,8 +223,8 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
 +    build_stall_case("stall window", STALL_SEGMENT, 1);
 +    stall_trial("stall window", 0, -1, word_count);
 +    base = int'($floor((stall_end - trial_edge) / REG_PERIOD_NS));
-+    for (int lead = base - TRIAL_EDGES + 2; lead <= base + 1; lead++)
-+      for (int shift = 0; shift < TRIAL_SHIFTS; shift++)
++    for (int lead = base - trial_edges + 2; lead <= base + 1; lead++)
++      for (int shift = 0; shift < trial_shifts; shift++)
 +        stall_trial($sformatf("stall window, lead %0d, shift %0d", lead, shift), shift, lead,
 +                    word_count);
 +    if (check(trial_early == 0 || trial_late == 0))
@@ -307,3 +323,11 @@ diff -u a/tb/dse_tb.sv b/tb/dse_tb.sv
    // MAIN
  
    initial begin : main
+@@ -2777,6 +3040,7 @@
+     end
+ 
+     derive_windows();
++    derive_trial_windows();
+     run_clocks();
+     foreach (tests[i]) begin
+       test_name = tests[i];
