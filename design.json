@@ -64,9 +64,9 @@
       "+test=reset_both +seed=2",
       "+test=backpressure",
       "+test=start",
-      "+test=heartbeat",
-      "+test=stall_resume",
-      "+test=expr_enable"
+      "+test=heartbeat,heartbeat_bits",
+      "+test=stall_resume,rule_classes",
+      "+test=expr_enable,rule_registers"
     ]
   },
   "spec": "doc/specification.rst",

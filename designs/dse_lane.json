@@ -53,9 +53,9 @@
       "+test=reset_both +seed=2",
       "+test=backpressure",
       "+test=start",
-      "+test=heartbeat",
-      "+test=rule_registers",
-      "+test=rule_classes"
+      "+test=heartbeat,heartbeat_bits",
+      "+test=rule_registers,stall_resume",
+      "+test=rule_classes,expr_enable"
     ]
   },
   "spec": "doc/specification.rst",

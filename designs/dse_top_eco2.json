@@ -58,15 +58,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=dense",
-      "+test=table_access",
+      "+test=table_access,match_stall",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +seed=2",
       "+test=backpressure",
       "+test=start",
-      "+test=heartbeat",
-      "+test=stall_resume",
-      "+test=expr_enable"
+      "+test=heartbeat,heartbeat_bits",
+      "+test=stall_resume,rule_classes",
+      "+test=expr_enable,rule_registers"
     ]
   },
   "spec": "doc/specification.rst",

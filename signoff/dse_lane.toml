@@ -127,6 +127,9 @@ built = "build/handoff/dse_lane/dse_lane_spares.tsv"
 
 # LANE BENCH
 # The lane's own ports, with the top's record buffer modelled, so that cap_idle is seen while records wait.
+# It stands here because it is a testbench of another top: the design's bench list runs the top-level
+# testbench, in which the lane stands as u_lane0 behind the top's merge, and every test of that testbench is
+# in the list.
 
 [[extra_bench]]
 top = "lane_tb"

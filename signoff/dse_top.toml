@@ -103,13 +103,3 @@ built = "build/handoff/dse_top/dse_top_*.sdc"
 [[rebuilt]]
 committed = "views/dse_top/dse_top_spares.tsv"
 built = "build/handoff/dse_top/dse_top_spares.tsv"
-
-# RULE BENCH
-# The design's bench list already holds the twelve runs that the sign-off command allows, so the
-# rule read-back and rule class runs of the same bench stand here. They count for coverage and
-# mutants, but not at a release.
-
-[[extra_bench]]
-top = "dse_tb"
-files = ["tb/dse_tb.sv"]
-plusargs = ["+test=rule_registers", "+test=rule_classes"]

@@ -140,13 +140,3 @@ built = "build/handoff/dse_top_eco2/dse_top_spares.tsv"
 [[rebuilt]]
 committed = "views/dse_top_eco2/dse_top_masks.tsv"
 built = "build/handoff/dse_top_eco2/dse_top_masks.tsv"
-
-# EXTRA RUNS
-# The design's bench list already holds the twelve runs that the sign-off command allows, so the
-# rule read-back, rule class and match stall runs of the same bench stand here. They count for
-# coverage and mutants, but not at a release.
-
-[[extra_bench]]
-top = "dse_tb"
-files = ["build/dse_top_eco2/src/tb/dse_tb.sv"]
-plusargs = ["+test=rule_registers", "+test=rule_classes", "+test=match_stall"]
