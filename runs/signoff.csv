@@ -1,4 +1,5 @@
 name,figure,value
+dse_lane,bench_masked_new_symbols_per_cycle,3.75
 dse_lane,bench_new_symbols_per_cycle,3.75
 dse_lane,bench_power_from_ns,33961.1
 dse_lane,bench_power_to_ns,51029.1
