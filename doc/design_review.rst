@@ -330,3 +330,50 @@ spare-cell table, checks and route record. Three faults were shown.
        clear. Only the flag crosses the spine.
      - the route of the changed nets alone, read before timing (its changed
        net report), and the START checks of the patched testbench
+
+Release 3.0: testbench ahead of the speed grade
+===============================================
+
+The plan of release 3.0 (the same block closed at 7.5 ns, 133.33 MHz) was
+reviewed against the requirements, the plan and the release 2.1 records. Two
+of its findings concern the testbench, which the speed grade holds unchanged
+while it runs, so they are fixed first, on release 2.1's sources, with
+release 2.1's layouts and views left as they are. The other findings belong to
+the speed grade's own work. The record ``bench_periods`` gives the changes,
+the runs and their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Run at 7.5 ns on release 2.1's patched sources, the run ``start``
+       fails at both levels ("STATUS 00000003 at offset 6 after the last
+       records of a segment pair"). The second STATUS read of its idle window
+       comes 176 ``reg_clk`` edges (4375 ns) after its anchor, which is 525
+       ``clk`` cycles at 8.333 ns, while records are still in the lanes, but
+       583 at 7.5 ns, after they have drained.
+     - high
+     - Every window, count or delay of the testbench that stands for a time
+       in the other clock's domain is derived from the two periods or from an
+       event that the testbench sees, with the released values at 8.333 ns.
+       Each window check shows that it reached its case.
+     - every run at 7.5, 8.333 and 10 ns on all three levels, and ``start``
+       on a copy whose IDLE rises while records remain in the lanes
+   * - R3-3
+     - ``match_stall`` runs only in the ECO level's extra bench, and every
+       counted run expects MATCH_STALL = 0, so a MATCH_STALL stuck at 0 passes
+       every check that counts at a release. Its phase sweep assumes three
+       ``clk`` cycles a ``reg_clk`` period.
+     - medium
+     - A run may carry several tests, so every test of the top-level
+       testbench stands in each level's bench list, ``match_stall`` among
+       the ECO level's. Its phase sweep covers every ``clk`` cycle of a
+       ``reg_clk`` period at any ratio.
+     - ``match_stall`` at the three periods, and on a copy with MATCH_STALL
+       held at 0 at 7.5 ns

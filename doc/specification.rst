@@ -817,6 +817,16 @@ rule_classes    release 2.0: five loads of rules whose probe symbols hit one
                 tables turn each probe's class into flags, and every record
                 is checked against the lowest-numbered rule that hits. Table
                 words are read while every lane holds.
+heartbeat_bits  every bit of a lane's heartbeat compare: lane 0 takes, as its
+                second segment, one numbered with a single bit of 23:0 set,
+                for each bit, and one numbered with 23:0 zero under each value
+                of 25:24. The merge drops a record with no flag that its own
+                compare finds no heartbeat in, so a wrong heartbeat shows only
+                as a record buffer entry taken. With ``match_ready`` low from
+                START the lane's buffers and queue fill, and the record of
+                group 24 must come a fixed number of cycles after
+                ``match_ready`` rises (79, or 87 where the segment is a
+                heartbeat), which a wrong heartbeat moves by one group
 match_stall     release 2.1 (ECO 2): one stall cycle alone sets MATCH_STALL,
                 STATUS reads around the stall check the read window of the
                 interface note on its exact sides, an accepted START clears
@@ -830,15 +840,40 @@ The start run also writes six unmapped addresses and reads them back as 0,
 the lowest of them 0x0009, next to EXPR_ENABLE. The reference model masks the
 expected records for each value of EXPR_ENABLE.
 
-Release 2.0 adds ``rule_registers`` and ``rule_classes``, so the testbench has
-fourteen runs. The top's bench list keeps its twelve runs, the most that the
-sign-off command accepts, and the top's sign-off configuration runs the two
-rule runs as an extra bench, which does not count at a release. The lane's
-bench list holds the ten runs of release 1.0 and the two rule runs. ECO 2's
-patched testbench reads ID as 0x4453_4502, and its ``reset_core``,
-``reset_both`` and ``start`` runs also check MATCH_STALL where they read
-STATUS. Its ``match_stall`` run joins the rule runs in the ECO level's extra
-bench, so it counts for coverage and mutants but not at a release.
+Release 2.0 adds ``rule_registers`` and ``rule_classes``, release 2.1 (ECO 2)
+adds ``match_stall`` to its patched testbench, and ``heartbeat_bits`` follows,
+so the testbench has fifteen tests (sixteen with ECO 2's patch). ECO 2's
+patched testbench also reads ID as 0x4453_4502, and its ``reset_core``,
+``reset_both`` and ``start`` runs check MATCH_STALL where they read STATUS.
+
+The sign-off command takes at most twelve runs in a level's bench list, so one
+run can carry several tests in sequence (``+test=stall_resume,rule_classes``).
+Each test starts from its own power-on reset with the testbench's own state
+cleared, ends with its own ``BENCH PASS`` line and check count, and a failure
+in any of them fails the run. Every level's list holds every test of its
+testbench in twelve runs. Each run of release 2.1's lists stays the first test
+of its run, so it still runs in the same cycles, and the other tests follow:
+
+==============  ===========================================================
+Level           Runs that carry two tests
+==============  ===========================================================
+lane            ``heartbeat,heartbeat_bits``, ``rule_registers,stall_resume``,
+                ``rule_classes,expr_enable``
+top             ``heartbeat,heartbeat_bits``, ``stall_resume,rule_classes``,
+                ``expr_enable,rule_registers``
+ECO 2 level     as the top, and ``table_access,match_stall``
+==============  ===========================================================
+
+The lane testbench (below) stays the lane level's extra bench, since it is a
+testbench of another top.
+
+The testbench runs at any ``clk`` period from 7.5 to 10 ns with ``reg_clk`` at
+25 ns. Every window, count or delay that stands for a time in the other
+clock's domain is derived from both periods, with counts rounded to a whole
+period within 0.1%, so that 25 / 8.333 counts as 3. At 8.333 ns each derived
+value equals the constant of release 2.1's testbench. Each window read also
+checks that it met its case, for example that records were still to come at
+the second STATUS read of the start run's idle window.
 
 A lane testbench drives one lane through its own ports and models the top's
 four record buffer entries. Its run credits returns credits slowly, so that

@@ -323,7 +323,7 @@ Level Draw    Mutant  Change                                             Verdict
 ===== ======= ======= ================================================== ============================
 lane  default 1       bit 2 of ``queue_slot_q`` written as 0             no test can reach it
 lane  default 8       ``keep_head`` load value inverted                  no test can reach it
-lane  seed 2  2       heartbeat compare ignores segment bit 3            reachable, not tested
+lane  seed 2  2       heartbeat compare ignores segment bit 3            caught by ``heartbeat_bits``
 lane  seed 2  90 (c)  ``step_done`` not reset                            no test can reach it
 lane  seed 2  98 (c)  entry 2 of ``queue_first_q`` never written         no test can reach it
 lane  seed 2  106 (c) slot 0's segment bit 1 loaded with every slot      no test can reach it
@@ -364,8 +364,9 @@ A (c) after the number marks the draw in control logic. The reasons for lane 1 a
   whose number has only bit 3 set in its low 24 bits gives a group 0 record with no flags. A
   run can reach it with a stream whose ``SEG_START`` gives a lane that segment number. To
   cover every bit of the compare in every lane takes a stream for each bit and lane (96
-  streams of two segment pairs, about 4 s in Verilator), which no run does. This is a gap of
-  the bench, listed here.
+  streams of two segment pairs, about 4 s in Verilator), which no run did at release 2.0.
+  The run ``heartbeat_bits``, added after release 2.1, covers every bit in lane 0 and catches
+  it (below).
 * Lane seed 2, 90, and seed 3, 9 and 105. Each register loads a reset register's output in
   every cycle, also during the core reset, so it holds the reset value from the first edge of
   a reset of the stated length.
@@ -386,8 +387,9 @@ A (c) after the number marks the draw in control logic. The reasons for lane 1 a
   the queue belongs to the same segment and the register loads the same value.
 * Lane seed 3, 94. The lane then also holds before the second step of a group while its queue
   is full, which changes only when records and ``mem_ready`` come. The top's run
-  ``stall_resume`` fails on the same change (release 1.0's top 103), but the lane's bench list
-  has no place for it.
+  ``stall_resume`` fails on the same change (release 1.0's top 103). At release 2.0 the
+  lane's bench list had no place for it; since the lists carry several tests in a run, the
+  lane runs ``stall_resume`` and catches it (below).
 * Lane seed 3, 107. The lane takes the request fields again in every cycle of an access. The
   top holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from the request until the next one,
   so the change shows only where the lane's own ports change a field during an access, which
@@ -482,3 +484,39 @@ Not checked
 * No run sweeps the heartbeat compare bit by bit (lane seed 2, 2), changes a lane's request
   fields during an access (lane seed 3, 107), or holds a lane through the lane's own bench
   list (lane seed 3, 94).
+
+Every test counted
+==================
+
+After release 2.1 a run can carry several tests, and each level's bench list holds every test of
+the top-level testbench (record ``bench_periods``). The draws were repeated with the sign-off
+command on those lists: the default draw in CI and in the release run at commit 85de75a, and the
+others with ``--only mutants --seed N`` at 8501ae3, whose testbench and lists are the same. At the top and the
+ECO level every bench is now the design's own, so the figures are also those that bind at a
+release; at the lane the brackets give the design's bench list alone, without the lane testbench.
+
+===== ======= ======================= ======================= =====================================
+Level Draw    All modules             Control                 Survivors
+===== ======= ======================= ======================= =====================================
+lane  default 28 of 30 (28)           20 of 20 (19)           1, 8; 99 (c) with the design's list alone
+top   default 27 of 30                20 of 20                5, 21, 28
+ECO 2 default 28 of 30                20 of 20                21, 28
+lane  seed 2  30 of 30 (30)           17 of 20 (17)           90, 98, 106 (c)
+lane  seed 3  27 of 30 (27)           18 of 20 (18)           4, 9, 23, 105 (c), 107 (c)
+top   seed 2  24 of 30                18 of 20                5, 6, 7, 10, 12, 29, 98 (c), 105 (c)
+top   seed 3  28 of 30                20 of 20                13, 14
+ECO 2 seed 2  24 of 30                18 of 20                5, 7, 8, 12, 27, 30, 98 (c), 105 (c)
+ECO 2 seed 3  28 of 30                20 of 20                13, 14
+===== ======= ======================= ======================= =====================================
+
+* Lane seed 2, mutant 2 is caught by ``heartbeat,heartbeat_bits``, and lane seed 3, mutant 94 by
+  ``rule_registers,stall_resume``. Every other survivor of the lane and the top is the one listed
+  above with the same draw, and keeps its verdict.
+* The ECO level's seed draws had not been run before. Its survivors are the top's with the same
+  draw under other numbers (5 ``reading_first_q`` of ``u_lane1``, 7 ``records_idle`` of
+  ``u_lane2``, 8 and 30 the rule clock gates, 12 and 98 the acknowledge synchronizer, 27
+  ``u_merge.entry_q``, 105 ``segment`` of ``u_lane2``), with the reasons given for those. Its
+  seed 2 draw also holds a mutant in ECO 2's own logic, the clear of MATCH_STALL by an accepted
+  START inverted, which ``table_access,match_stall`` catches.
+* The seed 2 draws of the top and the ECO level stay below the bar of 26 of 30, as at release 2.0.
+

@@ -56,6 +56,9 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_2_1_lane`_            b017cca   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
 `release_2_1_top`_             b017cca   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
 `release_2_1_eco2`_            b017cca   SIGNOFF PASS     +0.673    0.000     +0.141   n/a        0     10.09
+`bench_periods_lane`_          85de75a   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
+`bench_periods_top`_           85de75a   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
+`bench_periods_eco2`_          85de75a   SIGNOFF PASS     +0.673    0.000     +0.141   n/a        0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -103,6 +106,9 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_2_1_lane: signoff_release_2_1.rst
 .. _release_2_1_top: signoff_release_2_1.rst
 .. _release_2_1_eco2: signoff_release_2_1.rst
+.. _bench_periods_lane: bench_periods.rst
+.. _bench_periods_top: bench_periods.rst
+.. _bench_periods_eco2: bench_periods.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),

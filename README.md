@@ -26,10 +26,20 @@ Release 2.1 is commit b017cca, and the block to integrate is `dse_top_eco2`, ECO
 `dse_top`. `make signoff` from a clean checkout of it rebuilt the lane, the released top and the ECO,
 wrote their hand-off views, and gave SIGNOFF PASS with `signoff run --release` on `dse_lane` (30 checks),
 `dse_top` (31 checks, release 2.0 unchanged) and `dse_top_eco2` (32 checks); all 29 rows of the summary
-passed, in 40 min 42 s (`runs/signoff_release_2_1.rst`). Nothing stands in a pending list. Later commits
-change only documents, run records and one self-test of the timing model check, whose fault the hold guard
+passed, in 40 min 42 s (`runs/signoff_release_2_1.rst`). Nothing stands in a pending list. The commits
+after it up to 8de6150 change only documents, run records and one self-test of the timing model check, whose fault the hold guard
 of release 2.0 had put within bounds (`make signoff-selftest` passes every case again). Releases 2.0 (145d959), 1.1 (65265a6) and 1.0 (d7c27bc) stay signed
 off from their own commits (see Releases).
+
+Since release 2.1 the testbench alone has changed, ahead of the 133 MHz speed grade, and the final DEFs
+and views are release 2.1's (record `bench_periods`). Its windows follow both clock periods, so it runs at
+any `clk` period from 7.5 to 10 ns with `reg_clk` at 25 ns, with the released values at 8.333 ns. One run
+can carry several tests, so every test of the top-level testbench, `match_stall` among them, stands in
+each level's twelve runs and counts at a release. The new test `heartbeat_bits` reaches every bit of a
+lane's heartbeat compare. `make signoff` from a clean checkout of commit 8501ae3, repeated on 85de75a
+(which adds the lane's new throughput figure to the sign-off record), gave SIGNOFF PASS with the release
+bars on all three levels and 29 of 29 summary rows, with release 2.1's DEFs byte for byte and the figures
+below unchanged (`runs/bench_periods.rst`).
 
 What changed from release 2.0:
 
@@ -84,8 +94,9 @@ Closed:
 
 - Specification, interface, design review (with R2-1 and R2-2), integration notes, ECO stages and release
   notes; reference model and generated cases; full RTL at size with EXPR_ENABLE; the self-checking
-  testbench (fourteen runs, passing in Verilator and in the simulator) and the lane testbench; coverage
-  100% of lines at both levels.
+  testbench (fifteen tests in twelve runs at each level, sixteen with ECO 2's patch, all counted at a
+  release, passing at `clk` periods of 7.5, 8.333 and 10 ns) and the lane testbench; coverage 100% of
+  lines at both levels.
 - Constraints by mode for both levels; synthesis, floorplan, power grid, scan, spare cells, placement,
   clock trees with the trunk rule, routing and the routed repair of both levels, with each repaired
   netlist proved equal to its routed netlist and the placed lane (spares in) proved equal to its RTL.
@@ -106,19 +117,20 @@ Open and known weaknesses:
   161 fF more coupling. The `clk` arrival at the top's flops rises by 0.067 ns at slow and their skew from
   0.130 to 0.188 ns, though no clock wire changed; setup lost 3 ps and hold 5 ps, and every limit is met
   (release 2.1 record).
-- The run `match_stall`, which checks MATCH_STALL, stands in the ECO level's extra bench, so it counts in CI
-  and not at a release, and no mutant of the released draw falls in ECO 2's logic. The patched release runs
-  check the ID and, in three runs, MATCH_STALL.
+- No mutant of the default draw falls in ECO 2's logic. The seed 2 draw of the ECO level has one (the
+  clear of the flag by an accepted START, inverted), which `match_stall` catches.
 - The top's sign-off setup margin is +0.673 ns in release 2.1 (+0.676 ns in 2.0), against release 1.0's
   +1.250 ns and 1.1's +0.127 ns. The record mask no longer limits it: the five worst paths at slow run from the memory stream's head register
   (`u_feed.head_valid_q`) to the capture data registers through repair buffers that drive 0.3 pF with a
   1 ns slew. The flow's own extraction reads that path at least 0.18 ns better than sign-off does.
 - The top's global route ends up to about 200 tracks over in the spine at the channel's mouth, and the
   flow leaves that to the detailed router (up to 400 tracks); the spine has no horizontal tracks to spare.
-- At the top the two rule runs stand as an extra bench, since the sign-off command accepts at most twelve
-  runs in a design's bench list, so they count in CI and not at a release. Mutant draws with seed 2 and 3
-  leave survivors that stand with their reasons in the mutant record; the top's seed-2 draw misses its bar
-  (24 of 30).
+- Mutant draws with seed 2 and 3 leave survivors that stand with their reasons in the mutant record; the
+  seed-2 draws of the top and of the ECO level miss their bar (24 of 30). The lane testbench, a testbench
+  of another top, stays the lane level's extra bench and does not count at a release, so the lane's
+  default draw counts 19 of 20 in control logic there (20 of 20 in CI).
+- `heartbeat_bits` covers lane 0 only; lanes 1 to 3 pass the same streams with `+heartbeat_lane=N` but
+  are not run in the lists. The merge's own heartbeat compare is not swept bit by bit.
 - Fill and density are left to the chip. The block's GDS carries no fill, and the kit's density rules
   were not run on the block.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their own supply drop is not modelled.
@@ -208,7 +220,9 @@ whole on `dse_lane`, `dse_top` and `dse_top_eco2` in turn (`SIGNOFF_FLAGS=` give
 slew, current density, TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables,
 timing models against flat timing) and the clock report, again on the ECO's layout, and writes
 `build/signoff/summary.txt`.
-`make signoff-selftest` shows each own check failing on a spoiled input.
+`make signoff-selftest` shows each own check failing on a spoiled input. `make bench-periods` runs the
+design, bench and coverage checks of every level at `clk` periods of 7.5, 8.333 and 10 ns, from copies of
+the design descriptions in `build/periods`.
 
 `make handoff` writes GDS, LEF, Liberty at three corners (for the block one set a mode,
 `dse_top_shift_CORNER.lib` in shift), netlists, SPEF at three corners, SDC for both modes, the spare-cell
