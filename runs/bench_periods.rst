@@ -209,6 +209,21 @@ applied, built in Verilator and run at 7.5 ns.
 MATCH_STALL held at 0 also fails ``match_stall`` at 8.333 and 10 ns, and ``rule_registers,match_stall``
 fails in its second test.
 
+The new window checks were seen to fail on spoiled copies of the testbench, on the clean RTL at
+8.333 ns. With the second idle read placed 600 ``clk`` cycles after its anchor, after the records
+have drained, both the STATUS check and the new check fail::
+
+    BENCH FAIL at 118251.483 ns: STATUS 00000003 at offset 6 after the last records of a segment pair
+    BENCH FAIL at 118251.483 ns: STATUS at offset 6 sampled 595 clk cycles after the last word, with every record of the pair sent
+
+A second copy sweeps the last word to 5 ``clk`` cycles after the edge that takes the first read,
+returns ``match_ready`` before the held-merge step of ``start`` and raises ``reset_core``'s read 30
+``clk`` cycles into the core reset. Each of the other new checks fails there::
+
+    BENCH FAIL at 105733.458 ns: start: no record held in the merge with the lanes idle
+    BENCH FAIL at 179801.483 ns: STATUS at offset 15 sampled 2 clk cycles before the last word of the pair
+    BENCH FAIL at 209951.483 ns: read meant for the core reset raised at 209726.483 ns, after the reset ended at 209609.811 ns
+
 Heartbeat compare
 =================
 

@@ -129,6 +129,9 @@ Open and known weaknesses:
   seed-2 draws of the top and of the ECO level miss their bar (24 of 30). The lane testbench, a testbench
   of another top, stays the lane level's extra bench and does not count at a release, so the lane's
   default draw counts 19 of 20 in control logic there (20 of 20 in CI).
+- The second STATUS read of `start`'s idle window samples a few `clk` cycles before the pair's last record
+  leaves, so a lane that drops its record state from `cap_idle` shows at one or two of its eight offsets
+  at each period tried, and could be missed at another period (record `bench_periods`).
 - `heartbeat_bits` covers lane 0 only; lanes 1 to 3 pass the same streams with `+heartbeat_lane=N` but
   are not run in the lists. The merge's own heartbeat compare is not swept bit by bit.
 - Fill and density are left to the chip. The block's GDS carries no fill, and the kit's density rules
