@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "reg_clk",
@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=dense",
-      "+test=table_access",
+      "+test=table_access,match_stall",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both +seed=2",

@@ -8,9 +8,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 switch -- $mode {
     func {
-        set period 8.333
+        set period 7.5
         set scan_level 0
-        set port_budget 4.167               ;# half the period, since the top registers the other side
+        set port_budget 3.75                ;# half the period, since the top registers the other side
     }
     shift {
         set period 40.0

@@ -8,7 +8,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 switch -- $mode {
     func {
-        set core_period 8.333
+        set core_period 7.5
         set port_period 25.0
         set scan_level 0
     }

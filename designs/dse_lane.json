@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.5,
+      "target_ns": 7.5
     }
   ],
   "reset": {

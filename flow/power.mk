@@ -121,7 +121,7 @@ POWER_PROBE_SOURCES = $(shell cat $(POWER_FILELIST_$(POWER_LEVEL))) $(POWER_BENC
 power-activity: $(POWER_SOURCES_$(POWER_LEVEL))
 	@mkdir -p $(POWER)/activity
 	@SIM_THREADS=$(POWER_THREADS) $(SIGNOFF_SIMULATE) dse_tb $(POWER)/activity/workload.log --top activity_probe $(POWER_PROBE_SOURCES) \
-	    +test=workload +period_ns=8.333 +cases=tests/cases || \
+	    +test=workload +period_ns=7.5 +cases=tests/cases || \
 	    { tail -n 5 $(POWER)/activity/workload.log; echo "FAIL: the workload run failed"; exit 1; }
 	@python3 scripts/power/activity_summary.py --probe $(POWER)/activity/workload.log \
 	    --lane-activity $(POWER_LANE_SIGNOFF)/activity/activity.tcl --lane-run $(POWER_LANE_SIGNOFF)/activity/run.log \

@@ -87,6 +87,7 @@ module dse_top (
   logic        idle;
   logic        start_ignored;
   logic        start_taken;
+  logic        start_accepted;
   logic        word_taken;
   logic        hold_cycle;
 
@@ -103,6 +104,7 @@ module dse_top (
     .idle          (idle),
     .start_ignored (start_ignored),
     .start_taken   (start_taken),
+    .start_accepted (start_accepted),
     .word_taken    (word_taken),
     .hold_cycle    (hold_cycle),
     .cap_valid     (cap_valid),
@@ -117,6 +119,7 @@ module dse_top (
   // MATCH STREAM
 
   logic       record_sent;
+  logic       match_stall;
   logic [3:0] expr_enable;
 
   top_merge u_merge (
@@ -130,6 +133,8 @@ module dse_top (
     .match_data  (match_data),
     .merge_empty (merge_empty),
     .record_sent (record_sent),
+    .stall_clear (start_accepted),
+    .match_stall (match_stall),
     .expr_enable (expr_enable)
   );
 
@@ -185,6 +190,7 @@ module dse_top (
     .word_taken    (word_taken),
     .hold_cycle    (hold_cycle),
     .record_sent   (record_sent),
+    .match_stall   (match_stall),
     .expr_enable   (expr_enable)
   );
 

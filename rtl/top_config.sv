@@ -28,11 +28,12 @@ module top_config #(
   input  logic             word_taken,
   input  logic             hold_cycle,
   input  logic             record_sent,
+  input  logic             match_stall,
 
   output logic [3:0]       expr_enable
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_4501;
+  localparam logic [31:0] ID_VALUE = 32'h4453_4502;
   localparam logic [31:0] PARAMS_VALUE = {16'd0, 4'd4, 4'd4, 8'(RULES)};
 
   // REQUEST SYNCHRONISER
@@ -226,7 +227,7 @@ module top_config #(
       3'd0: local_rdata = ID_VALUE;
       3'd1: local_rdata = PARAMS_VALUE;
       3'd2: local_rdata = '0;
-      3'd3: local_rdata = {29'd0, start_ignored, idle, running};
+      3'd3: local_rdata = {28'd0, match_stall, start_ignored, idle, running};
       3'd4: local_rdata = {6'd0, seg_start_q};
       3'd5: local_rdata = word_count_q;
       3'd6: local_rdata = record_count_q;

@@ -14,6 +14,7 @@ module top_feed (
   output logic             idle,
   output logic             start_ignored,
   output logic             start_taken,
+  output logic             start_accepted,
   output logic             word_taken,
   output logic             hold_cycle,
 
@@ -235,6 +236,7 @@ module top_feed (
   end
 
   assign mem_ready = mem_ready_q;
+  assign start_accepted = start_accept;
   assign running = running_q;
   assign start_ignored = start_ignored_q;
   assign start_taken = start_taken_q;

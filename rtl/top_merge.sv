@@ -13,6 +13,8 @@ module top_merge (
 
   output logic             merge_empty,
   output logic             record_sent,
+  input  logic             stall_clear,
+  output logic             match_stall,
 
   input  logic [3:0]       expr_enable
 );
@@ -170,6 +172,23 @@ module top_merge (
     end
   end
 
+  // MATCH STALL FLAG
+
+  // Cleared by an accepted START, which needs an empty merge, so a stall and
+  // a clear never come in the same cycle.
+  logic match_stall_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_stall_q <= 1'b0;
+    end else if (match_valid_q & ~match_ready) begin
+      match_stall_q <= 1'b1;
+    end else if (stall_clear) begin
+      match_stall_q <= 1'b0;
+    end
+  end
+
+  assign match_stall = match_stall_q;
   assign rec_credit = rec_credit_q;
   assign record_sent = record_sent_q;
   assign match_valid = match_valid_q;

@@ -13,7 +13,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.333                  # 120 MHz
+period_ns = 7.5                    # 133.33 MHz speed grade
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -1,7 +1,7 @@
 // Four-state run of the lane alone after its reset, in which no control output may be unknown.
 module unknown_lane_tb;
 
-  localparam time PERIOD      = 8.333ns;
+  localparam time PERIOD      = 7.5ns;
   localparam int  RESET       = 20;        // clk cycles, over the specified least of 16
   localparam int  WATCH       = 400;       // clk cycles watched after the reset
   localparam int  ACK_TIMEOUT = 16;        // clk cycles, twice the lane's longest access

@@ -1,7 +1,7 @@
 // Four-state run of the top after both resets, in which no control output may be unknown.
 module unknown_top_tb;
 
-  localparam time CORE_PERIOD = 8.333ns;
+  localparam time CORE_PERIOD = 7.5ns;
   localparam time PORT_PERIOD = 25ns;
   localparam int  CORE_RESET  = 20;        // clk cycles, over the specified least of 16
   localparam int  PORT_RESET  = 14;        // reg_clk cycles, over the specified least of 12
