@@ -36,43 +36,43 @@ sdc = ["constraints/dse_lane.sdc"]
 
 # LANE PORT BUDGETS
 # Every lane port but clock, reset and scan is registered on both sides of the
-# boundary, so each side owns half of the 8.333 ns cycle.
+# boundary, so each side owns half of the 7.5 ns cycle.
 
 [[timing.port]]
 name = "cap_*"
 modes = ["func"]
-input_ns = [0.0, 4.167]
-output_ns = [0.0, 4.167]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 4.167]
-output_ns = [0.0, 4.167]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "rec_*"
 modes = ["func"]
-input_ns = [0.0, 4.167]
-output_ns = [0.0, 4.167]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "rst_n"                             # core reset, already aligned to clk by the top's synchroniser
 modes = ["func"]
-input_ns = [0.0, 4.167]
+input_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_*"                            # chains pass from one flop to the next across the boundary
 modes = ["func"]
-input_ns = [0.0, 4.167]
-output_ns = [0.0, 4.167]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

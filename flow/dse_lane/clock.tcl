@@ -12,13 +12,19 @@ estimate_parasitics -placement
 build_clock_tree $clock_leaf_fanout $clock_max_skew $clock_sink_slew
 estimate_parasitics -placement
 
-# CAPTURE BANK ADVANCE
-# The capture bank's read path has less time than the transition banks', so its clock pin runs ahead of the
-# registers at its read data.
-set capture_macro [get_full_name [get_cells -filter "ref_name == $capture_bank"]]
-set capture_clock [get_pins $capture_macro/$capture_read_clock]
-set read_registers [read_register_clock_pins $capture_macro $capture_read_data]
-advance_macro_clock $capture_clock $read_registers slow $capture_advance $advance_buffer
+# READ REGISTER LEAD
+# Each bank's clock pin runs ahead of the registers at its read data, by the lead that its read path needs.
+set transition_banks [read_banks $transition_bank $transition_read_clock $transition_read_data]
+set capture_banks [read_banks $capture_bank $capture_read_clock $capture_read_data]
+set bank_index 0
+foreach bank $transition_banks {
+    lassign $bank macro clock_pin registers
+    advance_macro_clock $clock_pin $registers slow $transition_advance $advance_buffer advance_t[incr bank_index]
+}
+foreach bank $capture_banks {
+    lassign $bank macro clock_pin registers
+    advance_macro_clock $clock_pin $registers slow $capture_advance $advance_buffer advance_c
+}
 
 # CONSTRAINTS ON THE TREE
 # Port delays now count from the registers' mean clock arrival.
@@ -48,9 +54,14 @@ check_macros $macro_orientations
 check_supplies [list $power_net $ground_net] 1
 check_port_buffers {sg13g2_buf_*} [list $output_buffer] $clock_ports
 estimate_parasitics -placement
-set advance [macro_advance $capture_clock $read_registers slow]
-if {$advance < $capture_advance_least} {
-    error "the capture bank leads its read registers by [format %.3f $advance] ns, under $capture_advance_least"
+foreach {banks least} [list $transition_banks $transition_advance_least $capture_banks $capture_advance_least] {
+    foreach bank $banks {
+        lassign $bank macro clock_pin registers
+        set advance [macro_advance $clock_pin $registers slow]
+        if {$advance < $least} {
+            error "$macro leads its read registers by [format %.3f $advance] ns, under $least"
+        }
+    }
 }
 
 # RESULTS
@@ -61,5 +72,5 @@ write_sdc $::env(FLOW_OUTPUT).sdc
 
 # REPORTS
 file mkdir $::env(FLOW_REPORTS)
-report_clock_tree $::env(FLOW_REPORTS)/clock_tree.txt $::env(FLOW_CORNERS) $capture_clock $read_registers
+report_clock_tree $::env(FLOW_REPORTS)/clock_tree.txt $::env(FLOW_CORNERS) $transition_banks $capture_banks
 report_stage_timing $::env(FLOW_REPORTS) cts $transition_bank $capture_bank

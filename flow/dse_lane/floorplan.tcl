@@ -7,34 +7,29 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
 # OUTLINE
-# The core holds cells and macros at the starting utilization. The lane's outline w x h then follows from the
-# block's shape, 2w + channel = aspect (2h + spine), so w = aspect h + offset, and (w - 2 mx)(h - 2 my) = core area.
+# The core is the released one, since the top's die, pins and channels are built around the lane's outline. The
+# netlist must start at the planned utilization in it, to the nearest percent. One further row or column of sites
+# (the step at which a derived core would grow) would take the partition over its outline goal, so area beyond
+# that is taken back in the netlist and never given to the core.
+set core_width 1977.60
+set core_height 1171.80
 lassign [design_areas $plain_flop $scan_flop] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.2f%% of the %.2f x %.2f um core" \
+    [expr {100.0 * $start_utilization}] $core_width $core_height]
+if {round(100.0 * $start_utilization) != round(100.0 * $utilization)} {
+    error [format "floorplan: the netlist starts at %.2f%%, not %.0f%%" [expr {100.0 * $start_utilization}] \
+        [expr {100.0 * $utilization}]]
+}
 lassign $core_margin margin_x margin_y
-set offset [expr {($block_aspect * $block_spine - $block_channel) / 2.0}]
-set linear [expr {$offset - 2 * $margin_x - 2 * $block_aspect * $margin_y}]
-set constant [expr {-2 * $margin_y * ($offset - 2 * $margin_x) - $core_area}]
-set lane_height [expr {(-$linear + sqrt($linear * $linear - 4 * $block_aspect * $constant)) / (2 * $block_aspect)}]
-set lane_width [expr {$block_aspect * $lane_height + $offset}]
-set core_width [expr {$lane_width - 2 * $margin_x}]
-set core_height [expr {$core_area / $core_width}]
 
-# Two banks side by side and the corridor set the least width, with room for a halo in the gap between the banks.
+# BANK SIZES
 set bank_master [[ord::get_db] findMaster $transition_bank]
 set capture_master [[ord::get_db] findMaster $capture_bank]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set capture_width [expr {[$capture_master getWidth] / double($dbu)}]
-set least_width [expr {2 * $bank_width + 2 * $macro_halo + $corridor_width}]
-if {$core_width < $least_width} {
-    puts "floorplan: core widened from [format %.1f $core_width] to the banks' least width"
-    set core_width $least_width
-    set core_height [expr {$core_area / $core_width}]
-}
-set core_width [snap_up $core_width 0.48]
-set core_height [snap_up $core_height 3.78]
 
 make_outline $core_width $core_height $core_margin CoreSite
 make_block_tracks

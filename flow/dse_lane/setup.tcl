@@ -8,10 +8,6 @@ set power_net VDD
 set ground_net VSS
 
 # FLOORPLAN
-# The block is two lanes and a 40 um channel wide, and two lanes and the 150 um spine tall, at 1.6:1.
-set block_aspect 1.6
-set block_channel 40.0
-set block_spine 150.0
 set utilization 0.52
 set core_margin {3.84 3.78}         ;# eight sites across, one row up and down
 set corridor_width 300.0            ;# bus corridor along the east edge, free of macros and straps
@@ -86,10 +82,19 @@ set scan_band 20.0                  ;# height of the bands in which a chain runs
 set clock_leaf_fanout 8             ;# the library's fanout limit binds clocks too
 set clock_max_skew 0.25             ;# port registers within 300 ps of the mean arrival
 set clock_sink_slew 0.15            ;# typical limit at clock pins, aimed at the slow corner
+
+# READ REGISTER LEAD
+# Clock to read data takes up to 6.73 ns in the transition banks and 6.86 ns in the capture bank at the slow
+# corner, so each bank's read registers are clocked later than its clock pin. The aim leaves about 0.2 ns on the
+# read path with derates, flop setup and uncertainty; the least is what the read path needs at sign-off.
+set transition_read_clock A_CLK
+set transition_read_data A_DOUT*
+set transition_advance 0.40
+set transition_advance_least 0.30
 set capture_read_clock B_CLK
 set capture_read_data B_DOUT*
-set capture_advance 0.20            ;# aim for the capture bank's lead on its read registers
-set capture_advance_least 0.15      ;# the least lead that its read path budget allows
+set capture_advance 0.60
+set capture_advance_least 0.50
 set advance_buffer sg13g2_buf_2
 
 # CLOCK RULE

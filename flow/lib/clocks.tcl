@@ -77,10 +77,22 @@ proc port_register_clock_pins {} {
     lsort -unique $pins
 }
 
-# CAPTURE ADVANCE
+# READ BANKS
+# Each SRAM of a master with its read clock pin and the clock pins of the flops at its read data, as
+# {macro clock_pin registers} lists.
+proc read_banks {master clock_pin_name data_pattern} {
+    set banks {}
+    foreach macro [lsort [lmap cell [get_cells -filter "ref_name == $master"] {get_full_name $cell}]] {
+        lappend banks [list $macro [get_pins $macro/$clock_pin_name] [read_register_clock_pins $macro $data_pattern]]
+    }
+    return $banks
+}
+
+# READ REGISTER LEAD
 # A macro whose read path is short of time is clocked ahead of its read registers: each register still short of
-# the advance gets a delay buffer in front of its clock pin, one leaf net at a time, until all have it.
-proc advance_macro_clock {macro_pin registers corner target buffer} {
+# the lead gets a delay buffer in front of its clock pin, one leaf net at a time, until all have it. The prefix
+# keeps each macro's buffer names apart.
+proc advance_macro_clock {macro_pin registers corner target buffer prefix} {
     set macro_arrival [rise_arrival $macro_pin $corner]
     for {set round 1} {$round <= 6} {incr round} {
         set short [dict create]
@@ -94,11 +106,11 @@ proc advance_macro_clock {macro_pin registers corner target buffer} {
         }
         set count 0
         dict for {net pins} $short {
-            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins \
-                -buffer_name advance_${round}_[incr count] -net_name advance_${round}_$count]
+            set name ${prefix}_${round}_[incr count]
+            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name $name]
             set_dont_touch $cell
         }
-        puts "advance: round $round delayed [dict size $short] leaf nets"
+        puts "advance: [get_full_name $macro_pin] round $round delayed [dict size $short] leaf nets"
         estimate_parasitics -placement
         set macro_arrival [rise_arrival $macro_pin $corner]
     }
@@ -111,17 +123,23 @@ proc macro_advance {macro_pin registers corner} {
     tcl::mathfunc::min {*}[lmap pin $registers {expr {[rise_arrival $pin $corner] - $macro_arrival}}]
 }
 
+# The least lead over a list of banks.
+proc banks_advance {banks corner} {
+    tcl::mathfunc::min {*}[lmap bank $banks {macro_advance [lindex $bank 1] [lindex $bank 2] $corner}]
+}
+
 # Every pin of the clock network: buffers, gates and register clock pins.
 proc clock_network_pins {} {
     get_pins -hierarchical -filter "is_clock == 1" *
 }
 
 # FIGURES
-proc report_clock_tree {file corners macro_pin read_registers} {
+proc report_clock_tree {file corners transition_banks capture_banks} {
     set flops [flop_clock_pins]
     set ports [port_register_clock_pins]
     set report [open $file w]
-    puts $report [format "%-6s %9s %9s %9s %9s %11s %12s %9s" corner latency_min latency_max mean skew port_spread max_slew_ps advance]
+    puts $report [format "%-6s %9s %9s %9s %9s %11s %12s %15s %12s" corner latency_min latency_max mean skew \
+        port_spread max_slew_ps transition_lead capture_lead]
     foreach corner $corners {
         set arrivals [dict create]
         foreach pin $flops {
@@ -137,11 +155,12 @@ proc report_clock_tree {file corners macro_pin read_registers} {
         foreach pin [clock_network_pins] {
             set slew [expr {max($slew, [pin_slew $pin $corner])}]
         }
-        puts $report [format "%-6s %9.3f %9.3f %9.3f %9.3f %11.3f %12.1f %9.3f" $corner \
+        puts $report [format "%-6s %9.3f %9.3f %9.3f %9.3f %11.3f %12.1f %15.3f %12.3f" $corner \
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
             [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $spread \
-            [expr {$slew * 1000.0}] [macro_advance $macro_pin $read_registers $corner]]
+            [expr {$slew * 1000.0}] [banks_advance $transition_banks $corner] [banks_advance $capture_banks $corner]]
     }
+    set read_registers [concat {*}[lmap bank [concat $transition_banks $capture_banks] {lindex $bank 2}]]
     puts $report ""
     puts $report "flops [llength $flops], port registers [llength $ports], read registers [llength $read_registers]"
     close $report

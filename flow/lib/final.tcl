@@ -34,10 +34,9 @@ set faults [wiring_faults]
 set spefs [extract_corners $::env(SPEF_DIR) $design $rc_spread]
 report_stage_timing $::env(FLOW_REPORTS) final $transition_bank $capture_bank
 report_mode_timing $::env(FLOW_REPORTS)/final_modes.txt {func shift}
-set capture_macro [get_full_name [get_cells -filter "ref_name == $capture_bank"]]
-set capture_clock [get_pins $capture_macro/$capture_read_clock]
-report_clock_tree $::env(FLOW_REPORTS)/final_clock_tree.txt $::env(FLOW_CORNERS) $capture_clock \
-    [read_register_clock_pins $capture_macro $capture_read_data]
+report_clock_tree $::env(FLOW_REPORTS)/final_clock_tree.txt $::env(FLOW_CORNERS) \
+    [read_banks $transition_bank $transition_read_clock $transition_read_data] \
+    [read_banks $capture_bank $capture_read_clock $capture_read_data]
 set summary [open $::env(FLOW_REPORTS)/final_route.txt w]
 puts $summary "router_violations $markers"
 puts $summary "antenna_violations $antennas"

@@ -53,7 +53,6 @@ write_def $::env(FLOW_OUTPUT).def
 
 # REPORTS
 report_stage_timing $::env(FLOW_REPORTS) groute $transition_bank $capture_bank
-set capture_macro [get_full_name [get_cells -filter "ref_name == $capture_bank"]]
-set capture_clock [get_pins $capture_macro/$capture_read_clock]
-puts "capture bank lead at global route: [format %.3f [macro_advance $capture_clock \
-    [read_register_clock_pins $capture_macro $capture_read_data] slow]] ns"
+puts [format "read register lead at global route: transition banks %.3f ns, capture bank %.3f ns" \
+    [banks_advance [read_banks $transition_bank $transition_read_clock $transition_read_data] slow] \
+    [banks_advance [read_banks $capture_bank $capture_read_clock $capture_read_data] slow]]
