@@ -52,12 +52,15 @@ module top_feed (
   logic [25:0] seg_upper_q;     // seg_q + 1, kept apart to take the adder off the lane path
   logic        keep_head_q;
 
-  logic head_valid_q;
-  logic skid_valid_q;
-  logic mem_ready_q;
+  logic            head_valid_q;
+  logic [3:0][3:0] head_valid_lane_q;  // copies of head_valid_q, four for each lane's capture registers
+  logic [1:0]      head_valid_pair_q;  // copies of head_valid_q for each lane pair's index
+  logic            skid_valid_q;
+  logic            mem_ready_q;
 
   logic accept;
   logic target_ready;
+  logic issue_ready;
   logic issue;
   logic last_pair;
   logic start_accept;
@@ -69,7 +72,8 @@ module top_feed (
   // comes at least 256 words after its last write, so the registered copy
   // of cap_ready has long settled by then.
   assign target_ready = upper_q ? &cap_ready_q[3:2] : &cap_ready_q[1:0];
-  assign issue = head_valid_q & ((pair_q != 8'd0) | target_ready);
+  assign issue_ready = (pair_q != 8'd0) | target_ready;
+  assign issue = head_valid_q & issue_ready;
 
   // A lane lowers cap_idle a few cycles after the first pair of a segment
   // reaches it, while the pair index is still above 0.
@@ -149,10 +153,14 @@ module top_feed (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
+      head_valid_lane_q <= '0;
+      head_valid_pair_q <= '0;
       skid_valid_q <= 1'b0;
       mem_ready_q <= 1'b0;
     end else begin
       head_valid_q <= head_valid_d;
+      head_valid_lane_q <= {16{head_valid_d}};
+      head_valid_pair_q <= {2{head_valid_d}};
       skid_valid_q <= skid_valid_d;
       mem_ready_q <= (running_q | start_accept) & ~skid_valid_d;
     end
@@ -186,6 +194,26 @@ module top_feed (
 
   assign write_pair = {issue & upper_q, issue & ~upper_q};
 
+  // Load enables by group
+  // The capture registers sit at the lanes' pins, far apart along the spine. Each group of about 16 takes its
+  // enable from its own copy of head_valid_q, so that no single net reaches all of them.
+  logic [1:0]       pair_ready;
+  logic [1:0]       index_write;
+  logic [3:0][3:0]  lane_write;        // data low, data high, segment low, segment high
+  logic [3:0][31:0] lane_data;
+  logic [3:0][25:0] lane_seg;
+
+  assign pair_ready = {issue_ready & upper_q, issue_ready & ~upper_q};
+  assign index_write = head_valid_pair_q & pair_ready;
+  assign lane_data = {2{head_data_q}};
+  assign lane_seg = {seg_upper_q, seg_q, seg_upper_q, seg_q};
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_write[l] = head_valid_lane_q[l] & {4{pair_ready[l/2]}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid_q <= '0;
@@ -196,15 +224,25 @@ module top_feed (
     end else begin
       pair_valid_q <= write_pair;
       for (int p = 0; p < 2; p++) begin
-        if (write_pair[p]) begin
+        if (index_write[p]) begin
           pair_index_q[p] <= pair_q;
-          cap_data_q[2*p] <= head_data_q[31:0];
-          cap_data_q[2*p+1] <= head_data_q[63:32];
-          cap_seg_q[2*p] <= seg_q;
-          cap_seg_q[2*p+1] <= seg_upper_q;
         end
       end
-      if (write_pair[0]) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_write[l][0]) begin
+          cap_data_q[l][15:0] <= lane_data[l][15:0];
+        end
+        if (lane_write[l][1]) begin
+          cap_data_q[l][31:16] <= lane_data[l][31:16];
+        end
+        if (lane_write[l][2]) begin
+          cap_seg_q[l][12:0] <= lane_seg[l][12:0];
+        end
+        if (lane_write[l][3]) begin
+          cap_seg_q[l][25:13] <= lane_seg[l][25:13];
+        end
+      end
+      if (index_write[0]) begin
         keep_head_lane0_q <= keep_head_q;
       end
     end
