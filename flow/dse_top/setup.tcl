@@ -42,9 +42,10 @@ set band_bits 32                    ;# bits on each band, so 64 on TopMetal1 and
 # MODULE REGIONS
 # Boxes of the spine by the west edge, the centre line or the east edge, as wide as their cells need at the given
 # density. The memory stream's skid buffer, with the gates that feed only it, stays by its pins on the west, so that
-# the data bound for the eastern lanes crosses the spine after it.
+# the data bound for the eastern lanes crosses the spine after it. The copies of the head's valid register stay
+# free, so that each can go beside the capture registers that it enables.
 set module_regions {
-    memory  {u_feed.skid_* u_feed.head_* u_feed.mem_ready_q*} west 0.50
+    memory  {u_feed.skid_* u_feed.head_data_q* u_feed.head_valid_q* u_feed.mem_ready_q*} west 0.50
 }
 
 # CAPTURE BUS
