@@ -377,3 +377,29 @@ the runs and their results.
        ``reg_clk`` period at any ratio.
      - ``match_stall`` at the three periods, and on a copy with MATCH_STALL
        held at 0 at 7.5 ns
+
+Release 3.0: speed grade
+========================
+
+These findings of the same review belong to the speed grade's own work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-4
+     - A spare group ties its 23 low pins to one ``sg13g2_tielo``, against
+       the library's fanout limit of 8. Two tie cells of each kind would
+       still leave one tielo with 12 or more pins and a tiehi with none.
+     - low
+     - Three tielo cells a group (8, 8 and 7 pins) and one tiehi for the
+       flop's reset, at both levels. The spare check, the spare-cell table
+       and the metal-only ECO stages read all three low nets.
+     - the spare check of every layout stage and the spare-cell table, which
+       fail on a tie over 8 pins, and ``spares-check-selftest`` on a tielo
+       with 16

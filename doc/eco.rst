@@ -10,8 +10,8 @@ stages are ``flow/eco.mk`` and ``flow/eco/*.tcl``, and they serve the top level 
 Inputs
 ======
 
-An ECO is named by make variables, given on the command line or as the defaults in ``flow/eco.mk``. With no
-``ECO_NAME`` the ``eco`` targets only print that no ECO is defined, and no other target depends on them.
+An ECO is named by make variables, given on the command line or as the defaults in ``flow/eco.mk``. No ECO is
+defined by default, so the ``eco`` targets only print that none is defined, and no other target depends on them.
 
 =======================  =====================================  ==============================================
 Variable                 Default                                Contents
@@ -19,8 +19,8 @@ Variable                 Default                                Contents
 ``ECO_NAME``             none                                   lower-case name, which starts the name of
                                                                 every cell and net that the ECO creates
 ``ECO_SOURCE``           ``eco/NAME``                           patches to ``rtl/`` and ``tb/`` (``*.patch``,
-                                                                applied with ``-p1``)
-``ECO_REGISTERS``        ``eco/NAME/registers.txt``             registers whose next state the patches change
+                                                                applied with ``-p1``) and ``eco.mk``
+``ECO_REGISTERS``        ``ECO_SOURCE/registers.txt``           registers whose next state the patches change
 ``ECO_BASE``             the checkout                           folder whose ``rtl/`` and ``tb/`` are copied
 ``ECO_START``            ``build/dse_top/final/dse_top.odb``    routed database, with its DEF, netlist and
                                                                 ``parasitics/`` beside it
@@ -66,8 +66,9 @@ Metal-only ECOs
 
 An ECO asked for after mask release may change metal and vias alone. Its ``eco.mk`` in ``ECO_SOURCE`` sets
 ``ECO_CHANGE = metal`` (the default is ``functional``), and the stages then take the routed level's free spare
-cells, named by the level's spare-cell table (``ECO_SPARE_TABLE``, by default the committed hand-off table). No
-cell is added, removed, moved or resized.
+cells, named by a spare-cell table (``ECO_SPARE_TABLE``). By default the table is written from the start's DEF
+into ``plan/start_spares.tsv`` by the hand-off's own script, so it always matches the start. No cell is added,
+removed, moved or resized.
 
 * The plan mends each changed register at one net of its own cone, a net whose every load leads to that
   register alone. The net's loads move to a choice between the net and a value under a select. The select is
@@ -81,8 +82,8 @@ cell is added, removed, moved or resized.
   and for a new register a free spare flop of the clock of its reset peers, whose reset pin moves to the
   nearest of their reset nets under the fanout limit. A leaf that several routed nets compute takes the one
   nearest the patch. New loads farther than ``eco_repeater_span`` from their driver are reached through spare
-  buffers. Used inputs leave their group's tie. The stage stops with a plain message when a master has no free
-  spare within ``eco_spare_reach`` of where it is needed. It writes the list of used spares,
+  buffers. Used inputs leave their group's low ties. The stage stops with a plain message when a master has no
+  free spare within ``eco_spare_reach`` of where it is needed. It writes the list of used spares,
   ``plan/spares_used.tsv``, with each spare's group and use.
 * The changed nets are routed alone, as in a functional ECO, with every other wire held. The stage stops on a
   router, antenna or wiring fault, since no diode may be added, and on any moved or changed cell, fill
@@ -93,13 +94,30 @@ cell is added, removed, moved or resized.
   ECO, since no cell can be added to mend it.
 * The proof and the final stage follow as for a functional ECO, with the used spares named to both.
 
-Its sign-off level keeps ``base_layers`` in place of ``placement`` in ``[frozen]``, and its ``layers`` hold the
-layers that must not change (TopVia2 and TopMetal2 for a change limited to Metal1 to TopMetal1). Its goals bound
-``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. Its hand-off adds two views: the
-spare-cell table with a ``use`` column that marks each used spare (``register NAME``, ``gate`` or ``repeater``),
-and ``dse_top_masks.tsv``, the GDS layers whose shapes differ from the start's, which
-``scripts/handoff/changed_layers.py`` writes from both GDS files. The frozen check stays the judge of the change;
-the list tells the chip which masks to remake.
+Every spare group holds three ``sg13g2_tielo`` cells and one ``sg13g2_tiehi``, so that no tie drives more than
+the library's fanout limit of 8. The 23 low pins of a group (every gate input and the flop's D) are shared out
+in the order in which the group's cells are made, and the flop's RESET_B is the only load of the tiehi.
+
+=========================  ====================  ==================================================
+Cell                       Net                   Loads in an unused group
+=========================  ====================  ==================================================
+``spare_NN_tielo_0``       ``spare_NN_low_0``    8 low pins
+``spare_NN_tielo_1``       ``spare_NN_low_1``    8 low pins
+``spare_NN_tielo_2``       ``spare_NN_low_2``    7 low pins
+``spare_NN_tiehi``         ``spare_NN_high``     the flop's RESET_B
+=========================  ====================  ==================================================
+
+A spare gate is free while every input sits on one of its group's low nets and its output drives nothing, and a
+spare flop while its D does. The spare check of every final stage holds each tie net to 8 loads, an ECO's
+included.
+
+A metal-only ECO's sign-off level keeps ``base_layers`` in place of ``placement`` in ``[frozen]``, and its
+``layers`` hold the layers that must not change (TopVia2 and TopMetal2 for a change limited to Metal1 to
+TopMetal1). Its goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. Its
+hand-off adds two views: the spare-cell table with a ``use`` column that marks each used spare (``register
+NAME``, ``gate`` or ``repeater``), and ``dse_top_masks.tsv``, the GDS layers whose shapes differ from the
+start's, which ``scripts/handoff/changed_layers.py`` writes from both GDS files. The frozen check stays the
+judge of the change; the list tells the chip which masks to remake.
 
 Note the limits of the stages:
 
@@ -110,6 +128,10 @@ Note the limits of the stages:
 
 Sign-off
 ========
+
+Release 3.0 has no ECO level, so ``make signoff`` judges ``dse_lane`` and ``dse_top`` alone. The next ECO begins
+on release 3.0's routed top, which is the default ``ECO_START``. Its patches, register list and ``eco.mk`` go in
+``eco/NAME``, and it runs with ``make eco ECO_NAME=NAME`` (``ECO_SOURCE=...`` where the inputs stand elsewhere).
 
 An ECO that is handed off is a sign-off level of its own, ``dse_top_NAME``, judged against its start layout.
 We write its configuration ``signoff/dse_top_NAME.toml`` from ``signoff/dse_top.toml``:
@@ -130,6 +152,29 @@ We write its configuration ``signoff/dse_top_NAME.toml`` from ``signoff/dse_top.
 * ``[[rebuilt]]`` rows hold the ECO's committed views to those that ``make handoff`` builds.
 
 The ECO then joins the flow. Its name becomes the default of ``ECO_NAME``, its final files join
-``SIGNOFF_LAYOUTS``, and ``make signoff`` gains a run of its configuration and the project's own checks with the
-``CHECK_TOP_*`` settings on its layout and its sign-off run. ``HANDOFF_BLOCKS`` and ``POWER_LEVELS`` gain the
-level, and CI runs the function checks and ``--early`` on its patched copy.
+``SIGNOFF_LAYOUTS``, and ``make signoff`` gains a run of its configuration and the project's own checks of the
+top with the ``CHECK_TOP_*`` settings on its layout and its sign-off run. ``HANDOFF_BLOCKS`` gains the level,
+with ``HANDOFF_LAYOUT_``, ``HANDOFF_SPEFS_``, ``HANDOFF_SPARES_USED_`` and ``HANDOFF_MASKS_BASE_`` set for it,
+and so does ``POWER_LEVELS``, with its patched file list and testbench. CI runs the function checks and
+``--early`` on its patched copy.
+
+Self-tests
+==========
+
+The stages' checks are shown to fail on spoiled inputs by ``make signoff-selftest``, which runs them on a small
+metal-only ECO of release 3.0's routed top in ``tests/cases/eco_selftest``. It is a test input, not a change to
+the block: one new flag register in ``u_config`` (STATUS bit 4 set by a hold cycle and cleared by a START) and
+revision byte 0x03, which take a spare flop and a few spare gates of the groups beside ``u_config``. The
+self-tests pass ``ECO_NAME=eco_selftest ECO_SOURCE=tests/cases/eco_selftest`` and build it in
+``build/dse_top_eco_selftest``.
+
+========================================  ===================================================================
+Target                                    Spoiled input that must fail
+========================================  ===================================================================
+``eco-check-selftest``                    a start cell moved by ten sites, and a fill cell taken out
+``eco-equivalence-selftest``              for a metal-only ECO, ``eco-spares-proof-selftest``
+``eco-spares-proof-selftest``             the proof without the spare pairs, and with one used gate changed
+``eco-spares-reach-selftest``             a plan that asks for 20 more mux2 spares near one place
+``spares-check-selftest``                 a used spare left off the list, and a tielo that drives 16 pins
+                                          (the spare check and the spare-cell table)
+========================================  ===================================================================

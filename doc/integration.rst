@@ -31,13 +31,13 @@ Release 2.1 is ECO 2 on release 2.0's routed block, made in metal alone: STATUS 
 ID revision 0x02, as the interface description gives them. Every cell, the lanes and every pin stand as in
 release 2.0, so the cell name, outline, pins, pin order, obstructions and supply taps are release 2.0's, and
 the sections below hold for it unless named here. Its views come from ``make handoff`` into
-``build/handoff/dse_top_eco2``, with the text views committed in ``views/dse_top_eco2``.
+``build/handoff/dse_top_eco2``, with the text views committed in ``views/dse_top_eco2`` of commit b017cca.
 
 * The abstract is byte for byte release 2.0's. The timing models and constraints are written anew from the
   ECO's layout and parasitics.
-* The masks to remake are listed in ``views/dse_top_eco2/dse_top_masks.tsv``: Metal1 to Metal5 and Via1 to
-  Via4 (GDS 8/0, 10/0, 30/0, 50/0, 67/0, 19/0, 29/0, 49/0 and 66/0). TopVia1, TopMetal1, TopMetal2 and every
-  layer below Metal1 are unchanged.
+* The masks to remake are listed in that commit's ``views/dse_top_eco2/dse_top_masks.tsv``: Metal1 to Metal5
+  and Via1 to Via4 (GDS 8/0, 10/0, 30/0, 50/0, 67/0, 19/0, 29/0, 49/0 and 66/0). TopVia1, TopMetal1, TopMetal2
+  and every layer below Metal1 are unchanged.
 * 15 of the top's 560 spare cells are used; the spare-cell table marks them in its ``use`` column. One spare
   flop of group 24, on ``clk``, now holds MATCH_STALL, and its chain keeps its order and length, so the scan
   chains of release 2.0 hold.
@@ -362,21 +362,23 @@ it, and six beside ``u_merge``, four beside ``u_config``, four beside ``u_feed``
 ``u_regs``. Every group lies on two rows, clear of the SRAM halos and of the rows' keep-out around the
 lanes, and no cell of the logic lies more than 200 um from a group.
 
-Every spare cell is named ``spare_NN_`` after its group number NN, and the group's ties drive the nets
-``spare_NN_low`` and ``spare_NN_high``. The hand-off views hold a table of each level's spare cells,
-``views/dse_lane/dse_lane_spares.tsv`` and ``views/dse_top/dse_top_spares.tsv``, which ``make handoff``
-writes from the final DEFs into ``build/handoff``. It gives each cell's instance, master, group, the
-clock port that reaches a spare flop, and its place in um. Every spare flop of the lane is on ``clk``.
-At the top the flops of the two groups beside ``u_regs`` are on ``reg_clk`` in chain 18, and all
-others on ``clk`` in chains 16 and 17.
+Every spare cell is named ``spare_NN_`` after its group number NN. A group's three tielo cells
+``spare_NN_tielo_0`` to ``spare_NN_tielo_2`` drive the nets ``spare_NN_low_0`` to ``spare_NN_low_2``,
+with 8, 8 and 7 of its 23 low pins, and its tiehi ``spare_NN_tiehi`` drives ``spare_NN_high`` to the
+flop's reset, so no tie drives more than the library's fanout limit of 8. The hand-off views hold a table
+of each level's spare cells, ``views/dse_lane/dse_lane_spares.tsv`` and
+``views/dse_top/dse_top_spares.tsv``, which ``make handoff`` writes from the final DEFs into
+``build/handoff``. It gives each cell's instance, master, group, the clock port that reaches a spare
+flop, and its place in um. Every spare flop of the lane is on ``clk``. At the top the flops of the two
+groups beside ``u_regs`` are on ``reg_clk`` in chain 18, and all others on ``clk`` in chains 16 and 17.
 
 A metal-only change uses the spares as follows.
 
 * It may change Metal1 to Metal5 and Via1 to Via4 in the lane, and Metal1 to TopMetal1 and Via1 to
   TopVia1 at the top. Nothing below Metal1 changes, Cont included, and TopMetal2 carries only the
   top's supply.
-* A spare gate input is cut from the low tie and joined to its new net. An input that must stay at 1
-  joins the group's high tie.
+* A spare gate input is cut from its low tie and joined to its new net. An input that must stay at 1
+  joins the group's high tie, whose loads must stay within 8.
 * A spare flop takes its new data on D and, where it needs a reset, the reset of its domain on RESET_B.
   Its clock, SCE and SCD stay as they are, and Q keeps driving the next flop's SCD beside any new
   loads. Every chain then keeps its order and length.
@@ -385,7 +387,7 @@ A metal-only change uses the spares as follows.
 
 The lane's outline follows from the function's cells and macros at 52% at the floorplan, before any
 spare cell exists, and is release 1.0's. The release run's ``make signoff-floorplan`` gives the final
-utilization. The lane has 448 spare cells and the top 560.
+utilization. The lane has 512 spare cells and the top 640.
 
 =========================  ================  ======================  ======================
 Level                      At the floorplan  Final, with spares      Final, without spares

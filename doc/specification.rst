@@ -654,12 +654,13 @@ Spare cells
 
 Both levels carry spare cells, so that a small fix of a few gates and one
 register can be made in metal alone after mask release. A spare group holds
-the cells below, 192 um2 in all.
+the cells below, 207 um2 in all. Its 23 low pins share three tielo cells,
+since the library's fanout limit is 8.
 
 =====================  =====  ==============================================
 Master                 Count  Connection
 =====================  =====  ==============================================
-``sg13g2_inv_2``       2      inputs on the group's tielo, output open
+``sg13g2_inv_2``       2      inputs on the group's tielo cells, output open
 ``sg13g2_nand2_1``     2      as above
 ``sg13g2_nor2_1``      2      as above
 ``sg13g2_a21oi_1``     1      as above
@@ -667,14 +668,14 @@ Master                 Count  Connection
 ``sg13g2_mux2_1``      1      as above
 ``sg13g2_xor2_1``      1      as above
 ``sg13g2_buf_4``       1      as above
-``sg13g2_sdfrbp_1``    1      D on tielo, RESET_B on tiehi, clock from a
+``sg13g2_sdfrbp_1``    1      D on a tielo, RESET_B on tiehi, clock from a
                               nearby leaf, scan pins in a chain
-``sg13g2_tielo``       1      the group's own
-``sg13g2_tiehi``       1      the group's own
+``sg13g2_tielo``       3      the group's own, 8, 8 and 7 pins each
+``sg13g2_tiehi``       1      the group's own, RESET_B alone
 =====================  =====  ==============================================
 
-The lane has 32 groups, about 1.3% of its standard-cell area, and the top has
-40, about 2.6% of its own. The groups stand on a grid over the standard-cell
+The lane has 32 groups, about 1.4% of its standard-cell area, and the top has
+40, about 2.8% of its own. The groups stand on a grid over the standard-cell
 rows, at most about 200 um from any cell of the level's logic and never inside
 an SRAM halo. In the top they are spread along the spine, with more near the
 merge, the register map and the feed. The spare gates are created after global

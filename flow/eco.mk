@@ -7,7 +7,7 @@
 # ECO_NAME is a lower-case identifier that starts every new cell and net name. ECO_SOURCE holds the patches to
 # rtl/ and tb/, which apply with -p1 to copies taken from ECO_BASE, and ECO_REGISTERS lists the registers whose
 # next state they change. ECO_START is the routed database, with its DEF, netlist and parasitics beside it.
-ECO_NAME ?= eco2
+ECO_NAME ?=
 ECO_LEVEL ?= dse_top
 ECO_SOURCE ?= eco/$(ECO_NAME)
 ECO_REGISTERS ?= $(ECO_SOURCE)/registers.txt
@@ -15,10 +15,11 @@ ECO_BASE ?= .
 ECO_START ?= $(BUILD)/$(ECO_LEVEL)/final/$(ECO_LEVEL).odb
 ECO_START_REGISTERS ?= $(BUILD)/$(ECO_LEVEL)/synth/registers.tsv
 # An ECO made after mask release is metal-only: ECO_CHANGE = metal in the ECO's own eco.mk. Its new logic takes the
-# routed level's free spare cells, named by the level's spare-cell table, and no cell is added, moved or resized.
+# routed level's free spare cells, named by the spare-cell table of the start layout, and no cell is added, moved
+# or resized.
 ECO_CHANGE ?= functional
 -include $(ECO_SOURCE)/eco.mk
-ECO_SPARE_TABLE ?= views/$(ECO_LEVEL)/$(ECO_LEVEL)_spares.tsv
+ECO_SPARE_TABLE ?= $(ECO)/plan/start_spares.tsv
 
 ECO_TARGETS := eco eco-src eco-synth eco-plan eco-edit eco-place eco-route eco-repair eco-metal-timing eco-equivalence \
     eco-equivalence-selftest eco-final eco-timing eco-check eco-check-selftest eco-picture
@@ -139,6 +140,12 @@ eco-edit: $(ECO)/1_edit.odb
 eco-place: $(ECO)/2_place.odb
 eco-route: $(ECO)/3_route.odb
 eco-repair: $(ECO)/4_repair.odb
+
+# START SPARES
+# The spare-cell table of the start layout, written from its DEF as the hand-off table is.
+$(ECO)/plan/start_spares.tsv: $(ECO_START_DEF) $(TOP_SETUP) scripts/handoff/spare_table.py
+	@mkdir -p $(@D)
+	$(call spare_table,$<,$(TOP_SETUP),$@)
 
 # PLAN
 # The cones of the changed registers in the patched netlist, back to register outputs, lane pins, ports and
@@ -293,7 +300,7 @@ $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_TECH := $(PLATFORM)/sg13g2.lyt
 $(ECO)/final/$(ECO_LEVEL).odb: private export GDS_CELLS := $(TOP_GDS_CELLS)
 $(ECO)/final/$(ECO_LEVEL).odb: private export SPARES_USED := $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED))
 $(ECO)/final/$(ECO_LEVEL).odb: $(ECO)/stamps/final $(ECO_PROOF) $(if $(filter metal,$(ECO_CHANGE)),$(ECO_METAL_TIMING))
-	$(call logged,SPARE_GROUPS=$$(grep -c -- '- spare_[0-9]*_tielo ' $(ECO_START_DEF)) $(PLACE_AND_ROUTE) \
+	$(call logged,SPARE_GROUPS=$$(grep -c -- '- spare_[0-9]*_tiehi ' $(ECO_START_DEF)) $(PLACE_AND_ROUTE) \
 	    flow/dse_top/final.tcl,$(ECO)/logs/7_final.log)
 	@cat $(ECO)/reports/final/route.txt; head -n 6 $(ECO)/reports/final/timing.txt
 

@@ -11,7 +11,8 @@ $(TOP)/final/dse_top.odb: private export SPARE_GROUPS :=
 # A copy of the routed top in which one group's first nand2 drives the group's flop from two clk register outputs,
 # with the flop's reset on that of a clk register, as an ECO would wire them. The spare check must pass with both
 # on the list of used spares, and the final stage must stop on the check, naming the cell, when either is left
-# off.
+# off. In a second copy the next group's first tielo takes the pins of its second, 16 in all, and both the spare
+# check and the spare-cell table must stop on that tie's fanout.
 SPARES_SELFTEST := $(BUILD)/spares_selftest
 SPARES_SELFTEST_GROUP ?= 5
 
@@ -41,7 +42,9 @@ lassign $$sources first second
 
 # Wiring
 # Spare gates and their tie nets are kept by dont_touch, which the edit lifts while it rewires, as an ECO does.
-set tie_nets [list [$$block findNet $${prefix}_low] [$$block findNet $${prefix}_high]]
+set tie_nets [lmap net [$$block getNets] {
+    if {[string match $${prefix}_low_* [$$net getName]] || [$$net getName] eq "$${prefix}_high"} { set net } else continue
+}]
 foreach object [concat $$gate $$tie_nets] {
     $$object setDoNotTouch 0
 }
@@ -71,6 +74,32 @@ foreach {name kept} [list used $$rows without_flop [lrange $$rows 1 1] without_g
 }
 check_spares $$spare_groups $$spare_group [read_spares_used $$::env(SPARES_SELFTEST)/used.tsv]
 write_db $$::env(SPARES_SELFTEST)/edited.odb
+
+# Overloaded tie
+set next [format spare_%02d [expr {$$group + 1}]]
+set first [$$block findNet $${next}_low_0]
+set second [$$block findNet $${next}_low_1]
+foreach net [list $$first $$second] {
+    $$net setDoNotTouch 0
+}
+foreach iterm [$$second getITerms] {
+    if {[$$iterm isInputSignal]} {
+        set inst [$$iterm getInst]
+        set held [$$inst isDoNotTouch]
+        $$inst setDoNotTouch 0
+        $$iterm disconnect
+        $$iterm connect $$first
+        $$inst setDoNotTouch $$held
+    }
+}
+foreach net [list $$first $$second] {
+    $$net setDoNotTouch 1
+}
+if {![catch {check_spares $$spare_groups $$spare_group [read_spares_used $$::env(SPARES_SELFTEST)/used.tsv]} message]} {
+    error "selftest: the spare check passed with $${next}_low_0 on 16 pins"
+}
+puts "overloaded: $$message"
+write_def $$::env(SPARES_SELFTEST)/overloaded.def
 endef
 
 SPARES_SELFTEST_ENV = DESIGN=dse_top BLOCK_SETUP=$(TOP_SETUP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
@@ -87,13 +116,21 @@ $(SPARES_SELFTEST)_edit.tcl: flow/eco_spares.mk
 	@echo "written: $@"
 
 spares-check-selftest: $(TOP)/final/dse_top.odb $(SPARES_SELFTEST)_edit.tcl flow/lib/spares.tcl \
-    flow/dse_top/final.tcl
+    flow/dse_top/final.tcl scripts/handoff/spare_table.py
 	@rm -rf $(SPARES_SELFTEST)
 	@mkdir -p $(SPARES_SELFTEST)
 	@$(SPARES_SELFTEST_ENV) FLOW_INPUT=$(TOP)/final/dse_top.odb $(PLACE_AND_ROUTE) $(SPARES_SELFTEST)_edit.tcl \
 	    > $(SPARES_SELFTEST)/edit.log 2>&1 || { tail -n 20 $(SPARES_SELFTEST)/edit.log; \
 	    echo "selftest: the edit failed, or the check failed with every used spare on the list"; exit 1; }
 	@grep '^check: .* spare groups' $(SPARES_SELFTEST)/edit.log
+	@grep -F "spare_$$(printf %02d $$(($(SPARES_SELFTEST_GROUP) + 1)))_low_0 drives 16 pins, over the fanout limit of 8" \
+	    $(SPARES_SELFTEST)/edit.log || { echo "selftest: the spare check missed the overloaded tie"; exit 1; }
+	@if $(call spare_table,$(SPARES_SELFTEST)/overloaded.def,$(TOP_SETUP),$(SPARES_SELFTEST)/overloaded.tsv) \
+	    > $(SPARES_SELFTEST)/overloaded_table.log 2>&1; then \
+	    echo "selftest: the spare-cell table was written with an overloaded tie"; exit 1; \
+	fi
+	@grep 'tielo_0 drives 16 pins' $(SPARES_SELFTEST)/overloaded_table.log || \
+	    { cat $(SPARES_SELFTEST)/overloaded_table.log; echo "selftest: the table failed for another reason"; exit 1; }
 	@for list in without_gate without_flop; do \
 	    left=$$(cut -f 1 $(SPARES_SELFTEST)/used.tsv | grep -vxFf <(cut -f 1 $(SPARES_SELFTEST)/$$list.tsv)); \
 	    if $(SPARES_SELFTEST_ENV) FLOW_INPUT=$(SPARES_SELFTEST)/edited.odb FINAL_DIR=$(SPARES_SELFTEST)/$$list \
@@ -104,7 +141,7 @@ spares-check-selftest: $(TOP)/final/dse_top.odb $(SPARES_SELFTEST)_edit.tcl flow
 	    grep -F "spares: $$left is wired up but is not on the list of used spares" $(SPARES_SELFTEST)/$$list.log \
 	        || { tail -n 20 $(SPARES_SELFTEST)/$$list.log; echo "selftest: no message names $$left"; exit 1; }; \
 	done
-	@echo "selftest: the spare check fails on a used spare left off the list"
+	@echo "selftest: the spare check fails on a used spare left off the list, and it and the table on an overloaded tie"
 
 ifneq ($(strip $(ECO_NAME)),)
 

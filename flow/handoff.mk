@@ -11,21 +11,13 @@ HANDOFF_MODES := func shift
 
 # BLOCK LEVELS
 # A level of the block names its final layout folder and the folder that holds its parasitics as
-# dse_top_CORNER.spef. The ECO that ECO_NAME names hands off the same cell in a folder of its own.
-HANDOFF_ECO := $(notdir $(ECO))
-HANDOFF_BLOCKS ?= dse_top $(HANDOFF_ECO)
+# dse_top_CORNER.spef. A metal-only ECO that is handed off joins as a level of its own, which also names its list
+# of used spares (HANDOFF_SPARES_USED_LEVEL), marked in its spare-cell table, and the GDS that its changed layers
+# are read against (HANDOFF_MASKS_BASE_LEVEL).
+HANDOFF_BLOCKS ?= dse_top
 HANDOFF_LAYOUT_dse_top := $(TOP)/final
 HANDOFF_SPEFS_dse_top := $(TOP)/final/parasitics
 HANDOFF_LEVELS = dse_lane $(HANDOFF_BLOCKS)
-
-# An ECO level takes the spare-cell table's use column from the ECO's list of used spares, and names the GDS
-# layers whose shapes differ from the released top's.
-ifneq ($(HANDOFF_ECO),)
-HANDOFF_LAYOUT_$(HANDOFF_ECO) := $(ECO)/final
-HANDOFF_SPEFS_$(HANDOFF_ECO) := $(ECO)/final/parasitics
-HANDOFF_SPARES_USED_$(HANDOFF_ECO) := $(ECO)/plan/spares_used.tsv
-HANDOFF_MASKS_BASE_$(HANDOFF_ECO) := $(TOP)/final/dse_top.gds
-endif
 
 HANDOFF_DESIGN_dse_lane := dse_lane
 $(foreach level,$(HANDOFF_BLOCKS),$(eval HANDOFF_DESIGN_$(level) := dse_top))
@@ -55,13 +47,6 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.tsv)
 $(LANE)/final/dse_lane.v $(LANE)/final/dse_lane.pg.v: $(LANE)/final/dse_lane.odb
 TOP_FINAL_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/final/parasitics/dse_top_$(corner).spef)
 $(TOP)/final/dse_top.v $(TOP)/final/dse_top.pg.v $(TOP_FINAL_SPEFS): $(TOP)/final/dse_top.odb
-
-# The ECO hands off the extraction that its final stage writes, as the released top does, so that the views of
-# both rest on the same extraction.
-ifneq ($(HANDOFF_ECO),)
-$(foreach corner,$(HANDOFF_CORNERS),$(ECO)/final/parasitics/dse_top_$(corner).spef): $(ECO)/final/dse_top.odb
-	@test -f $@ || { echo "missing: $@"; exit 1; }
-endif
 
 # LANE LAYOUT, NETLISTS AND PARASITICS
 $(HANDOFF_LANE)/dse_lane.gds $(HANDOFF_LANE)/dse_lane.v $(HANDOFF_LANE)/dse_lane.pg.v: $(HANDOFF_LANE)/%: $(LANE)/final/%
@@ -228,10 +213,7 @@ guard_flat = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call flat_timing,$(1),$(2
 guard_model = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call model_timing,$(1),$(2),$(3),$(4),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(5))
 
 # Every release keeps release 1.0's pins and outline, so each level's abstract is compared with release 1.0's.
-# An ECO keeps every pin and the outline of the routed top that it starts from, so its abstract is compared
-# with that top's committed one.
 HANDOFF_RELEASED_LEF_dse_top := views/release_1_0/dse_top.lef
-HANDOFF_RELEASED_LEF_$(HANDOFF_ECO) := views/dse_top/dse_top.lef
 
 $(foreach level,$(HANDOFF_BLOCKS),$(eval $(call handoff_block,$(level))))
 

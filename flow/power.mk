@@ -1,25 +1,20 @@
 # POWER INTEGRITY
 # Static drop per rail and level, current density per layer and via class, tap currents and the top's drop maps,
 # all from the sign-off runs' power, activity and grid solutions and from their layouts. Each level of the block
-# (the released top and the ECO that ECO_NAME names) has its own results in build/power/LEVEL, over the same lanes.
-POWER_ECO := $(notdir $(ECO))
-POWER_LEVELS ?= dse_top $(POWER_ECO)
+# has its own results in build/power/LEVEL, over the same lanes.
+POWER_LEVELS ?= dse_top
 POWER_LEVEL ?= dse_top
 POWER := $(BUILD)/power/$(POWER_LEVEL)
 POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/dse_lane
 POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(POWER_LEVEL)
 POWER_LANE_LEF ?= $(BUILD)/dse_lane/views/dse_lane.lef
-# The block's drop maps are the committed pictures. Those of the ECO stay beside its results.
+# The block's drop maps are the committed pictures. Those of another level stay beside its results.
 POWER_IMAGES_dse_top := doc/images
 POWER_IMAGES = $(or $(POWER_IMAGES_$(POWER_LEVEL)),$(POWER)/maps)
-# The ECO's workload runs on its patched copy of the RTL and testbench.
+# A level's workload runs on its own RTL and testbench. An ECO's level names its patched copy in
+# POWER_FILELIST_LEVEL and POWER_BENCH_LEVEL, and the target that makes that copy in POWER_SOURCES_LEVEL.
 POWER_FILELIST_dse_top := rtl/dse_top.f
 POWER_BENCH_dse_top := tb/dse_tb.sv
-ifneq ($(POWER_ECO),)
-POWER_FILELIST_$(POWER_ECO) := $(ECO_SRC)/$(ECO_LEVEL).f
-POWER_BENCH_$(POWER_ECO) := $(ECO_SRC)/tb/dse_tb.sv
-POWER_SOURCES_$(POWER_ECO) := $(ECO_SRC)/patched
-endif
 POWER_SCALE := 1.25
 POWER_SHARE := 0.7
 POWER_LANE_PCT := 0.4

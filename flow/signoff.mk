@@ -1,28 +1,22 @@
 # SIGN-OFF
-# Both levels and the ECO are built to GDS by their own flows, the sign-off command judges the lane, the released
-# top and the ECO's top in turn, and the project's own checks cover what it leaves out, on the released top and
-# again on the ECO's. Every step leaves a verdict, and the summary fails unless all pass.
+# Both levels are built to GDS by their own flows, the sign-off command judges the lane and the top in turn, and
+# the project's own checks cover what it leaves out. Every step leaves a verdict, and the summary fails unless all
+# pass.
 include tools/sim_signoff.mk
 
 SIGNED := $(BUILD)/signoff
 OWN := $(BUILD)/owncheck
 SIGNOFF_SUMMARY := $(SIGNED)/summary.txt
 SIGNOFF_JOBS ?= $(THREADS)
-# The tops run one after the other. A top's DRC decks run side by side and held about 35 GB together in a run
-# of the ECO's top, so two tops at once would not fit in the machine's 48 GB.
+# The levels run one after the other, since the top's DRC decks run side by side and held about 35 GB together
+# in one run, of the machine's 48 GB.
 # A release run is a whole run with the release bars, so that nothing may stand open. SIGNOFF_FLAGS= gives a
 # plain whole run.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS ?= 2
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# The ECO that ECO_NAME names is a sign-off level of its own, dse_top_NAME.
-ECO_SIGNOFF := $(notdir $(ECO))
-ECO_SIGNED := $(SIGNED)/$(ECO_SIGNOFF)
-ECO_OWN := $(OWN)/$(ECO_SIGNOFF)
-
-.PHONY: signoff signoff-layouts signoff-lane signoff-top signoff-eco signoff-checks signoff-checks-eco \
-    signoff-summary signoff-selftest \
+.PHONY: signoff signoff-layouts signoff-lane signoff-top signoff-checks signoff-summary signoff-selftest \
     signoff-scan signoff-scan-lane signoff-scan-top signoff-unknown signoff-unknown-lane signoff-unknown-top \
     signoff-timing-lane signoff-timing-top signoff-flat-timing signoff-clock-slew \
     signoff-current-density signoff-current-density-lane signoff-current-density-top \
@@ -35,9 +29,7 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-layouts
 	-$(MAKE) --no-print-directory signoff-lane
 	-$(MAKE) --no-print-directory signoff-top
-	-$(MAKE) --no-print-directory signoff-eco
 	-$(MAKE) --no-print-directory -k signoff-checks
-	-$(MAKE) --no-print-directory -k signoff-checks-eco
 	$(MAKE) --no-print-directory signoff-summary
 
 signoff-checks: signoff-scan signoff-unknown signoff-flat-timing signoff-clock-slew signoff-current-density \
@@ -50,9 +42,7 @@ SIGNOFF_LAYOUTS ?= $(BUILD)/dse_lane/synth/dse_lane.v $(BUILD)/dse_lane/final/ds
     $(BUILD)/dse_lane/views/dse_lane_slow.lib $(BUILD)/dse_lane/views/dse_lane_typ.lib \
     $(BUILD)/dse_lane/views/dse_lane_fast.lib $(BUILD)/dse_top/synth/dse_top.v \
     $(BUILD)/dse_top/final/dse_top.def $(BUILD)/dse_top/final/dse_top.gds \
-    $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv \
-    $(ECO)/synth/$(ECO_LEVEL).v $(ECO)/final/$(ECO_LEVEL).def $(ECO)/final/$(ECO_LEVEL).gds \
-    $(HANDOFF)/$(ECO_SIGNOFF)/manifest.tsv
+    $(HANDOFF_LANE)/manifest.tsv $(HANDOFF_TOP)/manifest.tsv
 CHECK_LANE_NETLIST ?= $(SIGNED)/dse_lane/layout/final.v
 CHECK_TOP_NETLIST ?= $(SIGNED)/dse_top/layout/final.v
 CHECK_LANE_DEF ?= $(BUILD)/dse_lane/final/dse_lane.def
@@ -84,7 +74,7 @@ signoff-layouts:
 	@mkdir -p $(OWN)/layouts
 	@rm -f $(OWN)/layouts/verdict.txt
 	@if $(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) > $(OWN)/layouts/build.log 2>&1; then \
-	    echo "PASS: both levels and the ECO built to GDS, with their hand-off views" > $(OWN)/layouts/verdict.txt; \
+	    echo "PASS: both levels built to GDS, with their hand-off views" > $(OWN)/layouts/verdict.txt; \
 	else \
 	    echo "FAIL: the build stopped at: $$(grep -m 1 -E 'Error|No rule|failed' $(OWN)/layouts/build.log)" > $(OWN)/layouts/verdict.txt; \
 	fi
@@ -94,9 +84,8 @@ signoff-layouts:
 # A run empties its folder first, so its log is kept beside the project's own verdicts.
 SIGNOFF_LEVEL_lane := dse_lane
 SIGNOFF_LEVEL_top := dse_top
-SIGNOFF_LEVEL_eco := $(ECO_SIGNOFF)
 
-signoff-lane signoff-top signoff-eco: signoff-%:
+signoff-lane signoff-top: signoff-%:
 	@mkdir -p $(OWN)/levels
 	signoff run signoff/$(SIGNOFF_LEVEL_$*).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNED)/$(SIGNOFF_LEVEL_$*) \
 	    > $(OWN)/levels/$(SIGNOFF_LEVEL_$*).log 2>&1 || true
@@ -242,28 +231,7 @@ signoff-pin-order:
 	$(MAKE) --no-print-directory pin-order-check PINS_TOP_DEF=$(CHECK_TOP_DEF) PINS_LANE_DEF=$(CHECK_LANE_DEF) \
 	    PINS=$(OWN)/pin_order
 
-# ECO
-# The checks of the top run again on the ECO: its final layout, its own sign-off run's netlist, parasitics and
-# currents, and the patched RTL. The pin tables stay the released ones, since the ECO keeps every pin.
-ECO_CHECKS := signoff-scan-top signoff-unknown-top signoff-flat-timing signoff-clock-slew signoff-current-density-top \
-    signoff-wide-metal signoff-pass-through signoff-floorplan signoff-pin-order
-ECO_CHECK_SETTINGS = OWN=$(ECO_OWN) CHECK_TOP_NETLIST=$(ECO_SIGNED)/layout/final.v \
-    CHECK_TOP_DEF=$(ECO)/final/$(ECO_LEVEL).def CHECK_TOP_GDS=$(ECO)/final/$(ECO_LEVEL).gds \
-    CHECK_TOP_SPEF_DIR=$(ECO_SIGNED)/parasitics CHECK_TOP_IR=$(ECO_SIGNED)/ir \
-    CHECK_TOP_IR_DEF=$(ECO_SIGNED)/layout/final.def CHECK_TOP_FILELIST=$(ECO_SRC)/$(ECO_LEVEL).f
-
-signoff-checks-eco:
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_SETTINGS)
-
 # SUMMARY
-ECO_ROWS = signoff_$(ECO_SIGNOFF)=$(OWN)/levels/$(ECO_SIGNOFF).log \
-    $(ECO_NAME)/scan_shift/top=$(ECO_OWN)/scan_shift/top/verdict.txt \
-    $(foreach run,rtl_top netlist_top,$(ECO_NAME)/unknown_outputs/$(run)=$(ECO_OWN)/unknown_outputs/$(run)/verdict.txt) \
-    $(ECO_NAME)/flat_timing=$(ECO_OWN)/flat_timing/verdict.txt $(ECO_NAME)/clock_slew=$(ECO_OWN)/clock_slew/verdict.txt \
-    $(ECO_NAME)/current_density/top=$(ECO_OWN)/current_density/top/verdict.txt \
-    $(ECO_NAME)/wide_metal=$(ECO_OWN)/wide_metal/verdict.txt $(ECO_NAME)/pass_through=$(ECO_OWN)/pass_through/verdict.txt \
-    $(ECO_NAME)/floorplan=$(ECO_OWN)/floorplan/verdict.txt $(ECO_NAME)/pin_order=$(ECO_OWN)/pin_order/check/verdict.txt
-
 SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     signoff_dse_lane=$(OWN)/levels/dse_lane.log signoff_dse_top=$(OWN)/levels/dse_top.log \
     scan_shift/lane=$(OWN)/scan_shift/lane/verdict.txt scan_shift/top=$(OWN)/scan_shift/top/verdict.txt \
@@ -273,14 +241,16 @@ SIGNOFF_ROWS = build=$(OWN)/layouts/verdict.txt \
     current_density/top=$(OWN)/current_density/top/verdict.txt \
     wide_metal=$(OWN)/wide_metal/verdict.txt pass_through=$(OWN)/pass_through/verdict.txt \
     floorplan=$(OWN)/floorplan/verdict.txt pin_order=$(OWN)/pin_order/check/verdict.txt \
-    handoff_models=$(HANDOFF_CHECK)/verdict.txt $(ECO_ROWS)
+    handoff_models=$(HANDOFF_CHECK)/verdict.txt
 
 signoff-summary:
 	@python3 scripts/signoff/summary.py $(addprefix --row ,$(SIGNOFF_ROWS)) --pending signoff/pending \
 	    --out $(SIGNOFF_SUMMARY)
 
 # SELF-TEST
-# Each check runs on a copy of its real input spoiled one way, and must fail for that reason.
+# Each check runs on a copy of its real input spoiled one way, and must fail for that reason. The ECO stages'
+# checks run on a small metal-only ECO of the released top, which is a test input and no change to the block.
+ECO_SELFTEST := ECO_NAME=eco_selftest ECO_SOURCE=tests/cases/eco_selftest
 SELFTEST = $(OWN)/selftest
 fault = $(KLAYOUT_PYTHON) scripts/signoff/faults.py $(1) --folder $(SELFTEST)/$(1) --lane-netlist $(CHECK_LANE_NETLIST) \
     --top-netlist $(CHECK_TOP_NETLIST) --top-sdc $(CHECK_TOP_SDC) --lane-sdc $(CHECK_LANE_SDC) --currents $(CHECK_LANE_IR) \
@@ -312,5 +282,4 @@ signoff-selftest:
 	$(MAKE) --no-print-directory pin-order-selftest PINS=$(SELFTEST)/pin_order
 	$(MAKE) --no-print-directory handoff-selftest
 	$(MAKE) --no-print-directory spares-check-selftest
-	$(MAKE) --no-print-directory eco-check-selftest eco-equivalence-selftest
-	$(if $(filter metal,$(ECO_CHANGE)),$(MAKE) --no-print-directory eco-spares-reach-selftest)
+	$(MAKE) --no-print-directory eco-check-selftest eco-equivalence-selftest eco-spares-reach-selftest $(ECO_SELFTEST)

@@ -120,14 +120,17 @@ set place_seed 1
 
 # SPARE CELLS
 # Groups are made after the first placement, on a grid of columns and rows over the core, each moved to the
-# nearest free place on two rows.
+# nearest free place on two rows. A group's 23 low pins share three tielo cells (8, 8 and 7 pins), since
+# the library's fanout limit is 8, and the flop's reset takes the tiehi.
 set spare_groups 32
 set spare_columns 8
 set spare_clock clk                 ;# the root net, ahead of every clock gate
 set spare_group {
     flop sg13g2_sdfrbp_1
     tie_low sg13g2_tielo
+    tie_lows 3
     tie_high sg13g2_tiehi
+    tie_fanout 8
     cells {
         sg13g2_inv_2 2
         sg13g2_nand2_1 2

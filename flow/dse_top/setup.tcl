@@ -162,7 +162,9 @@ set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}
 
 # SPARE CELLS
 # Groups are made after the first placement, most of them spread evenly along the spine and the rest beside the
-# modules named here, with the clock of that module's registers. Each group lies on two rows.
+# modules named here, with the clock of that module's registers. Each group lies on two rows. Its 23 low pins
+# share three tielo cells (8, 8 and 7 pins), since the library's fanout limit is 8, and the flop's reset takes
+# the tiehi.
 set spare_groups 40
 set spare_clock clk
 set spare_beside {
@@ -174,7 +176,9 @@ set spare_beside {
 set spare_group {
     flop sg13g2_sdfrbp_1
     tie_low sg13g2_tielo
+    tie_lows 3
     tie_high sg13g2_tiehi
+    tie_fanout 8
     cells {
         sg13g2_inv_2 2
         sg13g2_nand2_1 2

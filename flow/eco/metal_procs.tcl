@@ -1,7 +1,7 @@
 # FREE SPARES
-# A spare gate is free while every input sits on its group's low tie and its output drives nothing. A spare flop
-# is free while its data pin sits on the low tie. Groups, masters and the flop's clock come from the level's
-# spare-cell table, and each spare named there must stand in the database with that master.
+# A spare gate is free while every input sits on one of its group's low ties and its output drives nothing. A
+# spare flop is free while its data pin sits on a low tie. Groups, masters and the flop's clock come from the
+# level's spare-cell table, and each spare named there must stand in the database with that master.
 proc free_spares {table} {
     set block [ord::get_db_block]
     set stream [open $table]
@@ -19,8 +19,11 @@ proc free_spares {table} {
         if {[string match *tie* $master]} {
             continue
         }
-        set low [$block findNet [format "spare_%02d_low" $group]]
-        if {[spare_is_free $inst $low]} {
+        set lows {}
+        for {set tie 0} {$tie < [dict get $::spare_group tie_lows]} {incr tie} {
+            lappend lows [$block findNet [format "spare_%02d_low_%d" $group $tie]]
+        }
+        if {[spare_is_free $inst $lows]} {
             dict lappend free $master [list $inst $group $clock]
         }
     }
@@ -28,14 +31,14 @@ proc free_spares {table} {
     return $free
 }
 
-proc spare_is_free {inst low} {
+proc spare_is_free {inst lows} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {[$iterm getSigType] in {POWER GROUND} || $pin in {CLK SCE SCD Q Q_N RESET_B}} {
             continue
         }
-        if {[$iterm isInputSignal] && $net ne $low} {
+        if {[$iterm isInputSignal] && $net ni $lows} {
             return 0
         }
         if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {

@@ -196,6 +196,8 @@ proc spare_kind {master} {
 
 # A group's gates and ties are kept by dont_touch, and so are the nets of its ties, which repair would otherwise
 # buffer for their fanout. The flop stays free, since the tree builder must connect its clock pin to a leaf.
+# The low pins are shared out over the group's tielo cells in the order in which the cells are made, each tie
+# taking up to tie_fanout pins, so that no tie drives more than the library's fanout limit.
 proc add_spare_groups {targets clocks settings} {
     dict with settings {}
     set block [ord::get_db_block]
@@ -207,7 +209,7 @@ proc add_spare_groups {targets clocks settings} {
     set obstacles [spare_obstacles $keepout]
 
     # Cells of a group, the flop first, then shared over its rows so that the rows are of about equal width.
-    set masters [list $flop $tie_low $tie_high]
+    set masters [list $flop {*}[lrepeat $tie_lows $tie_low] $tie_high]
     foreach {master count} $cells {
         lappend masters {*}[lrepeat $count $master]
     }
@@ -220,16 +222,35 @@ proc add_spare_groups {targets clocks settings} {
     }
     set width [tcl::mathfunc::max {*}$row_widths]
 
+    # Low pins
+    set low_pins 0
+    foreach master $masters {
+        if {$master eq $flop} {
+            incr low_pins
+        } elseif {$master ni [list $tie_low $tie_high]} {
+            incr low_pins [llength [lmap mterm [[$db findMaster $master] getMTerms] {
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { set mterm } else continue
+            }]]
+        }
+    }
+    if {$low_pins > $tie_lows * $tie_fanout || $low_pins <= ($tie_lows - 1) * $tie_fanout} {
+        error "spares: $low_pins low pins do not need exactly $tie_lows tielo cells of fanout $tie_fanout"
+    }
+
     set group 0
     foreach target $targets clock $clocks {
         set prefix [format "spare_%02d" $group]
         lassign [nearest_free_place $target $width $rows $segments $obstacles $reach 10] x y
         lappend obstacles [list $x $y [expr {$x + $width}] [expr {$y + $rows * $height}]]
 
-        set low [odb::dbNet_create $block ${prefix}_low]
+        set lows {}
+        for {set tie 0} {$tie < $tie_lows} {incr tie} {
+            lappend lows [odb::dbNet_create $block ${prefix}_low_$tie]
+        }
         set high [odb::dbNet_create $block ${prefix}_high]
         set clock_net [[$block findBTerm $clock] getNet]
         set used {}
+        set tied 0
         for {set row 0} {$row < $rows} {incr row} {
             set row_y [expr {$y + $row * $height}]
             set orient [lindex [segment_at $segments $row_y $x [expr {$x + $width}]] 3]
@@ -238,7 +259,7 @@ proc add_spare_groups {targets clocks settings} {
                 set kind [spare_kind $master]
                 set number [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
                 dict incr used $kind
-                set name [expr {$kind in {tielo tiehi} ? "${prefix}_$kind" : "${prefix}_${kind}_$number"}]
+                set name [expr {$kind eq "tiehi" ? "${prefix}_$kind" : "${prefix}_${kind}_$number"}]
                 set inst [odb::dbInst_create $block [$db findMaster $master] $name]
                 $inst setOrient $orient
                 $inst setLocation $cell_x $row_y
@@ -246,11 +267,12 @@ proc add_spare_groups {targets clocks settings} {
                 set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
 
                 if {$master eq $tie_low} {
-                    [$inst findITerm L_LO] connect $low
+                    [$inst findITerm L_LO] connect [lindex $lows $number]
                 } elseif {$master eq $tie_high} {
                     [$inst findITerm L_HI] connect $high
                 } elseif {$master eq $flop} {
-                    [$inst findITerm D] connect $low
+                    [$inst findITerm D] connect [lindex $lows [expr {$tied / $tie_fanout}]]
+                    incr tied
                     [$inst findITerm RESET_B] connect $high
                     [$inst findITerm CLK] connect $clock_net
                     [$inst findITerm SCE] connect $enable_net
@@ -258,15 +280,17 @@ proc add_spare_groups {targets clocks settings} {
                 } else {
                     foreach iterm [$inst getITerms] {
                         if {[$iterm isInputSignal]} {
-                            $iterm connect $low
+                            $iterm connect [lindex $lows [expr {$tied / $tie_fanout}]]
+                            incr tied
                         }
                     }
                 }
                 $inst setDoNotTouch 1
             }
         }
-        $low setDoNotTouch 1
-        $high setDoNotTouch 1
+        foreach net [concat $lows $high] {
+            $net setDoNotTouch 1
+        }
         puts [format "spares: group %d at (%.2f, %.2f) um on %s" $group [expr {$x / double($dbu)}] \
             [expr {$y / double($dbu)}] $clock]
         incr group
@@ -401,8 +425,9 @@ proc net_loads {net} {
 }
 
 # Every group is whole, each cell under the name that it was made with, and tied as it was made: gates and ties
-# kept, every gate input on the group's low tie, the flop's data on the low tie, its reset on the high tie and its
-# clock, scan enable and scan data connected. No spare cell may lie inside a macro's keep-out. The spares that an
+# kept, each tie on its own net (tielo_N on low_N, tiehi on high), every gate input and the flop's data on one of
+# the group's low ties, the flop's reset on the high tie and its clock, scan enable and scan data connected. No
+# tie drives more than tie_fanout pins, and no spare cell may lie inside a macro's keep-out. The spares that an
 # ECO uses (a dict from read_spares_used) are checked as used instead: a gate is still kept, with every input on a
 # net that no tie cell drives and its output driving a load, and a flop has its data and reset off the ties.
 proc check_spares {groups settings {used {}}} {
@@ -411,7 +436,7 @@ proc check_spares {groups settings {used {}}} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set margin [expr {round($keepout * $dbu)}]
     set ties [list $tie_low $tie_high]
-    set expected [list $tie_low 1 $tie_high 1]
+    set expected [list $tie_low $tie_lows $tie_high 1]
     foreach {master count} $cells {
         dict incr expected $master $count
     }
@@ -428,7 +453,7 @@ proc check_spares {groups settings {used {}}} {
         set prefix [format "spare_%02d" $group]
         set names [list ${prefix}_[spare_kind $flop]_0 $flop]
         dict for {master count} $expected {
-            if {$master in $ties} {
+            if {$master eq $tie_high} {
                 lappend names ${prefix}_[spare_kind $master] $master
                 continue
             }
@@ -442,6 +467,35 @@ proc check_spares {groups settings {used {}}} {
                 lappend faults "$name is missing"
             } elseif {[[$inst getMaster] getName] ne $master} {
                 lappend faults "$name is a [[$inst getMaster] getName], not a $master"
+            }
+        }
+    }
+
+    # Ties
+    set busiest 0
+    for {set group 0} {$group < $groups} {incr group} {
+        set prefix [format "spare_%02d" $group]
+        set tie_nets [list ${prefix}_tiehi L_HI ${prefix}_high]
+        for {set tie 0} {$tie < $tie_lows} {incr tie} {
+            lappend tie_nets ${prefix}_[spare_kind $tie_low]_$tie L_LO ${prefix}_low_$tie
+        }
+        foreach {name pin net_name} $tie_nets {
+            set inst [$block findInst $name]
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                lappend faults "the tie net $net_name is missing"
+                continue
+            }
+            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne $net} {
+                lappend faults "$name/$pin is off its net $net_name"
+            }
+            if {![$net isDoNotTouch]} {
+                lappend faults "$net_name is not under dont_touch"
+            }
+            set loads [net_loads $net]
+            set busiest [expr {max($busiest, $loads)}]
+            if {$loads > $tie_fanout} {
+                lappend faults "$net_name drives $loads pins, over the fanout limit of $tie_fanout"
             }
         }
     }
@@ -472,7 +526,10 @@ proc check_spares {groups settings {used {}}} {
         set master [[$inst getMaster] getName]
         set group [scan $group %d]
         set is_used [dict exists $used $name]
-        set low [$block findNet [format "spare_%02d_low" $group]]
+        set lows {}
+        for {set tie 0} {$tie < $tie_lows} {incr tie} {
+            lappend lows [$block findNet [format "spare_%02d_low_%d" $group $tie]]
+        }
         set high [$block findNet [format "spare_%02d_high" $group]]
         set box [$inst getBBox]
         foreach macro $macros {
@@ -484,13 +541,13 @@ proc check_spares {groups settings {used {}}} {
         set before [llength $faults]
         if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
             dict incr found [list $group flop]
-            foreach {pin net} [list D $low RESET_B $high] {
+            foreach {pin nets} [list D $lows RESET_B [list $high]] {
                 set connected [[$inst findITerm $pin] getNet]
                 if {$is_used && $connected eq "NULL"} {
                     lappend faults "$name/$pin is open"
                 } elseif {$is_used && [is_tie_net $connected $ties]} {
                     lappend faults "$name/$pin is still on a tie, though the flop is used"
-                } elseif {!$is_used && $connected ne $net} {
+                } elseif {!$is_used && $connected ni $nets} {
                     lappend faults "$name/$pin is off its tie"
                 }
             }
@@ -516,8 +573,8 @@ proc check_spares {groups settings {used {}}} {
                     lappend faults "$name/$pin is still on a tie, though the gate is used"
                 } elseif {$is_used && [$iterm isOutputSignal] && ($net eq "NULL" || [net_loads $net] == 0)} {
                     lappend faults "$name/$pin drives no load, though the gate is used"
-                } elseif {!$is_used && [$iterm isInputSignal] && $net ne $low} {
-                    lappend faults "$name/$pin is off the group's low tie"
+                } elseif {!$is_used && [$iterm isInputSignal] && $net ni $lows} {
+                    lappend faults "$name/$pin is off the group's low ties"
                 } elseif {!$is_used && [$iterm isOutputSignal] && $master ni $ties && $net ne "NULL"
                     && [llength [$net getITerms]] > 1} {
                     lappend faults "$name/$pin drives a load"
@@ -554,8 +611,9 @@ proc check_spares {groups settings {used {}}} {
     set total [expr {$groups * ([tcl::mathop::+ {*}[dict values $expected]] + 1)}]
     if {[dict size $used]} {
         puts "check: $groups spare groups of $total cells are whole, [dict size $used] used spares are connected\
-            and kept, and the others tied and kept"
+            and kept, and the others tied and kept, with no tie driving more than $busiest pins"
     } else {
-        puts "check: $groups spare groups of $total cells are whole, tied and kept"
+        puts "check: $groups spare groups of $total cells are whole, tied and kept, with no tie driving more than\
+            $busiest pins"
     }
 }

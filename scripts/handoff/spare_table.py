@@ -7,20 +7,22 @@ SPARE = re.compile(r"^spare_(\d+)_")
 
 
 def read_settings(setup):
-    """Group count and the cells of one group, from the level's flow settings."""
+    """Group count, the cells of one group and the ties' fanout limit, from the level's flow settings."""
     script = (f"source {setup}\n"
               "puts $spare_groups\n"
+              "puts [dict get $spare_group tie_fanout]\n"
               "puts [dict get $spare_group flop]\n"
-              "puts \"[dict get $spare_group tie_low] 1 [dict get $spare_group tie_high] 1 [dict get $spare_group cells]\"\n")
+              "puts \"[dict get $spare_group tie_low] [dict get $spare_group tie_lows]\"\n"
+              "puts \"[dict get $spare_group tie_high] 1 [dict get $spare_group cells]\"\n")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise ValueError(f"cannot read {setup}: {result.stderr.strip()}")
     lines = result.stdout.strip().splitlines()
-    words = " ".join(lines[2:]).split()
+    words = " ".join(lines[3:]).split()
     cells = {}
     for master, count in zip(words[0::2], words[1::2]):
         cells[master] = cells.get(master, 0) + int(count)
-    return int(lines[0]), lines[1], cells
+    return int(lines[0]), int(lines[1]), lines[2], cells
 
 
 def read_lef_outputs(paths):
@@ -158,7 +160,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        groups, flop, cells = read_settings(arguments.setup)
+        groups, fanout, flop, cells = read_settings(arguments.setup)
         outputs = read_lef_outputs(arguments.lef)
         components, nets = read_def(arguments.layout)
         used = read_used(arguments.used) if arguments.used else None
@@ -191,6 +193,17 @@ def main():
     faults += [f"group {group} is beyond the {groups} groups" for group in sorted(set(found) - set(range(groups)))]
     faults += [f"{name} is clocked by {clock}" for _, name, master, clock, _, _ in rows
                if master == flop and (clock == "unconnected" or " " in clock)]
+
+    # No tie drives more pins than the library's fanout limit.
+    tie_nets = {}
+    for (owner, _), net in pin_net.items():
+        if "tie" in components.get(owner, ("",))[0] and SPARE.match(unescape(owner)):
+            tie_nets.setdefault(unescape(owner), set()).add(net)
+    for name, driven in sorted(tie_nets.items()):
+        for net in sorted(driven):
+            loads = len(nets[net]) - 1
+            if loads > fanout:
+                faults.append(f"{name} drives {loads} pins on {unescape(net)}, over the fanout limit of {fanout}")
     if used is not None:
         faults += used_faults(used, rows, flop)
     if faults:

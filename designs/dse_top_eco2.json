@@ -1,94 +1,0 @@
-{
-  "top": "dse_top",
-  "files": [
-    "build/dse_top_eco2/src/rtl/sram_tbank.sv",
-    "build/dse_top_eco2/src/rtl/sram_cbank.sv",
-    "build/dse_top_eco2/src/rtl/clock_gate.sv",
-    "build/dse_top_eco2/src/rtl/lane_step.sv",
-    "build/dse_top_eco2/src/rtl/lane_classify.sv",
-    "build/dse_top_eco2/src/rtl/lane_capture.sv",
-    "build/dse_top_eco2/src/rtl/lane_control.sv",
-    "build/dse_top_eco2/src/rtl/lane_records.sv",
-    "build/dse_top_eco2/src/rtl/dse_lane.sv",
-    "build/dse_top_eco2/src/rtl/sync_2ff.sv",
-    "build/dse_top_eco2/src/rtl/reset_sync.sv",
-    "build/dse_top_eco2/src/rtl/top_pass.sv",
-    "build/dse_top_eco2/src/rtl/top_feed.sv",
-    "build/dse_top_eco2/src/rtl/top_merge.sv",
-    "build/dse_top_eco2/src/rtl/top_regs.sv",
-    "build/dse_top_eco2/src/rtl/top_config.sv",
-    "build/dse_top_eco2/src/rtl/dse_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 25.0,
-      "target_ns": 25.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "dse_tb",
-    "files": [
-      "build/dse_top_eco2/src/tb/dse_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=dense",
-      "+test=table_access,match_stall",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both +seed=2",
-      "+test=backpressure",
-      "+test=start",
-      "+test=heartbeat,heartbeat_bits",
-      "+test=stall_resume,rule_classes",
-      "+test=expr_enable,rule_registers"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/dse_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "dse_lane"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/dse_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_new_symbols_per_cycle",
-    "claimed": 3.75
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

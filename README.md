@@ -185,15 +185,14 @@ rebuilds release 1.0's top, which its ECO starts from, and release 2.1's rebuild
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dse_lane.f` and `dse_top.f` list the files |
 | `tb/` | the self-checking top-level testbench and the lane testbench |
-| `designs/` | the design descriptions of the lane and of the ECO's patched copy (the top's is `design.json`) |
-| `eco/` | ECO 2's RTL and testbench patches, its list of changed registers and its setting (metal only) |
+| `designs/` | the design description of the lane (the top's is `design.json`) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | the Tcl flow library, each level's scripts and make rules, the ECO stages, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations of the lane, the top and the ECO level, and the locked limits |
+| `signoff/` | sign-off configurations of the lane and the top, and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, ECO stages, release notes |
-| `views/` | hand-off abstracts, timing models, SDC, spare-cell tables, the ECO's mask list and pin order tables generated from the final layouts, and release 1.0's abstracts |
+| `views/` | hand-off abstracts, timing models, SDC, spare-cell tables and pin order tables generated from the final layouts, and release 1.0's abstracts |
 | `runs/` | the run table and run records |
 | `scripts/` | the project's own checks and reports |
 
@@ -209,33 +208,32 @@ command, which is the project's sign-off.
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane, the top and the ECO level
-(on its patched copy of the sources), the lane flow through global placement (which fails on an
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the top, the lane flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 floorplan and scan check with its self-test, the equivalence proof of the placed lane netlist (spare cells
-in) against the RTL, and `signoff run --early` on all three levels. `build/` should be a link to a folder outside the checkout.
+in) against the RTL, and `signoff run --early` on both levels. `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
-`make signoff` builds both levels and the ECO to GDS with their hand-off views, runs `signoff run --release`
-whole on `dse_lane`, `dse_top` and `dse_top_eco2` in turn (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews
+`make signoff` builds both levels to GDS with their hand-off views, runs `signoff run --release`
+whole on `dse_lane` and `dse_top` in turn (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews
 `runs/signoff.csv`), then the project's own checks (scan shift, unknown outputs, flat timing, clock-path
 slew, current density, TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables,
-timing models against flat timing) and the clock report, again on the ECO's layout, and writes
+timing models against flat timing) and the clock report, and writes
 `build/signoff/summary.txt`.
-`make signoff-selftest` shows each own check failing on a spoiled input. `make bench-periods` runs the
+`make signoff-selftest` shows each own check failing on a spoiled input, the ECO stages' checks on the
+small metal-only ECO in `tests/cases/eco_selftest`, which is a test input and no change to the block. `make bench-periods` runs the
 design, bench and coverage checks of every level at `clk` periods of 7.5, 8.333 and 10 ns, from copies of
 the design descriptions in `build/periods`.
 
 `make handoff` writes GDS, LEF, Liberty at three corners (for the block one set a mode,
 `dse_top_shift_CORNER.lib` in shift), netlists, SPEF at three corners, SDC for both modes, the spare-cell
 table and a manifest for each level into `build/handoff/LEVEL`, and compares each abstract with release
-1.0's (the ECO's with release 2.0's); for the ECO it also marks the used spares and lists the GDS layers
-that differ from release 2.0's. `make handoff-commit-views` and `make pin-order-views` renew the committed copies in `views/`.
+1.0's. `make handoff-commit-views` and `make pin-order-views` renew the committed copies in `views/`.
 `make power-results`, after the sign-off runs, writes the power integrity results into
-`build/power/dse_top` and `build/power/dse_top_eco2` and redraws the drop maps. `make clock-report` and `make clock-trunks` give the clock
+`build/power/dse_top` and redraws the drop maps. `make clock-report` and `make clock-trunks` give the clock
 figures, and `make pictures` draws the routed layouts.
 
-The flow's ECO stages (`make eco`, ECO 2 by default, `ECO_NAME=...` for another) take a later change to a
+The flow's ECO stages (`make eco ECO_NAME=...`, on release 3.0's routed top by default) take a later change to a
 routed database, as a functional ECO or, after mask release, in metal only on the spare cells;
 `doc/eco.rst` describes them.
