@@ -59,6 +59,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `bench_periods_lane`_          85de75a   SIGNOFF PASS     +0.940    0.000     +0.118   n/a        0     2.317
 `bench_periods_top`_           85de75a   SIGNOFF PASS     +0.676    0.000     +0.146   n/a        0     10.09
 `bench_periods_eco2`_          85de75a   SIGNOFF PASS     +0.673    0.000     +0.141   n/a        0     10.09
+`flow_extraction_lane`_        a2560c7   timing only      +0.106    n/a       n/a      n/a        n/a   2.317
+`flow_extraction_top`_         a2560c7   timing only      -0.157    n/a       n/a      n/a        n/a   10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -109,6 +111,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _bench_periods_lane: bench_periods.rst
 .. _bench_periods_top: bench_periods.rst
 .. _bench_periods_eco2: bench_periods.rst
+.. _flow_extraction_lane: flow_extraction.rst
+.. _flow_extraction_top: flow_extraction.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),

@@ -3,6 +3,9 @@
 # for that corner alone. Returns the files by corner.
 proc extract_corners {dir stem spread} {
     file mkdir $dir
+    dict for {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
     set nominal $dir/$stem.nominal.spef
     write_spef $nominal

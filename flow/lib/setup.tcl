@@ -56,11 +56,21 @@ proc read_constraints {file} {
 read_constraints $::env(SDC_FILE)
 
 # WIRES
+# Ohms per cut, the technology LEF's RESISTANCE of each cut layer. The platform's RC script gives the vias a
+# tenth of these (2 ohm for Via1 to Via4), and the router writes that into the database's technology, where
+# extraction reads it, so both estimates and extraction take these values again.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 # A block that sets wire_capacitance (fF/um at nominal, by layer and for signal wires before routing) has its
 # estimates take those values, scaled for each corner as its extraction is, because the platform's values fall
 # well short of what the kit's rules extract on its routes. Estimates then follow these values, not the rules.
 proc set_wire_estimates {} {
     source $::env(PLATFORM_RC)
+    dict for {layer ohms} $::cut_resistance {
+        if {$layer ne "Cont"} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
     if {![info exists ::wire_capacitance]} {
         return
     }
