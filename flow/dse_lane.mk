@@ -61,7 +61,7 @@ $(LANE)/synth/counts.txt: $(LANE)/synth/dse_lane.v scripts/cell_counts.py
 # FLOORPLAN
 # Outline, banks, blockages, pins, scan flops and the power grid.
 $(LANE)/stamps/floorplan: $(LANE)/synth/dse_lane.v FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/dse_lane/floorplan.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/power.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/dse_lane/floorplan.tcl flow/lib/floorplan.tcl flow/lib/macros.tcl flow/lib/pins.tcl views/dse_lane/pins/south.csv flow/lib/scan.tcl flow/lib/power.tcl,$(TOOL_VERSIONS))
 
 $(LANE)/2_floorplan.odb: private export FLOW_NETLIST := $(LANE)/synth/dse_lane.v
 $(LANE)/2_floorplan.odb: private export FLOW_OUTPUT := $(LANE)/2_floorplan

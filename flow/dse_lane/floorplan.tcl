@@ -72,7 +72,13 @@ lassign [macro_box [lindex $banks 3]] x3 y3 x4 y4
 add_placement_blockage [list $x2 $y1 $x3 $y2] $bank_gap_density
 
 # PINS
-place_pin_groups $pin_groups bottom [expr {$east - $corridor_width}] $pin_layers
+# Each pin keeps the place, layer and size that the committed pin table gives it, within its group.
+set pin_count [place_table_pins $pin_table]
+set pin_expected [llength [get_ports [concat {*}[lmap {name patterns from to} $pin_groups {set patterns}]]]]
+if {$pin_count != $pin_expected} {
+    error "floorplan: the pin table places $pin_count pins of $pin_expected"
+}
+puts "pins: $pin_count pins at the places of the committed pin table"
 
 # SCAN FLOPS
 scan_swap $plain_flop $scan_flop $scan_enable

@@ -18,7 +18,7 @@ set bank_gap_density 0.3            ;# cells allowed in the gap between two bank
 
 # PINS
 # Every pin is on the south edge, which faces the spine. Groups run west to east as fractions of the edge west of the corridor.
-set pin_layers {Metal2 Metal3}
+set pin_table views/dse_lane/pins/south.csv    ;# the released places of the pins
 set pin_groups {
     capture       {cap_*}                                        0.04 0.30
     records       {rec_*}                                        0.30 0.56

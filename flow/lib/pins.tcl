@@ -1,25 +1,17 @@
 # PINS
-# Each group gets its own stretch of one edge, as fractions of the length from the start of the edge to the limit.
-proc place_pin_groups {groups edge limit layers} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set die [[ord::get_db_block] getDieArea]
-    if {$edge in {bottom top}} {
-        set start [expr {[$die xMin] / double($dbu)}]
-    } else {
-        set start [expr {[$die yMin] / double($dbu)}]
-    }
-    foreach {name patterns from to} $groups {
-        set ports {}
-        foreach pattern $patterns {
-            foreach port [get_ports $pattern] {
-                lappend ports [get_name $port]
-            }
+# Pins on the south edge at the places, layers and sizes of a pin table (x in um, as make pin-order writes it).
+proc place_table_pins {table} {
+    set count 0
+    set stream [open $table]
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+            continue
         }
-        set low [format %.2f [expr {$start + $from * ($limit - $start)}]]
-        set high [format %.2f [expr {$start + $to * ($limit - $start)}]]
-        set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
-        puts "pins $name: [llength $ports] on $edge from $low to $high"
+        lassign [split $line ","] pin bus bit x layer width depth
+        place_pin -pin_name $pin -layer $layer -location [list $x 0.0] -pin_size [list $width $depth] \
+            -force_to_die_boundary
+        incr count
     }
-    lassign $layers vertical horizontal
-    place_pins -ver_layers $vertical -hor_layers $horizontal -min_distance 2 -min_distance_in_tracks
+    close $stream
+    return $count
 }
