@@ -175,13 +175,20 @@ set_dont_touch [get_nets -of_objects [get_ports {pass_in[*] pass_out[*]}]]
 
 # CAPTURE BUS CELLS
 # The cells are fixed, so the placer fills the rows around them.
-place_capture_bus $band_pin_layer $channel_west $centre $capture_pitch $capture_flop_rows $spine_south $spine_north
+set diode_width [microns [[[ord::get_db] findMaster $antenna_cell] getWidth]]
+place_capture_bus $band_pin_layer $channel_west $centre $capture_pitch $capture_flop_rows $spine_south $spine_north \
+    $diode_width
 
 # MODULE REGIONS
 # After the swap, which makes each flop anew, and after the port buffers, which join their registers' regions.
+# Regions by the lanes' pins come first, so that a module's region leaves their registers to them.
 set region_bounds [list $west [expr {$spine_south + 3.78}] $east [expr {$spine_north - 3.78}] $centre]
+foreach {name pins density} $pin_regions {
+    lassign [pin_registers $pins] members pins_x
+    add_module_region $name $members $pins_x $density $region_bounds
+}
 foreach {name patterns anchor density} $module_regions {
-    add_module_region $name $patterns $anchor $density $region_bounds
+    add_module_region $name [named_registers $patterns] $anchor $density $region_bounds
 }
 
 # POWER GRID

@@ -303,13 +303,13 @@ proc report_top_timing {dir lanes_timed} {
 }
 
 # REGIONS
-# Registers whose names match go into a box, with the logic that feeds only them: a gate joins when every load
-# it drives is already in. The box spans the rows between low and high and is as wide as the cells need at the
-# density, from the west edge, about the centre line or to the east edge. The placer keeps other cells out of it.
-proc add_module_region {name patterns anchor density bounds} {
-    set block [ord::get_db_block]
+# Registers whose names match, as a dict of instances, leaving out those that an earlier region holds.
+proc named_registers {patterns} {
     set members {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 dict set members $inst 1
@@ -317,8 +317,70 @@ proc add_module_region {name patterns anchor density bounds} {
             }
         }
     }
+    return $members
+}
+
+# The registers on the nets of the block pins that match (instance/pin), through buffers and inverters: those that
+# an output pin drives and those that drive an input pin. Returns the registers as a dict and the pins' mean x.
+proc pin_registers {patterns} {
+    set members {}
+    set xs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set matched 1
+                    break
+                }
+            }
+            if {!$matched || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs [microns $x]
+            # Away from the lane: to the loads of an output, to the driver of an input.
+            set onward [expr {[$iterm isOutputSignal] ? "isOutputSignal" : "isInputSignal"}]
+            set nets [list $net]
+            while {[llength $nets]} {
+                set nets [lassign $nets net]
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst || [$other $onward]} {
+                        continue
+                    }
+                    if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+                        foreach next [$cell getITerms] {
+                            if {[$next $onward] && [$next getNet] ne "NULL"} {
+                                lappend nets [$next getNet]
+                            }
+                        }
+                    } elseif {[[$cell getMaster] findMTerm CLK] ne "NULL"} {
+                        dict set members $cell 1
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $xs]} {
+        error "floorplan: no block pin matches $patterns"
+    }
+    list $members [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+
+# The registers go into a box with the logic that feeds only them: a gate joins when every load it drives is
+# already in. The box spans the rows between low and high and is as wide as the cells need at the density, from
+# the west edge, about the centre line, to the east edge, or about the x given as the anchor. The placer keeps
+# other cells out of it, so boxes must not overlap.
+proc add_module_region {name members anchor density bounds} {
+    set block [ord::get_db_block]
     if {![dict size $members]} {
-        error "floorplan: no instance matches $patterns for region $name"
+        error "floorplan: region $name has no registers"
     }
     set registers [dict size $members]
     set waiting [dict keys $members]
@@ -331,7 +393,8 @@ proc add_module_region {name patterns anchor density bounds} {
             }
             foreach source [$net getITerms] {
                 set driver [$source getInst]
-                if {![$source isOutputSignal] || [dict exists $members $driver] || ![gate_only $driver]} {
+                if {![$source isOutputSignal] || [dict exists $members $driver] || ![gate_only $driver]
+                        || [$driver getGroup] ne "NULL"} {
                     continue
                 }
                 set inside 1
@@ -383,9 +446,24 @@ proc add_module_region {name patterns anchor density bounds} {
         west { set box [list $west $south [expr {$west + $width}] $north] }
         east { set box [list [expr {$east - $width}] $south $east $north] }
         centre { set box [list [expr {$centre - $width / 2}] $south [expr {$centre + $width / 2}] $north] }
-        default { error "floorplan: region $name has no anchor $anchor" }
+        default {
+            if {![string is double -strict $anchor]} {
+                error "floorplan: region $name has no anchor $anchor"
+            }
+            set low [expr {min(max($anchor - $width / 2, $west), $east - $width)}]
+            set box [list $low $south [expr {$low + $width}] $north]
+        }
     }
 
+    lassign $box x1 y1 x2 y2
+    foreach other [$block getRegions] {
+        foreach other_box [$other getBoundaries] {
+            if {[microns [$other_box xMin]] < $x2 && [microns [$other_box xMax]] > $x1} {
+                error [format "floorplan: region %s (%.1f to %.1f um) overlaps region %s" $name $x1 $x2 \
+                    [$other getName]]
+            }
+        }
+    }
     set region [odb::dbRegion_create $block $name]
     lassign [lmap value $box { database_units $value }] x1 y1 x2 y2
     odb::dbBox_create $region $x1 $y1 $x2 $y2
@@ -494,10 +572,14 @@ proc capture_bit_cells {bit} {
 
 # Bits over the corridor bands run straight down from their pins: each bit's four cells stand at its pin's x,
 # the buffers in the outer rows and the stages next to them, a row for every third bit. The channel's bits
-# leave the channel into a block of input buffers under it, nine to a row, and return through a like block of
-# output buffers. Their stages stand in slots across the centre, below and above the bands' cells, a row for
-# every fifth bit, so that each bit turns once on each side.
-proc place_capture_bus {band_layer channel_west centre pitch flop_rows south north} {
+# leave the channel into a block of input buffers under it and return through a block of output buffers. Their
+# stages stand in slots across the centre, below and above the bands' cells, a row for every fifth bit, so that
+# each bit turns once on each side. The blocks fill column by column in bit order, west to east, so that each
+# buffer stands on the same side of the centre line as its pin and its slot, and no bit crosses that line, where
+# the channel's supply straps take tracks from the rows. Each input buffer of the channel's block keeps a
+# blockage of the diode's width beside it, tied to the buffer, which the diode takes at global routing. Without
+# it the diodes end up at the block's sides, and their wires cross the channel's mouth along the rows it fills.
+proc place_capture_bus {band_layer channel_west centre pitch flop_rows south north diode_width} {
     set block [ord::get_db_block]
     set rows [spine_rows $south $north]
     set channel_bits {}
@@ -526,23 +608,33 @@ proc place_capture_bus {band_layer channel_west centre pitch flop_rows south nor
     }
 
     set count [llength $channel_bits]
-    set buffer_rows [expr {($count + 8) / 9}]
+    set channel_width [expr {2 * ($centre - $channel_west)}]
+    set buffer_width [cell_width [lindex [capture_bit_cells [lindex $channel_bits 0]] 0]]
+    set input_pitch [expr {$buffer_width + $diode_width}]
+    set input_row [expr {int(($channel_width - $input_pitch) / $input_pitch) + 1}]
+    set output_row [expr {int(($channel_width - $buffer_width) / $pitch) + 1}]
+    set input_rows [expr {($count + $input_row - 1) / $input_row}]
+    set output_rows [expr {($count + $output_row - 1) / $output_row}]
     set first [expr {$centre - $count / 2.0 * $pitch}]
     set index 0
     foreach bit $channel_bits {
         lassign [capture_bit_cells $bit] input_buffer first_stage second_stage output_buffer
-        set column [expr {$channel_west + ($index % 9) * $pitch}]
-        set row [expr {$index / 9}]
-        fix_cell $input_buffer [lindex $rows $row 0] $column
-        fix_cell $output_buffer [lindex $rows end-$row 0] $column
+        set input_spot [lindex $rows [expr {$index % $input_rows}]]
+        fix_cell $input_buffer [lindex $input_spot 0] [expr {$channel_west + ($index / $input_rows) * $input_pitch}]
+        lassign [$input_buffer getLocation] x1 y1
+        set x1 [expr {$x1 + [[$input_buffer getMaster] getWidth]}]
+        odb::dbBlockage_create $block $x1 $y1 [expr {$x1 + [database_units $diode_width]}] \
+            [expr {$y1 + [[$input_buffer getMaster] getHeight]}] $input_buffer
+        fix_cell $output_buffer [lindex $rows end-[expr {$index % $output_rows}] 0] \
+            [expr {$channel_west + ($index / $output_rows) * $pitch}]
         set x [expr {$first + $index * $pitch}]
-        set shift [expr {$buffer_rows + $index % $flop_rows}]
-        fix_cell $first_stage [lindex $rows $shift 0] $x
-        fix_cell $second_stage [lindex $rows end-$shift 0] $x
+        fix_cell $first_stage [lindex $rows [expr {$input_rows + $index % $flop_rows}] 0] $x
+        fix_cell $second_stage [lindex $rows end-[expr {$output_rows + $index % $flop_rows}] 0] $x
         incr index
     }
     puts [format "capture bus: %d bits in columns under their pins, %d from the channel in slots %.2f um apart from x = %.2f um" \
         $band_count $count $pitch $first]
+    puts "capture bus: $input_row input buffers to a row with their diodes' sites, $output_row output buffers"
 }
 
 # AREA REPORT
@@ -698,20 +790,37 @@ proc port_load_pins {ports} {
     return $pins
 }
 
-# A diode beside each pin, on the pin's net; detailed placement then gives each a site.
+# A diode beside each pin, on the pin's net; detailed placement then gives each a site. Where a blockage is tied
+# to the pin's cell, the diode takes the blockage's place instead. A diode joins the region of its pin's cell, or
+# legalization would move it out of the region, away from the gate that it protects.
 proc place_diodes {pins diode prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $diode]
+    set spots {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getInstance] ne "NULL"} {
+            dict set spots [$blockage getInstance] $blockage
+        }
+    }
     set count 0
     foreach pin $pins {
         set net [$pin getNet]
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
         lassign [$pin getAvgXY] found x y
+        if {[dict exists $spots [$pin getInst]]} {
+            set blockage [dict get $spots [$pin getInst]]
+            set x [[$blockage getBBox] xMin]
+            set y [[$blockage getBBox] yMin]
+            odb::dbBlockage_destroy $blockage
+        }
         set cell [odb::dbInst_create $block $master "${prefix}_[incr count]"]
         [$cell findITerm A] connect $net
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
+        if {[[$pin getInst] getGroup] ne "NULL"} {
+            [[$pin getInst] getGroup] addInst $cell
+        }
         $net setDoNotTouch $kept
     }
     puts "diodes: $count named ${prefix}_N"

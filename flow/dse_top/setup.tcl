@@ -47,6 +47,14 @@ set band_bits 32                    ;# bits on each band, so 64 on TopMetal1 and
 set module_regions {
     memory  {u_feed.skid_* u_feed.head_data_q* u_feed.head_valid_q* u_feed.mem_ready_q*} west 0.50
 }
+# Registers on the pins of the lanes of one side stand in a box about those pins. Each lane's record registers
+# stay on its own side of the channel, so a record crosses the spine's centre once, on its way to the merge's
+# buffers. The segment registers of the western lanes take one copy of the segment across, not one for each lane.
+set pin_regions {
+    records_west  {u_lane0/rec_* u_lane2/rec_*}         0.50
+    records_east  {u_lane1/rec_* u_lane3/rec_*}         0.50
+    segments_west {u_lane0/cap_seg* u_lane2/cap_seg*}   0.50
+}
 
 # CAPTURE BUS
 # Each bit keeps its own column or slot through the spine, so that no bit crosses another.
@@ -137,12 +145,10 @@ set signal_layers Metal2-TopMetal1
 # The spine's rows carry every net between east and west on Metal3 and Metal5, and the upright layers lose their
 # tracks under the strap pairs, so no layer keeps tracks back from global routing.
 set route_adjustments {}
-# The spine's horizontal tracks are its scarcest. At the channel's mouth the capture bus's cells and the via
-# stacks of its bits and of the supply columns take tracks that the global router counts in whole gcells, and
-# its route of the spine ends from a few to about 200 tracks over with the spare groups in, on 110 to 138 gcell
-# edges. The detailed router routes the top clean from there in about a minute and a half,
-# so up to this many tracks are left to it, and its own violation count judges the route.
-set route_overflow_allowance 400
+# The channel's mouth is the narrowest point of the spine's rows, which every net between east and west crosses.
+# The regions by the lanes' pins and the capture bus plan keep its crossings within its tracks, so the global
+# route must close there with none over.
+set route_overflow_allowance 0
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the ratios, for the parts of nets that the lanes hide
 set antenna_rounds 3                ;# repairs on the detailed routes, each with a route of its own
