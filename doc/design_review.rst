@@ -392,6 +392,21 @@ These findings of the same review belong to the speed grade's own work.
      - Severity
      - Fix
      - Covered by
+   * - R3-2
+     - The lane's floorplan derived its core from the synthesized area at
+       52%, and the released core holds only within about 600 um2 of cell
+       area. One step past it the lane is 1986.24 x 1179.36 um =
+       2,341,926 um2, over the outline goal of 2,341,400, and the top's die,
+       pins and channels move with it.
+     - high
+     - The floorplan sets the released 1977.60 x 1171.80 um core and stops
+       unless the netlist starts at 52% to the nearest percent. Area beyond
+       that is taken back in the netlist. The lane's pins take their places
+       from the committed pin table, since the pin placer moved them on a
+       new netlist.
+     - the floorplan stage's report (51.93% at 7.5 ns), the outline goal of
+       both levels at sign-off, and the abstract's comparison with release
+       2.1's in ``make handoff``
    * - R3-4
      - A spare group ties its 23 low pins to one ``sg13g2_tielo``, against
        the library's fanout limit of 8. Two tie cells of each kind would

@@ -24,6 +24,28 @@ changed.
 * The abstract is the one that ``make handoff`` built from the same layouts, committed as
   ``views/dse_top/dse_top.lef``.
 
+Release 3.0
+===========
+
+Release 3.0 is the 133 MHz speed grade. The block is closed with ``clk`` at 7.5 ns (133.33 MHz) at the
+slow corner and replaces release 2.1 pin for pin. The function, register map, ports, pins, pin order,
+outline, lane partition outline, SRAMs and supply taps are release 2.1's, and ID still reads 0x4453_4502,
+since software sees no difference. Every port budget counts from the mean clock arrival and is the same
+at any period, so release 3.0 also serves the 120 MHz product with ``clk`` at 8.333 ns.
+
+* The block to integrate is ``dse_top`` again, built from the RTL with ECO 2's change in it. Its views come
+  from ``make handoff`` into ``build/handoff/dse_top``, and the level ``dse_top_eco2`` is no longer built.
+* ``make handoff`` compares each level's abstract with release 2.1's, kept in ``views/release_2_1``, and
+  names every difference. The lane's pins are placed from its committed pin table, so they keep release
+  2.1's places, layers and sizes.
+* The clock, reset and port budget tables below are at 7.5 ns. The other figures of the sections below
+  are release 2.0's and 2.1's at 8.333 ns until release 3.0's release run replaces them.
+* Power rises with the clock, to about 181 mW at the peak workload (1.11 times 162.7 mW). The tap currents
+  under Supply rise by the same factor, so the south VSS pins carry about 73 mA each at 1.25 times peak
+  power, and the chip's core rings should be sized for that.
+* Each spare group now has three tielo cells and one tiehi (see Spare cells), where release 2.1's group
+  tied its 23 low pins to one tielo.
+
 Release 2.1
 ===========
 
@@ -245,7 +267,7 @@ Clocks
 =========  ===========  ============  =============================================
 Clock      Port         func          shift
 =========  ===========  ============  =============================================
-clk        ``clk``      8.333 ns      40 ns
+clk        ``clk``      7.5 ns        40 ns
 reg_clk    ``reg_clk``  25 ns         40 ns, asynchronous to ``clk`` in both modes
 =========  ===========  ============  =============================================
 
@@ -283,9 +305,11 @@ clock after the port changes. Both clocks must run while either reset is asserte
 =============  ===========  ===================  ==================================================
 Reset          Domain       Minimum low time     Note
 =============  ===========  ===================  ==================================================
-``rst_n``      clk          16 cycles, 133 ns    ``mem_ready`` then stays low until a START
+``rst_n``      clk          16 cycles, 120 ns    ``mem_ready`` then stays low until a START
 ``reg_rst_n``  reg_clk      12 cycles, 300 ns    the host must drop ``reg_req`` while it is low
 =============  ===========  ===================  ==================================================
+
+With ``clk`` at 8.333 ns the 16 cycles of ``rst_n`` are 133 ns.
 
 The resets need no order of release. Either can be asserted alone, and a register request raised in the
 first cycle after either release completes normally. ``rst_n`` does not stop the capture bus, whose two
@@ -312,18 +336,22 @@ Ports                       Edge        Clock        Delay, in / out  Min delay 
 ``scan_in``, ``scan_out``   east        clk or       one period of    n/a         20 fF
                                         reg_clk      the chain's
                                                      clock (bound)
-``rst_n``                   east        none         8.333 ns bound   n/a
+``rst_n``                   east        none         7.5 ns bound     n/a
 ``reg_rst_n``               east        none         25 ns bound      n/a
 ==========================  ==========  ===========  ===============  ==========  ===========
 
 In mode shift all ports have 10 ns in and out against the 40 ns scan clock, and ``pass_out`` keeps its
 50 fF. The delay figure is the time that the parent logic takes outside the pin, and the parent must
-meet it. Both ends of the capture bus are distant neighbours, and the block leaves 3.58 ns
+meet it. Both ends of the capture bus are distant neighbours, and the block leaves 2.75 ns
 of the cycle for the wire from each pin to its stage.
 
 The outputs ``mem_ready``, ``match_valid``, ``match_data``, ``reg_ack`` and ``reg_rdata`` come from
 registers, and ``pass_out`` from the second capture bus stage. The scan and reset bounds are the time
 from the pin to the first register, with no clock latency counted.
+
+Inside the block, every lane port but ``clk`` has half the period outside it, 3.75 ns in and out with
+``clk`` at 7.5 ns and 10 ns in shift, since both sides of the lane boundary are registered at the pin.
+The lane's timing models and constraints in the hand-off views carry these budgets.
 
 Scan
 ====
@@ -385,9 +413,10 @@ A metal-only change uses the spares as follows.
 * A register on ``reg_clk`` must use one of the two flops beside ``u_regs``, and a register on ``clk``
   any other.
 
-The lane's outline follows from the function's cells and macros at 52% at the floorplan, before any
-spare cell exists, and is release 1.0's. The release run's ``make signoff-floorplan`` gives the final
-utilization. The lane has 512 spare cells and the top 640.
+The lane's outline is release 1.0's. Up to release 2.1 its core followed from the function's cells and
+macros at 52% at the floorplan, before any spare cell exists. From release 3.0 the floorplan sets that
+core and stops unless the netlist starts at 52% to the nearest percent (51.93% at 7.5 ns). The release
+run's ``make signoff-floorplan`` gives the final utilization. The lane has 512 spare cells and the top 640.
 
 =========================  ================  ======================  ======================
 Level                      At the floorplan  Final, with spares      Final, without spares

@@ -13,7 +13,7 @@ Top level ports
 =============  =====  =====  =========  ==========================================
 Port           Dir    Width  Clock      Meaning
 =============  =====  =====  =========  ==========================================
-clk            in     1                 core clock, 120 MHz
+clk            in     1                 core clock, 133.33 MHz (also 120 MHz)
 rst_n          in     1      async      core reset, active low
 reg_clk        in     1                 register port clock, 40 MHz
 reg_rst_n      in     1      async      register port reset, active low
@@ -56,7 +56,9 @@ clocks, resets, scan, test  east     10 ns in shift only  20 fF
 ==========================  =======  ===================  ==========================
 
 Every input is driven by ``sg13g2_buf_4``. In mode shift every port has 10 ns
-against the 40 ns scan clock.
+against the 40 ns scan clock. The budgets are delays from the clock edge, so
+they are the same with ``clk`` at 7.5 ns (133.33 MHz) and at 8.333 ns
+(120 MHz).
 
 Memory stream
 =============

@@ -4,9 +4,10 @@ Bentbill-DSE release notes
 
 Bentbill-DSE is handed off as the hard block ``dse_top``, which holds four
 placed copies of the lane partition ``dse_lane``. Every release keeps the
-pins, pin order and outline of release 1.0 and signs off against the same
-locked limits. A release is rebuilt from a clean checkout of its own
-commit with ``make signoff``, which also writes its hand-off views.
+pins, pin order and outline of release 1.0. Releases 1.0 to 2.1 sign off
+against the same locked limits, and release 3.0 changes only the period of
+``clk`` in them. A release is rebuilt from a clean checkout of its own commit
+with ``make signoff``, which also writes its hand-off views.
 
 =======  =======================================  ============================
 Release  Commit                                   Block handed off
@@ -16,6 +17,93 @@ Release  Commit                                   Block handed off
 1.1      65265a6                                  ``dse_top_eco1``
 1.0      d7c27bc                                  ``dse_top``
 =======  =======================================  ============================
+
+Release 3.0
+===========
+
+Release 3.0 is the 133 MHz speed grade. The block is closed with ``clk`` at
+7.5 ns (133.33 MHz) at the slow corner, which gives 500 million new symbols a
+second, and it replaces release 2.1 pin for pin. Like release 2.0 it is a new
+base revision, laid out again from the RTL.
+
+What changed
+------------
+
+* The locked limits of both levels change only the functional period of
+  ``clk``, to 7.5 ns. Constraints, design descriptions, testbench runs, power,
+  IR drop and current density are at 133.33 MHz. The lane's port budgets stay
+  half the period, now 3.75 ns.
+* Before the speed grade, the testbench's clock-ratio windows were derived
+  from both periods, because the run ``start`` failed at 7.5 ns on release
+  2.1's sources (R3-1). At 8.333 ns every window keeps its released value.
+  One run can carry several tests, so every test counts at a release.
+* ECO 2's change (STATUS bit 3, MATCH_STALL, and ID 0x4453_4502) is ordinary
+  source in ``rtl/`` and ``tb/``, since the new layout is built from the RTL.
+  The level ``dse_top_eco2`` leaves the tree, and ``match_stall`` runs in the
+  top's bench list with ``table_access``.
+* The capture-write enables of the top take 18 copies of the memory stream's
+  head register, each beside its group of 8 to 16 capture registers. The one
+  register that drove all 249 of them through slew-repair buffers would have
+  missed setup at 7.5 ns by about 0.16 ns. The RTL is proved equal to release
+  2.1's patched RTL with each copy paired to the original.
+* Each bank's read registers are clocked later than its clock pin, by
+  0.40 ns in the transition banks and 0.60 ns in the capture bank, whose lead
+  was 0.20 ns. Clock to read data takes up to 6.73 and 6.86 ns at the slow
+  corner, which leaves no room in 7.5 ns without a lead. The clock stage fails
+  on a lead under 0.30 or 0.50 ns.
+* The lane core is set to the released 1977.60 x 1171.80 um instead of being
+  derived from the netlist's area, and the lane's pins are placed from the
+  committed pin table, so that the new netlist cannot move the outline or the
+  pins.
+* The flow extracts with the technology LEF's via resistances, as sign-off
+  does. The platform's values were a tenth of them, so long nets had read
+  faster in the flow than at sign-off.
+* The lanes' record registers stay on their own side of the channel and the
+  capture bus's input block is filled in bit order, so the top's global route
+  closes with none over.
+* Each spare group ties its 23 low pins to three tielo cells (8, 8 and 7
+  pins) and its flop's reset to one tiehi, within the library's fanout limit
+  of 8 (R3-4).
+
+What stays
+----------
+
+* The function, the register map and ID, so software sees no difference.
+* The ports, pins, pin order, block and lane outlines, SRAMs, supply taps and
+  bus pin order tables.
+* Every other target: corners, uncertainty, 5% OCV, the port budgets, scan
+  shift at 25 MHz, ``reg_clk`` at 40 MHz, the two pass-through stages, and
+  the limits on IR drop and current density.
+
+For integration
+---------------
+
+* The block to integrate is ``dse_top`` again. Each level's abstract is
+  compared with release 2.1's, and the hand-off names every difference.
+* Every port budget is a delay from the mean clock arrival, so release 3.0
+  also serves the 120 MHz product with ``clk`` at 8.333 ns, with 0.833 ns
+  more setup slack on every path.
+* ``rst_n`` still needs 16 ``clk`` cycles, which is 120 ns at 7.5 ns.
+* Power at the peak workload rises with the clock, to about 181 mW, and the
+  tap currents rise with it by about 1.11 times.
+
+Figures
+-------
+
+These come from release 3.0's release run.
+
+* Release commit and release run: TBD
+* Lane setup slack at slow and hold slack at fast (ns): TBD
+* Top setup slack at slow and hold slack at fast, func and shift (ns): TBD
+* Transition bank and capture bank read slack at slow (ns): TBD
+* Least read register lead, transition and capture banks, slow (ns): TBD
+* ``clk`` insertion delay and skew at the top's flops, slow (ns): TBD
+* Top power at the peak workload (mW): TBD
+* Static IR drop at 1.25 times peak, VDD and VSS, both levels (%): TBD
+* Worst current density, lane and top (% of the bar): TBD
+* Largest tap current at 1.25 times peak (mA): TBD
+* Top cells with and without spares: TBD
+* Lane utilization, final, with and without spares (%): TBD
 
 Release 2.1
 ===========
@@ -104,7 +192,8 @@ What changed
   31 ps at slow, typical and fast), because a lumped input capacitance made
   their hold slack there up to 48.8 ps better than flat timing.
 * The top's global route leaves up to 400 tracks of spine overflow to the
-  detailed router, which routes the top clean.
+  detailed router, which routes the top clean. Release 3.0's global route
+  closes with none over.
 
 Why
 ---

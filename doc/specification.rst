@@ -10,10 +10,11 @@ classification rules and the transition tables. The block also carries the
 acquisition front end's 144-bit capture bus from its north edge to its south
 edge through two register stages.
 
-The block is built in IHP SG13G2 at 120 MHz. The top level ``dse_top`` holds
-four placed copies of one hardened lane partition ``dse_lane`` and 20 SRAMs in
-all. The ports and registers are specified in the interface description, and
-the review findings are kept in the design review table.
+The block is built in IHP SG13G2 for a 133.33 MHz core clock. The top level
+``dse_top`` holds four placed copies of one hardened lane partition
+``dse_lane`` and 20 SRAMs in all. The ports and registers are specified in the
+interface description, and the review findings are kept in the design review
+table.
 
 Function
 ========
@@ -141,9 +142,9 @@ records it receives. A long quiet period would make that ambiguous, so a lane
 sends a record for group 0 of every segment whose number has its low 24 bits
 zero, even when all its flags are zero. The host therefore sees at least one
 record every 2^24 segments, a quarter of the wrap. At full rate one segment
-completes every 128 cycles, so the number wraps every 2^26 x 128 cycles
-(71.6 s) and a heartbeat comes every 17.9 s. A heartbeat is sent also when
-every expression is disabled.
+completes every 128 cycles, so at 7.5 ns the number wraps every 2^26 x 128
+cycles (64.4 s) and a heartbeat comes every 16.1 s. A heartbeat is sent also
+when every expression is disabled.
 
 Starting a stream
 -----------------
@@ -246,8 +247,8 @@ four. Of every 512 symbols, 32 repeat the segment before, so the block gives
 
    4 x 480 / 512 = 3.75 new symbols a cycle
 
-against four expressions. This holds with dense matches, because a record
-covers four steps.
+against four expressions, which is 500 million new symbols a second at
+133.33 MHz. This holds with dense matches, because a record covers four steps.
 
 Clocks and resets
 =================
@@ -255,9 +256,14 @@ Clocks and resets
 =========  ==========  ============  ========================================
 Clock      func        shift         Notes
 =========  ==========  ============  ========================================
-clk        8.333 ns    40 ns         core, 120 MHz at the slow corner
+clk        7.5 ns      40 ns         core, 133.33 MHz at the slow corner
 reg_clk    25 ns       40 ns         register port, asynchronous to clk
 =========  ==========  ============  ========================================
+
+Every port budget is an absolute delay from the mean clock arrival, and the
+uncertainty and the derates do not depend on the period. A path that meets
+7.5 ns therefore meets 8.333 ns with 0.833 ns more slack, so the block also
+serves the 120 MHz product without change.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. Setup is
 timed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
@@ -290,8 +296,11 @@ offsets. Its six SRAM clock pins arrive 0.17 ns before the mean of the flops,
 and the capture bank's 32 read registers sit behind the bank's clock by the
 advance that the design review asks for (DR-6), so that both read paths gain
 time. The other 4,591 flops,
-free and gated, span 0.189 ns. Every timed path meets setup and hold with this
-skew at every corner and mode, so we keep the tree as it is.
+free and gated, span 0.189 ns. Every timed path met setup and hold with this
+skew at every corner and mode. Release 3.0 gives every bank's read registers a
+lead, 0.40 ns for the transition banks and 0.60 ns for the capture bank (SRAM
+read paths), so its lane spread is larger. Its figures come from its release
+run.
 
 Reset structure
 ---------------
@@ -351,7 +360,7 @@ Minimum reset lengths
 ============  ====================  ====================
 Reset         Minimum low time      As time
 ============  ====================  ====================
-rst_n         16 clk cycles         133 ns
+rst_n         16 clk cycles         120 ns
 reg_rst_n     12 reg_clk cycles     300 ns
 ============  ====================  ====================
 
@@ -368,20 +377,20 @@ raise a new request, or a stale acknowledge could complete it.
 ===============================================  ==========  =========
 Term                                             Cycles      ns
 ===============================================  ==========  =========
-request synchroniser, with sampling phase        3 clk       25.0
-longest clk-side access, from taking the         11 clk      91.7
+request synchroniser, with sampling phase        3 clk       22.5
+longest clk-side access, from taking the         11 clk      82.5
 request to the acknowledge
-acknowledge dropped                              1 clk       8.3
+acknowledge dropped                              1 clk       7.5
 acknowledge synchroniser                         2 reg_clk   50.0
 reset synchroniser alignment                     1 reg_clk   25.0
-Total                                                        200.0
+Total                                                        187.5
 ===============================================  ==========  =========
 
 The longest access is a lane table read that waits one cycle for a step to
 issue. It passes the top's configuration register, the lane's input register,
 the idle edge, the bank and its pin register, the lane's output register and
-the top's input register. 200 ns is 8 reg_clk cycles. We specify 12 (300 ns),
-which leaves 100 ns, 12 clk cycles, for a longer access.
+the top's input register. 187.5 ns needs 8 reg_clk cycles. We specify 12
+(300 ns), which leaves 112.5 ns, 15 clk cycles, for a longer access.
 
 ``rst_n`` must outlast the other direction. The ``clk`` side can raise its
 acknowledge just before the reset takes hold. If the ``reg_clk`` side sees it,
@@ -394,14 +403,17 @@ Term                                             Cycles      ns
 ===============================================  ==========  =========
 acknowledge synchroniser, with sampling phase,   3 reg_clk   75.0
 and the reg_clk side dropping its request
-request synchroniser                             2 clk       16.7
-reset synchroniser alignment                     1 clk       8.3
-Total                                                        100.0
+request synchroniser                             2 clk       15.0
+reset synchroniser alignment                     1 clk       7.5
+Total                                                        97.5
 ===============================================  ==========  =========
 
-100 ns is 12 clk cycles. We specify 16 (133 ns). One held cycle clears every
+97.5 ns is 13 clk cycles. We specify 16 (120 ns). One held cycle clears every
 pipeline of the core, since all its registers reset on one edge, and the
 credit counters on both sides of the ``rec_`` interface restart together.
+
+Both counts also hold with ``clk`` at 8.333 ns, where the first total is
+200 ns (8 ``reg_clk`` cycles) and the second 100 ns (12 ``clk`` cycles).
 
 Floorplan
 =========
@@ -509,17 +521,30 @@ top's power straps.
   210 um of them.
 * The pins are spread to match along the north and south edges.
 
-Pass-through timing
--------------------
+Port timing
+-----------
 
-Both ends of the bus see a distant neighbour with a 4.5 ns budget. The path
-from ``pass_in`` to the first stage, and from the second stage to ``pass_out``,
+Each port budget is the time that the neighbour takes outside the pin. The
+block keeps the period less the budget and the setup uncertainty for its own
+side of the path.
+
+==========================  ==============  ==========  ======================
+Ports                       Clock           Budget      Left inside the block
+==========================  ==============  ==========  ======================
+``mem_*``                   clk, 7.5 ns     3.7 ns      3.55 ns
+``match_*``                 clk, 7.5 ns     3.3 ns      3.95 ns
+``pass_in``, ``pass_out``   clk, 7.5 ns     4.5 ns      2.75 ns
+``reg_*``                   reg_clk, 25 ns  10 ns       14.75 ns
+==========================  ==============  ==========  ======================
+
+Both ends of the capture bus see a distant neighbour. The path from
+``pass_in`` to the first stage, and from the second stage to ``pass_out``,
 each have
 
-   8.333 - 4.5 - 0.25 = 3.58 ns
+   7.5 - 4.5 - 0.25 = 2.75 ns
 
 over about 1.2 mm (half the die height). After the flop's setup or clock to
-output, about 0.3 to 0.4 ns, about 3.2 ns remain for buffered wire. The path
+output, about 0.3 to 0.4 ns, about 2.4 ns remain for buffered wire. The path
 between the stages lies inside the spine and has the full cycle.
 
 SRAM read paths
@@ -529,21 +554,41 @@ The SRAM read is the binding path of the lane. Each macro is budgeted on its
 own Liberty figures at the slow corner, with 5% OCV, 0.25 ns uncertainty and a
 scan flop's setup of about 0.33 ns.
 
-============================  ================  ================
-Term                          transition bank   capture bank
-============================  ================  ================
-clock to DOUT (Liberty)       6.42 to 6.73 ns   6.56 to 6.86 ns
-worst with 5% OCV             7.07 ns           7.21 ns
-period less uncertainty       8.08 ns           8.08 ns
-setup of the first register   0.33 ns           0.33 ns
-left for DOUT wire and skew   0.69 ns           0.55 ns
-============================  ================  ================
+=================================  ================  ================
+Term                               transition bank   capture bank
+=================================  ================  ================
+clock to DOUT (Liberty)            6.42 to 6.73 ns   6.56 to 6.86 ns
+worst with 5% OCV                  7.07 ns           7.21 ns
+period less uncertainty            7.25 ns           7.25 ns
+setup of the first register        0.33 ns           0.33 ns
+left with no lead                  -0.15 ns          -0.29 ns
+read register lead, aim            0.40 ns           0.60 ns
+left for DOUT wire and skew        0.25 ns           0.31 ns
+read register lead, least          0.30 ns           0.50 ns
+left at the least lead             0.15 ns           0.21 ns
+=================================  ================  ================
 
 The first register on every DOUT bit therefore sits at the pins with no logic
-before it, and DOUT drives at most 64 fF. The capture bank's clock pin is
-clocked at least 0.15 ns ahead of its read registers, which brings its margin
-to that of the transition bank. The skew is taken from the address path into
-the bank, which has several ns to spare, as has the T1 select.
+before it, and DOUT drives at most 64 fF. Neither bank meets 7.5 ns with its
+read registers on its own clock arrival, so the clock stage clocks every
+bank's read registers later than the bank's clock pin. Each aim covers its
+bank's shortfall and leaves about 0.25 to 0.3 ns for DOUT wire and skew. The
+capture bank takes the larger lead because its clock to DOUT is up to 0.14 ns
+longer. The least lead is what each read path needs at sign-off, and the
+clock stage fails on a bank that keeps less.
+
+The lead is paid by the paths that start at the delayed read registers:
+
+* In the transition banks, the T1 path carries the eight-way entry select back
+  to the next address and the banks' enables. The address needs under 0.1 ns
+  of setup, but the enables need up to 0.97 ns, so the enables are the
+  tighter of the two.
+* In the capture bank, the classifier runs from the read registers into the
+  class registers. Release 1.0 closed that path at +1.417 ns with 0.214 ns of
+  skew. At 7.5 ns and the larger lead it keeps about +0.3 ns.
+
+Hold into the delayed read registers is not at risk, because the fastest
+clock to DOUT is about 2.3 ns at the fast corner.
 
 Hold into the banks is 0.92 to 1.06 ns at the slow corner and about 0.5 to
 0.64 ns at the fast corner at realistic slews, so we expect about two delay
@@ -551,7 +596,7 @@ cells on each driven SRAM input. Byte masks that are constant are tied rather
 than driven.
 
 Placed timing at the slow corner, with scan flops, clock gates, OCV and
-uncertainty, must come within 5% of the period (0.42 ns) before the first
+uncertainty, must come within 5% of the period (0.375 ns) before the first
 full pass. Long paths are fixed in the RTL.
 
 Power and supply taps
@@ -559,11 +604,12 @@ Power and supply taps
 
 Peak load is a full-rate search with all four expressions active in every
 lane, both capture ports busy and half the pass-through bits toggling each
-cycle. We estimate about 85 mW for the SRAMs from their Liberty energies at
-the peak access rates and about 65 mW for the logic, 150 mW in all. That is
-125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. In release 2.0's
-sign-off run the workload's throughput window gives 162.7 mW at the typical
-corner (34.3 mW a lane), which is 135.5 mA a rail and 169.4 mA at 1.25 times.
+cycle. At 120 MHz we estimated about 85 mW for the SRAMs from their Liberty
+energies at the peak access rates and about 65 mW for the logic, 150 mW in
+all. That is 125 mA a rail at 1.2 V, and 156 mA at 1.25 times peak power. In
+release 2.0's sign-off run the workload's throughput window gave 162.7 mW at
+the typical corner (34.3 mW a lane), which is 135.5 mA a rail and 169.4 mA at
+1.25 times.
 
 Supply enters at five taps per rail on TopMetal2, at x = W/10, 3W/10, W/2,
 7W/10 and 9W/10 on the north, south, north, south and north edges. We take
@@ -575,6 +621,14 @@ release 2.0 gives the two south VSS taps 53 mA each at peak (66 mA at 1.25
 times), since the lanes' VSS pins lie nearer the south edge. Their landings are wider than the 40 mA
 case needs and stand at 13% of the TopVia2 and 14% of the TopMetal2 bars and 38% of the
 TopMetal1 bar.
+
+Power rises with the clock. At 7.5 ns the same workload is estimated at
+162.7 x 8.333 / 7.5 = 181 mW, which is 151 mA a rail and 188 mA at 1.25 times
+peak power. Drops and currents scale with it. Release 2.1's drop of 0.591% at
+1.25 times peak becomes about 0.66%, the south VSS taps carry about 73 mA each
+at 1.25 times, with their landings at about 14%, 16% and 42% of the same bars,
+and the top's worst Metal1 current density comes to about 85% of its bar. The
+release run gives these figures per rail.
 
 ================  ==============  ===============  ==========================
 Layer             LEF limit       70% allowance    40 mA needs
@@ -633,11 +687,15 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit e20a4f5. A later RTL change needs a reason from
-a report, a review or a failing test. The one change since then is the
-expression enable in the register map and the merge, carried in the RTL from
-commit 95c03f7, whose reason and history are in the release notes. The frozen
-outline is below, from the routed layouts that passed sign-off, and release
-2.0 keeps it.
+a report, a review or a failing test. The expression enable in the register
+map and the merge is carried in the RTL from commit 95c03f7, and its reason
+and history are in the release notes. Release 3.0 makes two more changes.
+ECO 2's change becomes ordinary source, since the new layout is built from
+the RTL. The capture-write enables take 18 copies of the memory stream's head
+register, since the one register that drove all 249 of them missed setup at
+7.5 ns by about 0.16 ns. The new RTL is proved equal to release 2.1's patched
+RTL, with each copy paired to its original. The frozen outline is below, from
+the routed layouts that passed sign-off, and every later release keeps it.
 
 ==========================  ======================================
 Item                        Size
@@ -648,6 +706,13 @@ lane core                   1977.60 x 1171.80 um
 spine                       143.64 um
 channels                    39.84 um
 ==========================  ======================================
+
+From release 3.0 the floorplan sets the lane core to 1977.60 x 1171.80 um
+rather than deriving it from the netlist's area at 52%. The derived core
+holds only within about 600 um2 of cell area. Past it the lane partition
+becomes 1986.24 x 1179.36 um, over the locked outline, and the top's die,
+pins and channels would move with it. The floorplan therefore stops unless
+the netlist starts at 52% to the nearest percent (51.93% at 7.5 ns).
 
 Spare cells
 ===========
@@ -689,8 +754,7 @@ groups beside ``top_regs`` have their flop on ``reg_clk`` in the ``reg_clk``
 chain, and every other spare flop is on ``clk``. The scan ports and the number
 of chains do not change.
 
-The lane outline is still derived from the function's cells and macros at
-52%, so the outline does not change, and the floorplan figures give
+The spares leave the lane core as frozen, and the floorplan figures give
 utilization without and with the spares. A spare-cell table for each level
 (instance, master, group, location and clock) is generated from the final DEF
 and handed off with the other views.
@@ -708,10 +772,11 @@ ECO 2
 
 ECO 2 adds STATUS bit 3, MATCH_STALL, and the revision 0x02 of ID (the
 interface note gives both). It comes after release 2.0's masks, so it is made
-in metal alone on release 2.0's routed top, with that top's spare cells. The
-RTL and testbench change is a patch in ``eco/eco2``, and ``rtl/`` and ``tb/``
-stay release 2.0's. The result is the sign-off level ``dse_top_eco2``, which
-is release 2.1.
+in metal alone on release 2.0's routed top, with that top's spare cells. In
+release 2.1 the RTL and testbench change was a patch in ``eco/eco2``, and the
+result was the sign-off level ``dse_top_eco2``. Release 3.0 carries the change
+in ``rtl/`` and ``tb/``, and the ECO level has left the tree. The plan below
+is release 2.1's.
 
 The flag register is ``u_merge.match_stall_q``. It is set by a cycle with
 ``match_valid`` 1 and ``match_ready`` 0 and cleared by ``u_feed``'s accepted
@@ -842,10 +907,10 @@ the lowest of them 0x0009, next to EXPR_ENABLE. The reference model masks the
 expected records for each value of EXPR_ENABLE.
 
 Release 2.0 adds ``rule_registers`` and ``rule_classes``, release 2.1 (ECO 2)
-adds ``match_stall`` to its patched testbench, and ``heartbeat_bits`` follows,
-so the testbench has fifteen tests (sixteen with ECO 2's patch). ECO 2's
-patched testbench also reads ID as 0x4453_4502, and its ``reset_core``,
-``reset_both`` and ``start`` runs check MATCH_STALL where they read STATUS.
+adds ``match_stall`` to its patched testbench, and ``heartbeat_bits`` follows.
+With ECO 2's patch now in ``tb/`` the testbench has sixteen tests. It reads ID
+as 0x4453_4502, and its ``reset_core``, ``reset_both`` and ``start`` runs
+check MATCH_STALL where they read STATUS.
 
 The sign-off command takes at most twelve runs in a level's bench list, so one
 run can carry several tests in sequence (``+test=stall_resume,rule_classes``).
@@ -861,8 +926,7 @@ Level           Runs that carry two tests
 lane            ``heartbeat,heartbeat_bits``, ``rule_registers,stall_resume``,
                 ``rule_classes,expr_enable``
 top             ``heartbeat,heartbeat_bits``, ``stall_resume,rule_classes``,
-                ``expr_enable,rule_registers``
-ECO 2 level     as the top, and ``table_access,match_stall``
+                ``expr_enable,rule_registers``, ``table_access,match_stall``
 ==============  ===========================================================
 
 The lane testbench (below) stays the lane level's extra bench, since it is a

@@ -123,8 +123,7 @@ Open and known weaknesses:
   +1.250 ns and 1.1's +0.127 ns. The record mask no longer limits it: the five worst paths at slow run from the memory stream's head register
   (`u_feed.head_valid_q`) to the capture data registers through repair buffers that drive 0.3 pF with a
   1 ns slew. The flow's own extraction reads that path at least 0.18 ns better than sign-off does.
-- The top's global route ends up to about 200 tracks over in the spine at the channel's mouth, and the
-  flow leaves that to the detailed router (up to 400 tracks); the spine has no horizontal tracks to spare.
+- Release 3.0's global route of the top closes with none over, so nothing is left to the detailed router.
 - Mutant draws with seed 2 and 3 leave survivors that stand with their reasons in the mutant record; the
   seed-2 draws of the top and of the ECO level miss their bar (24 of 30). The lane testbench, a testbench
   of another top, stays the lane level's extra bench and does not count at a release, so the lane's
