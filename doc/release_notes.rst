@@ -90,20 +90,8 @@ For integration
 Figures
 -------
 
-These come from release 3.0's release run.
-
-* Release commit and release run: TBD
-* Lane setup slack at slow and hold slack at fast (ns): TBD
-* Top setup slack at slow and hold slack at fast, func and shift (ns): TBD
-* Transition bank and capture bank read slack at slow (ns): TBD
-* Least read register lead, transition and capture banks, slow (ns): TBD
-* ``clk`` insertion delay and skew at the top's flops, slow (ns): TBD
-* Top power at the peak workload (mW): TBD
-* Static IR drop at 1.25 times peak, VDD and VSS, both levels (%): TBD
-* Worst current density, lane and top (% of the bar): TBD
-* Largest tap current at 1.25 times peak (mA): TBD
-* Top cells with and without spares: TBD
-* Lane utilization, final, with and without spares (%): TBD
+The release record ``signoff_release_3_0`` in ``runs/`` compares release 3.0
+with release 2.1, figure by figure, each with the run that made it.
 
 Release 2.1
 ===========
