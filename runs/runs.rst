@@ -61,6 +61,12 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `bench_periods_eco2`_          85de75a   SIGNOFF PASS     +0.673    0.000     +0.141   n/a        0     10.09
 `flow_extraction_lane`_        a2560c7   timing only      +0.106    n/a       n/a      n/a        n/a   2.317
 `flow_extraction_top`_         a2560c7   timing only      -0.157    n/a       n/a      n/a        n/a   10.09
+`lane_75_first`_               a3e6d4a   GDS, slack only  +0.445    0.000     +0.127   52         n/a   2.317
+`lane_75_pins`_                8291879   GDS, slack only  +0.444    0.000     +0.129   n/a        n/a   2.317
+`top_75_base`_                 a2560c7   global route     +0.485    0.000     -0.048   152        n/a   10.09
+`top_75_copies`_               69a5ece   GDS, slack only  -0.051    -0.100    +0.143   152        n/a   10.09
+`top_75_extraction`_           8291879   GDS, slack only  +0.471    0.000     +0.149   0          n/a   10.09
+`top_75_spine`_                027577a   GDS, slack only  +0.155    0.000     +0.150   0          n/a   10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -113,6 +119,12 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _bench_periods_eco2: bench_periods.rst
 .. _flow_extraction_lane: flow_extraction.rst
 .. _flow_extraction_top: flow_extraction.rst
+.. _lane_75_first: speed_grade_closure.rst
+.. _lane_75_pins: speed_grade_closure.rst
+.. _top_75_base: speed_grade_closure.rst
+.. _top_75_copies: speed_grade_closure.rst
+.. _top_75_extraction: speed_grade_closure.rst
+.. _top_75_spine: speed_grade_closure.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),
