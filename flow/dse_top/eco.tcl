@@ -19,11 +19,11 @@ write_def $::env(FLOW_OUTPUT).def
 extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
 report_top_stage $::env(FLOW_REPORTS)/route $lane_cell
 report_mode_timing $::env(FLOW_REPORTS)/route/modes.txt {func shift}
-set violations [expr {[timing_violations $eco_hold_floor] + [mode_hold_violations shift $eco_hold_floor]}]
+set violations [expr {[timing_violations $eco_hold_floor $eco_setup_floor] + [mode_hold_violations shift $eco_hold_floor]}]
 puts "eco: $violations violations on the routed top"
 
 # REPAIR
-# Cells change only where a corner fails, or where hold in either mode keeps less than the floor. Unchanged
+# Cells change only where a corner fails, or where setup or hold in either mode keeps less than its floor. Unchanged
 # cells are locked while the new ones find sites, their nets are routed again from the wires that remain, and
 # the fillers make way first.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
@@ -32,7 +32,7 @@ for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     repair_design_margins $slew_margin $cap_margin
     size_up_clock_drivers $clock_ports slow $clock_slew_aim
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     read_mode_constraints shift
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -52,7 +52,7 @@ for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread
     report_top_stage $::env(FLOW_REPORTS)/round_$round $lane_cell
     report_mode_timing $::env(FLOW_REPORTS)/round_$round/modes.txt {func shift}
-    set violations [expr {[timing_violations $eco_hold_floor] + [mode_hold_violations shift $eco_hold_floor]}]
+    set violations [expr {[timing_violations $eco_hold_floor $eco_setup_floor] + [mode_hold_violations shift $eco_hold_floor]}]
     puts "eco: $violations violations after round $round"
 }
 set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]

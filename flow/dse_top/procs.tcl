@@ -900,10 +900,10 @@ proc check_top_port_buffers {pattern diode} {
 # ECO
 # Corners that miss setup or keep less than the floor of hold slack, and cells over their slew, load or fanout
 # limits.
-proc timing_violations {hold_floor} {
+proc timing_violations {hold_floor {setup_floor 0.0}} {
     set count 0
     foreach scene [sta::scenes] {
-        if {[sta::worst_slack_scene $scene max] < 0.0} {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $setup_floor} {
             incr count
         }
         if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_floor} {

@@ -157,6 +157,11 @@ set eco_rounds 2                    ;# repairs on extracted wires, each with a r
 # Flat timing over both levels reads hold at the top's input registers up to 40 ps lower than the routed top's
 # own extraction does. The routed top is therefore repaired wherever it keeps less than the lane's 0.1 ns plus
 # that gap, and the repair leaves 10 ps more, so that its new wires do not start another round.
+# The flow's extraction now reads the top within about 50 ps of sign-off's, but the detailed route costs the
+# merge's record select paths up to 0.4 ns against the global route's estimate. The routed top is therefore
+# repaired wherever setup keeps less than 0.1 ns, and the repair leaves 0.15 ns.
+set eco_setup_floor 0.10            ;# ns of setup slack under which the routed top is repaired again
+set eco_setup_margin 0.15           ;# ns of setup slack that the repair of the routed top leaves
 set eco_hold_floor 0.14             ;# ns of hold slack under which the routed top is repaired again
 set eco_hold_margin 0.15            ;# ns of hold slack that the repair of the routed top leaves
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
