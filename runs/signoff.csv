@@ -32,20 +32,3 @@ dse_top,setup_slack_ns,0.675904
 dse_top,synth_cells,8927
 dse_top,timed_endpoints,16946
 dse_top,wire_length_um,2.51846e+06
-dse_top_eco2,bench_masked_new_symbols_per_cycle,3.75
-dse_top_eco2,bench_new_symbols_per_cycle,3.75
-dse_top_eco2,bench_power_from_ns,33961.1
-dse_top_eco2,bench_power_to_ns,51029.1
-dse_top_eco2,cell_area_um2,308020
-dse_top_eco2,core_area_um2,545735
-dse_top_eco2,die_area_um2,1.00851e+07
-dse_top_eco2,excepted_endpoints,5038
-dse_top_eco2,exceptions,14
-dse_top_eco2,hold_slack_ns,0.14092
-dse_top_eco2,max_delays_ns,83.333
-dse_top_eco2,period_ns,8.333
-dse_top_eco2,power_mw,162.681
-dse_top_eco2,setup_slack_ns,0.672514
-dse_top_eco2,synth_cells,8946
-dse_top_eco2,timed_endpoints,16950
-dse_top_eco2,wire_length_um,2.52257e+06
