@@ -33,7 +33,7 @@ def main():
 
     # One data pin moved to the north edge.
     height = int(re.search(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", definition).group(1))
-    pin = re.search(r"(- cap_valid .*?\+ PLACED \( )(\d+) (\d+)( \) )N ;", definition, re.S)
+    pin = re.search(r"(- cap_valid .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) )N ;", definition, re.S)
     north = "%s%s %d%sS ;" % (pin.group(1), pin.group(2), height, pin.group(4))
     write_case(root, "pin_on_north", definition.replace(pin.group(0), north), settings)
 
