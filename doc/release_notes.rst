@@ -12,6 +12,7 @@ with ``make signoff``, which also writes its hand-off views.
 =======  =======================================  ============================
 Release  Commit                                   Block handed off
 =======  =======================================  ============================
+3.0      a9f3f58                                  ``dse_top``
 2.1      b017cca                                  ``dse_top_eco2``
 2.0      145d959                                  ``dse_top``
 1.1      65265a6                                  ``dse_top_eco1``

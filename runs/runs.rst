@@ -67,6 +67,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `top_75_copies`_               69a5ece   GDS, slack only  -0.051    -0.100    +0.143   152        n/a   10.09
 `top_75_extraction`_           8291879   GDS, slack only  +0.471    0.000     +0.149   0          n/a   10.09
 `top_75_spine`_                027577a   GDS, slack only  +0.155    0.000     +0.150   0          n/a   10.09
+`record_3_0_lane`_             5d2488b   SIGNOFF PASS     +0.370    0.000     +0.131   n/a        0     2.317
+`record_3_0_top`_              5d2488b   SIGNOFF PASS     +0.217    0.000     +0.149   0          0     10.09
+`release_3_0_lane`_            a9f3f58   SIGNOFF PASS     +0.370    0.000     +0.131   n/a        0     2.317
+`release_3_0_top`_             a9f3f58   SIGNOFF PASS     +0.217    0.000     +0.149   0          0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -125,10 +129,15 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _top_75_copies: speed_grade_closure.rst
 .. _top_75_extraction: speed_grade_closure.rst
 .. _top_75_spine: speed_grade_closure.rst
+.. _record_3_0_lane: signoff_release_3_0.rst
+.. _record_3_0_top: signoff_release_3_0.rst
+.. _release_3_0_lane: signoff_release_3_0.rst
+.. _release_3_0_top: signoff_release_3_0.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),
 the hand-off views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with
 the shift timing models (``handoff_eco1.rst``). Release 2.0's hand-off, with the hold guard of its models,
-is in its release record (``signoff_release_2_0.rst``), and ECO 2's in release 2.1's
-(``signoff_release_2_1.rst``).
+is in its release record (``signoff_release_2_0.rst``), ECO 2's in release 2.1's
+(``signoff_release_2_1.rst``), and release 3.0's, with its power results, in release 3.0's
+(``signoff_release_3_0.rst``).
