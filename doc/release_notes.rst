@@ -48,10 +48,12 @@ What changed
   missed setup at 7.5 ns by about 0.16 ns. The RTL is proved equal to release
   2.1's patched RTL with each copy paired to the original.
 * Each bank's read registers are clocked later than its clock pin, by
-  0.40 ns in the transition banks and 0.60 ns in the capture bank, whose lead
+  0.40 ns in the transition banks and 0.45 ns in the capture bank, whose lead
   was 0.20 ns. Clock to read data takes up to 6.73 and 6.86 ns at the slow
   corner, which leaves no room in 7.5 ns without a lead. The clock stage fails
-  on a lead under 0.30 or 0.50 ns.
+  on a lead under 0.30 or 0.40 ns. The capture bank's lead stays under the
+  0.5 ns that sign-off allows between a register on a port path and the mean
+  clock arrival.
 * The lane core is set to the released 1977.60 x 1171.80 um instead of being
   derived from the netlist's area, and the lane's pins are placed from the
   committed pin table, so that the new netlist cannot move the outline or the

@@ -298,9 +298,9 @@ advance that the design review asks for (DR-6), so that both read paths gain
 time. The other 4,591 flops,
 free and gated, span 0.189 ns. Every timed path met setup and hold with this
 skew at every corner and mode. Release 3.0 gives every bank's read registers a
-lead, 0.40 ns for the transition banks and 0.60 ns for the capture bank (SRAM
-read paths), so its lane spread is larger. Its figures come from its release
-run.
+lead, 0.40 ns for the transition banks and 0.45 ns for the capture bank (SRAM
+read paths), so its lane spread is larger (0.545 ns at slow, release 3.0
+record).
 
 Reset structure
 ---------------
@@ -562,20 +562,26 @@ worst with 5% OCV                  7.07 ns           7.21 ns
 period less uncertainty            7.25 ns           7.25 ns
 setup of the first register        0.33 ns           0.33 ns
 left with no lead                  -0.15 ns          -0.29 ns
-read register lead, aim            0.40 ns           0.60 ns
-left for DOUT wire and skew        0.25 ns           0.31 ns
-read register lead, least          0.30 ns           0.50 ns
-left at the least lead             0.15 ns           0.21 ns
+read register lead, aim            0.40 ns           0.45 ns
+left for DOUT wire and skew        0.25 ns           0.16 ns
+read register lead, least          0.30 ns           0.40 ns
+left at the least lead             0.15 ns           0.11 ns
 =================================  ================  ================
 
 The first register on every DOUT bit therefore sits at the pins with no logic
 before it, and DOUT drives at most 64 fF. Neither bank meets 7.5 ns with its
 read registers on its own clock arrival, so the clock stage clocks every
 bank's read registers later than the bank's clock pin. Each aim covers its
-bank's shortfall and leaves about 0.25 to 0.3 ns for DOUT wire and skew. The
-capture bank takes the larger lead because its clock to DOUT is up to 0.14 ns
-longer. The least lead is what each read path needs at sign-off, and the
-clock stage fails on a bank that keeps less.
+bank's shortfall, and the capture bank takes the larger lead because its clock
+to DOUT is up to 0.14 ns longer. The capture bank's lead cannot grow further.
+The lane's reset is timed as data, so every register is on a port path and
+must be clocked within 0.5 ns of the mean arrival, and the bank's clock pin
+comes about 0.1 ns before the mean. At a 0.60 ns lead its read registers came
+0.503 ns after it. The Liberty figures are the worst of their tables, and at
+the DOUT loads of the layout the capture read keeps +0.370 ns and the
+transition reads +0.437 ns at sign-off (release 3.0 record). The least lead
+is what each read path needs, and the clock stage fails on a bank that keeps
+less.
 
 The lead is paid by the paths that start at the delayed read registers:
 
@@ -585,7 +591,8 @@ The lead is paid by the paths that start at the delayed read registers:
   tighter of the two.
 * In the capture bank, the classifier runs from the read registers into the
   class registers. Release 1.0 closed that path at +1.417 ns with 0.214 ns of
-  skew. At 7.5 ns and the larger lead it keeps about +0.3 ns.
+  skew. At 7.5 ns with its lead it keeps +1.039 ns at sign-off, and the paths
+  from the transition banks' read registers keep +1.542 ns.
 
 Hold into the delayed read registers is not at risk, because the fastest
 clock to DOUT is about 2.3 ns at the fast corner.
