@@ -61,7 +61,7 @@ Results
 
 All figures are ns at the slow corner in mode func at 7.5 ns, over sign-off's 100 worst endpoints of release
 2.1's routed lane and top, from ``make extraction-gap`` before the change (the flow as committed at
-a2560c7) and after it.
+a2560c7) and after it (commit f860a96).
 
 ========= ======= ================ ================ ========= ================ =============
 Level     Run     Worst, flow      Worst, sign-off  Median    Most optimistic  Within 50 ps
@@ -114,8 +114,10 @@ are, because these nets' wire delays are a few ps and the placement estimate's c
 Not done
 ========
 
-* No stage was rerun on the new settings. Repair on the routed top will now see the spine's capture paths
-  as sign-off does, and the first closure run at 7.5 ns gives the figures.
+* No stage was rerun on the new settings in this record. The closure runs that followed (record
+  ``speed_grade_closure``) read the top's worst setup at +0.447, +0.099 and +0.180 ns in the flow where
+  sign-off read +0.471, +0.155 and +0.217 ns, and the lane's at +0.378 ns against +0.370 ns, so the flow
+  stayed within 8 ps of sign-off or pessimistic on the worst path of each layout.
 * The fast and typical corners were not timed. Both extractions scale one nominal extraction by the same
   factors, so the resistance fix holds there, but their slacks were not compared.
 * The top's pre-route estimates, which follow the platform's values and the rules, were not set against the

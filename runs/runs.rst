@@ -67,6 +67,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `top_75_copies`_               69a5ece   GDS, slack only  -0.051    -0.100    +0.143   152        n/a   10.09
 `top_75_extraction`_           8291879   GDS, slack only  +0.471    0.000     +0.149   0          n/a   10.09
 `top_75_spine`_                027577a   GDS, slack only  +0.155    0.000     +0.150   0          n/a   10.09
+`lane_75_lead`_                ad85c86   GDS, slack only  +0.370    0.000     +0.131   n/a        n/a   2.317
+`top_75_repair`_               af8807d   GDS, slack only  +0.217    0.000     +0.149   0          n/a   10.09
 `record_3_0_lane`_             5d2488b   SIGNOFF PASS     +0.370    0.000     +0.131   n/a        0     2.317
 `record_3_0_top`_              5d2488b   SIGNOFF PASS     +0.217    0.000     +0.149   0          0     10.09
 `release_3_0_lane`_            a9f3f58   SIGNOFF PASS     +0.370    0.000     +0.131   n/a        0     2.317
@@ -129,6 +131,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _top_75_copies: speed_grade_closure.rst
 .. _top_75_extraction: speed_grade_closure.rst
 .. _top_75_spine: speed_grade_closure.rst
+.. _lane_75_lead: speed_grade_closure.rst
+.. _top_75_repair: speed_grade_closure.rst
 .. _record_3_0_lane: signoff_release_3_0.rst
 .. _record_3_0_top: signoff_release_3_0.rst
 .. _release_3_0_lane: signoff_release_3_0.rst

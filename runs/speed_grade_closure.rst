@@ -100,5 +100,26 @@ sign-off setup / hold (ns)        not run           -0.051 / +0.143   +0.471 / +
 router violations                 not routed        0                 0                   0
 ================================  ================  ================  ==================  ==============
 
+Capture lead and routed repair
+==============================
+
+The first whole sign-off run on these layouts (``make signoff SIGNOFF_FLAGS=--record`` at 9cb62cb,
+in the working build) failed the lane on one item, and was stopped once the top's first groups had passed::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 0.50341 ns (at most 0.5), u_capture.pair[29]$_DFF_PN0_/CLK at
+        1.921, mean 1.417; 3 of 4581 port registers over
+
+The lane's reset is timed as data, so every register is on a port path, and sign-off holds each within
+0.5 ns of the mean arrival. The capture bank's clock pin comes about 0.1 ns before the mean, so its 0.60 ns
+lead put the read registers 0.503 ns after it. The lead aim is now 0.45 ns (least 0.40), which puts them at
+most 0.334 ns after the mean, and the capture read keeps +0.370 ns at sign-off (run ``lane_75_lead``,
+commit ad85c86).
+
+The top on that lane closed at +0.020 ns in the flow, on ``u_merge.rec_valid_q[3]`` to
+``u_merge.entry_q[962]``, where a ``nor2_1`` drove 75 fF and an ``inv_4`` 372 fF: the routed stage repaired
+only failing corners. It now repairs setup under 0.10 ns to 0.15 ns on the flow's extraction, and the top
+closed at +0.180 ns in the flow and +0.217 ns at sign-off (run ``top_75_repair``, commit af8807d), the
+layouts of the release.
+
 Not checked here: the other groups of sign-off (DRC, LVS, IR drop and the rest), which the release run
 covers, and whether the mouth keeps its margin after further netlist changes.
