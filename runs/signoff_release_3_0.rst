@@ -102,7 +102,7 @@ Largest tap current at 1.25 times peak, VDD / VSS   58.07 / 66.15 mA    64.93 / 
 Wire length, lane / top                             2.192 / 2.523 m     2.061 / 2.161 m
 Coverage, lane lines / branches                     321/321, 113/113    321/321, 113/113
 Coverage, top lines / branches                      625/625, 242/243    637/637, 250/251
-Mutants (all, control), lane                        28/30, 19/20        28/30, 20/20
+Mutants (all, control), lane                        28/30, 19/20        28/30, 19/20
 Mutants (all, control), top                         28/30, 20/20        28/30, 20/20
 ==================================================  ==================  ==================
 
@@ -128,6 +128,9 @@ What was not run or stands open
 -------------------------------
 
 - Fill and density are left to the chip, and the SRAMs are black boxes in DRC and LVS, as before.
+- The lane's control mutants count 19 of 20 at a release, as in release 2.1. The survivor, mutant 99
+  (``count_q == 4'd0`` stuck at 1 in ``records_idle``), is caught by the lane testbench, which counts in a
+  plain run (20 of 20 in the record run) but not at a release.
 - Mutant draws with seeds 2 and 3 were not run on release 3.0's RTL, nor were the gate-level simulation
   and mutants at other clock periods.
 - The lane's global route ends 29 tracks over the adjusted capacity on 17 gcell edges, all with free

@@ -76,7 +76,7 @@ absolute delay, so the 120 MHz product has 0.833 ns more setup slack on every pa
 | No unknown control output after reset | both | none, on the RTL and the final netlists | own check |
 | Clock-path slew at every tree pin, every corner and mode (0.25 ns) | both | within the limit in all 8 runs | own check |
 | Power at peak load (workload throughput window) | top | 181.9 mW (each lane 38.6 mW) | release_3_0 |
-| Mutants caught (all, control), default draw | both | lane 28/30, 20/20; top 28/30, 20/20 | release_3_0 |
+| Mutants caught (all, control), default draw | both | lane 28/30, 19/20 (20/20 with its extra bench in the record run and CI); top 28/30, 20/20 | release_3_0 |
 
 Own checks are the project's scripts run by `make signoff` (see below). Run names refer to the records in
 `runs/` (`runs/runs.rst` lists them). Earlier releases' figures are in their release records; the release
@@ -112,7 +112,9 @@ Open and known weaknesses:
 - Mutant draws with seeds 2 and 3 were not run on release 3.0's RTL. On release 2.1's they left survivors
   that stand with their reasons in the mutant record, and the seed-2 draws of the top and of the ECO level
   missed their bar (24 of 30). The lane testbench, a testbench of another top, stays the lane level's
-  extra bench and does not count at a release.
+  extra bench and does not count at a release, so the lane's default draw counts 19 of 20 in control logic
+  there (20 of 20 with it). The survivor is mutant 99, `count_q == 4'd0` stuck at 1 in the lane's
+  `records_idle`, the case that the idle window below reaches at only a few offsets.
 - The second STATUS read of `start`'s idle window samples a few `clk` cycles before the pair's last record
   leaves, so a lane that drops its record state from `cap_idle` shows at one or two of its eight offsets
   at each period tried, and could be missed at another period (record `bench_periods`).
