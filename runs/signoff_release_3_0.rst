@@ -26,7 +26,9 @@ It took 32 min 7 s. Verdicts::
     handoff_models  PASS  219 figures within 20 ps (60 ps on dse_top pass in), 3 untimed in both sessions
     18 of 18 passed
 
-``make signoff-selftest``, run after the record run on its layouts, caught every case, the ECO stages' own
+``make bench-periods`` on d813c23 passed the design, bench and coverage checks of both levels with ``clk`` at
+7.5, 8.333 and 10 ns (10 min 18 s), so the RTL of release 3.0 also runs the testbench at the 120 MHz
+product's period. ``make signoff-selftest``, run after the record run on its layouts, caught every case, the ECO stages' own
 self-tests on the test change in ``tests/cases/eco_selftest`` among them. CI (``.ci/run`` on a fresh clone
 with an empty HOME) passed at a8cb65d in 15 min 15 s.
 
@@ -132,7 +134,7 @@ What was not run or stands open
   (``count_q == 4'd0`` stuck at 1 in ``records_idle``), is caught by the lane testbench, which counts in a
   plain run (20 of 20 in the record run) but not at a release.
 - Mutant draws with seeds 2 and 3 were not run on release 3.0's RTL, nor were the gate-level simulation
-  and mutants at other clock periods.
+  and mutants at clock periods other than 7.5 ns.
 - The lane's global route ends 29 tracks over the adjusted capacity on 17 gcell edges, all with free
   tracks, as in earlier releases (release 2.1: 18).
 - The top's spine keeps its route within its tracks with little to spare at the channel's mouth (record
