@@ -28,3 +28,10 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 2341400
+
+# PEAK POWER
+# At most 35.5 mW a lane at the peak workload with clk at 7.5 ns, where release 3.0 drew 38.6 mW.
+
+[[goal]]
+figure = "power_mw"
+max = 35.5

@@ -103,3 +103,10 @@ min = 3.75
 [[goal]]
 figure = "die_area_um2"
 max = 10085100
+
+# PEAK POWER
+# At most 165 mW at the peak workload with clk at 7.5 ns, where release 3.0 drew 181.9 mW.
+
+[[goal]]
+figure = "power_mw"
+max = 165.0
