@@ -70,6 +70,7 @@ module dse_lane #(
   lane_capture u_capture (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cap_valid         (cap_valid),
     .cap_pair          (cap_pair),
     .cap_data          (cap_data),
@@ -109,6 +110,7 @@ module dse_lane #(
   lane_control u_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_valid         (cfg_valid),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -214,6 +216,7 @@ module dse_lane #(
   lane_records u_records (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .step_done    (step_done),
     .step_first   (step_done_first),
     .step_flags   (step_flags),

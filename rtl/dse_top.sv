@@ -125,6 +125,7 @@ module dse_top (
   top_merge u_merge (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .rec_valid   (rec_valid),
     .rec_data    (rec_data),
     .rec_credit  (rec_credit),
@@ -150,6 +151,7 @@ module dse_top (
   top_regs u_regs (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_core_n),
+    .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
@@ -169,6 +171,7 @@ module dse_top (
   ) u_config (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .req_level     (req_level),
     .hold_write    (hold_write),
     .hold_addr     (hold_addr),

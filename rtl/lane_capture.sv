@@ -2,6 +2,7 @@
 module lane_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cap_valid,
   input  logic [7:0]  cap_pair,
   input  logic [31:0] cap_data,
@@ -31,7 +32,7 @@ module lane_capture (
   logic [7:0]  read_pair_q;
   logic [1:0]  full_q;
   logic [25:0] segment_q [2];
-  logic [1:0]  keep_head_q;
+  logic        keep_head_q [2];
   logic        read_enable_q;
   logic [8:0]  read_address_q;
   logic [31:0] bank_read_data;
@@ -87,14 +88,25 @@ module lane_capture (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      segment_q[0] <= 26'd0;
-      segment_q[1] <= 26'd0;
-      keep_head_q <= 2'b00;
-    end else if (slot_written) begin
-      segment_q[write_slot_q] <= cap_seg_q;
-      keep_head_q[write_slot_q] <= cap_keep_head_q;
+  // One clock gate a slot, opened as its segment's last pair is written.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_written && write_slot_q == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        segment_q[slot] <= 26'd0;
+        keep_head_q[slot] <= 1'b0;
+      end else begin
+        segment_q[slot] <= cap_seg_q;
+        keep_head_q[slot] <= cap_keep_head_q;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module lane_control (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_valid,
   input  logic         cfg_write,
   input  logic [12:0]  cfg_addr,
@@ -63,6 +64,9 @@ module lane_control (
   logic        write_done;
   logic        access_done;
   logic [31:0] table_read_data;
+  logic        request_clk;
+  logic        rdata_load;
+  logic        rdata_clk;
 
   logic        access_q;
   logic        access_first_q;
@@ -91,6 +95,8 @@ module lane_control (
   logic        select_first_q;
   logic        loop_busy;
   logic        search_idle;
+  logic        segment_load;
+  logic        segment_clk;
 
   // CONFIGURATION PORT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,12 +113,19 @@ module lane_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_write_q <= 1'b0;
       request_address_q <= 13'd0;
       request_data_q <= 32'd0;
-    end else if (cfg_valid_q) begin
+    end else begin
       request_write_q <= cfg_write_q;
       request_address_q <= cfg_addr_q;
       request_data_q <= cfg_wdata_q;
@@ -167,16 +180,29 @@ module lane_control (
       busy_q <= 1'b0;
       fired_q <= 1'b0;
       cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
     end else begin
       busy_q <= cfg_valid_q | (busy_q & ~access_done);
       fired_q <= (fired_q | bank_go) & ~access_done;
       cfg_ack <= access_done;
-      if (rule_done & ~request_write_q) begin
-        cfg_rdata <= rule_read_data;
-      end else if (table_select_q) begin
-        cfg_rdata <= table_read_data;
-      end
+    end
+  end
+
+  assign rdata_load = (rule_done & ~request_write_q) | table_select_q;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= 32'd0;
+    end else if (rule_done & ~request_write_q) begin
+      cfg_rdata <= rule_read_data;
+    end else begin
+      cfg_rdata <= table_read_data;
     end
   end
 
@@ -211,6 +237,8 @@ module lane_control (
   end
 
   // CLASS QUEUE
+  // The entries keep the free clock. Their hold logic is the dearest per bit
+  // saved, and the lane's starting utilization leaves no room to take it out.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -261,11 +289,20 @@ module lane_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign segment_load = step_go && head_first;
+
+  clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (segment_load),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment <= 26'd0;
       keep_head <= 1'b0;
-    end else if (step_go && head_first) begin
+    end else begin
       segment <= info_segment;
       keep_head <= info_keep_head;
     end

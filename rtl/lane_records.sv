@@ -2,6 +2,7 @@
 module lane_records (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        step_done,       // step_flags hold one step's flags
   input  logic        step_first,
   input  logic [7:0]  step_flags,      // 2 bits an expression, first symbol low
@@ -15,6 +16,7 @@ module lane_records (
 );
 
   localparam int DEPTH = 8;
+  localparam int GATED_ENTRIES = 7;
 
   logic        rec_credit_q;
   logic [25:0] segment_q;
@@ -38,6 +40,8 @@ module lane_records (
   logic        heartbeat;
   logic        push;
   logic        send;
+  logic        record_clk;
+  logic        send_clk;
 
   // STEP FLAGS
   assign record_segment = step_first ? segment : segment_q;
@@ -88,26 +92,59 @@ module lane_records (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_push_q <= 1'b0;
-      record_q <= 64'd0;
     end else begin
       record_push_q <= push;
-      if (push) begin
-        record_q <= {record_segment, group, reported_flags};
-      end
+    end
+  end
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_q <= 64'd0;
+    end else begin
+      record_q <= {record_segment, group, reported_flags};
     end
   end
 
   // QUEUE
+  // One clock gate an entry, opened by the write to it. The last entry keeps
+  // the free clock and its hold path, because the lane's starting utilization
+  // leaves no room to take out the hold logic of all eight.
   assign send = count_q != 4'd0 && credits_q != 3'd0;
   assign queue_full = count_q == 4'(DEPTH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  for (genvar i = 0; i < GATED_ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_push_q && write_pointer_q == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         queue_q[i] <= 64'd0;
+      end else begin
+        queue_q[i] <= record_q;
       end
-    end else if (record_push_q) begin
-      queue_q[write_pointer_q] <= record_q;
+    end
+  end
+
+  for (genvar i = GATED_ENTRIES; i < DEPTH; i++) begin : g_free_entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_q[i] <= 64'd0;
+      end else if (record_push_q && write_pointer_q == 3'(i)) begin
+        queue_q[i] <= record_q;
+      end
     end
   end
 
@@ -129,14 +166,25 @@ module lane_records (
       rec_credit_q <= 1'b0;
       credits_q <= 3'd4;
       rec_valid <= 1'b0;
-      rec_data <= 64'd0;
     end else begin
       rec_credit_q <= rec_credit;
       credits_q <= credits_q + 3'(rec_credit_q) - 3'(send);
       rec_valid <= send;
-      if (send) begin
-        rec_data <= queue_q[read_pointer_q];
-      end
+    end
+  end
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= 64'd0;
+    end else begin
+      rec_data <= queue_q[read_pointer_q];
     end
   end
 

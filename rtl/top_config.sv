@@ -4,6 +4,7 @@ module top_config #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             req_level,
   input  logic             hold_write,
@@ -61,15 +62,24 @@ module top_config #(
   logic [15:0]   access_addr_q;
   logic [31:0]   access_wdata_q;
 
+  logic          take_clk;
+
   assign take = (state_q == ACCESS_IDLE) & req_seen & ~ack_level;
 
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
   // The held fields are stable while the synchronised request is high
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write_q <= 1'b0;
       access_addr_q <= '0;
       access_wdata_q <= '0;
-    end else if (take) begin
+    end else begin
       access_write_q <= hold_write;
       access_addr_q <= hold_addr;
       access_wdata_q <= hold_wdata;
@@ -111,24 +121,39 @@ module top_config #(
   assign lane_select = access_write_q ? 4'b1111 : 4'(1 << read_lane);
   assign pending_left = pending_q & ~cfg_ack_q;
 
+  logic             decode_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid_q <= '0;
-      cfg_write_q <= 1'b0;
-      cfg_addr_q <= '0;
-      cfg_wdata_q <= '0;
       pending_q <= '0;
-      read_lane_q <= '0;
     end else if (decode_lane) begin
       cfg_valid_q <= lane_select;
-      cfg_write_q <= access_write_q;
-      cfg_addr_q <= is_table ? {1'b1, access_addr_q[11:0]} : {5'd0, access_addr_q[7:0]};
-      cfg_wdata_q <= access_wdata_q;
       pending_q <= lane_select;
-      read_lane_q <= read_lane;
     end else begin
       cfg_valid_q <= '0;
       pending_q <= pending_left;
+    end
+  end
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (decode_lane),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write_q <= 1'b0;
+      cfg_addr_q <= '0;
+      cfg_wdata_q <= '0;
+      read_lane_q <= '0;
+    end else begin
+      cfg_write_q <= access_write_q;
+      cfg_addr_q <= is_table ? {1'b1, access_addr_q[11:0]} : {5'd0, access_addr_q[7:0]};
+      cfg_wdata_q <= access_wdata_q;
+      read_lane_q <= read_lane;
     end
   end
 
@@ -152,18 +177,30 @@ module top_config #(
   logic        start_write_q;
   logic [25:0] seg_start_q;
   logic        local_write;
+  logic        seg_start_clk;
 
   assign local_write = decode_local & access_write_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_write_q <= 1'b0;
-      seg_start_q <= '0;
     end else begin
       start_write_q <= local_write & (access_addr_q == 16'h0002) & access_wdata_q[0];
-      if (local_write & (access_addr_q == 16'h0004)) begin
-        seg_start_q <= access_wdata_q[25:0];
-      end
+    end
+  end
+
+  clock_gate u_seg_start_gate (
+    .clk         (clk),
+    .enable      (local_write & (access_addr_q == 16'h0004)),
+    .test_enable (scan_en),
+    .gated_clk   (seg_start_clk)
+  );
+
+  always_ff @(posedge seg_start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_start_q <= '0;
+    end else begin
+      seg_start_q <= access_wdata_q[25:0];
     end
   end
 
@@ -192,26 +229,52 @@ module top_config #(
   logic [31:0] record_count_q;
   logic [31:0] hold_count_q;
 
+  logic        record_count_clk;
+  logic        hold_count_clk;
+
   // An event that comes with the START already belongs to the new stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count_q <= '0;
-      record_count_q <= '0;
-      hold_count_q <= '0;
     end else if (start_taken) begin
       word_count_q <= {31'd0, word_taken};
+    end else if (word_taken) begin
+      word_count_q <= word_count_q + 32'd1;
+    end
+  end
+
+  // The record and hold counts change only on their events and a START
+  clock_gate u_record_count_gate (
+    .clk         (clk),
+    .enable      (start_taken | record_sent),
+    .test_enable (scan_en),
+    .gated_clk   (record_count_clk)
+  );
+
+  always_ff @(posedge record_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_count_q <= '0;
+    end else if (start_taken) begin
       record_count_q <= {31'd0, record_sent};
+    end else begin
+      record_count_q <= record_count_q + 32'd1;
+    end
+  end
+
+  clock_gate u_hold_count_gate (
+    .clk         (clk),
+    .enable      (start_taken | hold_cycle),
+    .test_enable (scan_en),
+    .gated_clk   (hold_count_clk)
+  );
+
+  always_ff @(posedge hold_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count_q <= '0;
+    end else if (start_taken) begin
       hold_count_q <= {31'd0, hold_cycle};
     end else begin
-      if (word_taken) begin
-        word_count_q <= word_count_q + 32'd1;
-      end
-      if (record_sent) begin
-        record_count_q <= record_count_q + 32'd1;
-      end
-      if (hold_cycle) begin
-        hold_count_q <= hold_count_q + 32'd1;
-      end
+      hold_count_q <= hold_count_q + 32'd1;
     end
   end
 
@@ -257,9 +320,18 @@ module top_config #(
     end
   end
 
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (decode_local | finish_lane),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
   // No reset here, so a core reset cannot change the data while the
   // register port side may be sampling it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rdata_clk) begin
     if (decode_local) begin
       if (access_write_q) begin
         rdata_hold <= 32'd0;
@@ -270,7 +342,7 @@ module top_config #(
       end else begin
         rdata_hold <= 32'd0;
       end
-    end else if (finish_lane) begin
+    end else begin
       rdata_hold <= access_write_q ? 32'd0 : cfg_rdata_q[read_lane_q];
     end
   end

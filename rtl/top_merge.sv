@@ -2,6 +2,7 @@
 module top_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       rec_valid,
   input  logic [3:0][63:0] rec_data,
@@ -45,16 +46,37 @@ module top_merge (
   logic [3:0]            request;
   logic [3:0]            pop;
 
+  // One clock gate an entry, opened by the write to it. Its enable takes the
+  // place of the 64 selects that each entry's bits had.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rec_valid_q[lane] && write_pointer_q[lane] == 2'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_q[lane][entry] <= '0;
+        end else begin
+          entry_q[lane][entry] <= rec_data_q[lane];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_q <= '0;
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (rec_valid_q[lane]) begin
-          entry_q[lane][write_pointer_q[lane]] <= rec_data_q[lane];
           write_pointer_q[lane] <= write_pointer_q[lane] + 2'd1;
         end
         if (pop[lane]) begin
