@@ -418,3 +418,56 @@ These findings of the same review belong to the speed grade's own work.
      - the spare check of every layout stage and the spare-cell table, which
        fail on a tie over 8 pins, and ``spares-check-selftest`` on a tielo
        with 16
+
+Release 3.1: clock gating
+=========================
+
+The plan of release 3.1 (the datapath's rarely loaded register groups behind
+clock gates, as a drop-in for release 3.0) was reviewed against the
+requirements, the plan, release 3.0's RTL, floorplan script and synthesized
+lane, and sign-off's per-instance power of release 3.0's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The lane floorplan stops unless the netlist starts at 52% to the
+       nearest percent. Release 3.0 starts at 51.93% of 2,317,352 um2, so
+       about 9,965 um2 of net cell area can leave. The hold logic of the 903
+       lane flops that meet the gating rule is 13,156 um2 (an a22oi_1, with
+       an inv_1 in the queues), and their 19 gates add 586 um2, so the lane
+       would start at 51.39% and the floorplan would stop.
+     - high
+     - The lane's groups are chosen within the area that can leave, ranked
+       by power saved per um2 removed, from trial syntheses read through
+       the floorplan. The floorplan check keeps its bar, and no cell is added
+       to restore area.
+     - the floorplan stage's report (51.53%), and the trial syntheses in the
+       release 3.1 record
+   * - P-2
+     - The plan's estimate (31 mW a lane, 142 mW for the block) counted 1,300
+       gated flops a lane. Only 903 have a load condition and load in few
+       cycles, and within P-1's area they save about 3.7 mW, which gives
+       34.85 mW a lane and misses the plan's 34.0 mW.
+     - high
+     - Goals set from a group-by-group estimate, 35.5 mW a lane and 165 mW
+       for the block. Each gate heads a tree of its own, so the buffers below
+       it stop with it, as the lane's clock script states.
+     - the power goals at sign-off, and the power breakdown by group
+       (``make power-groups``) before and after
+   * - P-3
+     - ``u_stepN.entry_q`` and ``u_merge.rec_data_q`` load in every cycle and
+       have no hold path. A gate needs a new enable, and the equivalence
+       proof with registers paired fails where the input differs from the
+       output in a cycle without a load.
+     - medium
+     - Registers that load in every cycle gain no gate, ``u_config.cfg_rdata_q``
+       among them.
+     - ``make rtl-equivalence``, which pairs every register of release 3.1
+       with release 3.0's

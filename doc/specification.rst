@@ -302,6 +302,56 @@ lead, 0.40 ns for the transition banks and 0.45 ns for the capture bank (SRAM
 read paths), so its lane spread is larger (0.545 ns at slow, release 3.0
 record).
 
+Clock gating
+------------
+
+Every register group that has one load condition, holds at least eight bits
+and loads in a minority of the workload's cycles takes its clock through a
+gate of its own. A gate is an instance of ``clock_gate`` with the group's load
+condition on its enable and ``scan_en`` on its test enable, so every register
+shifts in mode shift and a capture cycle sees the functional enable. A gated
+register has no hold path, and no register was added, removed or retimed for
+gating, so the chains and every port cycle are those of release 3.0.
+
+=====  ==========================================  =====  =====  ==========================================
+Level  Group                                       Flops  Gates  Enable
+=====  ==========================================  =====  =====  ==========================================
+lane   rule registers (``u_classify``)              3024    168  a rule write to that half of the rule
+lane   record register ``record_q``                   64      1  ``push``
+lane   record queue entries 0 to 6                   448      7  ``record_push_q`` at the entry's pointer
+lane   record output ``rec_data``                     64      1  ``send``
+lane   configuration request registers                46      1  ``cfg_valid_q``
+lane   segment number and keep-head                   27      1  a step that starts a segment
+lane   configuration read data ``cfg_rdata``          32      1  a rule read or a table read's select
+lane   capture slot segment numbers (2 slots)         54      2  the slot's last pair written
+top    merge record buffers ``entry_q``             1024     16  ``rec_valid_q`` at the entry's pointer
+top    access fields ``access_*_q``                   49      1  ``take``
+top    lane bus fields ``cfg_*_q``, ``read_lane_q``    48      1  ``decode_lane``
+top    ``seg_start_q``                                26      1  a write to SEG_START
+top    ``rdata_hold``                                 32      1  ``decode_local`` or ``finish_lane``
+top    ``record_count_q``, ``hold_count_q``           64      2  START, or the counted event
+top    register port fields (reg_clk)                 49      1  ``take``
+top    ``reg_rdata`` (reg_clk)                        32      1  ``req_level`` and ``ack_seen``
+=====  ==========================================  =====  =====  ==========================================
+
+Registers that load in every cycle have no load condition and stay on the
+free clock: the transition banks' read registers, the merge's ``rec_data_q``,
+the top's ``cfg_rdata_q``, the capture registers and the pass-through stages.
+Groups that load in most cycles stay too (the step registers, the word count).
+
+The lane's class queue and its record queue entry 7 also stay on the free
+clock. The lane floorplan needs the netlist to start at 52% of the released
+core to the nearest percent, which allows about 9,900 um2 of hold logic to go.
+Gating every candidate took 12,150 um2 out and started at 51.41%. The queues'
+hold logic is the dearest per um2 of power saved, and of the lists that still
+start at 51.5% or more, the one above saves the most (51.53%, trial
+syntheses in the release 3.1 record).
+
+Each gate heads its own part of the tree. The tree builder gives every gated
+net its own buffers, so every buffer below a gate serves only that group and
+stops with it. Gated and free registers are balanced to one arrival, and the
+SRAM read-register leads stay as they are.
+
 Reset structure
 ---------------
 
@@ -628,6 +678,12 @@ release 2.0 gives the two south VSS taps 53 mA each at peak (66 mA at 1.25
 times), since the lanes' VSS pins lie nearer the south edge. Their landings are wider than the 40 mA
 case needs and stand at 13% of the TopVia2 and 14% of the TopMetal2 bars and 38% of the
 TopMetal1 bar.
+
+Release 3.1 sets the peak power at the workload run's throughput window, with
+``clk`` at 7.5 ns, to at most 165 mW for the block and 35.5 mW a lane, against
+181.9 mW and 38.6 mW in release 3.0. Clock gating is the means: the gated
+groups of a lane draw their clock-pin power only in the cycles that load them,
+and the buffers under each gate stop with it.
 
 Power rises with the clock. At 7.5 ns the same workload is estimated at
 162.7 x 8.333 / 7.5 = 181 mW, which is 151 mA a rail and 188 mA at 1.25 times
