@@ -8,6 +8,15 @@ source flow/dse_top/reports.tcl
 source $::env(LAYOUT_HOOKS)
 source $::env(TOP_LAYOUT_HOOKS)
 
+# GATE COPIES
+# The merge's record buffers spread along the spine with their readers, up to 2 mm for one entry, and a gate that
+# drives them through a tree of its own runs a second deep tree that the free branches must wait for. Each gate
+# over a leaf's eight registers is copied beside every cluster of eight, so that each copy drives one leaf and its
+# buffers stop with it.
+split_clock_gates sg13g2_slgcp_* GCLK $clock_leaf_fanout
+detailed_placement
+check_placement -verbose
+
 # CLOCK TREES
 # Both clocks get a tree, with leaves of at most eight pins. The lanes' clock pins count with the latency that
 # their timing view gives from the pin to the lane's registers, so the tree reaches them that much earlier.
@@ -58,4 +67,5 @@ write_verilog $::env(FLOW_OUTPUT).v
 
 # REPORTS
 report_top_clocks $::env(FLOW_REPORTS)/clock_tree.txt $lane_cell
+report_gate_trees $::env(FLOW_REPORTS)/gate_trees.txt sg13g2_slgcp_*
 report_top_stage $::env(FLOW_REPORTS) $lane_cell

@@ -244,3 +244,128 @@ proc assign_clock_rule {name spacing load_patterns} {
     puts "clock rule: $name with ${spacing}x spacing on [llength $trunks] clock trunk nets"
     return $trunks
 }
+
+# GATED TREES
+# Buffers and register clock pins below a net of the clock tree, as {buffers registers others}.
+proc clock_subtree {net} {
+    set buffers 0
+    set registers 0
+    set others {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            lassign [clock_subtree [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] \
+                below_buffers below_registers below_others
+            incr buffers [expr {1 + $below_buffers}]
+            incr registers $below_registers
+            lappend others {*}$below_others
+        } elseif {[get_property $load is_register_clock]} {
+            incr registers
+        } else {
+            lappend others [get_full_name $load]
+        }
+    }
+    list $buffers $registers $others
+}
+
+# Each clock gate with the buffers and registers below it. A gated clock that reaches anything but buffers and
+# register clock pins is an error.
+proc report_gate_trees {file pattern} {
+    set report [open $file w]
+    puts $report [format "%-56s %8s %10s" gate buffers registers]
+    set gates 0
+    foreach cell [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {get_full_name $cell}]] {
+        set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+        lassign [clock_subtree [get_nets -of_objects $output]] buffers registers others
+        if {[llength $others]} {
+            close $report
+            error "gate $cell drives [llength $others] pins that are neither buffers nor register clocks: [lindex $others 0]"
+        }
+        puts $report [format "%-56s %8d %10d" $cell $buffers $registers]
+        incr gates
+    }
+    close $report
+    if {!$gates} {
+        error "no clock gate matches $pattern"
+    }
+    puts "gate trees: $gates gates, see $file"
+}
+
+# GATE COPIES
+# Items {iterm x y} cut in two across the wider side of their box, again and again, into clusters of at most
+# size items, as even as the count allows.
+proc place_clusters {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set clusters [expr {($count + $size - 1) / $size}]
+    set first [expr {round(double($count) * ($clusters / 2) / $clusters)}]
+    concat [place_clusters [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [place_clusters [lrange $sorted $first end] $size]
+}
+
+# A clock gate whose registers lie far apart gets a copy beside each cluster of at most size of them, on the same
+# clock and enables, so that every copy drives its own leaf and no gated branch runs deeper than a free one. The
+# gate itself keeps the first cluster. Returns the number of copies.
+proc split_clock_gates {pattern output_pin size} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm $output_pin]
+        set net [$output getNet]
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend items [list $iterm $x $y]
+        }
+        if {[llength $items] <= $size} {
+            continue
+        }
+        set number 0
+        foreach cluster [place_clusters $items $size] {
+            set xs [lmap item $cluster {lindex $item 1}]
+            set ys [lmap item $cluster {lindex $item 2}]
+            set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+            set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+            if {!$number} {
+                $inst setLocation $x $y
+                incr number
+                continue
+            }
+            set name "[$inst getName]_copy$number"
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin ne $output_pin && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_copy$number"]
+            [$copy findITerm $output_pin] connect $copy_net
+            foreach item $cluster {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr number
+            incr copies
+        }
+    }
+    puts "gate copies: $copies copies of gates over $size registers"
+    return $copies
+}
