@@ -69,8 +69,8 @@ $(HANDOFF_LANE)/dse_lane_spares.tsv: $(LANE)/final/dse_lane.def $(LANE_SETUP) sc
 
 # LANE ABSTRACT AND TIMING MODELS
 # The lane flow's own views, which the top is built with. They lose the writer's header line. The abstract must
-# keep the pins, outline and obstructions of release 2.1, which kept release 1.0's.
-HANDOFF_RELEASED_LEF_dse_lane := views/release_2_1/dse_lane.lef
+# keep the pins, outline and obstructions of release 3.0, which kept those of releases 2.1 and 1.0.
+HANDOFF_RELEASED_LEF_dse_lane := views/release_3_0/dse_lane.lef
 
 $(HANDOFF_LANE)/dse_lane.lef: $(LANE_VIEW_DIR)/dse_lane.lef scripts/handoff/clean_view.py $(HANDOFF_RELEASED_LEF_dse_lane)
 	@mkdir -p $(@D)
@@ -212,9 +212,9 @@ HOLD_GUARD_PORTS := pass_in*
 guard_flat = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call flat_timing,$(1),$(2),$(3),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(4))
 guard_model = TIMING_EACH_INPUT='$(HOLD_GUARD_PORTS)' $(call model_timing,$(1),$(2),$(3),$(4),$(HANDOFF_CHECK)/$(1)_$(2)_ports.sdc,$(5))
 
-# Every release keeps release 1.0's pins and outline. Release 3.0 is a drop-in for release 2.1, so each level's
-# abstract is compared with release 2.1's.
-HANDOFF_RELEASED_LEF_dse_top := views/release_2_1/dse_top.lef
+# Every release keeps release 1.0's pins and outline. Release 3.1 is a drop-in for release 3.0, so each level's
+# abstract is compared with release 3.0's.
+HANDOFF_RELEASED_LEF_dse_top := views/release_3_0/dse_top.lef
 
 $(foreach level,$(HANDOFF_BLOCKS),$(eval $(call handoff_block,$(level))))
 
