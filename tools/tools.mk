@@ -24,10 +24,10 @@ prove_netlists_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equiva
 # netlist against the synthesized netlist of its changed RTL, with scan held off
 prove_eco_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_eco.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7) $(8)
 
-# $(call prove_rtl_copies_equal,TOP,GOLDEN_ROOT,GOLDEN_FILELIST,FILELIST,NETLIST,RECORD,STAGES,WORKDIR,LIBS,CLOCKS,COPIES),
-# a netlist against its RTL and against a golden RTL, each register copy (COPY=ORIGINAL) paired with its original
-prove_rtl_copies_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_rtl.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7) \
-    $(8) "$(9)" "$(10)" $(11)
+# $(call prove_rtl_equal,TOP,GOLDEN_ROOT,GOLDEN_FILELIST,FILELIST,NETLIST,STAGES,WORKDIR,LIBS,CLOCKS,PARAMETERS,BOXES,
+# SCAN_ENABLE,RESET_BYPASS), a synthesized netlist against its RTL and against a golden RTL, registers paired by name
+prove_rtl_equal = EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) tools/equivalence_rtl.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7) \
+    "$(8)" "$(9)" "$(10)" "$(11)" $(12) $(13)
 
 # SPARE MAP
 # $(ECO_MAP) TOP LIBERTY SOURCE MAPPED maps a metal-only ECO's patch onto a library of the spare masters.
