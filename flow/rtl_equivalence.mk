@@ -1,18 +1,21 @@
 # RTL EQUIVALENCE
-# The top's RTL is proved equal to release 2.1's patched RTL, through the synthesized netlist. Each register copy
-# is paired with its original, which must share its cell, clock and reset and load the same next state.
-RTL_GOLDEN_COMMIT := a2560c7
+# Each level's synthesized netlist is proved equal to its RTL and to release 3.0's RTL, every register paired with
+# the register of its name. The clock gates of release 3.1 stand for the load conditions of release 3.0, with the
+# gates' test enable held off. The lane's SRAMs and, at the top, the lanes are compared at their pins.
+RTL_GOLDEN_COMMIT := a9f3f58
 RTL_GOLDEN := $(BUILD)/rtl_equivalence/golden
-RTL_COPIES := u_feed.head_valid_lane_q=u_feed.head_valid_q u_feed.head_valid_pair_q=u_feed.head_valid_q
-RTL_PROOF := $(BUILD)/rtl_equivalence/pass
+RTL_PROOFS := $(BUILD)/rtl_equivalence/dse_lane/pass $(BUILD)/rtl_equivalence/dse_top/pass
 
-prove_rtl_equal = $(call prove_rtl_copies_equal,dse_top,$(RTL_GOLDEN),$(TOP_FILELIST),$(1),$(2)/dse_top.v,$(2)/registers.tsv,$(2)/stages,$(3),$(STDCELL_SLOW_LIB),clk reg_clk,$(RTL_COPIES))
+# $(call prove_lane_rtl,FILELIST,SYNTH_DIR,WORKDIR) and $(call prove_top_rtl,FILELIST,SYNTH_DIR,WORKDIR)
+prove_lane_rtl = $(call prove_rtl_equal,dse_lane,$(RTL_GOLDEN),$(LANE_FILELIST),$(1),$(2)/dse_lane.v,$(2)/stages,$(3),$(STDCELL_SLOW_LIB) $(LANE_MACRO_LIBS),clk,RULES=$(RULES),,scan_en)
+# The top's resets pass the reset synchronizers' test-mode bypass, which stays off.
+prove_top_rtl = $(call prove_rtl_equal,dse_top,$(RTL_GOLDEN),$(TOP_FILELIST),$(1),$(2)/dse_top.v,$(2)/stages,$(3),$(STDCELL_SLOW_LIB),clk reg_clk,,dse_lane,scan_en,test_mode)
 
 .PHONY: rtl-equivalence rtl-equivalence-selftest
-rtl-equivalence: $(RTL_PROOF)
+rtl-equivalence: $(RTL_PROOFS)
 CI_TARGETS += rtl-equivalence
 
-$(RTL_PROOF) rtl-equivalence-selftest: private export THREADS := 4
+$(RTL_PROOFS) rtl-equivalence-selftest: private export THREADS := 4
 
 $(RTL_GOLDEN)/stamp: flow/rtl_equivalence.mk
 	rm -rf $(@D)
@@ -20,27 +23,52 @@ $(RTL_GOLDEN)/stamp: flow/rtl_equivalence.mk
 	git archive $(RTL_GOLDEN_COMMIT) rtl | tar -x -C $(@D)
 	touch $@
 
-$(RTL_PROOF): $(TOP)/synth/dse_top.v $(RTL_GOLDEN)/stamp tools/equivalence_rtl.sh tools/equivalence_copies.py
-	$(call logged,$(call prove_rtl_equal,$(TOP_FILELIST),$(TOP)/synth,$(BUILD)/rtl_equivalence/proof),$(BUILD)/rtl_equivalence/proof.log)
-	@tail -n 1 $(BUILD)/rtl_equivalence/proof.log
+$(BUILD)/rtl_equivalence/dse_lane/pass: $(LANE)/synth/dse_lane.v $(LANE_FILELIST) $(LANE_RTL) $(RTL_GOLDEN)/stamp \
+    tools/equivalence_rtl.sh
+	@rm -f $@
+	$(call logged,$(call prove_lane_rtl,$(LANE_FILELIST),$(LANE)/synth,$(@D)/proof),$(@D)/proof.log)
+	@grep -E '^proof:' $(@D)/proof.log
 	@touch $@
 
-# SPOILED COPY
-# One copy of head_valid_q loads skid_valid_d instead, and the proof must fail on its synthesized netlist.
-RTL_SPOILED := $(BUILD)/rtl_equivalence/spoiled
-rtl-equivalence-selftest: SYNTH_SCRIPT := tools/top_synth.tcl
+$(BUILD)/rtl_equivalence/dse_top/pass: $(TOP)/synth/dse_top.v $(TOP_FILELIST) $(TOP_RTL) $(RTL_GOLDEN)/stamp \
+    tools/equivalence_rtl.sh
+	@rm -f $@
+	$(call logged,$(call prove_top_rtl,$(TOP_FILELIST),$(TOP)/synth,$(@D)/proof),$(@D)/proof.log)
+	@grep -E '^proof:' $(@D)/proof.log
+	@touch $@
 
-rtl-equivalence-selftest: $(RTL_GOLDEN)/stamp tools/equivalence_rtl.sh tools/equivalence_copies.py
-	rm -rf $(RTL_SPOILED)
-	mkdir -p $(RTL_SPOILED)/rtl
-	sed -e 's/head_valid_lane_q <= {16{head_valid_d}};/head_valid_lane_q <= {{15{head_valid_d}}, skid_valid_d};/' \
-	    rtl/top_feed.sv > $(RTL_SPOILED)/rtl/top_feed.sv
-	@grep -q 'skid_valid_d};' $(RTL_SPOILED)/rtl/top_feed.sv || { echo "selftest: the copy was not spoiled"; exit 1; }
-	sed -e 's#^rtl/top_feed.sv#$(RTL_SPOILED)/rtl/top_feed.sv#' $(TOP_FILELIST) > $(RTL_SPOILED)/dse_top.f
-	DESIGN=dse_top SYNTH_DIR=$(RTL_SPOILED)/synth SYNTH_FILELIST=$(RTL_SPOILED)/dse_top.f BLACKBOXES=dse_lane \
-	    SDC_FILE=$(TOP_SDC) MACRO_LEFS= MACRO_SLOW_LIBS= $(SYNTHESIZE) > $(RTL_SPOILED)/synth.log 2>&1 \
-	    || { tail -n 30 $(RTL_SPOILED)/synth.log; exit 1; }
-	@if $(call prove_rtl_equal,$(RTL_SPOILED)/dse_top.f,$(RTL_SPOILED)/synth,$(RTL_SPOILED)/proof) > $(RTL_SPOILED)/proof.log 2>&1; then \
-	    echo "selftest: the proof passed a spoiled copy"; exit 1; fi
-	@grep -E 'Found difference|Verdict' $(RTL_SPOILED)/proof.log
-	@echo "selftest: the proof fails on a copy of head_valid_q that loads skid_valid_d"
+# SPOILED COPIES
+# Each copy gives one gate of the lane's record stage a wrong enable. Its netlist must still equal its own RTL, and
+# the proof against release 3.0 must fail. In the first copy, queue entry 2 loads when the write pointer is at
+# entry 3, which the record stream shows, so the proof must find a difference. In the second, the record register
+# loads on every step_done instead of on push. It then differs only in cycles where nothing reads it, and the proof
+# must still fail.
+RTL_SPOILED := $(BUILD)/rtl_equivalence/spoiled
+RTL_SPOIL_queue := /g_entry/,/);/s/write_pointer_q == 3'(i)),/write_pointer_q == 3'(i == 2 ? 3 : i)),/
+RTL_SPOIL_record := /u_record_gate/,/);/s/\.enable      (push),/.enable      (step_done),/
+
+# $(call prove_spoiled,CASE) leaves the status of the proof against release 3.0 in CASE/status.
+define prove_spoiled
+rm -rf $(RTL_SPOILED)/$(1)
+mkdir -p $(RTL_SPOILED)/$(1)/rtl
+sed -e "$(RTL_SPOIL_$(1))" rtl/lane_records.sv > $(RTL_SPOILED)/$(1)/rtl/lane_records.sv
+@test $$(diff rtl/lane_records.sv $(RTL_SPOILED)/$(1)/rtl/lane_records.sv | grep -c '^>') -eq 1 \
+    || { echo "selftest: $(1) was not spoiled"; exit 1; }
+sed -e 's#^rtl/lane_records.sv#$(RTL_SPOILED)/$(1)/rtl/lane_records.sv#' $(LANE_FILELIST) > $(RTL_SPOILED)/$(1)/dse_lane.f
+@DESIGN=dse_lane SYNTH_DIR=$(RTL_SPOILED)/$(1)/synth SYNTH_FILELIST=$(RTL_SPOILED)/$(1)/dse_lane.f RULES=$(RULES) \
+    SDC_FILE=$(LANE_SDC) MACRO_LEFS="$(LANE_MACRO_LEFS)" MACRO_SLOW_LIBS="$(LANE_MACRO_LIBS)" $(SYNTHESIZE) \
+    > $(RTL_SPOILED)/$(1)/synth.log 2>&1 || { tail -n 30 $(RTL_SPOILED)/$(1)/synth.log; exit 1; }
+@$(call prove_lane_rtl,$(RTL_SPOILED)/$(1)/dse_lane.f,$(RTL_SPOILED)/$(1)/synth,$(RTL_SPOILED)/$(1)/proof) \
+    > $(RTL_SPOILED)/$(1)/proof.log 2>&1; echo $$? > $(RTL_SPOILED)/$(1)/status
+@sed -n 's/^proof: /selftest: $(1): /p' $(RTL_SPOILED)/$(1)/proof.log
+@grep -q '^proof: dse_lane, the netlist equals the new RTL' $(RTL_SPOILED)/$(1)/proof.log \
+    || { echo "selftest: $(1): the netlist does not equal its own RTL"; exit 1; }
+endef
+
+rtl-equivalence-selftest: $(RTL_GOLDEN)/stamp tools/equivalence_rtl.sh
+	$(call prove_spoiled,queue)
+	@[ $$(cat $(RTL_SPOILED)/queue/status) -eq 1 ] \
+	    || { echo "selftest: queue: the proof ended with $$(cat $(RTL_SPOILED)/queue/status), not a difference"; exit 1; }
+	$(call prove_spoiled,record)
+	@[ $$(cat $(RTL_SPOILED)/record/status) -ne 0 ] || { echo "selftest: record: the proof passed"; exit 1; }
+	@echo "selftest: the proof fails on both spoiled gates"

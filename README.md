@@ -199,8 +199,9 @@ command, which is the project's sign-off.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the top, the lane flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 floorplan and scan check with its self-test, the equivalence proof of the placed lane netlist (spare cells
-in) against the RTL, `signoff run --early` on both levels, and the proof of the top's RTL against release
-2.1's with the register copies paired (`make rtl-equivalence`). `build/` should be a link to a folder outside the checkout.
+in) against the RTL, `signoff run --early` on both levels, and the proof of each level's synthesized netlist
+against its RTL and release 3.0's, every register paired and the clock gates read as enables (`make
+rtl-equivalence`). `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
@@ -223,7 +224,8 @@ table and a manifest for each level into `build/handoff/LEVEL`, and compares eac
 `build/power/dse_top` and redraws the drop maps. `make clock-report` and `make clock-trunks` give the clock
 figures, and `make pictures` draws the routed layouts. `make extraction-gap` sets the flow's slack on the
 100 worst setup endpoints of each routed level against sign-off's (record `flow_extraction`), and
-`make rtl-equivalence` proves the top's RTL against release 2.1's with its register copies paired.
+`make rtl-equivalence` proves both levels' release 3.1 RTL against release 3.0's with every register paired
+(record `rtl_equivalence_gating`).
 
 The flow's ECO stages (`make eco ECO_NAME=...`, on release 3.0's routed top by default) take a later change to a
 routed database, as a functional ECO or, after mask release, in metal only on the spare cells;
