@@ -31,30 +31,33 @@ four lanes.
 Settings that let something off
 ===============================
 
-The checker names in its verdict every setting that narrows what a pass says. We use these:
+The checker names in its verdict every setting that narrows what a pass says. The settings and their keys
+are in the tools' notes (``tools/README.rst``). In plain terms:
 
-====================================== ================= ======================================================
-Setting                                Where             Reason
-====================================== ================= ======================================================
-``clock_gates: as_enables``            against 3.0       A gate stands for its flops' enable, which is the
-                                                         change under proof.
-``constants: {scan_en: 0}``            against 3.0       ``scan_en`` opens every gate in shift, while release
-                                                         3.0's groups load only on their condition.
-``constants: {test_mode: 0}``          top, both jobs    The top's clears pass the test-mode multiplexer of
-                                                         ``reset_sync``, which the checker does not accept
-                                                         under paired registers of either polarity. The
-                                                         copy of the netlist that it reads has each of the
-                                                         two multiplexers replaced by its functional input.
-``polarity: either``                   both levels       A bit that resets to 1 is stored inverted, since the
-                                                         library's flop has only a clear
-                                                         (``u_records.credits_q[2]`` in the lane,
-                                                         ``u_feed.seg_upper_q[0]`` at the top).
-``clears: timed``                      top, both jobs    The clears come from the last flop of a two-flop
-                                                         chain, which the checker does not take for a reset
-                                                         synchronizer. Timing answers for these arcs.
-``coarse_cells: true``                 all jobs          The references are word-level cells, whose clocks
-                                                         and clears are not judged for their form.
-====================================== ================= ======================================================
+============================================ ================= ================================================
+Setting                                      Where             Reason
+============================================ ================= ================================================
+A clock gate stands for its flops' enable    against 3.0       That is the change under proof.
+``scan_en`` held at 0                        against 3.0       ``scan_en`` opens every gate in shift, while
+                                                               release 3.0's groups load only on their
+                                                               condition.
+``test_mode`` held at 0                      top, both jobs    The top's clears pass the test-mode multiplexer
+                                                               of ``reset_sync``, which the checker does not
+                                                               accept under paired registers of either
+                                                               polarity. The copy of the netlist that it reads
+                                                               has each of the two multiplexers replaced by its
+                                                               functional input.
+A register may hold its partner's complement both levels       A bit that resets to 1 is stored inverted, since
+                                                               the library's flop has only a clear
+                                                               (``u_records.credits_q[2]`` in the lane,
+                                                               ``u_feed.seg_upper_q[0]`` at the top).
+Clears from plain flops are left to timing   top, both jobs    The clears come from the last flop of a two-flop
+                                                               chain, which the checker does not take for a
+                                                               reset synchronizer. Timing answers for these
+                                                               arcs.
+The references' controls are not judged      all jobs          The references are word-level cells, whose
+for their form                                                 clocks and clears are not judged for their form.
+============================================ ================= ================================================
 
 Results
 =======
@@ -72,14 +75,10 @@ dse_top    release 3.0's RTL      equivalent    7
 ========== ====================== ============= ==========
 
 The whole target took 2 min 27 s with the four references, against about 6 s for the proof that it
-replaces, so CI gains about two and a half minutes. An earlier run on a less loaded machine took 35 and 83 s
-for the lane. The verdicts against release 3.0::
-
-    proof: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: scan_en=0; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops); polarity: either (a register may hold the complement of its partner, from power-up on); boxes, compared at their pins alone: 5; the controls of the candidate are plain (SPEC 6b says what is left to the timer); the control rule is a best-effort guard, no clock-crossing sign-off
-    proof: dse_lane, the netlist equals the golden RTL, 90 s
-    proof: 2 multiplexers on test_mode replaced by their 0 input
-    proof: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: test_mode=0, scan_en=0; coarse_cells: true (the golden's controls are not looked at for their form or for logic that cancels); clears: timed (flip-flops that are no synchronizers may drive a clear or preset; the timer has to follow the arcs from these pins); clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops); polarity: either (a register may hold the complement of its partner, from power-up on); boxes, compared at their pins alone: 4; the controls of the candidate are plain (SPEC 6b says what is left to the timer; crossings of clocks are not covered); the control rule is a best-effort guard, no clock-crossing sign-off
-    proof: dse_top, the netlist equals the golden RTL, 7 s
+replaces, so CI takes about two and a half minutes more. An earlier run on a less loaded machine took 35 and 83 s
+for the lane. Both verdicts against release 3.0 are proofs, register by register, with the settings above
+named in them, and the top's copy had its two test-mode multiplexers replaced. The checker's own lines are in
+``tools/logs/equivalence_rtl_gating_pass.txt``.
 
 =========================== ================================ ==========================================
                             Before (release 3.0)             After (release 3.1)
@@ -99,25 +98,17 @@ the copy and runs the lane's proof on it. Each spoiled netlist equals its own RT
 release 3.0.
 
 In the first copy, queue entry 2 loads when the write pointer is at entry 3. The entry's old data then leaves
-on ``rec_data``, and the proof ends with a difference::
-
-    selftest: queue: Found difference for PO: rec_data[0] (index 0)
-    selftest: queue: diagnosis: suspect: u_records.g_entry[2].u_gate.u_cell (sg13g2_slgcp_1) net _00494_
-    selftest: queue: Verdict: NOT-EQUIVALENT (exit 1): unmatched-registers no polarity was found under which the registers pair, and a trace differs whatever the designs power up in, by the prover's word
-    selftest: queue: dse_lane, the netlist is not shown equal to the golden RTL (exit 1), 228 s
+on ``rec_data``, and the proof ends with a difference at ``rec_data[0]`` after 228 s, with entry 2's gate named
+as the suspect.
 
 In the second, the record register loads on every ``step_done`` instead of on ``push``. Since ``push`` implies
 ``step_done``, the register still holds each pushed record in the cycle where the queue takes it, and the
-difference never reaches a port. The paired registers still differ, and the proof ends with no answer,
-which fails::
-
-    selftest: record: diagnosis: suspect: u_records.record_q[0]$_DFF_PN0_ (sg13g2_dfrbp_1) net at its clock
-    selftest: record: diagnosis: no trace: runs made paired registers differ, but no port showed it
-    selftest: record: Verdict: INCONCLUSIVE (exit 2): unmatched-registers _5552_[0]:data differs, with registers that no name pairs
-    selftest: record: dse_lane, the netlist is not shown equal to the golden RTL (exit 2), 210 s
+difference never reaches a port. The paired registers still differ, and the proof ends after 210 s with no
+answer, naming the register's clock as the suspect. No answer fails.
 
 A wrong enable that no port can see therefore shows as no answer, not as a difference, and only a pass counts.
-The self-test took 8 min 37 s and is not part of CI.
+The self-test took 8 min 37 s and is not part of CI. The checker's lines are in
+``tools/logs/equivalence_rtl_gating_spoiled.txt``.
 
 Not covered
 ===========
