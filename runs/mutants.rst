@@ -520,3 +520,27 @@ ECO 2 seed 3  28 of 30                20 of 20                13, 14
   START inverted, which ``table_access,match_stall`` catches.
 * The seed 2 draws of the top and the ECO level stay below the bar of 26 of 30, as at release 2.0.
 
+
+Release 3.1
+===========
+
+Release 3.1 changes the RTL of both levels for clock gating, so the default draws move. The record run at
+commit 327265e (``make signoff SIGNOFF_FLAGS=--record``) gave:
+
+===== ======= ======================= ======================= =====================================
+Level Draw    All modules             Control                 Survivors
+===== ======= ======================= ======================= =====================================
+lane  default 28 of 30 (28)           20 of 20 (19)           1, 31; 99 (c) with the design's list alone
+top   default 29 of 30                20 of 20                20
+===== ======= ======================= ======================= =====================================
+
+* Lane 1 is release 3.0's lane 1 (bit 2 of ``queue_slot_q`` written as 0), and lane 99 (c) is release
+  3.0's lane 99 (``records_idle`` ignores the queue count, caught by ``lane_tb`` only). Both keep their
+  verdicts.
+* Lane 31 is new to the draw: ``u_control.queue_first_q`` is never reset. No test can reach it. An entry's
+  first flag is read only as the head of the class queue, which steps only while the queue count, cleared
+  by the reset, is above 0, and every entry is written before the count covers it. The class queue is
+  unchanged from release 3.0.
+* Top 20 is release 3.0's top 21 under a new number (``u_config.u_req_sync.stage2_q`` not reset), with the
+  reason given above.
+* No survivor lies in a gated group. The seed 2 and 3 draws were not run on release 3.1's RTL.
