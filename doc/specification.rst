@@ -313,26 +313,26 @@ shifts in mode shift and a capture cycle sees the functional enable. A gated
 register has no hold path, and no register was added, removed or retimed for
 gating, so the chains and every port cycle are those of release 3.0.
 
-=====  ==========================================  =====  =====  ==========================================
-Level  Group                                       Flops  Gates  Enable
-=====  ==========================================  =====  =====  ==========================================
-lane   rule registers (``u_classify``)              3024    168  a rule write to that half of the rule
-lane   record register ``record_q``                   64      1  ``push``
-lane   record queue entries 0 to 6                   448      7  ``record_push_q`` at the entry's pointer
-lane   record output ``rec_data``                     64      1  ``send``
-lane   configuration request registers                46      1  ``cfg_valid_q``
-lane   segment number and keep-head                   27      1  a step that starts a segment
-lane   configuration read data ``cfg_rdata``          32      1  a rule read or a table read's select
-lane   capture slot segment numbers (2 slots)         54      2  the slot's last pair written
-top    merge record buffers ``entry_q``             1024     16  ``rec_valid_q`` at the entry's pointer
-top    access fields ``access_*_q``                   49      1  ``take``
-top    lane bus fields ``cfg_*_q``, ``read_lane_q``    48      1  ``decode_lane``
-top    ``seg_start_q``                                26      1  a write to SEG_START
-top    ``rdata_hold``                                 32      1  ``decode_local`` or ``finish_lane``
-top    ``record_count_q``, ``hold_count_q``           64      2  START, or the counted event
-top    register port fields (reg_clk)                 49      1  ``take``
-top    ``reg_rdata`` (reg_clk)                        32      1  ``req_level`` and ``ack_seen``
-=====  ==========================================  =====  =====  ==========================================
+=====  ============================================  =====  =====  ========================================
+Level  Group                                         Flops  Gates  Enable
+=====  ============================================  =====  =====  ========================================
+lane   rule registers (``u_classify``)               3024   168    a rule write to that half of the rule
+lane   record register ``record_q``                  64     1      ``push``
+lane   record queue entries 0 to 6                   448    7      ``record_push_q`` at the entry's pointer
+lane   record output ``rec_data``                    64     1      ``send``
+lane   configuration request registers               46     1      ``cfg_valid_q``
+lane   segment number and keep-head                  27     1      a step that starts a segment
+lane   configuration read data ``cfg_rdata``         32     1      a rule read or a table read's select
+lane   capture slots' segment numbers (2 slots)      54     2      the slot's last pair written
+top    merge record buffers ``entry_q``              1024   16     ``rec_valid_q`` at the entry's pointer
+top    access fields ``access_*_q``                  49     1      ``take``
+top    lane bus fields ``cfg_*_q``, ``read_lane_q``  48     1      ``decode_lane``
+top    ``seg_start_q``                               26     1      a write to SEG_START
+top    ``rdata_hold``                                32     1      ``decode_local`` or ``finish_lane``
+top    ``record_count_q``, ``hold_count_q``          64     2      START, or the counted event
+top    register port fields (reg_clk)                49     1      ``take``
+top    ``reg_rdata`` (reg_clk)                       32     1      ``req_level`` and ``ack_seen``
+=====  ============================================  =====  =====  ========================================
 
 Registers that load in every cycle have no load condition and stay on the
 free clock: the transition banks' read registers, the merge's ``rec_data_q``,
