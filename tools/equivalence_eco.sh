@@ -49,7 +49,13 @@ fi
 # JOB
 # Registers are paired by name, new ones included, since the ECO takes the names of the patched netlist's
 # registers. Scan and test mode are held off, so that the layout's scan flops act as the plain flops of
-# synthesis. With two clocks the guard against new pulses on clocks is left off.
+# synthesis. With two clocks the guard against new pulses on clocks is left off. Where the layout's clock stage
+# copied clock gates beside their registers (names ending in _copyN), a paired register may take its clock from
+# a copy of the gate that synthesis wrote once.
+cloned=""
+if grep -q 'u_cell_copy[0-9]' "$work/in/candidate.v"; then
+    cloned="cloned_gates: allow"
+fi
 {
     echo "input_paths: ['in/golden.v', 'in/candidate.v']"
     echo "verilog_design1_top: '$top'"
@@ -58,6 +64,7 @@ fi
     echo "registers: paired"
     echo "clock: [$(list $clocks)]"
     echo "control_rule: off"
+    [ -n "$cloned" ] && echo "$cloned"
     echo "constants: {$(printf '%s: 0, ' "${held[@]}" | sed 's/, $//')}"
     echo "threads: ${THREADS:-4}"
     echo "budget_wall_s: ${EQUIVALENCE_BUDGET_S:-1800}"
