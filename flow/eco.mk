@@ -393,8 +393,10 @@ ifeq ($(ECO_CHANGE),metal)
 	@echo "selftest: the metal-only comparison fails on a fill cell taken out"
 endif
 
-# A copy of a metal-only plan whose first mux2 gate is asked for twenty times more, each with its own output, must
-# stop the edit with the plain message that no free spare of that master is left within reach.
+# A copy of a metal-only plan whose first gate of a master that a spare group holds once (mux2, a21oi, o21ai or
+# xor2, in that order) is asked for twenty times more, each with its own output, must stop the edit with the plain
+# message that no free spare of that master is left within reach. The gate reads no leaf that several routed nets
+# stand for, since twenty more loads there stop the edit earlier, at the fanout limit.
 ifeq ($(ECO_CHANGE),metal)
 .PHONY: eco-spares-reach-selftest
 eco-spares-reach-selftest: private export FLOW_INPUT := $(ECO_START)
@@ -406,15 +408,20 @@ eco-spares-reach-selftest: $(ECO)/plan/metal.tcl $(ECO_START) $(ECO_EDIT_SCRIPT)
 	@rm -rf $(ECO)/selftest/reach
 	@mkdir -p $(ECO)/selftest/reach
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    gate = re.search(r"^    \{(\S+) sg13g2_mux2_1 \{(.*) X (\S+)\}\}$$", text, re.M); \
-	    gate or sys.exit("selftest: no mux2 gate in the plan"); \
-	    more = "".join(f"    {{{gate.group(1)}_more_{n} sg13g2_mux2_1 {{{gate.group(2)} X {gate.group(3)}_more_{n}}}}}\n" for n in range(20)); \
-	    open(sys.argv[2], "w").write(text.replace("set eco_gates {\n", "set eco_gates {\n" + more, 1))' \
+	    shared = set(re.findall(r"^    \{(\S+) net \{[^}]*\}(?: \{[^}]*\})+\}$$", text, re.M)); \
+	    found = [g for m in ("mux2", "a21oi", "o21ai", "xor2") \
+	             for g in re.finditer(r"^    \{(\S+) (sg13g2_" + m + r"_1) \{(.*) (X|Y) (\S+)\}\}$$", text, re.M) \
+	             if not shared & set(g.group(3).split()[1::2])]; \
+	    gate = found[0] if found else None; \
+	    gate or sys.exit("selftest: no mux2, a21oi, o21ai or xor2 gate in the plan"); \
+	    more = "".join(f"    {{{gate.group(1)}_more_{n} {gate.group(2)} {{{gate.group(3)} {gate.group(4)} {gate.group(5)}_more_{n}}}}}\n" for n in range(20)); \
+	    open(sys.argv[2], "w").write(text.replace("set eco_gates {\n", "set eco_gates {\n" + more, 1)); \
+	    print("selftest: " + gate.group(2) + " asked for 20 times more")' \
 	    $(ECO)/plan/metal.tcl $(ECO)/selftest/reach/metal.tcl
 	@if $(PLACE_AND_ROUTE) $(ECO_EDIT_SCRIPT) > $(ECO)/selftest/reach/edit.log 2>&1; then \
-	    echo "selftest: the edit took 23 mux2 spares near one place"; exit 1; \
+	    echo "selftest: the edit took 20 more spares of one master near one place"; exit 1; \
 	fi
-	@grep -E 'spares: the change needs another sg13g2_mux2_1 within' $(ECO)/selftest/reach/edit.log || \
+	@grep -E 'spares: the change needs another sg13g2_(mux2|a21oi|o21ai|xor2)_1 within' $(ECO)/selftest/reach/edit.log || \
 	    { tail -n 5 $(ECO)/selftest/reach/edit.log; echo "selftest: the edit failed for another reason"; exit 1; }
 	@echo "selftest: the edit stops when a master has no free spare within reach"
 endif

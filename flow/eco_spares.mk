@@ -147,8 +147,9 @@ ifneq ($(strip $(ECO_NAME)),)
 
 # PROOF SELFTEST
 # The proof must pass with the ECO's spare flops paired with its new registers, and fail without the pairs and on
-# a copy in which one used spare gate is changed: the first used nand2 becomes a nor2, or else the first used nor2
-# a nand2, or else the first used mux2 has its data inputs swapped.
+# a copy in which one used spare gate is changed: the first used nand2 becomes an and2, or else the first used nor2
+# an or2, or else the first used mux2 has its data inputs swapped. The gate's output is inverted, so the change
+# shows even where the map gave the gate one net on both inputs, where a nand2 and a nor2 agree.
 ECO_SPARES_USED ?= $(ECO)/plan/spares_used.tsv
 ECO_SPARES_CANDIDATE ?= $(ECO)/4_repair.v
 ECO_SPARES_SELFTEST := $(ECO)/spares_selftest
@@ -169,9 +170,11 @@ eco-spares-proof-selftest: $(ECO_SPARES_CANDIDATE) $(ECO_SPARES_USED) $(ECO_SYNT
 	@used() { awk -F '\t' -v master="$$1" '$$4 == "gate" && $$2 ~ "^sg13g2_" master "_" { print $$1; exit }' \
 	    $(ECO_SPARES_USED); }; \
 	if gate=$$(used nand2) && [ -n "$$gate" ]; then \
-	    sed -e "s/^\( *\)sg13g2_nand2_\([0-9]*\) $$gate (/\1sg13g2_nor2_\2 $$gate (/" $(ECO_SPARES_CANDIDATE); \
+	    sed -e "/^ *sg13g2_nand2_[0-9]* $$gate (/,/;/{s/sg13g2_nand2_\([0-9]*\) /sg13g2_and2_\1 /;s/\.Y(/.X(/}" \
+	        $(ECO_SPARES_CANDIDATE); \
 	elif gate=$$(used nor2) && [ -n "$$gate" ]; then \
-	    sed -e "s/^\( *\)sg13g2_nor2_\([0-9]*\) $$gate (/\1sg13g2_nand2_\2 $$gate (/" $(ECO_SPARES_CANDIDATE); \
+	    sed -e "/^ *sg13g2_nor2_[0-9]* $$gate (/,/;/{s/sg13g2_nor2_\([0-9]*\) /sg13g2_or2_\1 /;s/\.Y(/.X(/}" \
+	        $(ECO_SPARES_CANDIDATE); \
 	elif gate=$$(used mux2) && [ -n "$$gate" ]; then \
 	    sed -e "/^ *sg13g2_mux2_[0-9]* $$gate (/,/;/{s/\.A0(/.SWAP(/;s/\.A1(/.A0(/;s/\.SWAP(/.A1(/}" \
 	        $(ECO_SPARES_CANDIDATE); \

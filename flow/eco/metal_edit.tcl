@@ -32,7 +32,8 @@ foreach leaf $eco_leaves {
 }
 
 # A leaf that several routed nets compute takes the one whose pins stand nearest the leaves that its gates reach
-# through up to three gates of the patch.
+# through up to three gates of the patch, among those that keep the fanout limit with the patch's pins on them.
+# A repair buffer with eight loads already stands beside others that the same net feeds.
 proc plan_neighbours {name} {
     set found {}
     set frontier [list $name]
@@ -65,9 +66,21 @@ dict for {name alternatives} $choices {
             }
         }
     }
+    set taps 0
+    foreach gate [concat $::eco_gates $::eco_flops] {
+        foreach {pin other} [lindex $gate 2] {
+            if {$other eq $name && $pin ni {X Y Q Q_N}} {
+                incr taps
+            }
+        }
+    }
     set best {}
     foreach alternative $alternatives {
         set net [leaf_net net $alternative]
+        set loads [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]
+        if {$loads + $taps > $eco_leaf_fanout} {
+            continue
+        }
         set middle [net_middle $net {}]
         if {![llength $points] || ![llength $middle]} {
             set distance 0
@@ -80,6 +93,9 @@ dict for {name alternatives} $choices {
         if {![llength $best] || $distance < [lindex $best 1]} {
             set best [list $net $distance]
         }
+    }
+    if {![llength $best]} {
+        error "eco: every net that $name stands for has $eco_leaf_fanout loads or more with the patch's $taps"
     }
     dict set nets $name [lindex $best 0]
     puts "eco: $name stands for [[lindex $best 0] getName], the nearest of [llength $alternatives] equal nets"

@@ -45,4 +45,5 @@ set eco_spare_reach 300.0           ;# um
 set eco_repeater sg13g2_buf_4
 set eco_repeater_span 700.0         ;# um
 set eco_reset_fanout 8              ;# the library's fanout limit, which reset nets keep too
+set eco_leaf_fanout 8               ;# the library's fanout limit, which a routed net keeps after the patch taps it
 set eco_spine_window {1900 2100}    ;# um in x, the spine's most crowded stretch, read for every changed net

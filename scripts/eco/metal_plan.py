@@ -552,6 +552,21 @@ def main():
                     changed = True
         return sorted(own, key=lambda net: (-depth[net], net))
 
+    def fan_out(point):
+        """Gate outputs that the net drives through gates, which a mend at it must not read."""
+        found = set()
+        pending = [point]
+        while pending:
+            net = pending.pop()
+            for instance, master, pin in routed.loads.get(net, ()):
+                if not routed.is_gate(master):
+                    continue
+                for name, other in routed.pins(instance).items():
+                    if is_output(routed.directions, master, name) and other not in found:
+                        found.add(other)
+                        pending.append(other)
+        return found
+
     def cone_words(flop, point, forced):
         """The register's next state with one net of its cone forced to a word."""
         values = dict(routed_values)
@@ -589,7 +604,8 @@ def main():
         def priced_value(select_word, must_one, must_zero):
             """The cheapest value under a select, and its copy cost."""
             value = value_under(select_word, must_one, must_zero)
-            if value is not None and not (isinstance(value, tuple) and value[0] == "routed" and value[1] in others):
+            if value is not None and not (isinstance(value, tuple) and value[0] == "routed"
+                                          and (value[1] in others or value[1] in behind)):
                 return value, 0
             for word, (cost, net) in patched_values_by_word.items():
                 if not must_one & select_word & ~word and not must_zero & select_word & word:
@@ -605,8 +621,12 @@ def main():
         for other in kept_flops:
             if other != flop:
                 others |= set(own_cone(other))
+        # Nor does a select or value lie behind the mended net itself, which would close a loop through the
+        # choice that the proof, reading the net's old value, does not see.
         found = []
+        behind = set()
         for point in own_cone(flop):
+            behind = fan_out(point) | {point}
             low = cone_words(flop, point, 0) ^ new_word ^ words.mask
             high = cone_words(flop, point, words.mask) ^ new_word ^ words.mask
             if (low | high) != words.mask:
@@ -619,7 +639,7 @@ def main():
                 continue
             narrow = []
             for net, word in select_nets:
-                if net[0] == "routed" and net[1] in others:
+                if net[0] == "routed" and (net[1] in others or net[1] in behind):
                     continue
                 for polarity in (1, 0):
                     select_word = word if polarity else word ^ words.mask
