@@ -24,6 +24,23 @@ changed.
 * The abstract is the one that ``make handoff`` built from the same layouts, committed as
   ``views/dse_top/dse_top.lef``.
 
+Release 3.1
+===========
+
+Release 3.1 gates the clocks of the datapath's rarely loaded register groups and replaces release 3.0 pin for
+pin. The function, register map, ID, ports, pins, pin order, outlines, SRAMs, spare cells, supply taps and
+timing at 7.5 ns are release 3.0's, and the sections below hold for it unless named here.
+
+* Peak power at the workload's throughput window is 153.3 mW for the block (33.3 mW a lane), against
+  181.9 mW. At 1.25 times peak power the tap currents are at most 54.7 mA on VDD (north) and 62.4 mA on VSS
+  (south), and the drop of both levels together is 0.560% (VDD) and 0.509% (VSS).
+* ``make handoff`` compares each level's abstract with release 3.0's, kept in ``views/release_3_0``. Both
+  keep its pins, outline and obstructions.
+* The timing models are written anew from the gated layouts at 7.5 ns in both modes. ``reg_clk`` reaches the
+  top's registers about 0.2 ns later than in release 3.0, since its gates head trees of their own, and the
+  port budgets count from that arrival as before.
+* In scan shift every clock gate passes the clock, so the chains keep their lengths and order.
+
 Release 3.0
 ===========
 

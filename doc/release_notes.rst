@@ -5,19 +5,77 @@ Bentbill-DSE release notes
 Bentbill-DSE is handed off as the hard block ``dse_top``, which holds four
 placed copies of the lane partition ``dse_lane``. Every release keeps the
 pins, pin order and outline of release 1.0. Releases 1.0 to 2.1 sign off
-against the same locked limits, and release 3.0 changes only the period of
-``clk`` in them. A release is rebuilt from a clean checkout of its own commit
+against the same locked limits, release 3.0 changes only the period of
+``clk`` in them, and release 3.1 adds goals on peak power. A release is rebuilt from a clean checkout of its own commit
 with ``make signoff``, which also writes its hand-off views.
 
 =======  =======================================  ============================
 Release  Commit                                   Block handed off
 =======  =======================================  ============================
+3.1      12f2add                                  ``dse_top``
 3.0      a9f3f58                                  ``dse_top``
 2.1      b017cca                                  ``dse_top_eco2``
 2.0      145d959                                  ``dse_top``
 1.1      65265a6                                  ``dse_top_eco1``
 1.0      d7c27bc                                  ``dse_top``
 =======  =======================================  ============================
+
+Release 3.1
+===========
+
+Release 3.1 recovers power by clock gating, as a drop-in for release 3.0.
+The rarely loaded register groups of the datapath take their clock through
+gates of their own, so their clock pins and the buffers below them draw
+power only in the cycles that load them. Peak power falls from 181.9 mW to
+153.3 mW for the block and from 38.6 mW to 33.3 mW a lane, within the new
+goals of 165 mW and 35.5 mW.
+
+What changed
+------------
+
+* The locked limits gain the two power goals. The testbench, its workload
+  run and its power window are release 3.0's.
+* A register group with one load condition, at least eight bits and a
+  minority of loads in the workload is gated: in each lane the record
+  register, record queue entries 0 to 6, the record output, the
+  configuration request, segment and read data registers and the capture
+  slots' segment numbers (14 gates, 735 flops), and at the top the merge's
+  16 record buffer entries, the configuration and status registers that load
+  on an access or a START, and the register port's fields and read data (24
+  gates, 1,324 flops). Each gate has ``scan_en`` on its test enable.
+* The lane's class queue and record queue entry 7 keep the free clock,
+  because the lane floorplan's 52% bar leaves no room for their hold logic
+  to go (P-1).
+* The RTL of both levels is proved equal to release 3.0's with every register
+  paired and each gate read as its registers' enable.
+* The top's clock stage copies each gate beside every cluster of eight of its
+  registers, so no gated branch is deeper than a free one.
+* The metal-only ECO plan keeps its selects out of the mended net's fan-out
+  and its taps within the fanout limit.
+
+What stays
+----------
+
+* The function, register map and ID, ports, pins, pin order, outlines,
+  SRAMs, spare cells, supply taps and bus pin order tables.
+* Timing at 7.5 ns, which still serves the 120 MHz product at 8.333 ns.
+* Every other target and limit.
+
+For integration
+---------------
+
+* The block to integrate is ``dse_top``. Each level's abstract keeps release
+  3.0's pins, outline and obstructions, and only antenna figures differ.
+* The tap currents fall with power, to at most 54.7 mA (VDD) and 62.4 mA
+  (VSS) at 1.25 times peak power.
+* Scan is unchanged in length and order. In shift every gate passes the
+  clock.
+
+Figures
+-------
+
+The release record ``signoff_release_3_1`` in ``runs/`` compares release 3.1
+with release 3.0, figure by figure, each with the run that made it.
 
 Release 3.0
 ===========

@@ -73,6 +73,14 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `record_3_0_top`_              5d2488b   SIGNOFF PASS     +0.217    0.000     +0.149   0          0     10.09
 `release_3_0_lane`_            a9f3f58   SIGNOFF PASS     +0.370    0.000     +0.131   n/a        0     2.317
 `release_3_0_top`_             a9f3f58   SIGNOFF PASS     +0.217    0.000     +0.149   0          0     10.09
+`lane_gated_trial`_            cc659df   clock tree       +0.366    0.000     +0.100   n/a        n/a   2.317
+`lane_gated`_                  cc659df   GDS, flow        +0.357    0.000     +0.128   64         0     2.317
+`top_gated_first`_             6866c61   GDS, flow        -0.058    -0.089    +0.112   0          0     10.09
+`top_gate_copies`_             86a4654   GDS, flow        +0.208    0.000     +0.154   0          0     10.09
+`record_3_1_lane`_             327265e   SIGNOFF PASS     +0.353    0.000     +0.132   n/a        0     2.317
+`record_3_1_top`_              327265e   SIGNOFF PASS     +0.294    0.000     +0.152   0          0     10.09
+`release_3_1_lane`_            12f2add   SIGNOFF PASS     +0.353    0.000     +0.132   n/a        0     2.317
+`release_3_1_top`_             12f2add   SIGNOFF PASS     +0.294    0.000     +0.152   0          0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -137,11 +145,21 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _record_3_0_top: signoff_release_3_0.rst
 .. _release_3_0_lane: signoff_release_3_0.rst
 .. _release_3_0_top: signoff_release_3_0.rst
+.. _lane_gated_trial: clock_gating.rst
+.. _lane_gated: clock_gating.rst
+.. _top_gated_first: clock_gating.rst
+.. _top_gate_copies: clock_gating.rst
+.. _record_3_1_lane: signoff_release_3_1.rst
+.. _record_3_1_top: signoff_release_3_1.rst
+.. _release_3_1_lane: signoff_release_3_1.rst
+.. _release_3_1_top: signoff_release_3_1.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),
 the hand-off views with the check of their timing models (``handoff.rst``), and the hand-off of ECO 1 with
 the shift timing models (``handoff_eco1.rst``). Release 2.0's hand-off, with the hold guard of its models,
 is in its release record (``signoff_release_2_0.rst``), ECO 2's in release 2.1's
-(``signoff_release_2_1.rst``), and release 3.0's, with its power results, in release 3.0's
-(``signoff_release_3_0.rst``).
+(``signoff_release_2_1.rst``), release 3.0's, with its power results, in release 3.0's
+(``signoff_release_3_0.rst``), and release 3.1's, with its power by group, in release 3.1's
+(``signoff_release_3_1.rst``). The proof of release 3.1's RTL against release 3.0's has a record of its own
+(``rtl_equivalence_gating.rst``).
