@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Routed wires that cross vertical cut lines of a DEF, per layer, inside a band of y."""
 import argparse
 import re
 import sys
