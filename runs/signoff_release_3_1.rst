@@ -27,7 +27,9 @@ folder, rebuilt both levels to GDS with their hand-off views and ran ``signoff r
 Both power goals pass within the release bars (``goals``), and ``record`` holds every figure within 2% of
 ``runs/signoff.csv``. The commits after 12f2add change documents, run records, pictures, the tools' notes
 and the metal-only ECO stages' plan and self-tests (below), none of which the release's layouts or sign-off
-read.
+read. A second ``make signoff`` from a clean checkout of e288b6c, with those commits in, gave the same
+verdicts and 18 of 18 own checks in 30 min 57 s, with the same DEFs. CI (``.ci/run`` on a fresh clone of
+e288b6c with an empty HOME) passed in 15 min 52 s, ``make rtl-equivalence`` among its steps.
 
 The figures below come from the record run at 327265e (``make signoff SIGNOFF_FLAGS=--record``, 49 min
 13 s, SIGNOFF PASS on both levels and 18 of 18 own checks), which wrote ``runs/signoff.csv``, and from
