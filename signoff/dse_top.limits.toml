@@ -110,3 +110,9 @@ max = 10085100
 [[goal]]
 figure = "power_mw"
 max = 165.0
+
+# DENSITY
+# The kit's density rules hold on the block as delivered, lanes and fill included.
+
+[decks]
+density = true

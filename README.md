@@ -30,7 +30,8 @@ notes and the metal-only ECO stages' plan and self-tests, which the release's la
 read. A second clean `make signoff` at e288b6c, with those commits in, passed the same way with the same
 layouts, and CI passed there in 15 min 52 s. The peak power
 is 153.27 mW for the block (goal 165 mW) and 33.34 mW a lane (goal 35.5 mW), against 181.9 and 38.6 mW in
-release 3.0. Nothing stands in a pending list. Releases 3.0 (a9f3f58, its documents up to 2d3a08b), 2.1
+release 3.0. Nothing stands in a pending list. The locked limits have since gained the kit's density
+rules for the block, against which nothing here has been signed off (see Open). Releases 3.0 (a9f3f58, its documents up to 2d3a08b), 2.1
 (b017cca, its documents up to 32166ca), 2.0 (145d959), 1.1 (65265a6) and 1.0 (d7c27bc) stay signed off
 from their own commits (see Releases).
 
@@ -142,8 +143,10 @@ Open and known weaknesses:
 - `signoff run --early` on the top's synthesized netlist finds no path for the `reg_clk` scan chain's
   exceptions once the lane's timing views exist, since that chain is stitched after placement. CI runs it
   before the lane has views, as the early run's own notes allow.
-- Fill and density are left to the chip. The block's GDS carries no fill, and the kit's density rules
-  were not run on the block.
+- The locked limits of `dse_top` now hold the block to the kit's density rules (`[decks] density = true`),
+  which release 3.1's lock did not. Release 3.1's GDS carries no fill, and the density rules have not been
+  run on either level here, so no sign-off of `dse_top` against these limits has run and release 3.1 is
+  signed off against its own lock only. CI's lock check passes with them.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their own supply drop is not modelled.
 - Gate-level simulation needs the testbench's released start before its power-on reset: a two-state
   simulation sees an asynchronous clear only on its edge (routed top hold repair record).
@@ -187,7 +190,7 @@ and the same with b017cca for release 2.1, 145d959 for release 2.0, 65265a6 for 
 release 1.0's. Release 2.1's documents and testbench were brought up to 32166ca after it; that commit still
 builds release 2.1's layouts byte for byte. Release 3.0's documents were brought up to 2d3a08b. The
 checkout must lie beside the locked limits that its release was signed off against, since `signoff run`
-compares the lock (release 3.0's lock has no power goals).
+compares the lock (release 3.0's lock has no power goals, and releases up to 3.1 have no density rule).
 
 ## Layout of the repository
 
