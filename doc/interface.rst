@@ -64,15 +64,20 @@ Memory stream
 =============
 
 The memory stream is a valid/ready stream on ``clk``. A word transfers on a
-rising edge where ``mem_valid`` and ``mem_ready`` are both 1, and
-``mem_valid`` may fall between words. ``mem_ready`` comes from a register, and
-a skid buffer behind it takes the word of the cycle in which the block stops.
+rising edge where ``mem_valid`` and ``mem_ready`` are both 1. ``mem_valid`` may
+fall in any cycle, also before its word has transferred. ``mem_ready`` comes
+from a register. When the block stops, the word it cannot pass on waits in its
+head register, and a skid buffer behind it takes the word that transfers in
+the next cycle, before the registered ``mem_ready`` falls.
 
 * ``mem_ready`` is 0 during a core reset and after it until a START is accepted.
 * While RUNNING and with the lanes keeping up, ``mem_ready`` stays 1 and one
   word transfers every cycle that ``mem_valid`` is 1.
-* Before pair 0 of each segment pair, the block waits until both target lanes
-  have a free write slot. At full rate this never stops the stream.
+* Pair 0 of each segment pair goes to the lanes only once both target lanes
+  have a free write slot. While a target lane has no free write slot, pairs 0
+  and 1 of the segment pair transfer and ``mem_ready`` then falls. Pair 0
+  waits in the head register and pair 1 in the skid buffer. At full rate this
+  never stops the stream.
 * The words of a segment pair are counted by the block, so the controller
   must deliver whole segment pairs, starting at pair 0 after each START.
 
@@ -486,8 +491,9 @@ order.
        group and ``mem_ready`` falls, with the timing given in Holds and
        resume. No record is lost and the results do not change.
    * - Memory stream held by the block
-     - ``mem_ready`` falls before pair 0 of a segment pair while a target lane
-       has no free write slot. The word waits and the results do not change.
+     - While a target lane has no free write slot, pairs 0 and 1 of the segment
+       pair transfer and ``mem_ready`` then falls. Pair 0 waits in the head
+       register and pair 1 in the skid buffer, and the results do not change.
    * - Gaps in the memory stream
      - ``mem_valid`` low leaves the lanes waiting for a full slot. The results
        do not change.
