@@ -208,10 +208,11 @@ them is high, so they cross without synchronisers. Neither holding register
 has a reset.
 
 The ``clk`` side takes 2 cycles from taking a request to raising its
-acknowledge for a top register, 7 for a rule, 8 for a table write and 10 for a
-table read, and one more when a table access waits for a step to issue. With
-both synchronisers, ``reg_ack`` rises about 6 ``reg_clk`` cycles after
-``reg_req`` for a top register and 8 for a table access.
+acknowledge for a top register or an unmapped address, 7 for a rule, 8 for a
+table write and 10 for a table read, and one more when a table access waits
+for a step to issue. With both synchronisers, ``reg_ack`` rises about 6
+``reg_clk`` cycles after ``reg_req`` for a top register and 8 for a table
+access.
 
 Register map
 ------------
@@ -222,12 +223,13 @@ Register map
 Address          Name            Access  Reset         Contents
 ===============  ==============  ======  ============  ============================================
 0x0000           ID              RO      0x4453_4502   block identifier, low byte the revision
-0x0001           PARAMS          RO      0x0000_4410   sizes, below (value for RULES = 16)
+0x0001           PARAMS          RO      0x0000_4415   sizes, below (RULES = 21)
 0x0002           CTRL            WO      reads 0       [0] START
 0x0003           STATUS          RO      0x0000_0002   state, below
 0x0004           SEG_START       RW      0             [25:0] number of the first segment after START
 0x0005           WORD_COUNT      RO      0             memory words taken since START, wraps
-0x0006           RECORD_COUNT    RO      0             match records sent since START, wraps
+0x0006           RECORD_COUNT    RO      0             match records transferred on the match
+                                                       stream since START, wraps
 0x0007           HOLD_COUNT      RO      0             cycles with RUNNING, ``mem_valid`` 1 and
                                                        ``mem_ready`` 0 since START, wraps
 0x0008           EXPR_ENABLE     RW      0x0000_000F   [3:0] expressions 0 to 3 enabled
@@ -270,6 +272,7 @@ Bits       RULE address        Meaning
 =========  ==================  ==================================================
 [15:12]    0x1
 [11:10]    lane                lane read from, ignored on writes
+[9:8]      ignored
 [7:6]      expression
 [5:1]      rule index          rules at or above RULES read 0 and ignore writes
 [0]        field               0: mask [31:16] and value [15:0].
