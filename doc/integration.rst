@@ -317,7 +317,8 @@ Resets
 
 Both resets are active low and asynchronous at the ports. Each passes through a reset synchronizer in
 the block, so every register of its domain enters and leaves reset on the second rising edge of its
-clock after the port changes. Both clocks must run while either reset is asserted.
+clock after the port changes. Both clocks must run while either reset is asserted. At other times
+``reg_clk`` may stop, and an access completes once it runs again.
 
 =============  ===========  ===================  ==================================================
 Reset          Domain       Minimum low time     Note

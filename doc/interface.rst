@@ -94,7 +94,8 @@ match stream register and its skid register, in the top's four record buffers
 of each lane and in each lane's queue of eight. When a lane's queue is full the
 lane holds, its capture slots fill and ``mem_ready`` falls. No record is lost.
 To keep the full rate, the block needs ``match_ready`` high for at least half
-the cycles on average.
+the cycles on average. ``match_ready`` high in at least 32 of every 64
+consecutive cycles is enough.
 
 Holds and resume
 ----------------
@@ -306,9 +307,10 @@ eight flags of every disabled expression (bits [8e+7:8e]) are cleared. A
 record left with no flag is dropped, unless it is a heartbeat record, which is
 always sent with the disabled flags cleared. A dropped record is not counted
 in RECORD_COUNT, and it frees its buffer entry and returns its credit to the
-lane like a sent one, so dropped records never hold a lane. The merge takes at
-most one record a cycle whether it sends or drops it, and four lanes need at
-most half of that, so throughput does not change.
+lane like a sent one, so dropped records hold a lane only while the skid
+register is full. The merge takes at most one record a cycle whether it sends
+or drops it, and none while the skid register holds a record. Four lanes need
+at most half of that, so throughput does not change.
 
 Every record is masked with one value of EXPR_ENABLE, and within a lane no
 record masked with the old value follows one masked with the new value. A write
@@ -410,7 +412,9 @@ slot, one pair per cycle while it has words, with gaps allowed. ``cap_seg`` and
 pair 255 the slot is full and the write slot moves to the other slot. The lane
 searches full slots in the order they were written, and a slot is free again
 once its last pair has been read. ``cap_ready`` is 1 while the write slot is
-free. The top checks ``cap_ready`` only before pair 0 of a segment.
+free. From the first ``clk`` edge after the lane's input register takes pair
+255, ``cap_ready`` gives the state of the new write slot. The top checks
+``cap_ready`` only before pair 0 of a segment.
 
 Configuration
 -------------

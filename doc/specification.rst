@@ -158,11 +158,13 @@ START_IGNORED, so the search in progress is never misframed.
 
 The block is idle when no segment pair is partly taken, the memory skid buffer
 is empty, every lane has both slots free, an idle loop and an empty record
-queue, and the top's record buffers and match stream registers are empty. The
-memory controller must deliver whole segment pairs and begin each stream at
-pair 0. RUNNING stays set until ``rst_n``, so a stream that pauses between
-segment pairs, for any time, goes on at the next pair. A new stream follows a
-drained one with another START, without a reset.
+queue, and the top's record buffers and match stream registers are empty.
+With ``match_ready`` at 1, IDLE is 1 at most 1,100 ``clk`` cycles after the
+later of the last word and the last cycle with ``match_valid`` 1 and
+``match_ready`` 0. The memory controller must deliver whole segment pairs and
+begin each stream at pair 0. RUNNING stays set until ``rst_n``, so a stream
+that pauses between segment pairs, for any time, goes on at the next pair. A
+new stream follows a drained one with another START, without a reset.
 
 Architecture
 ============
@@ -363,6 +365,8 @@ register of a domain therefore enters and leaves reset on the same clock edge,
 the second rising edge after the port changes. The lanes take the top's
 synchronised core reset on their ``rst_n`` port. In test mode the port resets
 pass straight through. Both clocks must run while either reset is asserted.
+At other times ``reg_clk`` may stop, and an access completes once it runs
+again.
 
 Because a reset acts on a clock edge, a table write is either done whole or
 not started, no output port changes in mid-cycle, and a memory word is either
