@@ -27,11 +27,11 @@ levels to GDS with their hand-off views and gave SIGNOFF PASS with `signoff run 
 checks) and `dse_top` (32 checks), with both power goals met; all 18 rows of the summary passed, in 31 min
 13 s (record `signoff_release_3_1`). The commits after it change documents, run records, pictures, the tools'
 notes and the metal-only ECO stages' plan and self-tests, which the release's layouts and sign-off do not
-read. A second clean `make signoff` at e288b6c, with those commits in, passed the same way with the same
-layouts, and CI passed there in 15 min 52 s. The peak power
-is 153.27 mW for the block (goal 165 mW) and 33.34 mW a lane (goal 35.5 mW), against 181.9 and 38.6 mW in
-release 3.0. Nothing stands in a pending list. The locked limits have since gained the kit's density
-rules for the block, against which nothing here has been signed off (see Open). Releases 3.0 (a9f3f58, its documents up to 2d3a08b), 2.1
+read. A second clean `make signoff` at e288b6c, with the commits up to it in, passed the same way with the
+same layouts, and CI passed there in 15 min 52 s. The peak power is 153.27 mW for the block (goal 165 mW)
+and 33.34 mW a lane (goal 35.5 mW), against 181.9 and 38.6 mW in release 3.0. Nothing stands in a pending
+list. Since e910708 the top's locked limits hold the block to the kit's density rules, against which
+nothing here has been signed off (see Open). Releases 3.0 (a9f3f58, its documents up to 2d3a08b), 2.1
 (b017cca, its documents up to 32166ca), 2.0 (145d959), 1.1 (65265a6) and 1.0 (d7c27bc) stay signed off
 from their own commits (see Releases).
 
