@@ -34,7 +34,7 @@ puts "eco: $repairs corners or limits to repair on the routed lane"
 
 # REPAIR
 # Cells change only where a corner is under a margin. Their nets are routed again from the wires
-# that remain, and the fillers make way for them first.
+# that remain. The fillers and decaps make way for them first and come back before the route.
 if {$repairs} {
     remove_fillers
     global_route -start_incremental
@@ -46,9 +46,9 @@ if {$repairs} {
     read_mode_constraints func
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -verbose 1
     filler_placement $fill_cells
     global_connect
+    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -verbose 1
 }
 set markers [router_violations $::env(FLOW_REPORTS)/eco_drc_check.rpt]
 set antennas [check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]

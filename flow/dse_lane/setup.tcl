@@ -52,7 +52,9 @@ set top_signal_layer Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+# Decaps take the rows first for their Activ and Metal1, which the kit's density rules need. They go in before
+# every detailed route, so that the router keeps its wires clear of their Metal1 (M1.b).
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # LAYOUT
 set empty_cells {RM_IHPSG13_[12]P_BITKIT_.*}

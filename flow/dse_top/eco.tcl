@@ -25,7 +25,7 @@ puts "eco: $violations violations on the routed top"
 # REPAIR
 # Cells change only where a corner fails, or where setup or hold in either mode keeps less than its floor. Unchanged
 # cells are locked while the new ones find sites, their nets are routed again from the wires that remain, and
-# the fillers make way first.
+# the fillers and decaps make way first and come back before the route.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     set before [placed_masters]
@@ -41,12 +41,12 @@ for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     detailed_placement
     unlock_cells $locked
     global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
     set held [held_nets]
     set_nets_touchable $held 1
     detailed_route -output_drc $::env(FLOW_REPORTS)/drc.rpt -verbose 1
     set_nets_touchable $held 0
-    filler_placement $fill_cells
-    global_connect
     write_db $::env(FLOW_OUTPUT).odb
     write_def $::env(FLOW_OUTPUT).def
     extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread

@@ -9,7 +9,7 @@ source $::env(LAYOUT_HOOKS)
 file mkdir $::env(FLOW_REPORTS)
 
 # FILL
-# Plain fillers go in before the wires, so that the router sees every cell that the rows will hold.
+# Decaps and fillers go in before the wires, so that the router sees every cell that the rows will hold.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -164,7 +164,9 @@ set eco_setup_floor 0.10            ;# ns of setup slack under which the routed 
 set eco_setup_margin 0.15           ;# ns of setup slack that the repair of the routed top leaves
 set eco_hold_floor 0.14             ;# ns of hold slack under which the routed top is repaired again
 set eco_hold_margin 0.15            ;# ns of hold slack that the repair of the routed top leaves
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap, which breaks M1.b
+# Decaps take the rows first for their Activ and Metal1, which the kit's density rules need. They go in before
+# every detailed route, so that the router keeps its wires clear of their Metal1 (M1.b).
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_spread {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance of each corner's extraction over nominal
 
 # LAYOUT

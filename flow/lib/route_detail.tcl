@@ -8,7 +8,7 @@ source $::env(LAYOUT_HOOKS)
 set_extraction_rules_file $::env(EXTRACTION_RULES)
 
 # FILL
-# Plain fillers go in before the wires, so that the router sees every cell that the rows will hold.
+# Decaps and fillers go in before the wires, so that the router sees every cell that the rows will hold.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
