@@ -39,7 +39,7 @@ lane-cts: $(LANE)/5_cts.odb
 lane-groute: $(LANE)/6_groute.odb
 lane-route: $(LANE)/7_route.odb
 lane-eco: $(LANE)/8_eco.odb
-lane-final: $(LANE)/final/dse_lane.odb $(LANE)/dse_lane_routed.png
+lane-final: $(LANE)/final/dse_lane.odb $(LANE)/final/dse_lane.gds $(LANE)/dse_lane_routed.png
 ci-flow: $(LANE)/3_place_global.odb check-floorplan
 lane-equivalence: $(LANE)/equivalence/pass
 CI_TARGETS += ci-flow lane-equivalence check-floorplan-selftest
@@ -150,7 +150,7 @@ $(LANE)/8_eco.odb: $(LANE)/stamps/eco
 # Database, DEF, netlists and GDS of the lane as routed, then its parasitics at each corner for the views.
 LANE_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(foreach macro,$(LANE_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
-LANE_FINAL := $(LANE)/final/dse_lane.odb $(LANE)/final/dse_lane.def $(LANE)/final/dse_lane.gds \
+LANE_FINAL := $(LANE)/final/dse_lane.odb $(LANE)/final/dse_lane.def $(LANE)/final/dse_lane_unfilled.gds \
     $(foreach corner,$(LANE_CORNERS),$(LANE)/views/dse_lane_$(corner).spef)
 
 $(LANE)/stamps/final: $(LANE)/8_eco.odb FORCE
@@ -166,6 +166,20 @@ $(LANE)/final/dse_lane.odb: private export GDS_CELLS := $(LANE_GDS_CELLS)
 $(LANE)/final/dse_lane.odb: $(LANE)/stamps/final
 	$(call logged,$(LANE_MULTI_CORNER) $(PLACE_AND_ROUTE) flow/lib/final.tcl,$(LANE)/logs/9_final.log)
 	@cat $(LANE)/reports/final_route.txt $(LANE)/reports/final_timing.txt $(LANE)/reports/final_clock_tree.txt
+
+# FILL
+# Metal1 to Metal5 inside the outline, clear of the SRAMs on the layers that they block, into a copy of the final
+# GDS, with each layer's density. The decaps in the rows carry the Activ, and the top fills TopMetal1 over the lane.
+LANE_FILL := --layers Metal1,Metal2,Metal3,Metal4,Metal5 --measure Activ,GatPoly \
+    --keep-out 'RM_IHPSG13_*:Metal1,Metal2,Metal3,Metal4'
+
+$(LANE)/stamps/fill: $(LANE)/final/dse_lane_unfilled.gds FORCE
+	$(call content_stamp,$< flow/lib/fill.py,$(LANE_FILL))
+
+$(LANE)/final/dse_lane.gds: $(LANE)/stamps/fill
+	$(call logged,$(KLAYOUT_PYTHON) flow/lib/fill.py --gds $(LANE)/final/dse_lane_unfilled.gds --top dse_lane \
+	    --out $@ --report $(LANE)/reports/fill.tsv $(LANE_FILL),$(LANE)/logs/10_fill.log)
+	@cat $(LANE)/reports/fill.tsv
 
 $(LANE)/dse_lane_routed.png: private export PICTURE_DEF := $(LANE)/final/dse_lane.def
 $(LANE)/dse_lane_routed.png: private export PICTURE_FILE := $(abspath $(LANE))/dse_lane_routed.png

@@ -26,7 +26,7 @@ TOP_KIT_FILES := $(EXTRACTION_RULES) $(PLATFORM)/sg13g2.lyt
 TOP_PLACE := $(TOP)/2_floorplan.odb $(TOP)/3_place_global.odb $(TOP)/4_place_detail.odb $(TOP)/dse_top_placed.png
 TOP_LATE := $(TOP)/5_cts.odb $(TOP)/6_global_route.odb $(TOP)/7_route.odb $(TOP)/8_eco.odb \
     $(TOP)/final/dse_top.odb $(TOP)/dse_top_routed.png
-TOP_FINAL := $(TOP)/final/dse_top.odb $(TOP)/final/dse_top.def $(TOP)/final/dse_top.gds
+TOP_FINAL := $(TOP)/final/dse_top.odb $(TOP)/final/dse_top.def $(TOP)/final/dse_top_unfilled.gds
 TOP_STAGES := $(TOP)/synth/dse_top.v $(TOP_PLACE) $(TOP_LATE)
 $(TOP_STAGES): private export DESIGN := dse_top
 $(TOP_STAGES): private export BLOCK_SETUP := $(TOP_SETUP)
@@ -53,7 +53,7 @@ top-synth: $(TOP)/synth/dse_top.v $(TOP)/synth/counts.txt
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/4_place_detail.odb $(TOP)/dse_top_placed.png
 top-cts: $(TOP)/5_cts.odb
-top-route: $(TOP_FINAL) $(TOP)/dse_top_routed.png
+top-route: $(TOP_FINAL) $(TOP)/final/dse_top.gds $(TOP)/dse_top_routed.png
 
 # SYNTHESIS
 # Each lane stays an instance of the hardened partition. Synthesis reads none of the lane's views, so that it
@@ -172,6 +172,20 @@ $(TOP)/final/dse_top.odb: private export GDS_CELLS := $(TOP_GDS_CELLS)
 $(TOP)/final/dse_top.odb: $(TOP)/stamps/final
 	$(call logged,$(PLACE_AND_ROUTE) flow/dse_top/final.tcl,$(TOP)/logs/9_final.log)
 	@cat $(TOP)/reports/final/route.txt; head -n 6 $(TOP)/reports/final/timing.txt
+
+# FILL
+# Metal1 to Metal5 outside the lanes and TopMetal1 over the whole die, into a copy of the final GDS, with each
+# layer's density over the block, lanes included.
+TOP_FILL := --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 --measure Activ,GatPoly,TopMetal2 \
+    --keep-out 'dse_lane:Metal1,Metal2,Metal3,Metal4,Metal5'
+
+$(TOP)/stamps/fill: $(TOP)/final/dse_top_unfilled.gds FORCE
+	$(call content_stamp,$< flow/lib/fill.py,$(TOP_FILL))
+
+$(TOP)/final/dse_top.gds: $(TOP)/stamps/fill
+	$(call logged,$(KLAYOUT_PYTHON) flow/lib/fill.py --gds $(TOP)/final/dse_top_unfilled.gds --top dse_top \
+	    --out $@ --report $(TOP)/reports/final/fill.tsv $(TOP_FILL),$(TOP)/logs/10_fill.log)
+	@cat $(TOP)/reports/final/fill.tsv
 
 $(TOP)/dse_top_routed.png: private export PICTURE_DEF := $(TOP)/final/dse_top.def
 $(TOP)/dse_top_routed.png: private export PICTURE_FILE := $(abspath $(TOP))/dse_top_routed.png

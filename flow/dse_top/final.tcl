@@ -33,8 +33,9 @@ write_verilog $final.v
 write_verilog -include_pwr_gnd $final.pg.v
 
 # LAYOUT
-# The cells and the lane come in as their own layouts; the lane's holds its SRAMs.
-write_layout_gds $::env(GDS_TECH) $::env(GDS_CELLS) $empty_cells $final.gds
+# The cells and the lane come in as their own layouts; the lane's holds its SRAMs and its fill. The fill stage
+# makes the level's GDS from this one.
+write_layout_gds $::env(GDS_TECH) $::env(GDS_CELLS) $empty_cells ${final}_unfilled.gds
 
 # ROUTER CHECKS
 set markers [router_violations $::env(FLOW_REPORTS)/drc.rpt]

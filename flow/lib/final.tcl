@@ -22,7 +22,8 @@ write_verilog -include_pwr_gnd $final.pg.v
 
 # LAYOUT
 # Cells and SRAMs come in as the kit's own layouts. The SRAMs' edge and tap cells hold no shapes of their own.
-write_layout_gds $::env(GDS_TECH) $::env(GDS_CELLS) $empty_cells $final.gds
+# The fill stage makes the level's GDS from this one.
+write_layout_gds $::env(GDS_TECH) $::env(GDS_CELLS) $empty_cells ${final}_unfilled.gds
 
 # ROUTER CHECKS
 set markers [router_violations $::env(FLOW_REPORTS)/final_drc.rpt]

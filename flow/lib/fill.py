@@ -1,0 +1,219 @@
+import argparse
+import fnmatch
+import multiprocessing
+import sys
+
+import klayout.db as db
+
+# LAYERS
+# GDS layer numbers of the kit. Fill goes on datatype 22, and datatype 23 and NoMetFiller (160/0) mark where it
+# must not go.
+GDS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+       "TopMetal1": 126, "TopMetal2": 134}
+FILL, NO_FILL, SLIT = 22, 23, 24
+NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
+GRID_NM = 5
+
+# SPACINGS AND TILES
+# Metal1 to Metal5 keep the kit's minimum of 0.42 um to drawn metal and between tiles (MFil.b, MFil.c), since a
+# wider distance leaves too little of Metal2 to Metal5 free between the routes to reach 35%. Tiles are squares
+# from the kit's 1.0 um minimum width up. The larger tile comes first, and the smaller one fills what is left; a
+# 2.0 um tile fits between the followpins of a row. Pins keep 1.0 um, so that a wire that lands on one from the
+# other level keeps its spacing. TopMetal1 and TopMetal2 keep 3.0 um (TM1Fil.b, TM1Fil.c) and take tiles of 5.0 um
+# (the minimum width) to 10.0 um (the maximum).
+SETTINGS = {
+    "Metal1": {"spacing": 0.42, "tiles": [2.0, 1.0], "gap": 0.42},
+    "Metal2": {"spacing": 0.42, "tiles": [2.0, 1.0], "gap": 0.42},
+    "Metal3": {"spacing": 0.42, "tiles": [2.0, 1.0], "gap": 0.42},
+    "Metal4": {"spacing": 0.42, "tiles": [2.0, 1.0], "gap": 0.42},
+    "Metal5": {"spacing": 0.42, "tiles": [2.0, 1.0], "gap": 0.42},
+    "TopMetal1": {"spacing": 3.0, "tiles": [10.0, 5.0], "gap": 3.0},
+    "TopMetal2": {"spacing": 3.0, "tiles": [5.0], "gap": 3.0},
+}
+PIN_SPACING = 1.0
+TRANS_SPACING = {"TopMetal1": 4.9, "TopMetal2": 4.9}
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--layers", required=True, help="comma-separated layers to fill")
+    parser.add_argument("--measure", default="", help="comma-separated layers whose density is reported")
+    parser.add_argument("--edge", type=float, default=1.0, help="distance kept from the outline, um")
+    parser.add_argument("--keep-out", action="append", default=[], metavar="CELLS:LAYERS",
+                        help="instances of cells that match CELLS take these layers away from fill")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--window", type=float, default=800.0)
+    parser.add_argument("--step", type=float, default=400.0)
+    return parser.parse_args()
+
+
+def layer_shapes(layout, top, number, area=None, datatypes=None):
+    """Every polygon of a layer number in top and below, inside area if given."""
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != number:
+            continue
+        if datatypes is not None and info.datatype not in datatypes:
+            continue
+        if datatypes is None and info.datatype in (FILL, NO_FILL, SLIT):
+            continue
+        shapes = top.begin_shapes_rec(index)
+        if area is not None:
+            shapes.region = area
+            shapes.overlapping = True
+        region.insert(shapes)
+    return region
+
+
+def keep_out_boxes(layout, top, patterns, layer):
+    """Boxes of the instances in top whose cells take this layer away from fill."""
+    region = db.Region()
+    for pattern, layers in patterns:
+        if layer not in layers:
+            continue
+        for instance in top.each_inst():
+            if fnmatch.fnmatch(instance.cell.name, pattern):
+                region.insert(instance.bbox())
+    return region.merged()
+
+
+def grow(region, um, dbu):
+    return region.sized(round(um / dbu))
+
+
+def fill_layer(layout, top, layer, outline, patterns, edge):
+    settings = SETTINGS[layer]
+    dbu = layout.dbu
+    number = GDS[layer]
+    blocked = keep_out_boxes(layout, top, patterns, layer)
+    allowed = outline.sized(-round(max(edge, settings["spacing"]) / dbu)) - grow(blocked, settings["spacing"], dbu)
+    near = grow(allowed, max(settings["spacing"], PIN_SPACING, TRANS_SPACING.get(layer, 1.0)), dbu)
+    drawn = layer_shapes(layout, top, number, near)
+    pins = layer_shapes(layout, top, number, near, datatypes=[2])
+    avoided = grow(drawn, settings["spacing"], dbu) + grow(pins, PIN_SPACING, dbu)
+    avoided += layer_shapes(layout, top, number, near, datatypes=[NO_FILL, SLIT])
+    avoided += layer_shapes(layout, top, NO_METAL_FILL[0], near, datatypes=[NO_METAL_FILL[1]])
+    avoided += grow(layer_shapes(layout, top, TRANS[0], near, datatypes=[TRANS[1]]),
+                    TRANS_SPACING.get(layer, 1.0), dbu)
+    free = allowed - avoided
+
+    # The free area shrinks by one grid step and snaps to the manufacturing grid, so that every tile, which
+    # starts at a corner of it and steps by whole grid units, lies on the grid.
+    grid = round(GRID_NM * 0.001 / dbu)
+    free = free.sized(-grid).snapped(grid, grid).merged()
+
+    fill_index = layout.layer(number, FILL)
+    scratch = layout.create_cell(f"FILL_SCRATCH_{layer}")
+    tiles = []
+    gap = round(settings["gap"] / dbu)
+    for size_um in settings["tiles"]:
+        size = round(size_um / dbu)
+        tile = layout.create_cell(f"FILL_TILE_{layer}_{size}")
+        tile.shapes(fill_index).insert(db.Box(0, 0, size, size))
+        tiles.append(tile.cell_index())
+        left = db.Region()
+        scratch.fill_region(free, tile.cell_index(), db.Box(0, 0, size, size), db.Vector(size + gap, 0),
+                            db.Vector(0, size + gap), None, left, db.Vector(gap, gap), None)
+        free = left
+    scratch.flatten(True)
+    boxes = [polygon.bbox() for polygon in db.Region(scratch.shapes(fill_index)).each()]
+    return [(box.left, box.bottom, box.right, box.top) for box in boxes]
+
+
+def off_grid(boxes, dbu):
+    grid = round(GRID_NM * 0.001 / dbu)
+    return sum(1 for box in boxes for value in box if value % grid)
+
+
+def densities(layout, top, layer, outline, window, step):
+    """Global density and the lowest and highest window, over the outline, as fractions."""
+    dbu = layout.dbu
+    number = GDS[layer]
+    everything = layer_shapes(layout, top, number, None, datatypes=[0, FILL])
+    everything -= layer_shapes(layout, top, number, None, datatypes=[SLIT])
+    everything = (everything & outline).merged()
+    box = outline.bbox()
+    total = everything.area(box) / outline.area()
+    size, pitch = round(window / dbu), round(step / dbu)
+    xs = list(range(box.left, max(box.right - size, box.left) + 1, pitch))
+    ys = list(range(box.bottom, max(box.top - size, box.bottom) + 1, pitch))
+    if xs[-1] + size < box.right:
+        xs.append(box.right - size)
+    if ys[-1] + size < box.top:
+        ys.append(box.top - size)
+    ratios = []
+    for x in xs:
+        for y in ys:
+            frame = db.Box(x, y, x + size, y + size) & box
+            ratios.append((everything.area(frame) / frame.area(), x * dbu, y * dbu))
+    return total, min(ratios), max(ratios)
+
+
+# Each layer runs in a process of its own, forked after the layout is read.
+def fill_job(layer):
+    return layer, fill_layer(JOB["layout"], JOB["top"], layer, JOB["outline"], JOB["patterns"], JOB["edge"])
+
+
+def density_job(layer):
+    return layer, densities(JOB["layout"], JOB["top"], layer, JOB["outline"], JOB["window"], JOB["step"])
+
+
+JOB = {}
+
+
+def main():
+    arguments = parse_arguments()
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.cell(arguments.top)
+    if top is None:
+        sys.exit(f"fill: {arguments.gds} holds no cell {arguments.top}")
+    outline = db.Region(top.bbox())
+    patterns = []
+    for entry in arguments.keep_out:
+        cells, layers = entry.split(":")
+        patterns.append((cells, set(layers.split(","))))
+    layers = arguments.layers.split(",")
+    unknown = [layer for layer in layers if layer not in SETTINGS] + \
+        [layer for layer in arguments.measure.split(",") if layer and layer not in GDS]
+    if unknown:
+        sys.exit(f"fill: no settings for {', '.join(unknown)}")
+
+    JOB.update(layout=layout, top=top, outline=outline, patterns=patterns, edge=arguments.edge,
+               window=arguments.window, step=arguments.step)
+    workers = multiprocessing.get_context("fork")
+
+    # FILL
+    rows = {layer: (0, 0.0) for layer in arguments.measure.split(",") if layer}
+    with workers.Pool(min(arguments.threads, len(layers))) as pool:
+        for layer, boxes in pool.imap(fill_job, layers):
+            faults = off_grid(boxes, layout.dbu)
+            if faults:
+                sys.exit(f"fill: {faults} corners of {layer} fill lie off the {GRID_NM} nm grid")
+            shapes = top.shapes(layout.layer(GDS[layer], FILL))
+            for box in boxes:
+                shapes.insert(db.Box(*box))
+            area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) * layout.dbu ** 2
+            rows[layer] = (len(boxes), area)
+            print(f"fill: {layer} {len(boxes)} tiles, {area:.0f} um2", flush=True)
+    layout.write(arguments.out)
+
+    # DENSITY
+    with workers.Pool(min(arguments.threads, len(rows))) as pool:
+        figures = dict(pool.imap(density_job, list(rows)))
+    with open(arguments.report, "w") as report:
+        report.write("layer\ttiles\tfill_um2\tglobal_pct\tlowest_window_pct\tat_um\thighest_window_pct\tat_um\n")
+        for layer, (count, area) in rows.items():
+            total, low, high = figures[layer]
+            report.write(f"{layer}\t{count}\t{area:.0f}\t{100 * total:.2f}\t{100 * low[0]:.2f}\t"
+                         f"{low[1]:.0f},{low[2]:.0f}\t{100 * high[0]:.2f}\t{high[1]:.0f},{high[2]:.0f}\n")
+    print(open(arguments.report).read(), end="")
+
+if __name__ == "__main__":
+    main()
