@@ -19,8 +19,8 @@ GRID_NM = 5
 # Metal1 to Metal5 keep the kit's minimum of 0.42 um to drawn metal and between tiles (MFil.b, MFil.c), since a
 # wider distance leaves too little of Metal2 to Metal5 free between the routes to reach 35%. Tiles are squares
 # from the kit's 1.0 um minimum width up. The larger tile comes first, and the smaller one fills what is left; a
-# 2.0 um tile fits between the followpins of a row. Pins keep 1.0 um, so that a wire that lands on one from the
-# other level keeps its spacing. TopMetal1 and TopMetal2 keep 3.0 um (TM1Fil.b, TM1Fil.c) and take tiles of 5.0 um
+# 2.0 um tile fits between the followpins of a row. Pins keep at least 1.0 um, so that a wire that lands on one
+# from the other level keeps its spacing. TopMetal1 and TopMetal2 keep 3.0 um (TM1Fil.b, TM1Fil.c) and take tiles of 5.0 um
 # (the minimum width) to 10.0 um (the maximum).
 SETTINGS = {
     "Metal1": {"spacing": 0.42, "tiles": [2.0, 1.0], "gap": 0.42},
@@ -84,7 +84,8 @@ def keep_out_boxes(layout, top, patterns, layer):
 
 
 def grow(region, um, dbu):
-    return region.sized(round(um / dbu))
+    """Square corners, which hold the Euclidean distance that the kit's spacing rules measure."""
+    return region.sized(round(um / dbu), round(um / dbu), 4)
 
 
 def fill_layer(layout, top, layer, outline, patterns, edge):
@@ -96,7 +97,7 @@ def fill_layer(layout, top, layer, outline, patterns, edge):
     near = grow(allowed, max(settings["spacing"], PIN_SPACING, TRANS_SPACING.get(layer, 1.0)), dbu)
     drawn = layer_shapes(layout, top, number, near)
     pins = layer_shapes(layout, top, number, near, datatypes=[2])
-    avoided = grow(drawn, settings["spacing"], dbu) + grow(pins, PIN_SPACING, dbu)
+    avoided = grow(drawn, settings["spacing"], dbu) + grow(pins, max(PIN_SPACING, settings["spacing"]), dbu)
     avoided += layer_shapes(layout, top, number, near, datatypes=[NO_FILL, SLIT])
     avoided += layer_shapes(layout, top, NO_METAL_FILL[0], near, datatypes=[NO_METAL_FILL[1]])
     avoided += grow(layer_shapes(layout, top, TRANS[0], near, datatypes=[TRANS[1]]),
@@ -122,7 +123,14 @@ def fill_layer(layout, top, layer, outline, patterns, edge):
                             db.Vector(0, size + gap), None, left, db.Vector(gap, gap), None)
         free = left
     scratch.flatten(True)
-    boxes = [polygon.bbox() for polygon in db.Region(scratch.shapes(fill_index)).each()]
+
+    # Tiles of neighbouring free areas are laid out from each area's own corner, so two of them can come closer
+    # than the gap across a narrow obstacle. Both tiles of each such pair are dropped.
+    added = db.Region(scratch.shapes(fill_index))
+    close = added.space_check(gap)
+    if not close.is_empty():
+        added -= added.interacting(close.polygons(1))
+    boxes = [polygon.bbox() for polygon in added.each()]
     return [(box.left, box.bottom, box.right, box.top) for box in boxes]
 
 
