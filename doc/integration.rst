@@ -278,6 +278,22 @@ TopMetal2 out of them with a routing blockage of its own over the block, outside
 block's DRC and its TopMetal2 wide-spacing check saw only the block's own straps, and a wire that runs
 in a gap beside the straps must keep 5 um to them under the kit's TM2.bR.
 
+Fill and density
+================
+
+The block's GDS carries its own fill and meets the kit's density rules inside its outline, lanes included.
+Its rows hold decaps and plain fillers, and metal fill tiles on datatype 22 cover Metal1 to Metal5 and
+TopMetal1 wherever the routes leave room. Activ, GatPoly and TopMetal2 meet their minimums without fill
+and carry none. The specification gives the tiles, spacings and densities.
+
+The chip's own fill must leave the outline alone, because the density rules already hold there and the
+block is signed off as delivered. Over the block the chip should therefore draw:
+
+* NoMetFiller (160/0) over the whole outline, which keeps every metal filler out
+* Activ no-fill (1/23) over the whole outline
+* GatPoly no-fill (5/23) in pieces of at most 400 x 400 um, since the kit allows no larger GatPoly
+  no-fill shape (GFil.i)
+
 Clocks
 ======
 
@@ -494,9 +510,6 @@ Not checked at the block
 
 The block's sign-off passed at both levels, but some checks are left to the chip.
 
-* Fill and density are left to the chip. The block's GDS holds no metal or active fill, and the kit's
-  density rules were not run on the block at either level, so the chip's fill and its density check
-  must cover the block.
 * The SRAMs are black boxes of the kit in DRC and LVS, so their insides were not checked. The top's
   run left the insides of the lanes to the lane run, which checked the lane's layout with the
   SRAMs as black boxes there too.

@@ -723,9 +723,48 @@ and 14.4 mV at 1.2 V, because the drops of the two levels add.
 Fill and density
 ----------------
 
-The block's GDS carries no metal or active fill. Fill and density are left to
-the chip, and the kit's density rules were not run on the block. The sign-off
-DRC ran without them.
+The chip takes the block as a hard macro, so the block must meet the kit's
+density rules inside its outline, lanes and fill included. The rules ask for
+35 to 55% Activ, at least 15% GatPoly, 35 to 60% of each of Metal1 to Metal5
+(25 to 75% in every 800 um window at 400 um steps) and at least 25% of
+TopMetal1 and TopMetal2.
+
+The rows carry most of the Activ and Metal1. Every level fills its rows with
+decaps first (``sg13g2_decap_8``, then ``sg13g2_decap_4``) and plain fillers
+(``sg13g2_fill_2``, ``sg13g2_fill_1``) for what is left, since a decap holds
+about a third more Activ than a plain filler of the same width and several
+times its Metal1. Decaps go in before every detailed route, the routed repair
+of both levels included, so that the router keeps its wires clear of their
+Metal1 (M1.b). A lane holds 68,040 ``decap_8`` and 4,712 ``decap_4`` cells
+and the top 16,817 and 2,175, where release 3.1 had 58,837 and 14,393
+``fill_8`` cells.
+
+Each level then adds metal fill to its own top cell, in a fill stage that
+reads the final GDS and writes the level's GDS. Fill shapes lie on datatype 22
+and on the 5 nm grid.
+
+* The lane fills Metal1 to Metal5 inside its outline, 1 um clear of it, and
+  keeps Metal1 to Metal4 off its SRAMs, which block those layers.
+* The top fills Metal1 to Metal5 outside the lane outlines, 0.42 um clear of
+  them, and TopMetal1 over the whole die. It reads the merged layout, so its
+  TopMetal1 keeps its spacing to the lanes' straps.
+* Metal1 to Metal5 tiles are 2 um squares, and 1 um squares where 2 um does
+  not fit. They keep the kit's minimum of 0.42 um to other metal and to each
+  other, since a wider distance leaves too little room between the routes
+  on Metal2 to Metal5. Pins keep 1 um, so that a wire from the other level
+  that lands on a pin keeps its spacing.
+* TopMetal1 tiles are 10 um squares, and 5 um where 10 um does not fit, 3 um
+  from other TopMetal1 and from each other.
+* Activ, GatPoly and TopMetal2 meet their minimums without fill and get none.
+
+The fill stage reports each layer's global density and its lowest and
+highest window. The lane alone is not held to the density rules, since the
+top fills its TopMetal1, but its figures show what each lane brings to the
+block.
+
+Fill lies in the GDS alone. Sign-off's extraction reads the database, so the
+timing at sign-off leaves out the capacitance that the fill adds to the wires
+beside it, and no extraction with the fill in was run.
 
 Measured sizes
 --------------
