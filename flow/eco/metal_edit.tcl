@@ -255,11 +255,13 @@ foreach gate $order {
 }
 
 # REPEATERS
-# New loads far from their driver are reached through spare repeaters.
+# New loads far from their driver are reached through spare repeaters, and so are new loads that would take a
+# net over the fanout limit.
 set repeaters 0
 dict for {name net} $nets {
     set added [repeat_long_net $net $eco_repeater $span $reach \
         [lmap iterm $new_pins { if {[$iterm getNet] eq $net} { set iterm } else continue }]]
+    lappend added {*}[split_full_net $net $eco_repeater $reach $eco_leaf_fanout $new_pins]
     foreach inst $added {
         lassign [inst_centre $inst] x y
         puts [format "eco: repeater %s on %s at (%.1f, %.1f) um" [$inst getName] [$net getName] [microns $x] [microns $y]]

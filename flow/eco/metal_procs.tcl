@@ -169,6 +169,40 @@ proc repeat_long_net {net master span reach new_pins} {
     return $added
 }
 
+# FANOUT
+# Where the patch's new loads take a net over the fanout limit, they move behind one spare repeater, which takes
+# the free spare nearest their middle. Returns the repeater, or nothing where the net keeps the limit.
+proc split_full_net {net master reach limit new_pins} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] <= $limit} {
+        return {}
+    }
+    set moved [lmap iterm $new_pins { if {[$iterm getNet] eq $net} { set iterm } else continue }]
+    if {[llength $moved] > $limit || [llength $loads] - [llength $moved] + 1 > $limit} {
+        error "eco: [$net getName] drives [llength $loads] loads, [llength $moved] of them the patch's, and one\
+ repeater cannot keep it within the fanout limit of $limit"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+        lassign [inst_centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set place [list [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
+    lassign [take_spare $master $place $reach] inst group
+    set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    rewire_pin $input $net
+    set source [odb::dbNet_create [ord::get_db_block] "${::eco_prefix}_fanout_[$net getId]"]
+    rewire_pin $output $source
+    note_used $inst $group repeater
+    foreach iterm $moved {
+        rewire_pin $iterm $source
+    }
+    return $inst
+}
+
 # REWIRING
 # Spare gates and their tie nets are held by dont_touch, which also bars the database from moving their pins. The
 # hold is lifted for the move alone, and the cell and both nets keep their flags.
