@@ -45,16 +45,25 @@ Stages
 * The edit copies the cones into the start database, moves the changed D pins onto them and sweeps the gates
   that then drive nothing. Each new flop takes the clock and reset of the registers that share its reset in the
   patched netlist, on the nearest leaf with room, and joins a scan chain on that clock.
-* The new cells are placed, repaired on estimates and legalised with every start cell locked and held from
-  resizing.
-* The changed nets are routed again while the wires of every other net are held, and held nets go back to the
-  router only at a changed net's pins or round a violation.
+* The fillers and decaps leave the rows, and the new cells are placed, repaired on estimates and legalised
+  with every start cell locked and held from resizing.
+* The rows are filled again, and the changed nets are routed again while the wires of every other net are
+  held. Held nets go back to the router only at a changed net's pins or round a violation.
 * Setup and the slew and load limits are repaired on extracted wires with every start cell held, and hold only
   where it lies under the level's floor.
 * The repaired netlist is proved equal to the patched synthesis, and then the level's final stage writes the
-  layout.
+  layout. The fill stage makes the metal fill again from this layout with the level's settings, and writes
+  ``final/dse_top.gds`` from ``final/dse_top_unfilled.gds``.
 * The reports give timing by mode of both layouts, the comparison with the start DEF (``compare/``) and two
-  pictures of the spine.
+  pictures of the spine, which are drawn from the final DEF.
+
+The rows are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and with fillers for the rest. The
+decaps are spacer cells, so ``remove_fillers`` takes them out with the fillers. Every stage that takes the fill
+out places it again before its next detailed route, because a decap placed beside finished wires can break M1.b.
+An antenna diode needs a free site, so an antenna round takes the fill out, adds its diodes, legalises them and
+fills the rows again before it routes. The route and repair stages print how many decaps and fillers the rows
+hold. Neither kind is a start cell, and the comparison lists neither as added, removed or moved, but prints the
+count of each on both sides.
 
 The targets ``eco-synth``, ``eco-plan``, ``eco-edit``, ``eco-place``, ``eco-route``, ``eco-repair``,
 ``eco-equivalence`` and ``eco-final`` stop after their stage. ``make eco-equivalence-selftest`` shows that the
@@ -82,17 +91,19 @@ removed, moved or resized.
   and for a new register a free spare flop of the clock of its reset peers, whose reset pin moves to the
   nearest of their reset nets under the fanout limit. A leaf that several routed nets compute takes the one
   nearest the patch. New loads farther than ``eco_repeater_span`` from their driver are reached through spare
-  buffers. Used inputs leave their group's low ties. The stage stops with a plain message when a master has no
-  free spare within ``eco_spare_reach`` of where it is needed. It writes the list of used spares,
-  ``plan/spares_used.tsv``, with each spare's group and use.
-* The changed nets are routed alone, as in a functional ECO, with every other wire held. The stage stops on a
-  router, antenna or wiring fault, since no diode may be added, and on any moved or changed cell, fill
-  included. ``reports/route/changed_nets.txt`` gives each changed net's length by layer and the layers on which
-  it crosses ``eco_spine_window``.
+  buffers, and so are new loads that would take a net over the fanout limit. Used inputs leave their group's
+  low ties. The stage stops with a plain message when a master has no free spare within ``eco_spare_reach`` of
+  where it is needed, or when one buffer cannot keep a net within the fanout limit. It writes the list of used
+  spares, ``plan/spares_used.tsv``, with each spare's group and use.
+* The changed nets are routed alone, as in a functional ECO, with every other wire held. The fillers and
+  decaps stay as they stand. The stage stops on a router, antenna or wiring fault, since no diode may be added,
+  and on any moved or changed cell, fillers and decaps included. ``reports/route/changed_nets.txt`` gives each
+  changed net's length by layer and the layers on which it crosses ``eco_spine_window``.
 * Timing is judged on the flow's extraction in both modes at every corner (``eco-metal-timing``), with each used
   spare's worst setup and hold in ``reports/timing/changed_paths.txt``. A miss of the level's margins stops the
   ECO, since no cell can be added to mend it.
-* The proof and the final stage follow as for a functional ECO, with the used spares named to both.
+* The proof, the final stage and the fill stage follow as for a functional ECO, with the used spares named to
+  the first two. The metal fill is made again, since the wires changed.
 
 Every spare group holds three ``sg13g2_tielo`` cells and one ``sg13g2_tiehi``, so that no tie drives more than
 the library's fanout limit of 8. The 23 low pins of a group (every gate input and the flop's D) are shared out
@@ -116,8 +127,10 @@ A metal-only ECO's sign-off level keeps ``base_layers`` in place of ``placement`
 TopMetal1). Its goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. Its
 hand-off adds two views: the spare-cell table with a ``use`` column that marks each used spare (``register
 NAME``, ``gate`` or ``repeater``), and ``dse_top_masks.tsv``, the GDS layers whose shapes differ from the
-start's, which ``scripts/handoff/changed_layers.py`` writes from both GDS files. The frozen check stays the
-judge of the change; the list tells the chip which masks to remake.
+start's, which ``scripts/handoff/changed_layers.py`` writes from both GDS files. Both carry their fill: the
+ECO's hand-off copy of ``final/dse_top.gds`` and the start's ``build/dse_top/final/dse_top.gds``. The fill of a
+layer whose shapes stand as they were comes out the same, and a layer whose wires changed can show changed fill
+too. The frozen check stays the judge of the change; the list tells the chip which masks to remake.
 
 Note the limits of the stages:
 
@@ -139,7 +152,8 @@ We write its configuration ``signoff/dse_top_NAME.toml`` from ``signoff/dse_top.
 * ``include`` names the level's own limits file, so that the ECO keeps the level's limits.
 * ``design`` names a description of the patched copy, ``designs/dse_top_NAME.json``, which is the level's entry
   of ``design.json`` with its files under ``build/dse_top_NAME/src/rtl`` and the patched testbench.
-* ``[files]`` takes the synthesized netlist, final DEF and GDS from ``build/dse_top_NAME``.
+* ``[files]`` takes the synthesized netlist and final DEF from ``build/dse_top_NAME``, and the GDS with its
+  fill, ``build/dse_top_NAME/final/dse_top.gds``.
 * Macros, power, modes, crossings and ``[[inserted]]`` stay as the level has them, with a reason added for any
   crossing that the patch makes.
 * ``[frozen]`` has ``start = "build/dse_top/final/dse_top.def"`` and keeps ``pins``, ``pin_order``,
@@ -154,24 +168,24 @@ We write its configuration ``signoff/dse_top_NAME.toml`` from ``signoff/dse_top.
 The ECO then joins the flow. Its name becomes the default of ``ECO_NAME``, its final files join
 ``SIGNOFF_LAYOUTS``, and ``make signoff`` gains a run of its configuration and the project's own checks of the
 top with the ``CHECK_TOP_*`` settings on its layout and its sign-off run. ``HANDOFF_BLOCKS`` gains the level,
-with ``HANDOFF_LAYOUT_``, ``HANDOFF_SPEFS_``, ``HANDOFF_SPARES_USED_`` and ``HANDOFF_MASKS_BASE_`` set for it,
-and so does ``POWER_LEVELS``, with its patched file list and testbench. CI runs the function checks and
-``--early`` on its patched copy.
+with ``HANDOFF_LAYOUT_``, ``HANDOFF_SPEFS_``, ``HANDOFF_SPARES_USED_`` and ``HANDOFF_MASKS_BASE_`` (the start's
+GDS with fill) set for it, and so does ``POWER_LEVELS``, with its patched file list and testbench. CI runs the
+function checks and ``--early`` on its patched copy.
 
 Self-tests
 ==========
 
 The stages' checks are shown to fail on spoiled inputs by ``make signoff-selftest``, which runs them on a small
-metal-only ECO of release 3.0's routed top in ``tests/cases/eco_selftest``. It is a test input, not a change to
-the block: one new flag register in ``u_config`` (STATUS bit 4 set by a hold cycle and cleared by a START) and
-revision byte 0x03, which take a spare flop and a few spare gates of the groups beside ``u_config``. The
-self-tests pass ``ECO_NAME=eco_selftest ECO_SOURCE=tests/cases/eco_selftest`` and build it in
+metal-only ECO of the routed top that the checkout builds, in ``tests/cases/eco_selftest``. It is a test input,
+not a change to the block: one new flag register in ``u_config`` (STATUS bit 4 set by a hold cycle and cleared
+by a START) and revision byte 0x03, which take a spare flop and a few spare gates of the groups beside
+``u_config``. The self-tests pass ``ECO_NAME=eco_selftest ECO_SOURCE=tests/cases/eco_selftest`` and build it in
 ``build/dse_top_eco_selftest``.
 
 ========================================  ===================================================================
 Target                                    Spoiled input that must fail
 ========================================  ===================================================================
-``eco-check-selftest``                    a start cell moved by ten sites, and a fill cell taken out
+``eco-check-selftest``                    a start cell moved by ten sites, and a filler or a decap taken out
 ``eco-equivalence-selftest``              for a metal-only ECO, ``eco-spares-proof-selftest``
 ``eco-spares-proof-selftest``             the proof without the spare pairs, and with one used gate changed
 ``eco-spares-reach-selftest``             a plan that asks for 20 more mux2 spares near one place

@@ -200,8 +200,8 @@ $(ECO)/2_place.odb: $(ECO)/stamps/place
 	@grep -E '^place:' $(ECO)/logs/3_place.log
 
 # ROUTING
-# The changed nets are routed again from their pins round the held wires of all others, and the rows are filled
-# again.
+# The rows take their fillers and decaps again, and the changed nets are routed again from their pins round the
+# held wires of all others.
 $(ECO)/stamps/route: $(ECO_ROUTE_INPUT) FORCE
 	$(call content_stamp,$< $(ECO)/1_edit.start $(ECO)/1_edit.nets $(ECO_COMMON) $(ECO_ROUTE_SCRIPT),$(TOOL_VERSIONS))
 
@@ -285,9 +285,10 @@ eco-equivalence-selftest: $(ECO)/4_repair.v $(ECO_SYNTH) tools/equivalence_eco.s
 endif
 
 # FINAL LAYOUT
-# The level's final stage writes the database, DEF, netlists and GDS under the ECO's own folder, with the
-# router's checks and the timing of the final layout at every corner.
-ECO_FINAL := $(addprefix $(ECO)/final/$(ECO_LEVEL),.odb .def .gds .v .pg.v)
+# The level's final stage writes the database, DEF, netlists and the GDS before fill under the ECO's own folder,
+# with the router's checks and the timing of the final layout at every corner.
+ECO_FINAL := $(addprefix $(ECO)/final/$(ECO_LEVEL),.odb .def _unfilled.gds .v .pg.v)
+ECO_GDS := $(ECO)/final/$(ECO_LEVEL).gds
 
 $(ECO)/stamps/final: $(ECO_REPAIRED).odb $(TOP_LANE_GDS) FORCE
 	$(call content_stamp,$< $(if $(filter metal,$(ECO_CHANGE)),$(ECO_SPARES_USED)) $(ECO_COMMON) $(TOP_GDS_CELLS) flow/dse_top/final.tcl flow/lib/spares.tcl flow/lib/parasitics.tcl,$(TOOL_VERSIONS))
@@ -304,7 +305,18 @@ $(ECO)/final/$(ECO_LEVEL).odb: $(ECO)/stamps/final $(ECO_PROOF) $(if $(filter me
 	    flow/dse_top/final.tcl,$(ECO)/logs/7_final.log)
 	@cat $(ECO)/reports/final/route.txt; head -n 6 $(ECO)/reports/final/timing.txt
 
-eco-final: $(ECO_FINAL)
+# FILL
+# The metal fill is made again from the ECO's own routed layout with the level's settings, into the GDS that
+# sign-off and the hand-off read.
+$(ECO)/stamps/fill: $(ECO)/final/$(ECO_LEVEL)_unfilled.gds FORCE
+	$(call content_stamp,$< flow/lib/fill.py,$(TOP_FILL))
+
+$(ECO_GDS): $(ECO)/stamps/fill
+	$(call logged,$(KLAYOUT_PYTHON) flow/lib/fill.py --gds $(ECO)/final/$(ECO_LEVEL)_unfilled.gds --top $(ECO_LEVEL) \
+	    --out $@ --report $(ECO)/reports/final/fill.tsv $(TOP_FILL),$(ECO)/logs/8_fill.log)
+	@cat $(ECO)/reports/final/fill.tsv
+
+eco-final: $(ECO_FINAL) $(ECO_GDS)
 
 # TIMING BY MODE
 # Setup and hold of the start layout and of the ECO at every corner, in the functional and the scan shift mode,
@@ -372,7 +384,7 @@ $(ECO_COMPARE)/added.txt: $(ECO)/final/$(ECO_LEVEL).def $(ECO_START_DEF) scripts
 eco-check-selftest: $(ECO)/final/$(ECO_LEVEL).def $(ECO_START_DEF) scripts/eco/compare_layouts.py
 	@mkdir -p $(ECO)/selftest
 	@awk 'NR == FNR { if ($$1 == "-") start[$$2] = 1; next } \
-	    !moved && $$1 == "-" && ($$2 in start) && $$3 !~ /^sg13g2_fill_/ { \
+	    !moved && $$1 == "-" && ($$2 in start) && $$3 !~ /^sg13g2_(fill|decap)_/ { \
 	        for (i = 4; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 4800; moved = $$2; break } } \
 	    { print } END { print "selftest: shifted " (moved ? moved : "no start cell") > "/dev/stderr"; exit !moved }' \
 	    $(ECO_START_DEF) $(ECO)/final/$(ECO_LEVEL).def > $(ECO)/selftest/moved.def
@@ -383,14 +395,19 @@ eco-check-selftest: $(ECO)/final/$(ECO_LEVEL).def $(ECO_START_DEF) scripts/eco/c
 	@grep '^FAIL' $(ECO)/selftest/compare.log
 	@echo "selftest: the comparison fails on a moved start cell"
 ifeq ($(ECO_CHANGE),metal)
-	@sed -e '0,/^ *- FILLER_[0-9_]* sg13g2_fill_[0-9]* .*;$$/{//d}' $(ECO)/final/$(ECO_LEVEL).def > $(ECO)/selftest/no_fill.def
-	@! cmp -s $(ECO)/final/$(ECO_LEVEL).def $(ECO)/selftest/no_fill.def || { echo "selftest: no fill cell to take out"; exit 1; }
-	@if python3 scripts/eco/compare_layouts.py $(ECO_START_DEF) $(ECO)/selftest/no_fill.def --metal-only \
-	    --out $(ECO)/selftest/compare_fill > $(ECO)/selftest/compare_fill.log 2>&1; then \
-	    echo "selftest: a missing fill cell was not caught"; exit 1; \
-	fi
-	@grep '^FAIL' $(ECO)/selftest/compare_fill.log
-	@echo "selftest: the metal-only comparison fails on a fill cell taken out"
+	@for kind in fill decap; do \
+	    sed -e "0,/^ *- FILLER_[0-9_]* sg13g2_$${kind}_[0-9]* .*;\$$/{//d}" $(ECO)/final/$(ECO_LEVEL).def \
+	        > $(ECO)/selftest/no_$$kind.def; \
+	    ! cmp -s $(ECO)/final/$(ECO_LEVEL).def $(ECO)/selftest/no_$$kind.def || \
+	        { echo "selftest: no $$kind cell to take out"; exit 1; }; \
+	    if python3 scripts/eco/compare_layouts.py $(ECO_START_DEF) $(ECO)/selftest/no_$$kind.def --metal-only \
+	        --out $(ECO)/selftest/compare_$$kind > $(ECO)/selftest/compare_$$kind.log 2>&1; then \
+	        echo "selftest: a missing $$kind cell was not caught"; exit 1; \
+	    fi; \
+	    grep '^FAIL: .*fillers and decaps differ' $(ECO)/selftest/compare_$$kind.log || \
+	        { cat $(ECO)/selftest/compare_$$kind.log; echo "selftest: the $$kind cell was missed as fill"; exit 1; }; \
+	done
+	@echo "selftest: the metal-only comparison fails on a filler or a decap taken out"
 endif
 
 # A copy of a metal-only plan whose first gate of a master that a spare group holds once (mux2, a21oi, o21ai or

@@ -195,7 +195,7 @@ foreach inst [concat $new_flops $new_cells] {
 }
 set stream [open $::env(FLOW_OUTPUT).start w]
 foreach inst [$block getInsts] {
-    if {![dict exists $new $inst] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    if {![dict exists $new $inst] && ![is_fill $inst]} {
         puts $stream [$inst getName]
     }
 }

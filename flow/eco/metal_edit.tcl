@@ -293,7 +293,7 @@ puts $stream [join [lsort $touched] \n]
 close $stream
 set stream [open $::env(FLOW_OUTPUT).start w]
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    if {![is_fill $inst]} {
         puts $stream [$inst getName]
     }
 }

@@ -10,7 +10,7 @@ fconfigure stdout -buffering line
 set block [ord::get_db_block]
 set start [start_cells $::env(START_CELLS)]
 set places [cell_places $start]
-set fills [lmap inst [$block getInsts] { if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { set inst } else continue }]
+set fills [fill_insts]
 set fill_places [cell_places $fills]
 
 # GLOBAL ROUTE
@@ -82,13 +82,16 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 close $stream
 
 # CHECKS
-# The change keeps every cell, fill too, in its place with its master, and breaks no rule of the router or of
-# antennas.
+# The change keeps every cell, decaps and fillers too, in its place with its master, and breaks no rule of the
+# router or of antennas.
 check_placement -verbose
-set moved [concat [moved_cells $start $places] [resized_cells $start $places] [moved_cells $fills $fill_places]]
+set moved [concat [moved_cells $start $places] [resized_cells $start $places] [moved_cells $fills $fill_places] \
+    [resized_cells $fills $fill_places]]
 if {[llength $moved]} {
     error "route: [llength $moved] cells of the released layout moved or changed, such as [lrange $moved 0 4]"
 }
+lassign [fill_counts] decaps fillers
+puts "route: $decaps decaps and $fillers fillers in the rows, as they stood"
 if {$markers || $antennas || $faults} {
     error "route: $markers router violations, $antennas antenna violations and $faults wiring faults remain"
 }

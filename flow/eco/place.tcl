@@ -12,9 +12,9 @@ source $::env(TOP_LAYOUT_HOOKS)
 set block [ord::get_db_block]
 file mkdir $::env(FLOW_REPORTS)
 
-# FILLERS
-# The rows hold fillers wherever no cell stands, so they go before the new cells take their sites, and come
-# back once the changed nets are routed.
+# FILL
+# Fillers and decaps take every free site of the rows, so they go before the new cells take their sites. The
+# route stage puts them back before the changed nets are routed.
 remove_fillers
 
 # PLACEMENT

@@ -372,6 +372,31 @@ proc chain_flops {port} {
     }
 }
 
+# FILL
+# Decaps are spacer cells like the fillers, so remove_fillers takes them out and filler_placement puts them back
+# wherever the rows are free. Neither kind is a start cell.
+proc is_fill {inst} {
+    regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]
+}
+
+proc fill_insts {} {
+    lmap inst [[ord::get_db_block] getInsts] { if {[is_fill $inst]} { set inst } else continue }
+}
+
+# The decaps and fillers in the rows, as {decaps fillers}.
+proc fill_counts {} {
+    set decaps 0
+    set fillers 0
+    foreach inst [fill_insts] {
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+            incr decaps
+        } else {
+            incr fillers
+        }
+    }
+    list $decaps $fillers
+}
+
 # START CELLS
 # The cells of the released layout that the ECO keeps, by the list that the edit wrote.
 proc start_cells {file} {
@@ -394,7 +419,7 @@ proc new_cells {start} {
         dict set known $inst 1
     }
     lmap inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $known $inst] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+        if {[dict exists $known $inst] || [is_fill $inst]} continue
         set inst
     }
 }
@@ -488,14 +513,18 @@ proc release_cells {cells} {
 
 # ANTENNAS
 # Where the wires break an antenna rule, a diode or a bridge goes in with every start cell locked, and the router
-# mends the nets. Returns the violations left.
-proc repair_routed_antennas {start diode margin rounds reports} {
+# mends the nets. The fill makes way for the diodes and comes back before the route, so that the router sees the
+# decaps' Metal1. Returns the violations left.
+proc repair_routed_antennas {start diode margin rounds fill reports} {
     set antennas [check_antennas -report_file $reports/antennas.rpt]
     for {set round 1} {$antennas && $round <= $rounds} {incr round} {
+        remove_fillers
         repair_antennas $diode -ratio_margin $margin
         lock_cells $start
         detailed_placement
         restore_cells $start
+        filler_placement $fill
+        global_connect
         detailed_route -output_drc $reports/drc.rpt -verbose 1
         set antennas [check_antennas -report_file $reports/antennas.rpt]
         puts "antennas: $antennas violations after round $round of repair"

@@ -30,8 +30,9 @@ puts "repair: $violations violations on the routed ECO"
 # REPAIR
 # As in the level's own routed ECO stage, with its margins, but every cell of the released layout is held by
 # dont_touch while repair runs and every cell that the repair leaves alone is locked while the new cells find
-# sites, so that only new cells are sized or placed. Hold is repaired where it lies under the floor. The nets that
-# the repair changed are routed with all others held, as in the route stage.
+# sites, so that only new cells are sized or placed. Hold is repaired where it lies under the floor. The fillers
+# and decaps make way first and come back before the nets that the repair changed are routed, with all others
+# held, as in the route stage.
 for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
@@ -53,16 +54,18 @@ for {set round 1} {$violations && $round <= $eco_rounds} {incr round} {
         }
     }
     global_route -end_incremental
-    puts "repair: [llength $nets] nets routed again in round $round"
+    filler_placement $fill_cells
+    global_connect
+    lassign [fill_counts] decaps fillers
+    puts "repair: [llength $nets] nets routed again in round $round, $decaps decaps and $fillers fillers in the rows"
     file mkdir $::env(FLOW_REPORTS)/round_$round
     set held [held_nets]
     set_nets_touchable $held 1
     route_held $nets $::env(FLOW_REPORTS)/round_$round
-    repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $::env(FLOW_REPORTS)/round_$round
+    repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $fill_cells \
+        $::env(FLOW_REPORTS)/round_$round
     set_nets_touchable $held 0
     release_held $::env(FLOW_REPORTS)/round_$round
-    filler_placement $fill_cells
-    global_connect
     write_db $::env(FLOW_OUTPUT).odb
     write_def $::env(FLOW_OUTPUT).def
     extract_corners $::env(FLOW_REPORTS)/parasitics route $rc_spread

@@ -28,6 +28,13 @@ if {[llength $unrouted]} {
 }
 puts "route: [llength $nets] nets routed again"
 
+# FILL
+# Fillers and decaps take the free sites again before the wires, so that the router sees the decaps' Metal1.
+filler_placement $fill_cells
+global_connect
+lassign [fill_counts] decaps fillers
+puts "route: $decaps decaps and $fillers fillers in the rows"
+
 # DETAILED ROUTE
 # Every other routed signal net, clock nets among them, is held as it stands, so that the router routes the
 # changed nets round the released wires instead of moving them. As in the release, nets under dont_touch are
@@ -37,7 +44,8 @@ set_nets_touchable $dont_touch 1
 set markers [route_held $nets $::env(FLOW_REPORTS)]
 
 # ANTENNAS
-set antennas [repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $::env(FLOW_REPORTS)]
+set antennas [repair_routed_antennas $start $antenna_cell $antenna_margin $antenna_rounds $fill_cells \
+    $::env(FLOW_REPORTS)]
 
 set markers [router_violations $::env(FLOW_REPORTS)/drc_check.rpt]
 for {set round 1} {$markers && $round <= $route_rounds} {incr round} {
@@ -47,10 +55,6 @@ for {set round 1} {$markers && $round <= $route_rounds} {incr round} {
 }
 set_nets_touchable $dont_touch 0
 set markers [release_held $::env(FLOW_REPORTS)]
-
-# FILL
-filler_placement $fill_cells
-global_connect
 set faults [wiring_faults]
 puts "route: $markers router violations, $antennas antenna violations, $faults wiring faults"
 

@@ -4,7 +4,10 @@ import os
 import re
 import sys
 
-FILL = re.compile(r"^sg13g2_fill_")
+# Fillers and decaps are the rows' spacer cells, which a functional ECO places again round its new cells, so
+# neither counts as a cell of the layout.
+FILL = re.compile(r"^sg13g2_(fill|decap)_")
+DECAP = re.compile(r"^sg13g2_decap_")
 
 
 def sections(path):
@@ -58,7 +61,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--allow-resized", nargs="*", default=[], help="start cells that may take another master")
     parser.add_argument("--metal-only", action="store_true",
-                        help="a metal-only change: no cell, fill included, may come, go, move or change")
+                        help="a metal-only change: no cell, fillers and decaps included, may come, go, move or change")
     args = parser.parse_args()
 
     start_cells, start_nets = sections(args.start)
@@ -89,7 +92,9 @@ def main():
             stream.write("".join(line + "\n" for line in lines))
 
     fills = [sum(1 for text in cells.values() if FILL.match(text.split()[0])) for cells in (start_cells, final_cells)]
-    print(f"compare: {len(start)} cells at the start, {len(final)} at the end, fillers {fills[0]} and {fills[1]}")
+    decaps = [sum(1 for text in cells.values() if DECAP.match(text.split()[0])) for cells in (start_cells, final_cells)]
+    print(f"compare: {len(start)} cells at the start, {len(final)} at the end, "
+          f"fillers {fills[0] - decaps[0]} and {fills[1] - decaps[1]}, decaps {decaps[0]} and {decaps[1]}")
     print(f"compare: cells_added {len(added)} cells_removed {len(removed)} cells_resized {len(resized)} "
           f"cells_moved {len(moved)} nets_rerouted {len(rerouted)}")
     faults = []
@@ -103,7 +108,7 @@ def main():
         if added or removed:
             faults.append(f"{len(added)} cells added and {len(removed)} removed in a metal-only change")
         if start_fills != final_fills:
-            faults.append("the fill differs from the start's in a metal-only change")
+            faults.append("the fillers and decaps differ from the start's in a metal-only change")
     if faults:
         print("FAIL: " + "; ".join(faults))
         sys.exit(1)
