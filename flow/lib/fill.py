@@ -187,7 +187,7 @@ def main():
     for entry in arguments.keep_out:
         cells, layers = entry.split(":")
         patterns.append((cells, set(layers.split(","))))
-    layers = arguments.layers.split(",")
+    layers = [layer for layer in arguments.layers.split(",") if layer]
     unknown = [layer for layer in layers if layer not in SETTINGS] + \
         [layer for layer in arguments.measure.split(",") if layer and layer not in GDS]
     if unknown:
@@ -199,7 +199,7 @@ def main():
 
     # FILL
     rows = {layer: (0, 0.0) for layer in arguments.measure.split(",") if layer}
-    with workers.Pool(min(arguments.threads, len(layers))) as pool:
+    with workers.Pool(max(1, min(arguments.threads, len(layers)))) as pool:
         for layer, boxes in pool.imap(fill_job, layers):
             faults = off_grid(boxes, layout.dbu)
             if faults:
