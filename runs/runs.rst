@@ -81,6 +81,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `record_3_1_top`_              327265e   SIGNOFF PASS     +0.294    0.000     +0.152   0          0     10.09
 `release_3_1_lane`_            12f2add   SIGNOFF PASS     +0.353    0.000     +0.132   n/a        0     2.317
 `release_3_1_top`_             12f2add   SIGNOFF PASS     +0.294    0.000     +0.152   0          0     10.09
+`lane_decaps`_                 207ac81   GDS, flow only   +0.358    0.000     +0.129   0          n/a   2.317
+`lane_fill_decks`_             f08f768   drc, lvs, FAIL   n/a       n/a       n/a      n/a        51    2.317
+`record_fill_lane`_            ffc0b56   SIGNOFF PASS     +0.353    0.000     +0.132   0          0     2.317
+`record_fill_top`_             ffc0b56   SIGNOFF PASS     +0.419    0.000     +0.151   0          0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -153,6 +157,10 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _record_3_1_top: signoff_release_3_1.rst
 .. _release_3_1_lane: signoff_release_3_1.rst
 .. _release_3_1_top: signoff_release_3_1.rst
+.. _lane_decaps: fill_density.rst
+.. _lane_fill_decks: fill_density.rst
+.. _record_fill_lane: fill_density.rst
+.. _record_fill_top: fill_density.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),

@@ -25,15 +25,22 @@ as a drop-in for release 3.0: the same function, register map and ID (0x4453_450
 order, outlines, SRAMs, spare cells, supply taps and timing at 7.5 ns. `make signoff` from a clean checkout of it rebuilt both
 levels to GDS with their hand-off views and gave SIGNOFF PASS with `signoff run --release` on `dse_lane` (31
 checks) and `dse_top` (32 checks), with both power goals met; all 18 rows of the summary passed, in 31 min
-13 s (record `signoff_release_3_1`). The commits after it change documents, run records, pictures, the tools'
-notes and the metal-only ECO stages' plan and self-tests, which the release's layouts and sign-off do not
-read. A second clean `make signoff` at e288b6c, with the commits up to it in, passed the same way with the
+13 s (record `signoff_release_3_1`). The commits after it up to 85b76cb change documents, run records, pictures, the
+tools' notes and the metal-only ECO stages' plan and self-tests, which the release's layouts and sign-off
+do not read. A second clean `make signoff` at e288b6c, with the commits up to it in, passed the same way with the
 same layouts, and CI passed there in 15 min 52 s. The peak power is 153.27 mW for the block (goal 165 mW)
-and 33.34 mW a lane (goal 35.5 mW), against 181.9 and 38.6 mW in release 3.0. Nothing stands in a pending
-list. Since e910708 the top's locked limits hold the block to the kit's density rules, against which
-nothing here has been signed off (see Open). Releases 3.0 (a9f3f58, its documents up to 2d3a08b), 2.1
-(b017cca, its documents up to 32166ca), 2.0 (145d959), 1.1 (65265a6) and 1.0 (d7c27bc) stay signed off
-from their own commits (see Releases).
+and 33.34 mW a lane (goal 35.5 mW), against 181.9 and 38.6 mW in release 3.0. Releases 3.0 (a9f3f58, its
+documents up to 2d3a08b), 2.1 (b017cca, its documents up to 32166ca), 2.0 (145d959), 1.1 (65265a6) and 1.0
+(d7c27bc) stay signed off from their own commits (see Releases).
+
+Since e910708 the top's locked limits hold the block to the kit's density rules, which release 3.1's GDS
+does not meet. The commits since then fill both levels, with the same RTL, function, ports, pins, pin
+order, outlines, SRAMs, supply taps and timing at 7.5 ns, and the same spare cells, of which the top's
+groups 25 to 31 and 33 to 39 now stand a few sites from release 3.1's places (see Fill and density below). A
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ffc0b56 gave SIGNOFF PASS on `dse_lane` (30
+checks) and `dse_top` (31 checks, the density rules among them), and all 18 rows of the summary passed, in
+about 82 minutes (record `fill_density`). Its figures are in `runs/signoff.csv` from 5504f7f. No numbered
+release has been made of these layouts, and nothing stands in a pending list.
 
 What changed from release 3.0:
 
@@ -86,6 +93,32 @@ absolute delay, so the 120 MHz product has 0.833 ns more setup slack on every pa
 | Clock gate enables at slow and fast, func and shift | both | worst setup +1.51 ns (lane) and +0.891 ns (top), worst hold +0.342 and +0.262 ns (fast) | gate enables |
 | Mutants caught (all, control), default draw | both | lane 28/30, 19/20 (20/20 with its extra bench in the record run and CI); top 29/30, 20/20 | release_3_1 |
 
+### Fill and density
+
+The rows hold decaps (`sg13g2_decap_8`, `sg13g2_decap_4`) and plain fillers, placed before every detailed
+route, and a fill stage at each level adds metal fill to a copy of the final GDS: Metal1 to Metal5 inside
+the lane's outline and outside the lanes at the top, and TopMetal1 over the whole die. The specification
+gives the tiles and spacings. Densities of the block in percent, global with the lowest 800 um window in
+parentheses, from the fill stage on the layouts of the record run at ffc0b56 (record `fill_density`):
+
+| Layer | Release 3.1 | Filled | Rule (global; windows) |
+|---|---|---|---|
+| Activ | 32.12 (28.70) | 37.23 (34.16) | 35 to 55; 25 to 65 |
+| GatPoly | 23.57 | 25.12 | at least 15 |
+| Metal1 | 26.09 (17.40) | 42.22 (40.49) | 35 to 60; 25 to 75 |
+| Metal2 | 15.57 (6.21) | 41.45 (31.62) | 35 to 60; 25 to 75 |
+| Metal3 | 19.35 (7.17) | 41.97 (31.36) | 35 to 60; 25 to 75 |
+| Metal4 | 19.19 (9.66) | 45.90 (36.06) | 35 to 60; 25 to 75 |
+| Metal5 | 11.95 (3.70) | 49.56 (37.32) | 35 to 60; 25 to 75 |
+| TopMetal1 | 19.76 | 33.71 | at least 25 |
+| TopMetal2 | 33.49 | 33.49 | at least 25 |
+
+The same run, against release 3.1's record run: top setup +0.419 ns (was +0.294), top hold +0.151 ns, lane
+setup +0.353 ns and hold +0.132 ns (unchanged), flat timing +0.352 and +0.042 ns (was +0.294 and +0.070),
+power 153.73 mW for the block and 33.40 mW a lane (was 153.27 and 33.34), and worst Metal1 current density
+at 80% of the bar at the top and 23% in the lane (was 89.7% and 18.0%). The IR drop and tap currents of
+the table above were not measured again (`make power-results` was not run on these layouts).
+
 Own checks are the project's scripts run by `make signoff` (see below). Run names refer to the records in
 `runs/` (`runs/runs.rst` lists them). Earlier releases' figures are in their release records; the release
 3.1 record compares 3.1 with 3.0, figure by figure. Release 2.1's block, the ECO level, had 15,441 placed cells as sign-off
@@ -111,7 +144,11 @@ Closed:
   modes checked against flat timing, and the bus pin order tables, unchanged.
 - Power integrity results per rail and level, tap currents and drop maps (`make power-results`).
 - Clock insertion delay, skew and clock net capacitance (clock tree record and `make clock-report`).
-- The ECO stages, functional and metal-only, with their self-tests on release 3.1's routed top.
+- Decaps in the rows of both levels and a fill stage at each level, with the kit's density rules signed
+  off on the block (record `fill_density`).
+- The ECO stages, functional and metal-only, which put decaps back before each route, count them with the
+  fillers and make the ECO's fill again, with their metal-only self-tests passing on the routed top with
+  decaps.
 
 Open and known weaknesses:
 
@@ -143,10 +180,23 @@ Open and known weaknesses:
 - `signoff run --early` on the top's synthesized netlist finds no path for the `reg_clk` scan chain's
   exceptions once the lane's timing views exist, since that chain is stitched after placement. CI runs it
   before the lane has views, as the early run's own notes allow.
-- The locked limits of `dse_top` now hold the block to the kit's density rules (`[decks] density = true`),
-  which release 3.1's lock did not. Release 3.1's GDS carries no fill, and the density rules have not been
-  run on either level here, so no sign-off of `dse_top` against these limits has run and release 3.1 is
-  signed off against its own lock only. CI's lock check passes with them.
+- Fill lies in the GDS alone, and sign-off's extraction reads the database, so no timing figure here
+  counts the capacitance that the fill adds beside the wires. No extraction with the fill in was run, so
+  the fill's effect on slack, skew and the bus budgets is not known.
+- Flat hold across the levels fell from +0.070 to +0.042 ns at the fast corner with the decaps' new
+  routes. The path was not looked at.
+- Activ, GatPoly and TopMetal2 carry no fill, since they meet the density rules without it. Activ stands
+  2.2 points over its minimum, the thinnest of the density margins.
+- The kit's extra deck on the filled top marked two Metal2 pads of 0.061 um2 (M2.d) inside `u_lane1`,
+  which sign-off leaves to the lane's run, where they join the lane's wires (record `fill_density`).
+- Release 3.1 is signed off against its own lock, without the density rules. The filled layouts are signed
+  off against the current lock but are not a numbered release.
+- The functional ECO stages were run on the filled top only with a scratch workaround for each of three
+  faults that predate the decaps: timing-driven incremental placement of the new cells panics ("index out
+  of bounds"), the held route finds no access point for one new buffer's pin (DRT-0073) until the pin reach
+  is raised, and the ECO proof ends INCONCLUSIVE when no used-spare list is given. A functional edit whose
+  new flop uses only its inverted output also stops at scan stitching (ODB-0440). No functional ECO is
+  configured in the repository.
 - The SRAMs are the kit's black boxes in DRC and LVS, and their own supply drop is not modelled.
 - Gate-level simulation needs the testbench's released start before its power-on reset: a two-state
   simulation sees an asynchronous clear only on its edge (routed top hold repair record).
@@ -231,7 +281,7 @@ rtl-equivalence`). `build/` should be a link to a folder outside the checkout.
 
 ## Sign-off and hand-off
 
-`make signoff` builds both levels to GDS with their hand-off views, runs `signoff run --release`
+`make signoff` builds both levels to GDS, fill included, with their hand-off views, runs `signoff run --release`
 whole on `dse_lane` and `dse_top` in turn (`SIGNOFF_FLAGS=` gives a plain whole run, and `--record` renews
 `runs/signoff.csv`), then the project's own checks (scan shift, unknown outputs, flat timing, clock-path
 slew, current density, TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables,
