@@ -731,9 +731,9 @@ TopMetal1 and TopMetal2.
 
 The rows carry most of the Activ and Metal1. Every level fills its rows with
 decaps first (``sg13g2_decap_8``, then ``sg13g2_decap_4``) and plain fillers
-(``sg13g2_fill_2``, ``sg13g2_fill_1``) for what is left, since a decap holds
-about a third more Activ than a plain filler of the same width and several
-times its Metal1. Decaps go in before every detailed route, the routed repair
+(``sg13g2_fill_2``, ``sg13g2_fill_1``) for what is left. Inside its
+boundary a ``decap_8`` holds 0.76 um2 of Activ and 0.83 um2 of Metal1 a site,
+against 0.52 and 0.21 um2 for a ``fill_8``. Decaps go in before every detailed route, the routed repair
 of both levels included, so that the router keeps its wires clear of their
 Metal1 (M1.b). A lane holds 68,040 ``decap_8`` and 4,712 ``decap_4`` cells
 and the top 16,817 and 2,175, where release 3.1 had 58,837 and 14,393
