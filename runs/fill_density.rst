@@ -96,6 +96,12 @@ deck the whole block:
                    top/dse_top pass compared 39137 instances, 16422 nets and 549 ports
    SIGNOFF PASS dse_top: 31 passed; not applicable: frozen, faults, record
 
+A plain ``make signoff`` on a clean clone of 5504f7f, which adds the record's figures, then gave SIGNOFF
+PASS with the release bars on ``dse_lane`` (31 checks) and ``dse_top`` (32, the record among them), and all
+18 summary rows passed, in 85 min 38 s. Its DEFs equal the record run's byte for byte (lane sha256
+ef1950813d0b, top e463381883ca). A release run leaves the extra deck out at this size, and the top's DRC
+with the density deck took 2717 s.
+
 The extra deck marked two Metal2 areas of 0.061 um2 (M2.d) at (2865.12, 1329.30) and (3505.92, 1329.30)
 on the top. Each is the Metal2 pad of a Via2 inside ``u_lane1``, where the lane's own run sees the pad
 joined to its wire and finds nothing, so sign-off counts them with the lane. The density deck took about

@@ -39,8 +39,12 @@ order, outlines, SRAMs, supply taps and timing at 7.5 ns, and the same spare cel
 groups 25 to 31 and 33 to 39 now stand a few sites from release 3.1's places (see Fill and density below). A
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of ffc0b56 gave SIGNOFF PASS on `dse_lane` (30
 checks) and `dse_top` (31 checks, the density rules among them), and all 18 rows of the summary passed, in
-about 82 minutes (record `fill_density`). Its figures are in `runs/signoff.csv` from 5504f7f. No numbered
-release has been made of these layouts, and nothing stands in a pending list.
+about 82 minutes (record `fill_density`). Its figures are in `runs/signoff.csv` from 5504f7f. A plain
+`make signoff` from a clean checkout of 5504f7f then gave SIGNOFF PASS with `signoff run --release` on
+`dse_lane` (31 checks) and `dse_top` (32 checks, the record among them), and all 18 rows of the summary
+passed, in 85 min 38 s, with DEFs byte for byte those of the record run (lane sha256 ef1950813d0b, top
+e463381883ca). The commits after 5504f7f change documents and run records only, and CI passed at 7440ee5
+in 20 min 36 s. No numbered release has been made of these layouts, and nothing stands in a pending list.
 
 What changed from release 3.0:
 
