@@ -256,6 +256,17 @@ fault = $(KLAYOUT_PYTHON) scripts/signoff/faults.py $(1) --folder $(SELFTEST)/$(
     --top-netlist $(CHECK_TOP_NETLIST) --top-sdc $(CHECK_TOP_SDC) --lane-sdc $(CHECK_LANE_SDC) --currents $(CHECK_LANE_IR) \
     --gds $(CHECK_TOP_GDS) --gds-top dse_top --map $(KIT_KLAYOUT)/sg13g2.map --top-def $(CHECK_TOP_DEF) --block dse_lane
 
+# FILL STAGE
+# The fill stage runs on a small layout of its own, once whole and once with each pass's worker killed, and must
+# end with a non-zero exit and the layer's name in the second and third runs.
+FILL_SELFTEST := $(BUILD)/fill_selftest
+CI_TARGETS += fill-selftest
+
+.PHONY: fill-selftest
+fill-selftest: flow/lib/fill.py scripts/fill_selftest.py
+	@rm -rf $(FILL_SELFTEST)
+	$(KLAYOUT_PYTHON) scripts/fill_selftest.py --fill flow/lib/fill.py --out $(FILL_SELFTEST)
+
 # $(call expect_failure,CASE,TARGET,REASON,SETTINGS)
 define expect_failure
 	@$(call fault,$(1))
@@ -282,4 +293,5 @@ signoff-selftest:
 	$(MAKE) --no-print-directory pin-order-selftest PINS=$(SELFTEST)/pin_order
 	$(MAKE) --no-print-directory handoff-selftest
 	$(MAKE) --no-print-directory spares-check-selftest
+	$(MAKE) --no-print-directory fill-selftest
 	$(MAKE) --no-print-directory eco-check-selftest eco-equivalence-selftest eco-spares-reach-selftest $(ECO_SELFTEST)

@@ -1,6 +1,7 @@
 import argparse
 import fnmatch
 import multiprocessing
+import multiprocessing.connection
 import sys
 
 import klayout.db as db
@@ -139,37 +140,85 @@ def off_grid(boxes, dbu):
     return sum(1 for box in boxes for value in box if value % grid)
 
 
-def densities(layout, top, layer, outline, window, step):
-    """Global density and the lowest and highest window, over the outline, as fractions."""
-    dbu = layout.dbu
+def window_edges(low, high, window, step):
+    """Window starts from low by step, the last flush with high, and the cut lines that bound every window."""
+    starts = list(range(low, max(high - window, low) + 1, step))
+    if starts[-1] + window < high:
+        starts.append(high - window)
+    cuts = sorted({low, high} | set(starts) | {min(start + window, high) for start in starts})
+    return starts, cuts
+
+
+def column_areas(layout, top, layer, left, right, ys):
+    """Drawn and fill area of a layer in each piece of one column between the cut lines ys, in dbu squared."""
     number = GDS[layer]
-    everything = layer_shapes(layout, top, number, None, datatypes=[0, FILL])
-    everything -= layer_shapes(layout, top, number, None, datatypes=[SLIT])
-    everything = (everything & outline).merged()
-    box = outline.bbox()
-    total = everything.area(box) / outline.area()
-    size, pitch = round(window / dbu), round(step / dbu)
-    xs = list(range(box.left, max(box.right - size, box.left) + 1, pitch))
-    ys = list(range(box.bottom, max(box.top - size, box.bottom) + 1, pitch))
-    if xs[-1] + size < box.right:
-        xs.append(box.right - size)
-    if ys[-1] + size < box.top:
-        ys.append(box.top - size)
+    areas = []
+    for bottom, upper in zip(ys, ys[1:]):
+        piece = db.Box(left, bottom, right, upper)
+        shapes = layer_shapes(layout, top, number, piece, datatypes=[0, FILL])
+        shapes -= layer_shapes(layout, top, number, piece, datatypes=[SLIT])
+        areas.append((shapes & db.Region(piece)).area())
+    return areas
+
+
+def densities(box, window, areas, xs, ys, x_starts, y_starts):
+    """Global density and the lowest and highest window, as fractions, from the areas of the pieces."""
+    total = sum(sum(column) for column in areas) / box.area()
     ratios = []
-    for x in xs:
-        for y in ys:
-            frame = db.Box(x, y, x + size, y + size) & box
-            ratios.append((everything.area(frame) / frame.area(), x * dbu, y * dbu))
+    for x in x_starts:
+        for y in y_starts:
+            frame = db.Box(x, y, x + window, y + window) & box
+            area = sum(areas[column][row] for column in range(len(xs) - 1) for row in range(len(ys) - 1)
+                       if frame.left <= xs[column] and xs[column + 1] <= frame.right
+                       and frame.bottom <= ys[row] and ys[row + 1] <= frame.top)
+            ratios.append((area / frame.area(), x, y))
     return total, min(ratios), max(ratios)
 
 
-# Each layer runs in a process of its own, forked after the layout is read.
+# JOBS
+# Each job runs in a process of its own, forked after the layout is read. A worker that ends without a
+# result, such as one that the kernel stops for lack of memory, stops the stage at once, since it would
+# otherwise leave the stage waiting for that result forever.
+def worker(job, argument, sender):
+    sender.send(job(*argument))
+    sender.close()
+
+
+def run_jobs(job, arguments, threads, stage):
+    context = multiprocessing.get_context("fork")
+    results, running, waiting = {}, {}, list(arguments)
+    while waiting or running:
+        while waiting and len(running) < threads:
+            argument = waiting.pop(0)
+            receiver, sender = context.Pipe(duplex=False)
+            process = context.Process(target=worker, args=(job, argument, sender))
+            process.start()
+            sender.close()
+            running[receiver] = (argument, process)
+        for receiver in multiprocessing.connection.wait(list(running)):
+            argument, process = running.pop(receiver)
+            try:
+                results[argument] = receiver.recv()
+            except EOFError:
+                process.join()
+                for _, other in running.values():
+                    other.kill()
+                    other.join()
+                code = process.exitcode
+                cause = f"was ended by signal {-code}" if code < 0 else f"ended with exit code {code}"
+                sys.exit(f"fill: the {stage} worker for {argument[0]} {cause} before giving its result")
+            receiver.close()
+            process.join()
+    return [results[argument] for argument in arguments]
+
+
 def fill_job(layer):
-    return layer, fill_layer(JOB["layout"], JOB["top"], layer, JOB["outline"], JOB["patterns"], JOB["edge"])
+    return fill_layer(JOB["layout"], JOB["top"], layer, JOB["outline"], JOB["patterns"], JOB["edge"])
 
 
-def density_job(layer):
-    return layer, densities(JOB["layout"], JOB["top"], layer, JOB["outline"], JOB["window"], JOB["step"])
+def density_job(layer, column):
+    xs = JOB["xs"]
+    return column_areas(JOB["layout"], JOB["top"], layer, xs[column], xs[column + 1], JOB["ys"])
 
 
 JOB = {}
@@ -193,28 +242,39 @@ def main():
     if unknown:
         sys.exit(f"fill: no settings for {', '.join(unknown)}")
 
-    JOB.update(layout=layout, top=top, outline=outline, patterns=patterns, edge=arguments.edge,
-               window=arguments.window, step=arguments.step)
-    workers = multiprocessing.get_context("fork")
+    JOB.update(layout=layout, top=top, outline=outline, patterns=patterns, edge=arguments.edge)
 
     # FILL
     rows = {layer: (0, 0.0) for layer in arguments.measure.split(",") if layer}
-    with workers.Pool(max(1, min(arguments.threads, len(layers)))) as pool:
-        for layer, boxes in pool.imap(fill_job, layers):
-            faults = off_grid(boxes, layout.dbu)
-            if faults:
-                sys.exit(f"fill: {faults} corners of {layer} fill lie off the {GRID_NM} nm grid")
-            shapes = top.shapes(layout.layer(GDS[layer], FILL))
-            for box in boxes:
-                shapes.insert(db.Box(*box))
-            area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) * layout.dbu ** 2
-            rows[layer] = (len(boxes), area)
-            print(f"fill: {layer} {len(boxes)} tiles, {area:.0f} um2", flush=True)
+    fills = run_jobs(fill_job, [(layer,) for layer in layers], max(1, arguments.threads), "fill")
+    for layer, boxes in zip(layers, fills):
+        faults = off_grid(boxes, layout.dbu)
+        if faults:
+            sys.exit(f"fill: {faults} corners of {layer} fill lie off the {GRID_NM} nm grid")
+        shapes = top.shapes(layout.layer(GDS[layer], FILL))
+        for box in boxes:
+            shapes.insert(db.Box(*box))
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) * layout.dbu ** 2
+        rows[layer] = (len(boxes), area)
+        print(f"fill: {layer} {len(boxes)} tiles, {area:.0f} um2", flush=True)
     layout.write(arguments.out)
 
     # DENSITY
-    with workers.Pool(min(arguments.threads, len(rows))) as pool:
-        figures = dict(pool.imap(density_job, list(rows)))
+    # Each job measures one layer in one column between the windows' cut lines, a piece at a time, so that no
+    # process holds a whole layer of the block flat. Every window is a whole number of pieces.
+    box = top.bbox()
+    window, step = round(arguments.window / layout.dbu), round(arguments.step / layout.dbu)
+    x_starts, xs = window_edges(box.left, box.right, window, step)
+    y_starts, ys = window_edges(box.bottom, box.top, window, step)
+    JOB.update(xs=xs, ys=ys)
+    jobs = [(layer, column) for layer in rows for column in range(len(xs) - 1)]
+    areas = dict(zip(jobs, run_jobs(density_job, jobs, max(1, arguments.threads), "density")))
+    figures = {}
+    for layer in rows:
+        columns = [areas[(layer, column)] for column in range(len(xs) - 1)]
+        total, low, high = densities(box, window, columns, xs, ys, x_starts, y_starts)
+        figures[layer] = (total, (low[0], low[1] * layout.dbu, low[2] * layout.dbu),
+                          (high[0], high[1] * layout.dbu, high[2] * layout.dbu))
     with open(arguments.report, "w") as report:
         report.write("layer\ttiles\tfill_um2\tglobal_pct\tlowest_window_pct\tat_um\thighest_window_pct\tat_um\n")
         for layer, (count, area) in rows.items():
