@@ -178,7 +178,8 @@ def densities(box, window, areas, xs, ys, x_starts, y_starts):
 # JOBS
 # Each job runs in a process of its own, forked after the layout is read. A worker that ends without a
 # result, such as one that the kernel stops for lack of memory, stops the stage at once, since it would
-# otherwise leave the stage waiting for that result forever.
+# otherwise leave the stage waiting for that result forever. Workers are daemons, so that a stage that stops
+# on any other error ends them rather than waiting for them at exit.
 def worker(job, argument, sender):
     sender.send(job(*argument))
     sender.close()
@@ -191,7 +192,7 @@ def run_jobs(job, arguments, threads, stage):
         while waiting and len(running) < threads:
             argument = waiting.pop(0)
             receiver, sender = context.Pipe(duplex=False)
-            process = context.Process(target=worker, args=(job, argument, sender))
+            process = context.Process(target=worker, args=(job, argument, sender), daemon=True)
             process.start()
             sender.close()
             running[receiver] = (argument, process)
