@@ -8,7 +8,7 @@ SIGNED := $(BUILD)/signoff
 OWN := $(BUILD)/owncheck
 SIGNOFF_SUMMARY := $(SIGNED)/summary.txt
 SIGNOFF_JOBS ?= $(THREADS)
-# The levels run one after the other. A whole run on 8 cores held at most 13.1 GB at once (record fill_workers).
+# The levels run one after the other. A whole run on 8 cores held at most 13.6 GB at once (record fill_workers).
 # A release run is a whole run with the release bars, so that nothing may stand open. SIGNOFF_FLAGS= gives a
 # plain whole run.
 SIGNOFF_FLAGS ?= --release

@@ -43,6 +43,11 @@ a25b084 changes ``flow/lib/fill.py`` at both levels and in the ECO stages, which
   column of pieces a job. Every 800 um window is a whole number of pieces, so the sums give the same global
   and window figures as before, and no process holds a whole layer flat.
 
+1929997 then makes the workers daemons. With plain children, an error in the stage's own process while
+workers still held results left it waiting at exit for workers blocked on a full pipe. On the self-test's
+small layout, a copy of the stage whose wait for results raises an error after 3 s had not ended after
+40 s with plain children, and ended with exit code 1 after 3 s with daemons.
+
 Self-test
 =========
 
@@ -91,22 +96,36 @@ comparison), and both density reports are equal byte for byte.
 Whole run
 =========
 
-``make signoff`` on a clean clone of a25b084, with ``build/`` linked to an empty folder, on cores 0 to 7
-and in a memory cgroup of 23.5 GiB, ran to its summary in 51 min 18 s:
+``make signoff`` on a clean clone, with ``build/`` linked to an empty folder, on cores 0 to 7 and in a
+memory cgroup of 23.5 GiB, ran to its summary at both commits. The final run, at 1929997:
 
 .. code-block:: text
 
    dse_lane  SIGNOFF PASS dse_lane: 31 passed; not applicable: frozen, levels, faults
-   dse_top   PASS  drc          3 of 3 items passed, 1726 s
+   dse_top   PASS  drc          3 of 3 items passed, 1667 s
    dse_top   SIGNOFF PASS dse_top: 32 passed; not applicable: frozen, faults
    18 of 18 passed
 
-Its DEFs equal the record run's byte for byte (lane sha256 ef1950813d0b, top e463381883ca), its GDS of
-both levels equals the one of the plain run at 5504f7f in content, and its density reports equal that
-run's byte for byte. Every figure of both sign-off reports equals that run's, run times aside (top setup
-+0.419 ns, hold +0.151 ns, 153.73 mW; lane +0.353 ns, +0.132 ns, 33.40 mW). The top's fill stage took
-2 min 14 s. The most memory resident in the cgroup at once, sampled every 2 s, was 13.09 GB, about ten
-minutes into the top's sign-off run, and the cgroup's killer ended no process.
+=====================================  ==================  ==================
+Figure                                 a25b084             1929997
+=====================================  ==================  ==================
+summary rows passed                    18 of 18            18 of 18
+whole run                              51 min 18 s         48 min 54 s
+top fill stage                         2 min 14 s          2 min 9 s
+lane fill stage                        1 min 5 s           1 min 4 s
+most resident at once                  13.09 GB            13.62 GB
+processes ended by the cgroup          none                none
+=====================================  ==================  ==================
+
+The most resident memory is sampled every 2 s and fell both times eight to ten minutes into the top's
+sign-off run. Both runs' DEFs equal the record run's byte for byte (lane sha256 ef1950813d0b, top
+e463381883ca), their GDS of both levels equals the one of the plain run at 5504f7f in content, and their
+density reports equal that run's byte for byte. Every figure of both levels' sign-off reports equals that
+run's, run times aside (top setup +0.419 ns, hold +0.151 ns, 153.73 mW; lane +0.353 ns, +0.132 ns,
+33.40 mW).
+
+``make signoff-selftest`` on the layouts of the a25b084 run caught every case, and the fill stage's three
+cases passed in it.
 
 Not run
 =======

@@ -89,6 +89,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 `release_fill_top`_            5504f7f   SIGNOFF PASS     +0.419    0.000     +0.151   0          0     10.09
 `fill_workers_lane`_           a25b084   SIGNOFF PASS     +0.353    0.000     +0.132   0          0     2.317
 `fill_workers_top`_            a25b084   SIGNOFF PASS     +0.419    0.000     +0.151   0          0     10.09
+`fill_daemons_lane`_           1929997   SIGNOFF PASS     +0.353    0.000     +0.132   0          0     2.317
+`fill_daemons_top`_            1929997   SIGNOFF PASS     +0.419    0.000     +0.151   0          0     10.09
 ============================== ========= ================ ========= ========= ======== ========== ===== ============
 
 .. _lane_rules_sizing: lane_rules_sizing.rst
@@ -169,6 +171,8 @@ Run                            Commit    Stage reached    WNS (ns)  TNS (ns)  Ho
 .. _release_fill_top: fill_density.rst
 .. _fill_workers_lane: fill_workers.rst
 .. _fill_workers_top: fill_workers.rst
+.. _fill_daemons_lane: fill_workers.rst
+.. _fill_daemons_top: fill_workers.rst
 
 Records without a layout row: the mutant survivors and their tests (``mutants.rst``), the clock trees of
 both levels in all three releases (``clock_tree.rst``), the power integrity results (``power_integrity.rst``),
