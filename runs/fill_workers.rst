@@ -131,4 +131,6 @@ Not run
 =======
 
 * The stage on a machine with less memory than 23.5 GiB, or with fewer than 8 cores.
+* A worker that stalls without ending. The stage sets no time limit on its workers, so such a worker would
+  still hold the run.
 * A whole run with ``--record``. The layouts are the record run's, so ``runs/signoff.csv`` stands.

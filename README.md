@@ -43,8 +43,12 @@ about 82 minutes (record `fill_density`). Its figures are in `runs/signoff.csv` 
 `make signoff` from a clean checkout of 5504f7f then gave SIGNOFF PASS with `signoff run --release` on
 `dse_lane` (31 checks) and `dse_top` (32 checks, the record among them), and all 18 rows of the summary
 passed, in 85 min 38 s, with DEFs byte for byte those of the record run (lane sha256 ef1950813d0b, top
-e463381883ca). The commits after 5504f7f change documents and run records only, and CI passed at 7440ee5
-in 20 min 36 s. No numbered release has been made of these layouts, and nothing stands in a pending list.
+e463381883ca). a25b084 and 1929997 change the fill stage's workers and its density pass. A plain `make
+signoff` from a clean checkout of 1929997, on 8 cores with 23.5 GiB of memory, gave SIGNOFF PASS in the
+same way in 48 min 54 s, with the same DEFs and sign-off figures, GDS equal in content and the same density
+reports (record `fill_workers`). The commits after 1929997 change documents, run records and a comment in
+the sign-off make file only, and CI passed at c39b101 in 12 min 19 s. No numbered release has been made of these layouts, and nothing stands in a
+pending list.
 
 What changed from release 3.0:
 
@@ -149,7 +153,8 @@ Closed:
 - Power integrity results per rail and level, tap currents and drop maps (`make power-results`).
 - Clock insertion delay, skew and clock net capacitance (clock tree record and `make clock-report`).
 - Decaps in the rows of both levels and a fill stage at each level, with the kit's density rules signed
-  off on the block (record `fill_density`).
+  off on the block (record `fill_density`). The stage stops with an error that names the layer when one
+  of its workers dies, and measures density a piece at a time (record `fill_workers`).
 - The ECO stages, functional and metal-only, which put decaps back before each route, count them with the
   fillers and make the ECO's fill again, with their metal-only self-tests passing on the routed top with
   decaps.
@@ -201,6 +206,9 @@ Open and known weaknesses:
   is raised, and the ECO proof ends INCONCLUSIVE when no used-spare list is given. A functional edit whose
   new flop uses only its inverted output also stops at scan stitching (ODB-0440). No functional ECO is
   configured in the repository.
+- The fill stage stops when one of its workers ends without a result, but it sets no time limit, so a
+  worker that stalls without ending would still hold `make signoff`. Whole runs with the current stage
+  were made on 8 cores with 23.5 GiB only, none on a smaller machine (record `fill_workers`).
 - The SRAMs are the kit's black boxes in DRC and LVS, and their own supply drop is not modelled.
 - Gate-level simulation needs the testbench's released start before its power-on reset: a two-state
   simulation sees an asynchronous clear only on its edge (routed top hold repair record).
@@ -279,9 +287,11 @@ command, which is the project's sign-off.
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the lane and the top, the lane flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 floorplan and scan check with its self-test, the equivalence proof of the placed lane netlist (spare cells
-in) against the RTL, `signoff run --early` on both levels, and the proof of each level's synthesized netlist
+in) against the RTL, `signoff run --early` on both levels, the proof of each level's synthesized netlist
 against its RTL and release 3.0's, every register paired and the clock gates read as enables (`make
-rtl-equivalence`). `build/` should be a link to a folder outside the checkout.
+rtl-equivalence`), and the fill stage's self-test (`make fill-selftest`), in which the stage must stop with
+an error that names the layer when one of its workers is killed. `build/` should be a link to a folder
+outside the checkout.
 
 ## Sign-off and hand-off
 
@@ -290,8 +300,11 @@ whole on `dse_lane` and `dse_top` in turn (`SIGNOFF_FLAGS=` gives a plain whole 
 `runs/signoff.csv`), then the project's own checks (scan shift, unknown outputs, flat timing, clock-path
 slew, current density, TopMetal2 wide spacing, pass-through stages, floorplan figures, pin order tables,
 timing models against flat timing) and the clock report, and writes
-`build/signoff/summary.txt`.
-`make signoff-selftest` shows each own check failing on a spoiled input, the ECO stages' checks on the
+`build/signoff/summary.txt`. A whole run needs 8 cores, since the flow and the sign-off command run 8
+threads, and 23.5 GiB of memory is enough: a clean run of 1929997 on 8 cores under a 23.5 GiB memory limit
+held at most 13.62 GB at once, during the top's sign-off, and took 48 min 54 s (record `fill_workers`).
+`make signoff-selftest` shows each own check failing on a spoiled input, the fill stage stopping on a killed
+worker, the ECO stages' checks on the
 small metal-only ECO in `tests/cases/eco_selftest`, which is a test input and no change to the block. `make bench-periods` runs the
 design, bench and coverage checks of every level at `clk` periods of 7.5, 8.333 and 10 ns, from copies of
 the design descriptions in `build/periods`.
